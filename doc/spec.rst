@@ -1,0 +1,800 @@
+Meldorf-MPT specification
+=========================
+
+Meldorf-MPT is the flow-state table of the 1.6 Tb/s network processor. It holds
+4,096 entries of 120 bits and serves two reads and two writes in every slot of
+the 600 MHz slot clock, sustained under uniform indices. Each entry is stored
+with eight SEC-DED check bits as a 128-bit codeword. The table is spread over
+16 banks, each a single-port 256x128 SRAM (fakeram_256x128) clocked at 1.2 GHz,
+so that every bank offers two accesses per slot. A seeded, invertible hash maps
+the index to a bank. Reads always win their bank. A write that finds no free
+access parks in an associative stash, every read searches the stash and is
+served from it on a hit, and the stash drains oldest-first into idle accesses.
+The chip carries sixteen of these tables, four for each 400G pipeline.
+
+What is seen at the ports and registers is specified in the Meldorf-MPT
+interface document. This document describes how the block produces it, with its
+clocking, floorplan and budgets. The block is built in ASAP7 as three hardened
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 18 30 12
+
+   * - Level
+     - Module
+     - Instances
+     - Clock ports
+     - Contents
+     - Cells (estimate)
+   * - top
+     - mpt_top
+     - one
+     - clk_bank
+     - port registers, configuration registers and counts, clock divider and
+       clock mux, reset registers, distribution buses
+     - 10,000
+   * - stash partition
+     - mpt_stash
+     - u_stash
+     - clk_slot
+     - hash, request registers, stash entries and age matrix, slot
+       allocation, search and forwarding, drain choice, initialization walker,
+       return merge
+     - 22,000
+   * - bank slice
+     - mpt_slice
+     - u_slice0 to u_slice3
+     - clk_bank, clk_slot
+     - four banks, write lanes with ECC encode and injection, bank input
+       registers, read capture, ECC check, return registers
+     - 20,000 each
+
+Slice k holds banks 4k to 4k+3, so bank bits [3:2] select the slice and bits
+[1:0] the bank within it. The stash depth STASH_DEPTH is the sizing parameter
+of the stash. It is 16, may lie between 12 and 24 after trial synthesis, and is
+set as the default of the parameter in the RTL, never by an override.
+
+
+Function
+--------
+
+A table read returns the value of the newest write to its index accepted in an
+earlier slot. Within one slot, reads come before writes, and a table write on
+port 1 supersedes a table write on port 0 to the same index. Every read is
+sampled and answered nine slots later. A write transfers when valid and ready
+are both high at a slot edge, and ready falls only when the stash is full,
+while an initialization is pending or running, and during resets.
+
+Configuration travels in band on port 0. A write with wr0_cfg set is a register
+write, and a read with rd0_cfg set is a register read that returns at the
+normal read latency. The registers hold the staged hash seed, start
+initialization, report its status, count corrected and uncorrectable reads and
+arm an error injection. The register map is part of the interface document.
+
+
+Pipeline
+--------
+
+Slot edges are numbered from the edge at which the top samples a read index.
+Edges with a half number are mid-slot edges of clk_bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 72
+
+   * - Edge
+     - Level
+     - Clock
+     - Registers and work
+   * - 1
+     - top
+     - clk_slot
+     - port input registers, write handshake
+   * - 2
+     - top
+     - clk_slot
+     - configuration registers written, register read value taken into the
+       top's delay line
+   * - 2
+     - stash
+     - clk_slot
+     - hash, request registers, comparison of the two write indices (port 0
+       write cancelled on a match)
+   * - 3
+     - stash
+     - clk_slot
+     - stash search, update of entries by writes, allocation of bank accesses
+       and write lanes, parking, drain choice, stash update, bus registers to
+       the slices
+   * - 4
+     - slice
+     - clk_slot
+     - request registers and write-lane registers
+   * - 4.5
+     - slice
+     - clk_bank
+     - ECC encode and injection flips of both lanes, bank input registers
+       loaded with access A
+   * - 5
+     - slice
+     - clk_bank
+     - SRAM access A, bank input registers loaded with access B from the same
+       edge-4 registers
+   * - 5.5
+     - slice
+     - clk_bank
+     - SRAM access B, capture of access A read data for each read port
+   * - 6
+     - slice
+     - clk_bank
+     - capture of access B read data for each read port
+   * - 6.5
+     - slice
+     - clk_bank
+     - mid-slot copy of the captured word of each read port
+   * - 7
+     - slice
+     - clk_slot
+     - ECC check and correction, return registers (valid, data, corrected,
+       uncorrectable)
+   * - 8
+     - stash
+     - clk_slot
+     - merge of the slice returns with forwarded stash data, return registers
+       to the top
+   * - 9
+     - top
+     - clk_slot
+     - register read data merged, port output registers
+
+Each read port of a slice has one capture register, loaded at 5.5 when the
+read used access A and at 6 when it used access B, and a copy loaded at 6.5.
+The copy exists because of the race rule under Clocks. A read sampled at edge 1
+at the end of slot n is in the output registers from edge 9, which starts slot
+n+9, so its latency is nine slots. This holds for every read, including
+forwarded reads, register reads and refused reads. Forwarded data, the hit
+flag and each read's slice number travel in a five-stage delay line in the
+stash from edge 3 to edge 7. A register read carries its value from edge 2 to
+edge 9 in a delay line in the top. One slot of the ten allowed is kept in
+reserve.
+
+The bank input register of each SRAM is loaded at every clk_bank edge, with
+access A at the mid-slot edge and access B at the slot edge, so that every
+SRAM input comes straight from a register. An SRAM read access returns the old
+word. A write access does not read.
+
+
+Hash
+----
+
+For index i the row is i[11:4] and bit j of the bank is i[j] XOR the parity of
+(S[8j+7:8j] AND i[11:4]), for j from 0 to 3, where S is the 32-bit active seed.
+The map is invertible because the row is kept and, for a fixed row, the bank
+is i[3:0] XOR a constant. The active seed is loaded from the staged seed
+(register SEED) by an initialization, and is zero after rst_slot_n. The hash is
+computed at edge 2 for the two reads and the two writes.
+
+
+Allocation and the stash loop
+-----------------------------
+
+The stash holds STASH_DEPTH entries, each with a valid bit, the index, the
+bank, the 120 data bits and the injection mark, and an age matrix that orders
+the entries by allocation. Search, parking and drain choice form one loop that
+closes in a single slot at edge 3, because a read must see a write parked in
+the slot before. The loop's state changes only at edge 3, and no other stage
+bypasses into it.
+
+At edge 3, in this order:
+
+1. Reads claim bank accesses, port 0 before port 1. The first claim on a bank
+   is access A, the second access B. Each read also searches the stash as it
+   was before this edge's update, and a hit marks the read for forwarding.
+2. The write of port 0, then the write of port 1, is placed. A write whose
+   index is in the stash updates that entry in place. Otherwise it takes a
+   free access of its bank if its slice still has a free write lane, each
+   slice having two lanes per slot. Otherwise it parks in a free entry.
+3. One drain is chosen: the oldest entry that no write of this slot updated,
+   whose bank still has a free access and whose slice still has a free lane.
+   Its entry is freed.
+
+A write parks only in an entry that was free before the update, so an entry
+freed by the slot's own drain is reused from the next slot on. The reservation
+behind ready never counts on drains, so no park needs it. When both writes
+park in one slot, the entry of port 0 is the older one.
+
+The two write indices were compared at edge 2 and the port 0 write cancelled
+on a match, so one index never holds two entries. Because reads claim first
+and a bank has two accesses, a read is never refused for lack of an access, and
+a read's access is A unless another read took A. The stash guarantees at most
+two accesses per bank per slot, A and B distinct.
+
+A read that hits the stash still takes its bank access, and the merge at edge
+8 takes the stash's data and flags in place of the slice's return, whose valid
+bit it still requires. The forwarded flags are always clean, so a forwarded
+read returns rerr low and counts nothing.
+
+Each slice carries two write lanes per slot, shared by new writes, the drain
+and initialization writes. A drain therefore waits whenever both new writes of
+a slot go to its slice or its bank has no free access. Initialization writes
+use a lane code (lane_zero) instead of data.
+
+While the image of a bank reset lasts, the loop issues nothing, so every write
+that reaches it parks or updates an entry, reads are refused and no drain is
+chosen. The reservation behind ready covers these parks like any other.
+
+
+Ready
+-----
+
+Ready is formed at the top as a register from the stash's registered count of
+free entries (port_free). That count reflects the stash update at edge 3, and
+the writes of the three slots before it are still on their way to the loop, so
+ready reserves an entry for each of them and for the two writes that it may
+grant itself. "Full" is defined by exactly this reservation, and its formula is
+given in the interface document. With it, a write that reaches the loop always
+finds a bank access, its own entry or a free entry, and no accepted write is
+lost outside resets. An assertion in the stash loop checks that no park finds
+the stash without a free entry.
+
+The ready register is loaded low while an initialization is pending or
+running, and it is gated at its output by the registered slot reset, the
+slot-domain image of the bank reset and the port register that holds an INIT
+command. Ready is therefore low in the first slot in which the logic behind
+the port cannot take a write. Read acceptance at the port registers is gated
+the same way, and the stash refuses reads that reach the loop while the walker
+runs or the image of a bank reset lasts.
+
+
+Initialization
+--------------
+
+A register write to INIT, accepted in slot c, is held in a port register
+(cfg_init) during slot c+1, and the top keeps ready low from then on until
+the stash's walker is done. The pulse travels with the port registers of slot
+c, so it arrives at the loop together with the last writes that were accepted
+before it. At that edge every stash entry is cleared and the staged seed
+becomes the active seed in the same update. The walker then writes encoded
+zero to all 4,096 entries through the normal request path, eight per slot, for
+512 slots. It uses both lanes of every slice, writing banks 0 and 1 of each
+slice in one slot and banks 2 and 3 in the next, one row every two slots.
+While it runs, reads claim no bank access and are returned with rvalid low,
+and register reads are served from the top. Ready rises in slot c+516.
+
+A bank reset during an initialization restarts the walker from entry 0 once
+the bank reset ends, and the initialization completes only after a pass that
+no bank reset interrupted. rst_slot_n starts an initialization with the reset
+seed of zero as soon as it ends, because a table whose contents were hashed
+with another seed must never be read.
+
+The clear takes precedence over the parks of the same update, so a write of
+the command's slot that would park there is dropped. Because the walker covers
+every bank and row, it overwrites any write that was issued to a bank under the
+old seed, in the command's slot or earlier, and the clear removes every parked
+write. No entry hashed with the old seed survives.
+
+
+ECC
+---
+
+The code is a (128, 120) odd-weight-column SEC-DED code. The check-bit columns
+are the eight unit vectors, and data bit d takes the d-th byte value, in
+increasing order, whose weight is odd and at least three. These are exactly the
+120 such bytes, so every check bit covers 63 data bits. The codeword holds the
+data in bits 119 to 0 and the check bits in 127 to 120.
+
+A slice encodes each lane at edge 4.5 and applies the injection flips there.
+It checks each read at edge 7. An odd syndrome marks one bit in error, which
+is corrected. Every odd syndrome is a column, so no odd syndrome is left
+unmatched. An even, non-zero syndrome marks two bits in error, and the data
+bits pass uncorrected. The return carries a corrected flag and an
+uncorrectable flag. The merge at edge 8 takes the stash's flags, which are
+clean, for a forwarded read, and the top counts the flags of table reads after
+the merge in two saturating 16-bit counts. rdN_rerr is the uncorrectable flag.
+
+The injection mark (16 bits) travels with its write through the stash, so a
+write that parks keeps its mark until it drains. A write on port 1 carries no
+mark, and an update of an entry from port 1 clears the entry's mark.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+   * - clk_bank
+     - port of the top
+     - 833 ps
+     - 25 ps, 8 ps
+   * - clk_slot
+     - divider register at the top, behind the clock-mux wrapper
+     - 1,667 ps
+     - 50 ps, 8 ps
+
+The constraints use 833 ps and 1,666 ps, so that every slot edge coincides
+exactly with a clk_bank edge.
+
+The divider register is clocked by clk_bank and loads the inverse of
+slot_phase. slot_phase is high during the first clk_bank cycle of each slot, so
+the divider output rises at the clk_bank edge that starts a slot (the slot
+edge) and falls at the other clk_bank edge of the slot (the mid-slot edge). The
+divider has no reset and is never stopped, and its phase is the one that the
+match-action stages use, whatever the resets do. The divider output goes
+through the clock-mux wrapper (mpt_clock_mux), which passes clk_bank instead
+when test_mode is high. The generated clock clk_slot, divided by two from
+clk_bank, is declared on the output pin of the wrapper's cell, not on the
+divider register. Partitions receive clk_slot as a port and never divide on
+their own.
+
+A phase register (half_q) loads slot_phase at every clk_bank edge, so it is
+high between the mid-slot edge and the next slot edge. At a clk_bank edge,
+half_q high therefore marks a slot edge and half_q low a mid-slot edge. The top
+drives each slice's slot_phase port from two clk_bank registers in series after
+the pin, which reproduce the pin's waveform one slot later, and each slice
+forms its own half_q from it.
+
+The top balances clk_bank and clk_slot within 30 ps at the clock pins of every
+partition, at each corner. Each partition's constraints state the source
+latency that it assumes for both clocks, and flat timing across both levels
+confirms the arrival and the balance. The balance matters because the hops from
+edge 4 to 4.5 and from 6.5 to 7 in the slices are half a slot long between the
+two clocks.
+
+
+Race rule
+^^^^^^^^^
+
+In zero-delay simulation, of RTL and of netlists alike, clk_slot is the output
+of a register clocked by clk_bank. At a slot edge every clk_bank register
+updates in the same time step, and clk_slot rises a delta cycle later. A
+clk_slot register then samples the new value of any clk_bank register that
+changed at that edge, while in hardware, with balanced clocks, it samples the
+old one. To keep simulation and hardware equal, every clk_bank register whose
+output reaches a clk_slot register loads only at mid-slot edges, which also
+gives such paths half a slot. Transfers from clk_slot to clk_bank are not
+affected, because the clk_bank register samples before clk_slot rises, in
+simulation and in hardware alike.
+
+The slice's read path follows this rule: the read data captured at 6 (a slot
+edge) is copied at 6.5 before the clk_slot check at 7. In the top, the
+slot-domain image of the bank reset is loaded at a mid-slot edge for the same
+reason. The bench drives the ports from its own slot timing, derived from
+clk_bank and its own counter, never from a signal of the design, because port
+delays referenced to clk_slot itself would hide a wrong divider phase.
+
+
+Resets
+------
+
+Both resets are synchronous and active low, and each level registers them
+before use. No port accepts a transfer while the logic behind it is in reset,
+so ready and read acceptance are gated at the top by the registered resets and
+by a pending initialization, not only by registers that a reset clears a slot
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Reset
+     - Domain
+     - While asserted
+     - First slots after it ends
+   * - rst_slot_n
+     - top slot logic, stash
+     - port registers, configuration registers, counts, injection, seed and
+       stash cleared, ready low, reads refused, slices finish what they hold
+     - register reads served from the first slot, automatic initialization
+       with seed 0, ready low and table reads refused until it completes
+   * - rst_bank_n
+     - slices, top bank-clock logic
+     - slot clock running, ready low and table reads refused, stash keeps its
+       entries and issues nothing, requests in the slices discarded
+     - stash resumes issuing, ready rises unless the stash is full or an
+       initialization runs, a walk in progress restarts from entry 0
+
+The top registers rst_slot_n on clk_slot and drives the stash's rst_slot_n
+port from that register. The stash registers it once more, so that it enters
+and leaves reset one slot after the top. The top holds ready low and refuses
+table reads during that extra slot.
+
+The top registers rst_bank_n on clk_bank and passes it on through a copy
+loaded at mid-slot edges. The copy drives the slices' rst_bank_n ports and,
+through one more clk_slot register, the slot-domain image of the bank reset
+(cfg_bank_reset). The copy is required by the race rule. As a consequence the
+bank reset is taken only as sampled at slot edges, and a low value seen only at
+a mid-slot edge has no effect, so the reset must be held across at least one
+slot edge. The slices register the copy once more before use.
+
+The edges at which each reset takes effect at the ports, and the writes that a
+bank reset can lose, are given in the interface document. The registers in the
+bank domain that are reset are the SRAM chip enables and the valids of the
+read path. The SRAM contents are not reset, and data registers carry no reset.
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - clk_bank at 833 ps, clk_slot divided from it
+   * - shift
+     - 1
+     - 1
+     - the clock mux passes clk_bank as clk_slot, and every chain shifts at
+       100 MHz
+
+Scan uses the ASAP7 scan flip-flop SDFH, which has only a QN output. The
+project's own odb script swaps it in before the first placement, so that every
+placement and outline already carries its area, and chains are stitched by
+location after global placement. There are twelve chains at the top's ports:
+chains 0 and 1 in the top, chains 2 and 3 in u_stash (its chains 0 and 1), and
+chains 4+2k and 5+2k in u_slicek (its chains 0 and 1). In the RTL every level
+declares scan_en, test_mode, scan_in and scan_out, ties its own scan_out bits to
+zero and passes the partitions' scan_out through. Clock gates are ICG cells in
+a wrapper (mpt_clock_gate) whose test enable is scan_en. SRAMs, clock gates and
+the clock mux sit behind wrappers.
+
+
+Partition interfaces
+--------------------
+
+Partition ports use these prefixes. Clock, reset and scan ports keep the top's
+names at every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Prefix
+     - Level
+     - Signals
+   * - port\_
+     - stash
+     - table traffic from the top's edge-1 registers, returns to the top,
+       port_free and port_init_busy
+   * - cfg\_
+     - stash
+     - staged seed, initialization pulse, bank reset as seen in the slot domain
+   * - s0\_ to s3\_
+     - stash
+     - the bus to and from slice k, named as the slice's own ports
+   * - acc\_, lane\_
+     - slice
+     - read and write requests, write data, injection marks and the zero code
+   * - ret\_
+     - slice
+     - read returns with their flags
+
+Every partition output is driven straight from a register, so a partition's
+output budget is a register's clock-to-output delay plus wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Edge of the stash
+     - Signals
+     - Layers
+     - Track use
+   * - north (port\_, cfg\_)
+     - 594
+     - M3, M5
+     - 22%
+   * - east and west, per slice
+     - 568
+     - M4, M6
+     - 24%
+
+Each slice bus has 322 signals from the stash (two read requests of 12 bits,
+two write requests of 12 bits, two lanes of 120 data bits and 16 injection
+bits, two zero codes) and 246 back (two returns of 123 bits). The north edge
+carries 308 signals from the top, 252 to it and 34 of configuration. The track
+use counts M3 at a 36 nm pitch and M5 at 48 nm over the 56 um north edge
+(2,721 tracks), and M4 at 48 nm and M6 at 64 nm over the 64 um window that
+faces each slice (2,333 tracks). Each long edge of the stash has two such
+windows.
+
+
+Floorplan
+---------
+
+The SRAM is 16.72 um by 84 um, with every signal and supply pin on one long
+edge in M4. It is placed only in R0, MY, MX or R180, because the process keeps
+every gate in one direction. Its height sets the slice's height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Outline
+     - Placement
+   * - slice
+     - 168 um by 92 um
+     - SRAMs upright in two mirrored pairs, each pair facing a shared logic
+       channel, retiming and return logic at the east edge, which faces the
+       stash in R0
+   * - stash
+     - 56 um by 140 um
+     - centred on the partition row, entries and loop in the middle, each
+       slice's bus registers at the edge facing it, port side to the north,
+       room kept beside the forwarding mux for the later change
+   * - top
+     - 640 um by 215 um
+     - partition row of 416 um by 196 um centred at the south, slices 0 and 1
+       stacked west of the stash and 2 and 3 east of it, channels of 12 um,
+       port registers under their pins in a strip along the north edge,
+       configuration and the clock divider in the notch north of the stash
+
+Slices 0 and 2 sit in the south half of the row and slices 1 and 3 in the north
+half. Slice 0 is placed R0, slice 1 MX, slice 2 MY and slice 3 R180, so that
+every slice's pin edge faces the stash across one channel and the two slices on
+each side mirror each other about the channel between them. The slice's pins
+lie in the 64 um of its east edge nearest that channel, which is the part that
+faces the stash.
+
+Partitions route signals on M1 to M6, with supply straps on M5 and M6 and
+supply pins on M6. The top routes signals up to M7 and carries its grid on M8
+and M9, joined to the partitions' M6 pins through M7. Signal pins of a
+partition lie on M4 and M6 on east and west edges, and on M3 and M5 on the
+stash's north edge, with supply straps kept out of the pin window. The top's
+supplies are fed at bump sites on M9.
+
+
+Outlines
+^^^^^^^^
+
+Utilization is the area of standard cells and macros over the core, measured on
+the final database, where an SRAM counts with its LEF outline of 16.72 um by
+84 um, 1,404.5 um2. The Liberty view gives 1,375.9 um2, so synthesis reports
+understate each SRAM by 28.6 um2. The estimates below assume about 0.14 um2
+per cell in the slice and 0.18 um2 in the stash, from a mix of SDFH flip-flops
+(0.36 um2) and logic cells of 0.04 to 0.13 um2. Counting the registers of the
+pipeline gives about 5,700 flip-flops in the stash and 1,900 in a slice, which
+is why the stash's average is higher.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Slice
+     - Stash
+   * - SRAM area (LEF)
+     - 4 x 1,404.5 = 5,618 um2
+     - none
+   * - standard cells (estimate)
+     - 20,000 x 0.14 = 2,800 um2
+     - 22,000 x 0.18 = 3,960 um2
+   * - target utilization
+     - 54%
+     - 50%
+   * - core area needed
+     - 15,589 um2
+     - 7,920 um2
+   * - outline
+     - 92 um high (84 um SRAM and 4 um above and below) by 168 um
+     - 56 um by 140 um (1:2.5)
+   * - utilization of the outline
+     - 54.5%
+     - 50.5%
+
+The outlines are sized from a trial run through routing with the scan
+flip-flops already in, because cell area grows between the scan netlist and
+the routed database. The signed-off design must be within one point of 54% in
+the slice and 50% in the stash, and the later change within two.
+
+The partition row is 168 + 12 + 56 + 12 + 168 = 416 um wide and 92 + 12 + 92 =
+196 um high. The stash is centred on the row, so 28 um of the row lie north of
+it and 28 um south, and each slice faces the stash along 64 um of its 92 um
+edge. A strip of 19 um along the north edge holds the port registers under
+their pins, which brings the height to 215 um, and a 3:1 outline then needs
+about 645 um. The top is 640 um by 215 um, with a band of 112 um at each end of
+the partition row that belongs to the top alone. The slice height and the
+partition areas are fixed by the SRAM and the utilizations, so these bands are
+the only way to reach 3:1.
+
+
+Timing budgets
+--------------
+
+All figures are at SS, 0.63 V, 100 C. Flip-flop figures are read from the
+ASAP7 RVT Liberty at moderate slew and light load: an SDFH has about 100 ps of
+clock-to-output delay and about 40 ps of setup. The SRAM has only a typical
+view, so its 218 ps clock-to-output delay, 50 ps setup and 50 ps hold are
+derated by 10% to 240, 55 and 55 ps, and every figure that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Path
+     - Derivation
+     - Left for logic and wire
+   * - read input to port register (top)
+     - 1,667 - 1,085 input delay = 582, less 50 uncertainty, 30 port-register
+       spread, 40 setup
+     - 462 ps
+   * - port register to read output (top)
+     - 582, less 50 uncertainty, 30 spread, 100 clock-to-output
+     - 402 ps
+   * - write input to port register (top)
+     - 1,667 - 750 = 917, less 50, 30, 40
+     - 797 ps
+   * - ready register to wrN_ready (top)
+     - 917, less 50, 30, 100
+     - 737 ps
+   * - stash loop, edge 3 to edge 3
+     - 1,667, less 50 uncertainty, 100 clock-to-output, 40 setup
+     - 1,477 ps
+   * - edge 4 to 4.5 (slice, clk_slot to clk_bank)
+     - 833, less 80 uncertainty of the crossing (50 and 30 of balance), 100,
+       40
+     - 613 ps
+   * - bank input register to SRAM (slice)
+     - 833, less 25, 100, 55 SRAM setup, 35 early SRAM clock
+     - 618 ps (estimate)
+   * - SRAM to capture register (slice)
+     - 833, less 25, 240 SRAM clock-to-output, 40 setup
+     - 528 ps (estimate)
+   * - edge 6.5 to 7 (slice, clk_bank to clk_slot)
+     - 833, less 80, 100, 40
+     - 613 ps
+   * - register to register across a partition edge (clk_slot)
+     - 1,667, less 50, 100, 40
+     - 1,477 ps, of which the sender keeps 300 ps to its pin and the channel
+       100 ps
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock insertion delay drops out and only the spread around the mean remains.
+The table allows 30 ps for that spread. The port registers sit in the north
+strip directly under their pins.
+
+The stash loop is the longest path in the design. Its critical path runs from
+the request registers through the index comparison against every entry, the
+placement of two writes in order, the free-entry picker for up to two parks,
+the age-matrix drain choice and the entry load enables. A hand count gives
+about 30 levels of RVT logic at about 40 ps each, some 1,200 ps against the
+1,477 ps above, and the figure will be replaced by that of the first synthesis.
+The later same-slot forwarding adds two 12-bit comparisons of each read against
+the slot's own writes beside the search, off the loop's critical path.
+
+For the SRAM inputs, hold is the binding check. The SRAM's derated hold of 55 ps
+plus 8 ps of hold uncertainty is 63 ps, while an SDFH's fastest clock-to-output
+delay at FF is about 38 ps (36 ps with the early derate). Clocking each SRAM
+30 to 40 ps ahead of its input registers meets the 50 ps hold at every corner
+without long buffer chains, and costs the 35 ps taken above on the SRAM's input
+path.
+
+At partition boundaries the sender keeps 300 ps from its clock to its pin, so
+each partition output has an output delay of the period less 300 ps. A 12 um
+channel adds up to 100 ps, so partition inputs driven across a channel have an
+input delay of 400 ps. The stash's north inputs come from the top's port and
+configuration registers over a bus of up to about 60 um and have 500 ps. The
+same 400 ps apply to the slices' clk_bank inputs (slot_phase, rst_bank_n).
+Every partition assumes a source latency of 200 ps for its clocks. Flat timing
+with extracted parasitics across both levels confirms these budgets.
+
+
+Power and other budgets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - static IR drop
+     - 0.8% inside each partition, 1.7% in the top's grid, 2.5% in total
+   * - SLVT cells
+     - at most 35% of the cells at each level, counted by the project's own
+       script
+   * - SRAM power
+     - 6 mW per instance in the IR analysis, 96 mW for the sixteen
+   * - utilization
+     - 54% in the slice and 50% in the stash, on the final database
+   * - channels between partitions
+     - 12 um
+   * - SRAM input hold
+     - 50 ps at every corner, met by clock arrival at the SRAM
+
+The IR-drop limit is shared between the levels because their drops add. A
+cell in a slice sees the drop of the top's grid down to the slice's M6 pins and
+then the slice's own drop, so 1.7% and 0.8% make up the 2.5% allowed in total.
+
+
+Measured figures
+^^^^^^^^^^^^^^^^
+
+The sizes and budgets above are first estimates. They will be replaced by the
+figures of the first synthesis and of the trial run through routing, entered
+in the table below with the run that made each of them. No entry has been
+measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Estimate
+     - Measured
+     - Run
+   * - slice cells
+     - 20,000
+     - not yet run
+     -
+   * - slice standard-cell area
+     - 2,800 um2
+     - not yet run
+     -
+   * - stash cells at STASH_DEPTH 16
+     - 22,000
+     - not yet run
+     -
+   * - stash standard-cell area
+     - 3,960 um2
+     - not yet run
+     -
+   * - top cells
+     - 10,000
+     - not yet run
+     -
+   * - stash loop delay at SS
+     - 1,200 ps
+     - not yet run
+     -
+   * - clk_slot latency over clk_bank at the divider, SS
+     - not estimated
+     - not yet run
+     -
+
+
+Verification
+------------
+
+The stash's ordering rules are model-checked at the smallest colliding sizes,
+as described in the Meldorf-MPT models document, which also gives the runs,
+their results and what the models leave out. The rules stated here gave no
+counterexample there. Each variant that drops one of them fails, and its
+scenario is kept as a directed case in the project's test inputs.
+
+One self-checking top-level testbench, written from the interface document,
+tests all levels in place. Its runs are workload (sustained uniform traffic,
+printing the figure accesses_per_slot and giving the activity for power),
+hotbank, collide, forward, init, ecc, bank_reset, slot_reset, config,
+overwrite, cases (directed case files) and random. The kit's SRAM simulation
+model ORs each write into the old word, so the project simulates its own
+behavioural model of the SRAM with a plain overwrite, written from the
+macro's views. Sign-off is the installed signoff command at each level. The
+project's own scripts cover scan shift through every chain, a four-state reset
+simulation, flat timing, utilization, channels, pin sides, SLVT share and
+routing layers.
+
+
+RTL freeze
+----------
+
+The RTL is not frozen. It will be frozen once all three levels have been
+synthesized at full size and taken through a trial run to routing with the
+outlines above, and the measured figures have been entered. From then on the
+outlines join the limits, and every change to the architecture is reviewed and
+entered in the design review table like the ones made so far.

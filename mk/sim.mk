@@ -1,0 +1,50 @@
+SIM_DIR := build/sim
+SIM_DESIGN := designs/mpt_top.json
+SIM_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELL_MODELS := $(SIM_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(SIM_KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                   $(SIM_KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   $(SIM_KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                   $(SIM_KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v
+SIM_SOURCES := tb/mpt_tb.sv $(wildcard rtl/*.v) tb/models/fakeram_256x128.v
+SIM_THREADS ?= 3
+SIM_PERIOD_NS := 0.833
+
+.PHONY: sim model-test
+
+# the bench as sign-off builds it, with the kit's own cell models
+$(SIM_DIR)/obj/mpt_sim: $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module mpt_tb -o mpt_sim -Mdir $(SIM_DIR)/obj -j $(SIM_THREADS) \
+	  $(SIM_SOURCES) $(SIM_CELL_MODELS) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
+
+# every run of the design's bench list, from the project root, with the clock period added last;
+# a run passes only when its last BENCH line is BENCH PASS
+sim: $(SIM_DIR)/obj/mpt_sim
+	@python3 -c 'import json; [print(p) for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' \
+	  > $(SIM_DIR)/runs.txt || { echo "sim: cannot read the bench runs from $(SIM_DESIGN)"; exit 1; }
+	@test -s $(SIM_DIR)/runs.txt || { echo "sim: no bench runs listed"; exit 1; }
+	@failed=0; total=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(SIM_DIR)/obj/mpt_sim $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep '^BENCH' $(SIM_DIR)/$$name.log | tail -1); \
+	  total=$$((total + 1)); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(SIM_DIR)/$$name.log; then \
+	    printf '%-22s pass %6.2f s\n' "$$name" "$$seconds"; \
+	  else \
+	    printf '%-22s FAIL %6.2f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $(SIM_DIR)/$$name.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	grep -h '^FIGURE' $(SIM_DIR)/*.log || true; \
+	echo "$$((total - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model-test:
+	python3 model/mpt_model_test.py

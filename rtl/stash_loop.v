@@ -1,0 +1,285 @@
+module stash_loop #(
+  parameter DEPTH = 16
+) (
+  input  wire                 clk_slot,
+  input  wire                 rst_n,
+  input  wire                 scan_en,
+  input  wire                 walker_busy,
+  input  wire                 bank_reset,
+  input  wire                 clear,
+
+  input  wire                 rd0_valid,
+  input  wire [3:0]           rd0_bank,
+  input  wire                 rd1_valid,
+  input  wire [3:0]           rd1_bank,
+  input  wire                 wr0_valid,
+  input  wire [11:0]          wr0_index,
+  input  wire [3:0]           wr0_bank,
+  input  wire [119:0]         wr0_data,
+  input  wire [15:0]          wr0_inject,
+  input  wire                 wr1_valid,
+  input  wire [11:0]          wr1_index,
+  input  wire [3:0]           wr1_bank,
+  input  wire [119:0]         wr1_data,
+
+  output reg  [DEPTH-1:0]     entry_valid,
+  output wire [12*DEPTH-1:0]  entry_index,
+  output wire [120*DEPTH-1:0] entry_data,
+
+  output wire                 rd0_claim,
+  output wire                 rd1_claim,
+  output wire                 rd1_b,
+  output wire                 wr0_issue,
+  output wire                 wr0_b,
+  output wire                 wr1_issue,
+  output wire                 wr1_b,
+  output wire                 drain_valid,
+  output wire [3:0]           drain_bank,
+  output wire [7:0]           drain_row,
+  output wire                 drain_b,
+  output wire [119:0]         drain_data,
+  output wire [15:0]          drain_inject,
+  output wire [3:0]           drain_candidate,
+
+  output reg  [4:0]           free_count
+);
+
+  localparam [4:0] ALL_FREE = DEPTH[4:0];
+
+  wire                 allow;
+  wire [15:0]          rd0_onehot;
+  wire [15:0]          rd1_onehot;
+  wire [15:0]          read_one;
+  wire [15:0]          read_two;
+  wire                 wr0_room;
+  wire                 wr1_room;
+  wire                 wr1_room_stacked;
+  wire                 wr1_after_read;
+  wire                 same_bank;
+  wire                 stacked;
+  wire                 coalesce0;
+  wire                 coalesce1;
+  wire                 wr0_park;
+  wire                 wr1_park;
+
+  wire [DEPTH-1:0]     hit_wr0;
+  wire [DEPTH-1:0]     hit_wr1;
+  wire [DEPTH-1:0]     bank_used;
+  wire [4*DEPTH-1:0]   candidate_if;
+  wire [4*DEPTH-1:0]   oldest_if;
+  wire [DEPTH-1:0]     candidate;
+  wire [DEPTH*DEPTH-1:0] older_than;
+  wire [DEPTH-1:0]     drain;
+  wire [DEPTH-1:0]     first_free;
+  wire [DEPTH-1:0]     second_free;
+  wire                 one_free;
+  wire                 two_free;
+  wire [DEPTH-1:0]     alloc_wr0;
+  wire [DEPTH-1:0]     alloc_wr1;
+  wire [DEPTH-1:0]     alloc;
+  wire [DEPTH-1:0]     load;
+  wire [DEPTH-1:0]     take_wr1;
+
+  wire [4*DEPTH-1:0]   entry_bank;
+  wire [16*DEPTH-1:0]  entry_inject;
+  wire [148*DEPTH-1:0] drain_words;
+  wire [147:0]         drain_word;
+
+  // nothing reaches a bank while the walker runs or the banks are in reset
+  assign allow = ~walker_busy & ~bank_reset;
+
+  // reads claim first, rd0 on access A
+  assign rd0_claim = rd0_valid & allow;
+  assign rd1_claim = rd1_valid & allow;
+  assign rd1_b = rd0_claim & (rd0_bank == rd1_bank);
+
+  assign rd0_onehot = {15'd0, rd0_claim} << rd0_bank;
+  assign rd1_onehot = {15'd0, rd1_claim} << rd1_bank;
+  assign read_one = rd0_onehot | rd1_onehot;
+  assign read_two = rd0_onehot & rd1_onehot;
+
+  // write search
+  genvar e;
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_search
+      assign hit_wr0[e] = wr0_valid & entry_valid[e] & (entry_index[12*e+11:12*e] == wr0_index);
+      assign hit_wr1[e] = wr1_valid & entry_valid[e] & (entry_index[12*e+11:12*e] == wr1_index);
+    end
+  endgenerate
+
+  assign coalesce0 = |hit_wr0;
+  assign coalesce1 = |hit_wr1;
+
+  // direct writes, wr0 then wr1; with two lanes per slice a new write always finds a lane
+  assign wr0_room = ~read_two[wr0_bank];
+  assign wr1_room = ~read_two[wr1_bank];
+  assign wr1_after_read = read_one[wr1_bank];
+  assign wr1_room_stacked = ~wr1_after_read;
+  assign same_bank = wr0_bank == wr1_bank;
+
+  assign wr0_issue = wr0_valid & allow & ~coalesce0 & wr0_room;
+  assign wr0_b = read_one[wr0_bank];
+  assign wr0_park = wr0_valid & ~coalesce0 & ~wr0_issue;
+
+  assign stacked = wr0_issue & same_bank;
+  assign wr1_issue = wr1_valid & allow & ~coalesce1 & (stacked ? wr1_room_stacked : wr1_room);
+  assign wr1_b = stacked | wr1_after_read;
+  assign wr1_park = wr1_valid & ~coalesce1 & ~wr1_issue;
+
+  // Drain candidates are formed and aged for each of the four outcomes of the two write issues,
+  // and the issues select among them at the end. The compare, coalesce and issue chain then runs
+  // beside the age pick instead of ahead of it.
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_candidate
+      wire [3:0] bank;
+      wire       read_one_here;
+      wire       read_two_here;
+      wire       wr0_bank_here;
+      wire       wr1_bank_here;
+      wire       both_slices_here;
+      wire       base;
+
+      assign bank = entry_bank[4*e+3:4*e];
+      assign read_one_here = read_one[bank];
+      assign read_two_here = read_two[bank];
+      assign wr0_bank_here = bank == wr0_bank;
+      assign wr1_bank_here = bank == wr1_bank;
+      assign both_slices_here = (bank[3:2] == wr0_bank[3:2]) & (bank[3:2] == wr1_bank[3:2]);
+      assign base = allow & entry_valid[e] & ~hit_wr0[e] & ~hit_wr1[e] & ~read_two_here;
+
+      // outcome 0 none, 1 wr0 only, 2 wr1 only, 3 both
+      assign candidate_if[e] = base;
+      assign candidate_if[DEPTH+e] = base & ~(read_one_here & wr0_bank_here);
+      assign candidate_if[2*DEPTH+e] = base & ~(read_one_here & wr1_bank_here);
+      assign candidate_if[3*DEPTH+e] = base & ~((read_one_here | wr0_bank_here) & wr1_bank_here) & ~(read_one_here & wr0_bank_here) & ~both_slices_here;
+
+      assign bank_used[e] = read_one_here | (wr0_issue & wr0_bank_here) | (wr1_issue & wr1_bank_here);
+    end
+  endgenerate
+
+  stash_age #(
+    .DEPTH (DEPTH)
+  ) u_age (
+    .clk_slot   (clk_slot),
+    .alloc      (alloc),
+    .older_than (older_than)
+  );
+
+  genvar o;
+  generate
+    for (o = 0; o < 4; o = o + 1) begin : g_outcome
+      stash_oldest #(
+        .DEPTH (DEPTH)
+      ) u_oldest (
+        .older_than (older_than),
+        .candidate  (candidate_if[DEPTH*o+DEPTH-1:DEPTH*o]),
+        .oldest     (oldest_if[DEPTH*o+DEPTH-1:DEPTH*o])
+      );
+    end
+  endgenerate
+
+  assign candidate = wr1_issue ? (wr0_issue ? candidate_if[4*DEPTH-1:3*DEPTH] : candidate_if[3*DEPTH-1:2*DEPTH])
+                               : (wr0_issue ? candidate_if[2*DEPTH-1:DEPTH] : candidate_if[DEPTH-1:0]);
+  assign drain = wr1_issue ? (wr0_issue ? oldest_if[4*DEPTH-1:3*DEPTH] : oldest_if[3*DEPTH-1:2*DEPTH])
+                           : (wr0_issue ? oldest_if[2*DEPTH-1:DEPTH] : oldest_if[DEPTH-1:0]);
+
+  assign drain_valid = |candidate;
+
+  // per slice, ahead of the pick, for the lane clock gates
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_slice
+      localparam [1:0] SLICE = k;
+
+      wire [DEPTH-1:0] in_slice;
+
+      for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+        assign in_slice[e] = entry_bank[4*e+3:4*e+2] == SLICE;
+      end
+
+      assign drain_candidate[k] = |(candidate & in_slice);
+    end
+  endgenerate
+
+  assign drain_b = |(drain & bank_used);
+
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_drain_word
+      assign drain_words[148*e+147:148*e] = {entry_inject[16*e+15:16*e], entry_bank[4*e+3:4*e], entry_index[12*e+11:12*e+4], entry_data[120*e+119:120*e]};
+    end
+  endgenerate
+
+  stash_select #(
+    .DEPTH (DEPTH),
+    .WIDTH (148)
+  ) u_drain_select (
+    .select (drain),
+    .words  (drain_words),
+    .word   (drain_word)
+  );
+
+  assign drain_inject = drain_word[147:132];
+  assign drain_bank = drain_word[131:128];
+  assign drain_row = drain_word[127:120];
+  assign drain_data = drain_word[119:0];
+
+  // parking into entries free before this update
+  stash_free #(
+    .DEPTH (DEPTH)
+  ) u_free (
+    .valid    (entry_valid),
+    .first    (first_free),
+    .second   (second_free),
+    .one_free (one_free),
+    .two_free (two_free)
+  );
+
+  assign alloc_wr0 = first_free & {DEPTH{wr0_park}};
+  assign alloc_wr1 = (wr0_park ? second_free : first_free) & {DEPTH{wr1_park}};
+  assign alloc = alloc_wr0 | alloc_wr1;
+  assign take_wr1 = alloc_wr1 | hit_wr1;
+  assign load = alloc | hit_wr0 | hit_wr1;
+
+  // entries
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+      stash_entry u_entry (
+        .clk_slot   (clk_slot),
+        .scan_en    (scan_en),
+        .load       (load[e]),
+        .take_wr1   (take_wr1[e]),
+        .wr0_index  (wr0_index),
+        .wr0_bank   (wr0_bank),
+        .wr0_data   (wr0_data),
+        .wr0_inject (wr0_inject),
+        .wr1_index  (wr1_index),
+        .wr1_bank   (wr1_bank),
+        .wr1_data   (wr1_data),
+        .index      (entry_index[12*e+11:12*e]),
+        .bank       (entry_bank[4*e+3:4*e]),
+        .data       (entry_data[120*e+119:120*e]),
+        .inject     (entry_inject[16*e+15:16*e])
+      );
+    end
+  endgenerate
+
+  // the clear wins over this slot's parks, whose words the walker overwrites
+  always @(posedge clk_slot) begin
+    if (!rst_n || clear) begin
+      entry_valid <= {DEPTH{1'b0}};
+      free_count <= ALL_FREE;
+    end else begin
+      entry_valid <= (entry_valid & ~drain) | alloc;
+      free_count <= free_count + {4'd0, drain_valid} - {4'd0, wr0_park} - {4'd0, wr1_park};
+    end
+  end
+
+  // a write admitted by ready always finds an entry
+  always @(posedge clk_slot) begin
+    if (rst_n) begin
+      assert (one_free || !(wr0_park || wr1_park));
+      assert (two_free || !(wr0_park && wr1_park));
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+`timescale 1ns/1ps
+
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // plain overwrite on write, registered read, output held otherwise
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule

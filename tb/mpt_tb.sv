@@ -1,0 +1,2575 @@
+`timescale 1ns/1ps
+
+module mpt_tb;
+
+  localparam integer DEPTH = 16;
+  localparam integer LATENCY = 9;
+  localparam integer INIT_SLOTS = 512;
+  localparam integer RING = 16;
+  localparam integer LOG = 64;
+  localparam integer PINS = 256;
+  localparam integer ALTS = 6;
+  localparam integer MAX_ERRORS = 20;
+  localparam integer WATCHDOG_SLOTS = 9000;
+  localparam integer FAR = -100000;
+
+  // register map
+  localparam [11:0] REG_SEED = 12'd0;
+  localparam [11:0] REG_INIT = 12'd1;
+  localparam [11:0] REG_STATUS = 12'd2;
+  localparam [11:0] REG_ECC_CORR = 12'd3;
+  localparam [11:0] REG_ECC_UERR = 12'd4;
+  localparam [11:0] REG_INJECT = 12'd5;
+
+  // return expectations
+  localparam integer EXPECT_IDLE = 0;
+  localparam integer EXPECT_VALID = 1;
+  localparam integer EXPECT_EITHER = 2;
+
+  // rerr expectations
+  localparam integer FLAG_CLEAR = 0;
+  localparam integer FLAG_SET = 1;
+  localparam integer FLAG_FREE = 2;
+
+  // ports
+  reg clk_bank;
+  reg slot_phase;
+  reg rst_bank_n;
+  reg rst_slot_n;
+  reg rd0_valid;
+  reg [11:0] rd0_index;
+  reg rd0_cfg;
+  reg rd1_valid;
+  reg [11:0] rd1_index;
+  wire rd0_rvalid;
+  wire [119:0] rd0_rdata;
+  wire rd0_rerr;
+  wire rd1_rvalid;
+  wire [119:0] rd1_rdata;
+  wire rd1_rerr;
+  reg wr0_valid;
+  reg [11:0] wr0_index;
+  reg [119:0] wr0_data;
+  reg wr0_cfg;
+  reg wr1_valid;
+  reg [11:0] wr1_index;
+  reg [119:0] wr1_data;
+  wire wr0_ready;
+  wire wr1_ready;
+  reg scan_en;
+  reg test_mode;
+  reg [11:0] scan_in;
+  wire [11:0] scan_out;
+
+  mpt_top dut (
+    .clk_bank   (clk_bank),
+    .slot_phase (slot_phase),
+    .rst_bank_n (rst_bank_n),
+    .rst_slot_n (rst_slot_n),
+    .rd0_valid  (rd0_valid),
+    .rd0_index  (rd0_index),
+    .rd0_cfg    (rd0_cfg),
+    .rd1_valid  (rd1_valid),
+    .rd1_index  (rd1_index),
+    .rd0_rvalid (rd0_rvalid),
+    .rd0_rdata  (rd0_rdata),
+    .rd0_rerr   (rd0_rerr),
+    .rd1_rvalid (rd1_rvalid),
+    .rd1_rdata  (rd1_rdata),
+    .rd1_rerr   (rd1_rerr),
+    .wr0_valid  (wr0_valid),
+    .wr0_index  (wr0_index),
+    .wr0_data   (wr0_data),
+    .wr0_cfg    (wr0_cfg),
+    .wr1_valid  (wr1_valid),
+    .wr1_index  (wr1_index),
+    .wr1_data   (wr1_data),
+    .wr0_ready  (wr0_ready),
+    .wr1_ready  (wr1_ready),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run control
+  reg [8*24-1:0] test_name;
+  integer seed_arg;
+  integer errors;
+  integer slot;
+  integer edge_count;
+  reg [63:0] prng;
+  real period_ns;
+  real high_ns;
+  real phase_ns;
+  real write_offset_ns;
+  real read_offset_ns;
+  realtime measure_start_ns;
+  realtime measure_end_ns;
+
+  // reset pins are low when sampled at clk_bank edges [from, to)
+  integer bank_reset_from;
+  integer bank_reset_to;
+  integer slot_reset_from;
+  integer slot_reset_to;
+
+  // the same resets in slots: bank reset edges s and t, slot reset slots a and b
+  integer bank_s;
+  integer bank_t;
+  integer slot_a;
+  integer slot_b;
+
+  // requests staged for the next slot
+  reg req_rd_valid [0:1];
+  reg [11:0] req_rd_index [0:1];
+  reg req_rd_cfg;
+  reg req_wr_valid [0:1];
+  reg [11:0] req_wr_index [0:1];
+  reg [119:0] req_wr_data [0:1];
+  reg req_wr_cfg;
+
+  // requests driven in the current slot
+  reg cur_rd_valid [0:1];
+  reg [11:0] cur_rd_index [0:1];
+  reg cur_rd_cfg;
+  reg cur_wr_valid [0:1];
+  reg [11:0] cur_wr_index [0:1];
+  reg [119:0] cur_wr_data [0:1];
+  reg cur_wr_cfg;
+
+  // outputs sampled at the slot edge
+  reg obs_ready [0:1];
+  reg obs_rvalid [0:1];
+  reg [119:0] obs_rdata [0:1];
+  reg obs_rerr [0:1];
+  reg accepted [0:1];
+  reg expect_ready;
+
+  // table as the plain read-first rule gives it
+  reg [119:0] table_value [0:4095];
+
+  // bank words, their injection marks, and values that a write dropped by a bank reset may have left
+  reg [119:0] bank_value [0:4095];
+  reg [15:0] bank_flip [0:4095];
+  integer alt_count [0:4095];
+  reg [119:0] alt_value [0:4095][0:ALTS-1];
+  integer version [0:4095];
+
+  // stash as the allocation rules give it
+  reg st_valid [0:DEPTH-1];
+  reg [11:0] st_index [0:DEPTH-1];
+  reg [3:0] st_bank [0:DEPTH-1];
+  reg [119:0] st_data [0:DEPTH-1];
+  reg [15:0] st_inject [0:DEPTH-1];
+  integer st_age [0:DEPTH-1];
+  reg st_hit [0:DEPTH-1];
+  integer age_next;
+  integer bank_used [0:15];
+  integer lane_used [0:3];
+  reg model_synced;
+  integer quiet_run;
+  integer occupancy_max;
+
+  // per-slot history: free entries after the loop, table writes accepted
+  integer free_after [0:LOG-1];
+  integer accepted_writes [0:LOG-1];
+
+  // configuration state
+  reg [31:0] seed_staged;
+  reg [31:0] seed_active;
+  reg [15:0] inject_armed;
+  reg injection_used;
+  integer corr_lo;
+  integer corr_hi;
+  integer uerr_lo;
+  integer uerr_hi;
+  integer hist_corr_lo [0:LOG-1];
+  integer hist_corr_hi [0:LOG-1];
+  integer hist_uerr_lo [0:LOG-1];
+  integer hist_uerr_hi [0:LOG-1];
+  integer recent_corr [0:LOG-1];
+  integer recent_uerr [0:LOG-1];
+
+  // initialization
+  reg init_pending;
+  integer init_start;
+  integer init_restart;
+  integer init_done_slot;
+  integer init_count;
+
+  // return ring, indexed by the slot in which the return is seen
+  integer ret_mode [0:RING-1][0:1];
+  integer ret_from [0:RING-1][0:1];
+  reg ret_register [0:RING-1][0:1];
+  reg [11:0] ret_index [0:RING-1][0:1];
+  integer ret_version [0:RING-1][0:1];
+  integer ret_nvalues [0:RING-1][0:1];
+  reg [119:0] ret_values [0:RING-1][0:1][0:ALTS];
+  integer ret_rerr [0:RING-1][0:1];
+  reg [31:0] ret_lo [0:RING-1][0:1];
+  reg [31:0] ret_hi [0:RING-1][0:1];
+
+  // workload window
+  integer measure_reads;
+  integer measure_writes;
+  integer measure_from;
+  integer measure_to;
+
+  // statistics
+  integer stat_reads;
+  integer stat_register_reads;
+  integer stat_writes;
+  integer stat_forwarded;
+  integer stat_parked;
+  integer stat_drained;
+  integer stat_coalesced;
+  integer stat_refused;
+  integer stat_corrected;
+  integer stat_uncorrectable;
+  integer stat_ready_low;
+  integer stat_either;
+
+  // index lists for tests
+  reg [11:0] list [0:4095];
+  integer list_count;
+  reg [11:0] pool [0:63];
+  integer pool_count;
+
+  // messages
+
+  task fail;
+    input [8*96-1:0] message;
+    begin
+      errors = errors + 1;
+      if (errors <= MAX_ERRORS)
+        $display("BENCH FAIL slot %0d: %0s", slot, message);
+      if (errors == MAX_ERRORS) begin
+        $display("bench: error limit reached");
+        finish_run;
+      end
+    end
+  endtask
+
+  task finish_run;
+    begin
+      $display("bench: %0d table reads, %0d register reads, %0d refused, %0d writes", stat_reads, stat_register_reads,
+               stat_refused, stat_writes);
+      $display("bench: %0d forwarded, %0d parked, %0d coalesced, %0d drained, stash peak %0d of %0d", stat_forwarded,
+               stat_parked, stat_coalesced, stat_drained, occupancy_max, DEPTH);
+      $display("bench: %0d corrected, %0d uncorrectable, %0d slots with ready low, %0d free outcomes", stat_corrected,
+               stat_uncorrectable, stat_ready_low, stat_either);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors in %0s", errors, test_name);
+      $finish;
+    end
+  endtask
+
+  // random numbers: own xorshift, so that every simulator and start gives the same run
+
+  function [31:0] next_random;
+    input dummy;
+    begin
+      prng = prng ^ (prng << 13);
+      prng = prng ^ (prng >> 7);
+      prng = prng ^ (prng << 17);
+      next_random = prng[31:0] ^ prng[63:32];
+    end
+  endfunction
+
+  function [119:0] random_data;
+    input dummy;
+    reg [31:0] a;
+    reg [31:0] b;
+    reg [31:0] c;
+    reg [31:0] d;
+    begin
+      a = next_random(0);
+      b = next_random(0);
+      c = next_random(0);
+      d = next_random(0);
+      random_data = {a[23:0], b, c, d};
+    end
+  endfunction
+
+  function integer random_below;
+    input integer limit;
+    reg [31:0] r;
+    begin
+      r = next_random(0);
+      random_below = r % limit;
+    end
+  endfunction
+
+  // hash
+
+  function [3:0] bank_of;
+    input [11:0] index;
+    input [31:0] seed;
+    integer k;
+    begin
+      for (k = 0; k < 4; k = k + 1)
+        bank_of[k] = index[k] ^ (^(seed[8*k +: 8] & index[11:4]));
+    end
+  endfunction
+
+  function [11:0] index_at;
+    input [3:0] bank;
+    input [7:0] row;
+    input [31:0] seed;
+    integer k;
+    begin
+      index_at[11:4] = row;
+      for (k = 0; k < 4; k = k + 1)
+        index_at[k] = bank[k] ^ (^(seed[8*k +: 8] & row));
+    end
+  endfunction
+
+  // bit errors that an injection mark leaves in a codeword
+  function integer flip_errors;
+    input [15:0] inject;
+    begin
+      flip_errors = inject[14] + inject[15];
+    end
+  endfunction
+
+  // clock, slot phase and reset pins
+
+  initial begin : clock
+    period_ns = 0.833;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("bench: clk_bank period %0.3f ns", period_ns);
+    high_ns = period_ns / 2.0;
+    phase_ns = period_ns / 4.0;
+    write_offset_ns = 0.750;
+    read_offset_ns = 1.085;
+    clk_bank = 1'b0;
+    slot_phase = 1'b0;
+    rst_bank_n = 1'b0;
+    rst_slot_n = 1'b0;
+    edge_count = -1;
+    #(period_ns - high_ns);
+    forever begin
+      edge_count = edge_count + 1;
+      clk_bank = 1'b1;
+      #(phase_ns);
+      slot_phase = (edge_count % 2 == 0);
+      rst_bank_n = !(edge_count + 1 >= bank_reset_from && edge_count + 1 < bank_reset_to);
+      rst_slot_n = !(edge_count + 1 >= slot_reset_from && edge_count + 1 < slot_reset_to);
+      #(high_ns - phase_ns);
+      clk_bank = 1'b0;
+      #(period_ns - high_ns);
+    end
+  end
+
+  // reset scheduling, at least a dozen slots ahead so that reads in flight are classified
+
+  task set_bank_reset;
+    input integer from_edge;
+    input integer to_edge;
+    begin
+      bank_reset_from = from_edge;
+      bank_reset_to = to_edge;
+      bank_s = from_edge;
+      bank_t = to_edge;
+    end
+  endtask
+
+  task set_slot_reset;
+    input integer from_edge;
+    input integer to_edge;
+    begin
+      slot_reset_from = from_edge;
+      slot_reset_to = to_edge;
+      slot_a = (from_edge + 1) / 2;
+      slot_b = (to_edge + 1) / 2;
+      if (slot_b <= slot_a)
+        fail("bench: slot reset pulse misses every slot edge");
+    end
+  endtask
+
+  task schedule_bank_reset;
+    input integer delay;
+    input integer cycles;
+    input integer at_mid;
+    begin
+      set_bank_reset(2 * (slot + delay) + at_mid, 2 * (slot + delay) + at_mid + cycles);
+      $display("bench: bank reset for %0d clk_bank cycles from edge %0d (slot %0d%0s)", cycles, bank_s, bank_s / 2,
+               at_mid ? ", mid-slot edge" : "");
+    end
+  endtask
+
+  task schedule_slot_reset;
+    input integer delay;
+    input integer cycles;
+    input integer at_mid;
+    begin
+      set_slot_reset(2 * (slot + delay) + at_mid, 2 * (slot + delay) + at_mid + cycles);
+      $display("bench: slot reset for %0d clk_bank cycles from edge %0d, slots %0d to %0d", cycles, slot_reset_from,
+               slot_a, slot_b - 1);
+    end
+  endtask
+
+  // windows around a bank reset, for a request presented in slot x
+
+  function bank_in_flight;
+    input integer x;
+    begin
+      bank_in_flight = (x >= bank_s / 2 - LATENCY) && (2 * x < bank_s);
+    end
+  endfunction
+
+  function bank_free;
+    input integer x;
+    begin
+      bank_free = (2 * x >= bank_s && 2 * x <= bank_s + 2) || (x >= (bank_t + 1) / 2 && x <= (bank_t + 1) / 2 + 1);
+    end
+  endfunction
+
+  function bank_held;
+    input integer x;
+    begin
+      bank_held = (2 * x > bank_s + 2) && (2 * x < bank_t);
+    end
+  endfunction
+
+  // the loop of slot x runs at slot edge x+3 and its bank accesses follow two slots later, so the loops up to
+  // about one slot after edge s decide accesses that the reset may drop; the loops after that, until the reset
+  // ends, must not issue anything
+  function bank_loss;
+    input integer x;
+    begin
+      bank_loss = (x >= (bank_s - 11) / 2 - 1) && (x <= (bank_s - 2) / 2 + 1);
+    end
+  endfunction
+
+  function bank_quiet;
+    input integer x;
+    begin
+      bank_quiet = (x > (bank_s - 2) / 2 + 1) && (x <= (bank_t + 1) / 2 - 2);
+    end
+  endfunction
+
+  function slot_held;
+    input integer x;
+    begin
+      slot_held = (x >= slot_a) && (x < slot_b);
+    end
+  endfunction
+
+  function slot_free;
+    input integer x;
+    begin
+      slot_free = (x >= slot_a - 8) && (x < slot_a);
+    end
+  endfunction
+
+  // staging
+
+  task idle;
+    begin
+      idle_reads;
+      idle_writes;
+    end
+  endtask
+
+  task idle_reads;
+    begin
+      req_rd_valid[0] = 1'b0;
+      req_rd_valid[1] = 1'b0;
+      req_rd_cfg = 1'b0;
+    end
+  endtask
+
+  task idle_writes;
+    begin
+      req_wr_valid[0] = 1'b0;
+      req_wr_valid[1] = 1'b0;
+      req_wr_cfg = 1'b0;
+    end
+  endtask
+
+  task stage_read;
+    input integer port;
+    input [11:0] index;
+    begin
+      req_rd_valid[port] = 1'b1;
+      req_rd_index[port] = index;
+      if (port == 0)
+        req_rd_cfg = 1'b0;
+    end
+  endtask
+
+  task stage_register_read;
+    input [11:0] address;
+    begin
+      req_rd_valid[0] = 1'b1;
+      req_rd_index[0] = address;
+      req_rd_cfg = 1'b1;
+    end
+  endtask
+
+  task stage_write;
+    input integer port;
+    input [11:0] index;
+    input [119:0] data;
+    begin
+      req_wr_valid[port] = 1'b1;
+      req_wr_index[port] = index;
+      req_wr_data[port] = data;
+      if (port == 0)
+        req_wr_cfg = 1'b0;
+    end
+  endtask
+
+  task stage_register_write;
+    input [11:0] address;
+    input [31:0] value;
+    begin
+      req_wr_valid[0] = 1'b1;
+      req_wr_index[0] = address;
+      req_wr_data[0] = {88'd0, value};
+      req_wr_cfg = 1'b1;
+    end
+  endtask
+
+  // slot engine: writes at 750 ps, reads at 1,085 ps, outputs sampled at the next slot edge, then the checks.
+  // tests stage requests and wait for slot_done, so the checks exist once in the simulation model.
+
+  event slot_done;
+
+  initial begin : engine
+    @(posedge clk_bank);
+    forever begin
+      #(write_offset_ns);
+      cur_wr_valid[0] = req_wr_valid[0];
+      cur_wr_valid[1] = req_wr_valid[1];
+      cur_wr_index[0] = req_wr_index[0];
+      cur_wr_index[1] = req_wr_index[1];
+      cur_wr_data[0] = req_wr_data[0];
+      cur_wr_data[1] = req_wr_data[1];
+      cur_wr_cfg = req_wr_cfg;
+      wr0_valid = cur_wr_valid[0];
+      wr0_index = cur_wr_index[0];
+      wr0_data = cur_wr_data[0];
+      wr0_cfg = cur_wr_cfg;
+      wr1_valid = cur_wr_valid[1];
+      wr1_index = cur_wr_index[1];
+      wr1_data = cur_wr_data[1];
+      #(read_offset_ns - write_offset_ns);
+      cur_rd_valid[0] = req_rd_valid[0];
+      cur_rd_valid[1] = req_rd_valid[1];
+      cur_rd_index[0] = req_rd_index[0];
+      cur_rd_index[1] = req_rd_index[1];
+      cur_rd_cfg = req_rd_cfg;
+      rd0_valid = cur_rd_valid[0];
+      rd0_index = cur_rd_index[0];
+      rd0_cfg = cur_rd_cfg;
+      rd1_valid = cur_rd_valid[1];
+      rd1_index = cur_rd_index[1];
+      @(posedge clk_bank);
+      if (edge_count % 2 != 0 || edge_count != 2 * (slot + 1))
+        fail("bench: slot counter lost the slot edge");
+      // outputs are sampled before the clk_slot registers of this edge update
+      obs_ready[0] = wr0_ready;
+      obs_ready[1] = wr1_ready;
+      obs_rvalid[0] = rd0_rvalid;
+      obs_rvalid[1] = rd1_rvalid;
+      obs_rdata[0] = rd0_rdata;
+      obs_rdata[1] = rd1_rdata;
+      obs_rerr[0] = rd0_rerr;
+      obs_rerr[1] = rd1_rerr;
+      commit;
+      slot = slot + 1;
+      if (slot > WATCHDOG_SLOTS) begin
+        fail("watchdog: run too long");
+        finish_run;
+      end
+      -> slot_done;
+    end
+  end
+
+  task run_slot;
+    begin
+      @(slot_done);
+    end
+  endtask
+
+  task run_slots;
+    input integer count;
+    integer k;
+    begin
+      for (k = 0; k < count; k = k + 1)
+        run_slot;
+    end
+  endtask
+
+  // model helpers
+
+  function integer stash_find;
+    input [11:0] index;
+    integer k;
+    begin
+      stash_find = -1;
+      for (k = 0; k < DEPTH; k = k + 1)
+        if (st_valid[k] && st_index[k] == index)
+          stash_find = k;
+    end
+  endfunction
+
+  function integer stash_free;
+    input dummy;
+    integer k;
+    begin
+      stash_free = 0;
+      for (k = 0; k < DEPTH; k = k + 1)
+        if (!st_valid[k])
+          stash_free = stash_free + 1;
+    end
+  endfunction
+
+  task stash_clear;
+    integer k;
+    begin
+      for (k = 0; k < DEPTH; k = k + 1) begin
+        st_valid[k] = 1'b0;
+        st_hit[k] = 1'b0;
+      end
+    end
+  endtask
+
+  task table_clear;
+    integer k;
+    begin
+      for (k = 0; k < 4096; k = k + 1) begin
+        table_value[k] = 120'd0;
+        bank_value[k] = 120'd0;
+        bank_flip[k] = 16'd0;
+        alt_count[k] = 0;
+        version[k] = version[k] + 1;
+      end
+    end
+  endtask
+
+  task alt_add;
+    input [11:0] index;
+    input [119:0] value;
+    integer k;
+    reg known;
+    begin
+      known = 1'b0;
+      for (k = 0; k < alt_count[index]; k = k + 1)
+        if (alt_value[index][k] == value)
+          known = 1'b1;
+      if (!known && alt_count[index] < ALTS) begin
+        alt_value[index][alt_count[index]] = value;
+        alt_count[index] = alt_count[index] + 1;
+      end
+      else if (!known)
+        fail("bench: too many possible values after bank resets");
+      version[index] = version[index] + 1;
+    end
+  endtask
+
+  // a bank write in the model; one decided near a bank reset may be dropped
+  task bank_write;
+    input [11:0] index;
+    input [119:0] value;
+    input [15:0] inject;
+    begin
+      if (bank_loss(slot)) begin
+        if (bank_value[index] != value)
+          alt_add(index, bank_value[index]);
+        model_synced = 1'b0;
+      end
+      bank_value[index] = value;
+      bank_flip[index] = inject;
+    end
+  endtask
+
+  task counts_clear;
+    input integer which;
+    integer k;
+    integer pending;
+    begin
+      pending = 0;
+      for (k = 0; k <= LATENCY; k = k + 1)
+        pending = pending + ((which == 0) ? recent_corr[(slot - k + LOG) % LOG] : recent_uerr[(slot - k + LOG) % LOG]);
+      if (which == 0) begin
+        corr_lo = 0;
+        corr_hi = pending;
+      end
+      else begin
+        uerr_lo = 0;
+        uerr_hi = pending;
+      end
+    end
+  endtask
+
+  // a count read sees the reads presented some slots earlier, which the interface leaves open
+  function integer count_low;
+    input integer which;
+    integer k;
+    integer value;
+    begin
+      count_low = 65535;
+      for (k = 0; k <= LATENCY + 2; k = k + 1) begin
+        value = (which == 0) ? hist_corr_lo[(slot - k + LOG) % LOG] : hist_uerr_lo[(slot - k + LOG) % LOG];
+        if (value < count_low)
+          count_low = value;
+      end
+    end
+  endfunction
+
+  function integer count_high;
+    input integer which;
+    integer k;
+    integer value;
+    begin
+      count_high = 0;
+      for (k = 0; k <= LATENCY + 2; k = k + 1) begin
+        value = (which == 0) ? hist_corr_hi[(slot - k + LOG) % LOG] : hist_uerr_hi[(slot - k + LOG) % LOG];
+        if (value > count_high)
+          count_high = value;
+      end
+    end
+  endfunction
+
+  function integer saturate;
+    input integer value;
+    begin
+      saturate = (value > 65535) ? 65535 : value;
+    end
+  endfunction
+
+  // slot reset: the model takes the reset values once the last request before the reset is processed
+  task model_slot_reset;
+    integer k;
+    begin
+      table_clear;
+      stash_clear;
+      seed_staged = 32'd0;
+      seed_active = 32'd0;
+      inject_armed = 16'd0;
+      corr_lo = 0;
+      corr_hi = 0;
+      uerr_lo = 0;
+      uerr_hi = 0;
+      for (k = 0; k < LOG; k = k + 1) begin
+        hist_corr_lo[k] = 0;
+        hist_corr_hi[k] = 0;
+        hist_uerr_lo[k] = 0;
+        hist_uerr_hi[k] = 0;
+        recent_corr[k] = 0;
+        recent_uerr[k] = 0;
+      end
+      model_synced = 1'b0;
+      init_pending = 1'b1;
+      init_start = slot_a;
+      init_restart = slot_b;
+      init_count = init_count + 1;
+    end
+  endtask
+
+  // commit: checks and model update for the slot whose outputs were just sampled
+
+  task commit;
+    integer r;
+    integer w;
+    integer p;
+    integer k;
+    integer found;
+    integer oldest;
+    integer room;
+    integer flips;
+    integer table_writes;
+    reg forbidden;
+    reg free;
+    reg matched;
+    reg refused;
+    reg either;
+    reg cancel;
+    reg init_now;
+    reg table_write [0:1];
+    reg [15:0] mark [0:1];
+    reg [11:0] index;
+    reg [3:0] bank;
+    reg [1:0] slice;
+    reg [119:0] value;
+    begin
+      r = slot % RING;
+      w = (slot + LATENCY) % RING;
+
+      // outputs are judged once the power-up reset has acted
+      if (slot >= 2) begin
+        if ($isunknown({wr0_ready, wr1_ready, rd0_rvalid, rd1_rvalid}))
+          fail("unknown value on ready or rvalid after reset");
+        if ((rd0_rvalid === 1'b1 && $isunknown(rd0_rerr)) || (rd1_rvalid === 1'b1 && $isunknown(rd1_rerr)))
+          fail("unknown value on rerr of a served read");
+        if (obs_ready[0] != obs_ready[1])
+          fail("wr0_ready and wr1_ready differ");
+      end
+
+      // initialization completes in the first slot with ready high
+      if (init_pending && slot >= init_start && obs_ready[0] && !slot_held(slot) && !bank_held(slot)) begin
+        if (slot < init_restart + INIT_SLOTS)
+          fail("write ready high while an initialization runs, before a full walk could complete");
+        else if (slot > init_restart + INIT_SLOTS + 16)
+          fail("initialization took more than 528 slots");
+        $display("bench: initialization complete in slot %0d, %0d slots after its walk could start", slot,
+                 slot - init_restart);
+        init_pending = 1'b0;
+        init_done_slot = slot;
+        if (!bank_loss(slot))
+          model_synced = 1'b1;
+      end
+
+      // ready: low wherever a reset or an initialization forbids a transfer, else exactly the full rule
+      forbidden = slot_held(slot) || (init_pending && slot >= init_start) || bank_held(slot);
+      free = bank_free(slot);
+      room = free_after[(slot - 4 + LOG) % LOG] - accepted_writes[(slot - 3 + LOG) % LOG]
+             - accepted_writes[(slot - 2 + LOG) % LOG] - accepted_writes[(slot - 1 + LOG) % LOG];
+      expect_ready = !forbidden && room >= 2;
+      if (slot >= 2) begin
+        if (forbidden && obs_ready[0])
+          fail("write ready high while a reset or an initialization forbids a transfer");
+        else if (!forbidden && !free && model_synced && obs_ready[0] && room < 2)
+          fail("write ready high while the stash is full");
+        else if (!forbidden && !free && model_synced && !obs_ready[0] && room >= 2)
+          fail("write ready low while the stash is not full");
+      end
+      if (!obs_ready[0])
+        stat_ready_low = stat_ready_low + 1;
+      accepted[0] = cur_wr_valid[0] && obs_ready[0];
+      accepted[1] = cur_wr_valid[1] && obs_ready[1];
+
+      // returns seen in this slot
+      for (p = 0; p < 2; p = p + 1) begin
+        if (slot < 2) begin
+        end
+        else if (ret_mode[r][p] == EXPECT_IDLE && obs_rvalid[p]) begin
+          $display("  rd%0d: rvalid high for slot %0d", p, slot - LATENCY);
+          fail("rvalid high for a read that was not presented or must be refused");
+        end
+        else if (ret_mode[r][p] == EXPECT_VALID && !obs_rvalid[p]) begin
+          $display("  rd%0d: read of %0d presented in slot %0d", p, ret_index[r][p], ret_from[r][p]);
+          fail("rvalid low for a read that must be served");
+        end
+        else if (ret_mode[r][p] != EXPECT_IDLE && obs_rvalid[p] && ret_register[r][p]) begin
+          if (obs_rdata[p][119:32] != 88'd0 || obs_rdata[p][31:0] < ret_lo[r][p] || obs_rdata[p][31:0] > ret_hi[r][p]) begin
+            $display("  register %0d read in slot %0d: seen %h, expected %h to %h", ret_index[r][p], ret_from[r][p],
+                     obs_rdata[p][31:0], ret_lo[r][p], ret_hi[r][p]);
+            fail("wrong register read data");
+          end
+          if (obs_rerr[p])
+            fail("rerr set on a register read");
+        end
+        else if (ret_mode[r][p] != EXPECT_IDLE && obs_rvalid[p]) begin
+          if (ret_rerr[r][p] == FLAG_CLEAR && obs_rerr[p]) begin
+            $display("  rd%0d of index %0d presented in slot %0d", p, ret_index[r][p], ret_from[r][p]);
+            fail("rerr set where the word has no uncorrectable error");
+          end
+          if (ret_rerr[r][p] == FLAG_SET && !obs_rerr[p]) begin
+            $display("  rd%0d of index %0d presented in slot %0d", p, ret_index[r][p], ret_from[r][p]);
+            fail("rerr clear for a word with an uncorrectable error");
+          end
+          matched = (ret_rerr[r][p] != FLAG_CLEAR && obs_rerr[p]);
+          for (k = 0; k < ret_nvalues[r][p]; k = k + 1)
+            if (obs_rdata[p] == ret_values[r][p][k])
+              matched = 1'b1;
+          if (!matched) begin
+            $display("  rd%0d of index %0d presented in slot %0d: seen     %h", p, ret_index[r][p], ret_from[r][p],
+                     obs_rdata[p]);
+            for (k = 0; k < ret_nvalues[r][p]; k = k + 1)
+              $display("  expected %h", ret_values[r][p][k]);
+            fail("wrong read data");
+          end
+          // the first read after a bank reset settles which value the index kept
+          else if (ret_nvalues[r][p] > 1 && version[ret_index[r][p]] == ret_version[r][p] && !obs_rerr[p]) begin
+            index = ret_index[r][p];
+            alt_count[index] = 0;
+            version[index] = version[index] + 1;
+            found = stash_find(index);
+            if (found >= 0 && st_data[found] != obs_rdata[p])
+              st_valid[found] = 1'b0;
+            if (found < 0 || st_data[found] != obs_rdata[p])
+              bank_value[index] = obs_rdata[p];
+            table_value[index] = obs_rdata[p];
+          end
+        end
+        if (ret_mode[r][p] == EXPECT_EITHER)
+          stat_either = stat_either + 1;
+        if (obs_rvalid[p] && !ret_register[r][p] && ret_from[r][p] >= measure_from && ret_from[r][p] < measure_to)
+          measure_reads = measure_reads + 1;
+        ret_mode[r][p] = EXPECT_IDLE;
+      end
+
+      // bank-access map of this slot's loop
+      for (k = 0; k < 16; k = k + 1)
+        bank_used[k] = 0;
+      for (k = 0; k < 4; k = k + 1)
+        lane_used[k] = 0;
+      for (k = 0; k < DEPTH; k = k + 1)
+        st_hit[k] = 1'b0;
+      recent_corr[slot % LOG] = 0;
+      recent_uerr[slot % LOG] = 0;
+
+      // reads of this slot
+      for (p = 0; p < 2; p = p + 1) begin
+        ret_mode[w][p] = EXPECT_IDLE;
+        ret_register[w][p] = 1'b0;
+        ret_from[w][p] = slot;
+        ret_index[w][p] = cur_rd_index[p];
+        ret_nvalues[w][p] = 0;
+        ret_rerr[w][p] = FLAG_CLEAR;
+        ret_version[w][p] = 0;
+        ret_lo[w][p] = 32'd0;
+        ret_hi[w][p] = 32'd0;
+        if (cur_rd_valid[p] && p == 0 && cur_rd_cfg) begin
+          ret_register[w][p] = 1'b1;
+          stat_register_reads = stat_register_reads + 1;
+          if (slot_held(slot))
+            ret_mode[w][p] = EXPECT_IDLE;
+          else if (slot_free(slot))
+            ret_mode[w][p] = EXPECT_EITHER;
+          else
+            ret_mode[w][p] = EXPECT_VALID;
+          case (cur_rd_index[p])
+            REG_SEED: begin
+              ret_lo[w][p] = seed_staged;
+              ret_hi[w][p] = seed_staged;
+            end
+            REG_STATUS: begin
+              ret_lo[w][p] = {31'd0, init_pending};
+              ret_hi[w][p] = {31'd0, init_pending};
+            end
+            REG_ECC_CORR: begin
+              ret_lo[w][p] = count_low(0);
+              ret_hi[w][p] = count_high(0);
+            end
+            REG_ECC_UERR: begin
+              ret_lo[w][p] = count_low(1);
+              ret_hi[w][p] = count_high(1);
+            end
+            REG_INJECT: begin
+              ret_lo[w][p] = {16'd0, inject_armed};
+              ret_hi[w][p] = {16'd0, inject_armed};
+            end
+            default: begin
+            end
+          endcase
+        end
+        else if (cur_rd_valid[p]) begin
+          index = cur_rd_index[p];
+          bank = bank_of(index, seed_active);
+          refused = slot_held(slot) || (init_pending && slot >= init_start) || bank_held(slot);
+          either = slot_free(slot) || bank_in_flight(slot) || bank_free(slot);
+          if (refused)
+            ret_mode[w][p] = EXPECT_IDLE;
+          else if (either)
+            ret_mode[w][p] = EXPECT_EITHER;
+          else
+            ret_mode[w][p] = EXPECT_VALID;
+          found = stash_find(index);
+          if (found >= 0)
+            value = st_data[found];
+          else
+            value = bank_value[index];
+          ret_values[w][p][0] = value;
+          ret_nvalues[w][p] = 1;
+          for (k = 0; k < alt_count[index]; k = k + 1) begin
+            ret_values[w][p][ret_nvalues[w][p]] = alt_value[index][k];
+            ret_nvalues[w][p] = ret_nvalues[w][p] + 1;
+          end
+          ret_version[w][p] = version[index];
+          if (alt_count[index] == 0 && value != table_value[index]) begin
+            $display("  index %0d: stash or bank %h, read-first rule %h", index, value, table_value[index]);
+            fail("bench: stash model and read-first rule disagree");
+          end
+
+          // flags: a forwarded read carries the stash's, a bank read those of its word
+          flips = (found >= 0) ? 0 : flip_errors(bank_flip[index]);
+          if (found >= 0 && (model_synced || !injection_used))
+            ret_rerr[w][p] = FLAG_CLEAR;
+          else if (alt_count[index] > 0 || !model_synced)
+            ret_rerr[w][p] = injection_used ? FLAG_FREE : FLAG_CLEAR;
+          else
+            ret_rerr[w][p] = (flips == 2) ? FLAG_SET : FLAG_CLEAR;
+          if (!refused) begin
+            stat_reads = stat_reads + 1;
+            if (found >= 0)
+              stat_forwarded = stat_forwarded + 1;
+            if (flips == 1) begin
+              stat_corrected = stat_corrected + 1;
+              recent_corr[slot % LOG] = recent_corr[slot % LOG] + 1;
+              corr_hi = saturate(corr_hi + 1);
+              if (!either && ret_rerr[w][p] != FLAG_FREE)
+                corr_lo = saturate(corr_lo + 1);
+            end
+            if (flips == 2) begin
+              stat_uncorrectable = stat_uncorrectable + 1;
+              recent_uerr[slot % LOG] = recent_uerr[slot % LOG] + 1;
+              uerr_hi = saturate(uerr_hi + 1);
+              if (!either && ret_rerr[w][p] != FLAG_FREE)
+                uerr_lo = saturate(uerr_lo + 1);
+            end
+            // every served read claims its bank first, A then B
+            if (bank_used[bank] < 2)
+              bank_used[bank] = bank_used[bank] + 1;
+          end
+          else
+            stat_refused = stat_refused + 1;
+        end
+      end
+
+      // writes of this slot: register writes, then table writes in port order
+      init_now = 1'b0;
+      table_write[0] = accepted[0] && !cur_wr_cfg;
+      table_write[1] = accepted[1];
+      cancel = table_write[0] && table_write[1] && cur_wr_index[0] == cur_wr_index[1];
+      table_writes = table_write[0] + table_write[1];
+      mark[0] = 16'd0;
+      mark[1] = 16'd0;
+      if (table_write[0]) begin
+        mark[0] = inject_armed;
+        inject_armed = 16'd0;
+        if (mark[0][15:14] != 2'b00)
+          injection_used = 1'b1;
+      end
+      if (accepted[0] && cur_wr_cfg) begin
+        case (cur_wr_index[0])
+          REG_SEED:
+            seed_staged = cur_wr_data[0][31:0];
+          REG_INIT:
+            init_now = 1'b1;
+          REG_ECC_CORR:
+            counts_clear(0);
+          REG_ECC_UERR:
+            counts_clear(1);
+          REG_INJECT: begin
+            inject_armed = cur_wr_data[0][15:0];
+            if (inject_armed[15] && inject_armed[14] && inject_armed[13:7] == inject_armed[6:0])
+              fail("bench: injection with both flips at one position");
+          end
+          default: begin
+          end
+        endcase
+      end
+      hist_corr_lo[slot % LOG] = corr_lo;
+      hist_corr_hi[slot % LOG] = corr_hi;
+      hist_uerr_lo[slot % LOG] = uerr_lo;
+      hist_uerr_hi[slot % LOG] = uerr_hi;
+      for (p = 0; p < 2; p = p + 1)
+        if (accepted[p] && slot >= measure_from && slot < measure_to)
+          measure_writes = measure_writes + 1;
+
+      // stash loop: update an entry, take a bank access and a lane, or park
+      for (p = 0; p < 2; p = p + 1) begin
+        if (table_write[p] && !(p == 0 && cancel)) begin
+          stat_writes = stat_writes + 1;
+          index = cur_wr_index[p];
+          table_value[index] = cur_wr_data[p];
+          alt_count[index] = 0;
+          version[index] = version[index] + 1;
+          bank = bank_of(index, seed_active);
+          slice = bank[3:2];
+          found = stash_find(index);
+          if (found >= 0) begin
+            st_data[found] = cur_wr_data[p];
+            st_inject[found] = mark[p];
+            st_hit[found] = 1'b1;
+            stat_coalesced = stat_coalesced + 1;
+          end
+          else if (bank_used[bank] < 2 && lane_used[slice] < 2 && !bank_quiet(slot)) begin
+            bank_used[bank] = bank_used[bank] + 1;
+            lane_used[slice] = lane_used[slice] + 1;
+            bank_write(index, cur_wr_data[p], mark[p]);
+          end
+          else begin
+            found = -1;
+            for (k = DEPTH - 1; k >= 0; k = k - 1)
+              if (!st_valid[k])
+                found = k;
+            if (found < 0) begin
+              fail("a write parks with the stash full, so an accepted write is lost");
+              table_value[index] = bank_value[index];
+            end
+            else begin
+              st_valid[found] = 1'b1;
+              st_index[found] = index;
+              st_bank[found] = bank;
+              st_data[found] = cur_wr_data[p];
+              st_inject[found] = mark[p];
+              st_age[found] = age_next;
+              st_hit[found] = 1'b1;
+              age_next = age_next + 1;
+              stat_parked = stat_parked + 1;
+            end
+          end
+        end
+      end
+      accepted_writes[slot % LOG] = table_writes;
+
+      // one drain: the oldest entry not updated in this slot whose bank and slice have room
+      oldest = -1;
+      for (k = 0; k < DEPTH; k = k + 1)
+        if (st_valid[k] && !st_hit[k] && bank_used[st_bank[k]] < 2 && lane_used[st_bank[k][3:2]] < 2)
+          if (oldest < 0 || st_age[k] < st_age[oldest])
+            oldest = k;
+      if (oldest >= 0 && !bank_quiet(slot)) begin
+        bank_used[st_bank[oldest]] = bank_used[st_bank[oldest]] + 1;
+        lane_used[st_bank[oldest][3:2]] = lane_used[st_bank[oldest][3:2]] + 1;
+        bank_write(st_index[oldest], st_data[oldest], st_inject[oldest]);
+        st_valid[oldest] = 1'b0;
+        stat_drained = stat_drained + 1;
+      end
+
+      if (DEPTH - stash_free(0) > occupancy_max)
+        occupancy_max = DEPTH - stash_free(0);
+
+      // an initialization command overwrites every earlier write and clears the stash
+      if (init_now) begin
+        table_clear;
+        stash_clear;
+        seed_active = seed_staged;
+        init_pending = 1'b1;
+        init_start = slot + 1;
+        init_restart = slot + 1;
+        init_count = init_count + 1;
+        model_synced = 1'b0;
+        $display("bench: initialization command in slot %0d, seed %h", slot, seed_active);
+      end
+      if (slot + 1 == slot_a)
+        model_slot_reset;
+      if (init_pending && slot >= bank_s / 2 && slot <= (bank_t + 1) / 2 && init_restart < (bank_t + 1) / 2)
+        init_restart = (bank_t + 1) / 2;
+      free_after[slot % LOG] = stash_free(0);
+
+      // after a bank reset the model resynchronizes once both stashes must be empty
+      if (!cur_rd_valid[0] && !cur_rd_valid[1] && !accepted[0] && !accepted[1] && !bank_loss(slot) && !bank_quiet(slot))
+        quiet_run = quiet_run + 1;
+      else
+        quiet_run = 0;
+      if (!model_synced && !init_pending && quiet_run > DEPTH + 4 && stash_free(0) == DEPTH)
+        model_synced = 1'b1;
+    end
+  endtask
+
+  // test helpers
+
+  task power_up;
+    begin
+      idle;
+      wait_ready(INIT_SLOTS + 64);
+    end
+  endtask
+
+  task wait_ready;
+    input integer limit;
+    integer k;
+    begin
+      k = 0;
+      run_slot;
+      while (!obs_ready[0] && k < limit) begin
+        run_slot;
+        k = k + 1;
+      end
+      if (!obs_ready[0]) begin
+        fail("ready did not rise");
+        finish_run;
+      end
+    end
+  endtask
+
+  // drop accepted writes from the staging, keep the others
+  task retire_writes;
+    begin
+      if (accepted[0]) begin
+        req_wr_valid[0] = 1'b0;
+        req_wr_cfg = 1'b0;
+      end
+      if (accepted[1])
+        req_wr_valid[1] = 1'b0;
+    end
+  endtask
+
+  // present a staged pair of writes until both are accepted
+  task run_until_accepted;
+    input integer limit;
+    integer k;
+    begin
+      k = 0;
+      while ((req_wr_valid[0] || req_wr_valid[1]) && k < limit) begin
+        run_slot;
+        idle_reads;
+        retire_writes;
+        k = k + 1;
+      end
+      if (req_wr_valid[0] || req_wr_valid[1])
+        fail("a write was not accepted in time");
+      idle_writes;
+    end
+  endtask
+
+  task list_add;
+    input [11:0] index;
+    begin
+      if (list_count < 4096) begin
+        list[list_count] = index;
+        list_count = list_count + 1;
+      end
+    end
+  endtask
+
+  // read every index of the list, two per slot, and wait for the returns
+  task read_list;
+    integer k;
+    begin
+      idle;
+      for (k = 0; k < list_count; k = k + 2) begin
+        stage_read(0, list[k]);
+        stage_read(1, list[(k + 1 < list_count) ? k + 1 : k]);
+        run_slot;
+      end
+      idle;
+      run_slots(LATENCY + 1);
+    end
+  endtask
+
+  task read_all;
+    integer k;
+    begin
+      idle;
+      for (k = 0; k < 4096; k = k + 2) begin
+        stage_read(0, k);
+        stage_read(1, k + 1);
+        run_slot;
+      end
+      idle;
+      run_slots(LATENCY + 1);
+    end
+  endtask
+
+  task read_registers;
+    integer k;
+    begin
+      idle;
+      for (k = 0; k < 6; k = k + 1) begin
+        stage_register_read(k);
+        run_slot;
+      end
+      idle;
+      run_slots(LATENCY + 1);
+    end
+  endtask
+
+  // one write with an injection mark: arm, then write on port 0
+  task write_injected;
+    input [11:0] index;
+    input [119:0] data;
+    input [15:0] inject;
+    begin
+      idle_writes;
+      stage_register_write(REG_INJECT, {16'd0, inject});
+      run_until_accepted(64);
+      stage_write(0, index, data);
+      run_until_accepted(64);
+    end
+  endtask
+
+  function [15:0] single_flip;
+    input integer position;
+    begin
+      single_flip = {2'b01, 7'd0, position[6:0]};
+    end
+  endfunction
+
+  function [15:0] double_flip;
+    input integer position_a;
+    input integer position_b;
+    begin
+      double_flip = {2'b11, position_b[6:0], position_a[6:0]};
+    end
+  endfunction
+
+  // random traffic on the pool: new writes replace accepted ones, refused ones are held
+  task pool_traffic;
+    input integer slots;
+    input integer hot;
+    integer k;
+    integer p;
+    begin
+      for (k = 0; k < slots; k = k + 1) begin
+        for (p = 0; p < 2; p = p + 1) begin
+          if (!req_wr_valid[p] || accepted[p] || (p == 0 && req_wr_cfg))
+            stage_write(p, pool[random_below(pool_count)], random_data(0));
+          if (hot >= 0 && random_below(3) != 0)
+            stage_read(p, index_at(hot, random_below(256), seed_active));
+          else
+            stage_read(p, pool[random_below(pool_count)]);
+        end
+        run_slot;
+      end
+    end
+  endtask
+
+  task quiet;
+    input integer slots;
+    begin
+      idle;
+      run_slots(slots);
+    end
+  endtask
+
+  // tests
+
+  // sustained uniform traffic, two reads and two writes in every slot
+  task test_workload;
+    integer k;
+    integer p;
+    integer window;
+    real figure;
+    begin
+      power_up;
+      window = 2000;
+      measure_from = slot + 32;
+      measure_to = measure_from + window;
+      for (k = 0; k < window + 32; k = k + 1) begin
+        for (p = 0; p < 2; p = p + 1) begin
+          if (!req_wr_valid[p] || accepted[p])
+            stage_write(p, random_below(4096), random_data(0));
+          stage_read(p, random_below(4096));
+        end
+        if (slot == measure_from)
+          measure_start_ns = $realtime;
+        run_slot;
+      end
+      measure_end_ns = $realtime;
+      quiet(LATENCY + 2);
+      figure = (measure_reads + measure_writes) * 1.0 / window;
+      $display("bench: %0d reads and %0d writes in %0d slots", measure_reads, measure_writes, window);
+      $display("FIGURE accesses_per_slot %0.4f", figure);
+      $display("FIGURE workload_start_ns %0.3f", measure_start_ns);
+      $display("FIGURE workload_end_ns %0.3f", measure_end_ns);
+      if (figure < 4.0)
+        fail("workload accepted fewer than four accesses per slot");
+    end
+  endtask
+
+  // reads and writes all on one bank: nothing can drain, so the stash fills
+  task hot_fill;
+    input [3:0] bank;
+    input integer slots;
+    input integer first_row;
+    integer k;
+    integer row;
+    begin
+      row = first_row;
+      for (k = 0; k < slots; k = k + 1) begin
+        stage_read(0, index_at(bank, (2 * k) % 32, seed_active));
+        stage_read(1, index_at(bank, (2 * k + 1) % 32, seed_active));
+        if (!req_wr_valid[0] || accepted[0]) begin
+          stage_write(0, index_at(bank, row, seed_active), random_data(0));
+          list_add(index_at(bank, row, seed_active));
+          row = row + 1;
+        end
+        if (!req_wr_valid[1] || accepted[1]) begin
+          stage_write(1, index_at(bank, row, seed_active), random_data(0));
+          list_add(index_at(bank, row, seed_active));
+          row = row + 1;
+        end
+        run_slot;
+      end
+    end
+  endtask
+
+  task test_hotbank;
+    integer k;
+    integer first;
+    reg [11:0] marked;
+    begin
+      power_up;
+
+      // fill: exactly the stash depth is accepted, and no park finds it full
+      list_count = 0;
+      occupancy_max = 0;
+      hot_fill(5, 40, 64);
+      if (occupancy_max != DEPTH)
+        fail("hot bank did not fill the stash to its depth");
+      first = stat_writes;
+
+      // reads move away: one drain per slot, ready recovers, writes continue on the hot bank
+      for (k = 0; k < 40; k = k + 1) begin
+        stage_read(0, index_at(9, k, seed_active));
+        stage_read(1, index_at(10, k, seed_active));
+        if (!req_wr_valid[0] || accepted[0]) begin
+          stage_write(0, index_at(5, 128 + k, seed_active), random_data(0));
+          list_add(index_at(5, 128 + k, seed_active));
+        end
+        if (!req_wr_valid[1] || accepted[1]) begin
+          stage_write(1, index_at(5, 192 + k, seed_active), random_data(0));
+          list_add(index_at(5, 192 + k, seed_active));
+        end
+        run_slot;
+      end
+      idle_writes;
+      quiet(24);
+      read_list;
+
+      // lanes: bank 4 entries wait while both new writes of every slot take slice 1's lanes
+      list_count = 0;
+      marked = index_at(4, 100, seed_active);
+      idle;
+      stage_register_write(REG_INJECT, {16'd0, double_flip(7, 90)});
+      stage_read(0, index_at(4, 0, seed_active));
+      stage_read(1, index_at(4, 1, seed_active));
+      run_until_accepted(16);
+      for (k = 0; k < 4; k = k + 1) begin
+        stage_read(0, index_at(4, 2 * k, seed_active));
+        stage_read(1, index_at(4, 2 * k + 1, seed_active));
+        stage_write(0, index_at(4, 100 + 2 * k, seed_active), random_data(0));
+        stage_write(1, index_at(4, 101 + 2 * k, seed_active), random_data(0));
+        list_add(index_at(4, 100 + 2 * k, seed_active));
+        list_add(index_at(4, 101 + 2 * k, seed_active));
+        run_slot;
+        if (!accepted[0] || !accepted[1])
+          fail("hot bank 4 writes were not accepted");
+      end
+      for (k = 0; k < 20; k = k + 1) begin
+        stage_read(0, marked);
+        stage_read(1, index_at(12, k, seed_active));
+        stage_write(0, index_at(6, 20 + k, seed_active), random_data(0));
+        stage_write(1, index_at(7, 20 + k, seed_active), random_data(0));
+        list_add(index_at(6, 20 + k, seed_active));
+        list_add(index_at(7, 20 + k, seed_active));
+        run_slot;
+      end
+      quiet(24);
+      read_list;
+
+      // another seed: the hot bank is found through the new hash
+      stage_register_write(REG_SEED, 32'h5a3c_96e1);
+      run_until_accepted(16);
+      stage_register_write(REG_INIT, 32'd1);
+      run_until_accepted(16);
+      wait_ready(INIT_SLOTS + 64);
+      list_count = 0;
+      occupancy_max = 0;
+      hot_fill(11, 30, 40);
+      if (occupancy_max != DEPTH)
+        fail("hot bank under the new seed did not fill the stash to its depth");
+      idle_writes;
+      quiet(24);
+      read_list;
+    end
+  endtask
+
+  // requests that meet on one index
+  task test_collide;
+    integer k;
+    integer n;
+    integer p;
+    reg [11:0] x;
+    reg [11:0] y;
+    reg [3:0] bank;
+    begin
+      power_up;
+      list_count = 0;
+
+      // all four ports on one index: both writes park, port 0 is superseded
+      for (n = 0; n < 8; n = n + 1) begin
+        x = random_below(4096);
+        list_add(x);
+        stage_read(0, x);
+        stage_read(1, x);
+        stage_write(0, x, random_data(0));
+        stage_write(1, x, random_data(0));
+        run_slot;
+        if (!accepted[0] || !accepted[1])
+          fail("writes not accepted with an empty stash");
+        idle_writes;
+        run_slot;
+        idle;
+        run_slot;
+        stage_read(0, x);
+        stage_read(1, x);
+        run_slot;
+        idle;
+        run_slots(3);
+      end
+      run_slots(LATENCY);
+
+      // the same on one bank in every slot: one entry per slot, so ready falls exactly when the rule says
+      bank = random_below(16);
+      for (n = 0; n < 24; n = n + 1) begin
+        x = index_at(bank, 16 + n, seed_active);
+        stage_read(0, x);
+        stage_read(1, x);
+        stage_write(0, x, random_data(0));
+        stage_write(1, x, random_data(0));
+        run_slot;
+        if (accepted[1])
+          list_add(x);
+      end
+      idle;
+      run_slots(2 * DEPTH);
+
+      // register write and table write with equal index values
+      stage_register_write(REG_SEED, 32'h0000_0123);
+      stage_write(1, 12'd0, random_data(0));
+      stage_register_read(REG_SEED);
+      stage_read(1, 12'd0);
+      run_slot;
+      idle;
+      stage_register_read(REG_SEED);
+      stage_read(1, 12'd0);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 1);
+
+      // adjacent slots on one index, each way round
+      for (n = 0; n < 16; n = n + 1) begin
+        x = random_below(4096);
+        y = random_below(4096);
+        stage_write(n % 2, x, random_data(0));
+        stage_read(1 - n % 2, x);
+        run_slot;
+        idle;
+        stage_read(n % 2, x);
+        stage_write(1 - n % 2, x, random_data(0));
+        stage_write(n % 2, y, random_data(0));
+        run_slot;
+        idle;
+        stage_read(0, x);
+        stage_read(1, y);
+        run_slot;
+        idle;
+      end
+      run_slots(LATENCY + 1);
+
+      // writes of one index in consecutive slots while its bank is busy: park, then update
+      for (n = 0; n < 6; n = n + 1) begin
+        bank = random_below(16);
+        x = index_at(bank, 50 + n, seed_active);
+        for (k = 0; k < 4; k = k + 1) begin
+          stage_read(0, index_at(bank, k, seed_active));
+          stage_read(1, (k == 3) ? x : index_at(bank, k + 8, seed_active));
+          stage_write(k % 2, x, random_data(0));
+          run_slot;
+          idle_writes;
+        end
+        // its bank frees: the entry drains, and a write of the index follows right after
+        idle;
+        run_slot;
+        stage_write(1, x, random_data(0));
+        stage_read(0, x);
+        run_slot;
+        idle;
+        stage_read(0, x);
+        stage_read(1, x);
+        run_slot;
+        idle;
+        run_slots(4);
+      end
+      run_slots(LATENCY + 1);
+
+      // dense random collisions on six indices of two banks
+      for (k = 0; k < 6; k = k + 1)
+        pool[k] = index_at((k < 3) ? 2 : 3, k, seed_active);
+      pool_count = 6;
+      for (k = 0; k < 400; k = k + 1) begin
+        for (p = 0; p < 2; p = p + 1) begin
+          if (random_below(10) < 8)
+            stage_read(p, pool[random_below(6)]);
+          else
+            req_rd_valid[p] = 1'b0;
+          if (!req_wr_valid[p] || accepted[p]) begin
+            if (random_below(10) < 7)
+              stage_write(p, pool[random_below(6)], random_data(0));
+            else
+              req_wr_valid[p] = 1'b0;
+          end
+        end
+        run_slot;
+      end
+      idle;
+      run_slots(24);
+      for (k = 0; k < 6; k = k + 1)
+        list_add(pool[k]);
+      read_list;
+    end
+  endtask
+
+  // forwarding, updates of parked entries, and the drain order, made visible through injected double errors
+  task test_forward;
+    integer k;
+    integer p;
+    reg [3:0] hot;
+    reg [11:0] entry [0:3];
+    begin
+      power_up;
+      hot = 3;
+      for (k = 0; k < 4; k = k + 1)
+        entry[k] = index_at(hot, 40 + k, seed_active);
+
+      // park four entries, ages entry 0 (marked), 1, 2 (marked), 3
+      idle;
+      stage_read(0, index_at(hot, 0, seed_active));
+      stage_read(1, index_at(hot, 1, seed_active));
+      stage_register_write(REG_INJECT, {16'd0, double_flip(5, 66)});
+      run_slot;
+      stage_write(0, entry[0], random_data(0));
+      stage_write(1, entry[1], random_data(0));
+      run_slot;
+      idle_writes;
+      stage_register_write(REG_INJECT, {16'd0, double_flip(119, 0)});
+      run_slot;
+      stage_write(0, entry[2], random_data(0));
+      stage_write(1, entry[3], random_data(0));
+      run_slot;
+      idle_writes;
+
+      // reads while parked are forwarded, also in the slot after parking
+      stage_read(0, entry[0]);
+      stage_read(1, entry[1]);
+      run_slot;
+      stage_read(0, entry[2]);
+      stage_read(1, entry[3]);
+      run_slot;
+
+      // updates of parked entries, read in the same slot (old) and the next (new)
+      stage_write(0, entry[1], random_data(0));
+      stage_write(1, entry[3], random_data(0));
+      stage_read(0, entry[1]);
+      stage_read(1, entry[3]);
+      run_slot;
+      idle_writes;
+      run_slot;
+
+      // one slot with the bank free: the oldest entry drains with its flips
+      idle;
+      stage_read(0, index_at(hot ^ 4'd8, 0, seed_active));
+      run_slot;
+      stage_read(0, entry[0]);
+      stage_read(1, entry[1]);
+      run_slot;
+
+      // the bank frees while the oldest entry is updated: the next oldest drains instead
+      idle;
+      stage_write(0, entry[1], random_data(0));
+      run_slot;
+      idle;
+      stage_read(0, entry[2]);
+      stage_read(1, entry[1]);
+      run_slot;
+      stage_read(0, entry[3]);
+      stage_read(1, entry[0]);
+      run_slot;
+
+      // the rest drains
+      quiet(8);
+      for (k = 0; k < 4; k = k + 1) begin
+        stage_read(0, entry[k]);
+        stage_read(1, entry[3 - k]);
+        run_slot;
+      end
+      idle;
+      run_slots(LATENCY + 2);
+      stage_register_read(REG_ECC_UERR);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 1);
+
+      // random forwarding on eight indices of one bank, with the bank often busy
+      for (k = 0; k < 8; k = k + 1)
+        pool[k] = index_at(hot, 60 + k, seed_active);
+      pool_count = 8;
+      for (k = 0; k < 300; k = k + 1) begin
+        for (p = 0; p < 2; p = p + 1) begin
+          if (!req_wr_valid[p] || accepted[p]) begin
+            if (random_below(4) != 0)
+              stage_write(p, pool[random_below(8)], random_data(0));
+            else
+              req_wr_valid[p] = 1'b0;
+          end
+          if (random_below(4) != 0)
+            stage_read(p, pool[random_below(8)]);
+          else
+            stage_read(p, index_at(hot, random_below(256), seed_active));
+        end
+        run_slot;
+      end
+      idle;
+      run_slots(24);
+      list_count = 0;
+      for (k = 0; k < 8; k = k + 1)
+        list_add(pool[k]);
+      read_list;
+    end
+  endtask
+
+  // reseed under load with entries parked, then every entry reads zero
+  task test_init;
+    integer k;
+    integer p;
+    begin
+      power_up;
+
+      // scattered contents
+      for (k = 0; k < 256; k = k + 1) begin
+        stage_write(0, random_below(4096), random_data(0));
+        stage_write(1, random_below(4096), random_data(0));
+        stage_read(0, random_below(4096));
+        stage_read(1, random_below(4096));
+        run_slot;
+        retire_writes;
+      end
+      idle;
+      stage_register_write(REG_SEED, 32'h3c5a_a5c3);
+      run_until_accepted(32);
+
+      // twelve entries parked on a busy bank
+      list_count = 0;
+      hot_fill(6, 6, 80);
+      if (DEPTH - stash_free(0) < 8)
+        fail("bench: too few entries parked before the initialization");
+
+      // the command with both write valids high, and held high while it runs
+      idle_writes;
+      stage_register_write(REG_INIT, 32'd0);
+      stage_write(1, index_at(6, 120, seed_active), random_data(0));
+      run_slot;
+      if (!accepted[0] || !accepted[1])
+        fail("initialization command not accepted");
+      for (k = 0; k < 20; k = k + 1) begin
+        stage_write(0, random_below(4096), random_data(0));
+        stage_write(1, random_below(4096), random_data(0));
+        stage_read(0, index_at(6, k, seed_staged));
+        stage_read(1, random_below(4096));
+        run_slot;
+      end
+      wait_ready(INIT_SLOTS + 64);
+      idle;
+      run_slot;
+
+      // every entry: zero, except the two writes accepted as ready rose
+      read_all;
+
+      // traffic under the new seed, a hot bank found through it
+      list_count = 0;
+      occupancy_max = 0;
+      hot_fill(13, 20, 30);
+      if (occupancy_max != DEPTH)
+        fail("hot bank under the new seed did not fill the stash");
+      idle_writes;
+      quiet(24);
+      read_list;
+      for (k = 0; k < 200; k = k + 1) begin
+        for (p = 0; p < 2; p = p + 1) begin
+          if (!req_wr_valid[p] || accepted[p])
+            stage_write(p, random_below(4096), random_data(0));
+          stage_read(p, random_below(4096));
+        end
+        run_slot;
+      end
+      quiet(LATENCY + 2);
+    end
+  endtask
+
+  // injection, correction, detection and counts
+  task test_ecc;
+    integer k;
+    reg [11:0] x;
+    reg [11:0] y;
+    reg [11:0] z;
+    reg [3:0] bank;
+    begin
+      power_up;
+      read_registers;
+
+      // single flips at data and check-bit positions: corrected and counted
+      for (k = 0; k < 6; k = k + 1) begin
+        x = random_below(4096);
+        write_injected(x, random_data(0), single_flip((k < 3) ? random_below(120) : 120 + random_below(8)));
+        stage_register_read(REG_INJECT);
+        run_slot;
+        idle;
+        run_slots(2);
+        stage_read(0, x);
+        stage_read(1, x);
+        run_slot;
+        idle;
+        run_slots(LATENCY + 3);
+        stage_register_read(REG_ECC_CORR);
+        run_slot;
+        idle;
+      end
+
+      // double flips: rerr and the uncorrectable count, from both ports in one slot
+      for (k = 0; k < 4; k = k + 1) begin
+        x = random_below(4096);
+        write_injected(x, random_data(0), double_flip(random_below(60), 60 + random_below(68)));
+        idle;
+        run_slots(2);
+        stage_read(0, x);
+        stage_read(1, x);
+        run_slot;
+        idle;
+        run_slots(LATENCY + 3);
+        stage_register_read(REG_ECC_UERR);
+        run_slot;
+        idle;
+      end
+      run_slots(LATENCY + 1);
+
+      // counts clear on any write
+      stage_register_write(REG_ECC_CORR, 32'hffff_ffff);
+      run_until_accepted(16);
+      stage_register_write(REG_ECC_UERR, 32'd7);
+      run_until_accepted(16);
+      read_registers;
+
+      // a marked write that parks keeps its mark until it drains
+      bank = 9;
+      y = index_at(bank, 77, seed_active);
+      stage_read(0, index_at(bank, 0, seed_active));
+      stage_read(1, index_at(bank, 1, seed_active));
+      stage_register_write(REG_INJECT, {16'd0, single_flip(33)});
+      run_until_accepted(16);
+      stage_read(0, index_at(bank, 2, seed_active));
+      stage_read(1, index_at(bank, 3, seed_active));
+      stage_write(0, y, random_data(0));
+      run_slot;
+      idle_writes;
+      stage_read(0, y);
+      stage_read(1, index_at(bank, 4, seed_active));
+      run_slot;
+      idle;
+      run_slots(4);
+      stage_read(0, y);
+      run_slot;
+      idle;
+      bank = 14;
+      y = index_at(bank, 78, seed_active);
+      stage_read(0, index_at(bank, 0, seed_active));
+      stage_read(1, index_at(bank, 1, seed_active));
+      stage_register_write(REG_INJECT, {16'd0, double_flip(100, 101)});
+      run_until_accepted(16);
+      stage_read(0, index_at(bank, 2, seed_active));
+      stage_read(1, index_at(bank, 3, seed_active));
+      stage_write(0, y, random_data(0));
+      run_slot;
+      idle_writes;
+      stage_read(0, y);
+      stage_read(1, y);
+      run_slot;
+      idle;
+      run_slots(4);
+      stage_read(0, y);
+      stage_read(1, y);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 3);
+      read_registers;
+
+      // a read served from the stash carries the stash's flags, never the bank word's
+      z = random_below(4096);
+      bank = bank_of(z, seed_active);
+      write_injected(z, random_data(0), double_flip(2, 3));
+      idle;
+      run_slots(2);
+      stage_read(0, index_at(bank, (z[11:4] + 1) % 256, seed_active));
+      stage_read(1, index_at(bank, (z[11:4] + 2) % 256, seed_active));
+      stage_write(0, z, random_data(0));
+      run_slot;
+      idle_writes;
+      stage_read(0, z);
+      stage_read(1, z);
+      run_slot;
+      idle;
+      run_slots(4);
+      stage_read(0, z);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 3);
+      read_registers;
+
+      // the mark goes to port 0 only, skips register writes, and is lost with a superseded write
+      x = random_below(4096);
+      y = random_below(4096);
+      if (x == y)
+        y = x ^ 12'h001;
+      stage_register_write(REG_INJECT, {16'd0, double_flip(10, 20)});
+      run_until_accepted(16);
+      stage_write(1, x, random_data(0));
+      run_until_accepted(16);
+      stage_register_write(REG_SEED, 32'd0);
+      run_until_accepted(16);
+      stage_register_read(REG_INJECT);
+      stage_write(0, y, random_data(0));
+      run_until_accepted(16);
+      stage_register_read(REG_INJECT);
+      run_slot;
+      idle;
+      stage_register_write(REG_INJECT, {16'd0, double_flip(30, 40)});
+      run_until_accepted(16);
+      stage_write(0, x, random_data(0));
+      stage_write(1, x, random_data(0));
+      run_until_accepted(16);
+      stage_write(0, y ^ 12'h010, random_data(0));
+      run_until_accepted(16);
+      idle;
+      run_slots(2);
+      stage_read(0, x);
+      stage_read(1, y);
+      run_slot;
+      stage_read(0, y ^ 12'h010);
+      stage_read(1, x);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 3);
+      read_registers;
+
+      // a later write of the index removes the error
+      stage_write(0, y, random_data(0));
+      run_until_accepted(16);
+      run_slots(2);
+      stage_read(0, y);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 3);
+
+      // an armed mark survives an initialization and goes to the first write after it
+      stage_register_write(REG_INJECT, {16'd0, single_flip(64)});
+      run_until_accepted(16);
+      stage_register_write(REG_INIT, 32'd0);
+      run_until_accepted(16);
+      stage_register_read(REG_INJECT);
+      run_slot;
+      wait_ready(INIT_SLOTS + 64);
+      idle;
+      stage_register_read(REG_INJECT);
+      x = random_below(4096);
+      stage_write(0, x, random_data(0));
+      run_until_accepted(16);
+      run_slots(2);
+      stage_read(0, x);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 3);
+      read_registers;
+    end
+  endtask
+
+  // traffic with bank resets of odd and even lengths at both slot phases
+  task test_bank_reset;
+    integer n;
+    integer k;
+    integer cycles;
+    integer at_mid;
+    begin
+      power_up;
+      for (k = 0; k < 16; k = k + 1)
+        pool[k] = index_at(1, 20 + k, seed_active);
+      for (k = 16; k < 48; k = k + 1)
+        pool[k] = random_below(4096);
+      pool_count = 48;
+      list_count = 0;
+      for (k = 0; k < 48; k = k + 1)
+        list_add(pool[k]);
+
+      for (n = 0; n < 9; n = n + 1) begin
+        cycles = (n < 6) ? 1 + n / 2 : 2 * n - 7;
+        at_mid = n % 2;
+        pool_traffic(20, 1);
+        schedule_bank_reset(14, cycles, at_mid);
+        // both write valids stay high through the reset, and the first slot after it carries an access
+        pool_traffic(14 + cycles / 2 + 8, (n % 3 == 0) ? 1 : -1);
+        quiet(2 * DEPTH);
+        read_list;
+        if (!model_synced)
+          fail("bench: model did not resynchronize after a bank reset");
+      end
+
+      // a bank reset during an initialization restarts the walk
+      list_count = 0;
+      for (k = 0; k < 256; k = k + 1) begin
+        stage_write(0, random_below(4096), random_data(0));
+        stage_write(1, random_below(4096), random_data(0));
+        list_add(req_wr_index[0]);
+        list_add(req_wr_index[1]);
+        run_until_accepted(16);
+      end
+      stage_register_write(REG_INIT, 32'd0);
+      run_until_accepted(16);
+      run_slots(150);
+      schedule_bank_reset(12, 6, 1);
+      run_slots(24);
+      wait_ready(INIT_SLOTS + 64);
+      idle;
+      read_list;
+    end
+  endtask
+
+  // traffic with slot resets, registers back at their reset values, the table at zero
+  task test_slot_reset;
+    integer n;
+    integer k;
+    integer cycles;
+    integer at_mid;
+    reg [11:0] x;
+    begin
+      power_up;
+      for (k = 0; k < 16; k = k + 1)
+        pool[k] = index_at(8, 20 + k, seed_active);
+      for (k = 16; k < 32; k = k + 1)
+        pool[k] = random_below(4096);
+      pool_count = 32;
+
+      for (n = 0; n < 3; n = n + 1) begin
+        cycles = 2 + n + n / 2 * 1;
+        at_mid = n % 2;
+
+        // registers away from their reset values
+        x = random_below(4096);
+        write_injected(x, random_data(0), single_flip(1));
+        run_slots(2);
+        stage_read(0, x);
+        run_slot;
+        idle;
+        stage_register_write(REG_SEED, 32'h1234_0000 + n);
+        run_until_accepted(16);
+        stage_register_write(REG_INJECT, {16'd0, double_flip(3, 4)});
+        run_until_accepted(16);
+
+        // traffic, the reset in the middle of it, valids held high until ready returns
+        pool_traffic(16, 8);
+        schedule_slot_reset(12, cycles, at_mid);
+        pool_traffic(12 + cycles + 40, 8);
+        k = 0;
+        while (!obs_ready[0] && k < INIT_SLOTS + 64) begin
+          pool_traffic(1, -1);
+          k = k + 1;
+        end
+        if (!obs_ready[0])
+          fail("ready did not rise after the slot reset");
+        idle;
+        run_slots(2);
+        read_registers;
+        list_count = 0;
+        for (k = 0; k < 32; k = k + 1)
+          list_add(pool[k]);
+        for (k = 0; k < 32; k = k + 1)
+          list_add(random_below(4096));
+        read_list;
+      end
+    end
+  endtask
+
+  // registers, read-first order on them, and the initialization command with valids held high
+  task test_config;
+    integer k;
+    reg [11:0] x;
+    begin
+      power_up;
+      read_registers;
+      for (k = 0; k < 8; k = k + 1) begin
+        stage_register_read((k < 4) ? 6 + k : 4095 - k);
+        run_slot;
+      end
+      idle;
+
+      // a register read in the slot of the write returns the old value
+      stage_register_write(REG_SEED, 32'hdead_beef);
+      stage_register_read(REG_SEED);
+      run_slot;
+      if (!accepted[0])
+        fail("SEED write not accepted");
+      idle;
+      stage_register_read(REG_SEED);
+      run_slot;
+      idle;
+
+      // unused addresses and read-only registers ignore writes
+      stage_register_write(12'd9, 32'h5555_5555);
+      run_until_accepted(16);
+      stage_register_write(REG_STATUS, 32'hffff_ffff);
+      run_until_accepted(16);
+      stage_register_write(12'h805, 32'h0000_c081);
+      run_until_accepted(16);
+      stage_register_read(12'd9);
+      run_slot;
+      stage_register_read(REG_STATUS);
+      run_slot;
+      stage_register_read(REG_INJECT);
+      run_slot;
+      idle;
+
+      // INJECT holds a written value, and zero disarms it
+      stage_register_write(REG_INJECT, 32'h0000_c289);
+      run_until_accepted(16);
+      stage_register_read(REG_INJECT);
+      run_slot;
+      stage_register_write(REG_INJECT, 32'h0000_0000);
+      run_until_accepted(16);
+      stage_register_read(REG_INJECT);
+      x = random_below(4096);
+      stage_write(0, x, random_data(0));
+      run_until_accepted(16);
+      stage_read(0, x);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 1);
+
+      // table and register spaces are separate
+      for (k = 0; k < 6; k = k + 1) begin
+        stage_write(1, k, random_data(0));
+        run_until_accepted(16);
+      end
+      for (k = 0; k < 6; k = k + 1) begin
+        stage_register_read(k);
+        stage_read(1, k);
+        run_slot;
+      end
+      idle;
+      run_slots(LATENCY + 1);
+
+      // the command with both valids held high; STATUS and SEED read while it runs
+      stage_register_write(REG_INIT, 32'h0000_0001);
+      stage_write(1, 12'd0, random_data(0));
+      stage_register_read(REG_STATUS);
+      stage_read(1, 12'd1);
+      run_slot;
+      if (!accepted[0] || !accepted[1])
+        fail("initialization command not accepted");
+      stage_register_write(REG_SEED, 32'h0f0f_0f0f);
+      stage_write(1, 12'd2, random_data(0));
+      k = 0;
+      while ((k == 0 || !obs_ready[0]) && k < INIT_SLOTS + 64) begin
+        case (k % 3)
+          0: stage_register_read(REG_STATUS);
+          1: stage_register_read(REG_SEED);
+          default: stage_register_read(REG_INJECT);
+        endcase
+        stage_read(1, random_below(4096));
+        run_slot;
+        k = k + 1;
+      end
+      if (!obs_ready[0])
+        fail("ready did not rise after the initialization");
+      idle;
+      stage_register_read(REG_STATUS);
+      stage_read(1, 12'd2);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 1);
+      read_registers;
+
+      // a second initialization takes the seed written while the first one ran
+      stage_register_write(REG_INIT, 32'd0);
+      run_until_accepted(16);
+      wait_ready(INIT_SLOTS + 64);
+      list_count = 0;
+      hot_fill(2, 20, 10);
+      if (occupancy_max != DEPTH)
+        fail("hot bank under the new seed did not fill the stash");
+      idle_writes;
+      quiet(24);
+      read_list;
+    end
+  endtask
+
+  // write A then B to one index: B must be read, whichever bits A had set
+  task test_overwrite;
+    integer k;
+    reg [119:0] first [0:255];
+    begin
+      power_up;
+      list_count = 0;
+      for (k = 0; k < 256; k = k + 1) begin
+        list[k] = {k[3:0], k[7:0]} ^ 12'h5a5;
+        first[k] = (k % 4 == 0) ? {120{1'b1}} : random_data(0);
+      end
+      list_count = 256;
+      for (k = 0; k < 256; k = k + 2) begin
+        stage_write(0, list[k], first[k]);
+        stage_write(1, list[k + 1], first[k + 1]);
+        run_until_accepted(16);
+      end
+      read_list;
+      for (k = 0; k < 256; k = k + 2) begin
+        stage_write(0, list[k], ~first[k]);
+        stage_write(1, list[k + 1], (k % 8 == 0) ? 120'd0 : ~first[k + 1]);
+        run_until_accepted(16);
+      end
+      read_list;
+
+      // write, read, write, read on one index in consecutive slots
+      for (k = 0; k < 32; k = k + 1) begin
+        stage_write(0, list[k], random_data(0));
+        run_slot;
+        idle;
+        stage_read(1, list[k]);
+        stage_write(1, list[k], ~table_value[list[k]]);
+        run_slot;
+        idle;
+        stage_read(0, list[k]);
+        run_slot;
+        idle;
+      end
+      run_slots(LATENCY + 1);
+    end
+  endtask
+
+  // mixed random traffic with register accesses, injections, hot phases and one initialization
+  task test_random;
+    integer k;
+    integer p;
+    integer hot;
+    integer hot_left;
+    integer choice;
+    reg [15:0] inject;
+    begin
+      power_up;
+      for (k = 0; k < 40; k = k + 1)
+        pool[k] = random_below(4096);
+      pool_count = 40;
+      hot = -1;
+      hot_left = 0;
+      for (k = 0; k < 1600; k = k + 1) begin
+        if (hot_left == 0 && random_below(120) == 0) begin
+          hot = random_below(16);
+          hot_left = 10 + random_below(30);
+        end
+        if (hot_left > 0)
+          hot_left = hot_left - 1;
+        else
+          hot = -1;
+        for (p = 0; p < 2; p = p + 1) begin
+          if (random_below(4) == 0)
+            req_rd_valid[p] = 1'b0;
+          else if (hot >= 0 && random_below(4) != 0)
+            stage_read(p, index_at(hot, random_below(256), seed_active));
+          else if (random_below(2) == 0)
+            stage_read(p, pool[random_below(pool_count)]);
+          else
+            stage_read(p, random_below(4096));
+          if (!req_wr_valid[p] || accepted[p] || random_below(4) == 0) begin
+            if (random_below(10) < 4)
+              req_wr_valid[p] = 1'b0;
+            else if (hot >= 0 && random_below(2) == 0)
+              stage_write(p, index_at(hot, random_below(256), seed_active), random_data(0));
+            else if (random_below(2) == 0)
+              stage_write(p, pool[random_below(pool_count)], random_data(0));
+            else
+              stage_write(p, random_below(4096), random_data(0));
+          end
+        end
+        if (random_below(20) == 0)
+          stage_register_read(random_below(8));
+        if ((!req_wr_valid[0] || accepted[0]) && random_below(25) == 0) begin
+          choice = random_below(10);
+          if (choice < 5) begin
+            inject = (random_below(2) == 0) ? single_flip(random_below(128))
+                     : double_flip(random_below(64), 64 + random_below(64));
+            stage_register_write(REG_INJECT, {16'd0, inject});
+          end
+          else if (choice < 7)
+            stage_register_write(REG_SEED, next_random(0));
+          else if (choice < 8)
+            stage_register_write(REG_ECC_CORR, 32'd0);
+          else if (choice < 9)
+            stage_register_write(REG_ECC_UERR, 32'd0);
+          else if (k > 600 && init_count < 2)
+            stage_register_write(REG_INIT, 32'd0);
+          else
+            stage_register_write(12'd6 + random_below(100), next_random(0));
+        end
+        run_slot;
+        if (accepted[0] && cur_wr_cfg)
+          req_wr_cfg = 1'b0;
+      end
+      idle;
+      run_slots(24);
+      list_count = 0;
+      for (k = 0; k < pool_count; k = k + 1)
+        list_add(pool[k]);
+      read_list;
+      read_registers;
+    end
+  endtask
+
+  // replay of request sequences from tests/cases, listed in tests/cases/bench_cases.txt
+
+  // strings read into vectors are right-aligned, so the first character is the highest non-zero byte
+  function [7:0] first_char;
+    input [8*256-1:0] text;
+    integer k;
+    begin
+      first_char = 8'd0;
+      for (k = 0; k < 256; k = k + 1)
+        if (text[8*k +: 8] != 8'd0)
+          first_char = text[8*k +: 8];
+    end
+  endfunction
+
+  task test_cases;
+    integer list_file;
+    integer count;
+    reg [8*128-1:0] name;
+    begin
+      power_up;
+      count = 0;
+      list_file = $fopen("tests/cases/bench_cases.txt", "r");
+      if (list_file == 0) begin
+        fail("cannot open tests/cases/bench_cases.txt");
+        finish_run;
+      end
+      while (!$feof(list_file)) begin
+        name = 0;
+        if ($fscanf(list_file, "%s\n", name) == 1 && first_char(name) != 8'd0 && first_char(name) != "#") begin
+          replay_file(name);
+          count = count + 1;
+        end
+      end
+      $fclose(list_file);
+      if (count == 0)
+        fail("no case file listed in tests/cases/bench_cases.txt");
+    end
+  endtask
+
+  task replay_file;
+    input [8*128-1:0] name;
+    integer file;
+    integer status;
+    integer line_number;
+    reg [8*256-1:0] line;
+    begin
+      file = $fopen(name, "r");
+      if (file == 0) begin
+        $display("  case file %0s", name);
+        fail("cannot open a listed case file");
+      end
+      else begin
+        $display("bench: replaying %0s from slot %0d", name, slot);
+        line_number = 0;
+        while (!$feof(file)) begin
+          line = 0;
+          status = $fgets(line, file);
+          line_number = line_number + 1;
+          if (status > 0)
+            replay_line(line, line_number);
+        end
+        $fclose(file);
+        idle;
+        run_slots(2 * DEPTH);
+      end
+    end
+  endtask
+
+  // a case line is one slot: r0=I r1=I c0=A w0=I:D w1=I:D k0=A:V (hexadecimal), then optionally
+  // x=N (the slot N times), h (writes held until accepted), y (then wait for ready), q=N (N quiet slots),
+  // b=N, m=N, s=N (a bank reset at a slot edge, at a mid-slot edge, or a slot reset, of N clk_bank cycles,
+  // starting 14 slots later); # starts a comment
+  task replay_line;
+    input [8*256-1:0] line;
+    input integer line_number;
+    reg [8*40-1:0] token [0:9];
+    integer count;
+    integer k;
+    integer repeats;
+    integer quiet_slots;
+    integer value;
+    reg [119:0] first;
+    reg [119:0] second;
+    reg hold;
+    reg wait_for_ready;
+    reg known;
+    begin
+      for (k = 0; k < 10; k = k + 1)
+        token[k] = 0;
+      count = $sscanf(line, "%s %s %s %s %s %s %s %s %s %s", token[0], token[1], token[2], token[3], token[4],
+                      token[5], token[6], token[7], token[8], token[9]);
+      if (count > 0 && (first_char(token[0]) == 8'd0 || first_char(token[0]) == "#"))
+        count = 0;
+      idle;
+      repeats = 1;
+      quiet_slots = 0;
+      hold = 1'b0;
+      wait_for_ready = 1'b0;
+      for (k = 0; k < count; k = k + 1) begin
+        known = 1'b1;
+        if (token[k] == "h")
+          hold = 1'b1;
+        else if (token[k] == "y")
+          wait_for_ready = 1'b1;
+        else if ($sscanf(token[k], "r0=%h", first) == 1)
+          stage_read(0, first[11:0]);
+        else if ($sscanf(token[k], "r1=%h", first) == 1)
+          stage_read(1, first[11:0]);
+        else if ($sscanf(token[k], "c0=%h", first) == 1)
+          stage_register_read(first[11:0]);
+        else if ($sscanf(token[k], "w0=%h:%h", first, second) == 2)
+          stage_write(0, first[11:0], second);
+        else if ($sscanf(token[k], "w1=%h:%h", first, second) == 2)
+          stage_write(1, first[11:0], second);
+        else if ($sscanf(token[k], "k0=%h:%h", first, second) == 2)
+          stage_register_write(first[11:0], second[31:0]);
+        else if ($sscanf(token[k], "x=%d", value) == 1)
+          repeats = value;
+        else if ($sscanf(token[k], "q=%d", value) == 1)
+          quiet_slots = value;
+        else if ($sscanf(token[k], "b=%d", value) == 1)
+          schedule_bank_reset(14, value, 0);
+        else if ($sscanf(token[k], "m=%d", value) == 1)
+          schedule_bank_reset(14, value, 1);
+        else if ($sscanf(token[k], "s=%d", value) == 1)
+          schedule_slot_reset(14, value, 0);
+        else if (first_char(token[k]) == "#")
+          k = count;
+        else
+          known = 1'b0;
+        if (!known) begin
+          $display("  line %0d: %0s", line_number, line);
+          fail("case line not understood");
+        end
+      end
+      if (count > 0) begin
+        for (k = 0; k < repeats; k = k + 1) begin
+          run_slot;
+          retire_writes;
+        end
+        if (hold)
+          run_until_accepted(64);
+        idle;
+        if (wait_for_ready)
+          wait_ready(INIT_SLOTS + 64);
+        run_slots(quiet_slots);
+      end
+    end
+  endtask
+
+  // main
+
+  initial begin : main
+    integer k;
+    integer p;
+    errors = 0;
+    slot = 0;
+    seed_arg = 1;
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name))
+      $display("bench: test %0s", test_name);
+    if ($value$plusargs("seed=%d", seed_arg))
+      $display("bench: seed %0d", seed_arg);
+    prng = 64'h9e37_79b9_7f4a_7c15 ^ seed_arg;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 12'd0;
+    rd0_valid = 1'b0;
+    rd0_index = 12'd0;
+    rd0_cfg = 1'b0;
+    rd1_valid = 1'b0;
+    rd1_index = 12'd0;
+    wr0_valid = 1'b0;
+    wr0_index = 12'd0;
+    wr0_data = 120'd0;
+    wr0_cfg = 1'b0;
+    wr1_valid = 1'b0;
+    wr1_index = 12'd0;
+    wr1_data = 120'd0;
+    for (p = 0; p < 2; p = p + 1) begin
+      req_rd_valid[p] = 1'b0;
+      req_rd_index[p] = 12'd0;
+      req_wr_valid[p] = 1'b0;
+      req_wr_index[p] = 12'd0;
+      req_wr_data[p] = 120'd0;
+      cur_rd_valid[p] = 1'b0;
+      cur_rd_index[p] = 12'd0;
+      cur_wr_valid[p] = 1'b0;
+      cur_wr_index[p] = 12'd0;
+      cur_wr_data[p] = 120'd0;
+      obs_ready[p] = 1'b0;
+      obs_rvalid[p] = 1'b0;
+      obs_rdata[p] = 120'd0;
+      obs_rerr[p] = 1'b0;
+      accepted[p] = 1'b0;
+      for (k = 0; k < RING; k = k + 1) begin
+        ret_mode[k][p] = EXPECT_IDLE;
+        ret_register[k][p] = 1'b0;
+        ret_from[k][p] = FAR;
+      end
+    end
+    req_rd_cfg = 1'b0;
+    req_wr_cfg = 1'b0;
+    cur_rd_cfg = 1'b0;
+    cur_wr_cfg = 1'b0;
+    for (k = 0; k < 4096; k = k + 1)
+      version[k] = 0;
+    for (k = 0; k < LOG; k = k + 1) begin
+      free_after[k] = DEPTH;
+      accepted_writes[k] = 0;
+    end
+    age_next = 0;
+    quiet_run = 0;
+    occupancy_max = 0;
+    injection_used = 1'b0;
+    init_count = 0;
+    init_done_slot = FAR;
+    measure_from = FAR;
+    measure_to = FAR;
+    measure_reads = 0;
+    measure_writes = 0;
+    measure_start_ns = 0.0;
+    measure_end_ns = 0.0;
+    stat_reads = 0;
+    stat_register_reads = 0;
+    stat_writes = 0;
+    stat_forwarded = 0;
+    stat_parked = 0;
+    stat_drained = 0;
+    stat_coalesced = 0;
+    stat_refused = 0;
+    stat_corrected = 0;
+    stat_uncorrectable = 0;
+    stat_ready_low = 0;
+    stat_either = 0;
+    list_count = 0;
+    pool_count = 0;
+
+    // power-up: both resets low for the first ten clk_bank edges
+    set_bank_reset(0, 10);
+    set_slot_reset(0, 10);
+    model_slot_reset;
+
+    if (test_name == "workload")
+      test_workload;
+    else if (test_name == "hotbank")
+      test_hotbank;
+    else if (test_name == "collide")
+      test_collide;
+    else if (test_name == "forward")
+      test_forward;
+    else if (test_name == "init")
+      test_init;
+    else if (test_name == "ecc")
+      test_ecc;
+    else if (test_name == "bank_reset")
+      test_bank_reset;
+    else if (test_name == "slot_reset")
+      test_slot_reset;
+    else if (test_name == "config")
+      test_config;
+    else if (test_name == "overwrite")
+      test_overwrite;
+    else if (test_name == "cases")
+      test_cases;
+    else if (test_name == "random")
+      test_random;
+    else
+      fail("unknown test name");
+    finish_run;
+  end
+
+endmodule
