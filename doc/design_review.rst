@@ -165,8 +165,9 @@ or script.
      - serious
      - rst_slot_n starts an automatic initialization with the reset seed.
        Ready and table reads are held off until it completes.
-     - test=slot_reset, reading back entries after a reset under a non-zero
-       seed.
+     - test=slot_reset reads back entries after each reset, but under the
+       reset seed only. A reset under a non-zero active seed is not yet in the
+       bench, so this row is not covered yet.
    * - R15
      - A bank reset during an initialization discards the walker's writes in
        flight, and the walker completes anyway, leaving entries with old data.
@@ -174,7 +175,7 @@ or script.
      - The walker restarts from entry 0 after the bank reset ends, and
        completion needs one uninterrupted pass.
      - test=bank_reset, with a bank reset during an initialization and a read
-       of all entries afterwards.
+       afterwards of the 512 entries written before it.
    * - R16
      - The plan's slice read path captured access B's data from the SRAM
        output in a clk_slot register at edge 6. In zero-delay simulation that

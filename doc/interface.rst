@@ -431,9 +431,9 @@ c+516, and the read and STATUS rules above move with it.
 ECC, injection and counts
 -------------------------
 
-Each entry is stored as a 128-bit codeword: the 120 data bits at positions 0 to
-119 and eight check bits at positions 120 to 127, forming a single-error
-correcting, double-error detecting code. A table read served from a bank is
+Each entry is stored as a 128-bit codeword of a single-error correcting,
+double-error detecting code, with the 120 data bits at positions 0 to 119 and
+eight check bits at positions 120 to 127. A table read served from a bank is
 checked, with these results:
 
 .. list-table::

@@ -207,10 +207,10 @@ Properties
 Results
 -------
 
-Run of 2026-12-21, 08:17 to 08:22 UTC: ``make model`` with rumur 2025.02.02,
+Run of 2026-12-21, 08:25 to 08:30 UTC: ``make model`` with rumur 2025.02.02,
 cc 12.4.0 and two threads per model. Every model passed with all cover points
 reached, and every rule variant failed with its expected message. The whole
-target took 4 min 38 s including generation and compilation.
+target took 4 min 53 s including generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +224,17 @@ target took 4 min 38 s including generation and compilation.
    * - requests
      - depth 2, 4 indices
      - 33,704
-     - 70 s
+     - 66 s
      - no error
    * - pipeline
      - depth 3, 3 indices
      - 44,552
-     - 98 s
+     - 104 s
      - no error
    * - pipeline_depth2
      - depth 2, 3 indices
      - 3,624
-     - 8 s
+     - 7 s
      - no error
    * - 12 rule variants
      - as listed below

@@ -362,8 +362,8 @@ gives such paths half a slot. Transfers from clk_slot to clk_bank are not
 affected, because the clk_bank register samples before clk_slot rises, in
 simulation and in hardware alike.
 
-The slice's read path follows this rule: the read data captured at 6 (a slot
-edge) is copied at 6.5 before the clk_slot check at 7. In the top, the
+In the slice's read path, the read data captured at 6 (a slot edge) is copied
+at 6.5 before the clk_slot check at 7 to follow this rule. In the top, the
 slot-domain image of the bank reset is loaded at a mid-slot edge for the same
 reason. The bench drives the ports from its own slot timing, derived from
 clk_bank and its own counter, never from a signal of the design, because port
@@ -616,11 +616,11 @@ Timing budgets
 --------------
 
 All figures are at SS, 0.63 V, 100 C. Flip-flop figures are read from the
-ASAP7 RVT Liberty at moderate slew and light load: an SDFH has about 100 ps of
-clock-to-output delay and about 40 ps of setup. The SRAM has only a typical
-view, so its 218 ps clock-to-output delay, 50 ps setup and 50 ps hold are
-derated by 10% to 240, 55 and 55 ps, and every figure that rests on them is an
-estimate.
+ASAP7 RVT Liberty at moderate slew and light load, where an SDFH has about
+100 ps of clock-to-output delay and about 40 ps of setup. The SRAM has only a
+typical view, so its 218 ps clock-to-output delay, 50 ps setup and 50 ps hold
+are derated by 10% to 240, 55 and 55 ps, and every figure that rests on them
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -668,7 +668,7 @@ clock insertion delay drops out and only the spread around the mean remains.
 The table allows 30 ps for that spread. The port registers sit in the north
 strip directly under their pins.
 
-The stash loop is the longest path in the design. Its critical path runs from
+The stash loop is expected to be the longest path in the design. It runs from
 the request registers through the index comparison against every entry, the
 placement of two writes in order, the free-entry picker for up to two parks,
 the age-matrix drain choice and the entry load enables. A hand count gives
@@ -762,8 +762,8 @@ measured yet.
      - 1,200 ps
      - not yet run
      -
-   * - clk_slot latency over clk_bank at the divider, SS
-     - not estimated
+   * - clk_slot delay behind clk_bank at the divider and mux, SS
+     - about 140 ps
      - not yet run
      -
 

@@ -1,7 +1,6 @@
 # Two chains per level, on scan_in[0..1] and scan_out[0..1]. Where the level has two clocks,
 # each clock gets a chain of its own, so that no chain crosses between clock trees. A level
-# with one clock is split into a west and an east chain. Each chain runs through its flops in
-# bands of 5 um, alternating direction from band to band.
+# with one clock is split into a west and an east chain.
 set block [ord::get_db_block]
 set groups {}
 foreach inst [$block getInsts] {
@@ -25,23 +24,40 @@ if {[llength $clocks] == 2} {
   utl::error FLW 31 "scan flops on [llength $clocks] clocks, expected one or two"
 }
 
-proc snake_key {inst} {
-  lassign [$inst getLocation] x y
-  set band [expr {$y / 5000}]
-  return [list $band [expr {$band % 2 ? -$x : $x}]]
+# Each chain sweeps its flops in sectors of a half circle around its scan pins, outwards in
+# one sector and inwards in the next, so that it starts and ends next to the pins.
+proc sweep_order {flops pin} {
+  set box [[lindex [$pin getBPins] 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set die [[ord::get_db_block] getDieArea]
+  set inward [expr {[$box xMax] >= [$die xMax] ? acos(-1) : [$box xMin] <= [$die xMin] ? 0.0 : [$box yMax] >= [$die yMax] ? -acos(0) : acos(0)}]
+  set sectors [expr {2 * max(1, round(sqrt([llength $flops]) / 4))}]
+  set ranked {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set angle [expr {atan2($y - $py, $x - $px) - $inward}]
+    set angle [expr {atan2(sin($angle), cos($angle))}]
+    lappend ranked [list $angle [expr {hypot($x - $px, $y - $py)}] $inst]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set order {}
+  set size [expr {double([llength $ranked]) / $sectors}]
+  for {set sector 0} {$sector < $sectors} {incr sector} {
+    set part [lrange $ranked [expr {round($sector * $size)}] [expr {round(($sector + 1) * $size) - 1}]]
+    set part [lsort -real -index 1 [expr {$sector % 2 ? "-decreasing" : "-increasing"}] $part]
+    foreach entry $part {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
 }
 
 set chain 0
 foreach flops $chains {
-  set ranked {}
-  foreach inst $flops {
-    lappend ranked [list {*}[snake_key $inst] $inst]
-  }
-  set ranked [lsort -integer -index 1 $ranked]
-  set ranked [lsort -integer -index 0 $ranked]
+  set ranked [sweep_order $flops [$block findBTerm "scan_in\[$chain\]"]]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach entry $ranked {
-    set inst [lindex $entry 2]
+  foreach inst $ranked {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     set previous [$output getNet]

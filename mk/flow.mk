@@ -110,16 +110,16 @@ $(eval $(call place_level,stash,mpt_stash,$(FLOW_ROOT)/flow/pdn_partition.tcl))
 # $(call abstract_level,SHORT,LEVEL)
 define abstract_level
 .PHONY: abstract-$(1)
-abstract-$(1): $(FLOW_BUILD)/$(2)/abstract.lef
+abstract-$(1): $(FLOW_BUILD)/$(2)/$(2).lef
 
 $(eval $(call content_hash,$(FLOW_BUILD)/$(2)/abstract.hash,$(FLOW_BUILD)/$(2)/5_place.odb $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(FLOW_SHARED)))
-$(FLOW_BUILD)/$(2)/abstract.lef $(FLOW_BUILD)/$(2)/abstract.lib &: $(FLOW_BUILD)/$(2)/abstract.hash
+$(FLOW_BUILD)/$(2)/$(2).lef $(FLOW_BUILD)/$(2)/$(2).lib &: $(FLOW_BUILD)/$(2)/abstract.hash
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/abstract.tcl,abstract.log)
 endef
 
 $(eval $(call abstract_level,slice,mpt_slice))
 $(eval $(call abstract_level,stash,mpt_stash))
 
-FLOW_BLOCK_LEFS_mpt_top := $(FLOW_BUILD)/mpt_slice/abstract.lef $(FLOW_BUILD)/mpt_stash/abstract.lef
-FLOW_BLOCK_LIBS_mpt_top := $(FLOW_BUILD)/mpt_slice/abstract.lib $(FLOW_BUILD)/mpt_stash/abstract.lib
+FLOW_BLOCK_LEFS_mpt_top := $(FLOW_BUILD)/mpt_slice/mpt_slice.lef $(FLOW_BUILD)/mpt_stash/mpt_stash.lef
+FLOW_BLOCK_LIBS_mpt_top := $(FLOW_BUILD)/mpt_slice/mpt_slice.lib $(FLOW_BUILD)/mpt_stash/mpt_stash.lib
 $(eval $(call place_level,top,mpt_top,$(FLOW_ROOT)/flow/mpt_top/pdn.tcl,$(FLOW_BLOCK_LEFS_mpt_top) $(FLOW_BLOCK_LIBS_mpt_top)))

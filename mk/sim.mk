@@ -14,6 +14,7 @@ SIM_PERIOD_NS := 0.833
 
 # the bench as sign-off builds it, with the kit's own cell models
 $(SIM_DIR)/obj/mpt_sim: $(SIM_SOURCES)
+	@test -n "$(FLOW_HOME)" || { echo "sim: FLOW_HOME is not set, so the kit's cell models cannot be found"; exit 1; }
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --top-module mpt_tb -o mpt_sim -Mdir $(SIM_DIR)/obj -j $(SIM_THREADS) \
@@ -29,16 +30,16 @@ sim: $(SIM_DIR)/obj/mpt_sim
 	@failed=0; total=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-	  start=$$(date +%s.%N); \
+	  start=$$(date +%s%N); \
 	  timeout 120 $(SIM_DIR)/obj/mpt_sim $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep '^BENCH' $(SIM_DIR)/$$name.log | tail -1); \
 	  total=$$((total + 1)); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(SIM_DIR)/$$name.log; then \
-	    printf '%-22s pass %6.2f s\n' "$$name" "$$seconds"; \
+	    printf '%-22s pass %6d ms\n' "$$name" "$$milliseconds"; \
 	  else \
-	    printf '%-22s FAIL %6.2f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $(SIM_DIR)/$$name.log)"; \
+	    printf '%-22s FAIL %6d ms  %s\n' "$$name" "$$milliseconds" "$$(grep -m1 'BENCH FAIL\|%Error' $(SIM_DIR)/$$name.log)"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done < $(SIM_DIR)/runs.txt; \

@@ -95,11 +95,11 @@ class SlotResult:
 
 
 class Model:
-    """Slot-level model of the table as the interface document defines it.
+    """Slot-level model of the ports as the Meldorf-MPT interface defines them.
 
-    Reads, writes and resets are given per slot. The model decides ready with the full rule,
-    except in the slots where the interface leaves it free, where the caller decides. Answers
-    come out in the slot in which the block drives them, nine slots after the read.
+    Reads, writes and resets are given per slot. The model decides ready by the rule in the section
+    Writes and ready, except in the slots that the section Resets leaves free, where the caller
+    decides. Answers come out in the slot in which the block drives them, nine slots after the read.
     """
 
     def __init__(self, depth=DEPTH, walk_extra=2):
@@ -164,12 +164,13 @@ class Model:
         return x >= self.bank_s // 2 - LATENCY and 2 * x < self.bank_s
 
     def _bank_loss(self, x):
-        # loops up to about a slot after edge s decide bank accesses that the reset may drop
-        return (self.bank_s - 11) // 2 - 1 <= x <= (self.bank_s - 2) // 2 + 1
+        # loops from edge s-5 to edge s+3, with a slot of margin, decide bank accesses that the reset may drop;
+        # their reads were sampled before the ports refuse reads
+        return (self.bank_s - 11) // 2 - 1 <= x <= (self.bank_s - 3) // 2 + 1
 
     def _bank_quiet(self, x):
         # after that, until the reset ends, the stash issues nothing
-        return (self.bank_s - 2) // 2 + 1 < x <= (self.bank_t + 1) // 2 - 2
+        return (self.bank_s - 3) // 2 + 1 < x <= (self.bank_t + 1) // 2 - 2
 
     def _slot_reset(self):
         self.table = [0] * 4096
@@ -197,7 +198,7 @@ class Model:
         return free - taken < 2
 
     def ready(self):
-        """True or False where the interface fixes ready, None where it leaves it free."""
+        """True or False where ready is fixed, None where it is free."""
         x = self.slot
         if self.init_pending and x >= self.init_start:
             if self._slot_held(x) or self._bank_held(x):
@@ -287,12 +288,15 @@ class Model:
             either = self._slot_free(x) or self._bank_in_flight(x) or self._bank_free(x)
             answer.outcome = REFUSED if refused else EITHER if either else SERVED
             entry = self._find(read.index)
-            value = entry.data if entry else self.bank_word[read.index]
-            answer.values = frozenset({value} | self.alternatives[read.index])
-            if not self.alternatives[read.index]:
-                assert value == self.table[read.index], "stash and read-first rule disagree"
+            if entry:
+                values = {entry.data}
+            else:
+                values = {self.bank_word[read.index]} | self.alternatives[read.index]
+            answer.values = frozenset(values)
+            if len(values) == 1:
+                assert next(iter(values)) == self.table[read.index], "stash and read-first rule disagree"
             flips = 0 if entry else flip_errors(self.bank_mark[read.index])
-            if self.alternatives[read.index] or not self.synced:
+            if len(values) > 1 or not self.synced:
                 answer.rerr = None if flips or entry else 0
             else:
                 answer.rerr = 1 if flips == 2 else 0
@@ -316,7 +320,7 @@ class Model:
         if address == STATUS:
             return int(self.init_pending), int(self.init_pending)
         if address in (ECC_CORR, ECC_UERR):
-            # the interface does not say how soon a count shows a read, so any value of the last slots is taken
+            # how soon a count shows a read is not specified, so any value of the last eleven slots is taken
             which = 0 if address == ECC_CORR else 1
             window = [self.count_history[k][which] for k in range(self.slot - LATENCY - 2, self.slot)
                       if k in self.count_history]
@@ -355,13 +359,14 @@ class Model:
             if self.bank_word[index] != data:
                 self.alternatives[index].add(self.bank_word[index])
             self.synced = False
+        else:
+            self.alternatives[index] = set()
         self.bank_word[index] = data
         self.bank_mark[index] = mark
 
     def _place(self, write, mark, used, lanes, hit):
         index = write.index
         self.table[index] = write.data
-        self.alternatives[index] = set()
         bank = bank_of(index, self.seed_active)
         entry = self._find(index)
         if entry:

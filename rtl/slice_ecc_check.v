@@ -5,46 +5,47 @@ module slice_ecc_check (
   output wire         uncorrectable
 );
 
-  // same column order as slice_ecc_encode
-  function [7:0] column;
-    input integer position;
+  // same matrix as slice_ecc_encode
+  function [959:0] parity_rows;
+    input integer width;
     integer value;
     integer index;
     integer ones;
-    integer count;
+    integer position;
     begin
-      column = 8'd0;
-      count = 0;
+      parity_rows = 960'd0;
+      position = 0;
       for (value = 0; value < 256; value = value + 1) begin
         ones = 0;
         for (index = 0; index < 8; index = index + 1)
           ones = ones + ((value >> index) & 1);
-        if (ones >= 3 && ones % 2 == 1) begin
-          if (count == position)
-            column = value[7:0];
-          count = count + 1;
+        if (ones >= 3 && ones % 2 == 1 && position < width) begin
+          for (index = 0; index < 8; index = index + 1)
+            parity_rows[index * width + position] = value[index];
+          position = position + 1;
         end
       end
     end
   endfunction
 
-  wire [959:0] rows;
+  localparam [959:0] ROWS = parity_rows(120);
+
   wire [7:0]   syndrome;
   wire [119:0] flip;
 
   genvar d;
   genvar i;
   generate
-    for (d = 0; d < 120; d = d + 1) begin : g_column
-      localparam [7:0] COLUMN = column(d);
-      for (i = 0; i < 8; i = i + 1) begin : g_row
-        assign rows[i * 120 + d] = COLUMN[i];
-      end
-      assign flip[d] = (syndrome == COLUMN);
+    for (i = 0; i < 8; i = i + 1) begin : g_syndrome
+      assign syndrome[i] = ^(codeword[119:0] & ROWS[i * 120 +: 120]) ^ codeword[120 + i];
     end
 
-    for (i = 0; i < 8; i = i + 1) begin : g_syndrome
-      assign syndrome[i] = ^(codeword[119:0] & rows[i * 120 +: 120]) ^ codeword[120 + i];
+    for (d = 0; d < 120; d = d + 1) begin : g_flip
+      wire [7:0] column;
+      for (i = 0; i < 8; i = i + 1) begin : g_bit
+        assign column[i] = ROWS[i * 120 + d];
+      end
+      assign flip[d] = (syndrome == column);
     end
   endgenerate
 

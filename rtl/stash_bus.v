@@ -130,9 +130,13 @@ module stash_bus #(
     if (!rst_n) begin
       acc_wr0_en <= 1'b0;
       acc_wr1_en <= 1'b0;
+      lane_zero0 <= 1'b0;
+      lane_zero1 <= 1'b0;
     end else begin
       acc_wr0_en <= lane0_load;
       acc_wr1_en <= lane1_load;
+      lane_zero0 <= walk;
+      lane_zero1 <= walk;
     end
   end
 
@@ -140,11 +144,9 @@ module stash_bus #(
     acc_wr0_bank <= lane0_bank;
     acc_wr0_row <= lane0_row;
     acc_wr0_b <= lane0_b;
-    lane_zero0 <= walk;
     acc_wr1_bank <= lane1_bank;
     acc_wr1_row <= lane1_row;
     acc_wr1_b <= lane1_b;
-    lane_zero1 <= walk;
   end
 
   // The data gates open on any drain candidate in this slice rather than on the pick, which

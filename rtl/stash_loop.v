@@ -53,7 +53,6 @@ module stash_loop #(
   wire [15:0]          read_two;
   wire                 wr0_room;
   wire                 wr1_room;
-  wire                 wr1_room_stacked;
   wire                 wr1_after_read;
   wire                 same_bank;
   wire                 stacked;
@@ -65,13 +64,13 @@ module stash_loop #(
   wire [DEPTH-1:0]     hit_wr0;
   wire [DEPTH-1:0]     hit_wr1;
   wire [DEPTH-1:0]     bank_used;
-  wire [4*DEPTH-1:0]   candidate_if;
-  wire [4*DEPTH-1:0]   oldest_if;
+  wire [4*DEPTH-1:0]   candidate_by_outcome;
+  wire [4*DEPTH-1:0]   oldest_by_outcome;
   wire [DEPTH-1:0]     candidate;
   wire [DEPTH*DEPTH-1:0] older_than;
   wire [DEPTH-1:0]     drain;
-  wire [DEPTH-1:0]     first_free;
-  wire [DEPTH-1:0]     second_free;
+  wire [DEPTH-1:0]     lowest_free;
+  wire [DEPTH-1:0]     highest_free;
   wire                 one_free;
   wire                 two_free;
   wire [DEPTH-1:0]     alloc_wr0;
@@ -88,13 +87,15 @@ module stash_loop #(
   // nothing reaches a bank while the walker runs or the banks are in reset
   assign allow = ~walker_busy & ~bank_reset;
 
-  // reads claim first, rd0 on access A
+  // Reads claim first, rd0 on access A. The bank map is built from the read requests alone
+  // and allow is applied where a claim, issue or drain leaves the loop, which keeps its
+  // fanout off the head of the loop.
   assign rd0_claim = rd0_valid & allow;
   assign rd1_claim = rd1_valid & allow;
-  assign rd1_b = rd0_claim & (rd0_bank == rd1_bank);
+  assign rd1_b = rd0_valid & (rd0_bank == rd1_bank);
 
-  assign rd0_onehot = {15'd0, rd0_claim} << rd0_bank;
-  assign rd1_onehot = {15'd0, rd1_claim} << rd1_bank;
+  assign rd0_onehot = {15'd0, rd0_valid} << rd0_bank;
+  assign rd1_onehot = {15'd0, rd1_valid} << rd1_bank;
   assign read_one = rd0_onehot | rd1_onehot;
   assign read_two = rd0_onehot & rd1_onehot;
 
@@ -114,7 +115,6 @@ module stash_loop #(
   assign wr0_room = ~read_two[wr0_bank];
   assign wr1_room = ~read_two[wr1_bank];
   assign wr1_after_read = read_one[wr1_bank];
-  assign wr1_room_stacked = ~wr1_after_read;
   assign same_bank = wr0_bank == wr1_bank;
 
   assign wr0_issue = wr0_valid & allow & ~coalesce0 & wr0_room;
@@ -122,7 +122,7 @@ module stash_loop #(
   assign wr0_park = wr0_valid & ~coalesce0 & ~wr0_issue;
 
   assign stacked = wr0_issue & same_bank;
-  assign wr1_issue = wr1_valid & allow & ~coalesce1 & (stacked ? wr1_room_stacked : wr1_room);
+  assign wr1_issue = wr1_valid & allow & ~coalesce1 & (stacked ? ~wr1_after_read : wr1_room);
   assign wr1_b = stacked | wr1_after_read;
   assign wr1_park = wr1_valid & ~coalesce1 & ~wr1_issue;
 
@@ -148,10 +148,10 @@ module stash_loop #(
       assign base = allow & entry_valid[e] & ~hit_wr0[e] & ~hit_wr1[e] & ~read_two_here;
 
       // outcome 0 none, 1 wr0 only, 2 wr1 only, 3 both
-      assign candidate_if[e] = base;
-      assign candidate_if[DEPTH+e] = base & ~(read_one_here & wr0_bank_here);
-      assign candidate_if[2*DEPTH+e] = base & ~(read_one_here & wr1_bank_here);
-      assign candidate_if[3*DEPTH+e] = base & ~((read_one_here | wr0_bank_here) & wr1_bank_here) & ~(read_one_here & wr0_bank_here) & ~both_slices_here;
+      assign candidate_by_outcome[e] = base;
+      assign candidate_by_outcome[DEPTH+e] = base & ~(read_one_here & wr0_bank_here);
+      assign candidate_by_outcome[2*DEPTH+e] = base & ~(read_one_here & wr1_bank_here);
+      assign candidate_by_outcome[3*DEPTH+e] = base & ~((read_one_here | wr0_bank_here) & wr1_bank_here) & ~(read_one_here & wr0_bank_here) & ~both_slices_here;
 
       assign bank_used[e] = read_one_here | (wr0_issue & wr0_bank_here) | (wr1_issue & wr1_bank_here);
     end
@@ -172,16 +172,16 @@ module stash_loop #(
         .DEPTH (DEPTH)
       ) u_oldest (
         .older_than (older_than),
-        .candidate  (candidate_if[DEPTH*o+DEPTH-1:DEPTH*o]),
-        .oldest     (oldest_if[DEPTH*o+DEPTH-1:DEPTH*o])
+        .candidate  (candidate_by_outcome[DEPTH*o+DEPTH-1:DEPTH*o]),
+        .oldest     (oldest_by_outcome[DEPTH*o+DEPTH-1:DEPTH*o])
       );
     end
   endgenerate
 
-  assign candidate = wr1_issue ? (wr0_issue ? candidate_if[4*DEPTH-1:3*DEPTH] : candidate_if[3*DEPTH-1:2*DEPTH])
-                               : (wr0_issue ? candidate_if[2*DEPTH-1:DEPTH] : candidate_if[DEPTH-1:0]);
-  assign drain = wr1_issue ? (wr0_issue ? oldest_if[4*DEPTH-1:3*DEPTH] : oldest_if[3*DEPTH-1:2*DEPTH])
-                           : (wr0_issue ? oldest_if[2*DEPTH-1:DEPTH] : oldest_if[DEPTH-1:0]);
+  assign candidate = wr1_issue ? (wr0_issue ? candidate_by_outcome[4*DEPTH-1:3*DEPTH] : candidate_by_outcome[3*DEPTH-1:2*DEPTH])
+                               : (wr0_issue ? candidate_by_outcome[2*DEPTH-1:DEPTH] : candidate_by_outcome[DEPTH-1:0]);
+  assign drain = wr1_issue ? (wr0_issue ? oldest_by_outcome[4*DEPTH-1:3*DEPTH] : oldest_by_outcome[3*DEPTH-1:2*DEPTH])
+                           : (wr0_issue ? oldest_by_outcome[2*DEPTH-1:DEPTH] : oldest_by_outcome[DEPTH-1:0]);
 
   assign drain_valid = |candidate;
 
@@ -223,21 +223,22 @@ module stash_loop #(
   assign drain_row = drain_word[127:120];
   assign drain_data = drain_word[119:0];
 
-  // parking into entries free before this update
+  // Parks take entries free before this update, wr0 the lowest and wr1 the highest. A free
+  // entry then needs the park decision for its data select only when it is the last one free.
   stash_free #(
     .DEPTH (DEPTH)
   ) u_free (
     .valid    (entry_valid),
-    .first    (first_free),
-    .second   (second_free),
+    .lowest   (lowest_free),
+    .highest  (highest_free),
     .one_free (one_free),
     .two_free (two_free)
   );
 
-  assign alloc_wr0 = first_free & {DEPTH{wr0_park}};
-  assign alloc_wr1 = (wr0_park ? second_free : first_free) & {DEPTH{wr1_park}};
+  assign alloc_wr0 = lowest_free & {DEPTH{wr0_park}};
+  assign alloc_wr1 = highest_free & {DEPTH{wr1_park}};
   assign alloc = alloc_wr0 | alloc_wr1;
-  assign take_wr1 = alloc_wr1 | hit_wr1;
+  assign take_wr1 = (entry_valid & hit_wr1) | (~entry_valid & highest_free & ~(lowest_free & {DEPTH{wr0_park}}));
   assign load = alloc | hit_wr0 | hit_wr1;
 
   // entries

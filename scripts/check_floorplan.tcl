@@ -198,6 +198,41 @@ if {$level eq "mpt_stash"} {
   result facing_pins [expr {[llength $off] == 0 && $matched > 0}] "$matched pins checked, [llength $off] off [lrange $off 0 3]"
 }
 
+# top: every net between a slice and the stash runs straight across its channel, with both
+# pins at one height and on one layer
+if {$level eq "mpt_top"} {
+  set crossing 0
+  set bent {}
+  foreach net [$block getNets] {
+    set ends {}
+    foreach term [$net getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        lappend ends $term
+      }
+    }
+    if {[llength $ends] != 2} {
+      continue
+    }
+    set masters [lsort [lmap term $ends {[[$term getInst] getMaster] getName}]]
+    if {$masters ne {mpt_slice mpt_stash}} {
+      continue
+    }
+    incr crossing
+    set heights {}
+    set layers {}
+    foreach term $ends {
+      set box [$term getBBox]
+      lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+      set mpin [lindex [[$term getMTerm] getMPins] 0]
+      lappend layers [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    }
+    if {[lindex $heights 0] != [lindex $heights 1] || [lindex $layers 0] ne [lindex $layers 1]} {
+      lappend bent "[$net getName] at [lmap h $heights {um $h}] on $layers"
+    }
+  }
+  result channels [expr {$crossing > 0 && [llength $bent] == 0}] "$crossing nets between slices and stash, [llength $bent] not straight [lrange $bent 0 3]"
+}
+
 # supply pins on the top supply layer
 set supply_layers {}
 foreach net {VDD VSS} {

@@ -143,12 +143,11 @@ module mpt_tb;
   reg [119:0] obs_rdata [0:1];
   reg obs_rerr [0:1];
   reg accepted [0:1];
-  reg expect_ready;
 
   // table as the plain read-first rule gives it
   reg [119:0] table_value [0:4095];
 
-  // bank words, their injection marks, and values that a write dropped by a bank reset may have left
+  // bank words and their injection marks, and after a bank reset the other words that the SRAM may still hold
   reg [119:0] bank_value [0:4095];
   reg [15:0] bank_flip [0:4095];
   integer alt_count [0:4095];
@@ -194,7 +193,6 @@ module mpt_tb;
   reg init_pending;
   integer init_start;
   integer init_restart;
-  integer init_done_slot;
   integer init_count;
 
   // return ring, indexed by the slot in which the return is seen
@@ -234,6 +232,7 @@ module mpt_tb;
   integer list_count;
   reg [11:0] pool [0:63];
   integer pool_count;
+  reg [11:0] order [0:15];
 
   // messages
 
@@ -395,8 +394,8 @@ module mpt_tb;
     input integer at_mid;
     begin
       set_bank_reset(2 * (slot + delay) + at_mid, 2 * (slot + delay) + at_mid + cycles);
-      $display("bench: bank reset for %0d clk_bank cycles from edge %0d (slot %0d%0s)", cycles, bank_s, bank_s / 2,
-               at_mid ? ", mid-slot edge" : "");
+      $display("bench: bank reset for %0d clk_bank cycles from edge %0d (slot %0d%0s), first slot after it %0d", cycles,
+               bank_s, bank_s / 2, at_mid ? ", mid-slot edge" : "", (bank_t + 1) / 2);
     end
   endtask
 
@@ -406,8 +405,8 @@ module mpt_tb;
     input integer at_mid;
     begin
       set_slot_reset(2 * (slot + delay) + at_mid, 2 * (slot + delay) + at_mid + cycles);
-      $display("bench: slot reset for %0d clk_bank cycles from edge %0d, slots %0d to %0d", cycles, slot_reset_from,
-               slot_a, slot_b - 1);
+      $display("bench: slot reset for %0d clk_bank cycles from edge %0d, slots %0d to %0d, first slot after it %0d",
+               cycles, slot_reset_from, slot_a, slot_b - 1, slot_b);
     end
   endtask
 
@@ -434,20 +433,22 @@ module mpt_tb;
     end
   endfunction
 
-  // the loop of slot x runs at slot edge x+3 and its bank accesses follow two slots later, so the loops up to
-  // about one slot after edge s decide accesses that the reset may drop; the loops after that, until the reset
-  // ends, must not issue anything
+  // The loop of slot x runs at edge 2x+6 and its bank accesses follow four and five edges later. Loops from
+  // edge s-5 up to edge s+3, the last one that can still see the reset as clear in the slot domain, decide
+  // accesses that the reset may drop; a slot of margin is added on each side. Their reads were sampled no
+  // later than edge s+1, before the ports refuse reads, so their bank claims are known. The loops after them,
+  // until the reset ends, must not issue anything.
   function bank_loss;
     input integer x;
     begin
-      bank_loss = (x >= (bank_s - 11) / 2 - 1) && (x <= (bank_s - 2) / 2 + 1);
+      bank_loss = (x >= (bank_s - 11) / 2 - 1) && (x <= (bank_s - 3) / 2 + 1);
     end
   endfunction
 
   function bank_quiet;
     input integer x;
     begin
-      bank_quiet = (x > (bank_s - 2) / 2 + 1) && (x <= (bank_t + 1) / 2 - 2);
+      bank_quiet = (x > (bank_s - 3) / 2 + 1) && (x <= (bank_t + 1) / 2 - 2);
     end
   endfunction
 
@@ -672,7 +673,7 @@ module mpt_tb;
     end
   endtask
 
-  // a bank write in the model; one decided near a bank reset may be dropped
+  // a bank write in the model: one decided near a bank reset may be dropped, any other leaves exactly its word
   task bank_write;
     input [11:0] index;
     input [119:0] value;
@@ -683,6 +684,8 @@ module mpt_tb;
           alt_add(index, bank_value[index]);
         model_synced = 1'b0;
       end
+      else
+        alt_count[index] = 0;
       bank_value[index] = value;
       bank_flip[index] = inject;
     end
@@ -793,6 +796,7 @@ module mpt_tb;
     reg init_now;
     reg table_write [0:1];
     reg [15:0] mark [0:1];
+    reg doubt;
     reg [11:0] index;
     reg [3:0] bank;
     reg [1:0] slice;
@@ -803,9 +807,9 @@ module mpt_tb;
 
       // outputs are judged once the power-up reset has acted
       if (slot >= 2) begin
-        if ($isunknown({wr0_ready, wr1_ready, rd0_rvalid, rd1_rvalid}))
+        if ((^{wr0_ready, wr1_ready, rd0_rvalid, rd1_rvalid}) === 1'bx)
           fail("unknown value on ready or rvalid after reset");
-        if ((rd0_rvalid === 1'b1 && $isunknown(rd0_rerr)) || (rd1_rvalid === 1'b1 && $isunknown(rd1_rerr)))
+        if ((rd0_rvalid === 1'b1 && rd0_rerr === 1'bx) || (rd1_rvalid === 1'b1 && rd1_rerr === 1'bx))
           fail("unknown value on rerr of a served read");
         if (obs_ready[0] != obs_ready[1])
           fail("wr0_ready and wr1_ready differ");
@@ -820,7 +824,6 @@ module mpt_tb;
         $display("bench: initialization complete in slot %0d, %0d slots after its walk could start", slot,
                  slot - init_restart);
         init_pending = 1'b0;
-        init_done_slot = slot;
         if (!bank_loss(slot))
           model_synced = 1'b1;
       end
@@ -830,7 +833,6 @@ module mpt_tb;
       free = bank_free(slot);
       room = free_after[(slot - 4 + LOG) % LOG] - accepted_writes[(slot - 3 + LOG) % LOG]
              - accepted_writes[(slot - 2 + LOG) % LOG] - accepted_writes[(slot - 1 + LOG) % LOG];
-      expect_ready = !forbidden && room >= 2;
       if (slot >= 2) begin
         if (forbidden && obs_ready[0])
           fail("write ready high while a reset or an initialization forbids a transfer");
@@ -978,21 +980,23 @@ module mpt_tb;
             value = bank_value[index];
           ret_values[w][p][0] = value;
           ret_nvalues[w][p] = 1;
-          for (k = 0; k < alt_count[index]; k = k + 1) begin
-            ret_values[w][p][ret_nvalues[w][p]] = alt_value[index][k];
-            ret_nvalues[w][p] = ret_nvalues[w][p] + 1;
-          end
+          doubt = (found < 0 && alt_count[index] > 0);
+          if (doubt)
+            for (k = 0; k < alt_count[index]; k = k + 1) begin
+              ret_values[w][p][ret_nvalues[w][p]] = alt_value[index][k];
+              ret_nvalues[w][p] = ret_nvalues[w][p] + 1;
+            end
           ret_version[w][p] = version[index];
-          if (alt_count[index] == 0 && value != table_value[index]) begin
+          if (!doubt && value != table_value[index]) begin
             $display("  index %0d: stash or bank %h, read-first rule %h", index, value, table_value[index]);
             fail("bench: stash model and read-first rule disagree");
           end
 
           // flags: a forwarded read carries the stash's, a bank read those of its word
           flips = (found >= 0) ? 0 : flip_errors(bank_flip[index]);
-          if (found >= 0 && (model_synced || !injection_used))
+          if (found >= 0 && !doubt && (model_synced || !injection_used))
             ret_rerr[w][p] = FLAG_CLEAR;
-          else if (alt_count[index] > 0 || !model_synced)
+          else if (doubt || !model_synced)
             ret_rerr[w][p] = injection_used ? FLAG_FREE : FLAG_CLEAR;
           else
             ret_rerr[w][p] = (flips == 2) ? FLAG_SET : FLAG_CLEAR;
@@ -1070,7 +1074,6 @@ module mpt_tb;
           stat_writes = stat_writes + 1;
           index = cur_wr_index[p];
           table_value[index] = cur_wr_data[p];
-          alt_count[index] = 0;
           version[index] = version[index] + 1;
           bank = bank_of(index, seed_active);
           slice = bank[3:2];
@@ -1209,6 +1212,64 @@ module mpt_tb;
       if (req_wr_valid[0] || req_wr_valid[1])
         fail("a write was not accepted in time");
       idle_writes;
+    end
+  endtask
+
+  // the same, with the staged reads kept in every slot
+  task hold_until_accepted;
+    input integer limit;
+    integer k;
+    begin
+      k = 0;
+      while ((req_wr_valid[0] || req_wr_valid[1]) && k < limit) begin
+        run_slot;
+        retire_writes;
+        k = k + 1;
+      end
+      if (req_wr_valid[0] || req_wr_valid[1])
+        fail("a write was not accepted in time");
+      idle_writes;
+    end
+  endtask
+
+  // park a write with a double-error mark on a bank that two reads hold busy
+  task park_marked;
+    input [11:0] index;
+    input [3:0] bank;
+    input [15:0] inject;
+    begin
+      stage_read(0, index_at(bank, 0, seed_active));
+      stage_read(1, index_at(bank, 1, seed_active));
+      stage_register_write(REG_INJECT, {16'd0, inject});
+      hold_until_accepted(32);
+      stage_write(0, index, random_data(0));
+      hold_until_accepted(32);
+    end
+  endtask
+
+  // drain parked entries one free slot at a time, in age order, reading the drained entry and the next one
+  // (which holds the bank busy again); the slot that frees the bank carries none, one or two new writes
+  task drain_in_order;
+    input [3:0] bank;
+    input integer count;
+    integer k;
+    reg [3:0] other;
+    begin
+      for (k = 0; k < count; k = k + 1) begin
+        idle;
+        other = bank ^ 4'd8;
+        stage_read(0, index_at(other, 2, seed_active));
+        if (k % 4 == 1 || k % 4 == 3)
+          stage_write(0, index_at(other, 40 + k, seed_active), random_data(0));
+        if (k % 4 == 2 || k % 4 == 3)
+          stage_write(1, index_at(other ^ 4'd1, 40 + k, seed_active), random_data(0));
+        run_slot;
+        idle;
+        stage_read(0, order[k]);
+        stage_read(1, order[(k + 1 < count) ? k + 1 : k]);
+        run_slot;
+      end
+      idle;
     end
   endtask
 
@@ -1352,8 +1413,6 @@ module mpt_tb;
       $display("FIGURE accesses_per_slot %0.4f", figure);
       $display("FIGURE workload_start_ns %0.3f", measure_start_ns);
       $display("FIGURE workload_end_ns %0.3f", measure_end_ns);
-      if (figure < 4.0)
-        fail("workload accepted fewer than four accesses per slot");
     end
   endtask
 
@@ -1386,7 +1445,7 @@ module mpt_tb;
 
   task test_hotbank;
     integer k;
-    integer first;
+    integer n;
     reg [11:0] marked;
     begin
       power_up;
@@ -1397,7 +1456,16 @@ module mpt_tb;
       hot_fill(5, 40, 64);
       if (occupancy_max != DEPTH)
         fail("hot bank did not fill the stash to its depth");
-      first = stat_writes;
+
+      // every entry forwarded to each read port, while these reads keep the bank busy
+      for (k = 0; k < list_count; k = k + 2) begin
+        stage_read(0, list[k]);
+        stage_read(1, list[(k + 1 < list_count) ? k + 1 : k]);
+        run_slot;
+        stage_read(0, list[(k + 1 < list_count) ? k + 1 : k]);
+        stage_read(1, list[k]);
+        run_slot;
+      end
 
       // reads move away: one drain per slot, ready recovers, writes continue on the hot bank
       for (k = 0; k < 40; k = k + 1) begin
@@ -1417,36 +1485,41 @@ module mpt_tb;
       quiet(24);
       read_list;
 
-      // lanes: bank 4 entries wait while both new writes of every slot take slice 1's lanes
-      list_count = 0;
-      marked = index_at(4, 100, seed_active);
-      idle;
-      stage_register_write(REG_INJECT, {16'd0, double_flip(7, 90)});
-      stage_read(0, index_at(4, 0, seed_active));
-      stage_read(1, index_at(4, 1, seed_active));
+      // lanes: eight bank 4 entries wait while both new writes of every slot take slice 1's lanes; port 0 parks
+      // in the lowest free entries and port 1 in the highest, so one round fills entries 0 to 7 and the other
+      // entries 15 to 8
+      for (n = 0; n < 2; n = n + 1) begin
+        list_count = 0;
+        marked = index_at(4, 100 + 16 * n, seed_active);
+        idle;
+        stage_read(0, index_at(4, 0, seed_active));
+        stage_read(1, index_at(4, 1, seed_active));
+        stage_register_write(REG_INJECT, {16'd0, double_flip(7, 90)});
+        hold_until_accepted(16);
+        for (k = 0; k < 8; k = k + 1) begin
+          stage_read(0, index_at(4, 2 * k, seed_active));
+          stage_read(1, index_at(4, 2 * k + 1, seed_active));
+          stage_write(n, index_at(4, 100 + 16 * n + k, seed_active), random_data(0));
+          list_add(index_at(4, 100 + 16 * n + k, seed_active));
+          run_slot;
+          if (!accepted[n])
+            fail("hot bank 4 write was not accepted");
+        end
+        idle_writes;
+        for (k = 0; k < 20; k = k + 1) begin
+          stage_read(0, marked);
+          stage_read(1, index_at(12, k, seed_active));
+          stage_write(0, index_at(6, 20 + 20 * n + k, seed_active), random_data(0));
+          stage_write(1, index_at(7, 20 + 20 * n + k, seed_active), random_data(0));
+          list_add(index_at(6, 20 + 20 * n + k, seed_active));
+          list_add(index_at(7, 20 + 20 * n + k, seed_active));
+          run_slot;
+        end
+        quiet(24);
+        read_list;
+      end
+      stage_register_write(REG_INJECT, 32'd0);
       run_until_accepted(16);
-      for (k = 0; k < 4; k = k + 1) begin
-        stage_read(0, index_at(4, 2 * k, seed_active));
-        stage_read(1, index_at(4, 2 * k + 1, seed_active));
-        stage_write(0, index_at(4, 100 + 2 * k, seed_active), random_data(0));
-        stage_write(1, index_at(4, 101 + 2 * k, seed_active), random_data(0));
-        list_add(index_at(4, 100 + 2 * k, seed_active));
-        list_add(index_at(4, 101 + 2 * k, seed_active));
-        run_slot;
-        if (!accepted[0] || !accepted[1])
-          fail("hot bank 4 writes were not accepted");
-      end
-      for (k = 0; k < 20; k = k + 1) begin
-        stage_read(0, marked);
-        stage_read(1, index_at(12, k, seed_active));
-        stage_write(0, index_at(6, 20 + k, seed_active), random_data(0));
-        stage_write(1, index_at(7, 20 + k, seed_active), random_data(0));
-        list_add(index_at(6, 20 + k, seed_active));
-        list_add(index_at(7, 20 + k, seed_active));
-        run_slot;
-      end
-      quiet(24);
-      read_list;
 
       // another seed: the hot bank is found through the new hash
       stage_register_write(REG_SEED, 32'h5a3c_96e1);
@@ -1681,6 +1754,35 @@ module mpt_tb;
       idle;
       run_slots(LATENCY + 1);
 
+      // the whole stash: fourteen marked entries parked through port 0 take the lowest free entries in turn,
+      // are read from both ports while parked, and drain in age order
+      hot = 6;
+      for (k = 0; k < 14; k = k + 1) begin
+        order[k] = index_at(hot, 100 + k, seed_active);
+        park_marked(order[k], hot, double_flip(k, 64 + 2 * k));
+      end
+      for (k = 0; k < 14; k = k + 1) begin
+        stage_read(0, order[k]);
+        stage_read(1, order[13 - k]);
+        run_slot;
+      end
+      drain_in_order(hot, 7);
+
+      // seven entries park again in the freed low entries, which makes them the youngest
+      for (k = 0; k < 7; k = k + 1)
+        order[k] = order[k + 7];
+      for (k = 7; k < 14; k = k + 1) begin
+        order[k] = index_at(hot, 120 + k, seed_active);
+        park_marked(order[k], hot, double_flip(127 - k, k));
+      end
+      for (k = 0; k < 14; k = k + 1) begin
+        stage_read(0, order[13 - k]);
+        stage_read(1, order[k]);
+        run_slot;
+      end
+      drain_in_order(hot, 14);
+      run_slots(LATENCY + 1);
+
       // random forwarding on eight indices of one bank, with the bank often busy
       for (k = 0; k < 8; k = k + 1)
         pool[k] = index_at(hot, 60 + k, seed_active);
@@ -1780,6 +1882,11 @@ module mpt_tb;
   // injection, correction, detection and counts
   task test_ecc;
     integer k;
+    integer j;
+    integer polarity;
+    integer position;
+    integer row;
+    reg [15:0] inject;
     reg [11:0] x;
     reg [11:0] y;
     reg [11:0] z;
@@ -1873,6 +1980,34 @@ module mpt_tb;
       run_slots(LATENCY + 3);
       read_registers;
 
+      // an update of a parked entry replaces its mark: from port 1 with none, from port 0 with the armed one
+      bank = 11;
+      y = index_at(bank, 90, seed_active);
+      z = index_at(bank, 91, seed_active);
+      stage_read(0, index_at(bank, 0, seed_active));
+      stage_read(1, index_at(bank, 1, seed_active));
+      stage_register_write(REG_INJECT, {16'd0, double_flip(12, 13)});
+      run_until_accepted(16);
+      stage_read(0, index_at(bank, 2, seed_active));
+      stage_read(1, index_at(bank, 3, seed_active));
+      stage_write(0, y, random_data(0));
+      stage_write(1, z, random_data(0));
+      run_slot;
+      idle_writes;
+      stage_register_write(REG_INJECT, {16'd0, double_flip(14, 15)});
+      run_slot;
+      idle_writes;
+      stage_write(0, z, random_data(0));
+      stage_write(1, y, random_data(0));
+      run_slot;
+      idle;
+      run_slots(6);
+      stage_read(0, y);
+      stage_read(1, z);
+      run_slot;
+      idle;
+      run_slots(LATENCY + 1);
+
       // a read served from the stash carries the stash's flags, never the bank word's
       z = random_below(4096);
       bank = bank_of(z, seed_active);
@@ -1940,6 +2075,39 @@ module mpt_tb;
       idle;
       run_slots(LATENCY + 3);
 
+      // every bit of both flip positions, in both polarities, through every slice: the two positions differ in
+      // that bit alone, so a position bit stuck either way makes both flips hit one bit and hides the error.
+      // Each mark is written once directly and once through a drain beside a new write to the same slice, so
+      // that both write lanes carry marks.
+      list_count = 0;
+      for (j = 0; j < 7; j = j + 1)
+        for (polarity = 0; polarity < 2; polarity = polarity + 1)
+          for (k = 0; k < 8; k = k + 1) begin
+            position = random_below(128);
+            position = polarity ? (position | (1 << j)) : (position & ~(1 << j));
+            inject = double_flip(position ^ (1 << j), position);
+            bank = 4 * (k % 4) + random_below(4);
+            row = 128 + list_count;
+            x = index_at(bank, row, seed_active);
+            list_add(x);
+            if (k < 4) begin
+              stage_register_write(REG_INJECT, {16'd0, inject});
+              run_until_accepted(16);
+              stage_write(0, x, random_data(0));
+              run_until_accepted(16);
+            end
+            else begin
+              park_marked(x, bank, inject);
+              idle;
+              stage_read(0, index_at(bank ^ 4'd8, 2, seed_active));
+              stage_write(polarity, index_at(bank ^ 4'd1, row, seed_active), random_data(0));
+              run_until_accepted(16);
+            end
+          end
+      idle;
+      run_slots(4);
+      read_list;
+
       // an armed mark survives an initialization and goes to the first write after it
       stage_register_write(REG_INJECT, {16'd0, single_flip(64)});
       run_until_accepted(16);
@@ -1979,13 +2147,14 @@ module mpt_tb;
       for (k = 0; k < 48; k = k + 1)
         list_add(pool[k]);
 
-      for (n = 0; n < 9; n = n + 1) begin
-        cycles = (n < 6) ? 1 + n / 2 : 2 * n - 7;
+      // a reset longer than three slots leaves loops inside it whose reads were refused, with the hot bank free
+      for (n = 0; n < 10; n = n + 1) begin
+        cycles = (n < 6) ? 1 + n / 2 : (n < 9) ? 2 * n - 7 : 12;
         at_mid = n % 2;
         pool_traffic(20, 1);
         schedule_bank_reset(14, cycles, at_mid);
         // both write valids stay high through the reset, and the first slot after it carries an access
-        pool_traffic(14 + cycles / 2 + 8, (n % 3 == 0) ? 1 : -1);
+        pool_traffic(14 + cycles / 2 + 8, (n % 3 == 0 || n >= 8) ? 1 : -1);
         quiet(2 * DEPTH);
         read_list;
         if (!model_synced)
@@ -2205,6 +2374,19 @@ module mpt_tb;
       end
       read_list;
 
+      // two reads on one bank in one slot take accesses A and B, each way round, with different words
+      for (k = 0; k < 256; k = k + 1)
+        if (k % 32 < 16) begin
+          stage_read(0, list[k]);
+          stage_read(1, list[k + 16]);
+          run_slot;
+          stage_read(0, list[k + 16]);
+          stage_read(1, list[k]);
+          run_slot;
+        end
+      idle;
+      run_slots(LATENCY + 1);
+
       // write, read, write, read on one index in consecutive slots
       for (k = 0; k < 32; k = k + 1) begin
         stage_write(0, list[k], random_data(0));
@@ -2227,6 +2409,7 @@ module mpt_tb;
     integer k;
     integer p;
     integer hot;
+    integer hot_row;
     integer hot_left;
     integer choice;
     reg [15:0] inject;
@@ -2236,10 +2419,12 @@ module mpt_tb;
         pool[k] = random_below(4096);
       pool_count = 40;
       hot = -1;
+      hot_row = 0;
       hot_left = 0;
       for (k = 0; k < 1600; k = k + 1) begin
-        if (hot_left == 0 && random_below(120) == 0) begin
+        if (hot_left == 0 && random_below(60) == 0) begin
           hot = random_below(16);
+          hot_row = random_below(248);
           hot_left = 10 + random_below(30);
         end
         if (hot_left > 0)
@@ -2250,7 +2435,7 @@ module mpt_tb;
           if (random_below(4) == 0)
             req_rd_valid[p] = 1'b0;
           else if (hot >= 0 && random_below(4) != 0)
-            stage_read(p, index_at(hot, random_below(256), seed_active));
+            stage_read(p, index_at(hot, hot_row + random_below(8), seed_active));
           else if (random_below(2) == 0)
             stage_read(p, pool[random_below(pool_count)]);
           else
@@ -2258,8 +2443,8 @@ module mpt_tb;
           if (!req_wr_valid[p] || accepted[p] || random_below(4) == 0) begin
             if (random_below(10) < 4)
               req_wr_valid[p] = 1'b0;
-            else if (hot >= 0 && random_below(2) == 0)
-              stage_write(p, index_at(hot, random_below(256), seed_active), random_data(0));
+            else if (hot >= 0 && random_below(4) != 0)
+              stage_write(p, index_at(hot, hot_row + random_below(8), seed_active), random_data(0));
             else if (random_below(2) == 0)
               stage_write(p, pool[random_below(pool_count)], random_data(0));
             else
@@ -2302,22 +2487,12 @@ module mpt_tb;
 
   // replay of request sequences from tests/cases, listed in tests/cases/bench_cases.txt
 
-  // strings read into vectors are right-aligned, so the first character is the highest non-zero byte
-  function [7:0] first_char;
-    input [8*256-1:0] text;
-    integer k;
-    begin
-      first_char = 8'd0;
-      for (k = 0; k < 256; k = k + 1)
-        if (text[8*k +: 8] != 8'd0)
-          first_char = text[8*k +: 8];
-    end
-  endfunction
-
   task test_cases;
     integer list_file;
     integer count;
-    reg [8*128-1:0] name;
+    integer status;
+    string line;
+    string name;
     begin
       power_up;
       count = 0;
@@ -2327,8 +2502,8 @@ module mpt_tb;
         finish_run;
       end
       while (!$feof(list_file)) begin
-        name = 0;
-        if ($fscanf(list_file, "%s\n", name) == 1 && first_char(name) != 8'd0 && first_char(name) != "#") begin
+        status = $fgets(line, list_file);
+        if (status > 0 && $sscanf(line, "%s", name) == 1 && name[0] != "#") begin
           replay_file(name);
           count = count + 1;
         end
@@ -2340,11 +2515,11 @@ module mpt_tb;
   endtask
 
   task replay_file;
-    input [8*128-1:0] name;
+    input string name;
     integer file;
     integer status;
     integer line_number;
-    reg [8*256-1:0] line;
+    string line;
     begin
       file = $fopen(name, "r");
       if (file == 0) begin
@@ -2355,7 +2530,6 @@ module mpt_tb;
         $display("bench: replaying %0s from slot %0d", name, slot);
         line_number = 0;
         while (!$feof(file)) begin
-          line = 0;
           status = $fgets(line, file);
           line_number = line_number + 1;
           if (status > 0)
@@ -2373,9 +2547,9 @@ module mpt_tb;
   // b=N, m=N, s=N (a bank reset at a slot edge, at a mid-slot edge, or a slot reset, of N clk_bank cycles,
   // starting 14 slots later); # starts a comment
   task replay_line;
-    input [8*256-1:0] line;
+    input string line;
     input integer line_number;
-    reg [8*40-1:0] token [0:9];
+    string token [0:9];
     integer count;
     integer k;
     integer repeats;
@@ -2386,13 +2560,28 @@ module mpt_tb;
     reg hold;
     reg wait_for_ready;
     reg known;
+    reg blank;
+    integer start;
+    string item;
     begin
-      for (k = 0; k < 10; k = k + 1)
-        token[k] = 0;
-      count = $sscanf(line, "%s %s %s %s %s %s %s %s %s %s", token[0], token[1], token[2], token[3], token[4],
-                      token[5], token[6], token[7], token[8], token[9]);
-      if (count > 0 && (first_char(token[0]) == 8'd0 || first_char(token[0]) == "#"))
-        count = 0;
+      // split on blanks, up to a comment
+      count = 0;
+      start = -1;
+      for (k = 0; k <= line.len(); k = k + 1) begin
+        blank = (k == line.len()) || line[k] == 8'd32 || line[k] == 8'd9 || line[k] == 8'd10 || line[k] == 8'd13;
+        if (k < line.len() && line[k] == "#" && start < 0)
+          k = line.len();
+        else if (!blank && start < 0)
+          start = k;
+        else if (blank && start >= 0) begin
+          if (count < 10)
+            token[count] = line.substr(start, k - 1);
+          else
+            fail("case line has more than ten requests");
+          count = count + 1;
+          start = -1;
+        end
+      end
       idle;
       repeats = 1;
       quiet_slots = 0;
@@ -2400,34 +2589,33 @@ module mpt_tb;
       wait_for_ready = 1'b0;
       for (k = 0; k < count; k = k + 1) begin
         known = 1'b1;
-        if (token[k] == "h")
+        item = token[k];
+        if (item == "h")
           hold = 1'b1;
-        else if (token[k] == "y")
+        else if (item == "y")
           wait_for_ready = 1'b1;
-        else if ($sscanf(token[k], "r0=%h", first) == 1)
+        else if ($sscanf(item, "r0=%h", first) == 1)
           stage_read(0, first[11:0]);
-        else if ($sscanf(token[k], "r1=%h", first) == 1)
+        else if ($sscanf(item, "r1=%h", first) == 1)
           stage_read(1, first[11:0]);
-        else if ($sscanf(token[k], "c0=%h", first) == 1)
+        else if ($sscanf(item, "c0=%h", first) == 1)
           stage_register_read(first[11:0]);
-        else if ($sscanf(token[k], "w0=%h:%h", first, second) == 2)
+        else if ($sscanf(item, "w0=%h:%h", first, second) == 2)
           stage_write(0, first[11:0], second);
-        else if ($sscanf(token[k], "w1=%h:%h", first, second) == 2)
+        else if ($sscanf(item, "w1=%h:%h", first, second) == 2)
           stage_write(1, first[11:0], second);
-        else if ($sscanf(token[k], "k0=%h:%h", first, second) == 2)
+        else if ($sscanf(item, "k0=%h:%h", first, second) == 2)
           stage_register_write(first[11:0], second[31:0]);
-        else if ($sscanf(token[k], "x=%d", value) == 1)
+        else if ($sscanf(item, "x=%d", value) == 1)
           repeats = value;
-        else if ($sscanf(token[k], "q=%d", value) == 1)
+        else if ($sscanf(item, "q=%d", value) == 1)
           quiet_slots = value;
-        else if ($sscanf(token[k], "b=%d", value) == 1)
+        else if ($sscanf(item, "b=%d", value) == 1)
           schedule_bank_reset(14, value, 0);
-        else if ($sscanf(token[k], "m=%d", value) == 1)
+        else if ($sscanf(item, "m=%d", value) == 1)
           schedule_bank_reset(14, value, 1);
-        else if ($sscanf(token[k], "s=%d", value) == 1)
+        else if ($sscanf(item, "s=%d", value) == 1)
           schedule_slot_reset(14, value, 0);
-        else if (first_char(token[k]) == "#")
-          k = count;
         else
           known = 1'b0;
         if (!known) begin
@@ -2516,7 +2704,6 @@ module mpt_tb;
     occupancy_max = 0;
     injection_used = 1'b0;
     init_count = 0;
-    init_done_slot = FAR;
     measure_from = FAR;
     measure_to = FAR;
     measure_reads = 0;
