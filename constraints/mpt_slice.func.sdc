@@ -66,8 +66,11 @@ set slot_outputs [get_ports ret_*]
 set_output_delay {*}$slot_side -max 1366 $slot_outputs
 set_output_delay {*}$slot_side -min 0 $slot_outputs
 
-# Scan ports are timed in this mode too, at half a clk_bank period on each side.
-set_input_delay {*}$bank_side -max 417 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$bank_side -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$bank_side -max 417 [get_ports scan_out*]
+# Scan pins pass straight through the top to its own scan ports, which take half a clk_bank
+# period. Of the remaining 416 ps the slice may use about 210 ps, the top's wiring the rest.
+set_input_delay {*}$bank_side -max 600 [get_ports scan_in*]
+set_input_delay {*}$bank_side -min 0 [get_ports scan_in*]
+set_output_delay {*}$bank_side -max 600 [get_ports scan_out*]
 set_output_delay {*}$bank_side -min 0 [get_ports scan_out*]
+set_input_delay {*}$bank_side -max 417 [get_ports {scan_en test_mode}]
+set_input_delay {*}$bank_side -min 0 [get_ports {scan_en test_mode}]

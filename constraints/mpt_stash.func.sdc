@@ -50,13 +50,18 @@ set_input_delay {*}$slot_side -max 400 $slice_inputs
 set_input_delay {*}$slot_side -min 20 $slice_inputs
 
 # The request and lane registers drive the slice pins within 300 ps. Each slice registers them
-# straight behind its pins, and a register's hold time at the fast corner is below 20 ps.
+# straight behind its pins, and the hold time of its LVT and SLVT scan flops at the fast
+# corner is below 20 ps.
 set slice_outputs [get_ports {s?_acc_* s?_lane_*}]
 set_output_delay {*}$slot_side -max 1366 $slice_outputs
 set_output_delay {*}$slot_side -min -20 $slice_outputs
 
-# Scan ports are timed in this mode too, at half a period on each side.
-set_input_delay {*}$slot_side -max 833 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$slot_side -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$slot_side -max 833 [get_ports scan_out*]
+# Scan pins pass straight through the top to its own scan ports, which take half a clk_bank
+# period, so only 416 ps lie between a stash flop and the top's port. The stash may use about
+# 210 ps of them, the top's wiring the rest.
+set_input_delay {*}$slot_side -max 1400 [get_ports scan_in*]
+set_input_delay {*}$slot_side -min 0 [get_ports scan_in*]
+set_output_delay {*}$slot_side -max 1400 [get_ports scan_out*]
 set_output_delay {*}$slot_side -min 0 [get_ports scan_out*]
+set_input_delay {*}$slot_side -max 833 [get_ports {scan_en test_mode}]
+set_input_delay {*}$slot_side -min 0 [get_ports {scan_en test_mode}]

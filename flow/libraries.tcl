@@ -12,8 +12,8 @@ foreach vt {LVT RVT SLVT} {
 
 # macros
 read_liberty $nldm/fakeram_256x128.lib
-foreach view [split [expr {[info exists ::env(FLOW_BLOCK_LIBS)] ? $::env(FLOW_BLOCK_LIBS) : ""}]] {
-  if {$view ne ""} {
+if {[info exists ::env(FLOW_BLOCK_LIBS)]} {
+  foreach view $::env(FLOW_BLOCK_LIBS) {
     read_liberty $view
   }
 }

@@ -123,3 +123,24 @@ $(eval $(call abstract_level,stash,mpt_stash))
 FLOW_BLOCK_LEFS_mpt_top := $(FLOW_BUILD)/mpt_slice/mpt_slice.lef $(FLOW_BUILD)/mpt_stash/mpt_stash.lef
 FLOW_BLOCK_LIBS_mpt_top := $(FLOW_BUILD)/mpt_slice/mpt_slice.lib $(FLOW_BUILD)/mpt_stash/mpt_stash.lib
 $(eval $(call place_level,top,mpt_top,$(FLOW_ROOT)/flow/mpt_top/pdn.tcl,$(FLOW_BLOCK_LEFS_mpt_top) $(FLOW_BLOCK_LIBS_mpt_top)))
+
+# landing checks: constraints of every level on what the landing builds (the stash's global
+# placement, the other levels' netlists), and the floorplan check on the stash's placement
+SIGNOFF ?= signoff
+.PHONY: early-mpt_slice early-mpt_stash early-mpt_top check-floorplan
+
+early-mpt_slice: $(FLOW_BUILD)/mpt_slice/synth.v
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/mpt_slice.toml --early $<
+
+early-mpt_stash: $(FLOW_BUILD)/mpt_stash/4_global.odb
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/mpt_stash.toml --early $<
+
+early-mpt_top: $(FLOW_BUILD)/mpt_top/synth.v
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/mpt_top.toml --early $<
+
+check-floorplan: $(FLOW_BUILD)/mpt_stash/4_global.odb
+	@mkdir -p $(FLOW_BUILD)/mpt_stash/logs
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(FLOW_BUILD)/mpt_stash FLOW_DB=$< \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_gpl.log 2>&1; \
+	  status=$$?; grep -E '^(pass|fail|floorplan)' $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_gpl.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_gpl.log; exit 1; }

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 DEPTH = 16
 LATENCY = 9
-WALK_SLOTS = 512
+INIT_SLOTS = 516
 SLICE_LANES = 2
 BANK_ACCESSES = 2
 
@@ -14,10 +14,6 @@ ECC_UERR = 4
 INJECT = 5
 
 COUNT_MAX = 65535
-
-SERVED = "served"
-REFUSED = "refused"
-EITHER = "either"
 
 
 def bank_of(index, seed):
@@ -40,7 +36,18 @@ def index_at(bank, row, seed):
 
 
 def flip_errors(mark):
-    return ((mark >> 14) & 1) + ((mark >> 15) & 1)
+    errors = ((mark >> 14) & 1) + ((mark >> 15) & 1)
+    if errors == 2 and (mark & 0x7F) == ((mark >> 7) & 0x7F):
+        return 0
+    return errors
+
+
+def flipped_data(value, mark):
+    """Data bits of an uncorrectable word, returned as stored."""
+    for enable, position in ((mark >> 14 & 1, mark & 0x7F), (mark >> 15 & 1, (mark >> 7) & 0x7F)):
+        if enable and position < 120:
+            value ^= 1 << position
+    return value
 
 
 def single_flip(position):
@@ -70,11 +77,9 @@ class Answer:
     presented: int
     index: int
     register: bool
-    outcome: str
-    values: frozenset
-    rerr: object
-    low: int = 0
-    high: int = 0
+    served: bool
+    value: int
+    rerr: bool
 
 
 @dataclass
@@ -89,7 +94,7 @@ class Entry:
 @dataclass
 class SlotResult:
     slot: int
-    ready: object
+    ready: bool
     accepted: tuple
     answers: list = field(default_factory=list)
 
@@ -97,97 +102,87 @@ class SlotResult:
 class Model:
     """Slot-level model of the ports as the Meldorf-MPT interface defines them.
 
-    Reads, writes and resets are given per slot. The model decides ready by the rule in the section
-    Writes and ready, except in the slots that the section Resets leaves free, where the caller
-    decides. Answers come out in the slot in which the block drives them, nine slots after the read.
+    Reads, writes and resets are given per slot, and the model decides ready, every answer and
+    the slot in which it comes out, nine slots after its read. Resets are scheduled ahead, because
+    their outcomes reach back to requests already in flight.
     """
 
-    def __init__(self, depth=DEPTH, walk_extra=2):
+    def __init__(self, depth=DEPTH):
         self.depth = depth
-        self.walk_extra = walk_extra
         self.slot = 0
         self.table = [0] * 4096
         self.bank_word = [0] * 4096
         self.bank_mark = [0] * 4096
-        self.alternatives = [set() for _ in range(4096)]
         self.entries = []
         self.age = 0
         self.seed_staged = 0
         self.seed_active = 0
         self.inject = 0
-        self.corr = (0, 0)
-        self.uerr = (0, 0)
-        self.count_history = {}
+        self.totals = {}
+        self.bases = [0, 0]
         self.free_history = {}
         self.accepted_history = {}
         self.pending = {}
         self.init_pending = False
         self.init_start = 0
-        self.init_restart = 0
-        self.slot_a = -10**6
-        self.slot_b = -10**6
-        self.bank_s = -10**6
-        self.bank_t = -10**6
-        self.synced = True
-        self.quiet = 0
+        self.init_command = 0
+        self.init_done = 0
+        self.slot_a = self.slot_b = -10**6
+        self.bank_a = self.bank_b = -10**6
         self.occupancy_peak = 0
-        self.schedule_slot_reset(0, 5)
+        self.lost = 0
+        self.schedule_slot_reset(0, 10)
         self.schedule_bank_reset(0, 10)
         self._slot_reset()
 
-    # resets, in slots for rst_slot_n and in clk_bank edges for rst_bank_n (slot x starts at edge 2x)
+    # resets, given by the clk_bank edges that sample the pin low, [first_edge, end_edge); slot x starts at edge 2x
 
-    def schedule_slot_reset(self, first, end):
-        assert end > first
-        self.slot_a = first
-        self.slot_b = end
+    def schedule_slot_reset(self, first_edge, end_edge):
+        self.slot_a = (first_edge + 1) // 2
+        self.slot_b = (end_edge + 1) // 2
+        assert self.slot_b > self.slot_a, "a slot reset must be held across a slot edge"
 
     def schedule_bank_reset(self, first_edge, end_edge):
-        assert end_edge > first_edge
-        self.bank_s = first_edge
-        self.bank_t = end_edge
+        self.bank_a = (first_edge + 1) // 2
+        self.bank_b = (end_edge + 1) // 2
+
+    def _bank_effective(self):
+        return self.bank_b > self.bank_a
+
+    def _bank_image(self, x):
+        return self.bank_a < x <= self.bank_b
+
+    def _bank_refused(self, x):
+        a, b = self.bank_a, self.bank_b
+        return self._bank_effective() and a - 5 <= x <= b and not (b == a + 1 and x in (a - 2, a))
+
+    def _bank_lost(self, x):
+        a, b = self.bank_a, self.bank_b
+        return self._bank_effective() and (x == a - 3 or (x == a - 2 and b >= a + 2))
+
+    def _bank_quiet(self, x):
+        return self.bank_a - 1 <= x <= self.bank_b - 2
 
     def _slot_held(self, x):
         return self.slot_a <= x < self.slot_b
 
-    def _slot_free(self, x):
-        return self.slot_a - 8 <= x < self.slot_a
-
-    def _bank_held(self, x):
-        return self.bank_s + 2 < 2 * x < self.bank_t
-
-    def _bank_free(self, x):
-        after = (self.bank_t + 1) // 2
-        return self.bank_s <= 2 * x <= self.bank_s + 2 or after <= x <= after + 1
-
-    def _bank_in_flight(self, x):
-        return x >= self.bank_s // 2 - LATENCY and 2 * x < self.bank_s
-
-    def _bank_loss(self, x):
-        # loops from edge s-5 to edge s+3, with a slot of margin, decide bank accesses that the reset may drop;
-        # their reads were sampled before the ports refuse reads
-        return (self.bank_s - 11) // 2 - 1 <= x <= (self.bank_s - 3) // 2 + 1
-
-    def _bank_quiet(self, x):
-        # after that, until the reset ends, the stash issues nothing
-        return (self.bank_s - 3) // 2 + 1 < x <= (self.bank_t + 1) // 2 - 2
+    def _slot_refused(self, x, table):
+        a, b = self.slot_a, self.slot_b
+        return a - 8 <= x < b and not (table and b == a + 1 and x == a - 7)
 
     def _slot_reset(self):
         self.table = [0] * 4096
         self.bank_word = [0] * 4096
         self.bank_mark = [0] * 4096
-        self.alternatives = [set() for _ in range(4096)]
         self.entries = []
         self.seed_staged = 0
         self.seed_active = 0
         self.inject = 0
-        self.corr = (0, 0)
-        self.uerr = (0, 0)
-        self.count_history = {}
-        self.synced = False
+        self.bases = [self._total(0, self.slot), self._total(1, self.slot)]
         self.init_pending = True
         self.init_start = self.slot_a
-        self.init_restart = self.slot_b
+        self.init_command = self.slot_b - 2
+        self.init_done = self.slot_b + INIT_SLOTS - 2
 
     # ready
 
@@ -197,35 +192,25 @@ class Model:
         taken = sum(self.accepted_history.get(x - k, 0) for k in (1, 2, 3))
         return free - taken < 2
 
-    def ready(self):
-        """True or False where ready is fixed, None where it is free."""
-        x = self.slot
-        if self.init_pending and x >= self.init_start:
-            if self._slot_held(x) or self._bank_held(x):
-                return False
-            return x >= self.init_restart + WALK_SLOTS + self.walk_extra
-        if self._slot_held(x) or self._bank_held(x):
-            return False
-        if self._bank_free(x) or not self.synced:
-            return None
-        return not self.full()
+    def _held(self, x):
+        return self._slot_held(x) or (self.init_pending and x >= self.init_start) or self._bank_image(x)
 
     # one slot
 
-    def step(self, reads=(None, None), writes=(None, None), ready=None):
+    def step(self, reads=(None, None), writes=(None, None)):
         x = self.slot
-        fixed = self.ready()
-        if fixed is None:
-            fixed = bool(ready) if ready is not None else not self.full()
-        if self.init_pending and x >= self.init_start and fixed:
+        if (self.init_pending and x == self.bank_b and self._bank_effective() and self.bank_b > self.init_command + 2):
+            self.init_done = max(self.init_done, self.bank_b + INIT_SLOTS - 2)
+        if self.init_pending and x == self.init_done:
             self.init_pending = False
-            self.synced = not self._bank_loss(x)
-        accepted = tuple(bool(w is not None and fixed) for w in writes)
-        result = SlotResult(x, fixed, accepted, self.pending.pop(x, []))
+        ready = not self._held(x) and not self.full()
+        accepted = tuple(bool(w is not None and ready) for w in writes)
+        result = SlotResult(x, ready, accepted, self.pending.pop(x, []))
 
         used = [0] * 16
         lanes = [0] * 4
         hit = set()
+        self.totals[x] = [self._total(0, x - 1), self._total(1, x - 1)]
         for port, read in enumerate(reads):
             if read is not None:
                 self._read(port, read, used)
@@ -252,83 +237,54 @@ class Model:
             self.table = [0] * 4096
             self.bank_word = [0] * 4096
             self.bank_mark = [0] * 4096
-            self.alternatives = [set() for _ in range(4096)]
             self.entries = []
             self.seed_active = self.seed_staged
             self.init_pending = True
             self.init_start = x + 1
-            self.init_restart = x + 1
-            self.synced = False
+            self.init_command = x
+            self.init_done = x + INIT_SLOTS
         if x + 1 == self.slot_a:
             self._slot_reset()
-        after = (self.bank_t + 1) // 2
-        if self.init_pending and self.bank_s // 2 <= x <= after and self.init_restart < after:
-            self.init_restart = after
         self.free_history[x] = self.depth - len(self.entries)
-        self.count_history[x] = (self.corr, self.uerr)
-
-        busy = any(r is not None for r in reads) or any(accepted)
-        self.quiet = 0 if busy or self._bank_loss(x) or self._bank_quiet(x) else self.quiet + 1
-        if not self.synced and not self.init_pending and self.quiet > self.depth + 4 and not self.entries:
-            self.synced = True
         self.slot += 1
         return result
 
+    def _total(self, which, x):
+        return self.totals.get(x, [0, 0])[which]
+
     def _read(self, port, read, used):
         x = self.slot
-        answer = Answer(port, x, read.index, read.register, SERVED, frozenset(), 0)
         if read.register:
-            if self._slot_held(x):
-                answer.outcome = REFUSED
-            elif self._slot_free(x):
-                answer.outcome = EITHER
-            answer.low, answer.high = self._register_value(read.index)
+            served = not self._slot_refused(x, False)
+            answer = Answer(port, x, read.index, True, served, self._register_value(read.index), False)
         else:
-            refused = self._slot_held(x) or (self.init_pending and x >= self.init_start) or self._bank_held(x)
-            either = self._slot_free(x) or self._bank_in_flight(x) or self._bank_free(x)
-            answer.outcome = REFUSED if refused else EITHER if either else SERVED
+            refused = self._slot_refused(x, True) or (self.init_pending and x >= self.init_start) or self._bank_refused(x)
             entry = self._find(read.index)
-            if entry:
-                values = {entry.data}
-            else:
-                values = {self.bank_word[read.index]} | self.alternatives[read.index]
-            answer.values = frozenset(values)
-            if len(values) == 1:
-                assert next(iter(values)) == self.table[read.index], "stash and read-first rule disagree"
+            value = entry.data if entry else self.bank_word[read.index]
+            assert value == self.table[read.index], "stash and read-first rule disagree"
             flips = 0 if entry else flip_errors(self.bank_mark[read.index])
-            if len(values) > 1 or not self.synced:
-                answer.rerr = None if flips or entry else 0
-            else:
-                answer.rerr = 1 if flips == 2 else 0
-            if not refused:
-                self._count(flips, either)
+            if flips == 2:
+                value = flipped_data(value, self.bank_mark[read.index])
+            answer = Answer(port, x, read.index, False, not refused, value, flips == 2)
+            if not refused and flips:
+                self.totals[x][flips - 1] += 1
+            if not (self._slot_held(x) or (self.init_pending and x >= self.init_start) or self._bank_image(x)):
                 bank = bank_of(read.index, self.seed_active)
                 used[bank] = min(BANK_ACCESSES, used[bank] + 1)
         self.pending.setdefault(x + LATENCY, []).append(answer)
 
-    def _count(self, flips, either):
-        if flips == 1:
-            low, high = self.corr
-            self.corr = (low if either else min(COUNT_MAX, low + 1), min(COUNT_MAX, high + 1))
-        if flips == 2:
-            low, high = self.uerr
-            self.uerr = (low if either else min(COUNT_MAX, low + 1), min(COUNT_MAX, high + 1))
-
     def _register_value(self, address):
         if address == SEED:
-            return self.seed_staged, self.seed_staged
+            return self.seed_staged
         if address == STATUS:
-            return int(self.init_pending), int(self.init_pending)
+            return int(self.init_pending and self.slot >= self.init_start)
         if address in (ECC_CORR, ECC_UERR):
-            # how soon a count shows a read is not specified, so any value of the last eleven slots is taken
-            which = 0 if address == ECC_CORR else 1
-            window = [self.count_history[k][which] for k in range(self.slot - LATENCY - 2, self.slot)
-                      if k in self.count_history]
-            window.append(self.corr if which == 0 else self.uerr)
-            return min(w[0] for w in window), max(w[1] for w in window)
+            # a count read in slot r shows the table reads presented up to slot r-8
+            which = address - ECC_CORR
+            return min(COUNT_MAX, self._total(which, self.slot - 8) - self.bases[which])
         if address == INJECT:
-            return self.inject, self.inject
-        return 0, 0
+            return self.inject
+        return 0
 
     def _register_write(self, write):
         value = write.data & 0xFFFFFFFF
@@ -337,14 +293,10 @@ class Model:
         elif write.index == INIT:
             return True
         elif write.index in (ECC_CORR, ECC_UERR):
-            recent = sum(1 for k in range(self.slot - LATENCY, self.slot + 1) for a in self.pending.get(k + LATENCY, [])
-                         if not a.register and a.outcome != REFUSED)
-            if write.index == ECC_CORR:
-                self.corr = (0, recent)
-            else:
-                self.uerr = (0, recent)
+            # a clear in slot w keeps the reads presented from slot w-7 on
+            which = write.index - ECC_CORR
+            self.bases[which] = self._total(which, self.slot - 8)
         elif write.index == INJECT:
-            assert not (value >> 14 == 3 and (value >> 7) & 0x7F == value & 0x7F), "both flips at one position"
             self.inject = value & 0xFFFF
         return False
 
@@ -355,12 +307,12 @@ class Model:
         return None
 
     def _bank_write(self, index, data, mark):
-        if self._bank_loss(self.slot):
-            if self.bank_word[index] != data:
-                self.alternatives[index].add(self.bank_word[index])
-            self.synced = False
-        else:
-            self.alternatives[index] = set()
+        if self._bank_lost(self.slot):
+            # the word stays as it was, and reads return it until the index is written again
+            if not self._find(index):
+                self.table[index] = self.bank_word[index]
+            self.lost += 1
+            return
         self.bank_word[index] = data
         self.bank_mark[index] = mark
 
@@ -391,39 +343,17 @@ class Model:
             oldest = min(candidates, key=lambda e: e.age)
             used[oldest.bank] += 1
             lanes[oldest.bank >> 2] += 1
-            self._bank_write(oldest.index, oldest.data, oldest.mark)
             self.entries.remove(oldest)
-
-    def settle(self, answer, seen):
-        """Once a read after a bank reset shows which value an index kept, later reads must show it too."""
-        if not answer.register and len(answer.values) > 1 and seen in answer.values:
-            entry = self._find(answer.index)
-            if entry and entry.data != seen:
-                self.entries.remove(entry)
-            if not entry or entry.data != seen:
-                self.bank_word[answer.index] = seen
-            self.table[answer.index] = seen
-            self.alternatives[answer.index] = set()
+            self._bank_write(oldest.index, oldest.data, oldest.mark)
 
 
 def check(answer, rvalid, rdata, rerr):
     """The bench's rule for one answer: returns an error message, or None."""
-    if answer.outcome == REFUSED and rvalid:
-        return "rvalid high for a refused read"
-    if answer.outcome == SERVED and not rvalid:
-        return "rvalid low for a served read"
+    if rvalid != answer.served:
+        return f"rvalid {int(rvalid)} for a read that must be {'served' if answer.served else 'refused'}"
     if not rvalid:
         return None
-    if answer.register:
-        if rerr or rdata >> 32 or not answer.low <= rdata <= answer.high:
-            return f"register {answer.index}: {rdata:#x}, expected {answer.low:#x} to {answer.high:#x}"
-        return None
-    if answer.rerr == 0 and rerr:
-        return "rerr set on a clean word"
-    if answer.rerr == 1 and not rerr:
-        return "rerr clear on an uncorrectable word"
-    if rerr:
-        return None
-    if rdata not in answer.values:
-        return f"index {answer.index}: {rdata:#x} not among {sorted(answer.values)}"
+    if rdata != answer.value or bool(rerr) != answer.rerr:
+        return f"{'register' if answer.register else 'index'} {answer.index}: {rdata:#x} rerr {int(rerr)}, " \
+               f"expected {answer.value:#x} rerr {int(answer.rerr)}"
     return None

@@ -1,8 +1,8 @@
 import sys
 import traceback
 
-from mpt_model import (DEPTH, ECC_CORR, ECC_UERR, INIT, INJECT, LATENCY, REFUSED, SEED, SERVED, STATUS, WALK_SLOTS,
-                       Model, Read, Write, bank_of, check, double_flip, index_at, single_flip)
+from mpt_model import (DEPTH, ECC_CORR, ECC_UERR, INIT, INIT_SLOTS, INJECT, LATENCY, SEED, STATUS, Model, Read, Write,
+                       bank_of, check, double_flip, index_at, single_flip)
 
 
 class Bench:
@@ -14,8 +14,8 @@ class Bench:
         self.readies = {}
         self.accepted = {}
 
-    def slot(self, reads=(None, None), writes=(None, None), ready=None):
-        result = self.model.step(reads, writes, ready)
+    def slot(self, reads=(None, None), writes=(None, None)):
+        result = self.model.step(reads, writes)
         self.readies[result.slot] = result.ready
         self.accepted[result.slot] = result.accepted
         for answer in result.answers:
@@ -27,8 +27,8 @@ class Bench:
             self.slot()
 
     def power_up(self):
-        while not self.model.ready():
-            self.slot()
+        while not self.slot().ready:
+            pass
 
     def answer(self, presented, port):
         self.idle(max(0, presented + LATENCY + 1 - self.model.slot))
@@ -36,9 +36,8 @@ class Bench:
 
     def value(self, presented, port):
         answer = self.answer(presented, port)
-        assert answer.outcome == SERVED, answer
-        assert len(answer.values) == 1, answer
-        return next(iter(answer.values))
+        assert answer.served, answer
+        return answer.value
 
 
 def test_read_first_and_port_order():
@@ -78,7 +77,7 @@ def test_hot_bank_fills_exactly_the_depth():
             row += 2
     assert accepted == DEPTH, accepted
     assert bench.model.occupancy_peak == DEPTH
-    assert not bench.model.ready()
+    assert not result.ready
 
     # reads move away: one drain per slot until ready rises again
     rises = None
@@ -111,9 +110,9 @@ def test_forwarded_read_carries_clean_flags():
     bench.idle(4)
     drained = bench.slot(reads=(Read(z), None)).slot
     answer = bench.answer(forwarded, 0)
-    assert answer.values == {0x22} and answer.rerr == 0
+    assert answer.value == 0x22 and not answer.rerr
     answer = bench.answer(drained, 0)
-    assert answer.values == {0x22} and answer.rerr == 0
+    assert answer.value == 0x22 and not answer.rerr
 
 
 def test_mark_travels_through_the_stash():
@@ -131,10 +130,10 @@ def test_mark_travels_through_the_stash():
     from_bank = bench.slot(reads=(Read(y), None)).slot
     bench.idle(LATENCY + 3)
     count = bench.slot(reads=(Read(ECC_UERR, register=True), None)).slot
-    assert bench.answer(forwarded, 0).rerr == 0
-    assert bench.answer(from_bank, 0).rerr == 1
-    answer = bench.answer(count, 0)
-    assert (answer.low, answer.high) == (1, 1), answer
+    assert not bench.answer(forwarded, 0).rerr
+    assert bench.answer(from_bank, 0).rerr
+    assert bench.answer(from_bank, 0).value == 0x33 ^ (1 << 100) ^ (1 << 101)
+    assert bench.answer(count, 0).value == 1
 
 
 def test_oldest_drains_first_and_an_updated_entry_waits():
@@ -157,8 +156,8 @@ def test_oldest_drains_first_and_an_updated_entry_waits():
     bench.slot(writes=(Write(entry[1], 5), None))
     assert [e.index for e in bench.model.entries] == [entry[1], entry[3]]
     read = bench.slot(reads=(Read(entry[2]), Read(entry[1]))).slot
-    assert bench.answer(read, 0).rerr == 1
-    assert bench.answer(read, 1).rerr == 0 and bench.answer(read, 1).values == {5}
+    assert bench.answer(read, 0).rerr
+    assert not bench.answer(read, 1).rerr and bench.answer(read, 1).value == 5
 
 
 def test_initialization_reseeds_and_zeroes():
@@ -175,16 +174,19 @@ def test_initialization_reseeds_and_zeroes():
                          writes=(Write(INIT, 0, register=True), Write(index_at(hot, 120, 0), 9))).slot
     low = 0
     status = None
-    while not bench.model.ready():
+    while True:
         result = bench.slot(reads=(Read(STATUS, register=True), Read(index_at(hot, 80, 0))))
+        if result.ready:
+            break
         status = status or result.slot
         low += 1
-    assert low >= WALK_SLOTS, low
+    assert low == INIT_SLOTS - 1 and result.slot == command + INIT_SLOTS, (low, result.slot)
     assert bench.model.seed_active == seed and not bench.model.entries
     assert bench.value(command, 0) == 7
-    answer = bench.answer(status, 0)
-    assert (answer.low, answer.high) == (1, 1)
-    assert bench.answer(status, 1).outcome == REFUSED
+    assert bench.answer(status, 0).value == 1
+    assert not bench.answer(status, 1).served
+    assert bench.answer(result.slot, 0).value == 0
+    assert bench.answer(result.slot, 1).served
     first = bench.model.slot
     for index in range(0, 4096, 2):
         bench.slot(reads=(Read(index), Read(index + 1)))
@@ -198,24 +200,24 @@ def test_registers_read_first_and_injection_is_used_once():
     same = bench.slot(reads=(Read(SEED, register=True), None), writes=(Write(SEED, 0xDEADBEEF, register=True), None)).slot
     later = bench.slot(reads=(Read(SEED, register=True), None)).slot
     unused = bench.slot(reads=(Read(0x805, register=True), None), writes=(Write(0x805, 0xC081, register=True), None)).slot
-    assert bench.answer(same, 0).high == 0
-    assert bench.answer(later, 0).low == 0xDEADBEEF
-    assert bench.answer(unused, 0).high == 0
+    assert bench.answer(same, 0).value == 0
+    assert bench.answer(later, 0).value == 0xDEADBEEF
+    assert bench.answer(unused, 0).value == 0
 
     x = 0x456
     bench.slot(writes=(Write(INJECT, single_flip(33), register=True), None))
     armed = bench.slot(reads=(Read(INJECT, register=True), None), writes=(None, Write(x, 1))).slot
     used = bench.slot(reads=(Read(INJECT, register=True), None), writes=(Write(x, 2), None)).slot
     cleared = bench.slot(reads=(Read(INJECT, register=True), None)).slot
-    assert bench.answer(armed, 0).low == single_flip(33)
-    assert bench.answer(used, 0).low == single_flip(33)
-    assert bench.answer(cleared, 0).high == 0
+    assert bench.answer(armed, 0).value == single_flip(33)
+    assert bench.answer(used, 0).value == single_flip(33)
+    assert bench.answer(cleared, 0).value == 0
     bench.idle(2)
     read = bench.slot(reads=(Read(x), None)).slot
     bench.idle(LATENCY + 3)
     count = bench.slot(reads=(Read(ECC_CORR, register=True), None)).slot
-    assert bench.answer(read, 0).values == {2} and bench.answer(read, 0).rerr == 0
-    assert bench.answer(count, 0).low == 1
+    assert bench.answer(read, 0).value == 2 and not bench.answer(read, 0).rerr
+    assert bench.answer(count, 0).value == 1
 
 
 def test_slot_reset_returns_to_reset_values():
@@ -224,37 +226,42 @@ def test_slot_reset_returns_to_reset_values():
     x = 0x777
     bench.slot(writes=(Write(SEED, 0x1234, register=True), Write(x, 0x55)))
     start = bench.model.slot + 12
-    bench.model.schedule_slot_reset(start, start + 2)
+    bench.model.schedule_slot_reset(2 * start, 2 * start + 4)
     while bench.model.slot < start + 2:
         bench.slot(reads=(Read(x), Read(x)), writes=(Write(x, 0x66), Write(x ^ 1, 0x77)))
-    assert bench.answer(start - 9, 0).outcome == SERVED
-    assert bench.answer(start - 1, 0).outcome != SERVED
-    assert bench.answer(start, 0).outcome == REFUSED
     reg = bench.slot(reads=(Read(SEED, register=True), None)).slot
-    assert bench.answer(reg, 0).high == 0
-    assert bench.model.init_pending
-    while not bench.model.ready():
-        bench.slot(writes=(Write(x, 0x88), None))
+    assert bench.answer(start - 9, 0).served
+    assert not bench.answer(start - 8, 0).served
+    assert not bench.answer(start - 1, 0).served
+    assert not bench.answer(start, 0).served
+    assert reg == start + 2 and bench.answer(reg, 0).served and bench.answer(reg, 0).value == 0
+    while not bench.slot(writes=(Write(x, 0x88), None)).ready:
+        pass
+    assert bench.model.slot - 1 == start + 2 + INIT_SLOTS - 2
     read = bench.slot(reads=(Read(x), Read(x ^ 1))).slot
-    assert bench.value(read, 0) == 0 and bench.value(read, 1) == 0
+    assert bench.value(read, 0) == 0x88 and bench.value(read, 1) == 0
 
 
-def test_bank_reset_leaves_old_or_new_values():
+def test_bank_reset_loses_the_writes_in_flight():
     bench = Bench()
     bench.power_up()
-    near = 0x101
-    far = 0x202
-    bench.slot(writes=(Write(near, 1), Write(far, 2)))
-    bench.idle(20)
-    edge = 2 * (bench.model.slot + 12) + 1
-    bench.model.schedule_bank_reset(edge, edge + 3)
-    bench.idle(8)
-    bench.slot(writes=(Write(near, 3), None))
+    near = [0x101, 0x102]
+    far = [0x201, 0x202]
+    bench.slot(writes=(Write(near[0], 1), Write(near[1], 2)))
+    bench.slot(writes=(Write(far[0], 3), Write(far[1], 4)))
+    start = bench.model.slot + 14
+    bench.model.schedule_bank_reset(2 * start, 2 * start + 4)
+    bench.idle(start - 4 - bench.model.slot)
+    bench.slot(writes=(Write(far[0], 5), None))
+    bench.slot(writes=(Write(near[0], 6), None))
+    bench.slot(writes=(None, Write(near[1], 7)))
+    bench.slot(writes=(Write(far[1], 8), None))
     bench.idle(30)
-    read = bench.slot(reads=(Read(near), Read(far))).slot
-    assert bench.answer(read, 0).values == {1, 3}
-    assert bench.answer(read, 1).values == {2}
-    assert bench.model.synced
+    read = bench.slot(reads=(Read(near[0]), Read(near[1]))).slot
+    assert bench.value(read, 0) == 1 and bench.value(read, 1) == 2
+    read = bench.slot(reads=(Read(far[0]), Read(far[1]))).slot
+    assert bench.value(read, 0) == 5 and bench.value(read, 1) == 8
+    assert bench.model.lost == 2
 
 
 def test_parked_entries_survive_a_bank_reset():
@@ -267,9 +274,11 @@ def test_parked_entries_survive_a_bank_reset():
         bench.slot(reads=busy, writes=(Write(parked[2 * k], 10 + k), Write(parked[2 * k + 1], 20 + k)))
     edge = 2 * (bench.model.slot + 14)
     bench.model.schedule_bank_reset(edge, edge + 4)
-    for k in range(26):
+    for k in range(14):
         bench.slot(reads=(Read(index_at(hot, 8, 0)), Read(index_at(hot, 9, 0))))
     assert len(bench.model.entries) == 4
+    for k in range(12):
+        bench.slot(reads=(Read(index_at(hot, 8, 0)), Read(index_at(hot, 9, 0))))
     bench.idle(30)
     first = bench.slot(reads=(Read(parked[0]), Read(parked[1]))).slot
     second = bench.slot(reads=(Read(parked[2]), Read(parked[3]))).slot

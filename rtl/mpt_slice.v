@@ -11,7 +11,6 @@ module mpt_slice (
   input  wire         acc_rd0_en,
   input  wire [1:0]   acc_rd0_bank,
   input  wire [7:0]   acc_rd0_row,
-  input  wire         acc_rd0_b,
   input  wire         acc_rd1_en,
   input  wire [1:0]   acc_rd1_bank,
   input  wire [7:0]   acc_rd1_row,
@@ -58,7 +57,6 @@ module mpt_slice (
   reg       rd0_en_q;
   reg [1:0] rd0_bank_q;
   reg [7:0] rd0_row_q;
-  reg       rd0_b_q;
   reg       rd1_en_q;
   reg [1:0] rd1_bank_q;
   reg [7:0] rd1_row_q;
@@ -76,7 +74,6 @@ module mpt_slice (
     rd0_en_q <= acc_rd0_en;
     rd0_bank_q <= acc_rd0_bank;
     rd0_row_q <= acc_rd0_row;
-    rd0_b_q <= acc_rd0_b;
     rd1_en_q <= acc_rd1_en;
     rd1_bank_q <= acc_rd1_bank;
     rd1_row_q <= acc_rd1_row;
@@ -131,7 +128,7 @@ module mpt_slice (
         .read0_en    (rd0_en_q),
         .read0_bank  (rd0_bank_q),
         .read0_row   (rd0_row_q),
-        .read0_b     (rd0_b_q),
+        .read0_b     (1'b0),
         .read1_en    (rd1_en_q),
         .read1_bank  (rd1_bank_q),
         .read1_row   (rd1_row_q),
@@ -160,7 +157,7 @@ module mpt_slice (
     .reset_n      (rst_bank_q),
     .request_en   (rd0_en_q),
     .request_bank (rd0_bank_q),
-    .request_b    (rd0_b_q),
+    .request_b    (1'b0),
     .bank_data    (bank_data),
     .ret_valid    (ret_rd0_valid),
     .ret_data     (ret_rd0_data),

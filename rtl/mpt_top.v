@@ -197,7 +197,6 @@ module mpt_top (
   wire         s0_acc_rd0_en;
   wire [1:0]   s0_acc_rd0_bank;
   wire [7:0]   s0_acc_rd0_row;
-  wire         s0_acc_rd0_b;
   wire         s0_acc_rd1_en;
   wire [1:0]   s0_acc_rd1_bank;
   wire [7:0]   s0_acc_rd1_row;
@@ -228,7 +227,6 @@ module mpt_top (
   wire         s1_acc_rd0_en;
   wire [1:0]   s1_acc_rd0_bank;
   wire [7:0]   s1_acc_rd0_row;
-  wire         s1_acc_rd0_b;
   wire         s1_acc_rd1_en;
   wire [1:0]   s1_acc_rd1_bank;
   wire [7:0]   s1_acc_rd1_row;
@@ -259,7 +257,6 @@ module mpt_top (
   wire         s2_acc_rd0_en;
   wire [1:0]   s2_acc_rd0_bank;
   wire [7:0]   s2_acc_rd0_row;
-  wire         s2_acc_rd0_b;
   wire         s2_acc_rd1_en;
   wire [1:0]   s2_acc_rd1_bank;
   wire [7:0]   s2_acc_rd1_row;
@@ -290,7 +287,6 @@ module mpt_top (
   wire         s3_acc_rd0_en;
   wire [1:0]   s3_acc_rd0_bank;
   wire [7:0]   s3_acc_rd0_row;
-  wire         s3_acc_rd0_b;
   wire         s3_acc_rd1_en;
   wire [1:0]   s3_acc_rd1_bank;
   wire [7:0]   s3_acc_rd1_row;
@@ -355,7 +351,6 @@ module mpt_top (
     .s0_acc_rd0_en       (s0_acc_rd0_en),
     .s0_acc_rd0_bank     (s0_acc_rd0_bank),
     .s0_acc_rd0_row      (s0_acc_rd0_row),
-    .s0_acc_rd0_b        (s0_acc_rd0_b),
     .s0_acc_rd1_en       (s0_acc_rd1_en),
     .s0_acc_rd1_bank     (s0_acc_rd1_bank),
     .s0_acc_rd1_row      (s0_acc_rd1_row),
@@ -385,7 +380,6 @@ module mpt_top (
     .s1_acc_rd0_en       (s1_acc_rd0_en),
     .s1_acc_rd0_bank     (s1_acc_rd0_bank),
     .s1_acc_rd0_row      (s1_acc_rd0_row),
-    .s1_acc_rd0_b        (s1_acc_rd0_b),
     .s1_acc_rd1_en       (s1_acc_rd1_en),
     .s1_acc_rd1_bank     (s1_acc_rd1_bank),
     .s1_acc_rd1_row      (s1_acc_rd1_row),
@@ -415,7 +409,6 @@ module mpt_top (
     .s2_acc_rd0_en       (s2_acc_rd0_en),
     .s2_acc_rd0_bank     (s2_acc_rd0_bank),
     .s2_acc_rd0_row      (s2_acc_rd0_row),
-    .s2_acc_rd0_b        (s2_acc_rd0_b),
     .s2_acc_rd1_en       (s2_acc_rd1_en),
     .s2_acc_rd1_bank     (s2_acc_rd1_bank),
     .s2_acc_rd1_row      (s2_acc_rd1_row),
@@ -445,7 +438,6 @@ module mpt_top (
     .s3_acc_rd0_en       (s3_acc_rd0_en),
     .s3_acc_rd0_bank     (s3_acc_rd0_bank),
     .s3_acc_rd0_row      (s3_acc_rd0_row),
-    .s3_acc_rd0_b        (s3_acc_rd0_b),
     .s3_acc_rd1_en       (s3_acc_rd1_en),
     .s3_acc_rd1_bank     (s3_acc_rd1_bank),
     .s3_acc_rd1_row      (s3_acc_rd1_row),
@@ -486,7 +478,6 @@ module mpt_top (
     .acc_rd0_en    (s0_acc_rd0_en),
     .acc_rd0_bank  (s0_acc_rd0_bank),
     .acc_rd0_row   (s0_acc_rd0_row),
-    .acc_rd0_b     (s0_acc_rd0_b),
     .acc_rd1_en    (s0_acc_rd1_en),
     .acc_rd1_bank  (s0_acc_rd1_bank),
     .acc_rd1_row   (s0_acc_rd1_row),
@@ -527,7 +518,6 @@ module mpt_top (
     .acc_rd0_en    (s1_acc_rd0_en),
     .acc_rd0_bank  (s1_acc_rd0_bank),
     .acc_rd0_row   (s1_acc_rd0_row),
-    .acc_rd0_b     (s1_acc_rd0_b),
     .acc_rd1_en    (s1_acc_rd1_en),
     .acc_rd1_bank  (s1_acc_rd1_bank),
     .acc_rd1_row   (s1_acc_rd1_row),
@@ -568,7 +558,6 @@ module mpt_top (
     .acc_rd0_en    (s2_acc_rd0_en),
     .acc_rd0_bank  (s2_acc_rd0_bank),
     .acc_rd0_row   (s2_acc_rd0_row),
-    .acc_rd0_b     (s2_acc_rd0_b),
     .acc_rd1_en    (s2_acc_rd1_en),
     .acc_rd1_bank  (s2_acc_rd1_bank),
     .acc_rd1_row   (s2_acc_rd1_row),
@@ -609,7 +598,6 @@ module mpt_top (
     .acc_rd0_en    (s3_acc_rd0_en),
     .acc_rd0_bank  (s3_acc_rd0_bank),
     .acc_rd0_row   (s3_acc_rd0_row),
-    .acc_rd0_b     (s3_acc_rd0_b),
     .acc_rd1_en    (s3_acc_rd1_en),
     .acc_rd1_bank  (s3_acc_rd1_bank),
     .acc_rd1_row   (s3_acc_rd1_row),

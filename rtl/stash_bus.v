@@ -39,7 +39,6 @@ module stash_bus #(
   output reg          acc_rd0_en,
   output reg  [1:0]   acc_rd0_bank,
   output reg  [7:0]   acc_rd0_row,
-  output wire         acc_rd0_b,
   output reg          acc_rd1_en,
   output reg  [1:0]   acc_rd1_bank,
   output reg  [7:0]   acc_rd1_row,
@@ -105,8 +104,6 @@ module stash_bus #(
   assign lane1_b = wr1_here ? wr1_b : drain_lane1 & drain_b;
 
   // reads
-  assign acc_rd0_b = 1'b0;
-
   always @(posedge clk_slot) begin
     if (!rst_n) begin
       acc_rd0_en <= 1'b0;
@@ -117,12 +114,18 @@ module stash_bus #(
     end
   end
 
+  // Each slice's copy loads only for its own reads, so synthesis cannot share one register
+  // between the four buses, which leave the stash on opposite edges.
   always @(posedge clk_slot) begin
-    acc_rd0_bank <= rd0_bank[1:0];
-    acc_rd0_row <= rd0_row;
-    acc_rd1_bank <= rd1_bank[1:0];
-    acc_rd1_row <= rd1_row;
-    acc_rd1_b <= rd1_b;
+    if (rd0_here) begin
+      acc_rd0_bank <= rd0_bank[1:0];
+      acc_rd0_row <= rd0_row;
+    end
+    if (rd1_here) begin
+      acc_rd1_bank <= rd1_bank[1:0];
+      acc_rd1_row <= rd1_row;
+      acc_rd1_b <= rd1_b;
+    end
   end
 
   // write lanes

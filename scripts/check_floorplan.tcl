@@ -199,7 +199,7 @@ if {$level eq "mpt_stash"} {
 }
 
 # top: every net between a slice and the stash runs straight across its channel, with both
-# pins at one height and on one layer
+# pins at one height, on one layer and on that layer's track
 if {$level eq "mpt_top"} {
   set crossing 0
   set bent {}
@@ -226,11 +226,14 @@ if {$level eq "mpt_top"} {
       set mpin [lindex [[$term getMTerm] getMPins] 0]
       lappend layers [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
     }
-    if {[lindex $heights 0] != [lindex $heights 1] || [lindex $layers 0] ne [lindex $layers 1]} {
+    set height [lindex $heights 0]
+    set grid [dict get {M4 {12 48} M6 {20 64}} [lindex $layers 0]]
+    set on_track [expr {($height - [lindex $grid 0]) % [lindex $grid 1] == 0}]
+    if {$height != [lindex $heights 1] || [lindex $layers 0] ne [lindex $layers 1] || !$on_track} {
       lappend bent "[$net getName] at [lmap h $heights {um $h}] on $layers"
     }
   }
-  result channels [expr {$crossing > 0 && [llength $bent] == 0}] "$crossing nets between slices and stash, [llength $bent] not straight [lrange $bent 0 3]"
+  result channels [expr {$crossing > 0 && [llength $bent] == 0}] "$crossing nets between slices and stash, [llength $bent] not straight or off the tracks [lrange $bent 0 3]"
 }
 
 # supply pins on the top supply layer

@@ -14,9 +14,6 @@ sdc = ["constraints/mpt_stash.func.sdc"]
 name = "shift"
 sdc = ["constraints/mpt_stash.shift.sdc"]
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -2,16 +2,18 @@
 
 module mpt_tb;
 
-  localparam integer DEPTH = 16;
+  localparam integer DEPTH = 12;
   localparam integer LATENCY = 9;
   localparam integer INIT_SLOTS = 512;
   localparam integer RING = 16;
   localparam integer LOG = 64;
-  localparam integer PINS = 256;
-  localparam integer ALTS = 6;
   localparam integer MAX_ERRORS = 20;
-  localparam integer WATCHDOG_SLOTS = 9000;
+  localparam integer WATCHDOG_SLOTS = 100000;
   localparam integer FAR = -100000;
+
+  // the most entries that writes in pairs can fill, because ready needs two free entries; one entry of an odd
+  // depth stays free
+  localparam integer PAIRED_FILL = DEPTH / 2 * 2;
 
   // register map
   localparam [11:0] REG_SEED = 12'd0;
@@ -20,16 +22,6 @@ module mpt_tb;
   localparam [11:0] REG_ECC_CORR = 12'd3;
   localparam [11:0] REG_ECC_UERR = 12'd4;
   localparam [11:0] REG_INJECT = 12'd5;
-
-  // return expectations
-  localparam integer EXPECT_IDLE = 0;
-  localparam integer EXPECT_VALID = 1;
-  localparam integer EXPECT_EITHER = 2;
-
-  // rerr expectations
-  localparam integer FLAG_CLEAR = 0;
-  localparam integer FLAG_SET = 1;
-  localparam integer FLAG_FREE = 2;
 
   // ports
   reg clk_bank;
@@ -113,9 +105,10 @@ module mpt_tb;
   integer slot_reset_from;
   integer slot_reset_to;
 
-  // the same resets in slots: bank reset edges s and t, slot reset slots a and b
-  integer bank_s;
-  integer bank_t;
+  // the same resets in slots: each takes effect from slot a, the first whose starting edge samples it low,
+  // to slot b, the first whose starting edge samples it high; a bank reset with b not above a has no effect
+  integer bank_a;
+  integer bank_b;
   integer slot_a;
   integer slot_b;
 
@@ -144,15 +137,12 @@ module mpt_tb;
   reg obs_rerr [0:1];
   reg accepted [0:1];
 
-  // table as the plain read-first rule gives it
+  // table as the plain read-first rule gives it, with writes lost to a bank reset taken out
   reg [119:0] table_value [0:4095];
 
-  // bank words and their injection marks, and after a bank reset the other words that the SRAM may still hold
+  // bank words and their injection marks
   reg [119:0] bank_value [0:4095];
   reg [15:0] bank_flip [0:4095];
-  integer alt_count [0:4095];
-  reg [119:0] alt_value [0:4095][0:ALTS-1];
-  integer version [0:4095];
 
   // stash as the allocation rules give it
   reg st_valid [0:DEPTH-1];
@@ -165,47 +155,35 @@ module mpt_tb;
   integer age_next;
   integer bank_used [0:15];
   integer lane_used [0:3];
-  reg model_synced;
-  integer quiet_run;
   integer occupancy_max;
 
-  // per-slot history: free entries after the loop, table writes accepted
+  // per-slot history: free entries after the loop, table writes accepted, flagged reads so far
   integer free_after [0:LOG-1];
   integer accepted_writes [0:LOG-1];
+  integer corr_total [0:LOG-1];
+  integer uerr_total [0:LOG-1];
 
-  // configuration state
+  // configuration state; a count shows the flagged reads since its base
   reg [31:0] seed_staged;
   reg [31:0] seed_active;
   reg [15:0] inject_armed;
-  reg injection_used;
-  integer corr_lo;
-  integer corr_hi;
-  integer uerr_lo;
-  integer uerr_hi;
-  integer hist_corr_lo [0:LOG-1];
-  integer hist_corr_hi [0:LOG-1];
-  integer hist_uerr_lo [0:LOG-1];
-  integer hist_uerr_hi [0:LOG-1];
-  integer recent_corr [0:LOG-1];
-  integer recent_uerr [0:LOG-1];
+  integer corr_base;
+  integer uerr_base;
 
-  // initialization
+  // initialization: pending from init_start, ready rises in init_done
   reg init_pending;
   integer init_start;
-  integer init_restart;
+  integer init_command;
+  integer init_done;
   integer init_count;
 
   // return ring, indexed by the slot in which the return is seen
-  integer ret_mode [0:RING-1][0:1];
+  reg ret_valid [0:RING-1][0:1];
   integer ret_from [0:RING-1][0:1];
   reg ret_register [0:RING-1][0:1];
   reg [11:0] ret_index [0:RING-1][0:1];
-  integer ret_version [0:RING-1][0:1];
-  integer ret_nvalues [0:RING-1][0:1];
-  reg [119:0] ret_values [0:RING-1][0:1][0:ALTS];
-  integer ret_rerr [0:RING-1][0:1];
-  reg [31:0] ret_lo [0:RING-1][0:1];
-  reg [31:0] ret_hi [0:RING-1][0:1];
+  reg [119:0] ret_value [0:RING-1][0:1];
+  reg ret_rerr [0:RING-1][0:1];
 
   // workload window
   integer measure_reads;
@@ -225,14 +203,14 @@ module mpt_tb;
   integer stat_corrected;
   integer stat_uncorrectable;
   integer stat_ready_low;
-  integer stat_either;
+  integer stat_lost;
 
   // index lists for tests
   reg [11:0] list [0:4095];
   integer list_count;
   reg [11:0] pool [0:63];
   integer pool_count;
-  reg [11:0] order [0:15];
+  reg [11:0] order [0:DEPTH-1];
 
   // messages
 
@@ -255,8 +233,8 @@ module mpt_tb;
                stat_refused, stat_writes);
       $display("bench: %0d forwarded, %0d parked, %0d coalesced, %0d drained, stash peak %0d of %0d", stat_forwarded,
                stat_parked, stat_coalesced, stat_drained, occupancy_max, DEPTH);
-      $display("bench: %0d corrected, %0d uncorrectable, %0d slots with ready low, %0d free outcomes", stat_corrected,
-               stat_uncorrectable, stat_ready_low, stat_either);
+      $display("bench: %0d corrected, %0d uncorrectable, %0d slots with ready low, %0d bank writes lost to resets",
+               stat_corrected, stat_uncorrectable, stat_ready_low, stat_lost);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -325,11 +303,13 @@ module mpt_tb;
     end
   endfunction
 
-  // bit errors that an injection mark leaves in a codeword
+  // bit errors that an injection mark leaves in a codeword; two flips of one bit cancel
   function integer flip_errors;
     input [15:0] inject;
     begin
       flip_errors = inject[14] + inject[15];
+      if (inject[14] && inject[15] && inject[6:0] == inject[13:7])
+        flip_errors = 0;
     end
   endfunction
 
@@ -338,7 +318,12 @@ module mpt_tb;
   initial begin : clock
     period_ns = 0.833;
     if ($value$plusargs("period_ns=%f", period_ns))
-      $display("bench: clk_bank period %0.3f ns", period_ns);
+      $display("bench: period %0.3f ns given", period_ns);
+
+    // the stash's only clock is clk_slot, so its runs are given the slot period
+    if (period_ns > 1.2)
+      period_ns = period_ns / 2.0;
+    $display("bench: clk_bank period %0.4f ns", period_ns);
     high_ns = period_ns / 2.0;
     phase_ns = period_ns / 4.0;
     write_offset_ns = 0.750;
@@ -362,7 +347,7 @@ module mpt_tb;
     end
   end
 
-  // reset scheduling, at least a dozen slots ahead so that reads in flight are classified
+  // reset scheduling, at least a dozen slots ahead, because the outcomes reach back to requests in flight
 
   task set_bank_reset;
     input integer from_edge;
@@ -370,8 +355,8 @@ module mpt_tb;
     begin
       bank_reset_from = from_edge;
       bank_reset_to = to_edge;
-      bank_s = from_edge;
-      bank_t = to_edge;
+      bank_a = (from_edge + 1) / 2;
+      bank_b = (to_edge + 1) / 2;
     end
   endtask
 
@@ -394,8 +379,12 @@ module mpt_tb;
     input integer at_mid;
     begin
       set_bank_reset(2 * (slot + delay) + at_mid, 2 * (slot + delay) + at_mid + cycles);
-      $display("bench: bank reset for %0d clk_bank cycles from edge %0d (slot %0d%0s), first slot after it %0d", cycles,
-               bank_s, bank_s / 2, at_mid ? ", mid-slot edge" : "", (bank_t + 1) / 2);
+      if (bank_b > bank_a)
+        $display("bench: bank reset for %0d clk_bank cycles from edge %0d, slots %0d to %0d, first slot after it %0d",
+                 cycles, bank_reset_from, bank_a, bank_b - 1, bank_b);
+      else
+        $display("bench: bank reset for %0d clk_bank cycles from edge %0d, seen at no slot edge", cycles,
+                 bank_reset_from);
     end
   endtask
 
@@ -410,59 +399,47 @@ module mpt_tb;
     end
   endtask
 
-  // windows around a bank reset, for a request presented in slot x
+  // outcomes of a bank reset for requests presented in slot x; the loop of slot x runs at slot edge x+3
 
-  function bank_in_flight;
+  // ready is low, and the ports refuse table reads, which then claim no bank access
+  function bank_image;
     input integer x;
     begin
-      bank_in_flight = (x >= bank_s / 2 - LATENCY) && (2 * x < bank_s);
+      bank_image = (x > bank_a) && (x <= bank_b);
     end
   endfunction
 
-  function bank_free;
+  // table reads answered with rvalid low
+  function bank_refused;
     input integer x;
     begin
-      bank_free = (2 * x >= bank_s && 2 * x <= bank_s + 2) || (x >= (bank_t + 1) / 2 && x <= (bank_t + 1) / 2 + 1);
+      bank_refused = (x >= bank_a - 5) && (x <= bank_b) && (bank_b > bank_a)
+                     && !(bank_b == bank_a + 1 && (x == bank_a - 2 || x == bank_a));
     end
   endfunction
 
-  function bank_held;
+  // the bank accesses that the loop gives to writes and to the drain are lost
+  function bank_lost;
     input integer x;
     begin
-      bank_held = (2 * x > bank_s + 2) && (2 * x < bank_t);
+      bank_lost = (bank_b > bank_a) && ((x == bank_a - 3) || (x == bank_a - 2 && bank_b >= bank_a + 2));
     end
   endfunction
 
-  // The loop of slot x runs at edge 2x+6 and its bank accesses follow four and five edges later. Loops from
-  // edge s-5 up to edge s+3, the last one that can still see the reset as clear in the slot domain, decide
-  // accesses that the reset may drop; a slot of margin is added on each side. Their reads were sampled no
-  // later than edge s+1, before the ports refuse reads, so their bank claims are known. The loops after them,
-  // until the reset ends, must not issue anything.
-  function bank_loss;
-    input integer x;
-    begin
-      bank_loss = (x >= (bank_s - 11) / 2 - 1) && (x <= (bank_s - 3) / 2 + 1);
-    end
-  endfunction
-
+  // the loop sends nothing to the slices: writes park or update entries, and nothing drains
   function bank_quiet;
     input integer x;
     begin
-      bank_quiet = (x > (bank_s - 3) / 2 + 1) && (x <= (bank_t + 1) / 2 - 2);
+      bank_quiet = (x >= bank_a - 1) && (x <= bank_b - 2);
     end
   endfunction
 
-  function slot_held;
+  // outcomes of a slot reset: reads refused, except one table read for a reset of one slot
+  function slot_refused;
     input integer x;
+    input reg table_read;
     begin
-      slot_held = (x >= slot_a) && (x < slot_b);
-    end
-  endfunction
-
-  function slot_free;
-    input integer x;
-    begin
-      slot_free = (x >= slot_a - 8) && (x < slot_a);
+      slot_refused = (x >= slot_a - 8) && (x < slot_b) && !(table_read && slot_b == slot_a + 1 && x == slot_a - 7);
     end
   endfunction
 
@@ -647,130 +624,74 @@ module mpt_tb;
         table_value[k] = 120'd0;
         bank_value[k] = 120'd0;
         bank_flip[k] = 16'd0;
-        alt_count[k] = 0;
-        version[k] = version[k] + 1;
       end
     end
   endtask
 
-  task alt_add;
-    input [11:0] index;
-    input [119:0] value;
-    integer k;
-    reg known;
-    begin
-      known = 1'b0;
-      for (k = 0; k < alt_count[index]; k = k + 1)
-        if (alt_value[index][k] == value)
-          known = 1'b1;
-      if (!known && alt_count[index] < ALTS) begin
-        alt_value[index][alt_count[index]] = value;
-        alt_count[index] = alt_count[index] + 1;
-      end
-      else if (!known)
-        fail("bench: too many possible values after bank resets");
-      version[index] = version[index] + 1;
-    end
-  endtask
-
-  // a bank write in the model: one decided near a bank reset may be dropped, any other leaves exactly its word
+  // a bank write in the model; one lost to a bank reset leaves the word as it was, and reads return that word
   task bank_write;
     input [11:0] index;
     input [119:0] value;
     input [15:0] inject;
     begin
-      if (bank_loss(slot)) begin
-        if (bank_value[index] != value)
-          alt_add(index, bank_value[index]);
-        model_synced = 1'b0;
-      end
-      else
-        alt_count[index] = 0;
-      bank_value[index] = value;
-      bank_flip[index] = inject;
-    end
-  endtask
-
-  task counts_clear;
-    input integer which;
-    integer k;
-    integer pending;
-    begin
-      pending = 0;
-      for (k = 0; k <= LATENCY; k = k + 1)
-        pending = pending + ((which == 0) ? recent_corr[(slot - k + LOG) % LOG] : recent_uerr[(slot - k + LOG) % LOG]);
-      if (which == 0) begin
-        corr_lo = 0;
-        corr_hi = pending;
+      if (bank_lost(slot)) begin
+        if (stash_find(index) < 0)
+          table_value[index] = bank_value[index];
+        stat_lost = stat_lost + 1;
       end
       else begin
-        uerr_lo = 0;
-        uerr_hi = pending;
+        bank_value[index] = value;
+        bank_flip[index] = inject;
       end
     end
   endtask
 
-  // a count read sees the reads presented some slots earlier, which the interface leaves open
-  function integer count_low;
+  // flagged reads presented in slot x or earlier
+  function integer total_at;
     input integer which;
-    integer k;
-    integer value;
+    input integer x;
     begin
-      count_low = 65535;
-      for (k = 0; k <= LATENCY + 2; k = k + 1) begin
-        value = (which == 0) ? hist_corr_lo[(slot - k + LOG) % LOG] : hist_uerr_lo[(slot - k + LOG) % LOG];
-        if (value < count_low)
-          count_low = value;
-      end
+      total_at = (which == 0) ? corr_total[(x + LOG) % LOG] : uerr_total[(x + LOG) % LOG];
     end
   endfunction
 
-  function integer count_high;
+  // a count read in slot r shows the reads presented up to slot r-8, a clear in slot w keeps those from w-7
+  function integer count_value;
     input integer which;
-    integer k;
     integer value;
     begin
-      count_high = 0;
-      for (k = 0; k <= LATENCY + 2; k = k + 1) begin
-        value = (which == 0) ? hist_corr_hi[(slot - k + LOG) % LOG] : hist_uerr_hi[(slot - k + LOG) % LOG];
-        if (value > count_high)
-          count_high = value;
-      end
+      value = total_at(which, slot - 8) - ((which == 0) ? corr_base : uerr_base);
+      count_value = (value > 65535) ? 65535 : value;
     end
   endfunction
 
-  function integer saturate;
-    input integer value;
+  // data bits that an uncorrectable word returns: as stored, flips included
+  function [119:0] flipped_data;
+    input [119:0] value;
+    input [15:0] inject;
     begin
-      saturate = (value > 65535) ? 65535 : value;
+      flipped_data = value;
+      if (inject[14] && inject[6:0] < 7'd120)
+        flipped_data[inject[6:0]] = ~flipped_data[inject[6:0]];
+      if (inject[15] && inject[13:7] < 7'd120)
+        flipped_data[inject[13:7]] = ~flipped_data[inject[13:7]];
     end
   endfunction
 
   // slot reset: the model takes the reset values once the last request before the reset is processed
   task model_slot_reset;
-    integer k;
     begin
       table_clear;
       stash_clear;
       seed_staged = 32'd0;
       seed_active = 32'd0;
       inject_armed = 16'd0;
-      corr_lo = 0;
-      corr_hi = 0;
-      uerr_lo = 0;
-      uerr_hi = 0;
-      for (k = 0; k < LOG; k = k + 1) begin
-        hist_corr_lo[k] = 0;
-        hist_corr_hi[k] = 0;
-        hist_uerr_lo[k] = 0;
-        hist_uerr_hi[k] = 0;
-        recent_corr[k] = 0;
-        recent_uerr[k] = 0;
-      end
-      model_synced = 1'b0;
+      corr_base = total_at(0, slot);
+      uerr_base = total_at(1, slot);
       init_pending = 1'b1;
       init_start = slot_a;
-      init_restart = slot_b;
+      init_command = slot_b - 2;
+      init_done = slot_b + 514;
       init_count = init_count + 1;
     end
   endtask
@@ -788,15 +709,12 @@ module mpt_tb;
     integer flips;
     integer table_writes;
     reg forbidden;
-    reg free;
-    reg matched;
     reg refused;
-    reg either;
+    reg claims;
     reg cancel;
     reg init_now;
     reg table_write [0:1];
     reg [15:0] mark [0:1];
-    reg doubt;
     reg [11:0] index;
     reg [3:0] bank;
     reg [1:0] slice;
@@ -815,30 +733,25 @@ module mpt_tb;
           fail("wr0_ready and wr1_ready differ");
       end
 
-      // initialization completes in the first slot with ready high
-      if (init_pending && slot >= init_start && obs_ready[0] && !slot_held(slot) && !bank_held(slot)) begin
-        if (slot < init_restart + INIT_SLOTS)
-          fail("write ready high while an initialization runs, before a full walk could complete");
-        else if (slot > init_restart + INIT_SLOTS + 16)
-          fail("initialization took more than 528 slots");
-        $display("bench: initialization complete in slot %0d, %0d slots after its walk could start", slot,
-                 slot - init_restart);
+      // an initialization ends in a known slot; a bank reset that ends while it runs restarts the walk
+      if (init_pending && slot == bank_b && bank_b > bank_a && bank_b > init_command + 2
+          && bank_b + 514 > init_done)
+        init_done = bank_b + 514;
+      if (init_pending && slot == init_done) begin
         init_pending = 1'b0;
-        if (!bank_loss(slot))
-          model_synced = 1'b1;
+        $display("bench: initialization complete in slot %0d", slot);
       end
 
-      // ready: low wherever a reset or an initialization forbids a transfer, else exactly the full rule
-      forbidden = slot_held(slot) || (init_pending && slot >= init_start) || bank_held(slot);
-      free = bank_free(slot);
+      // ready: low while a reset or an initialization holds it, else exactly the full rule
+      forbidden = (slot >= slot_a && slot < slot_b) || (init_pending && slot >= init_start) || bank_image(slot);
       room = free_after[(slot - 4 + LOG) % LOG] - accepted_writes[(slot - 3 + LOG) % LOG]
              - accepted_writes[(slot - 2 + LOG) % LOG] - accepted_writes[(slot - 1 + LOG) % LOG];
       if (slot >= 2) begin
         if (forbidden && obs_ready[0])
-          fail("write ready high while a reset or an initialization forbids a transfer");
-        else if (!forbidden && !free && model_synced && obs_ready[0] && room < 2)
+          fail("write ready high while a reset or an initialization holds it low");
+        else if (!forbidden && obs_ready[0] && room < 2)
           fail("write ready high while the stash is full");
-        else if (!forbidden && !free && model_synced && !obs_ready[0] && room >= 2)
+        else if (!forbidden && !obs_ready[0] && room >= 2)
           fail("write ready low while the stash is not full");
       end
       if (!obs_ready[0])
@@ -846,65 +759,29 @@ module mpt_tb;
       accepted[0] = cur_wr_valid[0] && obs_ready[0];
       accepted[1] = cur_wr_valid[1] && obs_ready[1];
 
-      // returns seen in this slot
+      // returns seen in this slot, for reads presented nine slots earlier
       for (p = 0; p < 2; p = p + 1) begin
         if (slot < 2) begin
         end
-        else if (ret_mode[r][p] == EXPECT_IDLE && obs_rvalid[p]) begin
+        else if (!ret_valid[r][p] && obs_rvalid[p]) begin
           $display("  rd%0d: rvalid high for slot %0d", p, slot - LATENCY);
           fail("rvalid high for a read that was not presented or must be refused");
         end
-        else if (ret_mode[r][p] == EXPECT_VALID && !obs_rvalid[p]) begin
-          $display("  rd%0d: read of %0d presented in slot %0d", p, ret_index[r][p], ret_from[r][p]);
+        else if (ret_valid[r][p] && !obs_rvalid[p]) begin
+          $display("  rd%0d: %0s %0d presented in slot %0d", p, ret_register[r][p] ? "register" : "index",
+                   ret_index[r][p], ret_from[r][p]);
           fail("rvalid low for a read that must be served");
         end
-        else if (ret_mode[r][p] != EXPECT_IDLE && obs_rvalid[p] && ret_register[r][p]) begin
-          if (obs_rdata[p][119:32] != 88'd0 || obs_rdata[p][31:0] < ret_lo[r][p] || obs_rdata[p][31:0] > ret_hi[r][p]) begin
-            $display("  register %0d read in slot %0d: seen %h, expected %h to %h", ret_index[r][p], ret_from[r][p],
-                     obs_rdata[p][31:0], ret_lo[r][p], ret_hi[r][p]);
-            fail("wrong register read data");
-          end
-          if (obs_rerr[p])
-            fail("rerr set on a register read");
+        else if (ret_valid[r][p] && (obs_rdata[p] != ret_value[r][p] || obs_rerr[p] != ret_rerr[r][p])) begin
+          $display("  rd%0d: %0s %0d presented in slot %0d", p, ret_register[r][p] ? "register" : "index",
+                   ret_index[r][p], ret_from[r][p]);
+          $display("  seen     %h rerr %0d", obs_rdata[p], obs_rerr[p]);
+          $display("  expected %h rerr %0d", ret_value[r][p], ret_rerr[r][p]);
+          fail(ret_register[r][p] ? "wrong register read data" : "wrong read data or rerr");
         end
-        else if (ret_mode[r][p] != EXPECT_IDLE && obs_rvalid[p]) begin
-          if (ret_rerr[r][p] == FLAG_CLEAR && obs_rerr[p]) begin
-            $display("  rd%0d of index %0d presented in slot %0d", p, ret_index[r][p], ret_from[r][p]);
-            fail("rerr set where the word has no uncorrectable error");
-          end
-          if (ret_rerr[r][p] == FLAG_SET && !obs_rerr[p]) begin
-            $display("  rd%0d of index %0d presented in slot %0d", p, ret_index[r][p], ret_from[r][p]);
-            fail("rerr clear for a word with an uncorrectable error");
-          end
-          matched = (ret_rerr[r][p] != FLAG_CLEAR && obs_rerr[p]);
-          for (k = 0; k < ret_nvalues[r][p]; k = k + 1)
-            if (obs_rdata[p] == ret_values[r][p][k])
-              matched = 1'b1;
-          if (!matched) begin
-            $display("  rd%0d of index %0d presented in slot %0d: seen     %h", p, ret_index[r][p], ret_from[r][p],
-                     obs_rdata[p]);
-            for (k = 0; k < ret_nvalues[r][p]; k = k + 1)
-              $display("  expected %h", ret_values[r][p][k]);
-            fail("wrong read data");
-          end
-          // the first read after a bank reset settles which value the index kept
-          else if (ret_nvalues[r][p] > 1 && version[ret_index[r][p]] == ret_version[r][p] && !obs_rerr[p]) begin
-            index = ret_index[r][p];
-            alt_count[index] = 0;
-            version[index] = version[index] + 1;
-            found = stash_find(index);
-            if (found >= 0 && st_data[found] != obs_rdata[p])
-              st_valid[found] = 1'b0;
-            if (found < 0 || st_data[found] != obs_rdata[p])
-              bank_value[index] = obs_rdata[p];
-            table_value[index] = obs_rdata[p];
-          end
-        end
-        if (ret_mode[r][p] == EXPECT_EITHER)
-          stat_either = stat_either + 1;
         if (obs_rvalid[p] && !ret_register[r][p] && ret_from[r][p] >= measure_from && ret_from[r][p] < measure_to)
           measure_reads = measure_reads + 1;
-        ret_mode[r][p] = EXPECT_IDLE;
+        ret_valid[r][p] = 1'b0;
       end
 
       // bank-access map of this slot's loop
@@ -914,116 +791,72 @@ module mpt_tb;
         lane_used[k] = 0;
       for (k = 0; k < DEPTH; k = k + 1)
         st_hit[k] = 1'b0;
-      recent_corr[slot % LOG] = 0;
-      recent_uerr[slot % LOG] = 0;
+      corr_total[slot % LOG] = total_at(0, slot - 1);
+      uerr_total[slot % LOG] = total_at(1, slot - 1);
 
       // reads of this slot
       for (p = 0; p < 2; p = p + 1) begin
-        ret_mode[w][p] = EXPECT_IDLE;
+        ret_valid[w][p] = 1'b0;
         ret_register[w][p] = 1'b0;
         ret_from[w][p] = slot;
         ret_index[w][p] = cur_rd_index[p];
-        ret_nvalues[w][p] = 0;
-        ret_rerr[w][p] = FLAG_CLEAR;
-        ret_version[w][p] = 0;
-        ret_lo[w][p] = 32'd0;
-        ret_hi[w][p] = 32'd0;
+        ret_value[w][p] = 120'd0;
+        ret_rerr[w][p] = 1'b0;
         if (cur_rd_valid[p] && p == 0 && cur_rd_cfg) begin
           ret_register[w][p] = 1'b1;
+          ret_valid[w][p] = !slot_refused(slot, 1'b0);
           stat_register_reads = stat_register_reads + 1;
-          if (slot_held(slot))
-            ret_mode[w][p] = EXPECT_IDLE;
-          else if (slot_free(slot))
-            ret_mode[w][p] = EXPECT_EITHER;
-          else
-            ret_mode[w][p] = EXPECT_VALID;
           case (cur_rd_index[p])
-            REG_SEED: begin
-              ret_lo[w][p] = seed_staged;
-              ret_hi[w][p] = seed_staged;
-            end
-            REG_STATUS: begin
-              ret_lo[w][p] = {31'd0, init_pending};
-              ret_hi[w][p] = {31'd0, init_pending};
-            end
-            REG_ECC_CORR: begin
-              ret_lo[w][p] = count_low(0);
-              ret_hi[w][p] = count_high(0);
-            end
-            REG_ECC_UERR: begin
-              ret_lo[w][p] = count_low(1);
-              ret_hi[w][p] = count_high(1);
-            end
-            REG_INJECT: begin
-              ret_lo[w][p] = {16'd0, inject_armed};
-              ret_hi[w][p] = {16'd0, inject_armed};
-            end
-            default: begin
-            end
+            REG_SEED:
+              ret_value[w][p] = {88'd0, seed_staged};
+            REG_STATUS:
+              ret_value[w][p] = {119'd0, init_pending && slot >= init_start};
+            REG_ECC_CORR:
+              ret_value[w][p] = count_value(0);
+            REG_ECC_UERR:
+              ret_value[w][p] = count_value(1);
+            REG_INJECT:
+              ret_value[w][p] = {104'd0, inject_armed};
+            default:
+              ret_value[w][p] = 120'd0;
           endcase
         end
         else if (cur_rd_valid[p]) begin
           index = cur_rd_index[p];
           bank = bank_of(index, seed_active);
-          refused = slot_held(slot) || (init_pending && slot >= init_start) || bank_held(slot);
-          either = slot_free(slot) || bank_in_flight(slot) || bank_free(slot);
-          if (refused)
-            ret_mode[w][p] = EXPECT_IDLE;
-          else if (either)
-            ret_mode[w][p] = EXPECT_EITHER;
-          else
-            ret_mode[w][p] = EXPECT_VALID;
+          refused = slot_refused(slot, 1'b1) || (init_pending && slot >= init_start) || bank_refused(slot);
+          claims = !(slot >= slot_a && slot < slot_b) && !(init_pending && slot >= init_start) && !bank_image(slot);
+          ret_valid[w][p] = !refused;
           found = stash_find(index);
-          if (found >= 0)
-            value = st_data[found];
-          else
-            value = bank_value[index];
-          ret_values[w][p][0] = value;
-          ret_nvalues[w][p] = 1;
-          doubt = (found < 0 && alt_count[index] > 0);
-          if (doubt)
-            for (k = 0; k < alt_count[index]; k = k + 1) begin
-              ret_values[w][p][ret_nvalues[w][p]] = alt_value[index][k];
-              ret_nvalues[w][p] = ret_nvalues[w][p] + 1;
-            end
-          ret_version[w][p] = version[index];
-          if (!doubt && value != table_value[index]) begin
+          value = (found >= 0) ? st_data[found] : bank_value[index];
+          if (value != table_value[index]) begin
             $display("  index %0d: stash or bank %h, read-first rule %h", index, value, table_value[index]);
             fail("bench: stash model and read-first rule disagree");
           end
 
-          // flags: a forwarded read carries the stash's, a bank read those of its word
+          // a forwarded read carries the stash's flags, a bank read those of its word
           flips = (found >= 0) ? 0 : flip_errors(bank_flip[index]);
-          if (found >= 0 && !doubt && (model_synced || !injection_used))
-            ret_rerr[w][p] = FLAG_CLEAR;
-          else if (doubt || !model_synced)
-            ret_rerr[w][p] = injection_used ? FLAG_FREE : FLAG_CLEAR;
-          else
-            ret_rerr[w][p] = (flips == 2) ? FLAG_SET : FLAG_CLEAR;
-          if (!refused) begin
+          ret_rerr[w][p] = (flips == 2);
+          ret_value[w][p] = (flips == 2) ? flipped_data(value, bank_flip[index]) : value;
+          if (refused)
+            stat_refused = stat_refused + 1;
+          else begin
             stat_reads = stat_reads + 1;
             if (found >= 0)
               stat_forwarded = stat_forwarded + 1;
             if (flips == 1) begin
               stat_corrected = stat_corrected + 1;
-              recent_corr[slot % LOG] = recent_corr[slot % LOG] + 1;
-              corr_hi = saturate(corr_hi + 1);
-              if (!either && ret_rerr[w][p] != FLAG_FREE)
-                corr_lo = saturate(corr_lo + 1);
+              corr_total[slot % LOG] = corr_total[slot % LOG] + 1;
             end
             if (flips == 2) begin
               stat_uncorrectable = stat_uncorrectable + 1;
-              recent_uerr[slot % LOG] = recent_uerr[slot % LOG] + 1;
-              uerr_hi = saturate(uerr_hi + 1);
-              if (!either && ret_rerr[w][p] != FLAG_FREE)
-                uerr_lo = saturate(uerr_lo + 1);
+              uerr_total[slot % LOG] = uerr_total[slot % LOG] + 1;
             end
-            // every served read claims its bank first, A then B
-            if (bank_used[bank] < 2)
-              bank_used[bank] = bank_used[bank] + 1;
           end
-          else
-            stat_refused = stat_refused + 1;
+
+          // reads claim their bank first, A then B, unless the ports refused them
+          if (claims && bank_used[bank] < 2)
+            bank_used[bank] = bank_used[bank] + 1;
         end
       end
 
@@ -1038,8 +871,6 @@ module mpt_tb;
       if (table_write[0]) begin
         mark[0] = inject_armed;
         inject_armed = 16'd0;
-        if (mark[0][15:14] != 2'b00)
-          injection_used = 1'b1;
       end
       if (accepted[0] && cur_wr_cfg) begin
         case (cur_wr_index[0])
@@ -1048,22 +879,15 @@ module mpt_tb;
           REG_INIT:
             init_now = 1'b1;
           REG_ECC_CORR:
-            counts_clear(0);
+            corr_base = total_at(0, slot - 8);
           REG_ECC_UERR:
-            counts_clear(1);
-          REG_INJECT: begin
+            uerr_base = total_at(1, slot - 8);
+          REG_INJECT:
             inject_armed = cur_wr_data[0][15:0];
-            if (inject_armed[15] && inject_armed[14] && inject_armed[13:7] == inject_armed[6:0])
-              fail("bench: injection with both flips at one position");
-          end
           default: begin
           end
         endcase
       end
-      hist_corr_lo[slot % LOG] = corr_lo;
-      hist_corr_hi[slot % LOG] = corr_hi;
-      hist_uerr_lo[slot % LOG] = uerr_lo;
-      hist_uerr_hi[slot % LOG] = uerr_hi;
       for (p = 0; p < 2; p = p + 1)
         if (accepted[p] && slot >= measure_from && slot < measure_to)
           measure_writes = measure_writes + 1;
@@ -1074,7 +898,6 @@ module mpt_tb;
           stat_writes = stat_writes + 1;
           index = cur_wr_index[p];
           table_value[index] = cur_wr_data[p];
-          version[index] = version[index] + 1;
           bank = bank_of(index, seed_active);
           slice = bank[3:2];
           found = stash_find(index);
@@ -1123,11 +946,10 @@ module mpt_tb;
       if (oldest >= 0 && !bank_quiet(slot)) begin
         bank_used[st_bank[oldest]] = bank_used[st_bank[oldest]] + 1;
         lane_used[st_bank[oldest][3:2]] = lane_used[st_bank[oldest][3:2]] + 1;
-        bank_write(st_index[oldest], st_data[oldest], st_inject[oldest]);
         st_valid[oldest] = 1'b0;
+        bank_write(st_index[oldest], st_data[oldest], st_inject[oldest]);
         stat_drained = stat_drained + 1;
       end
-
       if (DEPTH - stash_free(0) > occupancy_max)
         occupancy_max = DEPTH - stash_free(0);
 
@@ -1138,24 +960,14 @@ module mpt_tb;
         seed_active = seed_staged;
         init_pending = 1'b1;
         init_start = slot + 1;
-        init_restart = slot + 1;
+        init_command = slot;
+        init_done = slot + 516;
         init_count = init_count + 1;
-        model_synced = 1'b0;
         $display("bench: initialization command in slot %0d, seed %h", slot, seed_active);
       end
       if (slot + 1 == slot_a)
         model_slot_reset;
-      if (init_pending && slot >= bank_s / 2 && slot <= (bank_t + 1) / 2 && init_restart < (bank_t + 1) / 2)
-        init_restart = (bank_t + 1) / 2;
       free_after[slot % LOG] = stash_free(0);
-
-      // after a bank reset the model resynchronizes once both stashes must be empty
-      if (!cur_rd_valid[0] && !cur_rd_valid[1] && !accepted[0] && !accepted[1] && !bank_loss(slot) && !bank_quiet(slot))
-        quiet_run = quiet_run + 1;
-      else
-        quiet_run = 0;
-      if (!model_synced && !init_pending && quiet_run > DEPTH + 4 && stash_free(0) == DEPTH)
-        model_synced = 1'b1;
     end
   endtask
 
@@ -1295,6 +1107,19 @@ module mpt_tb;
       end
       idle;
       run_slots(LATENCY + 1);
+    end
+  endtask
+
+  // every index written with non-zero data, two per slot
+  task fill_table;
+    integer k;
+    begin
+      idle;
+      for (k = 0; k < 4096; k = k + 2) begin
+        stage_write(0, k, random_data(0) | 120'd1);
+        stage_write(1, k + 1, random_data(0) | 120'd1);
+        run_until_accepted(16);
+      end
     end
   endtask
 
@@ -1454,7 +1279,7 @@ module mpt_tb;
       list_count = 0;
       occupancy_max = 0;
       hot_fill(5, 40, 64);
-      if (occupancy_max != DEPTH)
+      if (occupancy_max != PAIRED_FILL)
         fail("hot bank did not fill the stash to its depth");
 
       // every entry forwarded to each read port, while these reads keep the bank busy
@@ -1485,9 +1310,9 @@ module mpt_tb;
       quiet(24);
       read_list;
 
-      // lanes: eight bank 4 entries wait while both new writes of every slot take slice 1's lanes; port 0 parks
-      // in the lowest free entries and port 1 in the highest, so one round fills entries 0 to 7 and the other
-      // entries 15 to 8
+      // lanes: half the stash depth of bank 4 entries wait while both new writes of every slot take slice 1's
+      // lanes; port 0 parks in the lowest free entries and port 1 in the highest, so the two rounds together
+      // take every entry
       for (n = 0; n < 2; n = n + 1) begin
         list_count = 0;
         marked = index_at(4, 100 + 16 * n, seed_active);
@@ -1496,7 +1321,7 @@ module mpt_tb;
         stage_read(1, index_at(4, 1, seed_active));
         stage_register_write(REG_INJECT, {16'd0, double_flip(7, 90)});
         hold_until_accepted(16);
-        for (k = 0; k < 8; k = k + 1) begin
+        for (k = 0; k < DEPTH / 2; k = k + 1) begin
           stage_read(0, index_at(4, 2 * k, seed_active));
           stage_read(1, index_at(4, 2 * k + 1, seed_active));
           stage_write(n, index_at(4, 100 + 16 * n + k, seed_active), random_data(0));
@@ -1530,7 +1355,7 @@ module mpt_tb;
       list_count = 0;
       occupancy_max = 0;
       hot_fill(11, 30, 40);
-      if (occupancy_max != DEPTH)
+      if (occupancy_max != PAIRED_FILL)
         fail("hot bank under the new seed did not fill the stash to its depth");
       idle_writes;
       quiet(24);
@@ -1678,6 +1503,8 @@ module mpt_tb;
   task test_forward;
     integer k;
     integer p;
+    integer count;
+    integer half;
     reg [3:0] hot;
     reg [11:0] entry [0:3];
     begin
@@ -1754,33 +1581,36 @@ module mpt_tb;
       idle;
       run_slots(LATENCY + 1);
 
-      // the whole stash: fourteen marked entries parked through port 0 take the lowest free entries in turn,
-      // are read from both ports while parked, and drain in age order
+      // all entries but two: marked entries parked one at a time through port 0 take the lowest free entries in
+      // turn, are read from both ports while parked, and drain in age order. Two entries stay free, so that ready
+      // is high in the slots that free the bank and their new writes are accepted.
       hot = 6;
-      for (k = 0; k < 14; k = k + 1) begin
+      count = DEPTH - 2;
+      half = count / 2;
+      for (k = 0; k < count; k = k + 1) begin
         order[k] = index_at(hot, 100 + k, seed_active);
         park_marked(order[k], hot, double_flip(k, 64 + 2 * k));
       end
-      for (k = 0; k < 14; k = k + 1) begin
+      for (k = 0; k < count; k = k + 1) begin
         stage_read(0, order[k]);
-        stage_read(1, order[13 - k]);
+        stage_read(1, order[count - 1 - k]);
         run_slot;
       end
-      drain_in_order(hot, 7);
+      drain_in_order(hot, half);
 
-      // seven entries park again in the freed low entries, which makes them the youngest
-      for (k = 0; k < 7; k = k + 1)
-        order[k] = order[k + 7];
-      for (k = 7; k < 14; k = k + 1) begin
+      // as many park again in the freed low entries, which makes them the youngest
+      for (k = 0; k < count - half; k = k + 1)
+        order[k] = order[k + half];
+      for (k = count - half; k < count; k = k + 1) begin
         order[k] = index_at(hot, 120 + k, seed_active);
         park_marked(order[k], hot, double_flip(127 - k, k));
       end
-      for (k = 0; k < 14; k = k + 1) begin
-        stage_read(0, order[13 - k]);
+      for (k = 0; k < count; k = k + 1) begin
+        stage_read(0, order[count - 1 - k]);
         stage_read(1, order[k]);
         run_slot;
       end
-      drain_in_order(hot, 14);
+      drain_in_order(hot, count);
       run_slots(LATENCY + 1);
 
       // random forwarding on eight indices of one bank, with the bank often busy
@@ -1831,11 +1661,11 @@ module mpt_tb;
       stage_register_write(REG_SEED, 32'h3c5a_a5c3);
       run_until_accepted(32);
 
-      // twelve entries parked on a busy bank
+      // every entry but two parked on a busy bank, so that the command's slot still has ready high
       list_count = 0;
-      hot_fill(6, 6, 80);
-      if (DEPTH - stash_free(0) < 8)
-        fail("bench: too few entries parked before the initialization");
+      hot_fill(6, (DEPTH - 2) / 2, 80);
+      if (DEPTH - stash_free(0) != (DEPTH - 2) / 2 * 2)
+        fail("bench: the stash did not fill before the initialization");
 
       // the command with both write valids high, and held high while it runs
       idle_writes;
@@ -1862,7 +1692,7 @@ module mpt_tb;
       list_count = 0;
       occupancy_max = 0;
       hot_fill(13, 20, 30);
-      if (occupancy_max != DEPTH)
+      if (occupancy_max != PAIRED_FILL)
         fail("hot bank under the new seed did not fill the stash");
       idle_writes;
       quiet(24);
@@ -2127,6 +1957,29 @@ module mpt_tb;
       idle;
       run_slots(LATENCY + 3);
       read_registers;
+
+      // both counts saturate: a single error on port 0 and a double error on port 1 in every slot, with a count
+      // read in place of the port 0 read every 8,192 slots
+      y = x ^ 12'h010;
+      write_injected(y, random_data(0), double_flip(20, 99));
+      stage_register_write(REG_ECC_CORR, 32'd0);
+      run_until_accepted(16);
+      stage_register_write(REG_ECC_UERR, 32'd0);
+      run_until_accepted(16);
+      for (k = 0; k < 65600; k = k + 1) begin
+        if (k % 8192 == 8191)
+          stage_register_read((k % 16384 == 8191) ? REG_ECC_CORR : REG_ECC_UERR);
+        else
+          stage_read(0, x);
+        stage_read(1, y);
+        run_slot;
+      end
+      idle;
+      run_slots(LATENCY + 1);
+      read_registers;
+      stage_register_write(REG_ECC_UERR, 32'd0);
+      run_until_accepted(16);
+      read_registers;
     end
   endtask
 
@@ -2157,31 +2010,53 @@ module mpt_tb;
         pool_traffic(14 + cycles / 2 + 8, (n % 3 == 0 || n >= 8) ? 1 : -1);
         quiet(2 * DEPTH);
         read_list;
-        if (!model_synced)
-          fail("bench: model did not resynchronize after a bank reset");
       end
 
-      // a bank reset during an initialization restarts the walk
-      list_count = 0;
-      for (k = 0; k < 256; k = k + 1) begin
-        stage_write(0, random_below(4096), random_data(0));
-        stage_write(1, random_below(4096), random_data(0));
-        list_add(req_wr_index[0]);
-        list_add(req_wr_index[1]);
-        run_until_accepted(16);
-      end
+      // bank resets during an initialization under another seed, one early in the walk and one late in the
+      // restarted walk: the table was filled in full before, so an entry that the walker skipped after a
+      // restart, or whose zero was lost in the slices, still holds data
+      fill_table;
+      stage_register_write(REG_SEED, 32'h59e2_a61d);
+      run_until_accepted(16);
       stage_register_write(REG_INIT, 32'd0);
       run_until_accepted(16);
       run_slots(150);
       schedule_bank_reset(12, 6, 1);
-      run_slots(24);
-      wait_ready(INIT_SLOTS + 64);
+      init_traffic(24 + 400);
+      schedule_bank_reset(12, 5, 0);
+      init_traffic(24);
+      k = 0;
+      while (!obs_ready[0] && k < INIT_SLOTS + 64) begin
+        init_traffic(1);
+        k = k + 1;
+      end
+      if (!obs_ready[0])
+        fail("ready did not rise after an initialization with bank resets");
       idle;
-      read_list;
+      read_all;
     end
   endtask
 
-  // traffic with slot resets, registers back at their reset values, the table at zero
+  // during an initialization: STATUS and table reads, all refused but the register reads
+  task init_traffic;
+    input integer slots;
+    integer k;
+    begin
+      idle;
+      for (k = 0; k < slots; k = k + 1) begin
+        if (k % 3 == 0)
+          stage_register_read(REG_STATUS);
+        else
+          stage_read(0, random_below(4096));
+        stage_read(1, random_below(4096));
+        run_slot;
+      end
+      idle;
+    end
+  endtask
+
+  // traffic with slot resets under a non-zero active seed: registers back at their reset values, the table at zero
+  // and hashed with seed 0 again
   task test_slot_reset;
     integer n;
     integer k;
@@ -2190,15 +2065,27 @@ module mpt_tb;
     reg [11:0] x;
     begin
       power_up;
-      for (k = 0; k < 16; k = k + 1)
-        pool[k] = index_at(8, 20 + k, seed_active);
-      for (k = 16; k < 32; k = k + 1)
-        pool[k] = random_below(4096);
-      pool_count = 32;
-
       for (n = 0; n < 3; n = n + 1) begin
-        cycles = 2 + n + n / 2 * 1;
+        cycles = 2 + n + n / 2;
         at_mid = n % 2;
+
+        // another active seed, and the table filled under it, in full the first time
+        stage_register_write(REG_SEED, 32'h6b2d_90e7 + n * 32'h1111_1111);
+        run_until_accepted(16);
+        stage_register_write(REG_INIT, 32'd0);
+        run_until_accepted(16);
+        wait_ready(INIT_SLOTS + 64);
+        list_count = 0;
+        if (n == 0)
+          fill_table;
+        else
+          for (k = 0; k < 256; k = k + 1) begin
+            stage_write(0, random_below(4096), random_data(0));
+            stage_write(1, random_below(4096), random_data(0));
+            list_add(req_wr_index[0]);
+            list_add(req_wr_index[1]);
+            run_until_accepted(16);
+          end
 
         // registers away from their reset values
         x = random_below(4096);
@@ -2213,6 +2100,11 @@ module mpt_tb;
         run_until_accepted(16);
 
         // traffic, the reset in the middle of it, valids held high until ready returns
+        for (k = 0; k < 16; k = k + 1)
+          pool[k] = index_at(8, 20 + k, seed_active);
+        for (k = 16; k < 32; k = k + 1)
+          pool[k] = random_below(4096);
+        pool_count = 32;
         pool_traffic(16, 8);
         schedule_slot_reset(12, cycles, at_mid);
         pool_traffic(12 + cycles + 40, 8);
@@ -2226,12 +2118,98 @@ module mpt_tb;
         idle;
         run_slots(2);
         read_registers;
+        if (n == 0)
+          read_all;
+        else begin
+          for (k = 0; k < 32; k = k + 1)
+            list_add(pool[k]);
+          read_list;
+        end
+        check_reset_hash(8 + n);
+      end
+
+      // a slot reset during an initialization: the command in the slot before the reset, three slots before
+      // it while its pulse is on its way to the stash, and two hundred slots before it in the middle of the walk
+      for (n = 0; n < 3; n = n + 1) begin
         list_count = 0;
-        for (k = 0; k < 32; k = k + 1)
-          list_add(pool[k]);
-        for (k = 0; k < 32; k = k + 1)
-          list_add(random_below(4096));
-        read_list;
+        for (k = 0; k < 64; k = k + 1) begin
+          stage_write(0, random_below(4096), random_data(0));
+          stage_write(1, random_below(4096), random_data(0));
+          list_add(req_wr_index[0]);
+          list_add(req_wr_index[1]);
+          run_until_accepted(16);
+        end
+        stage_register_write(REG_SEED, 32'h3c5a_a5c3 ^ n);
+        run_until_accepted(16);
+        if (n < 2) begin
+          schedule_slot_reset(12, 3 + n, 0);
+          status_traffic(11 - 2 * n, 0);
+        end
+        stage_register_write(REG_INIT, 32'd0);
+        stage_write(1, random_below(4096), random_data(0));
+        list_add(req_wr_index[1]);
+        stage_register_read(REG_STATUS);
+        run_slot;
+        if (!accepted[0] || !accepted[1])
+          fail("initialization command not accepted");
+        retire_writes;
+        if (n == 2) begin
+          status_traffic(188, 1);
+          schedule_slot_reset(12, 2, 1);
+        end
+        status_traffic(24, 1);
+        k = 0;
+        while (!obs_ready[0] && k < 2 * INIT_SLOTS) begin
+          status_traffic(1, 1);
+          k = k + 1;
+        end
+        if (!obs_ready[0])
+          fail("ready did not rise after a slot reset during an initialization");
+        idle;
+        run_slots(2);
+        read_registers;
+        if (n == 2)
+          read_all;
+        else
+          read_list;
+        check_reset_hash(4 + n);
+      end
+    end
+  endtask
+
+  // after a slot reset the hash is that of seed 0 again: a bank that is hot under seed 0 fills the stash, and
+  // ready follows the full rule only if the design parks the same writes
+  task check_reset_hash;
+    input [3:0] bank;
+    begin
+      list_count = 0;
+      occupancy_max = 0;
+      idle;
+      hot_fill(bank, 20, 100);
+      if (occupancy_max != PAIRED_FILL)
+        fail("hot bank under the reset seed did not fill the stash");
+      idle_writes;
+      quiet(2 * DEPTH);
+      read_list;
+    end
+  endtask
+
+  // reads of STATUS and of random entries, with table writes on port 1 held until accepted
+  task status_traffic;
+    input integer slots;
+    input integer writes;
+    integer k;
+    begin
+      for (k = 0; k < slots; k = k + 1) begin
+        if (k % 2 == 0)
+          stage_register_read(REG_STATUS);
+        else
+          stage_read(0, random_below(4096));
+        stage_read(1, random_below(4096));
+        if (writes && (!req_wr_valid[1] || accepted[1]))
+          stage_write(1, random_below(4096), random_data(0));
+        run_slot;
+        retire_writes;
       end
     end
   endtask
@@ -2340,8 +2318,9 @@ module mpt_tb;
       run_until_accepted(16);
       wait_ready(INIT_SLOTS + 64);
       list_count = 0;
+      occupancy_max = 0;
       hot_fill(2, 20, 10);
-      if (occupancy_max != DEPTH)
+      if (occupancy_max != PAIRED_FILL)
         fail("hot bank under the new seed did not fill the stash");
       idle_writes;
       quiet(24);
@@ -2684,7 +2663,7 @@ module mpt_tb;
       obs_rerr[p] = 1'b0;
       accepted[p] = 1'b0;
       for (k = 0; k < RING; k = k + 1) begin
-        ret_mode[k][p] = EXPECT_IDLE;
+        ret_valid[k][p] = 1'b0;
         ret_register[k][p] = 1'b0;
         ret_from[k][p] = FAR;
       end
@@ -2693,16 +2672,14 @@ module mpt_tb;
     req_wr_cfg = 1'b0;
     cur_rd_cfg = 1'b0;
     cur_wr_cfg = 1'b0;
-    for (k = 0; k < 4096; k = k + 1)
-      version[k] = 0;
     for (k = 0; k < LOG; k = k + 1) begin
       free_after[k] = DEPTH;
       accepted_writes[k] = 0;
+      corr_total[k] = 0;
+      uerr_total[k] = 0;
     end
     age_next = 0;
-    quiet_run = 0;
     occupancy_max = 0;
-    injection_used = 1'b0;
     init_count = 0;
     measure_from = FAR;
     measure_to = FAR;
@@ -2721,7 +2698,7 @@ module mpt_tb;
     stat_corrected = 0;
     stat_uncorrectable = 0;
     stat_ready_low = 0;
-    stat_either = 0;
+    stat_lost = 0;
     list_count = 0;
     pool_count = 0;
 

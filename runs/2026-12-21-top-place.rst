@@ -1,0 +1,53 @@
+Top placement
+=============
+
+The top was synthesized with the partitions as black boxes (2,315 cells with the five
+partition instances, 880 flops, 11 clock gates) and placed on placement-stage views of the
+partitions, written after a trial clock tree in each partition. The partition row is 402.55
+um by 196.01 um, centred at the south edge of a die of 643.25 um by 214.38 um (three to one).
+Slices 0 and 1 are R0 and MX west of the stash, 2 and 3 MY and R180 east of it, with channels
+of 11.95 um between columns and 11.69 um between the two slices of a column. A 6 um halo
+around every partition keeps rows and the top's M5 and M6 straps out of the channels. The
+570 signal pins take a 240 um window of the north edge above the stash.
+
+The top's own run stops after global placement, on the four slice pins that the stash drives
+with a constant::
+
+    [ERROR FLW-0003] check_setup found faults:
+    Warning: There are 4 unconstrained endpoints.
+      u_slice0/acc_rd0_b
+
+The figures below come from a scratch copy of the same stages with that stop removed. The
+power grid took about five minutes and connected both nets, with 14 warnings of vias removed
+between M2 and M5 in the row just above the stash's halo::
+
+    [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (358.1320 um, 175.2310 um) for VDD
+    [INFO PSM-0040] All shapes on net VDD are connected.
+
+Global placement ended at iteration 380 with an overflow of 0.098 and a weighted congestion
+of 0.89. Figures at SS with ideal clocks at the top, OCV derates and the limits'
+uncertainties, from the scratch copy's reports/place.txt:
+
+=================  =========  ====================================
+Figure             Value      Target
+=================  =========  ====================================
+clk_bank WNS       -36.0 ps   -42 ps or better
+clk_slot WNS       +208.9 ps  -83 ps or better
+clk_bank TNS       -100.2 ps  \-
+failing ends       4          \-
+hold WNS (SS)      -5.5 ps    repaired after the tree
+cells              2,279      \-
+SLVT               7.2%       at most 35%
+utilization        49.18%     none at the top (partitions as macros)
+=================  =========  ====================================
+
+The four failing endpoints are the top's scan_out ports fed straight from the slices' scan
+outputs, such as u_slice2/scan_out[0] to scan_out[8]: 276 ps inside the slice, of which about
+250 ps is the trial tree, and 151 ps of the top's wiring to the north edge, against 391 ps.
+With ideal clocks at the top the partitions' internal tree delay is not matched by any
+latency of the top's own registers, so these paths read worse here than they will once the
+top's tree is built to the partitions' insertion delay. Every functional path between the
+top and the partitions meets timing. The floorplan check passed on the scratch database,
+including 2,272 nets between slices and stash that run straight across their channels, at
+one height, on one layer and on that layer's track. The two top chains are 5 flops (clk_bank)
+and 875 flops (clk_slot). Not run: clock tree, routing, the shift mode's timing.
