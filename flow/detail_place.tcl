@@ -10,6 +10,11 @@ repair_design
 repair_timing -setup -skip_last_gasp
 
 # legalisation
+# A buffer that global placement left over a macro can move tens of microns when it is
+# legalised, so setup is repaired once more on legal positions.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 global_connect

@@ -43,7 +43,8 @@ proc slice_edge_order {} {
   for {set i 0} {$i < 60} {incr i} {
     lappend order "lane_data0\[$i\]" "lane_data1\[$i\]" "ret_rd0_data\[$i\]" "ret_rd1_data\[$i\]"
   }
-  foreach port {acc_rd0 acc_rd1 acc_wr0 acc_wr1} {
+  lappend order acc_rd0_en {*}[bus acc_rd0_bank 1 0] {*}[bus acc_rd0_row 7 0]
+  foreach port {acc_rd1 acc_wr0 acc_wr1} {
     lappend order ${port}_en {*}[bus ${port}_bank 1 0] {*}[bus ${port}_row 7 0] ${port}_b
   }
   lappend order {*}[bus lane_inject0 15 0] lane_zero0 clk_slot scan_en scan_in\[0\] scan_out\[0\]

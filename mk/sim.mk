@@ -10,7 +10,7 @@ SIM_SOURCES := tb/mpt_tb.sv $(wildcard rtl/*.v) tb/models/fakeram_256x128.v
 SIM_THREADS ?= 3
 SIM_PERIOD_NS := 0.833
 
-.PHONY: sim model-test
+.PHONY: sim model-test xcheck
 
 # the bench as sign-off builds it, with the kit's own cell models
 $(SIM_DIR)/obj/mpt_sim: $(SIM_SOURCES)
@@ -49,3 +49,9 @@ sim: $(SIM_DIR)/obj/mpt_sim
 
 model-test:
 	python3 model/mpt_model_test.py
+
+# four-state reset check in Icarus
+XCHECK_DIR := build/xcheck
+
+xcheck:
+	bash scripts/xcheck.sh rtl $(XCHECK_DIR)

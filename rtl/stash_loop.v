@@ -94,8 +94,10 @@ module stash_loop #(
   assign rd1_claim = rd1_valid & allow;
   assign rd1_b = rd0_valid & (rd0_bank == rd1_bank);
 
-  assign rd0_onehot = {15'd0, rd0_valid} << rd0_bank;
-  assign rd1_onehot = {15'd0, rd1_valid} << rd1_bank;
+  // The select keeps an idle read's index, which the port registers do not reset, out of the
+  // bank map, so an unknown index never reaches ready in four-state simulation.
+  assign rd0_onehot = rd0_valid ? 16'd1 << rd0_bank : 16'd0;
+  assign rd1_onehot = rd1_valid ? 16'd1 << rd1_bank : 16'd0;
   assign read_one = rd0_onehot | rd1_onehot;
   assign read_two = rd0_onehot & rd1_onehot;
 

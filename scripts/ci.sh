@@ -26,6 +26,7 @@ for level in mpt_slice mpt_stash mpt_top; do
   step "function/$level" signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants --out build/signoff/$level-ci
 done
 
+step "xcheck" make xcheck
 step "flow/gpl-stash" make gpl-stash
 step "flow/synth" make synth
 for level in mpt_slice mpt_stash mpt_top; do

@@ -1,0 +1,106 @@
+source $::env(FLOW_ROOT)/flow/corners.tcl
+source $::env(FLOW_ROOT)/flow/checks.tcl
+read_db $::env(FLOW_DIR)/5_place.odb
+source $::env(FLOW_ROOT)/flow/session.tcl
+set sdc $::env(FLOW_ROOT)/constraints/$::env(FLOW_LEVEL).func.sdc
+read_constraints $sdc
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M4 to M6.
+set_wire_rc -clock -layer M5
+
+# SRAMs off the tree
+# The tree builder balances the SRAMs with the clock gates and then delays them behind the
+# gated registers, which breaks their 50 ps of hold. They are taken off and hung on the tree
+# again below, ahead of their input registers.
+set block [ord::get_db_block]
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $srams {
+  [$inst findITerm clk] disconnect
+}
+
+# tree
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+
+# SRAM clocks
+# Each SRAM takes its clock from the net that feeds the clock gate of its write data registers,
+# through a buffer at its clock pin. It is then clocked a gate and two buffer stages ahead of
+# the registers that drive it.
+proc gate_input_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 42 "clock net [$net getName] has no driver below a clock gate"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [[$inst findITerm CLK] getNet]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+foreach inst $srams {
+  set name [$inst getName]
+  set register [lindex [get_cells -of_objects [get_fanin -to [get_pins $name/wd_in[0]] -startpoints_only -flat]] 0]
+  set register_clock [sta::sta_to_db_pin [get_pins -of_objects $register -filter "is_clock == 1"]]
+  set net [gate_input_net [$register_clock getNet]]
+  set clock_pin [$inst findITerm clk]
+  $clock_pin connect $net
+  lassign [$clock_pin getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $name/clk] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${name}_clock -net_name ${name}_clock
+  [$block findNet ${name}_clock] setSigType CLOCK
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock balance
+# Registers of the two clocks of a slice launch into each other at every slot edge, so the
+# tree that arrives earlier gets buffers at its root until the mean arrivals at SS are
+# within half a buffer delay.
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+if {[llength $clocks] == 2} {
+  lassign $clocks first second
+  for {set added 0} {$added <= 8} {incr added} {
+    set gap [expr {[mean_clock_arrival $first ss] - [mean_clock_arrival $second ss]}]
+    puts [format "clock balance: %s minus %s is %.1f ps at SS" $first $second $gap]
+    if {abs($gap) < 15.0} {
+      break
+    }
+    set early [expr {$gap > 0 ? $second : $first}]
+    set port [$block findBTerm $early]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$port getNet] getName] \
+      -location [list [expr {[$box xMin] / 1000.0 - 2.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name ${early}_delay_$added -net_name ${early}_delay_$added
+    [$block findNet ${early}_delay_$added] setSigType CLOCK
+    estimate_parasitics -placement
+  }
+  if {abs($gap) >= 15.0} {
+    utl::error FLW 43 "clocks $first and $second stay [format %.1f $gap] ps apart"
+  }
+}
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+report_stage $::env(FLOW_DIR)/reports/cts_tree.txt
+
+# repair
+# Hold is repaired with 10 ps of margin because timing across the levels reads hold inside a
+# partition 4 to 6 ps worse than the partition alone.
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_stage $::env(FLOW_DIR)/reports/cts.txt
+write_db $::env(FLOW_DIR)/6_cts.odb
