@@ -165,17 +165,21 @@ or script.
      - serious
      - rst_slot_n starts an automatic initialization with the reset seed.
        Ready and table reads are held off until it completes.
-     - test=slot_reset reads back entries after each reset, but under the
-       reset seed only. A reset under a non-zero active seed is not yet in the
-       bench, so this row is not covered yet.
+     - test=slot_reset: three slot resets under non-zero seeds in mid-traffic
+       (the first after all 4,096 entries are written), each followed by a
+       read-back that expects zero, and a hot bank under seed 0 that fails if
+       the old hash survived; also slot resets one, three and 200 slots after
+       an initialization command.
    * - R15
      - A bank reset during an initialization discards the walker's writes in
        flight, and the walker completes anyway, leaving entries with old data.
      - serious
      - The walker restarts from entry 0 after the bank reset ends, and
        completion needs one uninterrupted pass.
-     - test=bank_reset, with a bank reset during an initialization and a read
-       afterwards of the 512 entries written before it.
+     - test=bank_reset: the whole table is written, an initialization with a
+       new seed is started, and two bank resets hit it, early in the walk and
+       late in the restarted walk. Ready must rise exactly 514 slots after the
+       second reset, and all 4,096 entries must then read zero.
    * - R16
      - The plan's slice read path captured access B's data from the SRAM
        output in a clk_slot register at edge 6. In zero-delay simulation that

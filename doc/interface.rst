@@ -262,7 +262,8 @@ superseded by port 1 (see below) still counts in A. Register writes do not.
 A write never finds the stash without a free entry when it parks, and an
 assertion in the stash checks this. When every accepted write parks (both
 reads and both writes on one bank in every slot), an empty stash accepts
-exactly STASH_DEPTH writes before ready falls.
+exactly STASH_DEPTH writes before ready falls (one fewer at an odd depth,
+because the writes then arrive in pairs).
 
 The reservation assumes that every write parks. Writes that take a bank access
 or update an entry use none, so ready can be low while entries are still

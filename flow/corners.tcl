@@ -14,10 +14,28 @@ foreach {corner process} {ss SS ff FF} {
   read_liberty -corner $corner $nldm/fakeram_256x128.lib
 }
 
+# Clock arrival at a pin at one corner in ps, the mean of the early and the late arrival of a
+# rising edge.
+proc clock_pin_arrival {pin corner} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner && [string match "*(clock *" [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 40 "no clock arrives at [get_full_name $pin] at $corner"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
 # Writes the figures of a stage at each corner: worst and total slack per clock for setup and
-# hold, clock arrival, area and utilization. The earliest and latest arrivals are the tool's
-# own, SRAM clock pins included, and the mean is that of the registers, as the port budgets
-# of the SDC use it. None includes the source latency of the SDC.
+# hold, clock arrival at registers and macros from the clock port, area and utilization.
 proc report_stage {file} {
   file mkdir [file dirname $file]
   set out [open $file w]
@@ -38,23 +56,28 @@ proc report_stage {file} {
       }
     }
   }
-  foreach corner {ss ff} {
-    utl::teeStringBegin
-    report_clock_latency -scenes $corner -digits 1
-    set latency [utl::teeStringEnd]
-    set found 0
-    foreach {all clock body} [regexp -all -inline {Clock (\S+)\nrise -> rise\n(.*?)\n-+\n} $latency] {
-      incr found
-      if {![regexp {([-0-9.]+) +[-0-9.]+ source latency} $body -> source] ||
-          ![regexp {\n +([-0-9.]+) +network latency} $body -> early] ||
-          ![regexp {\n +([-0-9.]+) network latency} $body -> late]} {
-        utl::error FLW 40 "unreadable clock latency report for $clock at $corner"
+  foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    foreach corner {ss ff} {
+      set origin [clock_pin_arrival $source $corner]
+      set registers {}
+      set macros {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [expr {[clock_pin_arrival $pin $corner] - $origin}]
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+          lappend macros $arrival
+        } else {
+          lappend registers $arrival
+        }
       }
-      set mean [expr {[mean_clock_arrival $clock $corner] - $source}]
-      puts $out [format "insertion_ps %s %s min %.1f mean %.1f max %.1f skew %.1f" $corner $clock $early $mean $late [expr {$late - $early}]]
-    }
-    if {$found != [llength [all_clocks]]} {
-      utl::error FLW 41 "clock latency report at $corner names $found of [llength [all_clocks]] clocks"
+      set registers [lsort -real $registers]
+      set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      puts $out [format "insertion_ps %s %s registers min %.1f mean %.1f max %.1f skew %.1f" $corner $clock \
+        [lindex $registers 0] $mean [lindex $registers end] [expr {[lindex $registers end] - [lindex $registers 0]}]]
+      if {[llength $macros]} {
+        set macros [lsort -real $macros]
+        puts $out [format "insertion_ps %s %s macros min %.1f max %.1f" $corner $clock [lindex $macros 0] [lindex $macros end]]
+      }
     }
   }
   set block [ord::get_db_block]

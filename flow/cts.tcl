@@ -5,6 +5,11 @@ source $::env(FLOW_ROOT)/flow/session.tcl
 set sdc $::env(FLOW_ROOT)/constraints/$::env(FLOW_LEVEL).func.sdc
 read_constraints $sdc
 
+# port buffers
+# Every port that switches gets a buffer of its own, which also gives hold repair a net to
+# work on behind the scan inputs.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M4 to M6.
 set_wire_rc -clock -layer M5
 
@@ -40,6 +45,7 @@ proc gate_input_net {net} {
   }
 }
 
+set index 0
 foreach inst $srams {
   set name [$inst getName]
   set register [lindex [get_cells -of_objects [get_fanin -to [get_pins $name/wd_in[0]] -startpoints_only -flat]] 0]
@@ -49,8 +55,9 @@ foreach inst $srams {
   $clock_pin connect $net
   lassign [$clock_pin getAvgXY] found x y
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $name/clk] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${name}_clock -net_name ${name}_clock
-  [$block findNet ${name}_clock] setSigType CLOCK
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name sram_clock_$index -net_name sram_clock_$index
+  [$clock_pin getNet] setSigType CLOCK
+  incr index
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -74,7 +81,9 @@ if {[llength $clocks] == 2} {
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$port getNet] getName] \
       -location [list [expr {[$box xMin] / 1000.0 - 2.0}] [expr {[$box yMin] / 1000.0}]] \
       -buffer_name ${early}_delay_$added -net_name ${early}_delay_$added
-    [$block findNet ${early}_delay_$added] setSigType CLOCK
+    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+    puts "clock balance: [$buffer getName] added at the $early port"
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
     estimate_parasitics -placement
   }
   if {abs($gap) >= 15.0} {

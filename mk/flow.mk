@@ -68,7 +68,8 @@ $(eval $(call synth_level,slice,mpt_slice,$(SLICE_RTL)))
 $(eval $(call synth_level,stash,mpt_stash,$(STASH_RTL)))
 $(eval $(call synth_level,top,mpt_top,$(TOP_RTL)))
 
-# placement stages of one level
+# placement stages of one level; EXTRA_INPUTS are the views of hardened blocks, which the
+# floorplan and the timing-driven stages read
 # $(call place_level,SHORT,LEVEL,PDN_SCRIPT,EXTRA_INPUTS)
 define place_level
 .PHONY: floorplan-$(1) scan-$(1) pdn-$(1) gpl-$(1) place-$(1) check-floorplan-$(1)
@@ -90,11 +91,11 @@ $(eval $(call content_hash,$(FLOW_BUILD)/$(2)/3_pdn.hash,$(FLOW_BUILD)/$(2)/2_sc
 $(FLOW_BUILD)/$(2)/3_pdn.odb: $(FLOW_BUILD)/$(2)/3_pdn.hash
 	$(call openroad_stage,$(2),$(3),3_pdn.log)
 
-$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/4_global.hash,$(FLOW_BUILD)/$(2)/3_pdn.odb $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(FLOW_SHARED)))
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/4_global.hash,$(FLOW_BUILD)/$(2)/3_pdn.odb $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(FLOW_SHARED) $(4)))
 $(FLOW_BUILD)/$(2)/4_global.odb: $(FLOW_BUILD)/$(2)/4_global.hash
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/global_place.tcl,4_global.log)
 
-$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/5_place.hash,$(FLOW_BUILD)/$(2)/4_global.odb $(FLOW_ROOT)/flow/detail_place.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(FLOW_SHARED)))
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/5_place.hash,$(FLOW_BUILD)/$(2)/4_global.odb $(FLOW_ROOT)/flow/detail_place.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(FLOW_SHARED) $(4)))
 $(FLOW_BUILD)/$(2)/5_place.odb: $(FLOW_BUILD)/$(2)/5_place.hash
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/detail_place.tcl,5_place.log)
 

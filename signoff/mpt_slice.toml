@@ -23,3 +23,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after global placement"
+
+# port budgets of the partition; the top's flat timing confirms them
+[[timing.port]]
+name = ["acc_*", "lane_*", "slot_phase", "rst_bank_n"]
+modes = ["func"]
+input_ns = [0.020, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ret_*"]
+modes = ["func"]
+output_ns = [0.0, 1.366]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -20,3 +20,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after global placement"
+
+# port budgets of the partition; the top's flat timing confirms them
+[[timing.port]]
+name = ["port_rd0_valid", "port_rd1_valid", "port_rd0_index*", "port_rd1_index*", "port_wr*", "cfg_*", "rst_slot_n"]
+modes = ["func"]
+input_ns = [0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["port_rd0_rvalid", "port_rd1_rvalid", "port_rd0_rdata*", "port_rd1_rdata*", "port_rd0_corr", "port_rd1_corr", "port_rd0_uerr", "port_rd1_uerr", "port_free*", "port_init_busy"]
+modes = ["func"]
+output_ns = [0.0, 1.366]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["s*_ret_*"]
+modes = ["func"]
+input_ns = [0.020, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["s*_acc_*", "s*_lane_*"]
+modes = ["func"]
+output_ns = [-0.020, 1.366]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.833]
+output_ns = [0.0, 0.833]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

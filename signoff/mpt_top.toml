@@ -23,3 +23,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after global placement"
+
+# hardened partitions; their views come from each partition's own run
+[[macro]]
+name = "mpt_stash"
+
+[[macro]]
+name = "mpt_slice"
