@@ -29,3 +29,14 @@ signoff: route
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || exit 1; \
 	done
+
+# layout pictures for the documents, drawn from each level's latest database
+PICTURE_STAGE ?= 5_place
+PICTURE_NAME ?= place
+pictures:
+	mkdir -p doc/images
+	for level in $(LEVELS); do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DB=build/$$level/$(PICTURE_STAGE).odb PICTURE_FILE=doc/images/$${level}_$(PICTURE_NAME).png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > build/picture-$$level.log 2>&1 || exit 1; \
+	  test -s doc/images/$${level}_$(PICTURE_NAME).png || { echo "no picture of $$level"; exit 1; }; \
+	done

@@ -529,18 +529,18 @@ every gate in one direction. Its height sets the slice's height.
      - Outline
      - Placement
    * - slice
-     - 168 um by 92 um
+     - 149.15 um by 92.16 um
      - SRAMs upright in two mirrored pairs, each pair facing a shared logic
        channel, retiming and return logic at the east edge, which faces the
        stash in R0
    * - stash
-     - 56 um by 140 um
+     - 69.55 um by 139.94 um
      - centred on the partition row, entries and loop in the middle, each
        slice's bus registers at the edge facing it, port side to the north,
        room kept beside the forwarding mux for the later change
    * - top
-     - 640 um by 215 um
-     - partition row of 416 um by 196 um centred at the south, slices 0 and 1
+     - 643.25 um by 214.38 um
+     - partition row of 391.75 um by 196.01 um centred at the south, slices 0 and 1
        stacked west of the stash and 2 and 3 east of it, channels of 12 um,
        port registers under their pins in a strip along the north edge,
        configuration and the clock divider in the notch north of the stash
@@ -598,8 +598,13 @@ is why the stash's average is higher.
      - 54.5%
      - 50.5%
 
-The outlines are sized from a trial run through routing with the scan
-flip-flops already in, because cell area grows between the scan netlist and
+These were the first estimates. The flow now sizes each outline from the
+synthesized netlist with the scan flip-flops in: the SRAMs plus 1.20 times the
+cell area, over the target utilization (slice 1,347 um2 of cells gives a core
+of 146.45 um by 91.26 um, the stash 3,766 um2 at 12 entries a core of 65.23 um
+by 137.16 um). The factor of 1.20 stands for the growth between the scan
+netlist and the routed database, and the outlines are to be confirmed by a
+trial run through routing, because cell area grows between the scan netlist and
 the routed database. The signed-off design must be within one point of 54% in
 the slice and 50% in the stash, and the later change within two.
 
@@ -612,6 +617,10 @@ about 645 um. The top is 640 um by 215 um, with a band of 112 um at each end of
 the partition row that belongs to the top alone. The slice height and the
 partition areas are fixed by the SRAM and the utilizations, so these bands are
 the only way to reach 3:1.
+
+With the outlines of the first synthesis the row is 391.75 um by 196.01 um,
+with channels of 11.95 um between the columns and 11.69 um between the stacked
+slices, and the die is 643.25 um by 214.38 um (3.0 to 1).
 
 
 Timing budgets
@@ -727,10 +736,10 @@ then the slice's own drop, so 1.7% and 0.8% make up the 2.5% allowed in total.
 Measured figures
 ^^^^^^^^^^^^^^^^
 
-The sizes and budgets above are first estimates. They will be replaced by the
-figures of the first synthesis and of the trial run through routing, entered
-in the table below with the run that made each of them. No entry has been
-measured yet.
+The sizes and budgets above are first estimates. The table gives the figures
+of the first synthesis and placement next to them, with the run that made
+each. The trial run through routing has not been made yet, so the outlines
+still rest on a growth factor of 1.20 from placed to routed cell area.
 
 .. list-table::
    :header-rows: 1
@@ -740,35 +749,43 @@ measured yet.
      - Estimate
      - Measured
      - Run
-   * - slice cells
+   * - slice cells, synthesized and placed
      - 20,000
-     - not yet run
-     -
-   * - slice standard-cell area
+     - 8,970 and 8,741
+     - 2026-12-21-slice-place
+   * - slice standard-cell area, placed
      - 2,800 um2
-     - not yet run
-     -
-   * - stash cells at STASH_DEPTH 12
+     - 1,394 um2
+     - 2026-12-21-slice-place
+   * - stash cells at STASH_DEPTH 16, synthesized
      - 22,000
-     - not yet run
-     -
-   * - stash standard-cell area
+     - 28,076
+     - 2026-12-21-stash-place
+   * - stash cells at STASH_DEPTH 12, synthesized and placed
+     - 22,000
+     - 24,330 and 23,943
+     - 2026-12-21-stash-place
+   * - stash standard-cell area, placed
      - 3,960 um2
-     - not yet run
-     -
-   * - top cells
+     - 3,766 um2
+     - 2026-12-21-stash-place
+   * - top cells, synthesized, partitions as black boxes
      - 10,000
-     - not yet run
-     -
+     - 2,315
+     - 2026-12-21-top-place
    * - stash loop delay at SS
      - 1,200 ps
-     - not yet run
-     -
+     - placed worst clk_slot slack +39.2 ps against 1,617 ps (estimate: ideal clocks)
+     - 2026-12-21-stash-place
    * - clk_slot delay behind clk_bank at the divider and mux, SS
      - about 140 ps
-     - not yet run
+     - not measured until the top's clock tree is built
      -
 
+The slice holds less than half of the estimated cells, because its four SRAMs
+carry most of its area, and the top holds a quarter. Both outlines are sized
+from these figures (slice 149.15 um by 92.16 um, top 643.25 um by 214.38 um),
+as the floorplan section derives.
 
 Verification
 ------------

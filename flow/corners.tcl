@@ -117,3 +117,31 @@ proc report_stage {file} {
   }
   puts [exec cat $file]
 }
+
+# Hold repair gives up on some endpoints (RSZ-0064), mostly those behind an input port. Each
+# one left below the margin gets buffers in front of its pin, one at a time, while its setup
+# slack stays above the margin too.
+proc mend_hold {margin} {
+  set block [ord::get_db_block]
+  set added 0
+  set names [lmap path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }]
+  foreach name $names {
+    set pin [get_pins $name]
+    for {set count 0} {$count < 8} {incr count} {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= $margin || $setup < $margin} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$iterm getNet] getName] -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_mend -net_name hold_mend
+      incr added
+    }
+    puts [format "mend_hold: %s hold %.1f setup %.1f after %d buffers" $name [get_property $pin slack_min] [get_property $pin slack_max] $count]
+  }
+  return $added
+}

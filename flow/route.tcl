@@ -22,6 +22,7 @@ report_stage $::env(FLOW_DIR)/reports/groute_before_repair.txt
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+mend_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair.rpt

@@ -1,0 +1,50 @@
+# Clock tree, routing, fill, GDS and abstracts of the partitions. Included after mk/flow.mk,
+# whose content hashes and OpenROAD stage these rules reuse: a stage runs again only when the
+# content of one of its inputs changes.
+
+BACKEND_SHARED := $(FLOW_SHARED) $(FLOW_ROOT)/flow/corners.tcl
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
+# $(call backend_level,SHORT,LEVEL)
+define backend_level
+.PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
+cts-$(1): $(FLOW_BUILD)/$(2)/6_cts.odb
+route-$(1): $(FLOW_BUILD)/$(2)/7_route.odb
+final-$(1): $(FLOW_BUILD)/$(2)/final.gds
+views-$(1): $(FLOW_BUILD)/$(2)/views/$(2).lef
+
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/6_cts.hash,$(FLOW_BUILD)/$(2)/5_place.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(2)/6_cts.odb: $(FLOW_BUILD)/$(2)/6_cts.hash
+	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/cts.tcl,6_cts.log)
+
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/7_route.hash,$(FLOW_BUILD)/$(2)/6_cts.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(2)/7_route.odb: $(FLOW_BUILD)/$(2)/7_route.hash
+	@rm -f $(FLOW_BUILD)/$(2)/7_groute.odb $(FLOW_BUILD)/$(2)/7_route-failed.odb
+	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/route.tcl,7_route.log)
+
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/final.hash,$(FLOW_BUILD)/$(2)/7_route.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(2)/final.gds: $(FLOW_BUILD)/$(2)/final.hash
+	@rm -f $(FLOW_BUILD)/$(2)/final.gds
+	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/finish.tcl,final.log)
+
+# one session for each corner, so that no view takes the slow corner's figures
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/views.hash,$(FLOW_BUILD)/$(2)/final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(FLOW_SHARED)))
+$(FLOW_BUILD)/$(2)/views/$(2).lef: $(FLOW_BUILD)/$(2)/views.hash
+	@rm -rf $(FLOW_BUILD)/$(2)/views
+	$(call views_corner,$(2),SS)
+	$(call views_corner,$(2),TT)
+	$(call views_corner,$(2),FF)
+endef
+
+# $(call views_corner,LEVEL,CORNER)
+define views_corner
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@echo "$(1): views at $(2)"
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) FLOW_CORNER=$(2) \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/views.tcl > $(FLOW_BUILD)/$(1)/logs/views_$(2).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/views_$(2).log; exit 1; }
+endef
+
+$(eval $(call backend_level,slice,mpt_slice))
+$(eval $(call backend_level,stash,mpt_stash))

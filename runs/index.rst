@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run of a level through the stage named, with the figures from
+that run's own reports. Slack is at SS with OCV derates and the limits'
+uncertainties; before the clock tree the clocks are ideal. A dash means that
+the stage does not give the figure. The record of each run that decided
+something is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS clk_bank (ps)
+     - WNS clk_slot (ps)
+     - TNS (ps)
+     - Hold WNS at SS (ps)
+     - Overflow
+     - DRC markers
+     - Cell area (um2)
+     - Utilization
+   * - 2026-12-21-slice-synth
+     - all
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-21-slice-place (first run)
+     - mpt_slice
+     - detailed placement
+     - +121.9
+     - +46.7
+     - 0
+     - -24.3
+     - 0.099
+     - not routed
+     - 1,395.5
+     - 52.48%
+   * - 2026-12-21-slice-place (last run)
+     - mpt_slice
+     - detailed placement
+     - +39.4
+     - +63.2
+     - 0
+     - -30.8
+     - 0.100
+     - not routed
+     - 1,394.3
+     - 52.47%
+   * - 2026-12-21-stash-place (16 entries)
+     - mpt_stash
+     - detailed placement
+     - \-
+     - -3.1
+     - -4.5
+     - +13.0
+     - 0.099
+     - not routed
+     - 4,529.0
+     - 42.87%
+   * - 2026-12-21-stash-place (12 entries)
+     - mpt_stash
+     - detailed placement
+     - \-
+     - +39.2
+     - 0
+     - -8.8
+     - 0.100
+     - not routed
+     - 3,765.5
+     - 42.09%
+   * - 2026-12-21-top-place (one repair)
+     - mpt_top
+     - detailed placement
+     - -40.5
+     - +211.2
+     - -101.7
+     - -5.2
+     - 0.100
+     - not routed
+     - 627.4
+     - 48.07%
+   * - 2026-12-21-top-place (two repairs)
+     - mpt_top
+     - detailed placement
+     - +2.2
+     - +211.2
+     - 0
+     - -5.4
+     - 0.097
+     - not routed
+     - 628.0
+     - 48.07%
