@@ -10,6 +10,8 @@ all: place
 include mk/sim.mk
 include mk/model.mk
 include mk/flow.mk
+include mk/backend.mk
+include mk/checks.mk
 
 lock:
 	$(SIGNOFF) lock

@@ -120,7 +120,7 @@ proc report_stage {file} {
 
 # Hold repair gives up on some endpoints (RSZ-0064), mostly those behind an input port. Each
 # one left below the margin gets buffers in front of its pin, one at a time, while its setup
-# slack stays above the margin too.
+# slack stays above the margin by more than one buffer's delay at SS (30 ps).
 proc mend_hold {margin} {
   set block [ord::get_db_block]
   set added 0
@@ -132,7 +132,7 @@ proc mend_hold {margin} {
     for {set count 0} {$count < 8} {incr count} {
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      if {$hold >= $margin || $setup < $margin} {
+      if {$hold >= $margin || $setup < $margin + 30} {
         break
       }
       set iterm [sta::sta_to_db_pin $pin]

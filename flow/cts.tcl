@@ -103,9 +103,10 @@ report_stage $::env(FLOW_DIR)/reports/cts_tree.txt
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
-mend_hold 10
 detailed_placement
 optimize_mirroring
+mend_hold 10
+detailed_placement
 global_connect
 check_placement -verbose
 check_supplies

@@ -8,8 +8,9 @@ export PYTHON_EXE
 
 # $(call backend_level,SHORT,LEVEL)
 define backend_level
-.PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) views-$(1)
 cts-$(1): $(FLOW_BUILD)/$(2)/6_cts.odb
+groute-$(1): $(FLOW_BUILD)/$(2)/7_groute.odb
 route-$(1): $(FLOW_BUILD)/$(2)/7_route.odb
 final-$(1): $(FLOW_BUILD)/$(2)/final.gds
 views-$(1): $(FLOW_BUILD)/$(2)/views/$(2).lef
@@ -18,9 +19,15 @@ $(eval $(call content_hash,$(FLOW_BUILD)/$(2)/6_cts.hash,$(FLOW_BUILD)/$(2)/5_pl
 $(FLOW_BUILD)/$(2)/6_cts.odb: $(FLOW_BUILD)/$(2)/6_cts.hash
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/cts.tcl,6_cts.log)
 
-$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/7_route.hash,$(FLOW_BUILD)/$(2)/6_cts.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/7_groute.hash,$(FLOW_BUILD)/$(2)/6_cts.odb $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(2)/7_groute.odb: export FLOW_ROUTE_STEP = global
+$(FLOW_BUILD)/$(2)/7_groute.odb: $(FLOW_BUILD)/$(2)/7_groute.hash
+	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/route.tcl,7_groute.log)
+
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/7_route.hash,$(FLOW_BUILD)/$(2)/7_groute.odb $(FLOW_ROOT)/flow/route.tcl $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(2)/7_route.odb: export FLOW_ROUTE_STEP = detailed
 $(FLOW_BUILD)/$(2)/7_route.odb: $(FLOW_BUILD)/$(2)/7_route.hash
-	@rm -f $(FLOW_BUILD)/$(2)/7_groute.odb $(FLOW_BUILD)/$(2)/7_route-failed.odb
+	@rm -f $(FLOW_BUILD)/$(2)/7_route-failed.odb
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/route.tcl,7_route.log)
 
 $(eval $(call content_hash,$(FLOW_BUILD)/$(2)/final.hash,$(FLOW_BUILD)/$(2)/7_route.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))

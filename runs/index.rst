@@ -5,7 +5,10 @@ Each row is one run of a level through the stage named, with the figures from
 that run's own reports. Slack is at SS with OCV derates and the limits'
 uncertainties; before the clock tree the clocks are ideal. A dash means that
 the stage does not give the figure. The record of each run that decided
-something is the file named in the first column.
+something is the file named in the first column. The last two rows are runs in
+progress of the clock tree and routing stages, from their own reports
+(build/LEVEL/reports/groute.txt), with propagated clocks and the worst of SS and
+FF for hold; they have no record yet.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +101,25 @@ something is the file named in the first column.
      - not routed
      - 628.0
      - 48.07%
+   * - (in progress) slice global route
+     - mpt_slice
+     - global routing
+     - -2.1 (1 end)
+     - +1.6
+     - -2.1
+     - -31.1 at FF (1 end)
+     - \-
+     - not routed
+     - 1,533.0
+     - 53.51%
+   * - (in progress) stash global route
+     - mpt_stash
+     - global routing
+     - \-
+     - +8.7
+     - 0
+     - +9.7 at FF
+     - \-
+     - not routed
+     - 4,474.2
+     - 50.01%

@@ -51,7 +51,8 @@ The test command is `make test`, which `.ci/run` calls after installing what it 
 - `make check-floorplan`, which holds the placed stash and the flow's settings to the floorplan and
   scan targets.
 
-Other targets: `make sim` (all bench runs in Verilator), `make model` (the Murphi models of the stash's
+Other targets: `make scan-shift` (a pattern through every scan chain of every level, in Icarus),
+`make flat-timing` (the top linked flat with its partitions, at SS and FF), `make sim` (all bench runs in Verilator), `make model` (the Murphi models of the stash's
 ordering rules; needs the apt package rumur and runs outside CI), `make place` (every level through
 detailed placement), `make function` (coverage and mutants at every level).
 
