@@ -145,8 +145,10 @@ or script.
      - The top balances both clocks within 30 ps at every partition's clock
        pins, each partition states the source latency that it assumes, and
        flat timing confirms it.
-     - Flat timing across both levels at SS and FF, reporting the clock
-       arrivals at each partition pin.
+     - make flat-timing: flat timing across both levels at SS and FF,
+       reporting the clock arrivals at each partition pin. It has run only on
+       the placed netlists with ideal clocks, where the arrivals are not
+       judged, so this row is not covered yet.
    * - R13
      - A divider register that loads slot_phase itself makes clk_slot rise at
        the mid-slot edge. Port delays referenced to clk_slot then move with
