@@ -11,8 +11,8 @@ set dir $::env(FLOW_DIR)
 # fill
 # Every gap in every row is filled and the taps stay. Decap cells are left out, because
 # cells added after routing may break the spacing to the wires, and fill cells carry only
-# the rails.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# the rails. Each gap takes the fill of its neighbours' threshold voltage.
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 global_connect
 check_supplies

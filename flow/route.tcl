@@ -42,6 +42,7 @@ if {$step eq "global"} {
 
 # detailed route
 # The kit has no antenna rules, so there is no antenna repair.
+file mkdir $::env(FLOW_DIR)/reports
 detailed_route -output_drc $::env(FLOW_DIR)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
