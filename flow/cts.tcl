@@ -5,10 +5,14 @@ source $::env(FLOW_ROOT)/flow/session.tcl
 set sdc $::env(FLOW_ROOT)/constraints/$::env(FLOW_LEVEL).func.sdc
 read_constraints $sdc
 
-# port buffers
+# port buffers and scan enable
 # Every port that switches gets a buffer of its own, which also gives hold repair a net to
-# work on behind the scan inputs.
+# work on behind the scan inputs. The SDC holds scan_en constant, so neither buffer_ports nor
+# repair_design would touch it, and its net reaches every scan flop unbuffered. The constant
+# is lifted for both, and the SDC, read again after the tree, sets it back.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+repair_design
 
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M4 to M6.
 set_wire_rc -clock -layer M5
@@ -24,13 +28,17 @@ foreach inst $srams {
 }
 
 # tree
+# No non-default rule, because the double spacing that the builder gives the trunk nets
+# extracted at 0.117 fF/um against the 0.172 fF/um of every estimate. The two clocks of the
+# slice, balanced on estimates, then came 25 ps apart after routing.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none
 
 # SRAM clocks
-# Each SRAM takes its clock from the net that feeds the clock gate of its write data registers,
-# through a buffer at its clock pin. It is then clocked a gate and two buffer stages ahead of
-# the registers that drive it.
+# Each SRAM takes its clock from the net one buffer above the clock gate of its write data
+# registers, through a buffer at its clock pin. It is then clocked a buffer, a gate and two
+# buffer stages ahead of the registers that drive it.
 proc gate_input_net {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -51,6 +59,10 @@ foreach inst $srams {
   set register [lindex [get_cells -of_objects [get_fanin -to [get_pins $name/wd_in[0]] -startpoints_only -flat]] 0]
   set register_clock [sta::sta_to_db_pin [get_pins -of_objects $register -filter "is_clock == 1"]]
   set net [gate_input_net [$register_clock getNet]]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   set clock_pin [$inst findITerm clk]
   $clock_pin connect $net
   lassign [$clock_pin getAvgXY] found x y
@@ -60,6 +72,26 @@ foreach inst $srams {
   incr index
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock port buffers
+# Each clock port drives one buffer beside its pin. The tree then looks the same from the
+# level above at both clock pins, whatever drives them, and the balance below holds.
+proc inside_core {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set port [$block findBTerm $clock]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$port getNet] getName] -location [inside_core $port] \
+    -buffer_name ${clock}_port -net_name ${clock}_port
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+}
 estimate_parasitics -placement
 
 # clock balance
@@ -77,9 +109,7 @@ if {[llength $clocks] == 2} {
     }
     set early [expr {$gap > 0 ? $second : $first}]
     set port [$block findBTerm $early]
-    set box [[lindex [$port getBPins] 0] getBBox]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$port getNet] getName] \
-      -location [list [expr {[$box xMin] / 1000.0 - 2.0}] [expr {[$box yMin] / 1000.0}]] \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$port getNet] getName] -location [inside_core $port] \
       -buffer_name ${early}_delay_$added -net_name ${early}_delay_$added
     set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
     puts "clock balance: [$buffer getName] added at the $early port"

@@ -37,8 +37,14 @@ set_propagated_clock [all_clocks]
 read_spef $dir/final.spef
 
 # The top delivers the clocks, so the source latency that the partition assumes stays out
-# of the model.
+# of the model. The mean clock arrival at the registers is written beside it for the top's
+# tree.
 set_clock_latency -source 0 [all_clocks]
+set insertion [open $dir/views/insertion.txt a]
+foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+  puts $insertion [format "insertion_ps %s %s mean %.1f" $corner $clock [mean_clock_arrival $clock]]
+}
+close $insertion
 write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level $dir/views/${level}_[string tolower $corner].lib
 
 # The outline is written in the last session, which marks the views complete.
