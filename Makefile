@@ -12,6 +12,8 @@ include mk/model.mk
 include mk/flow.mk
 include mk/backend.mk
 include mk/checks.mk
+-include mk/top.mk
+-include mk/measure.mk
 
 lock:
 	$(SIGNOFF) lock

@@ -68,9 +68,16 @@ set_output_delay {*}$slot_side -min 0 $slot_outputs
 
 # Scan pins pass straight through the top to its own scan ports, which take half a clk_bank
 # period. Of the remaining 416 ps the slice may use about 210 ps, the top's wiring the rest.
-set_input_delay {*}$bank_side -max 600 [get_ports scan_in*]
-set_input_delay {*}$bank_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$bank_side -max 600 [get_ports scan_out*]
-set_output_delay {*}$bank_side -min 0 [get_ports scan_out*]
+# Chain 0 holds the clk_bank flops and chain 1 the clk_slot flops, so each pair of scan pins
+# is timed against the clock of its own chain. (Timed against clk_bank, the scan_in[1] path
+# took the 38 ps crossing margin and missed hold by 47.6 ps at FF after routing.)
+set_input_delay {*}$bank_side -max 600 [get_ports {scan_in[0]}]
+set_input_delay {*}$bank_side -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$bank_side -max 600 [get_ports {scan_out[0]}]
+set_output_delay {*}$bank_side -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$slot_side -max 600 [get_ports {scan_in[1]}]
+set_input_delay {*}$slot_side -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$slot_side -max 600 [get_ports {scan_out[1]}]
+set_output_delay {*}$slot_side -min 0 [get_ports {scan_out[1]}]
 set_input_delay {*}$bank_side -max 417 [get_ports {scan_en test_mode}]
 set_input_delay {*}$bank_side -min 0 [get_ports {scan_en test_mode}]

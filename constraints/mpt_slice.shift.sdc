@@ -41,15 +41,26 @@ source /opt/signoff/sdc.tcl
 set slot_side [at_mean_arrival clk_slot]
 set bank_side [at_mean_arrival clk_bank]
 
-# Half the shift period on each side of every port.
+# Half the shift period on each side of every port. The functional inputs come from the same
+# registers in the stash and the top as in the functional mode, whose clock-to-output is
+# above 20 ps.
 set slot_inputs [get_ports {acc_* lane_*}]
 set_input_delay {*}$slot_side -max 5000 $slot_inputs
-set_input_delay {*}$slot_side -min 0 $slot_inputs
+set_input_delay {*}$slot_side -min 20 $slot_inputs
 set_output_delay {*}$slot_side -max 5000 [get_ports ret_*]
 set_output_delay {*}$slot_side -min 0 [get_ports ret_*]
 
-set bank_inputs [get_ports {slot_phase rst_bank_n scan_in* scan_en test_mode}]
+# Each pair of scan pins is timed against the clock of its own chain: chain 0 holds the
+# clk_bank flops, chain 1 the clk_slot flops.
+set bank_inputs [get_ports {slot_phase rst_bank_n}]
 set_input_delay {*}$bank_side -max 5000 $bank_inputs
-set_input_delay {*}$bank_side -min 0 $bank_inputs
-set_output_delay {*}$bank_side -max 5000 [get_ports scan_out*]
-set_output_delay {*}$bank_side -min 0 [get_ports scan_out*]
+set_input_delay {*}$bank_side -min 20 $bank_inputs
+set test_inputs [get_ports {scan_in[0] scan_en test_mode}]
+set_input_delay {*}$bank_side -max 5000 $test_inputs
+set_input_delay {*}$bank_side -min 0 $test_inputs
+set_output_delay {*}$bank_side -max 5000 [get_ports {scan_out[0]}]
+set_output_delay {*}$bank_side -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$slot_side -max 5000 [get_ports {scan_in[1]}]
+set_input_delay {*}$slot_side -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$slot_side -max 5000 [get_ports {scan_out[1]}]
+set_output_delay {*}$slot_side -min 0 [get_ports {scan_out[1]}]

@@ -28,8 +28,12 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set slot_side [at_mean_arrival clk_slot]
 
-# Half the shift period on each side of every port.
+# Half the shift period on each side of every port. The functional pins meet the same
+# registers in the top and the slices as in the functional mode, with the same 20 ps of hold
+# on each side of the slice pins.
 set_input_delay {*}$slot_side -max 5000 [all_inputs -no_clocks]
-set_input_delay {*}$slot_side -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$slot_side -min 20 [all_inputs -no_clocks]
+set_input_delay {*}$slot_side -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$slot_side -max 5000 [all_outputs]
 set_output_delay {*}$slot_side -min 0 [all_outputs]
+set_output_delay {*}$slot_side -min -20 [get_ports {s*_acc_* s*_lane_*}]

@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/flow/corners.tcl
 source $::env(FLOW_ROOT)/flow/checks.tcl
-read_db $::env(FLOW_DIR)/7_route.odb
+read_db $::env(FLOW_DIR)/8_eco.odb
 source $::env(FLOW_ROOT)/flow/session.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/constraints/$::env(FLOW_LEVEL).func.sdc

@@ -24,10 +24,12 @@ if {$step eq "global"} {
   # repair on global-route parasitics
   repair_design
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  # Hold is repaired with 15 ps of margin: on the slice, extraction after detailed routing
+  # read clk_bank to clk_slot hold paths up to 18 ps worse than global routing did.
+  repair_timing -hold -hold_margin 15
   global_route -start_incremental
   detailed_placement
-  mend_hold 10
+  mend_hold 15
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repair.rpt
   global_connect

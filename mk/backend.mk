@@ -8,10 +8,11 @@ export PYTHON_EXE
 
 # $(call backend_level,SHORT,LEVEL)
 define backend_level
-.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
 cts-$(1): $(FLOW_BUILD)/$(2)/6_cts.odb
 groute-$(1): $(FLOW_BUILD)/$(2)/7_groute.odb
 route-$(1): $(FLOW_BUILD)/$(2)/7_route.odb
+eco-$(1): $(FLOW_BUILD)/$(2)/8_eco.odb
 final-$(1): $(FLOW_BUILD)/$(2)/final.gds
 views-$(1): $(FLOW_BUILD)/$(2)/views/$(2).lef
 
@@ -30,7 +31,13 @@ $(FLOW_BUILD)/$(2)/7_route.odb: $(FLOW_BUILD)/$(2)/7_route.hash
 	@rm -f $(FLOW_BUILD)/$(2)/7_route-failed.odb
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/route.tcl,7_route.log)
 
-$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/final.hash,$(FLOW_BUILD)/$(2)/7_route.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+# timing repair on extracted parasitics, with every placed cell locked
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/8_eco.hash,$(FLOW_BUILD)/$(2)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(2)/8_eco.odb: $(FLOW_BUILD)/$(2)/8_eco.hash
+	@rm -f $(FLOW_BUILD)/$(2)/8_eco-failed.odb
+	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
+
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/final.hash,$(FLOW_BUILD)/$(2)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
 $(FLOW_BUILD)/$(2)/final.gds: $(FLOW_BUILD)/$(2)/final.hash
 	@rm -f $(FLOW_BUILD)/$(2)/final.gds
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/finish.tcl,final.log)

@@ -5,6 +5,9 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 4
+# The stash's detailed routing is the longest stage of the project, so it gets eight threads.
+# Results repeat exactly only at the same thread count, so the counts are fixed here.
+FLOW_THREADS_mpt_stash ?= 8
 OPENROAD ?= openroad
 FLOW_BUILD := $(FLOW_ROOT)/build
 
@@ -38,7 +41,7 @@ define openroad_stage
 	@echo "$(1): $(notdir $(3))"
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1) \
 	  FLOW_SYNTH=$(FLOW_BUILD)/$(1)/synth.v FLOW_BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$(1))" FLOW_BLOCK_LEFS="$(FLOW_BLOCK_LEFS_$(1))" \
-	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) > $(FLOW_BUILD)/$(1)/logs/$(3) 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) -exit $(2) > $(FLOW_BUILD)/$(1)/logs/$(3) 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(3); exit 1; }
 endef
 
@@ -121,8 +124,8 @@ endef
 $(eval $(call abstract_level,slice,mpt_slice))
 $(eval $(call abstract_level,stash,mpt_stash))
 
-FLOW_BLOCK_LEFS_mpt_top := $(FLOW_BUILD)/mpt_slice/mpt_slice.lef $(FLOW_BUILD)/mpt_stash/mpt_stash.lef
-FLOW_BLOCK_LIBS_mpt_top := $(FLOW_BUILD)/mpt_slice/mpt_slice.lib $(FLOW_BUILD)/mpt_stash/mpt_stash.lib
+FLOW_BLOCK_LEFS_mpt_top := $(foreach level,mpt_slice mpt_stash,$(or $(wildcard $(FLOW_BUILD)/$(level)/views/$(level).lef),$(FLOW_BUILD)/$(level)/$(level).lef))
+FLOW_BLOCK_LIBS_mpt_top := $(foreach level,mpt_slice mpt_stash,$(if $(wildcard $(FLOW_BUILD)/$(level)/views/$(level).lef),$(FLOW_BUILD)/$(level)/views/$(level)_ss.lib,$(FLOW_BUILD)/$(level)/$(level).lib))
 $(eval $(call place_level,top,mpt_top,$(FLOW_ROOT)/flow/mpt_top/pdn.tcl,$(FLOW_BLOCK_LEFS_mpt_top) $(FLOW_BLOCK_LIBS_mpt_top)))
 
 # landing checks: constraints of every level on what the landing builds (the stash's global

@@ -133,13 +133,9 @@ module stash_bus #(
     if (!rst_n) begin
       acc_wr0_en <= 1'b0;
       acc_wr1_en <= 1'b0;
-      lane_zero0 <= 1'b0;
-      lane_zero1 <= 1'b0;
     end else begin
       acc_wr0_en <= lane0_load;
       acc_wr1_en <= lane1_load;
-      lane_zero0 <= walk;
-      lane_zero1 <= walk;
     end
   end
 
@@ -165,7 +161,11 @@ module stash_bus #(
     .gated_clock (lane0_gated_clock)
   );
 
+  // The zero flags load behind the lane gates too. A slice reads them only with its write
+  // enable, and a gate is open whenever its lane loads, so each bus keeps a flag of its own
+  // where synthesis had merged all four into one register for both edges.
   always @(posedge lane0_gated_clock) begin
+    lane_zero0 <= walk;
     lane_data0 <= wr0_here ? wr0_data : drain_data;
     lane_inject0 <= wr0_here ? wr0_inject : drain_inject;
   end
@@ -178,6 +178,7 @@ module stash_bus #(
   );
 
   always @(posedge lane1_gated_clock) begin
+    lane_zero1 <= walk;
     lane_data1 <= wr1_here ? wr1_data : drain_data;
     lane_inject1 <= wr1_here ? 16'd0 : drain_inject;
   end

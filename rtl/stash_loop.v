@@ -278,8 +278,18 @@ module stash_loop #(
   end
 
   // a write admitted by ready always finds an entry
+  // The check starts after the first reset, because registers may power up in any state,
+  // the registered reset among them. The flag serves the check alone and is not synthesised.
+  reg checking;
+  initial checking = 1'b0;
+
   always @(posedge clk_slot) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk_slot) begin
+    if (checking && rst_n) begin
       assert (one_free || !(wr0_park || wr1_park));
       assert (two_free || !(wr0_park && wr1_park));
     end

@@ -1,6 +1,9 @@
 include = "signoff/mpt_slice.limits.toml"
 design = "designs/mpt_slice.json"
 
+# clk_slot is divided from clk_bank at the top and reaches the slice in a fixed phase
+related_clocks = [["clk_bank", "clk_slot"]]
+
 [files]
 synth = "build/mpt_slice/synth.v"
 odb = "build/mpt_slice/final.odb"
@@ -48,9 +51,21 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["acc_*", "lane_*", "slot_phase", "rst_bank_n"]
+modes = ["shift"]
+input_ns = [0.020, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the clock mux at the top alone; the slice keeps the port so that every level has the same test pins"

@@ -59,9 +59,28 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["port_rd0_valid", "port_rd1_valid", "port_rd0_index*", "port_rd1_index*", "port_wr*", "cfg_*", "rst_slot_n", "s*_ret_*"]
+modes = ["shift"]
+input_ns = [0.020, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["s*_acc_*", "s*_lane_*"]
+modes = ["shift"]
+output_ns = [-0.020, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the clock mux at the top alone; the stash keeps the port so that every level has the same test pins"
