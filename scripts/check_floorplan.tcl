@@ -254,6 +254,9 @@ result supply_pins [expr {[dict keys $supply_layers] eq [list VDD:$top_supply_la
 
 # routing layers: no signal wire or pin above the top layer
 set high {}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -262,13 +265,24 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set shapes [$wire getShapes]
-  foreach shape $shapes {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
-      lappend high [$net getName]
-      break
+  set above 0
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_number} {
+        set above 1
+      }
     }
+  }
+  if {$above} {
+    lappend high [$net getName]
   }
 }
 foreach layer [dict keys $layers_seen] {
