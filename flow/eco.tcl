@@ -41,6 +41,14 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 3 -skip_last_gasp
 repair_timing -hold -hold_margin 5
 mend_hold 5
+
+# new and resized cells are free to move in legalization
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 
 # Each net on a new or resized cell loses its wires, so that both routers take it again.

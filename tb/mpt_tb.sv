@@ -191,6 +191,16 @@ module mpt_tb;
   integer measure_from;
   integer measure_to;
 
+  // read latency at the ports
+  // Each port queues the slot of every read that it presents, and an rvalid takes the oldest entry.
+  integer latency_from;
+  integer latency_presented [0:1][0:4095];
+  integer latency_head [0:1];
+  integer latency_tail [0:1];
+  integer latency_min;
+  integer latency_max;
+  integer latency_served;
+
   // statistics
   integer stat_reads;
   integer stat_register_reads;
@@ -708,6 +718,7 @@ module mpt_tb;
     integer room;
     integer flips;
     integer table_writes;
+    integer latency;
     reg forbidden;
     reg refused;
     reg claims;
@@ -781,6 +792,23 @@ module mpt_tb;
         end
         if (obs_rvalid[p] && !ret_register[r][p] && ret_from[r][p] >= measure_from && ret_from[r][p] < measure_to)
           measure_reads = measure_reads + 1;
+        if (slot >= latency_from && obs_rvalid[p]) begin
+          if (latency_head[p] == latency_tail[p])
+            fail("rvalid high with no read presented since the latency count began");
+          else begin
+            latency = slot - latency_presented[p][latency_head[p] % 4096];
+            latency_head[p] = latency_head[p] + 1;
+            latency_served = latency_served + 1;
+            if (latency < latency_min)
+              latency_min = latency;
+            if (latency > latency_max)
+              latency_max = latency;
+          end
+        end
+        if (slot >= latency_from && cur_rd_valid[p]) begin
+          latency_presented[p][latency_tail[p] % 4096] = slot;
+          latency_tail[p] = latency_tail[p] + 1;
+        end
         ret_valid[r][p] = 1'b0;
       end
 
@@ -1218,6 +1246,7 @@ module mpt_tb;
     real figure;
     begin
       power_up;
+      latency_from = slot;
       window = 2000;
       measure_from = slot + 32;
       measure_to = measure_from + window;
@@ -1238,6 +1267,17 @@ module mpt_tb;
       $display("FIGURE accesses_per_slot %0.4f", figure);
       $display("FIGURE workload_start_ns %0.3f", measure_start_ns);
       $display("FIGURE workload_end_ns %0.3f", measure_end_ns);
+
+      // every read of the run is served, and all with one latency
+      $display("bench: %0d reads served, latency %0d to %0d slots", latency_served, latency_min, latency_max);
+      if (latency_head[0] != latency_tail[0] || latency_head[1] != latency_tail[1])
+        fail("a read presented in the workload was never served");
+      else if (latency_served == 0)
+        fail("no read served in the workload");
+      else if (latency_min != latency_max)
+        fail("read latency differs between reads");
+      else
+        $display("FIGURE read_latency_slots %0d", latency_min);
     end
   endtask
 
@@ -1709,6 +1749,43 @@ module mpt_tb;
     end
   endtask
 
+  // A mark at every codeword position in every slice, each read back on both ports, then a count read. With
+  // single marks the two ports read neighbouring rows of one bank, so port 1 takes access B. With double marks
+  // they read two banks, so port 1 takes access A, and a write on port 1 takes access B of the same bank.
+  task sweep_marks;
+    input integer paired;
+    integer s;
+    integer k;
+    integer partner;
+    reg [11:0] x;
+    begin
+      for (s = 0; s < 4; s = s + 1) begin
+        list_count = 0;
+        partner = 1 + 37 * s;
+        for (k = 0; k < 128; k = k + 1) begin
+          x = index_at(4 * s + k % 4, (paired ? 224 : 192) + k / 4, seed_active);
+          list_add(x);
+          write_injected(x, random_data(0), paired ? double_flip(k, (k + partner) % 128) : single_flip(k));
+        end
+        idle;
+        run_slots(2);
+        for (k = 0; k < 128; k = k + 1) begin
+          stage_read(0, list[k]);
+          stage_read(1, list[paired ? k ^ 1 : k ^ 4]);
+          if (paired)
+            stage_write(1, index_at(bank_of(list[k ^ 1], seed_active), 96 + k / 4, seed_active), random_data(0));
+          run_slot;
+        end
+        idle;
+        run_slots(LATENCY + 1);
+        stage_register_read(paired ? REG_ECC_UERR : REG_ECC_CORR);
+        run_slot;
+        idle;
+      end
+      run_slots(LATENCY + 1);
+    end
+  endtask
+
   // injection, correction, detection and counts
   task test_ecc;
     integer k;
@@ -1904,6 +1981,10 @@ module mpt_tb;
       run_slot;
       idle;
       run_slots(LATENCY + 3);
+
+      // every position, single and double
+      sweep_marks(0);
+      sweep_marks(1);
 
       // every bit of both flip positions, in both polarities, through every slice: the two positions differ in
       // that bit alone, so a position bit stuck either way makes both flips hit one bit and hides the error.
@@ -2684,6 +2765,14 @@ module mpt_tb;
     measure_from = FAR;
     measure_to = FAR;
     measure_reads = 0;
+    latency_from = -FAR;
+    latency_head[0] = 0;
+    latency_head[1] = 0;
+    latency_tail[0] = 0;
+    latency_tail[1] = 0;
+    latency_min = -FAR;
+    latency_max = FAR;
+    latency_served = 0;
     measure_writes = 0;
     measure_start_ns = 0.0;
     measure_end_ns = 0.0;
