@@ -20,15 +20,9 @@ read_spef -corner ff $dir/eco_before.spef
 report_stage $dir/reports/eco_before.txt
 
 # Global routing estimates some paths better than extraction does, and a few endpoints miss
-# hold or setup by up to 50 ps after detailed routing. They are repaired here on extracted
-# parasitics, with every placed cell locked, so that only new and resized cells move.
-set misses [llength [find_timing_paths -path_delay min_max -slack_max 3 -group_path_count 10000 -endpoint_path_count 1]]
-puts "eco: $misses endpoints below 3 ps of slack"
-if {$misses == 0} {
-  file copy -force $dir/7_route.odb $dir/8_eco.odb
-  exit
-}
-
+# hold or setup by up to 50 ps after detailed routing, or a long net slews above the limit.
+# They are repaired here on extracted parasitics, with every placed cell locked, so that only
+# new and resized cells move. Without a change the routed database passes on as it is.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -37,10 +31,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Setup repair neither swaps pins, clones gates nor removes buffers, because each of those
+# rewires a cell that is neither new nor resized, whose wires would then be kept.
 global_route -start_incremental
-repair_timing -setup -setup_margin 3 -skip_last_gasp
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 3 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 mend_hold 5
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "eco: $changed cells added or resized"
+if {$changed == 0} {
+  file copy -force $dir/7_route.odb $dir/8_eco.odb
+  exit
+}
 
 # new and resized cells are free to move in legalization
 foreach inst [$block getInsts] {
