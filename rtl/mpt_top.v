@@ -317,13 +317,20 @@ module mpt_top (
   // chains 0 and 1 belong to the top and are stitched after placement
   assign scan_out[1:0] = 2'b00;
 
+  // The partitions' chain ends reach the scan outputs through gates that scan_en opens, so
+  // that in the functional mode no partition register has to reach a top pin within half a
+  // bank cycle.
+  wire [11:2] chain_end;
+
+  assign scan_out[11:2] = chain_end & {10{scan_en}};
+
   mpt_stash u_stash (
     .clk_slot        (clk_slot),
     .rst_slot_n      (rst_slot_q),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3:2]),
-    .scan_out        (scan_out[3:2]),
+    .scan_out        (chain_end[3:2]),
     .port_rd0_valid  (port_rd0_valid),
     .port_rd0_index  (port_rd0_index),
     .port_rd1_valid  (port_rd1_valid),
@@ -474,7 +481,7 @@ module mpt_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[5:4]),
-    .scan_out      (scan_out[5:4]),
+    .scan_out      (chain_end[5:4]),
     .acc_rd0_en    (s0_acc_rd0_en),
     .acc_rd0_bank  (s0_acc_rd0_bank),
     .acc_rd0_row   (s0_acc_rd0_row),
@@ -514,7 +521,7 @@ module mpt_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[7:6]),
-    .scan_out      (scan_out[7:6]),
+    .scan_out      (chain_end[7:6]),
     .acc_rd0_en    (s1_acc_rd0_en),
     .acc_rd0_bank  (s1_acc_rd0_bank),
     .acc_rd0_row   (s1_acc_rd0_row),
@@ -554,7 +561,7 @@ module mpt_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[9:8]),
-    .scan_out      (scan_out[9:8]),
+    .scan_out      (chain_end[9:8]),
     .acc_rd0_en    (s2_acc_rd0_en),
     .acc_rd0_bank  (s2_acc_rd0_bank),
     .acc_rd0_row   (s2_acc_rd0_row),
@@ -594,7 +601,7 @@ module mpt_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[11:10]),
-    .scan_out      (scan_out[11:10]),
+    .scan_out      (chain_end[11:10]),
     .acc_rd0_en    (s3_acc_rd0_en),
     .acc_rd0_bank  (s3_acc_rd0_bank),
     .acc_rd0_row   (s3_acc_rd0_row),
