@@ -1,5 +1,6 @@
 name,figure,value
 mpt_slice,bench_accesses_per_slot,4
+mpt_slice,bench_read_latency_slots,9
 mpt_slice,bench_workload_end_ns,4252.05
 mpt_slice,bench_workload_start_ns,920.049
 mpt_slice,cell_area_um2,1557.67
@@ -18,15 +19,15 @@ mpt_stash,bench_accesses_per_slot,4
 mpt_stash,bench_read_latency_slots,9
 mpt_stash,bench_workload_end_ns,4252.05
 mpt_stash,bench_workload_start_ns,920.049
-mpt_stash,cell_area_um2,4638.12
+mpt_stash,cell_area_um2,4640.99
 mpt_stash,core_area_um2,8887.97
 mpt_stash,die_area_um2,9672.93
 mpt_stash,excepted_endpoints,0
 mpt_stash,exceptions,2
-mpt_stash,hold_slack_ns,0.009579
+mpt_stash,hold_slack_ns,0.009332
 mpt_stash,period_ns,1.666
-mpt_stash,power_mw,6.35091
-mpt_stash,setup_slack_ns,0.012332
+mpt_stash,power_mw,6.34965
+mpt_stash,setup_slack_ns,0.006022
 mpt_stash,synth_cells,24279
 mpt_stash,timed_endpoints,23324
-mpt_stash,wire_length_um,326211
+mpt_stash,wire_length_um,326254
