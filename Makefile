@@ -3,7 +3,7 @@ LEVELS := mpt_slice mpt_stash mpt_top
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci signoff lock function early clean-signoff
+.PHONY: all test ci signoff layout lock function early clean-signoff
 
 all: place
 
@@ -29,7 +29,11 @@ function:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level-function || exit 1; \
 	done
 
-signoff: route
+# every level to GDS, the partitions' views first, then sign-off of each level
+layout: views-slice views-stash
+	$(MAKE) final-top
+
+signoff: layout
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || exit 1; \
 	done

@@ -812,8 +812,35 @@ routing layers.
 RTL freeze
 ----------
 
-The RTL is not frozen. It will be frozen once all three levels have been
-synthesized at full size and taken through a trial run to routing with the
-outlines above, and the measured figures have been entered. From then on the
-outlines join the limits, and every change to the architecture is reviewed and
-entered in the design review table like the ones made so far.
+The RTL is frozen. All three levels were synthesized at full size, taken through routing to
+GDS on the outlines below and run through sign-off, and the figures are entered in the run
+table. The last changes before the freeze each came from a report or a failing check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The zero flags of the four slice buses in the stash load behind their own lane gates.
+     - Synthesis had merged them into one register that drove the pins of all four slices on
+       both long edges, the stash's worst path after placement.
+   * - The stash's park assertion starts after the first reset.
+     - Sign-off's gate-level run from all ones fired it before reset had acted.
+   * - The partitions' scan chain ends reach the top's scan outputs through gates opened by
+       scan_en.
+     - In the functional mode the slices' clk_bank chain ends had half a bank cycle to reach
+       the pins and missed setup by up to 196 ps after the top's clock tree.
+
+Outlines at the freeze:
+
+=========  ==================  ==================
+Level      Die (um)            Core (um)
+=========  ==================  ==================
+mpt_slice  149.148 x 92.160    146.448 x 91.260
+mpt_stash  69.120 x 139.944    64.800 x 137.160
+mpt_top    TOP_DIE             TOP_CORE
+=========  ==================  ==================
+
+From now on, an RTL change needs a reason from a report, a review or a failing test, and is
+entered in the design review table. A change asked for after the freeze is made as an ECO on
+the frozen databases.

@@ -144,12 +144,59 @@ dict for {level source} $sources {
 
 # constraints of the top
 # The top's SDC measures its port budgets from the mean arrival at the registers once the tree
-# is built, which here counts the partitions' registers too.
+# is built. Linked flat, that mean would take in the partitions' registers, about 280 ps later
+# than the top's own at SS, and move every port budget with it. The budgets are therefore taken
+# from the top's own registers, as in the top's own timing, with sign-off's helpers for the
+# arrival of each register.
+proc top_mean_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[regexp {^(u_stash|u_slice\d)/} [get_full_name $pin]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge 1]
+    if {[dict exists $found $clock]} {
+      lappend arrivals [list $pin [lindex [dict values [dict get $found $clock]] 0]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    stop "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]
+  }]]
+  set pin [lindex $ranked 0 1]
+  say [format "flat: port budgets of %s from %s, %.1f ps against the mean of %d top registers" $clock \
+    [get_full_name $pin] [sta::time_sta_ui [lindex [lsearch -inline -index 0 $arrivals $pin] 1]] [llength $arrivals]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 if {$propagated} {
   set ::clock_tree_built 1
 }
+set source [open $::env(FLAT_ROOT)/constraints/mpt_top.func.sdc]
+set constraints [read $source]
+close $source
+set replaced [regsub -all {\[at_mean_arrival } $constraints {[top_mean_arrival } constraints]
+if {$replaced == 0} {
+  stop "the top's SDC takes no port budget from at_mean_arrival, so the flat budgets cannot follow it"
+}
+set flat_sdc [open $out/mpt_top.flat.sdc w]
+puts $flat_sdc $constraints
+close $flat_sdc
 strictly "the top's constraints" {
-  read_sdc $::env(FLAT_ROOT)/constraints/mpt_top.func.sdc
+  read_sdc $out/mpt_top.flat.sdc
 }
 if {$propagated} {
   set_propagated_clock [all_clocks]

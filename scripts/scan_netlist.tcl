@@ -32,8 +32,38 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]]
 }
 
-# Every chain element that a net reaches, through buffers and inverters: the SI pin of a scan
-# flop, a scan input of a partition, or an output port. Each hop is {kind term inversions}.
+# true if the net carries scan_en, straight from its port or through buffers
+proc from_scan_en {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} {
+      return 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB\d)} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver getInst] findITerm A]
+  return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [from_scan_en [$input getNet]]}]
+}
+
+# An AND gate that scan_en opens passes the chain in the shift mode, as at the top's scan
+# outputs.
+proc is_scan_gate {inst iterm} {
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other getIoType] eq "INPUT" && [$other getMTerm] ne [$iterm getMTerm] && [$other getNet] ne "NULL"} {
+      return [from_scan_en [$other getNet]]
+    }
+  }
+  return 0
+}
+
+# Every chain element that a net reaches, through buffers, inverters and scan gates: the SI
+# pin of a scan flop, a scan input of a partition, or an output port. Each hop is {kind term
+# inversions}.
 proc next_hops {net inversions} {
   set hops {}
   foreach iterm [$net getITerms] {
@@ -50,7 +80,7 @@ proc next_hops {net inversions} {
       if {[string match {scan_in*} $pin]} {
         lappend hops [list partition $iterm $inversions]
       }
-    } elseif {[is_repeater $inst]} {
+    } elseif {[is_repeater $inst] || [is_scan_gate $inst $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
           set invert [string match {INV*} [[$inst getMaster] getName]]
