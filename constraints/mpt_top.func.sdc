@@ -59,8 +59,22 @@ set_input_delay {*}$bank_side -min 0 [get_ports {slot_phase rst_bank_n}]
 set_input_delay {*}$slot_side -max 833 [get_ports rst_slot_n]
 set_input_delay {*}$slot_side -min 0 [get_ports rst_slot_n]
 
-# scan ports, timed in this mode too at half a clk_bank period
-set_input_delay {*}$bank_side -max 417 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$bank_side -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$bank_side -max 417 [get_ports scan_out*]
-set_output_delay {*}$bank_side -min 0 [get_ports scan_out*]
+# scan ports, timed in this mode too at half the period of their clock
+# Each chain holds the flops of one clock, and its ports are timed against that clock, so
+# that no chain takes the partitions' crossing margin. Chains 0, 4, 6, 8 and 10 are on
+# clk_bank; chain 1, the stash's chains 2 and 3 and the slices' chains 5, 7, 9 and 11 are on
+# clk_slot.
+set bank_scan_in [get_ports {scan_in[0] scan_in[4] scan_in[6] scan_in[8] scan_in[10]}]
+set bank_scan_out [get_ports {scan_out[0] scan_out[4] scan_out[6] scan_out[8] scan_out[10]}]
+set slot_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[7] scan_in[9] scan_in[11]}]
+set slot_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[7] scan_out[9] scan_out[11]}]
+set_input_delay {*}$bank_side -max 417 $bank_scan_in
+set_input_delay {*}$bank_side -min 0 $bank_scan_in
+set_output_delay {*}$bank_side -max 417 $bank_scan_out
+set_output_delay {*}$bank_side -min 0 $bank_scan_out
+set_input_delay {*}$slot_side -max 833 $slot_scan_in
+set_input_delay {*}$slot_side -min 0 $slot_scan_in
+set_output_delay {*}$slot_side -max 833 $slot_scan_out
+set_output_delay {*}$slot_side -min 0 $slot_scan_out
+set_input_delay {*}$bank_side -max 417 [get_ports {scan_en test_mode}]
+set_input_delay {*}$bank_side -min 0 [get_ports {scan_en test_mode}]

@@ -145,10 +145,10 @@ or script.
      - The top balances both clocks within 30 ps at every partition's clock
        pins, each partition states the source latency that it assumes, and
        flat timing confirms it.
-     - make flat-timing: flat timing across both levels at SS and FF,
-       reporting the clock arrivals at each partition pin. It has run only on
-       the placed netlists with ideal clocks, where the arrivals are not
-       judged, so this row is not covered yet.
+     - make flat-timing: flat timing across both levels at SS and FF on the
+       routed levels, reporting the clock arrivals at each partition pin. Both
+       clocks lie within 28.3 ps of each other at every partition pin at SS and
+       16.7 ps at FF, and both corners pass (runs/2026-12-21-flat-timing-routed).
    * - R13
      - A divider register that loads slot_phase itself makes clk_slot rise at
        the mid-slot edge. Port delays referenced to clk_slot then move with

@@ -3,12 +3,11 @@ Runs
 
 Each row is one run of a level through the stage named, with the figures from
 that run's own reports. Slack is at SS with OCV derates and the limits'
-uncertainties; before the clock tree the clocks are ideal. A dash means that
-the stage does not give the figure. The record of each run that decided
-something is the file named in the first column. The last two rows are runs in
-progress of the clock tree and routing stages, from their own reports
-(build/LEVEL/reports/groute.txt), with propagated clocks and the worst of SS and
-FF for hold; they have no record yet.
+uncertainties; before the clock tree the clocks are ideal. From the clock tree on,
+hold is the worst of SS and FF. Rows of routed levels give sign-off's figures
+(build/signoff/LEVEL) where sign-off has run. A dash means that the stage does not
+give the figure. The record of each run that decided something is the file named
+in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -101,25 +100,36 @@ FF for hold; they have no record yet.
      - not routed
      - 628.0
      - 48.07%
-   * - (in progress) slice global route
+   * - 2026-12-21-slice-route
      - mpt_slice
-     - global routing
-     - -2.1 (1 end)
-     - +1.6
-     - -2.1
-     - -31.1 at FF (1 end)
-     - \-
-     - not routed
-     - 1,533.0
-     - 53.51%
-   * - (in progress) stash global route
+     - GDS, SIGNOFF PASS
+     - +28.5
+     - +75.8 (flow report)
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0
+     - 1,557.7
+     - 54.17%
+   * - 2026-12-21-stash-route (first run, 0.60 density)
      - mpt_stash
-     - global routing
+     - detailed routing, stopped
      - \-
      - +8.7
      - 0
      - +9.7 at FF
-     - \-
-     - not routed
+     - 0
+     - 2,053 in pass 2
      - 4,474.2
      - 50.01%
+   * - 2026-12-21-stash-route (second run)
+     - mpt_stash
+     - GDS, SIGNOFF PASS
+     - \-
+     - +6.0
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0
+     - 4,641.0
+     - 52.72%

@@ -55,7 +55,9 @@ source $::env(FLOW_ROOT)/flow/tracks.tcl
 
 # Slices 0 and 1 west of the stash, 2 and 3 east, the odd ones upside down, so that every
 # slice's pin edge faces the stash across one channel.
-set stash_x [expr {$row_left + $slice_width + $column_channel}]
+# The stash's north pins lie on M3 and M5 tracks of its own, which repeat together every
+# 0.144 um, so the stash starts on that grid to put them on the top's tracks.
+set stash_x [expr {floor(($row_left + $slice_width + $column_channel) / 0.144 + 1e-6) * 0.144}]
 set east_x [expr {$stash_x + $stash_width + $column_channel}]
 set upper_y [expr {$row_bottom + $slice_height + $row_channel}]
 foreach inst $slices x [list $row_left $row_left $east_x $east_x] y [list $row_bottom $upper_y $row_bottom $upper_y] orient {R0 MX MY R180} {
