@@ -147,8 +147,9 @@ or script.
        flat timing confirms it.
      - make flat-timing: flat timing across both levels at SS and FF on the
        routed levels, reporting the clock arrivals at each partition pin. Both
-       clocks lie within 28.3 ps of each other at every partition pin at SS and
-       16.7 ps at FF, and both corners pass (runs/2026-12-21-flat-timing-routed).
+       clocks lie within 20.4 ps of each other at every partition pin at SS and
+       20.2 ps at FF (runs/2026-12-21-flat-timing-routed). SS passes; FF misses
+       hold by 2.0 ps on one scan input path, which is listed as open.
    * - R13
      - A divider register that loads slot_phase itself makes clk_slot rise at
        the mid-slot edge. Port delays referenced to clk_slot then move with

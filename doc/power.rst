@@ -172,15 +172,22 @@ the partition's own sign-off run, drawn at its pins.
      - mpt_stash sign-off run
    * - mpt_top grid
      - 1.7%
-     - TOP_POWER
-     - TOP_DROP
+     - 166.6 mW, all levels
+     - 6.14% (43 mV), missed
      - mpt_top sign-off run
    * - total, worst path
      - 2.5%
      - \-
-     - TOTAL_DROP
+     - 6.68%, missed
      - sum of the two above
 
 The total adds the top's worst drop to the worse partition's, which bounds the
 drop at any cell from above, since the two worst points need not lie on one
 path.
+
+The top's grid misses its share by a factor of 3.6 (sign-off at commit 38e49d3, VDD 6.14%,
+VSS 5.86%). The worst points lie over the slices, where the current reaches the slices' M6
+pins through M7 straps 10.8 um apart and climbs to a mesh of 1.6 um straps every 21.6 um on
+M8 and M9. The planned fix is a denser grid, with M8 and M9 straps of 2 um every 7.2 um, M7
+straps every 1.6 um over the partitions and bump sites every 28.8 um. It has not been built
+or analysed, so the item stays open.

@@ -814,7 +814,8 @@ RTL freeze
 
 The RTL is frozen. All three levels were synthesized at full size, taken through routing to
 GDS on the outlines below and run through sign-off, and the figures are entered in the run
-table. The last changes before the freeze each came from a report or a failing check:
+table. The partitions are signed off. The top's open items (static IR drop and the port skew
+of the clock divider) are matters of its power grid and its clock tree, not of its RTL. The last changes before the freeze each came from a report or a failing check:
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +839,7 @@ Level      Die (um)            Core (um)
 =========  ==================  ==================
 mpt_slice  149.148 x 92.160    146.448 x 91.260
 mpt_stash  69.120 x 139.944    64.800 x 137.160
-mpt_top    TOP_DIE             TOP_CORE
+mpt_top    643.248 x 214.380   642.168 x 211.680
 =========  ==================  ==================
 
 From now on, an RTL change needs a reason from a report, a review or a failing test, and is

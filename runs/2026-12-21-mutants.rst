@@ -61,3 +61,14 @@ No.    Mutant                                                      Why no port s
 
 Survivor 104 rests on the SRAM keeping its output after a write or an idle cycle, which the
 project's SRAM model does and the fakeram views do not state.
+
+Top
+---
+
+The top's run (build/signoff/mpt_top) left three survivors. Survivor 4 is the stash's
+survivor 2 seen from the top, and survivor 94 the slice's survivor 95 in another copy, with
+the arguments above. Survivor 25 holds the test-mode input of the clock mux (pin B1 of
+u_clock_mux.u_cell) at 1. The bench runs with test_mode low, where the mux passes the
+divider and B1 is not selected, so no run of the functional bench can see it. The scan shift
+simulation drives test_mode high but compares only the shifted data, which a clock held high
+would stop, and it was not run against this mutant.

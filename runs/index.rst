@@ -133,3 +133,14 @@ in the first column.
      - 0
      - 4,641.0
      - 52.72%
+   * - 2026-12-21-top-route
+     - mpt_top
+     - GDS, SIGNOFF FAIL (ir, clocks)
+     - +43.5
+     - +191.4 (flow report)
+     - 0
+     - +4.9 at FF
+     - 0
+     - 0
+     - 650.3
+     - 48.20%

@@ -31,3 +31,19 @@ mpt_stash,setup_slack_ns,0.006022
 mpt_stash,synth_cells,24279
 mpt_stash,timed_endpoints,23324
 mpt_stash,wire_length_um,326254
+mpt_top,bench_accesses_per_slot,4
+mpt_top,bench_read_latency_slots,9
+mpt_top,bench_workload_end_ns,4252.05
+mpt_top,bench_workload_start_ns,920.049
+mpt_top,cell_area_um2,650.297
+mpt_top,core_area_um2,135934
+mpt_top,die_area_um2,137900
+mpt_top,excepted_endpoints,0
+mpt_top,exceptions,4
+mpt_top,hold_slack_ns,0.004919
+mpt_top,period_ns,0.833
+mpt_top,power_mw,166.553
+mpt_top,setup_slack_ns,0.043536
+mpt_top,synth_cells,2324
+mpt_top,timed_endpoints,9306
+mpt_top,wire_length_um,93756.1
