@@ -6,7 +6,8 @@ started, by working concrete cases through it and recomputing its budgets. Each
 finding below states the case that fails, its severity, the fix taken into the
 specification or the reason for none, and the test or run that covers it.
 Findings R13 to R15 come from a later reading of the plan, and R16 and R17
-record changes to the plan made during the RTL work. Bench runs are named by
+record changes to the plan made during the RTL work. R18 records a change made
+after the RTL freeze on a sign-off report of the top. Bench runs are named by
 their test argument (for example test=hotbank), flow runs by their make target
 or script.
 
@@ -206,3 +207,19 @@ or script.
        mid-slot edge and with access B at the slot edge, so every SRAM input
        comes straight from a register.
      - Hold at the SRAM pins in the slice's sign-off timing at FF.
+   * - R18
+     - The divider loaded slot_phase straight from the pin, so sign-off counted
+       it as a port register of clk_bank. It sits at the clock root to start
+       clk_slot early, and was clocked 197.6 ps ahead of the mean arrival of
+       the top's clk_bank registers at SS, against 41.65 ps (5% of the period)
+       for a port register. Naming it as a register clocked apart for pin
+       timing would not be true, since no pin is timed from it.
+     - serious
+     - The divider loads the inverse of phase_a_q, the ordinary port register
+       of slot_phase, and the clock mux takes its inverted output. Because
+       slot_phase toggles at every edge, clk_slot keeps its edges. The port
+       registers of clk_bank hang on a branch of the tree of their own, set to
+       the mean arrival of all the top's clk_bank registers.
+     - Sign-off's clocks check (port skew at SS, TT and FF), every bench run
+       with its slot timing from clk_bank alone (test=bank_reset in
+       particular) and the read latency of nine slots, and the gate-level runs.

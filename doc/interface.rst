@@ -24,7 +24,10 @@ has no reset of its own.
 
 The block samples slot_phase at every rising edge of clk_bank. An edge that
 samples slot_phase low is a slot edge, and the internal slot clock (clk_slot)
-rises there. An edge that samples it high is a mid-slot edge. Slot edges and
+rises there. An edge that samples it high is a mid-slot edge. Inside the block
+the divider takes the value sampled one edge earlier, which is the inverse
+because slot_phase toggles at every edge, so the first slot edge after the
+clock starts comes no earlier than the second clk_bank edge. Slot edges and
 slots are numbered alike, so that slot n is the interval from slot edge n to
 slot edge n+1. All data ports are timed on clk_slot,
 so the surrounding pipeline times them on its own slot edges, which coincide

@@ -323,14 +323,17 @@ Clocks
 The constraints use 833 ps and 1,666 ps, so that every slot edge coincides
 exactly with a clk_bank edge.
 
-The divider register is clocked by clk_bank and loads the inverse of
-slot_phase. slot_phase is high during the first clk_bank cycle of each slot, so
-the divider output rises at the clk_bank edge that starts a slot (the slot
-edge) and falls at the other clk_bank edge of the slot (the mid-slot edge). The
-divider has no reset and is never stopped, and its phase is the one that the
-match-action stages use, whatever the resets do. The divider output goes
-through the clock-mux wrapper (mpt_clock_mux), which passes clk_bank instead
-when test_mode is high. The generated clock clk_slot, divided by two from
+The divider register is clocked by clk_bank at the root of its tree, ahead of
+every other register, so it takes no port. It loads the inverse of the phase
+register phase_a_q, which loads slot_phase at every clk_bank edge, and the
+wrapper takes the divider's inverted output. slot_phase is high during the
+first clk_bank cycle of each slot and toggles at every edge, so phase_a_q is
+high after a mid-slot edge, and the divided clock rises at the clk_bank edge
+that starts a slot (the slot edge) and falls at the other clk_bank edge of the
+slot (the mid-slot edge). The divider has no reset and is never stopped, and
+its phase is the one that the match-action stages use, whatever the resets do.
+The divided clock goes through the clock-mux wrapper (mpt_clock_mux), which
+passes clk_bank instead when test_mode is high. The generated clock clk_slot, divided by two from
 clk_bank, is declared on the output pin of the wrapper's cell, not on the
 divider register. Partitions receive clk_slot as a port and never divide on
 their own.
@@ -814,8 +817,7 @@ RTL freeze
 
 The RTL is frozen. All three levels were synthesized at full size, taken through routing to
 GDS on the outlines below and run through sign-off, and the figures are entered in the run
-table. The partitions are signed off. The top's open items (static IR drop and the port skew
-of the clock divider) are matters of its power grid and its clock tree, not of its RTL. The last changes before the freeze each came from a report or a failing check:
+table. The partitions are signed off. The last changes each came from a report or a failing check, the divider's after the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -831,6 +833,13 @@ of the clock divider) are matters of its power grid and its clock tree, not of i
        scan_en.
      - In the functional mode the slices' clk_bank chain ends had half a bank cycle to reach
        the pins and missed setup by up to 196 ps after the top's clock tree.
+   * - The top's clock divider loads the inverse of the port register phase_a_q instead of
+       the inverse of slot_phase itself, and the test mux takes the divider's inverted output.
+     - Sign-off's port skew check counted the divider as a port register of clk_bank. It sits
+       at the clock root to start clk_slot early, 197.6 ps ahead of the mean arrival of the
+       top's clk_bank registers at SS against the 41.65 ps allowed. The divider now takes no
+       port, and slot_phase reaches it one clk_bank cycle later through phase_a_q, which
+       leaves clk_slot on the same edges because slot_phase toggles at every edge.
 
 Outlines at the freeze:
 

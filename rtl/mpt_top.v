@@ -33,22 +33,29 @@ module mpt_top (
 );
 
   // slot clock, never reset
+  // The divider sits at the clock root, ahead of the port registers, so it takes slot_phase
+  // from the port register phase_a_q. slot_phase toggles at every edge, so the divider holds
+  // the slot clock inverted and clk_slot still rises at the edge that samples slot_phase low.
+  // A true copy of phase_a_q would be merged with phase_b_q in synthesis.
+  reg  phase_a_q;
   reg  div_q;
+  wire div_clock;
   wire clk_slot;
 
   always @(posedge clk_bank) begin
-    div_q <= ~slot_phase;
+    div_q <= ~phase_a_q;
   end
 
+  assign div_clock = ~div_q;
+
   mpt_clock_mux u_clock_mux (
-    .clock_a   (div_q),
+    .clock_a   (div_clock),
     .clock_b   (clk_bank),
     .select    (test_mode),
     .clock_out (clk_slot)
   );
 
   // phase registers, the second one drives the slices
-  reg phase_a_q;
   reg phase_b_q;
 
   always @(posedge clk_bank) begin
