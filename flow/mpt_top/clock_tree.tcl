@@ -19,11 +19,14 @@ repair_design
 
 set_wire_rc -clock -layer M5
 
-# partitions, divider and test mux off the tree
+# partitions, divider, test mux and clk_bank port registers off the tree
 # The tree builder would put the partition clock pins on one macro tree with unknown delay.
 # They get branches of their own below, balanced by hand. The divider and the test mux input
-# hang on the clk_bank root, so that clk_slot starts as early as possible.
+# hang on the clk_bank root, so that clk_slot starts as early as possible. The clk_bank port
+# registers get a branch of their own too, which is delayed to the mean arrival of all the
+# top's clk_bank registers, the divider included.
 set divider [clock_divider]
+set port_registers [lmap pin [port_register_clock_pins clk_bank] {sta::sta_to_db_pin $pin}]
 set mux [sta::sta_to_db_inst [[lindex [get_property [get_clocks clk_slot] sources] 0] instance]]
 set divider_clock [sta::sta_to_db_pin [get_pins -of_objects [get_cells [$divider getName]] -filter "is_clock == 1"]]
 set mux_input {}
@@ -40,6 +43,9 @@ foreach entry [partition_clock_pins] {
 }
 $divider_clock disconnect
 $mux_input disconnect
+foreach iterm $port_registers {
+  $iterm disconnect
+}
 
 # clock generation
 # The divider, the inverter behind its inverted output and the mux start the slot clock. They
@@ -120,9 +126,13 @@ set slot_root [$mux_output getNet]
 
 # register trees
 # Each tree as built gets a buffer of its own at its root, in front of which it is delayed
-# below.
+# below. The clk_bank port registers hang on one buffer beside them.
 set loads [lmap iterm [inputs_of $bank_root] {expr {[$iterm getInst] in [list $divider $mux] ? [continue] : $iterm}}]
 set bank_tree [[clock_buffer BUFx12_ASAP7_75t_L $bank_root $loads [location_of [lindex $loads 0]] clk_bank_tree] findITerm A]
+foreach iterm $port_registers {
+  $iterm connect $bank_root
+}
+set port_tree [[clock_buffer BUFx4_ASAP7_75t_L $bank_root $port_registers [location_of [lindex $port_registers 0]] clk_bank_ports] findITerm A]
 set loads [inputs_of $slot_root]
 set slot_tree [[clock_buffer BUFx12_ASAP7_75t_L $slot_root $loads [location_of [lindex $loads 0]] clk_slot_tree] findITerm A]
 
@@ -404,22 +414,34 @@ foreach entry $drivers {
 # top registers
 # The top's registers talk to partition registers, which see the clock a partition's own
 # insertion after its pin. The top's trees are delayed at their roots to match: clk_bank to
-# the slices' clk_bank registers, clk_slot to the stash's registers. The clk_bank registers
-# stop short where the divider, which starts clk_slot and so sits at the root, would lose
-# the setup margin of its slot_phase input, which is timed from their mean arrival.
+# the slices' clk_bank registers, clk_slot to the stash's registers. The clk_bank port
+# registers are delayed to the mean arrival of every clk_bank register of the top, where
+# sign-off holds them and from where their port budgets count. The divider counts in that
+# mean, so the branch is solved for the mean of the divider and the other registers, and
+# hold repair later delays the paths from it to the registers behind it.
 # Their trees are LVT, as are the partitions' own, and so are the buffers that delay them.
 set step_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set ::clock_tree_built 1
 read_constraints $sdc
 set pin_mean [mean [pin_arrivals all]]
-set divider_input [get_pins [$divider getName]/D]
-set divider_guard {expr {[get_property $divider_input slack_max] >= 15.0}}
-foreach {clock master tree guard} [list clk_bank mpt_slice $bank_tree $divider_guard clk_slot mpt_stash $slot_tree {expr 1}] {
+foreach {clock master tree} [list clk_bank mpt_slice $bank_tree clk_slot mpt_stash $slot_tree] {
   set wanted [expr {$pin_mean + [partition_insertion $master $clock SS]}]
   set pins [top_clock_pins $clock]
-  set arrival [delay_toward $tree {mean_arrival $pins ss} $wanted ${clock}_tree_delay $guard]
+  if {$clock eq "clk_bank"} {
+    set ports [lmap iterm $port_registers {sta_pin $iterm}]
+    set names [lmap pin $ports {get_full_name $pin}]
+    set pins [lmap pin $pins {expr {[get_full_name $pin] in $names ? [continue] : $pin}}]
+    set bank_pins $pins
+  }
+  set arrival [delay_toward $tree {mean_arrival $pins ss} $wanted ${clock}_tree_delay]
   puts [format "clock balance: top %s registers at %.1f ps against %.1f ps at SS" $clock $arrival $wanted]
 }
+set others [expr {[mean_arrival $bank_pins ss] * [llength $bank_pins]}]
+set wanted [expr {($others + [clock_pin_arrival [sta_pin $divider_clock] ss]) / ([llength $bank_pins] + 1)}]
+set divider_input [get_pins [$divider getName]/D]
+set arrival [delay_toward $port_tree {mean_arrival $ports ss} $wanted clk_bank_ports_delay \
+  {expr {[get_property $divider_input slack_max] >= 15.0}}]
+puts [format "clock balance: top clk_bank port registers at %.1f ps against %.1f ps at SS" $arrival $wanted]
 
 # The slot tree is moved once more to split its difference to the stash between the corners.
 set fast [fast_corner]

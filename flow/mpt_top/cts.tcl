@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set sdc $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc
 read_constraints $sdc
 set_propagated_clock [all_clocks]
+partition_hold_margin $sdc 10
 set dir $::env(FLOW_DIR)
 estimate_parasitics -placement
 report_stage $dir/reports/cts_tree.txt

@@ -6,6 +6,7 @@ source $::env(FLOW_ROOT)/flow/session.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc
 set_propagated_clock [all_clocks]
+partition_hold_margin $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc 10
 set dir $::env(FLOW_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7

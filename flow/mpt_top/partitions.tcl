@@ -99,6 +99,36 @@ proc top_clock_pins {clock} {
   return $pins
 }
 
+# clock pins of the top's registers of one clock that take a data input port without logic
+# state between, the port registers that sign-off holds to the mean arrival of their clock
+proc port_register_clock_pins {clock} {
+  set sources [lmap object [all_clocks] {get_full_name [lindex [get_property $object sources] 0]}]
+  set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {$name in $sources || [string match scan_* $name] || $name eq "test_mode" ? [continue] : $port}
+  }]
+  set divider [[clock_divider] getName]
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[$endpoint is_top_level_port] || [get_full_name [get_property $path endpoint_clock]] ne $clock} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$endpoint instance]]
+    if {[[$inst getMaster] isBlock] || [$inst getName] eq $divider} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"]
+    if {[get_full_name $clock_pin] ni [lmap pin $pins {get_full_name $pin}]} {
+      lappend pins $clock_pin
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 67 "no $clock register takes an input port"
+  }
+  return $pins
+}
+
 proc mean_arrival {pins corner} {
   sta::worst_slack_cmd max
   set sum 0.0
@@ -163,5 +193,26 @@ proc report_clock_corner {db spef corner file} {
 proc report_clocks_apart {db spef prefix} {
   foreach corner {ss ff} {
     report_clock_corner $db $spef $corner ${prefix}_$corner.txt
+  }
+}
+
+# Hold at the partitions' input pins is read from their timing views, which flat timing
+# reads up to 7 ps worse with the partitions' own netlists and parasitics. The top's repair
+# sessions ask 10 ps more hold there, as uncertainty on the partitions' clock pins. A pin's
+# uncertainty replaces its clock's for setup too, so the SDC's setup figure is set again.
+proc partition_hold_margin {sdc margin} {
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  foreach entry [partition_clock_pins] {
+    lassign $entry inst clock
+    foreach side {setup hold} {
+      if {![regexp "set_clock_uncertainty -$side (\\S+) \\\[get_clocks $clock\\\]" $text -> value($side)]} {
+        utl::error FLW 68 "$sdc sets no $side uncertainty for $clock"
+      }
+    }
+    set pin [get_pins [$inst getName]/$clock]
+    set_clock_uncertainty -setup $value(setup) $pin
+    set_clock_uncertainty -hold [expr {$value(hold) + $margin}] $pin
   }
 }

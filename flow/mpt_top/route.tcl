@@ -8,6 +8,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc
 set_propagated_clock [all_clocks]
+partition_hold_margin $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc 10
 set dir $::env(FLOW_DIR)
 
 # layers
