@@ -38,9 +38,12 @@ foreach inst [$block getInsts] {
 # clock balance on extracted parasitics
 # The partition clock pins were balanced on estimated wires. Each pin's driver, and the buffer
 # that feeds the clk_bank drivers, now takes the size that gives the narrowest window over the
-# pins at the worse corner. Arrivals come from the one-corner sessions above. What each size
-# changes is timed in this session, where the mixed latency of the slot clock's source is the
-# same before and after.
+# pins at the worse corner. The two clocks of one slice are held closer still, because the
+# slice's own paths from clk_slot to clk_bank have less hold margin than the window allows,
+# so a difference between them counts twice (make flat-timing missed hold in u_slice2 by
+# 0.1 ps with its clk_bank pin 25 ps after its clk_slot pin at FF). Arrivals come from the one-corner sessions
+# above. What each size changes is timed in this session, where the mixed latency of the
+# slot clock's source is the same before and after.
 proc inputs_of {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
 }
@@ -90,9 +93,14 @@ foreach cell $cells {
   swap_master $cell $original
 }
 
-proc windows {choice} {
+# Returns the window over all pins and the largest difference between the two clocks of one
+# partition, each at SS and at FF, for a choice of sizes and the delay added in front of
+# drivers.
+set added {}
+proc spread {choice} {
   set slow_values {}
   set quick_values {}
+  set at {}
   foreach entry $::pins {
     set name [lindex $entry 0]
     set ss [dict get $::slow $name]
@@ -102,27 +110,52 @@ proc windows {choice} {
       set ss [expr {$ss + $dss}]
       set ff [expr {$ff + $dff}]
     }
+    if {[dict exists $::added $name]} {
+      lassign [dict get $::added $name] dss dff
+      set ss [expr {$ss + $dss}]
+      set ff [expr {$ff + $dff}]
+    }
     lappend slow_values $ss
     lappend quick_values $ff
+    dict set at $name [list $ss $ff]
+  }
+  set slow_pair 0.0
+  set quick_pair 0.0
+  dict for {name times} $at {
+    if {![regsub {/clk_bank$} $name /clk_slot other] || ![dict exists $at $other]} {
+      continue
+    }
+    lassign $times bank_ss bank_ff
+    lassign [dict get $at $other] slot_ss slot_ff
+    set slow_pair [expr {max($slow_pair, abs($bank_ss - $slot_ss))}]
+    set quick_pair [expr {max($quick_pair, abs($bank_ff - $slot_ff))}]
   }
   set slow_window [expr {[tcl::mathfunc::max {*}$slow_values] - [tcl::mathfunc::min {*}$slow_values]}]
   set quick_window [expr {[tcl::mathfunc::max {*}$quick_values] - [tcl::mathfunc::min {*}$quick_values]}]
-  return [list $slow_window $quick_window]
+  return [list $slow_window $quick_window $slow_pair $quick_pair $at]
+}
+
+# The window must stay within the plan's 30 ps at both corners, which the cost holds to
+# 27 ps by a steep penalty beyond it.
+proc cost {choice} {
+  lassign [spread $choice] slow_window quick_window slow_pair quick_pair
+  set over [expr {max(0.0, $slow_window - 27.0, $quick_window - 27.0)}]
+  return [expr {max($slow_window, $quick_window, 2 * $slow_pair, 2 * $quick_pair) + 10 * $over}]
 }
 
 set choice {}
 foreach cell $cells {
   dict set choice [$cell getName] [[$cell getMaster] getName]
 }
-set start [windows $choice]
-set best [tcl::mathfunc::max {*}$start]
+set start [lrange [spread $choice] 0 3]
+set best [cost $choice]
 for {set pass 0} {$pass < 10} {incr pass} {
   set improved 0
   foreach cell $cells {
     set name [$cell getName]
     foreach master $sizes {
       set trial [dict replace $choice $name $master]
-      set worst [tcl::mathfunc::max {*}[windows $trial]]
+      set worst [cost $trial]
       if {$worst < $best - 0.1} {
         set best $worst
         set choice $trial
@@ -137,9 +170,73 @@ for {set pass 0} {$pass < 10} {incr pass} {
 foreach cell $cells {
   swap_master $cell [dict get $choice [$cell getName]]
 }
-lassign [windows $choice] slow_window quick_window
-puts [format "eco: partition clock pins within %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after resizing" \
-  {*}$start $slow_window $quick_window]
+set sized [lrange [spread $choice] 0 3]
+
+# Sizes alone cannot take out a difference that lies in the wire of one branch. The earlier
+# clock of the partition with the largest difference then gets a delay stage in front of its
+# driver, as long as that lowers the cost. Each stage counts with its own delay, which moves
+# its one pin alone.
+proc pair_worst {} {
+  set worst {}
+  set at [lindex [spread $::choice] 4]
+  dict for {name times} $at {
+    if {![regsub {/clk_bank$} $name /clk_slot other] || ![dict exists $at $other]} {
+      continue
+    }
+    lassign $times bank_ss bank_ff
+    lassign [dict get $at $other] slot_ss slot_ff
+    set gap [expr {max(abs($bank_ss - $slot_ss), abs($bank_ff - $slot_ff))}]
+    set earlier [expr {$bank_ss + $bank_ff < $slot_ss + $slot_ff ? $name : $other}]
+    if {$worst eq "" || $gap > [lindex $worst 0]} {
+      set worst [list $gap $earlier]
+    }
+  }
+  return $worst
+}
+
+set stages 0
+for {set count 0} {$count < 4} {incr count} {
+  lassign [pair_worst] gap name
+  set driver [lindex [lsearch -inline -index 0 $pins $name] 1]
+  set input [$driver findITerm A]
+  lassign [$input getAvgXY] found x y
+  set stage clk_pair_delay_$count
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$driver getName]/A] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $stage -net_name ${stage}_net
+  set buffer [[[$input getNet] getFirstOutput] getInst]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  sta::worst_slack_cmd max
+  set kept $added
+  set output_pin [get_pins [$buffer getName]/Y]
+  set input_pin [get_pins [$buffer getName]/A]
+  set dss [expr {[clock_pin_arrival $output_pin ss] - [clock_pin_arrival $input_pin ss]}]
+  set dff [expr {[clock_pin_arrival $output_pin ff] - [clock_pin_arrival $input_pin ff]}]
+  if {[dict exists $added $name]} {
+    lassign [dict get $added $name] old_ss old_ff
+    set dss [expr {$dss + $old_ss}]
+    set dff [expr {$dff + $old_ff}]
+  }
+  dict set added $name [list $dss $dff]
+  set worst [cost $choice]
+  if {$worst >= $best - 0.1} {
+    set added $kept
+    set net [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    break
+  }
+  set best $worst
+  incr stages
+  puts [format "eco: delay stage in front of %s, %.1f ps apart before" [$driver getName] $gap]
+}
+
+lassign [spread $choice] slow_window quick_window slow_pair quick_pair
+puts [format "eco: partition clock pins within %.1f ps at SS and %.1f ps at FF, a partition's two clocks within %.1f and %.1f ps, before" {*}$start]
+puts [format "eco: %.1f, %.1f, %.1f and %.1f ps after resizing, %.1f, %.1f, %.1f and %.1f ps after %d delay stages" \
+  {*}$sized $slow_window $quick_window $slow_pair $quick_pair $stages]
 
 # Setup repair neither swaps pins, clones gates nor removes buffers, because each of those
 # rewires a cell that is neither new nor resized, whose wires would then be kept.
