@@ -7,8 +7,9 @@
 # R180) mirrored east of the stash
 set slice_height 92.160
 set row_channel 11.688
-set stash_height 139.944
-set stash_offset 28.032
+# At 24 entries the stash is about 1:2.5 only when it spans nearly the whole row.
+set stash_height 191.784
+set stash_offset 2.112
 
 # Clear strip inside the die on each pin edge, with neither rows nor supply straps.
 set pin_margin 2.160
