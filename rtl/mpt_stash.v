@@ -1,5 +1,5 @@
 module mpt_stash #(
-  parameter STASH_DEPTH = 12
+  parameter STASH_DEPTH = 24
 ) (
   input  wire           clk_slot,
   input  wire           rst_slot_n,
