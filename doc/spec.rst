@@ -26,14 +26,14 @@ levels.
      - Instances
      - Clock ports
      - Contents
-     - Cells (estimate)
+     - Cells
    * - top
      - mpt_top
      - one
      - clk_bank
      - port registers, configuration registers and counts, clock divider and
        clock mux, reset registers, distribution buses
-     - 10,000
+     - 4,983 routed (estimate 10,000)
    * - stash partition
      - mpt_stash
      - u_stash
@@ -41,21 +41,36 @@ levels.
      - hash, request registers, stash entries and age matrix, slot
        allocation, search and forwarding, drain choice, initialization walker,
        return merge
-     - 22,000
+     - 39,203 placed at 24 entries (estimate 22,000 at 16)
    * - bank slice
      - mpt_slice
      - u_slice0 to u_slice3
      - clk_bank, clk_slot
      - four banks, write lanes with ECC encode and injection, bank input
        registers, read capture, ECC check, return registers
-     - 20,000 each
+     - 10,938 routed, each (estimate 20,000)
 
 Slice k holds banks 4k to 4k+3, so bank bits [3:2] select the slice and bits
-[1:0] the bank within it. The stash depth STASH_DEPTH is the sizing parameter
-of the stash. It was planned at 16 and may lie between 12 and 24 after trial
-synthesis. Trial synthesis at 16 gave about 28,000 stash cells against the
-estimate of 22,000, so it is 12. It is set as the default of the parameter in
-the RTL, never by an override.
+[1:0] the bank within it.
+
+The cell counts are those of the runs named under Measured figures. The slice
+and the top came out at about a half and a quarter of their first estimates,
+with nothing missing from either. Most of the slice's area is its four SRAMs,
+and the logic beside them is far smaller than estimated. The top holds only
+the port registers, configuration, the divider and the buses. At STASH_DEPTH 12
+the routed levels held 4 x 10,938 slice cells, 34,209 stash cells and 4,983
+top cells, about 83,000 in all, against the required size of about 112,000
+placed cells.
+
+STASH_DEPTH is the sizing parameter of the whole block. It was planned at 16
+and may lie between 12 and 24. The slices and the top do not depend on it, so
+it is chosen to bring the whole block nearest the required size, not the stash
+nearest its own estimate, and it is 24, the largest depth allowed. At 24
+entries the stash places at 39,203 cells. With the growth from placement to
+routing seen at 12 entries (24,011 to 34,209 cells, a factor of 1.42), it will
+route at about 55,900 cells and the block at about 104,600 (both estimates),
+still below the required size. Nothing is added to any level to reach it. The
+depth is set as the default of the parameter in the RTL, never by an override.
 
 
 Function
@@ -225,6 +240,116 @@ use a lane code (lane_zero) instead of data.
 While the image of a bank reset lasts, the loop issues nothing, so every write
 that reaches it parks or updates an entry, reads are refused and no drain is
 chosen. The reservation behind ready covers these parks like any other.
+
+
+Loop schedule
+^^^^^^^^^^^^^
+
+The whole loop is evaluated in the slot that ends at edge 3, from registers
+only. Nothing in it is computed a slot ahead or speculatively stored, so the
+order above is the only rule. Its inputs are the request registers loaded at
+edge 2 (valid, index and bank of both reads and both writes, the write data
+and the injection mark of port 0, the clear pulse req_init), the loop's own
+state loaded at the previous edge 3 (valid bits, index, bank, data and mark of
+every entry, the age matrix and the free count), the walker's busy register,
+and cfg_bank_reset, which the top drives from a register and which may settle
+as late as 500 ps into the slot. Allow is high when the walker is idle and
+cfg_bank_reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Step
+     - Formed from
+     - Result
+   * - 1
+     - read valid bits and banks
+     - read_one[k] (some read claims bank k) and read_two[k] (both do), for
+       the 16 banks. rd1 takes access B when rd0 is valid on its bank.
+   * - 2
+     - write index and valid against every entry's valid bit and index
+     - hit_wr0[e], hit_wr1[e], and coalesce0 and coalesce1, their OR over
+       the entries
+   * - 3
+     - steps 1 and 2, write banks
+     - wr0 fits when valid, not coalescing and read_two of its bank is low.
+       wr1 fits when valid, not coalescing and, if wr0 fits on the same bank
+       (stacked), read_one of that bank is low, otherwise read_two of its bank
+       is low. A fitting wr0 takes access B when read_one of its bank is high,
+       a fitting wr1 when it is stacked or read_one of its bank is high.
+   * - 4
+     - each entry's valid bit and bank, steps 1 and 2, both write banks
+     - four candidate vectors, one for each outcome of step 3 (neither fits,
+       wr0 only, wr1 only, both), defined below
+   * - 5
+     - step 4 and the age matrix
+     - for each outcome, the one-hot oldest candidate: a candidate none of
+       whose older entries is a candidate
+   * - 6
+     - step 3
+     - the outcome selects the candidate vector and the oldest candidate
+       (pick) of steps 4 and 5
+   * - 7
+     - allow
+     - read claims, write issues (a write issues when it fits), the drain
+       (pick) and the drain's valid bit are gated by allow
+   * - 8
+     - pick and the entries
+     - the drain word (mark, bank, row, data), an and-or select by pick. The
+       drain takes access B when its bank is claimed by a read or by a
+       fitting write.
+   * - 9
+     - steps 2, 3 and 7, the valid bits
+     - a write that neither coalesces nor issues parks, wr0 in the lowest
+       entry free before the edge and wr1 in the highest
+   * - 10
+     - steps 2 and 9
+     - each entry's load enable (parked into or hit) and its source: wr1 when
+       hit by wr1 or parked into by wr1, else wr0
+
+The candidate vectors of step 4 start from a base: entry e is valid, neither
+write hits it, and read_two of its bank is low. The outcome then removes
+entries as follows, where "with wrN" means that the entry's bank equals wrN's
+bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Outcome of step 3
+     - Entry e stays a candidate when, beside the base
+   * - neither fits
+     - always
+   * - wr0 only
+     - not (read_one of its bank and with wr0)
+   * - wr1 only
+     - not (read_one of its bank and with wr1)
+   * - both
+     - not ((read_one of its bank or with wr0) and with wr1), not (read_one
+       of its bank and with wr0), and not both writes in its slice
+
+These rules are exactly the rule of step 3 of the order above: the bank keeps
+a free access for the drain, and in the last case the slice keeps a lane. A
+single new write always leaves its slice a lane.
+
+At edge 3 the registers load as follows. An entry's valid bit is cleared when
+it is the gated drain and set when a write parks in it, and every valid bit is
+cleared by the clear pulse or the reset, which win over the slot's parks. For
+every pair of entries e below f, the age bit "e older than f" is set when f is
+parked into and cleared when only e is, so when both writes park in one slot
+wr0's lower entry is the older. The free count adds the drain's valid bit and
+subtracts one for each park, and is loaded with STASH_DEPTH by the clear or
+the reset. Each slice's bus registers load its claimed reads, lane 0 with wr0
+when wr0 issues to the slice, lane 1 with wr1 when wr1 does, and the drain on
+the lane that is left, lane 1 when wr0 takes lane 0 and lane 0 otherwise. The
+read search runs beside steps 1 to 10 on the entries before the edge and loads
+the hit flag and the entry's data into the read's delay line.
+
+Allow gates only the results of step 7 and the park of step 9, which keeps
+cfg_bank_reset off the head of the loop. The choice of steps 3 to 6 is made
+as if allow were high. When allow is low nothing issues or drains, so that
+choice is not used, and every write parks or coalesces as stated above.
 
 
 Ready
@@ -769,14 +894,19 @@ still rest on a growth factor of 1.20 from placed to routed cell area.
      - 3,960 um2
      - 3,766 um2
      - 2026-12-21-stash-place
+   * - stash cells at STASH_DEPTH 24, synthesized and placed
+     - 22,000
+     - 39,228 and 39,203
+     - 2026-12-22-stash-loop
    * - top cells, synthesized, partitions as black boxes
      - 10,000
      - 2,315
      - 2026-12-21-top-place
    * - stash loop delay at SS
      - 1,200 ps
-     - placed worst clk_slot slack +39.2 ps against 1,617 ps (estimate: ideal clocks)
-     - 2026-12-21-stash-place
+     - placed worst clk_slot slack +39.2 ps at 12 entries, and +35.2 ps on the
+       loop at 24 entries, against 1,617 ps (estimate: ideal clocks)
+     - 2026-12-21-stash-place, 2026-12-22-stash-loop
    * - clk_slot delay behind clk_bank at the divider and mux, SS
      - about 140 ps
      - not measured until the top's clock tree is built

@@ -47,6 +47,8 @@ module stash_loop #(
   localparam [4:0] ALL_FREE = DEPTH[4:0];
 
   wire                 allow;
+  wire                 wr0_fits;
+  wire                 wr1_fits;
   wire [15:0]          rd0_onehot;
   wire [15:0]          rd1_onehot;
   wire [15:0]          read_one;
@@ -68,6 +70,7 @@ module stash_loop #(
   wire [4*DEPTH-1:0]   oldest_by_outcome;
   wire [DEPTH-1:0]     candidate;
   wire [DEPTH*DEPTH-1:0] older_than;
+  wire [DEPTH-1:0]     pick;
   wire [DEPTH-1:0]     drain;
   wire [DEPTH-1:0]     lowest_free;
   wire [DEPTH-1:0]     highest_free;
@@ -87,9 +90,10 @@ module stash_loop #(
   // nothing reaches a bank while the walker runs or the banks are in reset
   assign allow = ~walker_busy & ~bank_reset;
 
-  // Reads claim first, rd0 on access A. The bank map is built from the read requests alone
-  // and allow is applied where a claim, issue or drain leaves the loop, which keeps its
-  // fanout off the head of the loop.
+  // Reads claim first, rd0 on access A. The bank reset image arrives late from the top, so
+  // the whole choice is made as if allow were high, and allow gates only the claims, issues,
+  // parks and the drain where they leave the loop. With allow low nothing issues or drains,
+  // so the choice made behind it is never used.
   assign rd0_claim = rd0_valid & allow;
   assign rd1_claim = rd1_valid & allow;
   assign rd1_b = rd0_valid & (rd0_bank == rd1_bank);
@@ -119,12 +123,14 @@ module stash_loop #(
   assign wr1_after_read = read_one[wr1_bank];
   assign same_bank = wr0_bank == wr1_bank;
 
-  assign wr0_issue = wr0_valid & allow & ~coalesce0 & wr0_room;
+  assign wr0_fits = wr0_valid & ~coalesce0 & wr0_room;
+  assign wr0_issue = wr0_fits & allow;
   assign wr0_b = read_one[wr0_bank];
   assign wr0_park = wr0_valid & ~coalesce0 & ~wr0_issue;
 
-  assign stacked = wr0_issue & same_bank;
-  assign wr1_issue = wr1_valid & allow & ~coalesce1 & (stacked ? ~wr1_after_read : wr1_room);
+  assign stacked = wr0_fits & same_bank;
+  assign wr1_fits = wr1_valid & ~coalesce1 & (stacked ? ~wr1_after_read : wr1_room);
+  assign wr1_issue = wr1_fits & allow;
   assign wr1_b = stacked | wr1_after_read;
   assign wr1_park = wr1_valid & ~coalesce1 & ~wr1_issue;
 
@@ -147,7 +153,7 @@ module stash_loop #(
       assign wr0_bank_here = bank == wr0_bank;
       assign wr1_bank_here = bank == wr1_bank;
       assign both_slices_here = (bank[3:2] == wr0_bank[3:2]) & (bank[3:2] == wr1_bank[3:2]);
-      assign base = allow & entry_valid[e] & ~hit_wr0[e] & ~hit_wr1[e] & ~read_two_here;
+      assign base = entry_valid[e] & ~hit_wr0[e] & ~hit_wr1[e] & ~read_two_here;
 
       // outcome 0 none, 1 wr0 only, 2 wr1 only, 3 both
       assign candidate_by_outcome[e] = base;
@@ -155,7 +161,7 @@ module stash_loop #(
       assign candidate_by_outcome[2*DEPTH+e] = base & ~(read_one_here & wr1_bank_here);
       assign candidate_by_outcome[3*DEPTH+e] = base & ~((read_one_here | wr0_bank_here) & wr1_bank_here) & ~(read_one_here & wr0_bank_here) & ~both_slices_here;
 
-      assign bank_used[e] = read_one_here | (wr0_issue & wr0_bank_here) | (wr1_issue & wr1_bank_here);
+      assign bank_used[e] = read_one_here | (wr0_fits & wr0_bank_here) | (wr1_fits & wr1_bank_here);
     end
   endgenerate
 
@@ -180,12 +186,13 @@ module stash_loop #(
     end
   endgenerate
 
-  assign candidate = wr1_issue ? (wr0_issue ? candidate_by_outcome[4*DEPTH-1:3*DEPTH] : candidate_by_outcome[3*DEPTH-1:2*DEPTH])
-                               : (wr0_issue ? candidate_by_outcome[2*DEPTH-1:DEPTH] : candidate_by_outcome[DEPTH-1:0]);
-  assign drain = wr1_issue ? (wr0_issue ? oldest_by_outcome[4*DEPTH-1:3*DEPTH] : oldest_by_outcome[3*DEPTH-1:2*DEPTH])
-                           : (wr0_issue ? oldest_by_outcome[2*DEPTH-1:DEPTH] : oldest_by_outcome[DEPTH-1:0]);
+  assign candidate = wr1_fits ? (wr0_fits ? candidate_by_outcome[4*DEPTH-1:3*DEPTH] : candidate_by_outcome[3*DEPTH-1:2*DEPTH])
+                              : (wr0_fits ? candidate_by_outcome[2*DEPTH-1:DEPTH] : candidate_by_outcome[DEPTH-1:0]);
+  assign pick = wr1_fits ? (wr0_fits ? oldest_by_outcome[4*DEPTH-1:3*DEPTH] : oldest_by_outcome[3*DEPTH-1:2*DEPTH])
+                         : (wr0_fits ? oldest_by_outcome[2*DEPTH-1:DEPTH] : oldest_by_outcome[DEPTH-1:0]);
 
-  assign drain_valid = |candidate;
+  assign drain_valid = allow & (|candidate);
+  assign drain = pick & {DEPTH{allow}};
 
   // per slice, ahead of the pick, for the lane clock gates
   genvar k;
@@ -199,11 +206,11 @@ module stash_loop #(
         assign in_slice[e] = entry_bank[4*e+3:4*e+2] == SLICE;
       end
 
-      assign drain_candidate[k] = |(candidate & in_slice);
+      assign drain_candidate[k] = allow & (|(candidate & in_slice));
     end
   endgenerate
 
-  assign drain_b = |(drain & bank_used);
+  assign drain_b = |(pick & bank_used);
 
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_drain_word
@@ -215,7 +222,7 @@ module stash_loop #(
     .DEPTH (DEPTH),
     .WIDTH (148)
   ) u_drain_select (
-    .select (drain),
+    .select (pick),
     .words  (drain_words),
     .word   (drain_word)
   );

@@ -144,3 +144,36 @@ in the first column.
      - 0
      - 650.3
      - 48.20%
+   * - 2026-12-22-stash-loop (baseline, 24 entries, 139.9 um high)
+     - mpt_stash
+     - detailed placement
+     - \-
+     - +16.7
+     - 0
+     - -7.8
+     - 0.0996
+     - not routed
+     - 6,036.2
+     - 43.17%
+   * - 2026-12-22-stash-loop (baseline, 24 entries, 191.8 um high)
+     - mpt_stash
+     - detailed placement
+     - \-
+     - -8.1
+     - -11.7
+     - -9.0
+     - 0.0996
+     - not routed
+     - 6,036.7
+     - 42.99%
+   * - 2026-12-22-stash-loop (late allow, 24 entries)
+     - mpt_stash
+     - detailed placement
+     - \-
+     - +13.5
+     - 0
+     - -8.6
+     - 0.0991
+     - not routed
+     - 6,001.9
+     - 42.49%
