@@ -245,7 +245,7 @@ Full
 ^^^^
 
 A write that finds no free bank access parks in the stash, which has
-STASH_DEPTH entries (12). The count of free entries (F) is held in the stash
+STASH_DEPTH entries (24). The count of free entries (F) is held in the stash
 after each stash update and lags the ports, so ready reserves an entry for
 every table write that may still park before F reflects it. The stash is full
 for slot n+1 exactly when::

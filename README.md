@@ -4,7 +4,7 @@ Meldorf-MPT is a multiport flow-state table of 4,096 entries of 120 bits, each s
 8 SEC-DED check bits. It serves two read ports and two write ports in every 600 MHz slot.
 The table is spread by a seeded hash over 16 single-port SRAMs (fakeram_256x128) that run at
 1.2 GHz, so that every bank gives two accesses per slot. Reads always win their bank, and a
-write that finds its bank busy parks in a 12-entry stash that every read searches and that
+write that finds its bank busy parks in a 24-entry stash that every read searches and that
 drains into idle accesses. A read returns its data 9 slots after it is presented. The block
 is built in ASAP7 as a top (mpt_top), a stash partition (mpt_stash) and four bank slices
 (mpt_slice).
