@@ -6,7 +6,9 @@ started, by working concrete cases through it and recomputing its budgets. Each
 finding below states the case that fails, its severity, the fix taken into the
 specification or the reason for none, and the test or run that covers it.
 Findings R13 to R15 come from a later reading of the plan, and R16 and R17
-record changes to the plan made during the RTL work. Bench runs are named by
+record changes to the plan made during the RTL work. Findings R18 and R19
+come from the review of the stash loop at 24 entries, in which allow gates
+only the loop's outputs. Bench runs are named by
 their test argument (for example test=hotbank), flow runs by their make target
 or script.
 
@@ -206,3 +208,29 @@ or script.
        mid-slot edge and with access B at the slot edge, so every SRAM input
        comes straight from a register.
      - Hold at the SRAM pins in the slice's sign-off timing at FF.
+   * - R18
+     - The interface gives the stash depth as 12 entries, but the depth is 24.
+       With both reads and both writes on bank 5 in every slot from an empty
+       stash, the full rule gives ready low from slot 6 after 12 writes at
+       12 entries, while the block takes writes through slot 11 and falls in
+       slot 12 after 24. A testbench written from the interface predicts
+       ready wrong in slots 6 to 11.
+     - serious
+     - The interface must state 24 entries wherever it gives the depth. The
+       full rule itself holds at 24 (the last two writes of slot 11 find
+       exactly two free entries).
+     - test=cases with tests/cases/bench_reserve.txt, which presents 28 writes
+       on one bank and expects exactly the depth to be accepted, checks the
+       block. Nothing checks the interface's figure.
+   * - R19
+     - The loop schedule says that allow gates the park of step 9. Read as
+       written, a write that reaches the loop in the first slot of a bank
+       reset image, with both reads on other banks, fits, does not issue and
+       is not allowed to park, so it is lost. The next sentence of the same
+       section says that it parks.
+     - minor
+     - The park must be stated as formed from the gated issue (a write parks
+       when it neither coalesces nor issues), with allow entering it only
+       through the issue.
+     - test=bank_reset and tests/cases/model_bank_reset_parks.txt, which
+       expect every write that reaches the stash during the image to be kept.
