@@ -8,9 +8,10 @@ specification or the reason for none, and the test or run that covers it.
 Findings R13 to R15 come from a later reading of the plan, and R16 and R17
 record changes to the plan made during the RTL work. Findings R18 and R19
 come from the review of the stash loop at 24 entries, in which allow gates
-only the loop's outputs. Bench runs are named by
-their test argument (for example test=hotbank), flow runs by their make target
-or script.
+only the loop's outputs. They were worked from the specification and the
+interface, then checked against the stash_loop and mpt_stash modules. Bench
+runs are named by their test argument (for example test=hotbank), flow runs by
+their make target or script.
 
 .. list-table::
    :header-rows: 1
@@ -211,26 +212,45 @@ or script.
    * - R18
      - The interface gives the stash depth as 12 entries, but the depth is 24.
        With both reads and both writes on bank 5 in every slot from an empty
-       stash, the full rule gives ready low from slot 6 after 12 writes at
-       12 entries, while the block takes writes through slot 11 and falls in
-       slot 12 after 24. A testbench written from the interface predicts
-       ready wrong in slots 6 to 11.
+       stash, counting the first slot of writes as slot 0, the full rule at
+       12 entries gives ready low from slot 6 after 12 writes, while the
+       block takes writes through slot 11 and drops ready in slot 12 after
+       24. A testbench written from the interface predicts ready wrongly in
+       slots 6 to 11.
      - serious
-     - The interface must state 24 entries wherever it gives the depth. The
-       full rule itself holds at 24 (the last two writes of slot 11 find
-       exactly two free entries).
-     - test=cases with tests/cases/bench_reserve.txt, which presents 28 writes
-       on one bank and expects exactly the depth to be accepted, checks the
-       block. Nothing checks the interface's figure.
+     - Open. The interface's full rule must give 24 entries. The rule itself
+       holds at 24: the two writes of slot 11 find exactly two free entries,
+       and the free count is five bits wide (0 to 24).
+     - test=cases with tests/cases/bench_reserve.txt, which presents 28
+       writes on one bank and expects exactly the depth to be accepted.
+       tests/cases/model_r1_hot_bank_fill.txt presents exactly 24 writes, so
+       at 24 entries no write of it meets ready low. Nothing checks the
+       interface's figure.
    * - R19
      - The loop schedule says that allow gates the park of step 9. Read as
        written, a write that reaches the loop in the first slot of a bank
        reset image, with both reads on other banks, fits, does not issue and
        is not allowed to park, so it is lost. The next sentence of the same
-       section says that it parks.
+       section says that it parks. The RTL parks it (a write parks when it
+       neither coalesces nor issues), and its comment repeats the wording.
      - minor
-     - The park must be stated as formed from the gated issue (a write parks
-       when it neither coalesces nor issues), with allow entering it only
-       through the issue.
-     - test=bank_reset and tests/cases/model_bank_reset_parks.txt, which
-       expect every write that reaches the stash during the image to be kept.
+     - Open. The specification must state the park as formed from the gated
+       issue, with allow entering it only through the issue. No RTL change.
+     - test=cases with tests/cases/model_bank_reset_parks.txt, whose writes
+       reach the stash while the banks are in reset and must be kept unless
+       the interface lets the reset drop them, and
+       tests/cases/bench_bank_reset.txt.
+
+Cases worked through for the 24-entry loop without a fault: a write reaching
+the loop while allow is low, the slots in which allow falls and rises around a
+bank reset (the stash updates at slot edges a+2 to b+1 issue nothing, and the
+writes and drains lost from the updates at a and a+1 are those that the
+interface lists), a bank reset in mid-traffic, initialization (the clear at
+the update of the command's own writes, whose issues and drain the walker
+overwrites), a full stash of 24 entries with ready, two writes to one index in
+one slot and in consecutive slots, a read of a write parked in the slot
+before, a drain racing a new write to the same index, and the reservation
+behind ready at 24 entries. The walker, the request registers and the slice
+buses were not read, so the cancel of port 0 at edge 2, the rise of the
+walker's busy register at the clear and the drain's lane choice rest on the
+specification alone.
