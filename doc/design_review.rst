@@ -218,7 +218,7 @@ their make target or script.
        24. A testbench written from the interface predicts ready wrongly in
        slots 6 to 11.
      - serious
-     - Open. The interface's full rule must give 24 entries. The rule itself
+     - The interface's full rule gives 24 entries. The rule itself
        holds at 24: the two writes of slot 11 find exactly two free entries,
        and the free count is five bits wide (0 to 24).
      - test=cases with tests/cases/bench_reserve.txt, which presents 28
@@ -234,8 +234,10 @@ their make target or script.
        section says that it parks. The RTL parks it (a write parks when it
        neither coalesces nor issues), and its comment repeats the wording.
      - minor
-     - Open. The specification must state the park as formed from the gated
-       issue, with allow entering it only through the issue. No RTL change.
+     - The specification states the park as formed from the gated issue,
+       with allow entering it only through the issue. No RTL change. The
+       comment in the stash_loop module still carries the old wording,
+       because the frozen stash build hashes its source.
      - test=cases with tests/cases/model_bank_reset_parks.txt, whose writes
        reach the stash while the banks are in reset and must be kept unless
        the interface lets the reset drop them, and

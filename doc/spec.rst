@@ -346,8 +346,10 @@ the lane that is left, lane 1 when wr0 takes lane 0 and lane 0 otherwise. The
 read search runs beside steps 1 to 10 on the entries before the edge and loads
 the hit flag and the entry's data into the read's delay line.
 
-Allow gates only the results of step 7 and the park of step 9, which keeps
-cfg_bank_reset off the head of the loop. The choice of steps 3 to 6 is made
+Allow gates only the results of step 7, which keeps cfg_bank_reset off the
+head of the loop. It reaches the park of step 9 only through the issue: a write
+parks when it neither coalesces nor issues, so a write that would have issued
+parks while allow is low. The choice of steps 3 to 6 is made
 as if allow were high. When allow is low nothing issues or drains, so that
 choice is not used, and every write parks or coalesces as stated above.
 
