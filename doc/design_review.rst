@@ -236,8 +236,8 @@ their make target or script.
      - minor
      - The specification states the park as formed from the gated issue,
        with allow entering it only through the issue. No RTL change. The
-       comment in the stash_loop module still carries the old wording,
-       because the frozen stash build hashes its source.
+       comment in the stash_loop module says the same, on the same lines
+       so that the synthesized netlist is unchanged.
      - test=cases with tests/cases/model_bank_reset_parks.txt, whose writes
        reach the stash while the banks are in reset and must be kept unless
        the interface lets the reset drop them, and

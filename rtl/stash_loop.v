@@ -91,9 +91,9 @@ module stash_loop #(
   assign allow = ~walker_busy & ~bank_reset;
 
   // Reads claim first, rd0 on access A. The bank reset image arrives late from the top, so
-  // the whole choice is made as if allow were high, and allow gates only the claims, issues,
-  // parks and the drain where they leave the loop. With allow low nothing issues or drains,
-  // so the choice made behind it is never used.
+  // the whole choice is made as if allow were high, and allow gates only the claims, issues
+  // and the drain where they leave the loop. With allow low nothing issues or drains, so a
+  // write that would have issued parks, and the choice made behind allow is never used.
   assign rd0_claim = rd0_valid & allow;
   assign rd1_claim = rd1_valid & allow;
   assign rd1_b = rd0_valid & (rd0_bank == rd1_bank);
