@@ -16,7 +16,7 @@ eco-$(1): $(FLOW_BUILD)/$(2)/8_eco.odb
 final-$(1): $(FLOW_BUILD)/$(2)/final.gds
 views-$(1): $(FLOW_BUILD)/$(2)/views/$(2).lef
 
-$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/6_cts.hash,$(FLOW_BUILD)/$(2)/5_place.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/6_cts.hash,$(FLOW_BUILD)/$(2)/5_place.odb $(FLOW_ROOT)/flow/cts.tcl $(wildcard $(FLOW_ROOT)/flow/$(2)/scan_order.tcl) $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
 $(FLOW_BUILD)/$(2)/6_cts.odb: $(FLOW_BUILD)/$(2)/6_cts.hash
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/cts.tcl,6_cts.log)
 
