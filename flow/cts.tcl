@@ -121,6 +121,14 @@ if {[llength $clocks] == 2} {
   }
 }
 
+# chains on the built tree
+# A level with its own chain order stitches its chains again here, so that neighbouring flops
+# share a clock branch before hold is repaired. Where there is no such script nothing changes.
+set scan_order $::env(FLOW_ROOT)/flow/$::env(FLOW_LEVEL)/scan_order.tcl
+if {[file exists $scan_order]} {
+  source $scan_order
+}
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints $sdc

@@ -1,0 +1,199 @@
+# Each chain keeps its flops but is stitched again along the built clock tree. Flops under one
+# leaf follow each other, leaves under one parent follow each other, and so on for three
+# levels, so that a chain link sees almost no skew and little unshared clock path under the
+# 5% derates. The chain stitched after global placement follows location alone, and more
+# than four of its links in five ran between two leaves.
+set block [ord::get_db_block]
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+}
+
+proc port_buffer {term} {
+  set net [$term getNet]
+  set pins [expr {[$term getIoType] eq "INPUT" ? [$net getITerms] : [list [$net getFirstOutput]]}]
+  set buffer [[lindex $pins 0] getInst]
+  if {[llength $pins] != 1 || ![regexp {^BUFx} [[$buffer getMaster] getName]]} {
+    utl::error FLW 70 "[$term getName] has no port buffer of its own"
+  }
+  return $buffer
+}
+
+# Loads of a net, seen through the buffers that repair put on it, except the scan output's own.
+# The buffers passed go to the list named.
+proc loads_through_buffers {net tail passed} {
+  upvar $passed buffers
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {$term eq $tail || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      lappend loads $term
+      continue
+    }
+    lappend buffers $inst
+    lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet] $tail buffers]
+  }
+  return $loads
+}
+
+# placed chain: the net on the first scan input, the flops in order, the input of the scan
+# output's buffer, and the buffers that a link passes
+proc placed_chain {chain} {
+  set block [ord::get_db_block]
+  set tail [[port_buffer [$block findBTerm "scan_out\[$chain\]"]] findITerm A]
+  set head [[[port_buffer [$block findBTerm "scan_in\[$chain\]"]] findITerm Y] getNet]
+  set net $head
+  set flops {}
+  set buffers {}
+  set seen [dict create]
+  while {1} {
+    set next ""
+    set passed {}
+    set loads [loads_through_buffers $net $tail passed]
+    if {[lsearch -exact $loads $tail] >= 0} {
+      break
+    }
+    foreach term $loads {
+      if {[[$term getMTerm] getName] eq "SI" && [is_scan_flop [$term getInst]]} {
+        set next [$term getInst]
+      }
+    }
+    if {$next eq "" || [dict exists $seen $next]} {
+      utl::error FLW 71 "scan chain $chain breaks after [llength $flops] flops, at net [$net getName]"
+    }
+    dict set seen $next 1
+    lappend flops $next
+    lappend buffers {*}$passed
+    set net [[$next findITerm QN] getNet]
+  }
+  return [list $head $flops $tail $buffers]
+}
+
+# clock nets above a flop, from its leaf upwards
+proc clock_branch {inst} {
+  set nets {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      break
+    }
+    set net [[$cell findITerm [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]] getNet]
+  }
+  return $nets
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Orders flops one branch at a time, from the level given down to the leaves, starting next to
+# the flop last. The next branch is the one that holds the flop nearest to the last one, and
+# the flops of a leaf follow their nearest neighbour.
+proc tour {flops level branches last} {
+  set order {}
+  if {$level < 0} {
+    while {[llength $flops]} {
+      set best 0
+      set best_distance [distance $last [lindex $flops 0]]
+      for {set i 1} {$i < [llength $flops]} {incr i} {
+        set d [distance $last [lindex $flops $i]]
+        if {$d < $best_distance} {
+          set best $i
+          set best_distance $d
+        }
+      }
+      set last [lindex $flops $best]
+      lappend order $last
+      set flops [lreplace $flops $best $best]
+    }
+    return $order
+  }
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [lindex [dict get $branches $inst] $level] $inst
+  }
+  while {[dict size $groups]} {
+    set best ""
+    set best_distance ""
+    dict for {net members} $groups {
+      foreach inst $members {
+        set d [distance $last $inst]
+        if {$best_distance eq "" || $d < $best_distance} {
+          set best $net
+          set best_distance $d
+        }
+      }
+    }
+    set part [tour [dict get $groups $best] [expr {$level - 1}] $branches $last]
+    lappend order {*}$part
+    set last [lindex $part end]
+    dict unset groups $best
+  }
+  return $order
+}
+
+# Four levels gave the same order as three, and six nearly the same.
+set levels 3
+
+# The first flop stays next to the scan input. The last one is wherever the walk ends, so the
+# net to the scan output can be long, and repair buffers it like any other.
+for {set chain 0} {$chain < 2} {incr chain} {
+  lassign [placed_chain $chain] head flops tail buffers
+  set branches [dict create]
+  foreach inst $flops {
+    set branch [clock_branch $inst]
+    while {[llength $branch] < $levels} {
+      lappend branch [lindex $branch end]
+    }
+    dict set branches $inst [lrange $branch 0 [expr {$levels - 1}]]
+  }
+  set order [tour $flops [expr {$levels - 1}] $branches [lindex $flops 0]]
+  if {[lsort $order] ne [lsort $flops]} {
+    utl::error FLW 72 "scan chain $chain lost flops in its new order"
+  }
+
+  # stitch again
+  set previous $head
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+
+  # Each link now joins its flops directly, and a buffer that served only the chain is left
+  # without a load.
+  set removed 0
+  foreach inst [lsort -unique $buffers] {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+
+  set runs 0
+  set leaf ""
+  foreach inst $order {
+    if {[lindex [dict get $branches $inst] 0] ne $leaf} {
+      incr runs
+      set leaf [lindex [dict get $branches $inst] 0]
+    }
+  }
+  puts "scan: chain $chain has [llength $order] flops in $runs runs of one clock leaf, $removed buffers removed"
+}
