@@ -128,6 +128,43 @@ foreach inst $cells {
 }
 result keep_outs [expr {[llength $intruders] == 0}] "[llength $intruders] cells in a pin strip or macro halo [lrange $intruders 0 4]"
 
+# room for the late change: one soft blockage, found by its property, inside the core, with
+# at least the change's own cell area left free by every cell but fill
+if {$level eq "mpt_stash"} {
+  set rooms {}
+  foreach blockage [$block getBlockages] {
+    set use [odb::dbStringProperty_find $blockage use]
+    if {$use ne "NULL" && [$use getValue] eq "eco_room"} {
+      lappend rooms $blockage
+    }
+  }
+  if {[llength $rooms] != 1} {
+    result eco_room 0 "[llength $rooms] blockages kept for the ECO, want one"
+  } else {
+    set room [lindex $rooms 0]
+    set box [$room getBBox]
+    set need [odb::dbDoubleProperty_find $room eco_cell_area_um2]
+    set need [expr {$need eq "NULL" ? 0.0 : [$need getValue]}]
+    set taken 0.0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set dx [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+      set dy [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set taken [expr {$taken + [um $dx] * [um $dy]}]
+      }
+    }
+    set room_area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set free [expr {$room_area - $taken}]
+    result eco_room [expr {[$room isSoft] && $inside && $need > 0 && $free >= $need}] \
+      "[format %.1f $room_area] um2 at y [um [$box yMin]] to [um [$box yMax]], [format %.1f $free] um2 free for [format %.1f $need] um2 of change, soft [$room isSoft], inside the core $inside"
+  }
+}
+
 # pins: edge and layer
 proc pin_side {box die} {
   if {[$box xMax] == [$die xMax]} { return east }

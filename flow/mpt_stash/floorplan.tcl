@@ -13,7 +13,7 @@ source $::env(FLOW_ROOT)/flow/session.tcl
 
 # outline
 # The height is fixed by the partition row. Every flop becomes a scan flop before placement,
-# and the cell area grows by about a fifth from the scan netlist to the routed database,
+# and the cell area, taps included, grows by 18% from the scan netlist to the routed database,
 # which must come out at 50% of the core. The remaining half leaves room for the ECO.
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set growth 1.20
+set growth 1.18
 set target 0.50
 set core_bottom 0.540
 set core_height [expr {floor(($stash_height - $pin_margin - $core_bottom) / 0.27) * 0.27}]
@@ -42,6 +42,26 @@ source $::env(FLOW_ROOT)/flow/tracks.tcl
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L
+
+# room for the late change
+# Same-slot forwarding adds two index comparisons to each read and a third input to every bit
+# of both forwarding muxes, 141 um2 of cells in a trial synthesis (runs/2026-12-22-stash-hold).
+# They join the request registers under the north pins to the forwarding muxes and delay
+# lines below, so a band across the core 22 um under its north edge is kept out of global
+# placement, large enough for the change, once grown like the rest, to fill two thirds of it.
+# The blockage is soft, so that legalization and fill may still use it, and the ECO finds it
+# by its property and removes it.
+set eco_area 141.0
+set room_rows [expr {int(ceil($eco_area * $growth / 0.67 / $core_width / 0.27))}]
+set room_top [expr {$core_bottom + floor(($core_height - 22.0) / 0.27) * 0.27}]
+set room_bottom [expr {$room_top - $room_rows * 0.27}]
+set dbu [$block getDbUnitsPerMicron]
+set room [odb::dbBlockage_create $block [expr {round($pin_margin * $dbu)}] [expr {round($room_bottom * $dbu)}] \
+  [expr {round(($pin_margin + $core_width) * $dbu)}] [expr {round($room_top * $dbu)}]]
+$room setSoft
+odb::dbStringProperty_create $room use eco_room
+odb::dbDoubleProperty_create $room eco_cell_area_um2 $eco_area
+puts "stash: room for the ECO from y [format %.3f $room_bottom] to [format %.3f $room_top] um, [format %.1f [expr {$room_rows * 0.27 * $core_width}]] um2"
 
 # slice buses
 # Each slice's pins are repeated at the same height on the facing edge, so that the channel
