@@ -130,10 +130,10 @@ assumed. The growth in flow/mpt_stash/floorplan.tcl is now 1.18, which gives a c
 63.936 um wide in place of 64.8 um (the die is 68.256 um by 139.944 um).
 
 The same-slot forwarding of the late change was sized by a trial synthesis of its added
-logic alone (Yosys 0.69, synth -flatten, abc with the kit's RVT cells at SS less the x1p and
-xp cells that the flow bars, no clock tree or repair): two 12-bit comparisons of the read index against
-the two write indices, and a priority mux of the two write data words in front of the
-stash's forwarded word. It gave 569 cells and 70.5 um2 for one read, so about 1,140 cells
+logic alone (Yosys 0.69, synth -flatten, abc with the kit's RVT cells at SS less the x1p
+and xp cells that the flow bars, no clock tree or repair): two 12-bit comparisons of the read
+index against the two write indices, and a priority mux of the two write data words in front
+of the stash's forwarded word. It gave 569 cells and 70.5 um2 for one read, so about 1,140 cells
 and 141 um2 for both. The Verilog of that logic was written for this estimate alone and is
 not in the repository. When the change's own synthesis gives another size, eco_area in
 the floorplan script is the one figure to change.
