@@ -13,8 +13,10 @@ source $::env(FLOW_ROOT)/flow/session.tcl
 
 # outline
 # The height is fixed by the partition row. Every flop becomes a scan flop before placement,
-# and the cell area, taps included, grows by 18% from the scan netlist to the routed database,
+# and the cell area, taps included, grows by 15% from the scan netlist to the routed database,
 # which must come out at 50% of the core. The remaining half leaves room for the ECO.
+# A trial at 24 entries on a core grown by 1.18 grew by 1.136 to global routing, and at 12
+# entries the final database held 1% more cells than global routing.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set growth 1.18
+set growth 1.15
 set target 0.50
 set core_bottom 0.540
 set core_height [expr {floor(($stash_height - $pin_margin - $core_bottom) / 0.27) * 0.27}]
