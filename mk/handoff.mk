@@ -34,6 +34,7 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(2).gds $(2).v $(2).lef $(2).o
   $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc))
 handoff_checks = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(2).$(mode).check)
+handoff_arcs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(2)_$(corner).arcs)
 
 # The final databases are never prerequisites here, because the flow has rules for them and
 # would rebuild a level whose scripts changed since it was built. Each input is read through a
@@ -65,7 +66,7 @@ $(HANDOFF_DIR)/$(1)/$(2)_$(3).spef: $(HANDOFF_WORK)/$(1)/final.spef.hash
 
 $(HANDOFF_DIR)/$(1)/$(2)_$(3).lib: $(HANDOFF_WORK)/$(1)/final.odb.hash $(HANDOFF_DIR)/$(1)/$(2)_$(3).spef $(call handoff_sdc,$(1),func) \
   $(HANDOFF_SCRIPTS)/liberty.tcl $(HANDOFF_SCRIPTS)/libraries.tcl $(call handoff_partition_libs,$(1))
-	@rm -f $$@
+	@rm -f $$@ $(HANDOFF_WORK)/$(1)/$(2)_$(3).arcs
 	$(call handoff_session,$(1),$(OPENROAD),liberty.tcl,liberty_$(3).log,HANDOFF_CORNER=$(3) HANDOFF_SDC=$(call handoff_sdc,$(1),func))
 	@test -s $$@ || { echo "handoff $(1): no Liberty at $(3)"; exit 1; }
 endef
@@ -131,10 +132,12 @@ handoff-inputs:
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level),$(call handoff_cell,$(level))) $(call handoff_checks,$(level),$(call handoff_cell,$(level))))
 
 handoff: handoff-inputs
+	@rm -f $(HANDOFF_DIR)/MANIFEST
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_LEVELS="$(HANDOFF_LEVELS)"
 	@env HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(HANDOFF_LEVELS)" \
 	  HANDOFF_FILES="$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level),$(call handoff_cell,$(level))))" \
 	  HANDOFF_CHECKS="$(foreach level,$(HANDOFF_LEVELS),$(call handoff_checks,$(level),$(call handoff_cell,$(level))))" \
+	  HANDOFF_ARCS="$(foreach level,$(HANDOFF_LEVELS),$(call handoff_arcs,$(level),$(call handoff_cell,$(level))))" \
 	  HANDOFF_SOURCES="$(foreach level,$(HANDOFF_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)" \
 	  bash $(HANDOFF_SCRIPTS)/manifest.sh
 

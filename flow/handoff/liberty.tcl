@@ -39,3 +39,34 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
 }
 close $insertion
 write_timing_model -library_name ${cell}_$corner -cell_name $cell $out/${cell}_$corner.lib
+
+# Signal pins that the model gives no timing arc, by bus, so that a port left out of the
+# model shows in the manifest.
+set source [open $out/${cell}_$corner.lib]
+set pin ""
+set arcs {}
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    dict incr arcs $pin 0
+  } elseif {$pin ne "" && [regexp {^\s*timing_type\s*:} $line]} {
+    dict incr arcs $pin
+  }
+}
+close $source
+set timed 0
+set bare {}
+dict for {name count} $arcs {
+  if {$name in {VDD VSS}} {
+    continue
+  }
+  if {$count > 0} {
+    incr timed
+  } else {
+    dict incr bare [regsub {\[[0-9]+\]$} $name {[*]}]
+  }
+}
+set summary [open $work/${cell}_$corner.arcs w]
+puts $summary [format "liberty %s_%s.lib: %d of %d signal pins have timing arcs%s" $cell $corner $timed \
+  [expr {$timed + [tcl::mathop::+ 0 {*}[dict values $bare]]}] \
+  [expr {[dict size $bare] ? ", none on [join [lsort -dictionary [dict keys $bare]] { }]" : ""}]]
+close $summary

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Writes build/handoff/MANIFEST from the files that make handoff expects. Stops on a missing
-# or empty file, a failed or missing SDC check, and any file in the folder that this hand-off
-# did not write.
 set -euo pipefail
 
 manifest="$HANDOFF_DIR/MANIFEST"
@@ -20,8 +17,14 @@ for check in $HANDOFF_CHECKS; do
     failed=1
   fi
 done
+for note in $HANDOFF_ARCS; do
+  if [ ! -s "$note" ]; then
+    echo "handoff manifest: no arc count in ${note#"$HANDOFF_ROOT"/}"
+    failed=1
+  fi
+done
 
-# stale files, from an earlier hand-off of other levels
+# files of levels that this hand-off does not cover
 expected=$(printf '%s\n' $HANDOFF_FILES | sort)
 while read -r file; do
   if ! grep -qxF "$file" <<< "$expected"; then
@@ -48,6 +51,11 @@ git diff --quiet HEAD 2>/dev/null || revision="$revision with uncommitted change
   echo "SDC read-back"
   for check in $HANDOFF_CHECKS; do
     echo "  $(cat "$check")"
+  done
+  echo
+  echo "timing arcs of the Liberty models"
+  for note in $HANDOFF_ARCS; do
+    echo "  $(cat "$note")"
   done
   echo
   echo "files"
