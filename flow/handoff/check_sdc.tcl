@@ -27,13 +27,25 @@ foreach line [split $text "\n"] {
   }
 }
 
-# the hand-off netlist with the hand-off Liberty and parasitics
+# The hand-off netlist with the hand-off Liberty and parasitics. A warning while the netlist
+# links or the parasitics are read means that the two come from different databases.
 set corners {ss ff}
 handoff_libraries $corners
-read_verilog $out/$cell.v
-link_design $cell
-foreach corner $corners {
-  read_spef -corner $corner $out/${cell}_$corner.spef
+sta::redirect_string_begin
+set failed [catch {
+  read_verilog $out/$cell.v
+  link_design $cell
+  foreach corner $corners {
+    read_spef -corner $corner $out/${cell}_$corner.spef
+  }
+} message]
+set log [string trim [sta::redirect_string_end]]
+if {$failed} {
+  fail "reading the netlist and parasitics stopped: $message"
+}
+set warnings [lsearch -all -inline -regexp [split $log "\n"] {Warning|Error|not found}]
+if {[llength $warnings]} {
+  fail "[llength $warnings] warnings while reading the netlist and parasitics, first: [lindex $warnings 0]"
 }
 
 # every object that the SDC names must exist in the netlist

@@ -62,11 +62,13 @@ dict for {name count} $arcs {
   if {$count > 0} {
     incr timed
   } else {
-    dict incr bare [regsub {\[[0-9]+\]$} $name {[*]}]
+    dict incr bare [regsub {\[[0-9]+\]$} $name {}]
   }
 }
 set summary [open $work/${cell}_$corner.arcs w]
 puts $summary [format "liberty %s_%s.lib: %d of %d signal pins have timing arcs%s" $cell $corner $timed \
   [expr {$timed + [tcl::mathop::+ 0 {*}[dict values $bare]]}] \
-  [expr {[dict size $bare] ? ", none on [join [lsort -dictionary [dict keys $bare]] { }]" : ""}]]
+  [expr {[dict size $bare] ? ", none on [join [lmap name [lsort -dictionary [dict keys $bare]] {
+    expr {[dict get $bare $name] > 1 ? "$name ([dict get $bare $name] bits)" : $name}
+  }] {, }]" : ""}]]
 close $summary

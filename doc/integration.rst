@@ -1,0 +1,769 @@
+Meldorf-MPT integration notes
+=============================
+
+Meldorf-MPT is integrated as the hard macro mpt_top, sixteen times on the chip,
+four to each 400G pipeline. Each copy is a die area of 643.248 um by 214.380 um
+that holds the stash partition (u_stash) and four bank slices (u_slice0 to
+u_slice3) as hardened blocks, with every data port on its north edge. The chip
+connects to mpt_top alone. The partitions' views are handed over as well,
+because the top's netlist instantiates them and hierarchical timing, LVS and
+IR analysis read them. What is seen at the ports is specified in the
+Meldorf-MPT interface document, and how the block produces it in the
+Meldorf-MPT specification.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level from its final database into
+build/handoff, one folder per level, and lists them with their sizes and
+SHA-256 sums in build/handoff/MANIFEST. It stops when a database, a constraint
+file or a partition of a top is missing. Nothing of it is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File (in build/handoff/LEVEL)
+     - Contents
+   * - CELL.gds
+     - layout, with the partitions' layouts merged into the top's
+   * - CELL.lef
+     - abstract: outline, signal and supply pins, every routing layer blocked
+       over the core
+   * - CELL_ss.lib, CELL_tt.lib, CELL_ff.lib
+     - timing model at each corner, from the routed database and its
+       parasitics
+   * - CELL.v
+     - final netlist, without fill and tap cells
+   * - CELL_ss.spef, CELL_tt.spef, CELL_ff.spef
+     - parasitics of the final database
+   * - CELL.func.sdc, CELL.shift.sdc
+     - constraints of each mode, written out resolved
+   * - CELL.outline.txt
+     - die size, signal pins by edge and layer, supply straps, placed macros
+   * - insertion.txt
+     - mean clock arrival at the level's registers from its clock pins, at
+       each corner
+
+The corners are those of the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Use
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup
+   * - TT
+     - 0.70 V
+     - 25 C
+     - power and IR drop
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Each timing model is written in a session that has only its own corner
+loaded, because with several corners loaded every model takes the slow
+corner's clock-to-output delay. It is taken from the functional constraints
+without their input driving cells, which the model writer would otherwise
+count into every arc from an input, and without the source latency that a
+partition assumes, since the level above delivers that latency. The
+partitions' models written by the hand-off are identical to the views from
+which the top was built (make handoff at commit 646f251).
+
+The kit's extraction rules hold one process corner, so the three SPEF files of
+a level are copies of one extraction. They are named by corner so that a flow
+which reads one file per corner takes them unchanged.
+
+Each mode's SDC is the committed SDC as the timer holds it after reading it on
+the routed database with both sign-off corners loaded. The port budgets count
+from the mean clock arrival at the level's registers, and in the written file
+each appears as a ``-reference_pin`` on the register nearest that mean at both
+corners. The file sources nothing and names no path of the build machine. The
+hand-off then reads it back into sta with the hand-off netlist, Liberty and
+SPEF. Reading must raise no warning, so every object that it names exists in
+the netlist, check_setup must report what it reported on the database, and
+every timed endpoint must keep its setup and hold slack at SS and FF within
+0.05 ps of the slack with the committed SDC. ``make handoff-bad-sdc`` shows
+that the read-back fails on a port missing from the netlist, on one port
+budget moved by 50 ps and on a line that sources a tool file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Level
+     - Mode
+     - Endpoint checks
+     - Result (make handoff at commit 646f251)
+   * - mpt_slice
+     - func
+     - 16,424
+     - equal, worst setup +28.51 ps (SS), worst hold +6.28 ps (FF)
+   * - mpt_slice
+     - shift
+     - 1,016
+     - equal, worst hold +9.75 ps (FF)
+   * - mpt_stash
+     - func
+     - 46,648
+     - equal, worst setup +5.87 ps (SS), worst hold +9.33 ps (FF)
+   * - mpt_stash
+     - shift
+     - 3,936
+     - equal, worst hold +13.15 ps (FF)
+   * - mpt_top
+     - func
+     - 18,592
+     - equal, worst setup +40.68 ps (SS), worst hold +4.42 ps (FF)
+   * - mpt_top
+     - shift
+     - 10,472
+     - equal, worst hold +4.88 ps (FF)
+
+These slacks come from a session with SS and FF loaded together, on the
+databases listed in the manifest, so they are not sign-off figures. In the
+shift mode scan_en holds every
+clock gate open, and OpenSTA then passes no clock through the gate, so the
+registers behind clock gates are not timed by the shift SDC in OpenSTA.
+Sign-off times them.
+
+
+Timing model of the top
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The model writer gives arcs only to ports timed on clocks that enter at a
+port. Every data port of mpt_top is timed on clk_slot, the generated clock of
+the divider, so mpt_top_ss.lib, mpt_top_tt.lib and mpt_top_ff.lib carry arcs on
+clk_bank, slot_phase, rst_bank_n and the scan ports of the clk_bank chains
+alone (9 of 570 signal pins, counted in the manifest). The models are
+therefore good for placement and for the clock tree's insertion delay, and not
+for timing the data ports. The chip times those from mpt_top.v with its SPEF,
+the partitions' models and mpt_top.func.sdc, as the read-back above does. The
+partitions' models time every signal pin except scan_en and test_mode, which
+are held by case analysis.
+
+
+Ports and budgets
+-----------------
+
+Every budget is met at the top's pins and counts from the mean clock arrival
+at the top's own registers of the port's clock, so the clock insertion delay
+of mpt_top drops out. The constraints assume a BUFx4_ASAP7_75t_R driving each
+input and 5 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 22 22
+
+   * - Ports
+     - Direction
+     - Clock
+     - Functional mode (max, min)
+     - Shift mode (max, min)
+   * - rd0_valid, rd0_index, rd0_cfg, rd1_valid, rd1_index
+     - input
+     - clk_slot
+     - 1,085 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - rd0_rvalid, rd0_rdata, rd0_rerr, rd1_rvalid, rd1_rdata, rd1_rerr
+     - output
+     - clk_slot
+     - 1,085 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - wr0_valid, wr0_index, wr0_data, wr0_cfg, wr1_valid, wr1_index,
+       wr1_data
+     - input
+     - clk_slot
+     - 750 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - wr0_ready, wr1_ready
+     - output
+     - clk_slot
+     - 750 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - slot_phase, rst_bank_n
+     - input
+     - clk_bank
+     - 417 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - rst_slot_n
+     - input
+     - clk_slot
+     - 833 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - scan_in[0], [4], [6], [8], [10]
+     - input
+     - clk_bank
+     - 417 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - scan_out[0], [4], [6], [8], [10]
+     - output
+     - clk_bank
+     - 417 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - scan_in[1], [2], [3], [5], [7], [9], [11]
+     - input
+     - clk_slot
+     - 833 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - scan_out[1], [2], [3], [5], [7], [9], [11]
+     - output
+     - clk_slot
+     - 833 ps, 0 ps
+     - 5,000 ps, 0 ps
+   * - scan_en, test_mode
+     - input
+     - clk_bank
+     - 417 ps, 0 ps, and held low by case analysis
+     - 5,000 ps, 0 ps, and held high by case analysis
+
+Input delays are the latest and earliest settling of the input after the slot
+edge (or clk_bank edge) that starts its cycle. Output delays are the time that
+the receiver needs before the next such edge, so a read output settles at most
+1,667 - 1,085 = 582 ps after the slot edge. No output depends combinationally
+on an input, and every data output changes only after a slot edge. The
+pipeline must time the data ports on its own slot edges, which coincide with
+the block's because both follow slot_phase (see Clocks).
+
+The 570 signal pins lie on the north edge in a window of 240 um centred over
+the stash, alternating between M3 and M5 (285 on each). The data buses are
+interleaved bit by bit (wr0_data, wr1_data, rd0_rdata, rd1_rdata) in the
+order of the stash's north edge, with the clock, reset, configuration and scan
+pins in the middle of the window.
+
+
+Clocks
+------
+
+mpt_top has one clock input, clk_bank, at 1.2 GHz (833 ps, constrained as
+833 ps so that two periods make the slot exactly). The slot clock clk_slot is
+made inside. A divider register (div_q) loads the inverse of slot_phase at
+every clk_bank edge, so that clk_slot rises at the clk_bank edge that starts a
+slot. The divider's output passes a clock mux (u_clock_mux), which selects
+clk_bank instead when test_mode is high. clk_slot is declared as a generated
+clock, divided by two from clk_bank, on the mux cell's output pin
+(u_clock_mux.u_cell/Y). The divider has no reset and is never stopped, so
+slot_phase must toggle from the first clk_bank edge on, also while either
+reset is asserted. slot_phase is high in the first clk_bank cycle of every
+slot and is sampled at every clk_bank edge. The chip's match-action stages and
+mpt_top derive their slot edges from the same slot_phase, which keeps them in
+phase whatever the resets do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 14 32
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+     - Shift mode
+   * - clk_bank
+     - port
+     - 833 ps
+     - 25 ps, 8 ps
+     - 10 ns at the port
+   * - clk_slot
+     - divider behind the clock mux
+     - 1,666 ps
+     - 50 ps, 8 ps
+     - clk_bank passed through the mux (10 ns, 25 ps setup)
+
+The top builds its own clock tree. It balances clk_bank and clk_slot within
+30 ps at the clock pins of every partition at each corner, because the slices
+hand data between the two clocks in half a slot. Each partition's SDC assumes
+a source latency of 200 ps for its clocks. The divider and the other clk_bank
+port registers sit near the clk_bank root, so that slot_phase reaches the
+divider within half a bank cycle of the pin. The clock arrival at the top's
+own registers, the reference of its port budgets, is given in the top's
+insertion.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mean clock arrival at the top's registers (ps)
+     - clk_bank
+     - clk_slot
+   * - SS
+     - 229.4
+     - 393.0
+   * - TT
+     - 172.4
+     - 288.1
+   * - FF
+     - 138.8
+     - 227.3
+
+The figures are from make handoff at commit 646f251 on the top's database
+listed in the manifest, and will change with the top's new clock tree.
+
+
+Resets
+------
+
+Both resets are synchronous and active low, and each level registers them
+before use. At power-up both are asserted together, with clk_bank running and
+slot_phase toggling. rst_slot_n resets the slot domain (port and
+configuration registers, counts, seed, stash) and starts an automatic
+initialization when it ends, which writes zero to all 4,096 entries. Ready
+stays low and table reads are refused until that initialization completes,
+in slot b+514, where slot edge b is the first that samples rst_slot_n
+high. rst_bank_n
+resets the bank slices and is taken at slot edges only, so it must be held
+across at least one slot edge. Either reset may be applied alone while the
+other domain runs. The effects of each at the ports, and the writes that a
+bank reset can lose, are given in the Resets section of the interface
+document. No order between the two is required at their release.
+
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_bank at 833 ps, clk_slot divided from it
+   * - shift
+     - 1
+     - 1
+     - clk_bank at 10 ns, passed through the mux as clk_slot
+
+Every register is a scan flop (SDFH, which has only a QN output) on one of
+twelve chains. Chain k runs from scan_in[k] to scan_out[k]. A chain that
+passes an odd number of flops returns its input inverted. The SRAMs are not
+scanned. Clock gates are ICG cells whose test enable is scan_en, so scan_en
+opens them. The partitions' chain ends reach the scan outputs through gates
+that scan_en opens, so in the functional mode scan_out[2] to scan_out[11] are
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 22 22
+
+   * - Chain
+     - Registers
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - top
+     - clk_bank
+     - 5
+     - inverted
+   * - 1
+     - top
+     - clk_slot
+     - 875
+     - inverted
+   * - 2, 3
+     - u_stash, its chains 0 and 1
+     - clk_slot
+     - 2,519 each
+     - inverted
+   * - 4, 6, 8, 10
+     - u_slice0 to u_slice3, chain 0
+     - clk_bank
+     - 1,082 each
+     - not inverted
+   * - 5, 7, 9, 11
+     - u_slice0 to u_slice3, chain 1
+     - clk_slot
+     - 565 each
+     - inverted
+
+The lengths are those of the placed databases at 12 stash entries
+(2026-12-21-scan-shift). The stash chains will lengthen with the 24-entry
+stash, and the order of registers along each chain follows the layout.
+
+
+Placement and pins
+------------------
+
+mpt_top is placed in R0, MX, MY or R180 only, since the process keeps every
+gate in one direction. Its partitions sit in a row at the south edge, with the
+port registers in a strip under the north pins and the configuration
+registers and the clock divider north of the stash. The channels between
+partitions are 11.844 um west of the stash, 11.952 um east of it and 11.688 um
+between the stacked slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 30 20
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower left (um)
+     - Size (um)
+   * - u_slice0
+     - mpt_slice
+     - R0
+     - 126.000, 1.152
+     - 149.148 x 92.160
+   * - u_slice1
+     - mpt_slice
+     - MX
+     - 126.000, 105.000
+     - 149.148 x 92.160
+   * - u_stash
+     - mpt_stash
+     - R0
+     - 286.992, 29.184
+     - 69.120 x 139.944
+   * - u_slice2
+     - mpt_slice
+     - MY
+     - 368.064, 1.152
+     - 149.148 x 92.160
+   * - u_slice3
+     - mpt_slice
+     - R180
+     - 368.064, 105.000
+     - 149.148 x 92.160
+
+The positions are read from the top's database by the hand-off
+(mpt_top.outline.txt, make handoff at commit 646f251). The slices are turned
+so that each one's pin edge faces the stash across one channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Signal pins
+     - Supply pins
+   * - mpt_top
+     - north edge, M3 and M5
+     - VDD and VSS straps on M9
+   * - mpt_stash
+     - east and west edges on M4 and M6 (1,134 each), north edge on M3 and
+       M5 (602)
+     - VDD and VSS straps on M6, 0.288 um wide every 5.4 um
+   * - mpt_slice
+     - east edge in its own frame, on M4 and M6 (577)
+     - VDD and VSS straps on M6, 0.288 um wide every 5.4 um
+
+Partitions route signals up to M6 and the top up to M7. M8 and M9 carry
+the top's supply mesh, and the abstract blocks every layer over the core, so
+nothing of the chip may be routed across mpt_top.
+
+
+Power
+-----
+
+mpt_top has one supply pair, VDD and VSS. Its M8 and M9 mesh is fed at bump
+sites on M9 and reaches the partitions' M6 supply pins through M7 straps. The
+grid and the bump sites are described in the Meldorf-MPT power distribution
+document. Its bump sites lie on a grid of 43.2 um, 15 columns by 5 rows, 38 for
+VDD and 37 for VSS alternating like a chessboard, each a 16 um pad over its
+rail's M9 strap, so the sites move with the straps. The straps that a
+delivered database carries are listed in its outline file. The top's database
+handed off by make handoff at commit 646f251 has M9 straps of 2.0 um every
+7.2 um for each rail, not the 1.6 um every 21.6 um of the power document, and
+no sign-off run has analysed its drop or placed bump sites on its straps.
+
+The static IR-drop limit of 2.5% per rail is shared between the levels,
+because a cell in a partition sees the top's drop down to the partition's M6
+pins and then its own. The analysis takes 6 mW for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 26 22
+
+   * - Level
+     - Share
+     - Power
+     - Worst static drop
+     - Run
+   * - mpt_slice, each copy
+     - 0.8%
+     - 39.5 mW
+     - 0.54% (3.81 mV)
+     - mpt_slice sign-off at ccc55c3
+   * - mpt_stash
+     - 0.8%
+     - 6.3 mW
+     - 0.17% (1.17 mV)
+     - mpt_stash sign-off at ccc55c3
+   * - mpt_top grid
+     - 1.7%
+     - 166.6 mW, all levels
+     - 6.14% VDD, 5.86% VSS, missed
+     - mpt_top sign-off at 38e49d3
+   * - total
+     - 2.5%
+     - \-
+     - 6.68%, missed
+     - sum of the two worst
+
+
+The late change
+---------------
+
+After first sign-off, a table read is to return the data of a write to its
+index accepted in the same slot. The change is made as an ECO in the stash
+partition alone, on its frozen database. Outline, pins, slices and top stay as
+signed off, with the same limits and the same read latency of nine slots. The
+one outcome at the ports that changes is the row of the interface document for
+a read and a write of one index in one slot. The top keeps its netlist and
+layout, and its ECO database takes the ECO stash's views and layout.
+
+The ECO levels keep their cell names, so their views replace the frozen ones
+file for file. ``make handoff HANDOFF_LEVELS="mpt_slice mpt_stash mpt_top
+mpt_stash_eco mpt_top_eco"`` writes them from build/mpt_stash_eco and
+build/mpt_top_eco once those databases exist, and times the ECO top with the
+ECO stash's models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Cell
+     - Frozen views
+     - ECO views
+     - Used by the chip
+   * - mpt_top
+     - build/handoff/mpt_top
+     - build/handoff/mpt_top_eco
+     - ECO views
+   * - mpt_stash
+     - build/handoff/mpt_stash
+     - build/handoff/mpt_stash_eco
+     - ECO views, inside mpt_top
+   * - mpt_slice
+     - build/handoff/mpt_slice
+     - none, the slices do not change
+     - frozen views
+
+The Liberty libraries of a frozen level and its ECO have the same names
+(mpt_stash_ss, mpt_top_ss and so on), so the two folders must never be read
+into one session. The ECO top's GDS carries the ECO stash's layout.
+
+
+Estimates
+---------
+
+The SRAM (fakeram_256x128) has a typical Liberty view only (0.70 V, 25 C). It
+serves every corner, derated by 10% (0.90 early and 1.10 late on its delays,
+1.10 on its checks), so every slack of a path into or out of an SRAM, in the
+slices and in the flat timing of the top, is an estimate. The SRAM's power in the
+IR analysis is taken as 6 mW per instance, not computed, so the drops above
+are estimates too. The SRAM also has no layout, and its cell in the GDS of the
+slice and of the top is empty, so the drawn SRAM must be merged by the chip
+flow and is covered by no DRC or LVS run of this block. The top's own timing
+reads the partitions through their timing models, and only flat timing across
+both levels confirms the partition budgets.
+
+
+Final budgets
+-------------
+
+The table gives each level's figures against its limit or share, with the run
+that gave them. The slice is signed off and frozen. The stash figures are
+those of the 12-entry stash and will be replaced by the closure at 24 entries,
+and the top's by the closure with its new grid and clocks. The Status column
+says which.
+
+.. list-table:: mpt_slice
+   :header-rows: 1
+   :widths: 26 20 22 20 12
+
+   * - Item
+     - Limit or share
+     - Figure
+     - Run
+     - Status
+   * - setup slack, SS
+     - 0 ps
+     - +28.5 ps (clk_bank)
+     - sign-off at ccc55c3
+     - final
+   * - hold slack, FF
+     - 0 ps
+     - +6.3 ps
+     - sign-off at ccc55c3
+     - final
+   * - input budgets (acc\_, lane\_, slot_phase, rst_bank_n)
+     - \-
+     - 400 ps max, 20 ps min
+     - constraints
+     - final
+   * - output budgets (ret\_)
+     - \-
+     - 1,366 ps max, 0 ps min
+     - constraints
+     - final
+   * - clock source latency assumed
+     - \-
+     - 200 ps, both clocks
+     - constraints
+     - final
+   * - mean clock arrival at the registers, SS and FF
+     - \-
+     - 244.8 and 147.9 ps (clk_bank), 246.1 and 145.6 ps (clk_slot)
+     - make handoff at 646f251
+     - final
+   * - static IR drop
+     - 0.8%
+     - 0.54%
+     - sign-off at ccc55c3
+     - final
+   * - utilization
+     - 54%, within 1 point
+     - 54.17%
+     - make measure, figure of the README
+     - final
+   * - SLVT share
+     - 35%
+     - 18.10%
+     - make measure, figure of the README
+     - final
+
+.. list-table:: mpt_stash
+   :header-rows: 1
+   :widths: 26 20 22 20 12
+
+   * - Item
+     - Limit or share
+     - Figure
+     - Run
+     - Status
+   * - setup slack, SS
+     - 0 ps
+     - +6.0 ps
+     - sign-off at ccc55c3
+     - 12 entries
+   * - hold slack, FF
+     - 0 ps
+     - +9.3 ps
+     - sign-off at ccc55c3
+     - 12 entries
+   * - input budgets, north edge (port\_, cfg\_, rst_slot_n)
+     - \-
+     - 500 ps max, 20 ps min
+     - constraints
+     - 12 entries
+   * - input budgets, slice side (s0\_ to s3\_ ret\_)
+     - \-
+     - 400 ps max, 20 ps min
+     - constraints
+     - 12 entries
+   * - output budgets (north and slice side)
+     - \-
+     - 1,366 ps max, 0 ps min (-20 ps min on acc\_ and lane\_)
+     - constraints
+     - 12 entries
+   * - clock source latency assumed
+     - \-
+     - 200 ps
+     - constraints
+     - 12 entries
+   * - mean clock arrival at the registers, SS and FF
+     - \-
+     - 292.2 and 173.8 ps
+     - make handoff at 646f251
+     - 12 entries
+   * - static IR drop
+     - 0.8%
+     - 0.17%
+     - sign-off at ccc55c3
+     - 12 entries
+   * - utilization
+     - 50%, within 1 point
+     - 52.72%, missed
+     - make measure, figure of the README
+     - 12 entries
+   * - SLVT share
+     - 35%
+     - 9.99%
+     - make measure, figure of the README
+     - 12 entries
+
+.. list-table:: mpt_top
+   :header-rows: 1
+   :widths: 26 20 22 20 12
+
+   * - Item
+     - Limit or share
+     - Figure
+     - Run
+     - Status
+   * - setup slack, SS
+     - 0 ps
+     - +43.5 ps (clk_bank)
+     - sign-off at 38e49d3
+     - old grid
+   * - hold slack, FF
+     - 0 ps
+     - +4.9 ps
+     - sign-off at 38e49d3
+     - old grid
+   * - hold slack, flat across both levels, FF
+     - 0 ps
+     - -2.0 ps at scan_in[10], missed
+     - make flat-timing at 38e49d3
+     - old grid
+   * - port budgets
+     - as in Ports and budgets
+     - met within the slacks above
+     - sign-off at 38e49d3
+     - old grid
+   * - clock arrival at the partition pins, SS
+     - \-
+     - 226.2 to 246.5 ps
+     - 2026-12-21-top-route
+     - old grid
+   * - clock arrival at the partition pins, FF
+     - \-
+     - 137.9 to 158.0 ps
+     - 2026-12-21-top-route
+     - old grid
+   * - balance of both clocks at the partition pins
+     - 30 ps
+     - 20.3 ps (SS), 20.1 ps (FF), flat 20.4 and 20.2 ps
+     - 2026-12-21-top-route, make flat-timing at 38e49d3
+     - old grid
+   * - port skew of the clk_bank port registers, SS
+     - 41.65 ps
+     - 197.6 ps at the divider, missed
+     - sign-off at 38e49d3
+     - old grid
+   * - static IR drop of the top's grid
+     - 1.7%
+     - 6.14% (VDD), missed
+     - sign-off at 38e49d3
+     - old grid
+   * - utilization
+     - \-
+     - 48.20%
+     - sign-off at 38e49d3
+     - old grid
+   * - SLVT share
+     - 35%
+     - 3.99%
+     - make measure, figure of the README
+     - old grid
+
+"12 entries" marks a figure of the stash at 12 entries and "old grid" a figure
+of the top before its new grid and clocks. Both are replaced, row for row, by
+the figures of the closure runs when those finish. The top is not signed off:
+its static IR drop and the port skew of its clock divider fail sign-off and
+stand in the open items, with the stash's utilization and the flat hold miss.
