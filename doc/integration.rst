@@ -129,24 +129,24 @@ budget moved by 50 ps and on a line that sources a tool file.
      - 10,472
      - equal, worst hold +4.88 ps (FF)
 
-These slacks come from a session with SS and FF loaded together, on the
-databases listed in the manifest, so they are not sign-off figures. In the
-shift mode scan_en holds every
-clock gate open, and OpenSTA then passes no clock through the gate, so the
-registers behind clock gates are not timed by the shift SDC in OpenSTA.
+The endpoint checks count both corners, setup and hold. The slacks come from
+a session with SS and FF loaded together, on the databases listed in the
+manifest, so they are not sign-off figures. In the shift mode scan_en holds
+every clock gate open, and OpenSTA then passes no clock through the gate, so
+the registers behind clock gates are not timed by the shift SDC in OpenSTA.
 Sign-off times them.
 
 
 Timing model of the top
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The model writer gives arcs only to ports timed on clocks that enter at a
-port. Every data port of mpt_top is timed on clk_slot, the generated clock of
-the divider, so mpt_top_ss.lib, mpt_top_tt.lib and mpt_top_ff.lib carry arcs on
-clk_bank, slot_phase, rst_bank_n and the scan ports of the clk_bank chains
-alone (9 of 570 signal pins, counted in the manifest). The models are
-therefore good for placement and for the clock tree's insertion delay, and not
-for timing the data ports. The chip times those from mpt_top.v with its SPEF,
+Every data port of mpt_top is timed on clk_slot, the generated clock of the
+divider, and the model writer (write_timing_model) gave none of them an arc,
+because it writes no generated clock. mpt_top_ss.lib, mpt_top_tt.lib and
+mpt_top_ff.lib therefore carry arcs on clk_bank, slot_phase, rst_bank_n and
+the ports of the clk_bank scan chains alone (9 of 570 signal pins, counted in
+the manifest). They serve placement and the clock tree's insertion delay, and
+not the timing of the data ports. The chip times those from mpt_top.v with its SPEF,
 the partitions' models and mpt_top.func.sdc, as the read-back above does. The
 partitions' models time every signal pin except scan_en and test_mode, which
 are held by case analysis.
@@ -155,7 +155,7 @@ are held by case analysis.
 Ports and budgets
 -----------------
 
-Every budget is met at the top's pins and counts from the mean clock arrival
+Every budget applies at the top's pins and counts from the mean clock arrival
 at the top's own registers of the port's clock, so the clock insertion delay
 of mpt_top drops out. The constraints assume a BUFx4_ASAP7_75t_R driving each
 input and 5 fF on each output.
@@ -244,9 +244,9 @@ pins in the middle of the window.
 Clocks
 ------
 
-mpt_top has one clock input, clk_bank, at 1.2 GHz (833 ps, constrained as
-833 ps so that two periods make the slot exactly). The slot clock clk_slot is
-made inside. A divider register (div_q) loads the inverse of slot_phase at
+mpt_top has one clock input, clk_bank, at 1.2 GHz. The slot clock clk_slot is
+made inside, and the constraints give the two clocks 833 ps and 1,666 ps, so
+that every slot edge falls on a clk_bank edge. A divider register (div_q) loads the inverse of slot_phase at
 every clk_bank edge, so that clk_slot rises at the clk_bank edge that starts a
 slot. The divider's output passes a clock mux (u_clock_mux), which selects
 clk_bank instead when test_mode is high. clk_slot is declared as a generated
@@ -316,11 +316,10 @@ before use. At power-up both are asserted together, with clk_bank running and
 slot_phase toggling. rst_slot_n resets the slot domain (port and
 configuration registers, counts, seed, stash) and starts an automatic
 initialization when it ends, which writes zero to all 4,096 entries. Ready
-stays low and table reads are refused until that initialization completes,
-in slot b+514, where slot edge b is the first that samples rst_slot_n
-high. rst_bank_n
-resets the bank slices and is taken at slot edges only, so it must be held
-across at least one slot edge. Either reset may be applied alone while the
+stays low and table reads are refused until that initialization completes.
+Ready rises in slot b+514, where slot edge b is the first that samples
+rst_slot_n high. rst_bank_n resets the bank slices and is taken at slot edges
+only, so it must be held across at least one slot edge. Either reset may be applied alone while the
 other domain runs. The effects of each at the ports, and the writes that a
 bank reset can lose, are given in the Resets section of the interface
 document. No order between the two is required at their release.
@@ -629,12 +628,12 @@ says which.
    * - utilization
      - 54%, within 1 point
      - 54.17%
-     - make measure, figure of the README
+     - make measure at f7f28c3
      - final
    * - SLVT share
      - 35%
      - 18.10%
-     - make measure, figure of the README
+     - make measure at f7f28c3
      - final
 
 .. list-table:: mpt_stash
@@ -689,12 +688,12 @@ says which.
    * - utilization
      - 50%, within 1 point
      - 52.72%, missed
-     - make measure, figure of the README
+     - make measure at f7f28c3
      - 12 entries
    * - SLVT share
      - 35%
      - 9.99%
-     - make measure, figure of the README
+     - make measure at f7f28c3
      - 12 entries
 
 .. list-table:: mpt_top
@@ -759,7 +758,7 @@ says which.
    * - SLVT share
      - 35%
      - 3.99%
-     - make measure, figure of the README
+     - make measure at f7f28c3
      - old grid
 
 "12 entries" marks a figure of the stash at 12 entries and "old grid" a figure

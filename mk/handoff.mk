@@ -141,23 +141,32 @@ handoff: handoff-inputs
 	  HANDOFF_SOURCES="$(foreach level,$(HANDOFF_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)" \
 	  bash $(HANDOFF_SCRIPTS)/manifest.sh
 
-# The read-back check must fail on a bad SDC: a port that the netlist lacks, a port budget
-# moved by 50 ps and a line that sources a tool file, each in a copy of the slice's SDC.
+# The read-back check must fail on bad input: a port that the netlist lacks, a port budget
+# moved by 50 ps and a line that sources a tool file, each in a copy of the slice's SDC, and
+# a copy of the slice's netlist in which one net no longer matches its parasitics.
 HANDOFF_BAD := $(HANDOFF_WORK)/mpt_slice/bad
 handoff-bad-sdc: $(HANDOFF_WORK)/mpt_slice/mpt_slice.func.check
-	@mkdir -p $(HANDOFF_BAD)
-	@sed 's/get_ports {acc_rd0_en}/get_ports {acc_rd0_enable}/' $(HANDOFF_DIR)/mpt_slice/mpt_slice.func.sdc > $(HANDOFF_BAD)/port.sdc
-	@sed '/-max .*get_ports {acc_rd0_en}\]/s/^set_input_delay 400\.0000/set_input_delay 450.0000/' $(HANDOFF_DIR)/mpt_slice/mpt_slice.func.sdc > $(HANDOFF_BAD)/budget.sdc
-	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/mpt_slice/mpt_slice.func.sdc; } > $(HANDOFF_BAD)/source.sdc
-	@for case in port:"not found" budget:"with the committed SDC" source:"names a file or a path"; do \
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)/port $(HANDOFF_BAD)/budget $(HANDOFF_BAD)/source $(HANDOFF_BAD)/netlist
+	@for case in port budget source netlist; do \
+	  for file in mpt_slice.v mpt_slice_ss.spef mpt_slice_ff.spef mpt_slice.func.sdc; do \
+	    ln -s $(HANDOFF_DIR)/mpt_slice/$$file $(HANDOFF_BAD)/$$case/$$file; \
+	  done; \
+	done
+	@rm $(HANDOFF_BAD)/port/mpt_slice.func.sdc $(HANDOFF_BAD)/budget/mpt_slice.func.sdc $(HANDOFF_BAD)/source/mpt_slice.func.sdc $(HANDOFF_BAD)/netlist/mpt_slice.v
+	@sed 's/get_ports {acc_rd0_en}/get_ports {acc_rd0_enable}/' $(HANDOFF_DIR)/mpt_slice/mpt_slice.func.sdc > $(HANDOFF_BAD)/port/mpt_slice.func.sdc
+	@sed '/-max .*get_ports {acc_rd0_en}\]/s/^set_input_delay 400\.0000/set_input_delay 450.0000/' $(HANDOFF_DIR)/mpt_slice/mpt_slice.func.sdc > $(HANDOFF_BAD)/budget/mpt_slice.func.sdc
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/mpt_slice/mpt_slice.func.sdc; } > $(HANDOFF_BAD)/source/mpt_slice.func.sdc
+	@sed 's/\b_00000_\b/_00000_renamed/g' $(HANDOFF_DIR)/mpt_slice/mpt_slice.v > $(HANDOFF_BAD)/netlist/mpt_slice.v
+	@for case in port:"not found" budget:"with the committed SDC" source:"names a file or a path" netlist:"netlist and parasitics"; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
-	  env FLOW_ROOT=$(HANDOFF_ROOT) FLOW_HOME=$(FLOW_HOME) HANDOFF_CELL=mpt_slice HANDOFF_OUT=$(HANDOFF_DIR)/mpt_slice \
-	    HANDOFF_WORK=$(HANDOFF_BAD) HANDOFF_EXPECT=$(HANDOFF_WORK)/mpt_slice HANDOFF_MODE=func HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/$$name.sdc \
-	    $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl > $(HANDOFF_BAD)/$$name.log 2>&1; \
+	  env FLOW_ROOT=$(HANDOFF_ROOT) FLOW_HOME=$(FLOW_HOME) HANDOFF_CELL=mpt_slice HANDOFF_OUT=$(HANDOFF_BAD)/$$name \
+	    HANDOFF_WORK=$(HANDOFF_BAD)/$$name HANDOFF_EXPECT=$(HANDOFF_WORK)/mpt_slice HANDOFF_MODE=func \
+	    $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl > $(HANDOFF_BAD)/$$name/check.log 2>&1; \
 	  status=$$?; \
-	  result=$$(grep -m1 '^handoff sdc' $(HANDOFF_BAD)/$$name.log); \
+	  result=$$(grep -m1 '^handoff sdc' $(HANDOFF_BAD)/$$name/check.log); \
 	  if [ $$status -eq 0 ] || ! echo "$$result" | grep -qF "$$expect"; then \
-	    echo "handoff-bad-sdc: FAIL, the $$name case was not caught: $${result:-no result, see $(HANDOFF_BAD)/$$name.log}"; exit 1; \
+	    echo "handoff-bad-sdc: FAIL, the $$name case was not caught: $${result:-no result, see $(HANDOFF_BAD)/$$name/check.log}"; exit 1; \
 	  fi; \
 	  echo "handoff-bad-sdc: $$name case caught: $$result"; \
 	done
