@@ -19,7 +19,30 @@ Hand-off views
 build/handoff, one folder per level, and lists them with their sizes and
 SHA-256 sums in build/handoff/MANIFEST. It stops when a database, a constraint
 file or a partition of a top is missing. Nothing of it is kept in the
-repository.
+repository. A level's views are written again only when its database, its
+constraints or the hand-off scripts change, and the whole hand-off of the
+three levels took 20 minutes with three threads (make handoff at commit
+646f251).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target or setting
+     - Effect
+   * - ``make handoff``
+     - views, read-back checks and manifest of the levels in HANDOFF_LEVELS
+   * - HANDOFF_LEVELS
+     - mpt_slice mpt_stash mpt_top by default, mpt_stash_eco and mpt_top_eco
+       once their databases exist
+   * - HANDOFF_SDC_LEVEL_MODE
+     - another constraint file for one level and mode (for example
+       HANDOFF_SDC_mpt_stash_eco_func), by default the level's own in
+       constraints/
+   * - HANDOFF_THREADS
+     - threads of each tool session, 3 by default
+   * - ``make handoff-bad-sdc``
+     - feeds the read-back check bad input, which it must reject
 
 .. list-table::
    :header-rows: 1
@@ -471,9 +494,9 @@ Power
 mpt_top has one supply pair, VDD and VSS. Its M8 and M9 mesh is fed at bump
 sites on M9 and reaches the partitions' M6 supply pins through M7 straps. The
 grid and the bump sites are described in the Meldorf-MPT power distribution
-document. Its bump sites lie on a grid of 43.2 um, 15 columns by 5 rows, 38 for
-VDD and 37 for VSS alternating like a chessboard, each a 16 um pad over its
-rail's M9 strap, so the sites move with the straps. The straps that a
+document, which places 75 bump sites on a grid of 43.2 um, 15 columns by 5
+rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
+16 um pad over an M9 strap of its rail, so the sites move with the straps. The straps that a
 delivered database carries are listed in its outline file. The top's database
 handed off by make handoff at commit 646f251 has M9 straps of 2.0 um every
 7.2 um for each rail, not the 1.6 um every 21.6 um of the power document, and
@@ -552,7 +575,10 @@ ECO stash's models.
      - none, the slices do not change
      - frozen views
 
-The Liberty libraries of a frozen level and its ECO have the same names
+The ECO targets were run once with build/mpt_stash_eco and build/mpt_top_eco
+holding the frozen databases, and wrote views identical to the frozen ones,
+with the ECO top timed on the ECO stash's folder (make handoff at commit
+9761967). The Liberty libraries of a frozen level and its ECO have the same names
 (mpt_stash_ss, mpt_top_ss and so on), so the two folders must never be read
 into one session. The ECO top's GDS carries the ECO stash's layout.
 
@@ -565,9 +591,9 @@ serves every corner, derated by 10% (0.90 early and 1.10 late on its delays,
 1.10 on its checks), so every slack of a path into or out of an SRAM, in the
 slices and in the flat timing of the top, is an estimate. The SRAM's power in the
 IR analysis is taken as 6 mW per instance, not computed, so the drops above
-are estimates too. The SRAM also has no layout, and its cell in the GDS of the
-slice and of the top is empty, so the drawn SRAM must be merged by the chip
-flow and is covered by no DRC or LVS run of this block. The top's own timing
+are estimates too. The SRAM also has no layout. Its cell in the GDS of the
+slice and of the top is empty, so no DRC or LVS run of this block covers the
+SRAM itself. The top's own timing
 reads the partitions through their timing models, and only flat timing across
 both levels confirms the partition budgets.
 

@@ -45,17 +45,17 @@ git diff --quiet HEAD 2>/dev/null || revision="$revision with uncommitted change
   echo
   echo "source databases"
   for file in $HANDOFF_SOURCES; do
-    printf '  %-36s %12s  %s\n' "${file#"$HANDOFF_ROOT"/}" "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -d' ' -f1)"
+    printf '  %-36s %12s  %s\n' "${file#"$HANDOFF_ROOT"/}" "$(stat -L -c %s "$file")" "$(sha256sum "$file" | cut -d' ' -f1)"
   done
   echo
   echo "SDC read-back"
   for check in $HANDOFF_CHECKS; do
-    echo "  $(cat "$check")"
+    echo "  $(basename "$(dirname "$check")"): $(cat "$check")"
   done
   echo
   echo "timing arcs of the Liberty models"
   for note in $HANDOFF_ARCS; do
-    echo "  $(cat "$note")"
+    echo "  $(basename "$(dirname "$note")"): $(cat "$note")"
   done
   echo
   echo "files"
