@@ -21,8 +21,8 @@ SHA-256 sums in build/handoff/MANIFEST. It stops when a database, a constraint
 file or a partition of a top is missing. Nothing of it is kept in the
 repository. A level's views are written again only when its database, its
 constraints or the hand-off scripts change, and the whole hand-off of the
-three levels took 20 minutes with three threads (make handoff at commit
-646f251).
+three levels took 20 minutes with three threads (first make handoff, at
+commit 646f251).
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ without their input driving cells, which the model writer would otherwise
 count into every arc from an input, and without the source latency that a
 partition assumes, since the level above delivers that latency. The
 partitions' models written by the hand-off are identical to the views from
-which the top was built (make handoff at commit 646f251).
+which the top was built (make handoff at commit 1ab806d).
 
 The kit's extraction rules hold one process corner, so the three SPEF files of
 a level are copies of one extraction. They are named by corner so that a flow
@@ -112,12 +112,14 @@ from the mean clock arrival at the level's registers, and in the written file
 each appears as a ``-reference_pin`` on the register nearest that mean at both
 corners. The file sources nothing and names no path of the build machine. The
 hand-off then reads it back into sta with the hand-off netlist, Liberty and
-SPEF. Reading must raise no warning, so every object that it names exists in
-the netlist, check_setup must report what it reported on the database, and
-every timed endpoint must keep its setup and hold slack at SS and FF within
-0.05 ps of the slack with the committed SDC. ``make handoff-bad-sdc`` shows
-that the read-back fails on a port missing from the netlist, on one port
-budget moved by 50 ps and on a line that sources a tool file.
+SPEF. Reading the netlist, the SPEF and the SDC must raise no warning, so the
+netlist and the SPEF come from one database and every object that the SDC
+names exists in the netlist. check_setup must report what it reported on the
+database, and every timed endpoint must keep its setup and hold slack at SS
+and FF within 0.05 ps of the slack with the committed SDC.
+``make handoff-bad-sdc`` (at commit 1ab806d) showed that the read-back fails on a port missing from the netlist,
+on one port budget moved by 50 ps, on a line that sources a tool file and on a
+netlist in which one net no longer matches its parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +128,7 @@ budget moved by 50 ps and on a line that sources a tool file.
    * - Level
      - Mode
      - Endpoint checks
-     - Result (make handoff at commit 646f251)
+     - Result (make handoff at commit 1ab806d)
    * - mpt_slice
      - func
      - 16,424
@@ -169,8 +171,9 @@ because it writes no generated clock. mpt_top_ss.lib, mpt_top_tt.lib and
 mpt_top_ff.lib therefore carry arcs on clk_bank, slot_phase, rst_bank_n and
 the ports of the clk_bank scan chains alone (9 of 570 signal pins, counted in
 the manifest). They serve placement and the clock tree's insertion delay, and
-not the timing of the data ports. The chip times those from mpt_top.v with its SPEF,
-the partitions' models and mpt_top.func.sdc, as the read-back above does. The
+not the timing of the data ports. The chip times those from mpt_top.v with
+its SPEF, the partitions' models and mpt_top.func.sdc, as the read-back above
+does. The
 partitions' models time every signal pin except scan_en and test_mode, which
 are held by case analysis.
 
@@ -327,7 +330,7 @@ insertion.txt.
      - 138.8
      - 227.3
 
-The figures are from make handoff at commit 646f251 on the top's database
+The figures are from make handoff at commit 1ab806d on the top's database
 listed in the manifest, and will change with the top's new clock tree.
 
 
@@ -462,7 +465,7 @@ between the stacked slices.
      - 149.148 x 92.160
 
 The positions are read from the top's database by the hand-off
-(mpt_top.outline.txt, make handoff at commit 646f251). The slices are turned
+(mpt_top.outline.txt, make handoff at commit 1ab806d). The slices are turned
 so that each one's pin edge faces the stash across one channel.
 
 .. list-table::
@@ -498,7 +501,7 @@ document, which places 75 bump sites on a grid of 43.2 um, 15 columns by 5
 rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
 16 um pad over an M9 strap of its rail, so the sites move with the straps. The straps that a
 delivered database carries are listed in its outline file. The top's database
-handed off by make handoff at commit 646f251 has M9 straps of 2.0 um every
+handed off by make handoff at commit 1ab806d has M9 straps of 2.0 um every
 7.2 um for each rail, not the 1.6 um every 21.6 um of the power document, and
 no sign-off run has analysed its drop or placed bump sites on its straps.
 
@@ -578,9 +581,9 @@ ECO stash's models.
 The ECO targets were run once with build/mpt_stash_eco and build/mpt_top_eco
 holding the frozen databases, and wrote views identical to the frozen ones,
 with the ECO top timed on the ECO stash's folder (make handoff at commit
-9761967). The Liberty libraries of a frozen level and its ECO have the same names
-(mpt_stash_ss, mpt_top_ss and so on), so the two folders must never be read
-into one session. The ECO top's GDS carries the ECO stash's layout.
+9761967). The Liberty libraries of a frozen level and its ECO have the same
+names (mpt_stash_ss, mpt_top_ss and so on), so the two folders must never be
+read into one session. The ECO top's GDS carries the ECO stash's layout.
 
 
 Estimates
@@ -589,13 +592,13 @@ Estimates
 The SRAM (fakeram_256x128) has a typical Liberty view only (0.70 V, 25 C). It
 serves every corner, derated by 10% (0.90 early and 1.10 late on its delays,
 1.10 on its checks), so every slack of a path into or out of an SRAM, in the
-slices and in the flat timing of the top, is an estimate. The SRAM's power in the
-IR analysis is taken as 6 mW per instance, not computed, so the drops above
-are estimates too. The SRAM also has no layout. Its cell in the GDS of the
-slice and of the top is empty, so no DRC or LVS run of this block covers the
-SRAM itself. The top's own timing
-reads the partitions through their timing models, and only flat timing across
-both levels confirms the partition budgets.
+slices and in the flat timing of the top, is an estimate. The SRAM's power in
+the IR analysis is taken as 6 mW per instance, not computed, so the drops
+above are estimates too. The SRAM also has no layout. Its cell in the GDS of
+the slice and of the top is empty, so no DRC or LVS run of this block covers
+the SRAM itself. The top's own timing reads the partitions through their
+timing models, and only flat timing across both levels confirms the partition
+budgets.
 
 
 Final budgets
@@ -644,7 +647,7 @@ says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 244.8 and 147.9 ps (clk_bank), 246.1 and 145.6 ps (clk_slot)
-     - make handoff at 646f251
+     - make handoff at 1ab806d
      - final
    * - static IR drop
      - 0.8%
@@ -704,7 +707,7 @@ says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 292.2 and 173.8 ps
-     - make handoff at 646f251
+     - make handoff at 1ab806d
      - 12 entries
    * - static IR drop
      - 0.8%
@@ -779,7 +782,7 @@ says which.
    * - utilization
      - \-
      - 48.20%
-     - sign-off at 38e49d3
+     - make measure at f7f28c3
      - old grid
    * - SLVT share
      - 35%
