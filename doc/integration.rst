@@ -116,10 +116,11 @@ SPEF. Reading the netlist, the SPEF and the SDC must raise no warning, so the
 netlist and the SPEF come from one database and every object that the SDC
 names exists in the netlist. check_setup must report what it reported on the
 database, and every timed endpoint must keep its setup and hold slack at SS
-and FF within 0.05 ps of the slack with the committed SDC.
-``make handoff-bad-sdc`` (at commit 1ab806d) showed that the read-back fails on a port missing from the netlist,
-on one port budget moved by 50 ps, on a line that sources a tool file and on a
-netlist in which one net no longer matches its parasitics.
+and FF within 0.05 ps of the slack with the committed SDC. The target
+``make handoff-bad-sdc`` (at commit 1ab806d) showed that the read-back fails
+on a port missing from the netlist, on one port budget moved by 50 ps, on a
+line that sources a tool file and on a netlist in which one net no longer
+matches its parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -272,17 +273,17 @@ Clocks
 
 mpt_top has one clock input, clk_bank, at 1.2 GHz. The slot clock clk_slot is
 made inside, and the constraints give the two clocks 833 ps and 1,666 ps, so
-that every slot edge falls on a clk_bank edge. A divider register (div_q) loads the inverse of slot_phase at
-every clk_bank edge, so that clk_slot rises at the clk_bank edge that starts a
-slot. The divider's output passes a clock mux (u_clock_mux), which selects
-clk_bank instead when test_mode is high. clk_slot is declared as a generated
-clock, divided by two from clk_bank, on the mux cell's output pin
-(u_clock_mux.u_cell/Y). The divider has no reset and is never stopped, so
-slot_phase must toggle from the first clk_bank edge on, also while either
-reset is asserted. slot_phase is high in the first clk_bank cycle of every
-slot and is sampled at every clk_bank edge. The chip's match-action stages and
-mpt_top derive their slot edges from the same slot_phase, which keeps them in
-phase whatever the resets do.
+that every slot edge falls on a clk_bank edge. A divider register (div_q)
+loads the inverse of slot_phase at every clk_bank edge, so that clk_slot rises
+at the clk_bank edge that starts a slot. The divider's output passes a clock
+mux (u_clock_mux), which selects clk_bank instead when test_mode is high.
+clk_slot is declared as a generated clock, divided by two from clk_bank, on
+the mux cell's output pin (u_clock_mux.u_cell/Y). The divider has no reset and
+is never stopped, so slot_phase must toggle from the first clk_bank edge on,
+also while either reset is asserted. slot_phase is high in the first clk_bank
+cycle of every slot and is sampled at every clk_bank edge. The chip's
+match-action stages and mpt_top derive their slot edges from the same
+slot_phase, which keeps them in phase whatever the resets do.
 
 .. list-table::
    :header-rows: 1
@@ -339,16 +340,16 @@ Resets
 
 Both resets are synchronous and active low, and each level registers them
 before use. At power-up both are asserted together, with clk_bank running and
-slot_phase toggling. rst_slot_n resets the slot domain (port and
-configuration registers, counts, seed, stash) and starts an automatic
-initialization when it ends, which writes zero to all 4,096 entries. Ready
-stays low and table reads are refused until that initialization completes.
-Ready rises in slot b+514, where slot edge b is the first that samples
-rst_slot_n high. rst_bank_n resets the bank slices and is taken at slot edges
-only, so it must be held across at least one slot edge. Either reset may be applied alone while the
-other domain runs. The effects of each at the ports, and the writes that a
-bank reset can lose, are given in the Resets section of the interface
-document. No order between the two is required at their release.
+slot_phase toggling. rst_slot_n resets the slot domain (port and configuration
+registers, counts, seed, stash) and starts an automatic initialization when it
+ends, which writes zero to all 4,096 entries. Ready stays low and table reads
+are refused until that initialization completes. Ready rises in slot b+514,
+where slot edge b is the first that samples rst_slot_n high. rst_bank_n resets
+the bank slices and is taken at slot edges only, so it must be held across at
+least one slot edge. Either reset may be applied alone while the other domain
+runs. The effects of each at the ports, and the writes that a bank reset can
+lose, are given in the Resets section of the interface document. No order
+between the two is required at their release.
 
 
 Test
@@ -499,11 +500,12 @@ sites on M9 and reaches the partitions' M6 supply pins through M7 straps. The
 grid and the bump sites are described in the Meldorf-MPT power distribution
 document, which places 75 bump sites on a grid of 43.2 um, 15 columns by 5
 rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
-16 um pad over an M9 strap of its rail, so the sites move with the straps. The straps that a
-delivered database carries are listed in its outline file. The top's database
-handed off by make handoff at commit 1ab806d has M9 straps of 2.0 um every
-7.2 um for each rail, not the 1.6 um every 21.6 um of the power document, and
-no sign-off run has analysed its drop or placed bump sites on its straps.
+16 um pad over an M9 strap of its rail, so the sites move with the straps. The
+straps that a delivered database carries are listed in its outline file. The
+top's database handed off by make handoff at commit 1ab806d has M9 straps of
+2.0 um every 7.2 um for each rail, not the 1.6 um every 21.6 um of the power
+document, and no sign-off run has analysed its drop or placed bump sites on
+its straps.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 because a cell in a partition sees the top's drop down to the partition's M6
