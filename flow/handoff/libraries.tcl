@@ -1,12 +1,14 @@
-# Reads the kit's standard cells and the SRAM for each named corner, and the hand-off
-# Liberty of every partition folder in HANDOFF_PARTITIONS. It serves openroad and sta alike.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
+
+# The kit's suppression list calls suppress_message, which sta lacks, so sta gets a stand-in
+# and shows the kit's Liberty warnings.
 if {[info commands suppress_message] eq ""} {
   proc suppress_message {args} {}
 }
 source $platform/liberty_suppressions.tcl
 
+# kit cells, SRAM and the partitions' hand-off views, per corner
 proc handoff_libraries {corners} {
   define_corners {*}$corners
   foreach corner $corners {
