@@ -100,7 +100,7 @@ without their input driving cells, which the model writer would otherwise
 count into every arc from an input, and without the source latency that a
 partition assumes, since the level above delivers that latency. The
 partitions' models written by the hand-off are identical to the views from
-which the top was built (make handoff at commit 1ab806d).
+which the top was built (make handoff at commit f9d7403).
 
 The kit's extraction rules hold one process corner, so the three SPEF files of
 a level are copies of one extraction. They are named by corner so that a flow
@@ -117,7 +117,7 @@ netlist and the SPEF come from one database and every object that the SDC
 names exists in the netlist. check_setup must report what it reported on the
 database, and every timed endpoint must keep its setup and hold slack at SS
 and FF within 0.05 ps of the slack with the committed SDC. The target
-``make handoff-bad-sdc`` (at commit 1ab806d) showed that the read-back fails
+``make handoff-bad-sdc`` (at commit f9d7403) showed that the read-back fails
 on a port missing from the netlist, on one port budget moved by 50 ps, on a
 line that sources a tool file and on a netlist in which one net no longer
 matches its parasitics.
@@ -129,7 +129,7 @@ matches its parasitics.
    * - Level
      - Mode
      - Endpoint checks
-     - Result (make handoff at commit 1ab806d)
+     - Result (make handoff at commit f9d7403)
    * - mpt_slice
      - func
      - 16,424
@@ -331,7 +331,7 @@ insertion.txt.
      - 138.8
      - 227.3
 
-The figures are from make handoff at commit 1ab806d on the top's database
+The figures are from make handoff at commit f9d7403 on the top's database
 listed in the manifest, and will change with the top's new clock tree.
 
 
@@ -466,7 +466,7 @@ between the stacked slices.
      - 149.148 x 92.160
 
 The positions are read from the top's database by the hand-off
-(mpt_top.outline.txt, make handoff at commit 1ab806d). The slices are turned
+(mpt_top.outline.txt, make handoff at commit f9d7403). The slices are turned
 so that each one's pin edge faces the stash across one channel.
 
 .. list-table::
@@ -502,7 +502,7 @@ document, which places 75 bump sites on a grid of 43.2 um, 15 columns by 5
 rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
 16 um pad over an M9 strap of its rail, so the sites move with the straps. The
 straps that a delivered database carries are listed in its outline file. The
-top's database handed off by make handoff at commit 1ab806d has M9 straps of
+top's database handed off by make handoff at commit f9d7403 has M9 straps of
 2.0 um every 7.2 um for each rail, not the 1.6 um every 21.6 um of the power
 document, and no sign-off run has analysed its drop or placed bump sites on
 its straps.
@@ -649,7 +649,7 @@ says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 244.8 and 147.9 ps (clk_bank), 246.1 and 145.6 ps (clk_slot)
-     - make handoff at 1ab806d
+     - make handoff at f9d7403
      - final
    * - static IR drop
      - 0.8%
@@ -709,7 +709,7 @@ says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 292.2 and 173.8 ps
-     - make handoff at 1ab806d
+     - make handoff at f9d7403
      - 12 entries
    * - static IR drop
      - 0.8%
