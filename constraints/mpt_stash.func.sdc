@@ -37,11 +37,19 @@ set top_inputs [get_ports {port_rd?_valid port_rd?_index* port_wr* cfg_* rst_slo
 set_input_delay {*}$slot_side -max 500 $top_inputs
 set_input_delay {*}$slot_side -min 20 $top_inputs
 
-# The return and status registers drive the north pins, and the path from a register to its pin
-# may take 300 ps. The top merges register reads into the returns behind its own pins.
-set top_outputs [get_ports {port_rd?_rvalid port_rd?_rdata* port_rd?_corr port_rd?_uerr port_free* port_init_busy}]
+# The return registers drive the north pins, and the path from a register to its pin may take
+# 300 ps. The top merges register reads into the returns behind its own pins.
+set top_outputs [get_ports {port_rd?_rvalid port_rd?_rdata* port_rd?_corr port_rd?_uerr}]
 set_output_delay {*}$slot_side -max 1366 $top_outputs
 set_output_delay {*}$slot_side -min 0 $top_outputs
+
+# The free count and the walker's busy flag are loop state, placed with the entries up to
+# 140 um below the north edge of the row-high stash, so they take 500 ps. The top compares them
+# in its ready register straight above that edge, which needs less than half of the 1,100 ps
+# left to it.
+set status_outputs [get_ports {port_free* port_init_busy}]
+set_output_delay {*}$slot_side -max 1166 $status_outputs
+set_output_delay {*}$slot_side -min 0 $status_outputs
 
 # Slice side (east and west edges). Each slice drives its return pins from registers within
 # 300 ps, and the 12 um channel adds up to 100 ps.
