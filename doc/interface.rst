@@ -605,3 +605,18 @@ scan_in[k] to scan_out[k]:
 
 The chains are stitched after placement, so their order of registers is given
 by the layout and not by this document. The SRAMs are not scanned.
+
+
+Test mode with scan_en low
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With test_mode high and scan_en low, the clock mux passes clk_bank as clk_slot,
+as in the shift mode, while every register takes its functional input. The slot
+domain then takes a step at every clk_bank edge, and the slices still take their
+access phases from slot_phase, so table reads and writes have no defined outcome.
+With slot_phase toggling and rst_bank_n high, the rules of the slot domain alone
+hold with each clk_bank cycle counted as a slot. After rst_slot_n, ready rises in
+cycle b+514 and STATUS[0] reads one until cycle b+513, where b is the first
+clk_bank edge that samples rst_slot_n high. A register read presented in cycle n
+is answered in cycle n+9, and a register write takes effect for register reads
+presented in later cycles.

@@ -527,35 +527,42 @@ module mpt_tb;
 
   event slot_done;
 
+  // the test-mode run drives the ports itself
+  reg engine_on;
+
   initial begin : engine
     @(posedge clk_bank);
     forever begin
       #(write_offset_ns);
-      cur_wr_valid[0] = req_wr_valid[0];
-      cur_wr_valid[1] = req_wr_valid[1];
-      cur_wr_index[0] = req_wr_index[0];
-      cur_wr_index[1] = req_wr_index[1];
-      cur_wr_data[0] = req_wr_data[0];
-      cur_wr_data[1] = req_wr_data[1];
-      cur_wr_cfg = req_wr_cfg;
-      wr0_valid = cur_wr_valid[0];
-      wr0_index = cur_wr_index[0];
-      wr0_data = cur_wr_data[0];
-      wr0_cfg = cur_wr_cfg;
-      wr1_valid = cur_wr_valid[1];
-      wr1_index = cur_wr_index[1];
-      wr1_data = cur_wr_data[1];
+      if (engine_on) begin
+        cur_wr_valid[0] = req_wr_valid[0];
+        cur_wr_valid[1] = req_wr_valid[1];
+        cur_wr_index[0] = req_wr_index[0];
+        cur_wr_index[1] = req_wr_index[1];
+        cur_wr_data[0] = req_wr_data[0];
+        cur_wr_data[1] = req_wr_data[1];
+        cur_wr_cfg = req_wr_cfg;
+        wr0_valid = cur_wr_valid[0];
+        wr0_index = cur_wr_index[0];
+        wr0_data = cur_wr_data[0];
+        wr0_cfg = cur_wr_cfg;
+        wr1_valid = cur_wr_valid[1];
+        wr1_index = cur_wr_index[1];
+        wr1_data = cur_wr_data[1];
+      end
       #(read_offset_ns - write_offset_ns);
-      cur_rd_valid[0] = req_rd_valid[0];
-      cur_rd_valid[1] = req_rd_valid[1];
-      cur_rd_index[0] = req_rd_index[0];
-      cur_rd_index[1] = req_rd_index[1];
-      cur_rd_cfg = req_rd_cfg;
-      rd0_valid = cur_rd_valid[0];
-      rd0_index = cur_rd_index[0];
-      rd0_cfg = cur_rd_cfg;
-      rd1_valid = cur_rd_valid[1];
-      rd1_index = cur_rd_index[1];
+      if (engine_on) begin
+        cur_rd_valid[0] = req_rd_valid[0];
+        cur_rd_valid[1] = req_rd_valid[1];
+        cur_rd_index[0] = req_rd_index[0];
+        cur_rd_index[1] = req_rd_index[1];
+        cur_rd_cfg = req_rd_cfg;
+        rd0_valid = cur_rd_valid[0];
+        rd0_index = cur_rd_index[0];
+        rd0_cfg = cur_rd_cfg;
+        rd1_valid = cur_rd_valid[1];
+        rd1_index = cur_rd_index[1];
+      end
       @(posedge clk_bank);
       if (edge_count % 2 != 0 || edge_count != 2 * (slot + 1))
         fail("bench: slot counter lost the slot edge");
@@ -568,7 +575,8 @@ module mpt_tb;
       obs_rdata[1] = rd1_rdata;
       obs_rerr[0] = rd0_rerr;
       obs_rerr[1] = rd1_rerr;
-      commit;
+      if (engine_on)
+        commit;
       slot = slot + 1;
       if (slot > WATCHDOG_SLOTS) begin
         fail("watchdog: run too long");
@@ -2406,6 +2414,110 @@ module mpt_tb;
       idle_writes;
       quiet(24);
       read_list;
+
+      test_capture_clocks;
+    end
+  endtask
+
+
+  // Test mode with scan_en low: clk_slot is clk_bank through the clock mux, so the slot domain steps at every
+  // clk_bank edge, and its own rules hold with each clk_bank cycle taken as a slot. Table traffic has no defined
+  // outcome here, so only ready after a slot reset and register accesses are presented and checked. Cycle n
+  // starts at clk_bank edge n, and its outputs are sampled at edge n+1.
+  task test_capture_clocks;
+    integer cycle;
+    integer reset_end;
+    integer write_cycle;
+    integer wanted;
+    integer checked_reads;
+    integer k;
+    reg expect_valid [0:RING-1];
+    reg [31:0] expect_value [0:RING-1];
+    reg [31:0] seed_value;
+    reg expect_ready;
+    begin
+      quiet(LATENCY + 2);
+      engine_on = 1'b0;
+      run_slot;
+      @(negedge clk_bank);
+      test_mode = 1'b1;
+      rd0_valid = 1'b0;
+      rd1_valid = 1'b0;
+      rd0_cfg = 1'b0;
+      wr0_valid = 1'b0;
+      wr1_valid = 1'b0;
+      wr0_cfg = 1'b0;
+      for (k = 0; k < RING; k = k + 1)
+        expect_valid[k] = 1'b0;
+
+      // a slot reset of five clk_bank cycles, which now are five slots
+      slot_reset_from = edge_count + 6;
+      slot_reset_to = slot_reset_from + 5;
+      reset_end = slot_reset_to;
+      seed_value = 32'h1357_9bdf;
+      write_cycle = -1;
+      checked_reads = 0;
+      $display("bench: test mode, slot reset sampled at clk_bank edges %0d to %0d", slot_reset_from, reset_end - 1);
+      for (cycle = edge_count; cycle < reset_end + 560; cycle = cycle + 1) begin
+        @(posedge clk_bank);
+
+        // outputs of cycle edge_count - 1
+        if (edge_count - 1 >= slot_reset_from) begin
+          expect_ready = (edge_count - 1 >= reset_end + 514);
+          if (wr0_ready !== expect_ready || wr1_ready !== expect_ready) begin
+            $display("  test mode cycle %0d: ready %b, expected %b", edge_count - 1, wr0_ready, expect_ready);
+            fail("test mode: ready does not follow the slot reset in clk_bank cycles");
+          end
+          if (rd0_rvalid !== expect_valid[(edge_count - 1) % RING]
+              || (expect_valid[(edge_count - 1) % RING] && rd0_rdata !== {88'd0, expect_value[(edge_count - 1) % RING]})) begin
+            $display("  test mode cycle %0d: rvalid %b data %h, expected %b %h", edge_count - 1, rd0_rvalid,
+                     rd0_rdata[31:0], expect_valid[(edge_count - 1) % RING], expect_value[(edge_count - 1) % RING]);
+            fail("test mode: register read not answered nine clk_bank cycles later");
+          end
+          if (expect_valid[(edge_count - 1) % RING])
+            checked_reads = checked_reads + 1;
+          if (rd1_rvalid !== 1'b0)
+            fail("test mode: rd1_rvalid high with no read presented");
+        end
+        expect_valid[(edge_count - 1) % RING] = 1'b0;
+        if (wr0_valid && wr0_ready === 1'b1 && write_cycle < 0)
+          write_cycle = edge_count - 1;
+
+        // requests of cycle edge_count: STATUS reads while the initialization runs, then a SEED write with a
+        // read of SEED in its cycle (old value) and in the next (new value)
+        @(negedge clk_bank);
+        rd0_valid = 1'b0;
+        rd0_cfg = 1'b0;
+        wr0_valid = 1'b0;
+        wr0_cfg = 1'b0;
+        if (edge_count >= reset_end && write_cycle < 0) begin
+          if (edge_count % 3 == 0 || edge_count >= reset_end + 510) begin
+            rd0_valid = 1'b1;
+            rd0_cfg = 1'b1;
+            rd0_index = REG_STATUS;
+            expect_valid[(edge_count + 9) % RING] = 1'b1;
+            expect_value[(edge_count + 9) % RING] = (edge_count < reset_end + 514);
+          end
+          if (edge_count >= reset_end + 514) begin
+            wr0_valid = 1'b1;
+            wr0_cfg = 1'b1;
+            wr0_index = REG_SEED;
+            wr0_data = {88'd0, seed_value};
+            rd0_index = REG_SEED;
+            expect_value[(edge_count + 9) % RING] = 32'd0;
+          end
+        end
+        else if (write_cycle >= 0 && edge_count == write_cycle + 1) begin
+          rd0_valid = 1'b1;
+          rd0_cfg = 1'b1;
+          rd0_index = REG_SEED;
+          expect_valid[(edge_count + 9) % RING] = 1'b1;
+          expect_value[(edge_count + 9) % RING] = seed_value;
+        end
+      end
+      if (write_cycle < 0)
+        fail("test mode: the SEED write was never accepted");
+      $display("bench: test mode, ready rose in cycle %0d, %0d register reads checked", reset_end + 514, checked_reads);
     end
   endtask
 
@@ -2705,6 +2817,7 @@ module mpt_tb;
     integer p;
     errors = 0;
     slot = 0;
+    engine_on = 1'b1;
     seed_arg = 1;
     test_name = "workload";
     if ($value$plusargs("test=%s", test_name))
