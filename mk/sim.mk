@@ -6,13 +6,17 @@ SIM_CELL_MODELS := $(SIM_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    $(SIM_KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                    $(SIM_KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
                    $(SIM_KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v
-SIM_SOURCES := tb/mpt_tb.sv $(wildcard rtl/*.v) tb/models/fakeram_256x128.v
+SIM_RTL ?= rtl
+SIM_CHECKS ?= tb/mpt_bus_checks.sv
+SIM_SOURCES := tb/mpt_tb.sv $(SIM_CHECKS) $(wildcard $(SIM_RTL)/*.v) tb/models/fakeram_256x128.v
 SIM_THREADS ?= 3
 SIM_PERIOD_NS := 0.833
 
-.PHONY: sim model-test xcheck
+.PHONY: sim sim-lanes model-test xcheck
 
-# the bench as sign-off builds it, with the kit's own cell models
+# The bench as sign-off builds it, with the kit's own cell models, and the white-box checks
+# bound into the design. Sign-off's bench may not reach inside the design, so the checks run
+# here alone. SIM_RTL names another RTL folder, such as a mutated copy.
 $(SIM_DIR)/obj/mpt_sim: $(SIM_SOURCES)
 	@test -n "$(FLOW_HOME)" || { echo "sim: FLOW_HOME is not set, so the kit's cell models cannot be found"; exit 1; }
 	@mkdir -p $(SIM_DIR)
@@ -46,6 +50,10 @@ sim: $(SIM_DIR)/obj/mpt_sim
 	grep -h '^FIGURE' $(SIM_DIR)/*.log || true; \
 	echo "$$((total - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the same runs with the lane clock gate check added
+sim-lanes:
+	$(MAKE) sim SIM_DIR=build/sim-lanes SIM_CHECKS="tb/mpt_bus_checks.sv tb/stash_lane_checks.sv"
 
 model-test:
 	python3 model/mpt_model_test.py
