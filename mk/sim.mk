@@ -10,6 +10,7 @@ SIM_RTL ?= rtl
 SIM_CHECKS ?= tb/mpt_bus_checks.sv
 SIM_SOURCES := tb/mpt_tb.sv $(SIM_CHECKS) $(wildcard $(SIM_RTL)/*.v) tb/models/fakeram_256x128.v
 SIM_THREADS ?= 3
+SIM_DEPTH ?=
 SIM_PERIOD_NS := 0.833
 
 .PHONY: sim sim-lanes model-test xcheck
@@ -21,7 +22,7 @@ $(SIM_DIR)/obj/mpt_sim: $(SIM_SOURCES)
 	@test -n "$(FLOW_HOME)" || { echo "sim: FLOW_HOME is not set, so the kit's cell models cannot be found"; exit 1; }
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  --top-module mpt_tb -o mpt_sim -Mdir $(SIM_DIR)/obj -j $(SIM_THREADS) \
+	  --top-module mpt_tb -o mpt_sim -Mdir $(SIM_DIR)/obj -j $(SIM_THREADS) $(if $(SIM_DEPTH),-GDEPTH=$(SIM_DEPTH)) \
 	  $(SIM_SOURCES) $(SIM_CELL_MODELS) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 

@@ -1,8 +1,11 @@
 `timescale 1ns/1ps
 
-module mpt_tb;
+// DEPTH is the stash depth of the specification; make sim SIM_DEPTH=N builds the bench for
+// an RTL copy of another depth
+module mpt_tb #(
+  parameter integer DEPTH = 12
+);
 
-  localparam integer DEPTH = 12;
   localparam integer LATENCY = 9;
   localparam integer INIT_SLOTS = 512;
   localparam integer RING = 16;
