@@ -23,7 +23,7 @@ step() {
 step lock signoff lock
 
 for level in mpt_slice mpt_stash mpt_top; do
-  step "function/$level" signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants --out build/signoff/$level-ci
+  step "function/$level" signoff run signoff/$level.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/$level-ci
 done
 
 step "xcheck" make xcheck

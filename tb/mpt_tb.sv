@@ -3,7 +3,7 @@
 // DEPTH is the stash depth of the specification; make sim SIM_DEPTH=N builds the bench for
 // an RTL copy of another depth
 module mpt_tb #(
-  parameter integer DEPTH = 12
+  parameter integer DEPTH = 24
 );
 
   localparam integer LATENCY = 9;
