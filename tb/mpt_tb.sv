@@ -2657,6 +2657,52 @@ module mpt_tb #(
         list_add(pool[k]);
       read_list;
       read_registers;
+
+      // A deep stash: in every slot both reads take one of the banks 1, 5, 6 and 9 (slices 0, 1 and 2), and most
+      // writes go to indices of that bank among 64 of those banks, so that they park or update entries and the
+      // stash stays near full. Entries of every number then meet each combination of busy bank, issued write and
+      // taken lane when the drain is chosen, and ready is checked against the full rule in every slot.
+      for (k = 0; k < 64; k = k + 1) begin
+        case (k % 4)
+          0: hot = 1;
+          1: hot = 5;
+          2: hot = 6;
+          default: hot = 9;
+        endcase
+        pool[k] = index_at(hot, 160 + k, seed_active);
+      end
+      pool_count = 64;
+      for (k = 0; k < 1200; k = k + 1) begin
+        hot_row = random_below(4);
+        case (hot_row)
+          0: hot = 1;
+          1: hot = 5;
+          2: hot = 6;
+          default: hot = 9;
+        endcase
+        for (p = 0; p < 2; p = p + 1) begin
+          if (random_below(8) == 0)
+            stage_read(p, random_below(4096));
+          else
+            stage_read(p, index_at(hot, random_below(256), seed_active));
+          if (!req_wr_valid[p] || accepted[p]) begin
+            choice = random_below(8);
+            if (choice == 0)
+              req_wr_valid[p] = 1'b0;
+            else if (choice < 7)
+              stage_write(p, pool[4 * random_below(16) + hot_row], random_data(0));
+            else
+              stage_write(p, pool[random_below(pool_count)], random_data(0));
+          end
+        end
+        run_slot;
+      end
+      idle;
+      run_slots(2 * DEPTH + 8);
+      list_count = 0;
+      for (k = 0; k < pool_count; k = k + 1)
+        list_add(pool[k]);
+      read_list;
     end
   endtask
 
