@@ -1,0 +1,150 @@
+Verification items at 24 entries
+================================
+
+This record covers the SRAM model, a bench run in test mode, white-box checks of the slice
+buses and the lane clock gates, cases for a full stash of 24 entries, the mutant survivors
+and the time of CI's function steps. Commands ran from the project root with at most four
+threads. Sign-off runs are named by their output folder under build/.
+
+SRAM model
+----------
+
+The model held rd_out after a write or an idle cycle, which the macro's views do not state.
+It now drives noise from a shift register on every cycle without a read, XORed with X, so a
+two-state Verilator run sees scrambled data and a four-state Icarus run sees X. At 12
+entries (before main's change to 24) every check passed with it: ``make sim`` (12 of 12),
+``make xcheck`` (XCHECK PASS, which also serves reads and rerr), ``make scan-shift`` and
+``signoff run signoff/LEVEL.toml --only lock,design,bench`` for the three levels
+(build/so-top-bench, so-slice-bench, so-stash-bench). No read of the design relies on the
+hold. The earlier record's argument for stash survivor 104 (now 106) rested on the hold and
+was wrong: that mutant clears acc_rd1_b of bus 3 when no read goes to slice 3, and the slice
+reads acc_rd1_b only with its read enable.
+
+Test mode with scan_en low
+--------------------------
+
+The interface was silent on test_mode high with scan_en low, where clk_slot is clk_bank. It
+now states that the slot domain then steps at every clk_bank edge, that table traffic has
+no defined outcome, and that ready after rst_slot_n and register reads follow their rules
+in clk_bank cycles. test=config ends with that phase::
+
+    bench: test mode, slot reset sampled at clk_bank edges 3452 to 3456
+    bench: test mode, ready rose in cycle 3971, 176 register reads checked
+
+An RTL copy with pin B1 of u_clock_mux.u_cell tied high (the top's mutant 25) fails it with
+"ready does not follow the slot reset in clk_bank cycles". ``make scan-shift-mux`` reruns the
+top's shift simulation on the netlists of the last ``make scan-shift`` with the same pin
+tied: chains 1, 2, 3, 5, 7, 9 and 11 (the clk_slot chains) fail and chains 0, 4, 6, 8 and 10
+pass, as they must. The slice's survivor 95 differs only in this mode and is not caught by
+it (see the survivors).
+
+White-box checks
+----------------
+
+Sign-off's design check fails a bench that reaches inside the design (tried once:
+``bench/inside: tb/mpt_tb.sv:225 dut.u_stash``), and its gate-level runs would not find the
+names, so the checks are bound in by ``make sim`` alone (tb/mpt_bus_checks.sv). They judge
+the stash's outputs to the four slices against the bench's own reset and initialization
+slots: nothing is issued in slots a+2 to b+1 of a bank reset or of a slot reset, and every
+walker slot carries zero writes on both lanes of every slice in row and bank order with no
+read, with a full pass of 512 steps before ready rises. Note that the interface says the
+stash sends nothing "while the image lasts" (slots a+1 to b), while the loop's timing gives
+slots a+2 to b+1; the check follows the loop.
+
+``make sim`` passes with them (test=bank_reset: 19 slots quiet for bank resets, 2,560
+walker slots, 5 full walks). RTL copies with the stash's survivor 100 (bus 0 walks during a
+bank reset) and survivor 4 (acc_rd0_en of bus 0 without reset) fail them, the second with
+the new case bench_slot_reset_reads.
+
+``make sim-lanes`` adds the rule that a lane's data clock gate opens only for a write that
+the lane takes (tb/stash_lane_checks.sv, relying on u_bus0 to u_bus3 and their lane0_gate,
+lane1_gate, lane0_load and lane1_load). The design fails it, and the check stays in as a
+miss: the gates open for any drain candidate in their slice, so a slice whose candidate is
+not picked loads its lane data for nothing. At 12 entries it fired 19 times in
+test=bank_reset and 3 times in test=cases, for example::
+
+    slot 557: lane gates 00010001, lane loads 00010000
+
+Cases at 24 entries
+-------------------
+
+tests/cases/bench_depth.py writes four case files, sized for 24 entries and replayed at
+whatever depth the design has, with the bench's model judging ready and every read:
+
+=======================  ==================================================================
+Case                     What it drives
+=======================  ==================================================================
+bench_depth_fill         design review R1 with 32 writes on one busy bank
+bench_depth_drain        marked writes park until ready falls, drain one per slot with
+                         reads that show each drained entry's double error, and refill the
+                         freed low entries so that age and entry number disagree
+bench_depth_forward      every entry forwards all ones, then all zeros, on both ports
+bench_depth_banks        each entry of a full stash is freed on each of the 16 banks beside
+                         a read of another row, a new write on either port, or both
+=======================  ==================================================================
+
+With the RTL at 24 the bench (DEPTH 24, now its default) passes all 12 runs. An RTL copy at
+24 whose entries 16 to 23 drain before older low entries fails bench_depth_drain, and the
+bench at DEPTH 12 against the RTL at 24 fails 8 of 12 runs on the ready rule. test=random
+ends with 1,200 slots that keep the stash at up to 19 of 24 entries.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,mutants,coverage``:
+
+==========  ===============  ===============  ==================  =====================
+Level       Mutants, all     Control          Lines, branches     Run
+==========  ===============  ===============  ==================  =====================
+mpt_slice   30 of 30         19 of 20         100%, 100%          so-mpt_slice-ci24
+mpt_stash   24 of 30 (fail)  15 of 20         100%, 100%          so-mpt_stash-ci24
+mpt_stash   28 of 30         15 of 20         100%, 100%          so-mpt_stash-ci24c
+mpt_top     28 of 30         19 of 20         100%, 100%          so-mpt_top-ci24
+==========  ===============  ===============  ==================  =====================
+
+The stash's first run at 24 missed the bar. Its survivors 8 (a forwarding bit of entry 9 on
+port 1), 16, 19 and 26 (drain candidates of entries 10, 11 and 13 on particular banks) are
+caught by the new cases: mutant 8 by bench_depth_forward (``seen ffff7fff...``).
+
+Survivors
+---------
+
+===========  =========================================  ========================================
+Level, No.   Mutant                                     Outcome
+===========  =========================================  ========================================
+slice 95     access_bank of a read port loads at slot   neither caught nor proved; equal in the
+             edges (top 95: at every edge)              functional mode by the argument of the
+                                                        earlier record, differs in test mode
+stash 4      acc_rd0_en of bus 0 loses its reset        caught by make sim's bus checks (case
+(top 3)                                                 bench_slot_reset_reads), not by sign-off
+stash 27     bit 3 of entry 8's mark set on a port 1    neither caught nor proved; the slice
+             update                                     ignores position bits without a flip
+stash 93,    drain candidate of bus 1 stuck at 1        neither caught nor proved; lane data is
+108                                                     read only with the write enable; make
+                                                        sim-lanes fires, but fails without it too
+stash 100    bus 0 walks during a bank reset            caught by make sim's bus checks
+stash 101    wr1_fits ignores a coalesce                neither caught nor proved
+stash 106    acc_rd1_b of bus 3 cleared when idle       neither caught nor proved; used only
+                                                        with acc_rd1_en
+top 29       entry 18's slice compare for bus 1         neither caught nor proved
+===========  =========================================  ========================================
+
+CI time
+-------
+
+Each level's function step, as CI runs it, on four threads with other work on the machine:
+
+==========  ======
+Level       Time
+==========  ======
+mpt_slice   177 s
+mpt_stash   261 s
+mpt_top     409 s
+==========  ======
+
+Not done
+--------
+
+The survivors marked "neither caught nor proved" have no formal run. Gate-level runs from
+more random starts than sign-off's were not made. runs/index.rst and the README's test list
+were not brought up to date with this record.
