@@ -14,7 +14,7 @@ SCAN_BREAK ?=
 FLAT_STAGE ?= 5_place
 FLAT_DIR ?= build/flat
 
-.PHONY: scan-shift scan-shift-mux flat-timing
+.PHONY: scan-shift scan-shift-mux flat-timing formal
 
 scan-shift:
 	cd $(CHECKS_ROOT) && FLOW_HOME=$(FLOW_HOME) SCAN_BREAK="$(SCAN_BREAK)" bash scripts/scan_shift.sh $(SCAN_STAGE) $(SCAN_DIR)
@@ -47,3 +47,9 @@ scan-shift-mux:
 
 flat-timing:
 	cd $(CHECKS_ROOT) && FLOW_HOME=$(FLOW_HOME) bash scripts/flat_timing.sh $(FLAT_STAGE) $(FLAT_DIR)
+
+# proofs that the surviving mutants change nothing seen at the ports, on their own level
+FORMAL_DIR ?= build/formal
+
+formal:
+	cd $(CHECKS_ROOT) && bash tb/formal/prove.sh $(FORMAL_DIR)
