@@ -68,7 +68,7 @@ test=bank_reset and 3 times in test=cases, for example::
 Cases at 24 entries
 -------------------
 
-tests/cases/bench_depth.py writes four case files, sized for 24 entries and replayed at
+tests/cases/bench_depth.py writes six case files, sized for 24 entries and replayed at
 whatever depth the design has, with the bench's model judging ready and every read:
 
 =======================  ==================================================================
@@ -81,6 +81,9 @@ bench_depth_drain        marked writes park until ready falls, drain one per slo
 bench_depth_forward      every entry forwards all ones, then all zeros, on both ports
 bench_depth_banks        each entry of a full stash is freed on each of the 16 banks beside
                          a read of another row, a new write on either port, or both
+bench_depth_update       a port 1 update of a parked entry in a slot with one read on its
+                         bank, where the oldest entry must drain, then a refill
+bench_depth_lone         entry 18 drains as the only candidate of its slice
 =======================  ==================================================================
 
 With the RTL at 24 the bench (DEPTH 24, now its default) passes all 12 runs. An RTL copy at
@@ -91,60 +94,75 @@ ends with 1,200 slots that keep the stash at up to 19 of 24 entries.
 Mutants and coverage
 --------------------
 
-``signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,mutants,coverage``:
+``signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,mutants,coverage``, before
+and after the new cases:
 
 ==========  ===============  ===============  ==================  =====================
 Level       Mutants, all     Control          Lines, branches     Run
 ==========  ===============  ===============  ==================  =====================
-mpt_slice   30 of 30         19 of 20         100%, 100%          so-mpt_slice-ci24
+mpt_slice   30 of 30         19 of 20         100%, 100%          so-mpt_slice-ci24c
 mpt_stash   24 of 30 (fail)  15 of 20         100%, 100%          so-mpt_stash-ci24
-mpt_stash   28 of 30         15 of 20         100%, 100%          so-mpt_stash-ci24c
+mpt_stash   28 of 30         16 of 20         100%, 100%          so-mpt_stash-ci24d
 mpt_top     28 of 30         19 of 20         100%, 100%          so-mpt_top-ci24
+mpt_top     29 of 30         19 of 20         100%, 100%          so-mpt_top-ci24c
 ==========  ===============  ===============  ==================  =====================
 
-The stash's first run at 24 missed the bar. Its survivors 8 (a forwarding bit of entry 9 on
-port 1), 16, 19 and 26 (drain candidates of entries 10, 11 and 13 on particular banks) are
-caught by the new cases: mutant 8 by bench_depth_forward (``seen ffff7fff...``).
+The stash's first run at 24 missed its bar of 26. The new cases catch stash mutants 8 (a
+forwarding bit of entry 9 on port 1, by bench_depth_forward: ``seen ffff7fff...``), 16, 19
+and 26 (drain candidates of entries 13, 11 and 10 on some banks, by bench_depth_banks), 101
+(wr1_fits ignores a coalesce, by bench_depth_update: "write ready low while the stash is not
+full") and the top's mutant 29 (entry 18's slice compare, by bench_depth_lone, which reads
+entry 5's data 7005 where 7085 was written).
 
 Survivors
 ---------
 
+``make formal`` (tb/formal/prove.sh) runs SymbiYosys proofs with abc pdr, both copies from a
+start of zeros and the kit's clock gate modelled. All pass, and a variant of each with the
+equality assumption dropped, or with clk_slot equal to clk_bank, fails. The proofs are at the
+slice's ports; where a survivor sits in the stash, the step from its mutated line to the
+slice's inputs rests on reading the RTL and is not proved.
+
 ===========  =========================================  ========================================
 Level, No.   Mutant                                     Outcome
 ===========  =========================================  ========================================
-slice 95     access_bank of a read port loads at slot   neither caught nor proved; equal in the
-             edges (top 95: at every edge)              functional mode by the argument of the
-                                                        earlier record, differs in test mode
-stash 4      acc_rd0_en of bus 0 loses its reset        caught by make sim's bus checks (case
-(top 3)                                                 bench_slot_reset_reads), not by sign-off
-stash 27     bit 3 of entry 8's mark set on a port 1    neither caught nor proved; the slice
-             update                                     ignores position bits without a flip
-stash 93,    drain candidate of bus 1 stuck at 1        neither caught nor proved; lane data is
-108                                                     read only with the write enable; make
-                                                        sim-lanes fires, but fails without it too
+slice 95,    access_bank of a read port loads at slot   proved equal in the functional mode
+top 95       edges (top: at every edge)                 (read_port_95, both forms); in test mode
+                                                        it differs, and no test can see it there
+stash 4,     acc_rd0_en of bus 0 loses its reset        caught by make sim's bus checks (case
+top 3                                                   bench_slot_reset_reads), not by sign-off
+stash 27     bit 3 of entry 8's mark set on a port 1    slice side proved (write_lane_ignored:
+             update                                     positions ignored without flip bits)
+stash 93,    drain candidate of bus 1 stuck at 1        slice side proved (write_lane_ignored:
+108                                                     lane inputs ignored without a load)
 stash 100    bus 0 walks during a bank reset            caught by make sim's bus checks
-stash 101    wr1_fits ignores a coalesce                neither caught nor proved
-stash 106    acc_rd1_b of bus 3 cleared when idle       neither caught nor proved; used only
-                                                        with acc_rd1_en
-top 29       entry 18's slice compare for bus 1         neither caught nor proved
+stash 106    acc_rd1_b of bus 3 cleared when idle       slice side proved (read_port_ignored);
+                                                        slice_bank uses read1_b only with
+                                                        read1_en, by reading
 ===========  =========================================  ========================================
 
 CI time
 -------
 
-Each level's function step, as CI runs it, on four threads with other work on the machine:
+Each level's function step, as scripts/ci.sh now runs it, on four threads while other work
+loaded the machine (load average 12 to 16):
 
-==========  ======
-Level       Time
-==========  ======
-mpt_slice   177 s
-mpt_stash   261 s
-mpt_top     409 s
-==========  ======
+==========  ======  =====================
+Level       Time    Run
+==========  ======  =====================
+mpt_slice   194 s   so-mpt_slice-ci24c
+mpt_stash   273 s   so-mpt_stash-ci24d
+mpt_top     532 s   so-mpt_top-ci24c
+==========  ======  =====================
+
+The three take 16.6 minutes together, which leaves little of CI's 20 minutes for the
+placement, early and floorplan steps, which were not timed here. On an idle machine the top
+took 409 s (so-mpt_top-ci24, before the last cases).
 
 Not done
 --------
 
-The survivors marked "neither caught nor proved" have no formal run. Gate-level runs from
-more random starts than sign-off's were not made. runs/index.rst and the README's test list
-were not brought up to date with this record.
+Gate-level runs from more random starts than sign-off's were not made. runs/index.rst, the
+README's test list (which still names ``--only lock,design,bench,mutants``) and signoff/pending
+were not brought up to date with this record, because they are outside the files of this
+work.
