@@ -60,10 +60,13 @@ the new case bench_slot_reset_reads.
 the lane takes (tb/stash_lane_checks.sv, relying on u_bus0 to u_bus3 and their lane0_gate,
 lane1_gate, lane0_load and lane1_load). The design fails it, and the check stays in as a
 miss: the gates open for any drain candidate in their slice, so a slice whose candidate is
-not picked loads its lane data for nothing. At 12 entries it fired 19 times in
-test=bank_reset and 3 times in test=cases, for example::
+not picked loads its lane data for nothing. At 12 entries it fired in test=bank_reset and
+test=cases, for example::
 
     slot 557: lane gates 00010001, lane loads 00010000
+
+At 24 entries (build/sim-lanes) it fails test=bank_reset, test=cases and test=random, with
+25, 3 and 24 openings without a write before each run stopped at its error limit.
 
 Cases at 24 entries
 -------------------
