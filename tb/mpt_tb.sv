@@ -1012,9 +1012,12 @@ module mpt_tb #(
 
   // test helpers
 
+  // Ready is judged from slot 2 on: before the first slot edge that samples the reset, the
+  // slot domain may still hold its power-up state, ready included.
   task power_up;
     begin
       idle;
+      run_slots(2);
       wait_ready(INIT_SLOTS + 64);
     end
   endtask
