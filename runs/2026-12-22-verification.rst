@@ -162,10 +162,43 @@ The three take 16.6 minutes together, which leaves little of CI's 20 minutes for
 placement, early and floorplan steps, which were not timed here. On an idle machine the top
 took 409 s (so-mpt_top-ci24, before the last cases).
 
+Gate-level runs from more starts
+-------------------------------
+
+Sign-off's gatesim runs each bench run from random starts 1 to 3 (``+verilator+rand+reset+2
++verilator+seed+N``) and from all ones. Its own builds (``signoff run signoff/LEVEL.toml -j 4
+--only gatesim``, both passing 24 of 24) were rerun from further random starts, four runs side
+by side:
+
+==========  =========  ===========  ==========================  ==========================
+Level       Netlist    Starts       Result                      Build
+==========  =========  ===========  ==========================  ==========================
+mpt_slice   final      4 to 23      240 of 240 pass             so-slice-gatesim
+mpt_slice   synth      4 to 13      120 of 120 pass             so-slice-gatesim
+mpt_top     final      4 to 23      220 of 240: starts 15, 22   so-top-gatesim
+                                    fail 10 runs each
+mpt_top     synth      4 to 13      110 of 120: start 13 fails  so-top-gatesim
+mpt_top     final      4 to 23      240 of 240 pass             so-top-gatesim2
+mpt_top     synth      4 to 13      120 of 120 pass             so-top-gatesim2
+==========  =========  ===========  ==========================  ==========================
+
+The failing starts were a fault of the bench. In slot 0, before the slot domain's first edge,
+ready still held its power-up value, and when that was high, power-up ended at once and the
+run went on while the initialization was still running::
+
+    BENCH FAIL slot 1: rvalid high with no read presented since the latency count began
+    BENCH FAIL slot 2: writes not accepted with an empty stash
+
+The bench now judges ready from slot 2 on, and the same starts pass (so-top-gatesim2). The
+stash's final netlist still holds 12 entries while the bench checks 24, so its gate-level runs
+were not made. A gate-level build from the kit's Verilog cell models (build/gates)
+returned the SRAM model's noise on the first reads after initialization, where sign-off's
+builds, whose cells come from Liberty, pass; that build's cause was not found.
+
 Not done
 --------
 
-Gate-level runs from more random starts than sign-off's were not made. runs/index.rst, the
-README's test list (which still names ``--only lock,design,bench,mutants``) and signoff/pending
-were not brought up to date with this record, because they are outside the files of this
-work.
+runs/index.rst, the README's test list (which still names ``--only lock,design,bench,mutants``)
+and signoff/pending were not brought up to date with this record, because they are outside the
+files of this work. The mutant and coverage runs above were made before the last change of the
+bench's power-up.
