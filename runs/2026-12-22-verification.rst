@@ -51,8 +51,9 @@ read, with a full pass of 512 steps before ready rises. Note that the interface 
 stash sends nothing "while the image lasts" (slots a+1 to b), while the loop's timing gives
 slots a+2 to b+1; the check follows the loop.
 
-``make sim`` passes with them (test=bank_reset: 19 slots quiet for bank resets, 2,560
-walker slots, 5 full walks). RTL copies with the stash's survivor 100 (bus 0 walks during a
+``make sim`` passes with them at 24 entries (test=bank_reset: 34 slots quiet for bank
+resets, 1,606 walker slots, 2 full walks; test=slot_reset: 15 slots quiet for slot resets,
+5,321 walker slots, 10 full walks). RTL copies with the stash's survivor 100 (bus 0 walks during a
 bank reset) and survivor 4 (acc_rd0_en of bus 0 without reset) fail them, the second with
 the new case bench_slot_reset_reads.
 
