@@ -9,9 +9,10 @@ Findings R13 to R15 come from a later reading of the plan, and R16 and R17
 record changes to the plan made during the RTL work. Findings R18 and R19
 come from the review of the stash loop at 24 entries, in which allow gates
 only the loop's outputs. They were worked from the specification and the
-interface, then checked against the stash_loop and mpt_stash modules. Bench
-runs are named by their test argument (for example test=hotbank), flow runs by
-their make target or script.
+interface, then checked against the stash_loop and mpt_stash modules. R20
+records a change made after the RTL freeze on a sign-off report of the top.
+Bench runs are named by their test argument (for example test=hotbank), flow
+runs by their make target or script.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,22 @@ their make target or script.
        reach the stash while the banks are in reset and must be kept unless
        the interface lets the reset drop them, and
        tests/cases/bench_bank_reset.txt.
+   * - R20
+     - The divider loaded slot_phase straight from the pin, so sign-off counted
+       it as a port register of clk_bank. It sits at the clock root to start
+       clk_slot early, and was clocked 197.6 ps ahead of the mean arrival of
+       the top's clk_bank registers at SS, against 41.65 ps (5% of the period)
+       for a port register. Naming it as a register clocked apart for pin
+       timing would not be true, since no pin is timed from it.
+     - serious
+     - The divider loads the inverse of phase_a_q, the ordinary port register
+       of slot_phase, and the clock mux takes its inverted output. Because
+       slot_phase toggles at every edge, clk_slot keeps its edges. The port
+       registers of clk_bank hang on a branch of the tree of their own, set to
+       the mean arrival of all the top's clk_bank registers.
+     - Sign-off's clocks check (port skew at SS, TT and FF), every bench run
+       with its slot timing from clk_bank alone (test=bank_reset in
+       particular) and the read latency of nine slots, and the gate-level runs.
 
 Cases worked through for the 24-entry loop without a fault: a write reaching
 the loop while allow is low, the slots in which allow falls and rises around a
