@@ -177,3 +177,36 @@ in the first column.
      - not routed
      - 6,001.9
      - 42.49%
+   * - 2026-12-22-stash-outline (growth 1.18)
+     - mpt_stash
+     - global routing
+     - \-
+     - +4.5
+     - 0
+     - +14.6
+     - 0
+     - not routed
+     - 6,662.9
+     - 48.00%
+   * - 2026-12-22-stash-outline (growth 1.15)
+     - mpt_stash
+     - global routing
+     - \-
+     - -78.7
+     - -173.4
+     - +14.7
+     - 0
+     - not routed
+     - 6,682.1
+     - 49.30%
+   * - 2026-12-22-stash-outline (growth 1.15, status budget)
+     - mpt_stash
+     - global routing
+     - \-
+     - +1.3
+     - 0
+     - +6.4
+     - 0
+     - not routed
+     - 6,685.3
+     - 49.32%
