@@ -533,13 +533,53 @@ low value that is sampled only at mid-slot edges has no effect, so a bank
 reset must be held across at least one slot edge. The block acts on the reset
 in the slot domain during slots a+1 to b, which is called the slot-domain image
 of the bank reset. The slot clock keeps running, and the stash keeps its
-entries and sends nothing to the slices while the image lasts.
+entries. While the image lasts, the stash starts no bank access, so every write
+that reaches it parks or updates an entry, no entry drains, and every table
+read that reaches it is refused. The stash's outputs to the slices are
+registers that load one slot after this choice, so the slices receive no
+request in slots a+2 to b+1. In slot a+1 they still receive the requests that
+the stash chose in slot a, before the image began.
+
+The slices' rst_bank_n ports are low from the mid-slot edge of slot a to the
+mid-slot edge of slot b, and each slice registers its port once more. A bank
+access or a later stage of a read that falls between the mid-slot edge of slot
+a+1 and slot edge b+1, both included, is therefore suppressed. A request is on
+the slice buses three slots after it was presented, with these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Slot on the slice buses
+     - Presented in slot
+     - Outcome in the slices
+   * - a-2 and a-1
+     - a-5 and a-4
+     - Writes and drains are stored. Reads are refused, because their
+       capture or check stage falls in the reset.
+   * - a
+     - a-3
+     - Discarded.
+   * - a+1
+     - a-2
+     - Discarded when b is a+2 or later. Carried out for a reset of one slot
+       (b = a+1), whose suppression ends at slot edge a+2.
+   * - a+2 to b+1
+     - a-1 to b-2
+     - None sent.
+   * - b+2 and later
+     - b-1 and later
+     - Carried out.
+
+At the block's ports the bank reset has these effects:
 
 * Ready is low in slots a+1 to b, and follows its usual rules from slot b+1.
 * Table reads presented in slots a-5 to b are refused. For a reset of one slot
   (b = a+1), reads presented in slots a-2 and a are the exception and are
   served. Reads presented in slot a-6 or earlier, or in slot b+1 or later, are
-  served. A read answered with rvalid high always carries a correct value.
+  served. Reads presented up to slot a-2 are refused in the slices, as given in
+  the table above, and later ones by the stash or at the ports. A read answered
+  with rvalid high always carries a correct value.
 * Register reads are served throughout, and the counts and registers keep
   their values.
 * A table write presented in slot a-3 that took a bank access at its stash
@@ -612,11 +652,16 @@ Test mode with scan_en low
 
 With test_mode high and scan_en low, the clock mux passes clk_bank as clk_slot,
 as in the shift mode, while every register takes its functional input. The slot
-domain then takes a step at every clk_bank edge, and the slices still take their
-access phases from slot_phase, so table reads and writes have no defined outcome.
-With slot_phase toggling and rst_bank_n high, the rules of the slot domain alone
-hold with each clk_bank cycle counted as a slot. After rst_slot_n, ready rises in
-cycle b+514 and STATUS[0] reads one until cycle b+513, where b is the first
-clk_bank edge that samples rst_slot_n high. A register read presented in cycle n
-is answered in cycle n+9, and a register write takes effect for register reads
+domain then takes a step at every clk_bank edge, while the slices still take
+their access phases from slot_phase. Table reads and writes therefore have no
+defined outcome, and neither have ECC_CORR and ECC_UERR once a table read has
+been presented in this mode. Ready and register accesses follow their rules, the
+timing of an initialization included, with each clk_bank cycle counted as a
+slot, provided that rst_bank_n is high and slot_phase keeps toggling. The
+toggling is needed because the bank reset reaches the slot domain through a
+register that loads only at mid-slot edges. After rst_slot_n, ready rises in
+cycle b+514, where b is the first clk_bank edge that samples rst_slot_n high.
+Register reads of STATUS presented in cycles b to b+513 return one, and those
+presented from cycle b+514 return zero. A register read presented in cycle n is
+answered in cycle n+9, and a register write takes effect for register reads
 presented in later cycles.

@@ -239,7 +239,13 @@ use a lane code (lane_zero) instead of data.
 
 While the image of a bank reset lasts, the loop issues nothing, so every write
 that reaches it parks or updates an entry, reads are refused and no drain is
-chosen. The reservation behind ready covers these parks like any other.
+chosen. The reservation behind ready covers these parks like any other. The
+bus registers take the loop's results at edge 3 and hold them for the slices
+in the next slot, so the slices receive nothing from the second slot of the
+image until the slot after it ends. The
+requests on the buses in the first slot of the image were chosen before it,
+and the slices discard them unless the bank reset was held across one slot
+edge only. The interface document gives the outcome for each slot.
 
 
 Loop schedule
