@@ -49,7 +49,8 @@ slots: nothing is issued in slots a+2 to b+1 of a bank reset or of a slot reset,
 walker slot carries zero writes on both lanes of every slice in row and bank order with no
 read, with a full pass of 512 steps before ready rises. Note that the interface says the
 stash sends nothing "while the image lasts" (slots a+1 to b), while the loop's timing gives
-slots a+2 to b+1; the check follows the loop.
+slots a+2 to b+1; the check follows the loop. The interface has since been corrected to state slots a+2 to b+1,
+with the reason (the bus outputs are registers that load one slot after the choice).
 
 ``make sim`` passes with them at 24 entries (test=bank_reset: 34 slots quiet for bank
 resets, 1,606 walker slots, 2 full walks; test=slot_reset: 15 slots quiet for slot resets,
