@@ -142,9 +142,11 @@ early-mpt_stash: $(FLOW_BUILD)/mpt_stash/4_global.odb
 early-mpt_top: $(FLOW_BUILD)/mpt_top/synth.v
 	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/mpt_top.toml --early $<
 
-check-floorplan: $(FLOW_BUILD)/mpt_stash/4_global.odb
+# The keep-outs are judged on legal positions: global placement lets a cell stand a few
+# nanometres past the core's edge.
+check-floorplan: $(FLOW_BUILD)/mpt_stash/5_place.odb
 	@mkdir -p $(FLOW_BUILD)/mpt_stash/logs
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(FLOW_BUILD)/mpt_stash FLOW_DB=$< \
-	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_gpl.log 2>&1; \
-	  status=$$?; grep -E '^(pass|fail|floorplan)' $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_gpl.log; \
-	  [ $$status -eq 0 ] || { tail -5 $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_gpl.log; exit 1; }
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_place.log 2>&1; \
+	  status=$$?; grep -E '^(pass|fail|floorplan)' $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_place.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(FLOW_BUILD)/mpt_stash/logs/check_floorplan_place.log; exit 1; }
