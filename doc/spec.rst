@@ -670,16 +670,17 @@ every gate in one direction. Its height sets the slice's height.
        channel, retiming and return logic at the east edge, which faces the
        stash in R0
    * - stash
-     - 69.55 um by 139.94 um
-     - centred on the partition row, entries and loop in the middle, each
+     - 76.03 um by 191.78 um
+     - spanning the partition row, entries and loop in the middle, each
        slice's bus registers at the edge facing it, port side to the north,
-       room kept beside the forwarding mux for the later change
+       a band kept free under the forwarding and return merge logic for the
+       later change
    * - top
      - 643.25 um by 214.38 um
-     - partition row of 391.75 um by 196.01 um centred at the south, slices 0 and 1
+     - partition row of 398.23 um by 196.01 um centred at the south, slices 0 and 1
        stacked west of the stash and 2 and 3 east of it, channels of 12 um,
-       port registers under their pins in a strip along the north edge,
-       configuration and the clock divider in the notch north of the stash
+       port registers, configuration and the clock divider in a strip along
+       the north edge above the row
 
 Slices 0 and 2 sit in the south half of the row and slices 1 and 3 in the north
 half. Slice 0 is placed R0, slice 1 MX, slice 2 MY and slice 3 R180, so that
@@ -734,29 +735,37 @@ is why the stash's average is higher.
      - 54.5%
      - 50.5%
 
-These were the first estimates. The flow now sizes each outline from the
-synthesized netlist with the scan flip-flops in: the SRAMs plus 1.20 times the
-cell area, over the target utilization (slice 1,347 um2 of cells gives a core
-of 146.45 um by 91.26 um, the stash 3,766 um2 at 12 entries a core of 65.23 um
-by 137.16 um). The factor of 1.20 stands for the growth between the scan
-netlist and the routed database, and the outlines are to be confirmed by a
-trial run through routing, because cell area grows between the scan netlist and
-the routed database. The signed-off design must be within one point of 54% in
-the slice and 50% in the stash, and the later change within two.
+These were the first estimates. The flow sizes each outline from the
+synthesized netlist with the scan flip-flops in: the SRAMs plus the cell area
+grown by a factor to the routed database, over the target utilization. The
+factors come from trial runs through routing.
 
-The partition row is 168 + 12 + 56 + 12 + 168 = 416 um wide and 92 + 12 + 92 =
-196 um high. The stash is centred on the row, so 28 um of the row lie north of
-it and 28 um south, and each slice faces the stash along 64 um of its 92 um
-edge. A strip of 19 um along the north edge holds the port registers under
-their pins, which brings the height to 215 um, and a 3:1 outline then needs
-about 645 um. The top is 640 um by 215 um, with a band of 112 um at each end of
-the partition row that belongs to the top alone. The slice height and the
-partition areas are fixed by the SRAM and the utilizations, so these bands are
-the only way to reach 3:1.
+The slice's 1,347 um2 of cells, grown by 1.20, give a core of 146.448 um by
+91.260 um and a die of 149.148 um by 92.160 um (13,745.5 um2), which came out at
+54.17% on the final database.
 
-With the outlines of the first synthesis the row is 391.75 um by 196.01 um,
-with channels of 11.95 um between the columns and 11.69 um between the stacked
-slices, and the die is 643.25 um by 214.38 um (3.0 to 1).
+The stash spans the partition row, so that at 24 entries it stays near 1:2.5:
+its die is 191.784 um high, 2.112 um above the row's foot, with a core 189.000
+um high. Its scan netlist holds 5,866 um2 of cells. A trial on a core grown by
+1.18 reached 48.00% at global routing, a growth of 1.136, and at 12 entries the
+final database held 1% more than global routing, so the factor is 1.15. That
+gives a core of 71.712 um by 189.000 um and a die of 76.032 um by 191.784 um
+(14,581.7 um2, 1:2.52). The run records of the stash's outline give the trials.
+A soft placement blockage of 15 rows across the core, 22 um under its north
+edge, keeps 251.7 um2 free for the later change, whose trial synthesis adds
+141 um2 of cells.
+
+The partition row is 149.148 + 11.952 + 76.032 + 11.952 + 149.148 = 398.232 um
+wide and 92.160 + 11.688 + 92.160 = 196.008 um high. Each slice faces the stash
+along the 64 um of its edge that holds its pins. A strip of 15 um along the
+north edge holds the port registers under their pins, the configuration
+registers and the clock divider, which brings the height to 214.380 um, and a
+3:1 outline then needs 643.248 um. The top's die is 643.248 um by 214.380 um
+(137,899.5 um2), with a band of 122.5 um at each end of the partition row that
+belongs to the top alone. The slice height and the partition areas are fixed by
+the SRAM and the utilizations, so these bands are the only way to reach 3:1.
+The signed-off design must be within one point of 54% in the slice and 50% in
+the stash, and the later change within two.
 
 
 Timing budgets
