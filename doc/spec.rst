@@ -26,14 +26,14 @@ levels.
      - Instances
      - Clock ports
      - Contents
-     - Cells (estimate)
+     - Cells
    * - top
      - mpt_top
      - one
      - clk_bank
      - port registers, configuration registers and counts, clock divider and
        clock mux, reset registers, distribution buses
-     - 10,000
+     - 4,983 routed (estimate 10,000)
    * - stash partition
      - mpt_stash
      - u_stash
@@ -41,21 +41,36 @@ levels.
      - hash, request registers, stash entries and age matrix, slot
        allocation, search and forwarding, drain choice, initialization walker,
        return merge
-     - 22,000
+     - 39,203 placed at 24 entries (estimate 22,000 at 16)
    * - bank slice
      - mpt_slice
      - u_slice0 to u_slice3
      - clk_bank, clk_slot
      - four banks, write lanes with ECC encode and injection, bank input
        registers, read capture, ECC check, return registers
-     - 20,000 each
+     - 10,938 routed, each (estimate 20,000)
 
 Slice k holds banks 4k to 4k+3, so bank bits [3:2] select the slice and bits
-[1:0] the bank within it. The stash depth STASH_DEPTH is the sizing parameter
-of the stash. It was planned at 16 and may lie between 12 and 24 after trial
-synthesis. Trial synthesis at 16 gave about 28,000 stash cells against the
-estimate of 22,000, so it is 12. It is set as the default of the parameter in
-the RTL, never by an override.
+[1:0] the bank within it.
+
+The cell counts are those of the runs named under Measured figures. The slice
+and the top came out at about a half and a quarter of their first estimates,
+with nothing missing from either. Most of the slice's area is its four SRAMs,
+and the logic beside them is far smaller than estimated. The top holds only
+the port registers, configuration, the divider and the buses. At STASH_DEPTH 12
+the routed levels held 4 x 10,938 slice cells, 34,209 stash cells and 4,983
+top cells, about 83,000 in all, against the required size of about 112,000
+placed cells.
+
+STASH_DEPTH is the sizing parameter of the whole block. It was planned at 16
+and may lie between 12 and 24. The slices and the top do not depend on it, so
+it is chosen to bring the whole block nearest the required size, not the stash
+nearest its own estimate, and it is 24, the largest depth allowed. At 24
+entries the stash places at 39,203 cells. With the growth from placement to
+routing seen at 12 entries (24,011 to 34,209 cells, a factor of 1.42), it will
+route at about 55,900 cells and the block at about 104,600 (both estimates),
+still below the required size. Nothing is added to any level to reach it. The
+depth is set as the default of the parameter in the RTL, never by an override.
 
 
 Function
@@ -224,7 +239,125 @@ use a lane code (lane_zero) instead of data.
 
 While the image of a bank reset lasts, the loop issues nothing, so every write
 that reaches it parks or updates an entry, reads are refused and no drain is
-chosen. The reservation behind ready covers these parks like any other.
+chosen. The reservation behind ready covers these parks like any other. The
+bus registers take the loop's results at edge 3 and hold them for the slices
+in the next slot, so the slices receive nothing from the second slot of the
+image until the slot after it ends. The
+requests on the buses in the first slot of the image were chosen before it,
+and the slices discard them unless the bank reset was held across one slot
+edge only. The interface document gives the outcome for each slot.
+
+
+Loop schedule
+^^^^^^^^^^^^^
+
+The whole loop is evaluated in the slot that ends at edge 3, from registers
+only. Nothing in it is computed a slot ahead or speculatively stored, so the
+order above is the only rule. Its inputs are the request registers loaded at
+edge 2 (valid, index and bank of both reads and both writes, the write data
+and the injection mark of port 0, the clear pulse req_init), the loop's own
+state loaded at the previous edge 3 (valid bits, index, bank, data and mark of
+every entry, the age matrix and the free count), the walker's busy register,
+and cfg_bank_reset, which the top drives from a register and which may settle
+as late as 500 ps into the slot. Allow is high when the walker is idle and
+cfg_bank_reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Step
+     - Formed from
+     - Result
+   * - 1
+     - read valid bits and banks
+     - read_one[k] (some read claims bank k) and read_two[k] (both do), for
+       the 16 banks. rd1 takes access B when rd0 is valid on its bank.
+   * - 2
+     - write index and valid against every entry's valid bit and index
+     - hit_wr0[e], hit_wr1[e], and coalesce0 and coalesce1, their OR over
+       the entries
+   * - 3
+     - steps 1 and 2, write banks
+     - wr0 fits when valid, not coalescing and read_two of its bank is low.
+       wr1 fits when valid, not coalescing and, if wr0 fits on the same bank
+       (stacked), read_one of that bank is low, otherwise read_two of its bank
+       is low. A fitting wr0 takes access B when read_one of its bank is high,
+       a fitting wr1 when it is stacked or read_one of its bank is high.
+   * - 4
+     - each entry's valid bit and bank, steps 1 and 2, both write banks
+     - four candidate vectors, one for each outcome of step 3 (neither fits,
+       wr0 only, wr1 only, both), defined below
+   * - 5
+     - step 4 and the age matrix
+     - for each outcome, the one-hot oldest candidate: a candidate none of
+       whose older entries is a candidate
+   * - 6
+     - step 3
+     - the outcome selects the candidate vector and the oldest candidate
+       (pick) of steps 4 and 5
+   * - 7
+     - allow
+     - read claims, write issues (a write issues when it fits), the drain
+       (pick) and the drain's valid bit are gated by allow
+   * - 8
+     - pick and the entries
+     - the drain word (mark, bank, row, data), an and-or select by pick. The
+       drain takes access B when its bank is claimed by a read or by a
+       fitting write.
+   * - 9
+     - steps 2, 3 and 7, the valid bits
+     - a write that neither coalesces nor issues parks, wr0 in the lowest
+       entry free before the edge and wr1 in the highest
+   * - 10
+     - steps 2 and 9
+     - each entry's load enable (parked into or hit) and its source: wr1 when
+       hit by wr1 or parked into by wr1, else wr0
+
+The candidate vectors of step 4 start from a base: entry e is valid, neither
+write hits it, and read_two of its bank is low. The outcome then removes
+entries as follows, where "with wrN" means that the entry's bank equals wrN's
+bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Outcome of step 3
+     - Entry e stays a candidate when, beside the base
+   * - neither fits
+     - always
+   * - wr0 only
+     - not (read_one of its bank and with wr0)
+   * - wr1 only
+     - not (read_one of its bank and with wr1)
+   * - both
+     - not ((read_one of its bank or with wr0) and with wr1), not (read_one
+       of its bank and with wr0), and not both writes in its slice
+
+These rules are exactly the rule of step 3 of the order above: the bank keeps
+a free access for the drain, and in the last case the slice keeps a lane. A
+single new write always leaves its slice a lane.
+
+At edge 3 the registers load as follows. An entry's valid bit is cleared when
+it is the gated drain and set when a write parks in it, and every valid bit is
+cleared by the clear pulse or the reset, which win over the slot's parks. For
+every pair of entries e below f, the age bit "e older than f" is set when f is
+parked into and cleared when only e is, so when both writes park in one slot
+wr0's lower entry is the older. The free count adds the drain's valid bit and
+subtracts one for each park, and is loaded with STASH_DEPTH by the clear or
+the reset. Each slice's bus registers load its claimed reads, lane 0 with wr0
+when wr0 issues to the slice, lane 1 with wr1 when wr1 does, and the drain on
+the lane that is left, lane 1 when wr0 takes lane 0 and lane 0 otherwise. The
+read search runs beside steps 1 to 10 on the entries before the edge and loads
+the hit flag and the entry's data into the read's delay line.
+
+Allow gates only the results of step 7, which keeps cfg_bank_reset off the
+head of the loop. It reaches the park of step 9 only through the issue: a write
+parks when it neither coalesces nor issues, so a write that would have issued
+parks while allow is low. The choice of steps 3 to 6 is made
+as if allow were high. When allow is low nothing issues or drains, so that
+choice is not used, and every write parks or coalesces as stated above.
 
 
 Ready
@@ -537,16 +670,17 @@ every gate in one direction. Its height sets the slice's height.
        channel, retiming and return logic at the east edge, which faces the
        stash in R0
    * - stash
-     - 69.55 um by 139.94 um
-     - centred on the partition row, entries and loop in the middle, each
+     - 76.03 um by 191.78 um
+     - spanning the partition row, entries and loop in the middle, each
        slice's bus registers at the edge facing it, port side to the north,
-       room kept beside the forwarding mux for the later change
+       a band kept free under the forwarding and return merge logic for the
+       later change
    * - top
      - 643.25 um by 214.38 um
-     - partition row of 391.75 um by 196.01 um centred at the south, slices 0 and 1
+     - partition row of 398.23 um by 196.01 um centred at the south, slices 0 and 1
        stacked west of the stash and 2 and 3 east of it, channels of 12 um,
-       port registers under their pins in a strip along the north edge,
-       configuration and the clock divider in the notch north of the stash
+       port registers, configuration and the clock divider in a strip along
+       the north edge above the row
 
 Slices 0 and 2 sit in the south half of the row and slices 1 and 3 in the north
 half. Slice 0 is placed R0, slice 1 MX, slice 2 MY and slice 3 R180, so that
@@ -601,29 +735,37 @@ is why the stash's average is higher.
      - 54.5%
      - 50.5%
 
-These were the first estimates. The flow now sizes each outline from the
-synthesized netlist with the scan flip-flops in: the SRAMs plus 1.20 times the
-cell area, over the target utilization (slice 1,347 um2 of cells gives a core
-of 146.45 um by 91.26 um, the stash 3,766 um2 at 12 entries a core of 65.23 um
-by 137.16 um). The factor of 1.20 stands for the growth between the scan
-netlist and the routed database, and the outlines are to be confirmed by a
-trial run through routing, because cell area grows between the scan netlist and
-the routed database. The signed-off design must be within one point of 54% in
-the slice and 50% in the stash, and the later change within two.
+These were the first estimates. The flow sizes each outline from the
+synthesized netlist with the scan flip-flops in: the SRAMs plus the cell area
+grown by a factor to the routed database, over the target utilization. The
+factors come from trial runs through routing.
 
-The partition row is 168 + 12 + 56 + 12 + 168 = 416 um wide and 92 + 12 + 92 =
-196 um high. The stash is centred on the row, so 28 um of the row lie north of
-it and 28 um south, and each slice faces the stash along 64 um of its 92 um
-edge. A strip of 19 um along the north edge holds the port registers under
-their pins, which brings the height to 215 um, and a 3:1 outline then needs
-about 645 um. The top is 640 um by 215 um, with a band of 112 um at each end of
-the partition row that belongs to the top alone. The slice height and the
-partition areas are fixed by the SRAM and the utilizations, so these bands are
-the only way to reach 3:1.
+The slice's 1,347 um2 of cells, grown by 1.20, give a core of 146.448 um by
+91.260 um and a die of 149.148 um by 92.160 um (13,745.5 um2), which came out at
+54.17% on the final database.
 
-With the outlines of the first synthesis the row is 391.75 um by 196.01 um,
-with channels of 11.95 um between the columns and 11.69 um between the stacked
-slices, and the die is 643.25 um by 214.38 um (3.0 to 1).
+The stash spans the partition row, so that at 24 entries it stays near 1:2.5:
+its die is 191.784 um high, 2.112 um above the row's foot, with a core 189.000
+um high. Its scan netlist holds 5,866 um2 of cells. A trial on a core grown by
+1.18 reached 48.00% at global routing, a growth of 1.136, and at 12 entries the
+final database held 1% more than global routing, so the factor is 1.15. That
+gives a core of 71.712 um by 189.000 um and a die of 76.032 um by 191.784 um
+(14,581.7 um2, 1:2.52). The run records of the stash's outline give the trials.
+A soft placement blockage of 15 rows across the core, 22 um under its north
+edge, keeps 251.7 um2 free for the later change, whose trial synthesis adds
+141 um2 of cells.
+
+The partition row is 149.148 + 11.952 + 76.032 + 11.952 + 149.148 = 398.232 um
+wide and 92.160 + 11.688 + 92.160 = 196.008 um high. Each slice faces the stash
+along the 64 um of its edge that holds its pins. A strip of 15 um along the
+north edge holds the port registers under their pins, the configuration
+registers and the clock divider, which brings the height to 214.380 um, and a
+3:1 outline then needs 643.248 um. The top's die is 643.248 um by 214.380 um
+(137,899.5 um2), with a band of 122.5 um at each end of the partition row that
+belongs to the top alone. The slice height and the partition areas are fixed by
+the SRAM and the utilizations, so these bands are the only way to reach 3:1.
+The signed-off design must be within one point of 54% in the slice and 50% in
+the stash, and the later change within two.
 
 
 Timing budgets
@@ -772,14 +914,19 @@ still rest on a growth factor of 1.20 from placed to routed cell area.
      - 3,960 um2
      - 3,766 um2
      - 2026-12-21-stash-place
+   * - stash cells at STASH_DEPTH 24, synthesized and placed
+     - 22,000
+     - 39,228 and 39,203
+     - 2026-12-22-stash-loop
    * - top cells, synthesized, partitions as black boxes
      - 10,000
      - 2,315
      - 2026-12-21-top-place
    * - stash loop delay at SS
      - 1,200 ps
-     - placed worst clk_slot slack +39.2 ps against 1,617 ps (estimate: ideal clocks)
-     - 2026-12-21-stash-place
+     - placed worst clk_slot slack +39.2 ps at 12 entries, and +35.2 ps on the
+       loop at 24 entries, against 1,617 ps (estimate: ideal clocks)
+     - 2026-12-21-stash-place, 2026-12-22-stash-loop
    * - clk_slot delay behind clk_bank at the divider and mux, SS
      - about 140 ps
      - not measured until the top's clock tree is built

@@ -1,8 +1,11 @@
 `timescale 1ns/1ps
 
-module mpt_tb;
+// DEPTH is the stash depth of the specification; make sim SIM_DEPTH=N builds the bench for
+// an RTL copy of another depth
+module mpt_tb #(
+  parameter integer DEPTH = 24
+);
 
-  localparam integer DEPTH = 12;
   localparam integer LATENCY = 9;
   localparam integer INIT_SLOTS = 512;
   localparam integer RING = 16;
@@ -527,35 +530,42 @@ module mpt_tb;
 
   event slot_done;
 
+  // the test-mode run drives the ports itself
+  reg engine_on;
+
   initial begin : engine
     @(posedge clk_bank);
     forever begin
       #(write_offset_ns);
-      cur_wr_valid[0] = req_wr_valid[0];
-      cur_wr_valid[1] = req_wr_valid[1];
-      cur_wr_index[0] = req_wr_index[0];
-      cur_wr_index[1] = req_wr_index[1];
-      cur_wr_data[0] = req_wr_data[0];
-      cur_wr_data[1] = req_wr_data[1];
-      cur_wr_cfg = req_wr_cfg;
-      wr0_valid = cur_wr_valid[0];
-      wr0_index = cur_wr_index[0];
-      wr0_data = cur_wr_data[0];
-      wr0_cfg = cur_wr_cfg;
-      wr1_valid = cur_wr_valid[1];
-      wr1_index = cur_wr_index[1];
-      wr1_data = cur_wr_data[1];
+      if (engine_on) begin
+        cur_wr_valid[0] = req_wr_valid[0];
+        cur_wr_valid[1] = req_wr_valid[1];
+        cur_wr_index[0] = req_wr_index[0];
+        cur_wr_index[1] = req_wr_index[1];
+        cur_wr_data[0] = req_wr_data[0];
+        cur_wr_data[1] = req_wr_data[1];
+        cur_wr_cfg = req_wr_cfg;
+        wr0_valid = cur_wr_valid[0];
+        wr0_index = cur_wr_index[0];
+        wr0_data = cur_wr_data[0];
+        wr0_cfg = cur_wr_cfg;
+        wr1_valid = cur_wr_valid[1];
+        wr1_index = cur_wr_index[1];
+        wr1_data = cur_wr_data[1];
+      end
       #(read_offset_ns - write_offset_ns);
-      cur_rd_valid[0] = req_rd_valid[0];
-      cur_rd_valid[1] = req_rd_valid[1];
-      cur_rd_index[0] = req_rd_index[0];
-      cur_rd_index[1] = req_rd_index[1];
-      cur_rd_cfg = req_rd_cfg;
-      rd0_valid = cur_rd_valid[0];
-      rd0_index = cur_rd_index[0];
-      rd0_cfg = cur_rd_cfg;
-      rd1_valid = cur_rd_valid[1];
-      rd1_index = cur_rd_index[1];
+      if (engine_on) begin
+        cur_rd_valid[0] = req_rd_valid[0];
+        cur_rd_valid[1] = req_rd_valid[1];
+        cur_rd_index[0] = req_rd_index[0];
+        cur_rd_index[1] = req_rd_index[1];
+        cur_rd_cfg = req_rd_cfg;
+        rd0_valid = cur_rd_valid[0];
+        rd0_index = cur_rd_index[0];
+        rd0_cfg = cur_rd_cfg;
+        rd1_valid = cur_rd_valid[1];
+        rd1_index = cur_rd_index[1];
+      end
       @(posedge clk_bank);
       if (edge_count % 2 != 0 || edge_count != 2 * (slot + 1))
         fail("bench: slot counter lost the slot edge");
@@ -568,7 +578,8 @@ module mpt_tb;
       obs_rdata[1] = rd1_rdata;
       obs_rerr[0] = rd0_rerr;
       obs_rerr[1] = rd1_rerr;
-      commit;
+      if (engine_on)
+        commit;
       slot = slot + 1;
       if (slot > WATCHDOG_SLOTS) begin
         fail("watchdog: run too long");
@@ -1001,9 +1012,12 @@ module mpt_tb;
 
   // test helpers
 
+  // Ready is judged from slot 2 on: before the first slot edge that samples the reset, the
+  // slot domain may still hold its power-up state, ready included.
   task power_up;
     begin
       idle;
+      run_slots(2);
       wait_ready(INIT_SLOTS + 64);
     end
   endtask
@@ -2406,6 +2420,110 @@ module mpt_tb;
       idle_writes;
       quiet(24);
       read_list;
+
+      test_capture_clocks;
+    end
+  endtask
+
+
+  // Test mode with scan_en low: clk_slot is clk_bank through the clock mux, so the slot domain steps at every
+  // clk_bank edge, and its own rules hold with each clk_bank cycle taken as a slot. Table traffic has no defined
+  // outcome here, so only ready after a slot reset and register accesses are presented and checked. Cycle n
+  // starts at clk_bank edge n, and its outputs are sampled at edge n+1.
+  task test_capture_clocks;
+    integer cycle;
+    integer reset_end;
+    integer write_cycle;
+    integer wanted;
+    integer checked_reads;
+    integer k;
+    reg expect_valid [0:RING-1];
+    reg [31:0] expect_value [0:RING-1];
+    reg [31:0] seed_value;
+    reg expect_ready;
+    begin
+      quiet(LATENCY + 2);
+      engine_on = 1'b0;
+      run_slot;
+      @(negedge clk_bank);
+      test_mode = 1'b1;
+      rd0_valid = 1'b0;
+      rd1_valid = 1'b0;
+      rd0_cfg = 1'b0;
+      wr0_valid = 1'b0;
+      wr1_valid = 1'b0;
+      wr0_cfg = 1'b0;
+      for (k = 0; k < RING; k = k + 1)
+        expect_valid[k] = 1'b0;
+
+      // a slot reset of five clk_bank cycles, which now are five slots
+      slot_reset_from = edge_count + 6;
+      slot_reset_to = slot_reset_from + 5;
+      reset_end = slot_reset_to;
+      seed_value = 32'h1357_9bdf;
+      write_cycle = -1;
+      checked_reads = 0;
+      $display("bench: test mode, slot reset sampled at clk_bank edges %0d to %0d", slot_reset_from, reset_end - 1);
+      for (cycle = edge_count; cycle < reset_end + 560; cycle = cycle + 1) begin
+        @(posedge clk_bank);
+
+        // outputs of cycle edge_count - 1
+        if (edge_count - 1 >= slot_reset_from) begin
+          expect_ready = (edge_count - 1 >= reset_end + 514);
+          if (wr0_ready !== expect_ready || wr1_ready !== expect_ready) begin
+            $display("  test mode cycle %0d: ready %b, expected %b", edge_count - 1, wr0_ready, expect_ready);
+            fail("test mode: ready does not follow the slot reset in clk_bank cycles");
+          end
+          if (rd0_rvalid !== expect_valid[(edge_count - 1) % RING]
+              || (expect_valid[(edge_count - 1) % RING] && rd0_rdata !== {88'd0, expect_value[(edge_count - 1) % RING]})) begin
+            $display("  test mode cycle %0d: rvalid %b data %h, expected %b %h", edge_count - 1, rd0_rvalid,
+                     rd0_rdata[31:0], expect_valid[(edge_count - 1) % RING], expect_value[(edge_count - 1) % RING]);
+            fail("test mode: register read not answered nine clk_bank cycles later");
+          end
+          if (expect_valid[(edge_count - 1) % RING])
+            checked_reads = checked_reads + 1;
+          if (rd1_rvalid !== 1'b0)
+            fail("test mode: rd1_rvalid high with no read presented");
+        end
+        expect_valid[(edge_count - 1) % RING] = 1'b0;
+        if (wr0_valid && wr0_ready === 1'b1 && write_cycle < 0)
+          write_cycle = edge_count - 1;
+
+        // requests of cycle edge_count: STATUS reads while the initialization runs, then a SEED write with a
+        // read of SEED in its cycle (old value) and in the next (new value)
+        @(negedge clk_bank);
+        rd0_valid = 1'b0;
+        rd0_cfg = 1'b0;
+        wr0_valid = 1'b0;
+        wr0_cfg = 1'b0;
+        if (edge_count >= reset_end && write_cycle < 0) begin
+          if (edge_count % 3 == 0 || edge_count >= reset_end + 510) begin
+            rd0_valid = 1'b1;
+            rd0_cfg = 1'b1;
+            rd0_index = REG_STATUS;
+            expect_valid[(edge_count + 9) % RING] = 1'b1;
+            expect_value[(edge_count + 9) % RING] = (edge_count < reset_end + 514);
+          end
+          if (edge_count >= reset_end + 514) begin
+            wr0_valid = 1'b1;
+            wr0_cfg = 1'b1;
+            wr0_index = REG_SEED;
+            wr0_data = {88'd0, seed_value};
+            rd0_index = REG_SEED;
+            expect_value[(edge_count + 9) % RING] = 32'd0;
+          end
+        end
+        else if (write_cycle >= 0 && edge_count == write_cycle + 1) begin
+          rd0_valid = 1'b1;
+          rd0_cfg = 1'b1;
+          rd0_index = REG_SEED;
+          expect_valid[(edge_count + 9) % RING] = 1'b1;
+          expect_value[(edge_count + 9) % RING] = seed_value;
+        end
+      end
+      if (write_cycle < 0)
+        fail("test mode: the SEED write was never accepted");
+      $display("bench: test mode, ready rose in cycle %0d, %0d register reads checked", reset_end + 514, checked_reads);
     end
   endtask
 
@@ -2542,6 +2660,52 @@ module mpt_tb;
         list_add(pool[k]);
       read_list;
       read_registers;
+
+      // A deep stash: in every slot both reads take one of the banks 1, 5, 6 and 9 (slices 0, 1 and 2), and most
+      // writes go to indices of that bank among 64 of those banks, so that they park or update entries and the
+      // stash stays near full. Entries of every number then meet each combination of busy bank, issued write and
+      // taken lane when the drain is chosen, and ready is checked against the full rule in every slot.
+      for (k = 0; k < 64; k = k + 1) begin
+        case (k % 4)
+          0: hot = 1;
+          1: hot = 5;
+          2: hot = 6;
+          default: hot = 9;
+        endcase
+        pool[k] = index_at(hot, 160 + k, seed_active);
+      end
+      pool_count = 64;
+      for (k = 0; k < 1200; k = k + 1) begin
+        hot_row = random_below(4);
+        case (hot_row)
+          0: hot = 1;
+          1: hot = 5;
+          2: hot = 6;
+          default: hot = 9;
+        endcase
+        for (p = 0; p < 2; p = p + 1) begin
+          if (random_below(8) == 0)
+            stage_read(p, random_below(4096));
+          else
+            stage_read(p, index_at(hot, random_below(256), seed_active));
+          if (!req_wr_valid[p] || accepted[p]) begin
+            choice = random_below(8);
+            if (choice == 0)
+              req_wr_valid[p] = 1'b0;
+            else if (choice < 7)
+              stage_write(p, pool[4 * random_below(16) + hot_row], random_data(0));
+            else
+              stage_write(p, pool[random_below(pool_count)], random_data(0));
+          end
+        end
+        run_slot;
+      end
+      idle;
+      run_slots(2 * DEPTH + 8);
+      list_count = 0;
+      for (k = 0; k < pool_count; k = k + 1)
+        list_add(pool[k]);
+      read_list;
     end
   endtask
 
@@ -2705,6 +2869,7 @@ module mpt_tb;
     integer p;
     errors = 0;
     slot = 0;
+    engine_on = 1'b1;
     seed_arg = 1;
     test_name = "workload";
     if ($value$plusargs("test=%s", test_name))
