@@ -29,15 +29,15 @@ five registers with themselves on it. The other two stay where they meet the sli
 registers (the pin mean plus the slices' insertion). In the tree stage's one-corner
 sessions:
 
-======================  ==========  ==========
-Register                SS (ps)     FF (ps)
-======================  ==========  ==========
-div_q                   42.0        27.6
-phase_a_q, rst_bank_q   346.1       204.5
-phase_b_q, rst_bank_mid_q  507.3   299.9
-mean of the five        349.9       207.4
-port registers off      3.7         2.8
-======================  ==========  ==========
+=========================  ==========  ==========
+Register                   SS (ps)     FF (ps)
+=========================  ==========  ==========
+div_q                      42.0        27.6
+phase_a_q, rst_bank_q      346.1       204.5
+phase_b_q, rst_bank_mid_q  507.3       299.9
+mean of the five           349.9       207.4
+port registers off         3.7         2.8
+=========================  ==========  ==========
 
 Hold repair added buffers on the paths from the port registers into the later two (eight
 between phase_a_q and phase_b_q).
