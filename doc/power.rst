@@ -283,14 +283,18 @@ its M6 supply pins.
    * - mpt_top grid
      - 1.7%
      - 166.6 mW, all levels
-     - 1.06% (7.42 mV) VDD, 1.09% (7.61 mV) VSS, at u_slice2
-     - grid-stage analysis, runs/2026-12-22-top-grid
+     - 1.06% (7.43 mV) VDD, 1.09% (7.61 mV) VSS, at u_slice2
+     - mpt_top sign-off, checks power and ir (runs/2026-12-22-top-route)
    * - total, worst path
      - 2.5%
      - \-
      - 1.63%
-     - sum of the two above
+     - sum of the slice's and the top's
 
 The total adds the top's worst drop to the worse partition's, which bounds the
 drop at any cell from above, since the two worst points need not lie on one
 path. The worst points of the top lie at the pin centres of u_slice2.
+
+With the 24-entry stash spanning the partition row, the analysis of the top's grid after
+placement read 0.92% on VDD and 0.88% on VSS, with the 12-entry stash's power standing in
+(runs/2026-12-22-top-stash24).

@@ -210,3 +210,25 @@ in the first column.
      - not routed
      - 6,685.3
      - 49.32%
+   * - 2026-12-22-top-route
+     - mpt_top
+     - GDS; sign-off of power, ir, clocks and slack, each failing only its open row
+     - +107.6
+     - +216.4 (flow report)
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0
+     - 649.4
+     - 48.04%
+   * - 2026-12-22-top-stash24 (24-entry stash, abstract)
+     - mpt_top
+     - global routing
+     - +60.0
+     - +188.8
+     - 0
+     - +15.1 at FF, with 10 ps asked at the partition pins
+     - 0
+     - not routed
+     - \-
+     - 51.62% (placement)
