@@ -964,7 +964,8 @@ RTL freeze
 
 The RTL is frozen. All three levels were synthesized at full size, taken through routing to
 GDS on the outlines below and run through sign-off, and the figures are entered in the run
-table. The partitions are signed off. The last changes each came from a report or a failing check, the divider's after the freeze:
+table. The last changes each came from a report or a failing check. The last three came
+after the freeze: the stash's depth, the stash loop's allow and the divider.
 
 .. list-table::
    :header-rows: 1
@@ -987,14 +988,24 @@ table. The partitions are signed off. The last changes each came from a report o
        top's clk_bank registers at SS against the 41.65 ps allowed. The divider now takes no
        port, and slot_phase reaches it one clk_bank cycle later through phase_a_q, which
        leaves clk_slot on the same edges because slot_phase toggles at every edge.
+   * - STASH_DEPTH defaults to 24 instead of 12.
+     - The routing records at 12 entries gave about 83,000 placed cells for the whole block
+       against the required 112,000, because the slices and the top came out at about a half
+       and a quarter of their estimates. The depth is the parameter that sizes the block, and
+       24 is the largest that the requirements allow (size table above).
+   * - The stash loop makes its choice as if allow were high, and allow gates only the claims,
+       issues and drain where they leave the loop.
+     - At 24 entries the placement report's worst paths all ran from the input cfg_bank_reset,
+       500 ps into the slot, through allow at the head of the loop (-8.1 ps). The change
+       gave +13.5 ps and is not visible at the ports (design review R18 and R19).
 
-Outlines at the freeze:
+Outlines at the freeze, the stash's at 24 entries:
 
 =========  ==================  ==================
 Level      Die (um)            Core (um)
 =========  ==================  ==================
 mpt_slice  149.148 x 92.160    146.448 x 91.260
-mpt_stash  69.120 x 139.944    64.800 x 137.160
+mpt_stash  76.032 x 191.784    71.712 x 189.000
 mpt_top    643.248 x 214.380   642.168 x 211.680
 =========  ==================  ==================
 
