@@ -61,3 +61,50 @@ wire (um)                   691,769      \-           687,047
 
 Hold repair added 940 buffers after the clock tree and 821 at global routing in the last run.
 Detailed routing started from this run.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing on eight threads took 62 minutes and ended clean after nine passes, with
+M2 and M3 carrying most of the early violations (end-of-line keep-outs and spacing next to
+pins)::
+
+    [INFO DRT-0199]   Number of violations = 20662.     (pass 0)
+    [INFO DRT-0199]   Number of violations = 4351.      (pass 1)
+    [INFO DRT-0199]   Number of violations = 3816.      (pass 2)
+    [INFO DRT-0199]   Number of violations = 91.        (pass 3)
+    [INFO DRT-0199]   Number of violations = 0.         (pass 8)
+
+On extracted parasitics the stash read 113.1 ps short at SS, 607 endpoints, where global
+routing had read +1.3 ps. Every worst path is the loop, from the read request registers
+through the 24 entries' bank compares and the claim, issue and drain choice to the lane
+registers of the slice buses (eco_before.ss.paths)::
+
+    Startpoint: u_request.req_rd0_bank[0]$_DFF_P_
+    Endpoint: u_bus2.lane_data1[3]$_DFF_P_
+    50   55.9  117.9   72.9  921.3 v place7019/Y (BUFx5_ASAP7_75t_L)
+    41   51.6   93.1   70.5 1265.5 v place4990/Y (BUFx6f_ASAP7_75t_L)
+                             2213.0   data arrival time
+                             -113.1   slack (VIOLATED)
+
+The ECO stage's setup repair (cells locked, no pin swap, cloning or buffer removal) resized
+88 cells, 50 of them to a faster Vt, added 5 buffers and estimated +3.1 ps. It then rerouted
+the 268 nets of the 137 cells that it added or resized, and the final extraction read
+-104.2 ps again, so the estimate did not survive the rerouting. Sign-off confirms it:
+
+==========================  ==============================
+Figure                      Final database (sign-off)
+==========================  ==============================
+setup WNS at SS             -104.2 ps, 288 of 14,228 ends
+setup TNS at SS             -7,346 ps
+hold WNS at FF              +1.0 ps (flow report)
+slew                        5 pins over 320 ps at SS
+utilization                 49.39% (flow report)
+DRC markers after routing   0
+==========================  ==============================
+
+The loop at 24 entries therefore does not close after routing, and the placement target of
+-83 ps or better was not a sufficient guide: placement and global routing read the loop
+about 115 ps better than extraction. The loop needs restructuring (per-entry bank
+eligibility kept in registers, a one-hot drain select within each slice, registered state
+moved to the start of the slot), which has not been done.

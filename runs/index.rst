@@ -232,3 +232,14 @@ in the first column.
      - not routed
      - \-
      - 51.62% (placement)
+   * - 2026-12-22-stash-outline (routed, sign-off)
+     - mpt_stash
+     - GDS
+     - \-
+     - -104.2
+     - -7,346
+     - +1.0 at FF
+     - 0
+     - 0
+     - 6,693.5
+     - 49.39%

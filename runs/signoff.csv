@@ -10,7 +10,7 @@ mpt_slice,excepted_endpoints,0
 mpt_slice,exceptions,2
 mpt_slice,hold_slack_ns,0.006276
 mpt_slice,period_ns,0.833
-mpt_slice,power_mw,39.5115
+mpt_slice,power_mw,40.6173
 mpt_slice,setup_slack_ns,0.028512
 mpt_slice,synth_cells,8966
 mpt_slice,timed_endpoints,8212
