@@ -14,6 +14,7 @@ include mk/backend.mk
 include mk/checks.mk
 -include mk/top.mk
 -include mk/measure.mk
+include mk/eco.mk
 
 lock:
 	$(SIGNOFF) lock

@@ -565,6 +565,73 @@ the automatic initialization of the slot reset has completed, every index
 reads zero.
 
 
+Same-slot forwarding variant
+----------------------------
+
+In the same-slot forwarding variant, a table read returns the value of the
+newest table write to its index that was accepted in the slot in which the
+read is presented or in an earlier slot. Within one slot a table write on port
+1 supersedes a table write on port 0 to the same index, for the read as for
+the table. Everything else is as described above. In particular every read is
+answered nine slots after it is presented, the same reads are refused, ready
+follows the same rules, and the stash's allocation is unchanged.
+
+A read that is served from a write of its own slot is called forwarded from
+that write. The outcome does not depend on where the write goes in the stash
+loop: it may take a bank access, park in a free entry, update the entry that
+holds its index, or be written in the slot after that entry was chosen for a
+drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case in one slot, on one index
+     - Outcome in the variant
+   * - A table read and a table write, on any ports
+     - The read returns the write. Reads presented in later slots return it
+       too.
+   * - A table read with table writes on both ports
+     - The read returns the value of wr1. The write on wr0 is discarded as in
+       the base design.
+   * - All four ports
+     - Both reads return the value of wr1, which is also the value stored.
+   * - A table read and a table write of an index held in a stash entry
+     - The read returns the write, not the entry's data. The write updates the
+       entry.
+   * - A register write on port 0 (wr0_cfg) and a table read on port 1 with an
+       equal index value
+     - Independent. A register write is not a table write and is never
+       forwarded.
+   * - A table write on port 1 and a register read on port 0 (rd0_cfg) with an
+       equal index value
+     - Independent. The register read returns the register value.
+   * - A register write and a register read of one address
+     - The read returns the old value, as in the base design.
+   * - A register write to INIT on port 0, a table write on port 1 and a table
+       read of its index
+     - The read returns the write of port 1. The initialization then clears
+       the table, so reads presented from slot c+516 on return zero.
+
+A forwarded read carries the flags of the stash. It returns rerr low and
+counts nothing in ECC_CORR or ECC_UERR, whatever the bank word of its index
+holds. If the write carries an injection mark, the forwarded read returns the
+data as written, without the flips. The mark is stored with the write as in the
+base design, and reads presented in later slots report the injected error once
+the codeword is in its bank. A register read of INJECT in the slot of the write
+that takes the mark still returns the mark.
+
+During an initialization, from slot c+1 until ready rises, ready is low and
+table reads are refused, so no read is forwarded. A read that a reset refuses
+is refused in the variant too, and a served read is forwarded exactly when a
+table write to its index was accepted in its slot. This never returns a write
+that a reset then loses. Around rst_slot_n, the write of slot a-1 is lost and
+reads presented from slot a-8 on are refused. Around rst_bank_n, the writes
+that can be lost are those of slots a-3 and a-2 (the latter for b of a+2 or
+later), whose reads are refused, while for a reset of one slot the reads of
+slots a-2 and a are served and their writes are kept.
+
+
 Modes and scan
 --------------
 

@@ -809,6 +809,126 @@ simulation, flat timing, utilization, channels, pin sides, SLVT share and
 routing layers.
 
 
+Same-slot forwarding ECO
+------------------------
+
+After first sign-off, a table read returns the data written to its index in its
+own slot, as the interface document's same-slot forwarding variant defines. The
+change is taken as an ECO in the stash partition alone, on the signed-off stash
+database, with the outline, pins, slices, top, limits and read latency as signed
+off.
+
+In the patched RTL each forwarding search (stash_forward) compares its read
+index with the two write request registers of the same slot, beside its search
+of the entries. A match on port 1, then on port 0, selects that write's data
+ahead of the entry data, and any match sets the hit flag that the delay line
+carries to the merge at edge 8. A port 0 write to the index of port 1 has
+already been cancelled at edge 2, so at most one write matches. No register is
+added, the stash loop is not touched, and the merge is unchanged, because a
+forwarded read already takes the stash's data and clean flags. The RTL, bench
+and reference model changes are the patch in eco/, which make applies to a copy
+of the repository.
+
+Trial synthesis of the patched stash, with the signed-off stash's settings,
+gives these figures (run 2026-12-22-eco-dry-run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Signed off
+     - Patched
+     - Added
+   * - cells
+     - 24,279
+     - 25,380
+     - 1,101
+   * - cell area
+     - 3,332.77 um2
+     - 3,448.43 um2
+     - 115.66 um2
+
+The synthesis is flat and maps for delay, so the mapper chooses cells afresh
+across the whole netlist, and the count by cell type moves far outside the
+forwarding logic. The ECO therefore takes the changed registers' cones from the
+patched netlist whole and cannot reuse the routed forwarding select, whose
+structure the new mapping does not repeat.
+
+ECO flow
+^^^^^^^^
+
+The ECO stage starts from the signed-off stash database and writes every step
+to its own database under build/mpt_stash_eco.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Work
+   * - changed signals
+     - Yosys proves the signed-off and the patched RTL equal point by point, with
+       registers and named wires matched by name, and lists the registers and
+       clock gates that the unproven points reach through logic.
+   * - comparison
+     - Each net of both synthesized netlists gets a structural signature. Every
+       input of those registers whose signature differs is a changed endpoint,
+       and its cone is taken from the patched netlist back to registers, ports
+       and nets that have a twin in the signed-off netlist.
+   * - patch (1_netlist)
+     - The cone cells are created in the database, the changed endpoints move to
+       them, and every gate left without a load is removed, back through its
+       inputs.
+   * - placement (2_place)
+     - New cells start at the mean position of the cells they connect to, which
+       is the space that the removed cone leaves beside the forwarding logic.
+       Unchanged cells are locked through legalization and repair.
+   * - global routing (7_groute)
+     - Incremental, on the nets of new, resized and moved cells and on every
+       rewired net, whose wires are removed first.
+   * - detailed routing, repair, finish
+     - The project's own detailed routing, repair on extracted parasitics, fill,
+       extraction and GDS, and the timing views, on the ECO's databases.
+
+The register names match between the two netlists, while gate and net names do
+not, which is why the cones are matched by signature and by register name only.
+
+ECO targets
+^^^^^^^^^^^
+
+The ECO is signed off with its own configuration, which includes the stash's
+locked limits unchanged, keeps the signed-off ports, pins, pin order, outline
+and clock tree, and compares the layout with the patched RTL's synthesis. Its
+own targets follow from the comparison, which found 250 changed endpoints with
+cones of 3,463 cells (412.13 um2), from the forwarding select of both read ports.
+Repair on the new nets may add up to a third to that, the removed cone is about
+as large as the new one, and each new cell brings about two nets to route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - Bound
+     - Basis
+   * - cells added
+     - at most 4,500
+     - 3,463 cone cells and repair buffers
+   * - cells removed
+     - at most 4,500
+     - the signed-off forwarding cones
+   * - nets rerouted
+     - at most 9,000
+     - two nets for each added cell
+   * - utilization
+     - at most 52.0%
+     - 50% within two points, as the floorplan allows the change
+
+The signed-off stash is at 52.72%, already beyond that bound, so the
+utilization target is expected to fail and stays open until the restructured
+stash is signed off.
+
 RTL freeze
 ----------
 

@@ -1,0 +1,219 @@
+# Structural signatures of every net of a synthesized netlist. A net driven by a port or a
+# register is named after it, and a net driven by a gate hashes the gate's cell, its output pin
+# and the signatures of its inputs, so two nets with one signature compute the same function
+# of the same registers and ports. The signed-off netlist is written out first; the patched
+# one is then compared with it, and the cones of its changed registers go to the patch.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+source $::env(FLOW_ROOT)/flow/libraries.tcl
+read_verilog $::env(ECO_NETLIST)
+link_design mpt_stash
+set block [ord::get_db_block]
+
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signature {net} {
+  global signatures
+  set name [$net getName]
+  if {[info exists signatures($name)]} {
+    return $signatures($name)
+  }
+  set source [driver $net]
+  if {$source ne "NULL"} {
+    set inst [$source getInst]
+    set pin [[$source getMTerm] getName]
+    if {[sequential $inst]} {
+      set text "register [$inst getName] $pin"
+    } else {
+      set text "[[$inst getMaster] getName] $pin"
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [list [[$iterm getMTerm] getName] [signature [$iterm getNet]]]
+        }
+      }
+      append text " [lsort -index 0 $inputs]"
+    }
+  } elseif {[llength [$net getBTerms]]} {
+    set text "port [[lindex [$net getBTerms] 0] getName]"
+  } else {
+    set text "undriven"
+  }
+  set signatures($name) [format %08x%08x [zlib crc32 $text] [zlib adler32 $text]]
+  return $signatures($name)
+}
+
+# endpoints: every input of a register or clock gate, and every output port
+proc endpoints {} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach inst [$block getInsts] {
+    if {![sequential $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend points [list [$inst getName] [[$iterm getMTerm] getName] [$iterm getNet]]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend points [list port [$bterm getName] [$bterm getNet]]
+    }
+  }
+  return $points
+}
+
+set step $::env(ECO_STEP)
+set table $::env(ECO_SIGNATURES)
+
+if {$step eq "frozen"} {
+  set out [open $table w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      set source [driver $net]
+      set owner [expr {$source eq "NULL" ? "-" : [[$source getInst] getName]}]
+      puts $out [list net [signature $net] [$net getName] $owner]
+    }
+  }
+  foreach point [endpoints] {
+    lassign $point owner pin net
+    puts $out [list endpoint $owner $pin [signature $net]]
+  }
+  close $out
+  puts "compare: [llength [$block getNets]] nets of the signed-off netlist written to $table"
+  exit
+}
+
+# the signed-off netlist
+set in [open $table r]
+while {[gets $in line] >= 0} {
+  if {[lindex $line 0] eq "net"} {
+    lassign $line - sig name owner
+    if {![info exists frozen_net($sig)]} {
+      set frozen_net($sig) [list $name $owner]
+    }
+  } else {
+    lassign $line - owner pin sig
+    set frozen_endpoint($owner/$pin) $sig
+  }
+}
+close $in
+
+# Registers and clock gates that Yosys found in reach of the changed signals, by their RTL
+# names. A register bit of the netlist carries its RTL name, a bit index and the suffix of
+# its mapped cell. Each of their inputs is then compared by signature, because a register bit
+# in reach is not always changed.
+set in [open $::env(ECO_REGISTERS) r]
+while {[gets $in line] >= 0} {
+  if {[regexp {^[^/]+/(.+)$} [string trim $line] -> name]} {
+    set in_reach($name) 1
+  }
+}
+close $in
+if {![array size in_reach]} {
+  utl::error FLW 60 "Yosys found no register in reach of the change"
+}
+
+set reached {}
+foreach inst [$block getInsts] {
+  if {![sequential $inst]} {
+    continue
+  }
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  regsub {\$.*$} $name {} register
+  regsub {\[[0-9]+\]$} $register {} register
+  if {[info exists in_reach($name)] || [info exists in_reach($register)]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend reached [list [$inst getName] [[$iterm getMTerm] getName] [$iterm getNet]]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [info exists in_reach([$bterm getName])]} {
+    lappend reached [list port [$bterm getName] [$bterm getNet]]
+  }
+}
+
+set changed {}
+foreach point [lsort -unique $reached] {
+  lassign $point owner pin net
+  if {![info exists frozen_endpoint($owner/$pin)]} {
+    utl::error FLW 61 "endpoint $owner/$pin is new; the patch may add no register"
+  }
+  if {[signature $net] ne $frozen_endpoint($owner/$pin)} {
+    lappend changed $point
+  }
+}
+
+# Cones of the changed endpoints, back to registers, ports and nets that have a twin of the
+# same signature in the signed-off netlist, which are taken from the database as they stand.
+proc cone {net} {
+  global frozen_net taken cells
+  set name [$net getName]
+  if {[info exists taken($name)]} {
+    return $taken($name)
+  }
+  set sig [signature $net]
+  if {[info exists frozen_net($sig)]} {
+    set taken($name) [concat frozen $frozen_net($sig)]
+    return $taken($name)
+  }
+  set source [driver $net]
+  if {$source eq "NULL" || [sequential [$source getInst]]} {
+    utl::error FLW 62 "net $name of the patched netlist has no twin in the signed-off one"
+  }
+  set taken($name) [list new $name]
+  set inst [$source getInst]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set taken([[$iterm getNet] getName]) [list new [[$iterm getNet] getName]]
+      lappend pins [list [[$iterm getMTerm] getName] [list new [[$iterm getNet] getName]]]
+    } else {
+      lappend pins [list [[$iterm getMTerm] getName] [cone [$iterm getNet]]]
+    }
+  }
+  lappend cells [list cell [$inst getName] [[$inst getMaster] getName] $pins]
+  return $taken($name)
+}
+
+set cells {}
+set out [open $::env(ECO_PATCH_NETLIST) w]
+foreach point $changed {
+  lassign $point owner pin net
+  set source [cone $net]
+  puts $out [list endpoint $owner $pin $source]
+}
+foreach cell $cells {
+  puts $out $cell
+}
+close $out
+
+set area 0.0
+foreach cell $cells {
+  set master [[ord::get_db] findMaster [lindex $cell 2]]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts "compare: [array size in_reach] registers and clock gates in reach of the change, [llength $reached] of their inputs"
+puts "compare: [llength $changed] endpoints changed, cones of [llength $cells] cells ([format %.2f $area] um2) written to $::env(ECO_PATCH_NETLIST)"

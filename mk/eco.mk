@@ -1,0 +1,128 @@
+# The late change is taken as an ECO on the signed-off stash. The frozen RTL, bench and model stay
+# as they are, so that make rebuilds the signed-off databases; the change is a patch applied to a
+# copy of the repository under build/eco/tree, from which the ECO is synthesized and signed off.
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ECO_PATCH ?= $(ECO_ROOT)/eco/same_slot_forward.patch
+ECO_TREE := $(ECO_ROOT)/build/eco/tree
+
+.PHONY: eco-tree eco-sim eco-model-test
+
+# The copy takes the checkout as it stands, without build/ and .git. git apply refuses a patch
+# whose context does not match exactly, which is the check that the patch still applies after a
+# rebase. The copy's build/ links to the signed-off databases under signed_off/, so that no make
+# in the copy can write over them, and to the ECO's own databases, which a new copy keeps.
+eco-tree:
+	@mkdir -p $(ECO_TREE)
+	rsync -a --delete --exclude /build --exclude /.git $(ECO_ROOT)/ $(ECO_TREE)/
+	cd $(ECO_TREE) && git apply --check --verbose $(ECO_PATCH) && git apply $(ECO_PATCH)
+	@mkdir -p $(ECO_TREE)/build/signed_off $(ECO_ROOT)/build/mpt_stash_eco $(ECO_ROOT)/build/mpt_top_eco
+	@for level in mpt_slice mpt_stash mpt_top; do ln -sfn ../../../../$$level $(ECO_TREE)/build/signed_off/$$level; done
+	@for level in mpt_stash_eco mpt_top_eco; do ln -sfn ../../../$$level $(ECO_TREE)/build/$$level; done
+	@echo "eco-tree: $(notdir $(ECO_PATCH)) applied in $(ECO_TREE)"
+
+# the patched bench and model on the patched copy
+eco-sim: eco-tree
+	$(MAKE) -C $(ECO_TREE) sim
+
+eco-model-test: eco-tree
+	$(MAKE) -C $(ECO_TREE) model-test
+
+# synthesis of the patched stash, with the signed-off stash's settings; the patch adds no file
+ECO_STASH_RTL := $(patsubst $(ECO_ROOT)/%,$(ECO_TREE)/%,$(STASH_RTL))
+$(ECO_STASH_RTL): eco-tree
+$(eval $(call synth_level,stash_eco,mpt_stash_eco,$(ECO_STASH_RTL)))
+
+# ECO stages on the signed-off stash database. Each stage runs in build/mpt_stash_eco with the
+# stash's own constraints, and the detailed routing, the repair on extracted parasitics, the
+# finishing and the views are the project's own stages, run on the ECO's databases.
+ECO_DIR := $(FLOW_BUILD)/mpt_stash_eco
+ECO_START := $(FLOW_BUILD)/mpt_stash/final.odb
+ECO_THREADS ?= 3
+ECO_SCRIPTS := $(ECO_ROOT)/flow/mpt_stash_eco
+
+.PHONY: eco-changed eco-compare eco-apply eco-route eco-repair eco-final eco-views eco-stash
+
+eco-changed: $(ECO_DIR)/changed_registers.txt
+eco-compare: $(ECO_DIR)/patch_netlist.txt
+eco-apply: $(ECO_DIR)/7_groute.odb
+eco-route: $(ECO_DIR)/7_route.odb
+eco-repair: $(ECO_DIR)/8_eco.odb
+eco-final: $(ECO_DIR)/final.gds
+eco-views: $(ECO_DIR)/views/mpt_stash.lef
+eco-stash: eco-views
+
+# $(call eco_stage,SCRIPT,LOG)
+define eco_stage
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "mpt_stash_eco: $(notdir $(2))"
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR) \
+	  ECO_START=$(ECO_START) ECO_PATCH_NETLIST=$(ECO_DIR)/patch_netlist.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(1) > $(ECO_DIR)/logs/$(2) 2>&1 \
+	  || { tail -40 $(ECO_DIR)/logs/$(2); exit 1; }
+endef
+
+# signals and registers that the patch changes, by equivalence of the two RTL versions
+$(eval $(call content_hash,$(ECO_DIR)/changed.hash,$(STASH_RTL) $(ECO_STASH_RTL) $(ECO_SCRIPTS)/changed.tcl))
+$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/changed.hash
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "mpt_stash_eco: changed signals"
+	@env FLOW_HOME=$(FLOW_HOME) ECO_FROZEN_RTL="$(STASH_RTL)" ECO_PATCHED_RTL="$(ECO_STASH_RTL)" \
+	  ECO_CHANGED=$(ECO_DIR)/changed.txt ECO_REGISTERS=$@.new \
+	  yosys -q -l $(ECO_DIR)/logs/changed.log -c $(ECO_SCRIPTS)/changed.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/changed.log; exit 1; }
+	@mv $@.new $@
+	@grep -c Unproven $(ECO_DIR)/changed.txt | sed 's/^/mpt_stash_eco: unproven points /'
+
+# signatures of the signed-off netlist, then the cones of the patched one
+$(eval $(call content_hash,$(ECO_DIR)/compare.hash,$(FLOW_BUILD)/mpt_stash/synth.v $(ECO_DIR)/synth.v $(ECO_DIR)/changed_registers.txt $(ECO_SCRIPTS)/compare.tcl $(FLOW_ROOT)/flow/libraries.tcl))
+$(ECO_DIR)/patch_netlist.txt: $(ECO_DIR)/compare.hash
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "mpt_stash_eco: netlist comparison"
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) ECO_STEP=frozen ECO_NETLIST=$(FLOW_BUILD)/mpt_stash/synth.v \
+	  ECO_SIGNATURES=$(ECO_DIR)/frozen_signatures.txt \
+	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/compare.tcl > $(ECO_DIR)/logs/compare_frozen.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/compare_frozen.log; exit 1; }
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) ECO_STEP=patched ECO_NETLIST=$(ECO_DIR)/synth.v \
+	  ECO_SIGNATURES=$(ECO_DIR)/frozen_signatures.txt ECO_REGISTERS=$(ECO_DIR)/changed_registers.txt \
+	  ECO_PATCH_NETLIST=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/compare.tcl > $(ECO_DIR)/logs/compare.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
+	@grep '^compare:' $(ECO_DIR)/logs/compare.log
+
+# patch, sweep, placement and incremental global routing; writes 1_netlist, 2_place and 7_groute
+$(eval $(call content_hash,$(ECO_DIR)/apply.hash,$(ECO_START) $(ECO_DIR)/patch_netlist.txt $(ECO_SCRIPTS)/apply.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(ECO_DIR)/7_groute.odb: $(ECO_DIR)/apply.hash
+	$(call eco_stage,$(ECO_SCRIPTS)/apply.tcl,apply.log)
+
+$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(FLOW_ROOT)/flow/route.tcl $(BACKEND_SHARED)))
+$(ECO_DIR)/7_route.odb: export FLOW_ROUTE_STEP = detailed
+$(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
+	@rm -f $(ECO_DIR)/7_route-failed.odb
+	$(call eco_stage,$(FLOW_ROOT)/flow/route.tcl,7_route.log)
+
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
+	@rm -f $(ECO_DIR)/8_eco-failed.odb
+	$(call eco_stage,$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
+
+$(eval $(call content_hash,$(ECO_DIR)/final.hash,$(ECO_DIR)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.hash
+	@rm -f $(ECO_DIR)/final.gds
+	$(call eco_stage,$(FLOW_ROOT)/flow/finish.tcl,final.log)
+
+$(eval $(call content_hash,$(ECO_DIR)/views.hash,$(ECO_DIR)/final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(FLOW_SHARED)))
+$(ECO_DIR)/views/mpt_stash.lef: $(ECO_DIR)/views.hash
+	@rm -rf $(ECO_DIR)/views
+	$(call eco_views,SS)
+	$(call eco_views,TT)
+	$(call eco_views,FF)
+
+# $(call eco_views,CORNER)
+define eco_views
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "mpt_stash_eco: views at $(1)"
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR) FLOW_CORNER=$(1) \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(FLOW_ROOT)/flow/views.tcl > $(ECO_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -40 $(ECO_DIR)/logs/views_$(1).log; exit 1; }
+endef
