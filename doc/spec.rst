@@ -883,13 +883,17 @@ to its own database under build/mpt_stash_eco.
    * - placement (2_place)
      - New cells start at the mean position of the cells they connect to, which
        is the space that the removed cone leaves beside the forwarding logic.
-       Unchanged cells are locked through legalization and repair.
+       Unchanged cells are locked through legalization and repair, and hold is
+       repaired only where it fails.
    * - global routing (7_groute)
-     - Incremental, on the nets of new, resized and moved cells and on every
-       rewired net, whose wires are removed first.
-   * - detailed routing, repair, finish
-     - The project's own detailed routing, repair on extracted parasitics, fill,
-       extraction and GDS, and the timing views, on the ECO's databases.
+     - Incremental, on the nets of new, resized and moved cells. Every rewired
+       net loses its wires, and a net that only lost pins keeps its old guide.
+   * - detailed routing (7_route)
+     - In the same session, on the nets without wires. The other nets keep their
+       wires.
+   * - repair, finish
+     - The project's own repair on extracted parasitics, fill, extraction and
+       GDS, and the timing views, on the ECO's databases.
 
 The register names match between the two netlists, while gate and net names do
 not, which is why the cones are matched by signature and by register name only.

@@ -10,14 +10,19 @@ ECO_TREE := $(ECO_ROOT)/build/eco/tree
 
 # The copy takes the checkout as it stands, without build/ and .git. git apply refuses a patch
 # whose context does not match exactly, which is the check that the patch still applies after a
-# rebase. The copy's build/ links to the signed-off databases under signed_off/, so that no make
-# in the copy can write over them, and to the ECO's own databases, which a new copy keeps.
+# rebase. The patch is applied in a staging copy, and only files whose content differs move on
+# to the copy, so that a run in the copy never sees a file half made. The copy's build/ links
+# to the signed-off databases under signed_off/, so that no make in the copy can write over
+# them, and to the ECO's own databases, which a new copy keeps.
+ECO_STAGE := $(ECO_ROOT)/build/eco/stage
+
 eco-tree:
-	@mkdir -p $(ECO_TREE)
-	rsync -a --delete --exclude /build --exclude /.git $(ECO_ROOT)/ $(ECO_TREE)/
-	cd $(ECO_TREE) && git apply --check --verbose $(ECO_PATCH) && git apply $(ECO_PATCH)
+	@mkdir -p $(ECO_STAGE) $(ECO_TREE)
+	@rsync -a --delete --exclude /build --exclude /.git $(ECO_ROOT)/ $(ECO_STAGE)/
+	cd $(ECO_STAGE) && git apply --check --verbose $(ECO_PATCH) && git apply $(ECO_PATCH)
+	@rsync -a --checksum --delete --exclude /build $(ECO_STAGE)/ $(ECO_TREE)/
 	@mkdir -p $(ECO_TREE)/build/signed_off $(ECO_ROOT)/build/mpt_stash_eco $(ECO_ROOT)/build/mpt_top_eco
-	@for level in mpt_slice mpt_stash mpt_top; do ln -sfn ../../../../$$level $(ECO_TREE)/build/signed_off/$$level; done
+	@for level in mpt_slice mpt_stash mpt_top signoff; do ln -sfn ../../../../$$level $(ECO_TREE)/build/signed_off/$$level; done
 	@for level in mpt_stash_eco mpt_top_eco; do ln -sfn ../../../$$level $(ECO_TREE)/build/$$level; done
 	@echo "eco-tree: $(notdir $(ECO_PATCH)) applied in $(ECO_TREE)"
 
@@ -41,12 +46,11 @@ ECO_START := $(FLOW_BUILD)/mpt_stash/final.odb
 ECO_THREADS ?= 3
 ECO_SCRIPTS := $(ECO_ROOT)/flow/mpt_stash_eco
 
-.PHONY: eco-changed eco-compare eco-apply eco-route eco-repair eco-final eco-views eco-stash
+.PHONY: eco-changed eco-compare eco-apply eco-repair eco-final eco-views eco-stash
 
 eco-changed: $(ECO_DIR)/changed_registers.txt
 eco-compare: $(ECO_DIR)/patch_netlist.txt
-eco-apply: $(ECO_DIR)/7_groute.odb
-eco-route: $(ECO_DIR)/7_route.odb
+eco-apply: $(ECO_DIR)/7_route.odb
 eco-repair: $(ECO_DIR)/8_eco.odb
 eco-final: $(ECO_DIR)/final.gds
 eco-views: $(ECO_DIR)/views/mpt_stash.lef
@@ -75,31 +79,33 @@ $(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/changed.hash
 	@grep -c Unproven $(ECO_DIR)/changed.txt | sed 's/^/mpt_stash_eco: unproven points /'
 
 # signatures of the signed-off netlist, then the cones of the patched one
-$(eval $(call content_hash,$(ECO_DIR)/compare.hash,$(FLOW_BUILD)/mpt_stash/synth.v $(ECO_DIR)/synth.v $(ECO_DIR)/changed_registers.txt $(ECO_SCRIPTS)/compare.tcl $(FLOW_ROOT)/flow/libraries.tcl))
+$(eval $(call content_hash,$(ECO_DIR)/compare.hash,$(ECO_START) $(FLOW_BUILD)/mpt_stash/synth.v $(ECO_DIR)/synth.v $(ECO_DIR)/changed_registers.txt $(ECO_SCRIPTS)/compare.tcl $(FLOW_ROOT)/flow/libraries.tcl))
 $(ECO_DIR)/patch_netlist.txt: $(ECO_DIR)/compare.hash
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "mpt_stash_eco: netlist comparison"
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) ECO_STEP=database ECO_START=$(ECO_START) \
+	  ECO_DATABASE_NETS=$(ECO_DIR)/database_nets.txt \
+	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/compare.tcl > $(ECO_DIR)/logs/compare_database.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/compare_database.log; exit 1; }
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) ECO_STEP=frozen ECO_NETLIST=$(FLOW_BUILD)/mpt_stash/synth.v \
 	  ECO_SIGNATURES=$(ECO_DIR)/frozen_signatures.txt \
 	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/compare.tcl > $(ECO_DIR)/logs/compare_frozen.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/compare_frozen.log; exit 1; }
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) ECO_STEP=patched ECO_NETLIST=$(ECO_DIR)/synth.v \
 	  ECO_SIGNATURES=$(ECO_DIR)/frozen_signatures.txt ECO_REGISTERS=$(ECO_DIR)/changed_registers.txt \
+	  ECO_DATABASE_NETS=$(ECO_DIR)/database_nets.txt \
 	  ECO_PATCH_NETLIST=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/compare.tcl > $(ECO_DIR)/logs/compare.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
 	@grep '^compare:' $(ECO_DIR)/logs/compare.log
 
-# patch, sweep, placement and incremental global routing; writes 1_netlist, 2_place and 7_groute
+# Patch, sweep, placement, incremental global routing and detailed routing, in one session,
+# because the router's incremental state does not survive a database; writes 1_netlist,
+# 2_place, 7_groute and 7_route.
 $(eval $(call content_hash,$(ECO_DIR)/apply.hash,$(ECO_START) $(ECO_DIR)/patch_netlist.txt $(ECO_SCRIPTS)/apply.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
-$(ECO_DIR)/7_groute.odb: $(ECO_DIR)/apply.hash
-	$(call eco_stage,$(ECO_SCRIPTS)/apply.tcl,apply.log)
-
-$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(FLOW_ROOT)/flow/route.tcl $(BACKEND_SHARED)))
-$(ECO_DIR)/7_route.odb: export FLOW_ROUTE_STEP = detailed
-$(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
+$(ECO_DIR)/7_route.odb: $(ECO_DIR)/apply.hash
 	@rm -f $(ECO_DIR)/7_route-failed.odb
-	$(call eco_stage,$(FLOW_ROOT)/flow/route.tcl,7_route.log)
+	$(call eco_stage,$(ECO_SCRIPTS)/apply.tcl,apply.log)
 
 $(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
@@ -126,3 +132,30 @@ define eco_views
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(FLOW_ROOT)/flow/views.tcl > $(ECO_DIR)/logs/views_$(1).log 2>&1 \
 	  || { tail -40 $(ECO_DIR)/logs/views_$(1).log; exit 1; }
 endef
+
+# The top keeps its signed-off netlist and layout; only its GDS is merged again, with the ECO's
+# stash layout in place of the signed-off one.
+ECO_TOP_DIR := $(FLOW_BUILD)/mpt_top_eco
+ECO_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_TOP_BLOCK_GDS := $(FLOW_BUILD)/mpt_slice/final.gds $(ECO_DIR)/final.gds
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: eco-top eco-signoff
+
+eco-top: $(ECO_TOP_DIR)/final.gds
+
+$(eval $(call content_hash,$(ECO_TOP_DIR)/final.hash,$(FLOW_BUILD)/mpt_top/final.def $(FLOW_BUILD)/mpt_top/klayout.lyt $(FLOW_ROOT)/flow/mpt_top/merge_gds.py $(ECO_TOP_BLOCK_GDS)))
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.hash
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	@echo "mpt_top_eco: GDS with the ECO's stash"
+	@$(PYTHON_EXE) $(FLOW_ROOT)/flow/mpt_top/merge_gds.py $(FLOW_BUILD)/mpt_top/klayout.lyt $(FLOW_BUILD)/mpt_top/final.def mpt_top $@ \
+	  $(subst $(space),$(comma),$(ECO_KIT_GDS)) $(subst $(space),$(comma),$(ECO_TOP_BLOCK_GDS)) fakeram_256x128 > $(ECO_TOP_DIR)/logs/merge.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_TOP_DIR)/logs/merge.log; exit 1; }
+
+# sign-off of the ECO at both levels, from the patched copy
+ECO_JOBS ?= 3
+eco-signoff: eco-views eco-top eco-tree
+	cd $(ECO_TREE) && $(SIGNOFF) run signoff/mpt_stash_eco.toml -j $(ECO_JOBS) --out build/signoff/mpt_stash_eco
+	cd $(ECO_TREE) && $(SIGNOFF) run signoff/mpt_top_eco.toml -j $(ECO_JOBS) --out build/signoff/mpt_top_eco

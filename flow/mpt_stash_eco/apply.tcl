@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -48,8 +47,9 @@ proc loads {net} {
   return $count
 }
 
-# A reference of the patch is a net of the patched netlist, named with a prefix, or a net of
-# the signed-off netlist, which must still stand in the database with the driver it had there.
+# A reference of the patch is a net of the patched netlist, named with a prefix, an output of
+# a register or a port, or a net of the signed-off netlist, which must still stand in the
+# database with the driver it had there.
 proc resolve {reference} {
   global block touched
   lassign $reference kind name owner
@@ -58,6 +58,20 @@ proc resolve {reference} {
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "eco_$name"]
     }
+    return $net
+  }
+  if {$kind eq "port"} {
+    set net [[$block findBTerm $name] getNet]
+    dict set touched [$net getName] 1
+    return $net
+  }
+  if {$kind eq "pin"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $owner] eq "NULL" || [[$inst findITerm $owner] getNet] eq "NULL"} {
+      utl::error FLW 69 "register output $name/$owner of the patch is not in the database"
+    }
+    set net [[$inst findITerm $owner] getNet]
+    dict set touched [$net getName] 1
     return $net
   }
   set net [$block findNet $name]
@@ -237,24 +251,36 @@ for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
 if {[llength $unplaced]} {
   utl::error FLW 68 "[llength $unplaced] new cells connect to no placed cell"
 }
+
+# The global router follows every change from here, and it needs every cell placed to start.
+# The patch and the sweep come before it, because a net destroyed while it follows the changes
+# stayed in its list of changed nets, and it stopped with a segmentation fault on it in a
+# trial. The nets that the sweep left with fewer pins keep their old guides, which still cover
+# them. Each new cell is moved by one site and back, so that all its nets count as changed.
+global_route -start_incremental
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 54}] $y
+  $inst setLocation $x $y
+}
 detailed_placement
 check_placement -verbose
 
-# repair on placement estimates, new cells and their nets first; old cells stay as they are
-# but for their size, as in the project's own ECO stage
+# Repair on placement estimates, with old cells kept as they are but for their size, as in the
+# project's own ECO stage. Hold is repaired only where it fails: the signed-off stash holds at
+# a few ps on extracted parasitics, and a margin here buffered some 950 of its endpoints in a
+# trial. The project's ECO stage repairs again on extracted parasitics after routing.
 estimate_parasitics -placement
 report_stage $dir/reports/eco_place_before_repair.txt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-mend_hold 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -263,7 +289,8 @@ write_db $dir/2_place.odb
 
 # global routing
 # Every net on a new, resized or moved cell, and every net that the patch or the sweep
-# rewired, loses its wires, so that both routers take it again.
+# rewired, loses its wires, so that detailed routing takes it again; the other nets keep
+# their wires.
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -305,3 +332,12 @@ check_supplies
 estimate_parasitics -global_routing
 report_stage $dir/reports/eco_groute.txt
 write_db $dir/7_groute.odb
+
+# detailed routing of the nets without wires, in this session, which holds the new guides
+detailed_route -output_drc $dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  write_db $dir/7_route-failed.odb
+  utl::error FLW 70 "ECO routing left $markers violations, see reports/route_drc.rpt"
+}
+write_db $dir/7_route.odb

@@ -3,7 +3,27 @@
 # and the signatures of its inputs, so two nets with one signature compute the same function
 # of the same registers and ports. The signed-off netlist is written out first; the patched
 # one is then compared with it, and the cones of its changed registers go to the patch.
+set step $::env(ECO_STEP)
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Repair renamed or removed some nets of the signed-off netlist in the routed database, so the
+# nets that stand there, with their drivers, are listed first. Only those can be reused.
+if {$step eq "database"} {
+  read_db $::env(ECO_START)
+  set out [open $::env(ECO_DATABASE_NETS) w]
+  foreach net [[ord::get_db_block] getNets] {
+    set owner -
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set owner [[$iterm getInst] getName]
+      }
+    }
+    puts $out [list [$net getName] $owner]
+  }
+  close $out
+  exit
+}
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -79,7 +99,6 @@ proc endpoints {} {
   return $points
 }
 
-set step $::env(ECO_STEP)
 set table $::env(ECO_SIGNATURES)
 
 if {$step eq "frozen"} {
@@ -100,12 +119,17 @@ if {$step eq "frozen"} {
   exit
 }
 
-# the signed-off netlist
+# the signed-off netlist, as far as its nets still stand in the database
+set in [open $::env(ECO_DATABASE_NETS) r]
+while {[gets $in line] >= 0} {
+  set database_net([lindex $line 0]) [lindex $line 1]
+}
+close $in
 set in [open $table r]
 while {[gets $in line] >= 0} {
   if {[lindex $line 0] eq "net"} {
     lassign $line - sig name owner
-    if {![info exists frozen_net($sig)]} {
+    if {![info exists frozen_net($sig)] && [info exists database_net($name)] && $database_net($name) eq $owner} {
       set frozen_net($sig) [list $name $owner]
     }
   } else {
@@ -163,22 +187,31 @@ foreach point [lsort -unique $reached] {
   }
 }
 
-# Cones of the changed endpoints, back to registers, ports and nets that have a twin of the
-# same signature in the signed-off netlist, which are taken from the database as they stand.
+# Cones of the changed endpoints, back to registers and ports, which are found in the
+# database by their own names, and to nets that have a twin of the same signature in the
+# signed-off netlist that still stands in the database with its driver.
 proc cone {net} {
   global frozen_net taken cells
   set name [$net getName]
   if {[info exists taken($name)]} {
     return $taken($name)
   }
+  set source [driver $net]
+  if {$source eq "NULL"} {
+    if {![llength [$net getBTerms]]} {
+      utl::error FLW 62 "net $name of the patched netlist has no driver"
+    }
+    set taken($name) [list port [[lindex [$net getBTerms] 0] getName]]
+    return $taken($name)
+  }
+  if {[sequential [$source getInst]]} {
+    set taken($name) [list pin [[$source getInst] getName] [[$source getMTerm] getName]]
+    return $taken($name)
+  }
   set sig [signature $net]
   if {[info exists frozen_net($sig)]} {
     set taken($name) [concat frozen $frozen_net($sig)]
     return $taken($name)
-  }
-  set source [driver $net]
-  if {$source eq "NULL" || [sequential [$source getInst]]} {
-    utl::error FLW 62 "net $name of the patched netlist has no twin in the signed-off one"
   }
   set taken($name) [list new $name]
   set inst [$source getInst]
