@@ -849,9 +849,15 @@ gives these figures (run 2026-12-22-eco-dry-run):
      - 3,448.43 um2
      - 115.66 um2
 
-The synthesis is flat and maps for delay, so the mapper chooses cells afresh
-across the whole netlist, and the count by cell type moves far outside the
-forwarding logic. The ECO therefore takes the changed registers' cones from the
+One forwarding search synthesized alone (RVT cells at the slow corner, 1,666
+ps) grows from 1,218 cells and 106.01 um2 to 1,795 cells and 156.68 um2, so the
+two read ports add about 1,150 cells and 101 um2 of their own, which agrees with
+the whole stash. The floorplan keeps room for about 120 um2 of cells, 1.3% of
+the stash's core, beside the forwarding and return merge logic.
+
+The synthesis of the stash is flat and maps for delay, so the mapper chooses
+cells afresh across the whole netlist, and the count by cell type moves far
+outside the forwarding logic. The ECO therefore takes the changed registers' cones from the
 patched netlist whole and cannot reuse the routed forwarding select, whose
 structure the new mapping does not repeat.
 
