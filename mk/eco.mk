@@ -46,11 +46,12 @@ ECO_START := $(FLOW_BUILD)/mpt_stash/final.odb
 ECO_THREADS ?= 3
 ECO_SCRIPTS := $(ECO_ROOT)/flow/mpt_stash_eco
 
-.PHONY: eco-changed eco-compare eco-apply eco-repair eco-final eco-views eco-stash
+.PHONY: eco-changed eco-compare eco-apply eco-route eco-repair eco-final eco-views eco-stash
 
 eco-changed: $(ECO_DIR)/changed_registers.txt
 eco-compare: $(ECO_DIR)/patch_netlist.txt
-eco-apply: $(ECO_DIR)/7_route.odb
+eco-apply: $(ECO_DIR)/7_groute.odb
+eco-route: $(ECO_DIR)/7_route.odb
 eco-repair: $(ECO_DIR)/8_eco.odb
 eco-final: $(ECO_DIR)/final.gds
 eco-views: $(ECO_DIR)/views/mpt_stash.lef
@@ -99,13 +100,15 @@ $(ECO_DIR)/patch_netlist.txt: $(ECO_DIR)/compare.hash
 	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
 	@grep '^compare:' $(ECO_DIR)/logs/compare.log
 
-# Patch, sweep, placement, incremental global routing and detailed routing, in one session,
-# because the router's incremental state does not survive a database; writes 1_netlist,
-# 2_place, 7_groute and 7_route.
+# patch, sweep, placement and incremental global routing; writes 1_netlist, 2_place and 7_groute
 $(eval $(call content_hash,$(ECO_DIR)/apply.hash,$(ECO_START) $(ECO_DIR)/patch_netlist.txt $(ECO_SCRIPTS)/apply.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
-$(ECO_DIR)/7_route.odb: $(ECO_DIR)/apply.hash
-	@rm -f $(ECO_DIR)/7_route-failed.odb
+$(ECO_DIR)/7_groute.odb: $(ECO_DIR)/apply.hash
 	$(call eco_stage,$(ECO_SCRIPTS)/apply.tcl,apply.log)
+
+$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(BACKEND_SHARED)))
+$(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
+	@rm -f $(ECO_DIR)/7_route-failed.odb
+	$(call eco_stage,$(ECO_SCRIPTS)/route.tcl,7_route.log)
 
 $(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash

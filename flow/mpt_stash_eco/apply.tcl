@@ -332,12 +332,3 @@ check_supplies
 estimate_parasitics -global_routing
 report_stage $dir/reports/eco_groute.txt
 write_db $dir/7_groute.odb
-
-# detailed routing of the nets without wires, in this session, which holds the new guides
-detailed_route -output_drc $dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  write_db $dir/7_route-failed.odb
-  utl::error FLW 70 "ECO routing left $markers violations, see reports/route_drc.rpt"
-}
-write_db $dir/7_route.odb
