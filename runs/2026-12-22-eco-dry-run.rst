@@ -47,7 +47,11 @@ stash's settings: 25,380 cells and 3,448.43 um2, against 24,279 cells and
 3,332.77 um2, so the change adds 1,101 cells and 115.66 um2. The mapper chose
 cells afresh across the flat netlist (AND4x1 SLVT cells, for one, went from 187
 to 707), so these figures are the difference of two whole mappings and not a
-count of the forwarding logic alone.
+count of the forwarding logic alone. For that, one forwarding search was
+synthesized alone in Yosys (synth -flatten with DEPTH 12, then abc -D 1666 on
+the RVT slow-corner Liberty of the SIMPLE, AO, OA and INVBUF cells, outside the
+flow): 1,218 cells and 106.01 um2 before the patch, 1,795 cells and 156.68 um2
+after it, so about 1,150 cells and 101 um2 for the two read ports.
 
 ECO stages
 ----------
