@@ -15,6 +15,7 @@ include mk/checks.mk
 -include mk/top.mk
 -include mk/measure.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 lock:
 	$(SIGNOFF) lock
