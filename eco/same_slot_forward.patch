@@ -133,7 +133,7 @@ index b69c4d2..9a0e370 100644
      tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
      failed = 0
 diff --git a/rtl/mpt_stash.v b/rtl/mpt_stash.v
-index a0139bb..7871800 100644
+index aa232d4..6a82d57 100644
 --- a/rtl/mpt_stash.v
 +++ b/rtl/mpt_stash.v
 @@ -307,12 +307,18 @@ module mpt_stash #(
@@ -223,10 +223,10 @@ index 309b68f..debf1b8 100644
 +
  endmodule
 diff --git a/tb/mpt_tb.sv b/tb/mpt_tb.sv
-index 1dc6b94..b50650f 100644
+index 1b15d98..6caaa49 100644
 --- a/tb/mpt_tb.sv
 +++ b/tb/mpt_tb.sv
-@@ -214,6 +214,7 @@ module mpt_tb;
+@@ -217,6 +217,7 @@ module mpt_tb #(
    integer stat_uncorrectable;
    integer stat_ready_low;
    integer stat_lost;
@@ -234,7 +234,7 @@ index 1dc6b94..b50650f 100644
  
    // index lists for tests
    reg [11:0] list [0:4095];
-@@ -243,6 +244,7 @@ module mpt_tb;
+@@ -246,6 +247,7 @@ module mpt_tb #(
                 stat_refused, stat_writes);
        $display("bench: %0d forwarded, %0d parked, %0d coalesced, %0d drained, stash peak %0d of %0d", stat_forwarded,
                 stat_parked, stat_coalesced, stat_drained, occupancy_max, DEPTH);
@@ -242,7 +242,7 @@ index 1dc6b94..b50650f 100644
        $display("bench: %0d corrected, %0d uncorrectable, %0d slots with ready low, %0d bank writes lost to resets",
                 stat_corrected, stat_uncorrectable, stat_ready_low, stat_lost);
        if (errors == 0)
-@@ -719,6 +721,7 @@ module mpt_tb;
+@@ -730,6 +732,7 @@ module mpt_tb #(
      integer flips;
      integer table_writes;
      integer latency;
@@ -250,7 +250,7 @@ index 1dc6b94..b50650f 100644
      reg forbidden;
      reg refused;
      reg claims;
-@@ -862,15 +865,27 @@ module mpt_tb;
+@@ -873,15 +876,27 @@ module mpt_tb #(
              fail("bench: stash model and read-first rule disagree");
            end
  
@@ -280,7 +280,7 @@ index 1dc6b94..b50650f 100644
                stat_forwarded = stat_forwarded + 1;
              if (flips == 1) begin
                stat_corrected = stat_corrected + 1;
-@@ -2788,6 +2803,7 @@ module mpt_tb;
+@@ -2953,6 +2968,7 @@ module mpt_tb #(
      stat_uncorrectable = 0;
      stat_ready_low = 0;
      stat_lost = 0;
@@ -289,13 +289,13 @@ index 1dc6b94..b50650f 100644
      pool_count = 0;
  
 diff --git a/tests/cases/bench_cases.txt b/tests/cases/bench_cases.txt
-index fe0bf16..4094fec 100644
+index 5502e83..438c1a2 100644
 --- a/tests/cases/bench_cases.txt
 +++ b/tests/cases/bench_cases.txt
-@@ -10,3 +10,8 @@ tests/cases/bench_drain_hit.txt
- tests/cases/bench_clear.txt
- tests/cases/bench_bank_reset.txt
- tests/cases/bench_quiet.txt
+@@ -17,3 +17,8 @@ tests/cases/bench_depth_forward.txt
+ tests/cases/bench_depth_banks.txt
+ tests/cases/bench_depth_update.txt
+ tests/cases/bench_depth_lone.txt
 +tests/cases/eco_same_slot_ports.txt
 +tests/cases/eco_same_slot_park.txt
 +tests/cases/eco_same_slot_coalesce.txt
