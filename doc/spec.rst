@@ -33,7 +33,7 @@ levels.
      - clk_bank
      - port registers, configuration registers and counts, clock divider and
        clock mux, reset registers, distribution buses
-     - 4,983 routed (estimate 10,000)
+     - 4,869 routed (estimate 10,000)
    * - stash partition
      - mpt_stash
      - u_stash
@@ -41,7 +41,7 @@ levels.
      - hash, request registers, stash entries and age matrix, slot
        allocation, search and forwarding, drain choice, initialization walker,
        return merge
-     - 39,203 placed at 24 entries (estimate 22,000 at 16)
+     - 45,859 routed at 24 entries (estimate 22,000 at 16)
    * - bank slice
      - mpt_slice
      - u_slice0 to u_slice3
@@ -66,11 +66,13 @@ STASH_DEPTH is the sizing parameter of the whole block. It was planned at 16
 and may lie between 12 and 24. The slices and the top do not depend on it, so
 it is chosen to bring the whole block nearest the required size, not the stash
 nearest its own estimate, and it is 24, the largest depth allowed. At 24
-entries the stash places at 39,203 cells. With the growth from placement to
-routing seen at 12 entries (24,011 to 34,209 cells, a factor of 1.42), it will
-route at about 55,900 cells and the block at about 104,600 (both estimates),
-still below the required size. Nothing is added to any level to reach it. The
-depth is set as the default of the parameter in the RTL, never by an override.
+entries the stash places at 39,203 cells and routes at 45,859, less than the
+1.42 growth from placement to routing seen at 12 entries would give, because
+its chains now follow the clock tree and need far fewer hold buffers. The
+routed block holds 4 x 10,938 + 45,859 + 4,869 = 94,480 cells (make measure on
+the final databases), still below the required size. Nothing is added to any
+level to reach it. The depth is set as the default of the parameter in the
+RTL, never by an override.
 
 
 Function
@@ -882,9 +884,8 @@ Measured figures
 ^^^^^^^^^^^^^^^^
 
 The sizes and budgets above are first estimates. The table gives the figures
-of the first synthesis and placement next to them, with the run that made
-each. The trial run through routing has not been made yet, so the outlines
-still rest on a growth factor of 1.20 from placed to routed cell area.
+of the first synthesis, placement and routing next to them, with the run that
+made each.
 
 .. list-table::
    :header-rows: 1
@@ -918,6 +919,10 @@ still rest on a growth factor of 1.20 from placed to routed cell area.
      - 22,000
      - 39,228 and 39,203
      - 2026-12-22-stash-loop
+   * - stash cells and utilization at STASH_DEPTH 24, routed
+     - 50%
+     - 45,859 cells, 49.84% with taps
+     - 2026-12-22-stash-outline, make measure
    * - top cells, synthesized, partitions as black boxes
      - 10,000
      - 2,315
@@ -925,8 +930,9 @@ still rest on a growth factor of 1.20 from placed to routed cell area.
    * - stash loop delay at SS
      - 1,200 ps
      - placed worst clk_slot slack +39.2 ps at 12 entries, and +35.2 ps on the
-       loop at 24 entries, against 1,617 ps (estimate: ideal clocks)
-     - 2026-12-21-stash-place, 2026-12-22-stash-loop
+       loop at 24 entries, against 1,617 ps (estimate: ideal clocks); at 24
+       entries after routing the loop misses by 104.2 ps (sign-off)
+     - 2026-12-21-stash-place, 2026-12-22-stash-loop, 2026-12-22-stash-outline
    * - clk_slot delay behind clk_bank at the divider and mux, SS
      - about 140 ps
      - not measured until the top's clock tree is built
