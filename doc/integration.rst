@@ -678,54 +678,55 @@ says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +6.0 ps
-     - sign-off at ccc55c3
-     - 12 entries
+     - -104.2 ps, missed (the loop)
+     - sign-off at 70a645f
+     - 24 entries
    * - hold slack, FF
      - 0 ps
-     - +9.3 ps
-     - sign-off at ccc55c3
-     - 12 entries
+     - +1.0 ps
+     - sign-off at 70a645f
+     - 24 entries
    * - input budgets, north edge (port\_, cfg\_, rst_slot_n)
      - \-
      - 500 ps max, 20 ps min
      - constraints
-     - 12 entries
+     - 24 entries
    * - input budgets, slice side (s0\_ to s3\_ ret\_)
      - \-
      - 400 ps max, 20 ps min
      - constraints
-     - 12 entries
+     - 24 entries
    * - output budgets (north and slice side)
      - \-
-     - 1,366 ps max, 0 ps min (-20 ps min on acc\_ and lane\_)
+     - 1,366 ps max, 0 ps min (-20 ps min on acc\_ and lane\_; 1,166 ps max on
+       port_free and port_init_busy)
      - constraints
-     - 12 entries
+     - 24 entries
    * - clock source latency assumed
      - \-
      - 200 ps
      - constraints
-     - 12 entries
+     - 24 entries
    * - mean clock arrival at the registers, SS and FF
      - \-
-     - 292.2 and 173.8 ps
-     - make handoff at f9d7403
-     - 12 entries
+     - 343.8 and 206.6 ps
+     - final.txt of the stash's flow
+     - 24 entries
    * - static IR drop
      - 0.8%
-     - 0.17%
-     - sign-off at ccc55c3
-     - 12 entries
+     - 0.32%
+     - sign-off at 70a645f
+     - 24 entries
    * - utilization
      - 50%, within 1 point
-     - 52.72%, missed
-     - make measure at f7f28c3
-     - 12 entries
+     - 49.84%
+     - make measure at 01e43f8
+     - 24 entries
    * - SLVT share
      - 35%
-     - 9.99%
-     - make measure at f7f28c3
-     - 12 entries
+     - 12.48%
+     - make measure at 01e43f8
+     - 24 entries
 
 .. list-table:: mpt_top
    :header-rows: 1

@@ -51,3 +51,16 @@ their pins that the top now delivers up to 37 ps apart. The top's own flow repor
 hold -1.0 ps at FF on one clk_bank endpoint after its ECO stage (final.txt). The fix is in
 the top's tree (balance the nine pins together after detailed routing, or route the clock
 trunks before the signals), which has not been run.
+
+Sign-off
+--------
+
+``signoff run signoff/mpt_top.toml -j 10 --record`` (build/signoff/mpt_top, 75 minutes):
+SIGNOFF FAIL, 27 checks pass. IR drop 0.95% (6.6 mV) at the 720 bump points, port skew,
+clocks, DRC and LVS pass. Two checks fail::
+
+    fail hold/func/FF: -0.000988 ns (at least 0), scan_in[4] to u_slice0/scan_in[0]; 1 of 4400 endpoints miss
+    fail mpt_stash: build/signoff/mpt_stash/report.json says FAIL
+
+Setup slack is +99.3 ps at SS (clk_bank). The hold miss is one path from a scan input port
+into a slice, which a delay cell in the top's ECO stage would mend; it has not been run.

@@ -243,3 +243,14 @@ in the first column.
      - 0
      - 6,693.5
      - 49.39%
+   * - 2026-12-22-top-final (sign-off)
+     - mpt_top
+     - GDS
+     - +99.3
+     - +211.3 (flow report)
+     - 0
+     - -1.0 at FF
+     - 0
+     - 0
+     - 643.1
+     - 51.79%

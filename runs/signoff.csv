@@ -19,31 +19,31 @@ mpt_stash,bench_accesses_per_slot,4
 mpt_stash,bench_read_latency_slots,9
 mpt_stash,bench_workload_end_ns,4252.05
 mpt_stash,bench_workload_start_ns,920.049
-mpt_stash,cell_area_um2,4640.99
-mpt_stash,core_area_um2,8887.97
-mpt_stash,die_area_um2,9672.93
+mpt_stash,cell_area_um2,6693.46
+mpt_stash,core_area_um2,13553.6
+mpt_stash,die_area_um2,14581.7
 mpt_stash,excepted_endpoints,0
 mpt_stash,exceptions,2
-mpt_stash,hold_slack_ns,0.009332
+mpt_stash,hold_slack_ns,0.001
 mpt_stash,period_ns,1.666
-mpt_stash,power_mw,6.34965
-mpt_stash,setup_slack_ns,0.006022
-mpt_stash,synth_cells,24279
-mpt_stash,timed_endpoints,23324
-mpt_stash,wire_length_um,326254
+mpt_stash,power_mw,8.5007
+mpt_stash,setup_slack_ns,-0.104167
+mpt_stash,synth_cells,39228
+mpt_stash,timed_endpoints,31532
+mpt_stash,wire_length_um,598034
 mpt_top,bench_accesses_per_slot,4
 mpt_top,bench_read_latency_slots,9
 mpt_top,bench_workload_end_ns,4252.05
 mpt_top,bench_workload_start_ns,920.049
-mpt_top,cell_area_um2,650.297
+mpt_top,cell_area_um2,643.08
 mpt_top,core_area_um2,135934
 mpt_top,die_area_um2,137900
 mpt_top,excepted_endpoints,0
 mpt_top,exceptions,4
-mpt_top,hold_slack_ns,0.004919
+mpt_top,hold_slack_ns,-0.000988
 mpt_top,period_ns,0.833
-mpt_top,power_mw,166.553
-mpt_top,setup_slack_ns,0.043536
-mpt_top,synth_cells,2324
+mpt_top,power_mw,173.195
+mpt_top,setup_slack_ns,0.099271
+mpt_top,synth_cells,2314
 mpt_top,timed_endpoints,9306
-mpt_top,wire_length_um,93756.1
+mpt_top,wire_length_um,78700.2

@@ -18,15 +18,18 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 
 | Level | Stage reached | Sign-off | Run |
 |---|---|---|---|
-| mpt_slice | GDS | SIGNOFF PASS, 27 checks | build/signoff/mpt_slice at ccc55c3 |
-| mpt_stash | GDS | SIGNOFF PASS, 26 checks | build/signoff/mpt_stash at ccc55c3 |
-| mpt_top | GDS | SIGNOFF FAIL, 27 checks pass, ir and clocks fail | build/signoff/mpt_top at 38e49d3 |
+| mpt_slice | GDS | SIGNOFF PASS, 28 checks | build/signoff/mpt_slice at commit 70a645f |
+| mpt_stash | GDS, 24 entries | SIGNOFF FAIL: setup misses by 104.2 ps, 5 pins over the slew limit | build/signoff/mpt_stash at commit 70a645f |
+| mpt_top | GDS, on the 24-entry stash | SIGNOFF FAIL: 27 checks pass; hold misses by 1.0 ps at one scan input, and levels fails on the stash | build/signoff/mpt_top at commit 01e43f8 |
 
-Only SIGNOFF PASS is signed off: both partitions are, the top is not. The top's static IR
-drop is 6.14% against its 1.7% share, and its clock divider, a port register, is clocked
-198 ps ahead of the clk_bank mean at SS, which fails the port skew item. Both are listed in
-signoff/pending with the rest of what is not met, among them the stash's utilization and one
-flat-timing hold miss of 2.0 ps. The RTL is frozen (see RTL freeze below).
+Only SIGNOFF PASS is signed off. The slice is, and it was rebuilt from a clean stage
+after the shared scripts changed, with its final DEF, netlist and views identical to the
+earlier signed-off ones. The stash now holds 24 entries on a row-high outline and meets its
+utilization (49.39%), but its loop misses setup by 104.2 ps after routing, where placement
+and global routing had read +13.5 and +1.3 ps. The top, rebuilt on that stash, passes its IR drop (0.95%), port skew and DRC, but misses hold by 1.0 ps on one scan input path at FF, and flat timing across the levels misses hold inside two slices, where the top's tree brings the nine partition clock pins only within 36.8 ps at FF. Every miss is listed in
+signoff/pending with its figure and cause. The late change (same-slot forwarding) has its
+patch, model, cases and ECO scripts, proven on the 12-entry stash, but has not run on a
+signed-off stash.
 
 ## Targets and results
 
@@ -35,32 +38,36 @@ fast corner (hold), with extracted parasitics, OCV derates and the locked uncert
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_bank period | 833 ps | slice setup slack +28.5 ps; top +43.5 ps | signoff runs at ccc55c3 and 38e49d3 |
-| clk_slot period | 1,667 ps | stash setup slack +6.0 ps; top +191.4 ps (flow report) | signoff runs at ccc55c3 and 38e49d3 |
-| hold | met at every corner | slice +6.3 ps, stash +9.3 ps, top +4.9 ps at FF; flat -2.0 ps on one scan input path at FF | signoff runs, make flat-timing |
-| read latency | at most 10 slots, the same for every read | 9 slots on every served read (bench_read_latency_slots) | signoff bench, test=workload |
-| throughput | two reads and two writes per slot, uniform indices | 4.0 accesses per slot over 2,000 slots | signoff bench, test=workload |
-| SLVT share | at most 35% of cells | slice 18.10%, stash 9.99%, top 3.99% | `make measure` |
-| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 52.72% (missed, listed in signoff/pending) | `make measure` |
-| channels between partitions | at most 12 um | 11.844 and 11.952 um between columns, 11.688 um between stacked slices | `make measure` |
-| routing layers | partitions M1 to M6, top to M7 | no signal wire above M6 in either partition; none above M7 at the top | `make measure` |
-| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.17% (fed at their M6 pins); top 6.14% (VDD) and 5.86% (VSS) at its bump sites, missed | signoff ir |
-| coverage | 90% of lines and branches | 100% and 100% at every level | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 19 of 20, stash 28 of 30 and 16 of 20, top 28 of 30 and 19 of 20 (survivors in runs/2026-12-21-mutants) | signoff mutants |
-| clock balance at partition pins | within 30 ps (design review R12) | 20.3 ps at SS and 20.1 ps at FF (top's clock report); flat timing 20.4 and 20.2 ps | flow/mpt_top clock report |
+| clk_bank period | 833 ps | slice setup slack +28.5 ps; top +99.3 ps | sign-off |
+| clk_slot period | 1,667 ps | stash setup slack -104.2 ps (missed); top +211.3 ps (flow report) | sign-off |
+| hold | met at every corner | slice +6.3 ps, stash +1.0 ps, top -1.0 ps at FF (missed); flat timing -11.6 ps at FF inside u_slice0 (missed) | sign-off, make flat-timing |
+| read latency | at most 10 slots, the same for every read | 9 slots on every served read (bench_read_latency_slots) | sign-off bench, test=workload |
+| throughput | two reads and two writes per slot, uniform indices | 4.0 accesses per slot | sign-off bench, test=workload |
+| SLVT share | at most 35% of cells | slice 18.10%, stash 12.48%, top 5.65% | `make measure` |
+| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.84% (cells and taps over the core) | `make measure` |
+| channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices | floorplan |
+| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.32% (fed at their M6 pins); top 0.95% at its bump sites | sign-off ir |
+| coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, stash 28 and 16, top 29 and 19 (runs/2026-12-22-verification) | sign-off mutants |
+| clock balance at partition pins | within 30 ps (design review R12) | 24.5 ps at SS, 37.1 ps at FF (missed); flat timing 24.4 and 36.8 ps | top's clock report |
 
 ## Tests
 
 The test command is `make test`, which `.ci/run` calls after installing what it needs. It runs:
 
-- `signoff lock` and, at every level, `signoff run --only lock,design,bench,mutants`;
+- `signoff lock` and, at every level, `signoff run --only lock,design,bench,mutants,coverage`;
 - `make xcheck`, a four-state Icarus simulation that fails on an unknown control output after reset;
 - the stash partition through global placement (`make gpl-stash`), which stops on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on every level, on the stash's placed database and the other levels'
   synthesized netlists;
-- `make check-floorplan`, which holds the placed stash and the flow's settings to the floorplan and
-  scan targets.
+- `make check-floorplan`, which holds the stash's legalized placement and the flow's settings to
+  the floorplan and scan targets, the room kept for the late change among them.
+
+A clean run of `.ci/run` with an empty HOME took 39 minutes on a loaded machine (commit
+06dfcd4, before the floorplan check moved to the legalized placement), over the 20 minutes
+aimed at: the three function steps take about 14 minutes and the stash's synthesis and
+placement at 24 entries about 15.
 
 Other targets:
 
@@ -71,9 +78,15 @@ Other targets:
 | `make signoff` | `signoff run` on every level, each into build/signoff/LEVEL |
 | `make measure` | utilization, SLVT share, pin sides and layers, routing layers, channels, latency and throughput |
 | `make scan-shift` | a pattern through every scan chain of every level, in Icarus |
+| `make scan-shift-mux` | the top's shift run again with the clock mux's test input stuck, which must fail the clk_slot chains |
 | `make flat-timing` | the top linked flat with its partitions, at SS and FF, with each level's parasitics |
-| `make sim` | all bench runs in Verilator |
+| `make sim` | all bench runs in Verilator, with the white-box checks of the slice buses |
+| `make sim-lanes` | the bench with the check that a lane's data clock gate opens only for a write it takes (fails, listed) |
+| `make formal` | equivalence proofs of the mutant survivors at the slice's ports (SymbiYosys) |
 | `make model` | the Murphi models of the stash's ordering rules (needs rumur, runs outside CI) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of every level into build/handoff |
+| `make eco-tree`, `make eco-sim` | the late change's patch (eco/) applied to a copy of the repository under build/eco/tree, and the bench on it |
+| `make eco-stash` | the ECO stages on the stash's final database, through GDS and views, into build/mpt_stash_eco |
 | `make pictures` | the layout pictures |
 
 A stage runs again only when the content of one of its inputs changes. The partitions must be
@@ -88,11 +101,12 @@ Icarus Verilog, KLayout, and rumur for `make model`.
 
 ## RTL freeze
 
-The RTL is frozen. Every level has been synthesized at full size, routed to GDS on its
-outline and run through sign-off, and the last RTL changes each came from a report or a failing
-check (the specification's RTL freeze section lists them with their reasons). A later RTL
-change needs a reason from a report, a review or a failing test, and is entered in the design
-review table; a change asked for after the freeze is made as an ECO on the frozen databases.
+The RTL is frozen. Three changes came after the freeze, each from a report, and each is
+entered in the specification's RTL freeze section and in the design review: the stash's
+depth of 24 entries (the whole block's size), the stash loop's allow moved to the loop's
+outputs (its placement report), and the top's divider fed from the slot_phase port register
+(the top's port skew report). A change asked for after the freeze is made as an ECO on the
+frozen databases.
 
 ## Layout of the repository
 
@@ -103,8 +117,8 @@ review table; a change asked for after the freeze is made as an ECO on the froze
 | model/ | the reference model and the Murphi models |
 | tests/cases/ | directed cases replayed by the bench |
 | constraints/ | SDC per level and mode |
-| flow/ | synthesis settings and the project's own OpenROAD stages |
+| flow/ | synthesis settings, the project's own OpenROAD stages, the ECO stages and the hand-off |
 | scripts/ | the CI steps and the project's own checks |
 | signoff/ | sign-off configurations, the locked limits and the open items |
-| doc/ | specification, interface, power, design review and model documents |
+| doc/ | specification, interface, power, integration notes, design review and model documents |
 | runs/ | the run table, sign-off figures and the records of runs that decided something |
