@@ -608,9 +608,8 @@ Final budgets
 
 The table gives each level's figures against its limit or share, with the run
 that gave them. The slice is signed off and frozen. The stash figures are
-those of the 12-entry stash and will be replaced by the closure at 24 entries,
-and the top's by the closure with its new grid and clocks. The Status column
-says which.
+those of the 24-entry stash, and the top's those of the top with its new grid
+and clocks, built on that stash. The Status column says which.
 
 .. list-table:: mpt_slice
    :header-rows: 1
@@ -739,62 +738,62 @@ says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +43.5 ps (clk_bank)
-     - sign-off at 38e49d3
-     - old grid
+     - +99.3 ps (clk_bank)
+     - sign-off at 01e43f8
+     - 24 entries
    * - hold slack, FF
      - 0 ps
-     - +4.9 ps
-     - sign-off at 38e49d3
-     - old grid
+     - -1.0 ps at scan_in[4], missed
+     - sign-off at 01e43f8
+     - 24 entries
    * - hold slack, flat across both levels, FF
      - 0 ps
-     - -2.0 ps at scan_in[10], missed
-     - make flat-timing at 38e49d3
-     - old grid
+     - -11.6 ps inside u_slice0, missed
+     - make flat-timing at 01e43f8
+     - 24 entries
    * - port budgets
      - as in Ports and budgets
-     - met within the slacks above
-     - sign-off at 38e49d3
-     - old grid
+     - met within the setup slack above
+     - sign-off at 01e43f8
+     - 24 entries
    * - clock arrival at the partition pins, SS
      - \-
-     - 226.2 to 246.5 ps
-     - 2026-12-21-top-route
-     - old grid
+     - 245.5 to 270.1 ps
+     - final clock report of the top
+     - 24 entries
    * - clock arrival at the partition pins, FF
      - \-
-     - 137.9 to 158.0 ps
-     - 2026-12-21-top-route
-     - old grid
+     - 151.3 to 188.3 ps
+     - final clock report of the top
+     - 24 entries
    * - balance of both clocks at the partition pins
      - 30 ps
-     - 20.3 ps (SS), 20.1 ps (FF), flat 20.4 and 20.2 ps
-     - 2026-12-21-top-route, make flat-timing at 38e49d3
-     - old grid
-   * - port skew of the clk_bank port registers, SS
+     - 24.5 ps (SS), 37.1 ps (FF, missed)
+     - final clock report of the top
+     - 24 entries
+   * - port skew of the clk_bank port registers
      - 41.65 ps
-     - 197.6 ps at the divider, missed
-     - sign-off at 38e49d3
-     - old grid
+     - passed (clocks check)
+     - sign-off at 01e43f8
+     - 24 entries
    * - static IR drop of the top's grid
      - 1.7%
-     - 6.14% (VDD), missed
-     - sign-off at 38e49d3
-     - old grid
+     - 0.95%
+     - sign-off at 01e43f8
+     - 24 entries
    * - utilization
      - \-
-     - 48.20%
-     - make measure at f7f28c3
-     - old grid
+     - 51.79%
+     - make measure at 01e43f8
+     - 24 entries
    * - SLVT share
      - 35%
-     - 3.99%
-     - make measure at f7f28c3
-     - old grid
+     - 5.65%
+     - make measure at 01e43f8
+     - 24 entries
 
-"12 entries" marks a figure of the stash at 12 entries and "old grid" a figure
-of the top before its new grid and clocks. Both are replaced, row for row, by
-the figures of the closure runs when those finish. The top is not signed off:
-its static IR drop and the port skew of its clock divider fail sign-off and
-stand in the open items, with the stash's utilization and the flat hold miss.
+"24 entries" marks a figure of the stash at 24 entries and of the top built on
+it. Neither is signed off: the stash misses setup by 104.2 ps in its loop and
+the slew limit at five pins, the top misses hold by 1.0 ps at one scan input,
+and flat timing misses hold inside two slices at FF. Each stands in the open
+items with its figure.
