@@ -115,8 +115,24 @@ Full routing
 ------------
 
 With every wire removed, detailed routing from the guides started with 21,047
-violations after its first pass, twice the signed-off stash's 10,324, at 3
-threads against the signed-off run's 8.
+violations after its first pass, twice the signed-off stash's 10,324, and took
+15 passes (7,037, 5,937, ... 24, 7, 0) and 2 hours 2 minutes at 3 threads,
+against 7 passes and 25 minutes at 8 threads for the signed-off stash. It ended
+clean with 399,412 um of wire, 22% more than the signed-off 326,212 um.
+
+On extracted parasitics, ahead of the project's repair stage (reports/eco_before.txt),
+setup failed at SS on 491 endpoints::
+
+    setup_wns_ps ss clk_slot -72.9
+    setup_tns_ps ss clk_slot -9686.3
+    hold_wns_ps ff clk_slot 6.1
+
+The worst path is the stash loop itself, from cfg_bank_reset through the bank
+map to u_bus0.lane_data0[79], which the signed-off stash met by 6.0 ps. The
+loop was not changed, but its nets were routed again through a partition made
+denser by the new cones, and one OA222x2 behind a 62.6 fF net of a BUFx10 now
+takes 262.9 ps. The repair stage found 95 slew violations, added or resized 176
+cells and rerouted 331 nets.
 
 Figures
 -------
