@@ -39,8 +39,9 @@ $(ECO_STASH_RTL): eco-tree
 $(eval $(call synth_level,stash_eco,mpt_stash_eco,$(ECO_STASH_RTL)))
 
 # ECO stages on the signed-off stash database. Each stage runs in build/mpt_stash_eco with the
-# stash's own constraints, and the detailed routing, the repair on extracted parasitics, the
-# finishing and the views are the project's own stages, run on the ECO's databases.
+# stash's own constraints. The repair on extracted parasitics is the project's own ECO stage
+# with a wider rerouting, and the finishing and the views are the project's own stages, run on
+# the ECO's databases.
 ECO_DIR := $(FLOW_BUILD)/mpt_stash_eco
 ECO_START := $(FLOW_BUILD)/mpt_stash/final.odb
 ECO_THREADS ?= 3
@@ -110,10 +111,11 @@ $(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
 	@rm -f $(ECO_DIR)/7_route-failed.odb
 	$(call eco_stage,$(ECO_SCRIPTS)/route.tcl,7_route.log)
 
-$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+# the project's repair on extracted parasitics, with the neighbours of changed cells rerouted too
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb
-	$(call eco_stage,$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
+	$(call eco_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log)
 
 $(eval $(call content_hash,$(ECO_DIR)/final.hash,$(ECO_DIR)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.hash
