@@ -25,7 +25,7 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 Only SIGNOFF PASS is signed off. The slice is, and it was rebuilt from a clean stage
 after the shared scripts changed, with its final DEF, netlist and views identical to the
 earlier signed-off ones. The stash now holds 24 entries on a row-high outline and meets its
-utilization (49.39%), but its loop misses setup by 104.2 ps after routing, where placement
+utilization (49.84%), but its loop misses setup by 104.2 ps after routing, where placement
 and global routing had read +13.5 and +1.3 ps. The top, rebuilt on that stash, passes its IR drop (0.95%), port skew and DRC, but misses hold by 1.0 ps on one scan input path at FF, and flat timing across the levels misses hold inside two slices, where the top's tree brings the nine partition clock pins only within 36.8 ps at FF. Every miss is listed in
 signoff/pending with its figure and cause. The late change (same-slot forwarding) has its
 patch, model, cases and ECO scripts, proven on the 12-entry stash, but has not run on a
