@@ -177,15 +177,27 @@ module mpt_stash #(
   wire [11:0]  req_wr1_index;
   wire [3:0]   req_wr1_bank;
   wire [119:0] req_wr1_data;
+  wire         req_rd1_b;
+  wire         req_wr0_room;
+  wire         req_wr0_b;
+  wire         req_wr1_room;
+  wire         req_wr1_after_read;
+  wire         req_same_bank;
+  wire         next_rd0_valid;
+  wire [3:0]   next_rd0_bank;
+  wire         next_rd1_valid;
+  wire [3:0]   next_rd1_bank;
+  wire [11:0]  next_wr0_index;
+  wire [3:0]   next_wr0_bank;
+  wire [11:0]  next_wr1_index;
+  wire [3:0]   next_wr1_bank;
 
   wire [STASH_DEPTH-1:0]     entry_valid;
   wire [12*STASH_DEPTH-1:0]  entry_index;
   wire [120*STASH_DEPTH-1:0] entry_data;
   wire         rd0_claim;
   wire         rd1_claim;
-  wire         rd1_b;
   wire         wr0_issue;
-  wire         wr0_b;
   wire         wr1_issue;
   wire         wr1_b;
   wire         drain_valid;
@@ -230,38 +242,52 @@ module mpt_stash #(
   );
 
   stash_request u_request (
-    .clk_slot        (clk_slot),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .seed            (seed),
-    .cfg_init        (cfg_init),
-    .port_rd0_valid  (port_rd0_valid),
-    .port_rd0_index  (port_rd0_index),
-    .port_rd1_valid  (port_rd1_valid),
-    .port_rd1_index  (port_rd1_index),
-    .port_wr0_valid  (port_wr0_valid),
-    .port_wr0_index  (port_wr0_index),
-    .port_wr0_data   (port_wr0_data),
-    .port_wr0_inject (port_wr0_inject),
-    .port_wr1_valid  (port_wr1_valid),
-    .port_wr1_index  (port_wr1_index),
-    .port_wr1_data   (port_wr1_data),
-    .req_init        (req_init),
-    .req_rd0_valid   (req_rd0_valid),
-    .req_rd0_index   (req_rd0_index),
-    .req_rd0_bank    (req_rd0_bank),
-    .req_rd1_valid   (req_rd1_valid),
-    .req_rd1_index   (req_rd1_index),
-    .req_rd1_bank    (req_rd1_bank),
-    .req_wr0_valid   (req_wr0_valid),
-    .req_wr0_index   (req_wr0_index),
-    .req_wr0_bank    (req_wr0_bank),
-    .req_wr0_data    (req_wr0_data),
-    .req_wr0_inject  (req_wr0_inject),
-    .req_wr1_valid   (req_wr1_valid),
-    .req_wr1_index   (req_wr1_index),
-    .req_wr1_bank    (req_wr1_bank),
-    .req_wr1_data    (req_wr1_data)
+    .clk_slot           (clk_slot),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .seed               (seed),
+    .cfg_init           (cfg_init),
+    .port_rd0_valid     (port_rd0_valid),
+    .port_rd0_index     (port_rd0_index),
+    .port_rd1_valid     (port_rd1_valid),
+    .port_rd1_index     (port_rd1_index),
+    .port_wr0_valid     (port_wr0_valid),
+    .port_wr0_index     (port_wr0_index),
+    .port_wr0_data      (port_wr0_data),
+    .port_wr0_inject    (port_wr0_inject),
+    .port_wr1_valid     (port_wr1_valid),
+    .port_wr1_index     (port_wr1_index),
+    .port_wr1_data      (port_wr1_data),
+    .req_init           (req_init),
+    .req_rd0_valid      (req_rd0_valid),
+    .req_rd0_index      (req_rd0_index),
+    .req_rd0_bank       (req_rd0_bank),
+    .req_rd1_valid      (req_rd1_valid),
+    .req_rd1_index      (req_rd1_index),
+    .req_rd1_bank       (req_rd1_bank),
+    .req_wr0_valid      (req_wr0_valid),
+    .req_wr0_index      (req_wr0_index),
+    .req_wr0_bank       (req_wr0_bank),
+    .req_wr0_data       (req_wr0_data),
+    .req_wr0_inject     (req_wr0_inject),
+    .req_wr1_valid      (req_wr1_valid),
+    .req_wr1_index      (req_wr1_index),
+    .req_wr1_bank       (req_wr1_bank),
+    .req_wr1_data       (req_wr1_data),
+    .req_rd1_b          (req_rd1_b),
+    .req_wr0_room       (req_wr0_room),
+    .req_wr0_b          (req_wr0_b),
+    .req_wr1_room       (req_wr1_room),
+    .req_wr1_after_read (req_wr1_after_read),
+    .req_same_bank      (req_same_bank),
+    .next_rd0_valid     (next_rd0_valid),
+    .next_rd0_bank      (next_rd0_bank),
+    .next_rd1_valid     (next_rd1_valid),
+    .next_rd1_bank      (next_rd1_bank),
+    .next_wr0_index     (next_wr0_index),
+    .next_wr0_bank      (next_wr0_bank),
+    .next_wr1_index     (next_wr1_index),
+    .next_wr1_bank      (next_wr1_bank)
   );
 
   // edge 3
@@ -287,14 +313,24 @@ module mpt_stash #(
     .wr1_index       (req_wr1_index),
     .wr1_bank        (req_wr1_bank),
     .wr1_data        (req_wr1_data),
+    .wr0_room        (req_wr0_room),
+    .wr1_room        (req_wr1_room),
+    .wr1_after_read  (req_wr1_after_read),
+    .same_bank       (req_same_bank),
+    .next_rd0_valid  (next_rd0_valid),
+    .next_rd0_bank   (next_rd0_bank),
+    .next_rd1_valid  (next_rd1_valid),
+    .next_rd1_bank   (next_rd1_bank),
+    .next_wr0_index  (next_wr0_index),
+    .next_wr0_bank   (next_wr0_bank),
+    .next_wr1_index  (next_wr1_index),
+    .next_wr1_bank   (next_wr1_bank),
     .entry_valid     (entry_valid),
     .entry_index     (entry_index),
     .entry_data      (entry_data),
     .rd0_claim       (rd0_claim),
     .rd1_claim       (rd1_claim),
-    .rd1_b           (rd1_b),
     .wr0_issue       (wr0_issue),
-    .wr0_b           (wr0_b),
     .wr1_issue       (wr1_issue),
     .wr1_b           (wr1_b),
     .drain_valid     (drain_valid),
@@ -345,11 +381,11 @@ module mpt_stash #(
     .rd1_claim       (rd1_claim),
     .rd1_bank        (req_rd1_bank),
     .rd1_row         (req_rd1_index[11:4]),
-    .rd1_b           (rd1_b),
+    .rd1_b           (req_rd1_b),
     .wr0_issue       (wr0_issue),
     .wr0_bank        (req_wr0_bank),
     .wr0_row         (req_wr0_index[11:4]),
-    .wr0_b           (wr0_b),
+    .wr0_b           (req_wr0_b),
     .wr0_data        (req_wr0_data),
     .wr0_inject      (req_wr0_inject),
     .wr1_issue       (wr1_issue),
@@ -401,11 +437,11 @@ module mpt_stash #(
     .rd1_claim       (rd1_claim),
     .rd1_bank        (req_rd1_bank),
     .rd1_row         (req_rd1_index[11:4]),
-    .rd1_b           (rd1_b),
+    .rd1_b           (req_rd1_b),
     .wr0_issue       (wr0_issue),
     .wr0_bank        (req_wr0_bank),
     .wr0_row         (req_wr0_index[11:4]),
-    .wr0_b           (wr0_b),
+    .wr0_b           (req_wr0_b),
     .wr0_data        (req_wr0_data),
     .wr0_inject      (req_wr0_inject),
     .wr1_issue       (wr1_issue),
@@ -457,11 +493,11 @@ module mpt_stash #(
     .rd1_claim       (rd1_claim),
     .rd1_bank        (req_rd1_bank),
     .rd1_row         (req_rd1_index[11:4]),
-    .rd1_b           (rd1_b),
+    .rd1_b           (req_rd1_b),
     .wr0_issue       (wr0_issue),
     .wr0_bank        (req_wr0_bank),
     .wr0_row         (req_wr0_index[11:4]),
-    .wr0_b           (wr0_b),
+    .wr0_b           (req_wr0_b),
     .wr0_data        (req_wr0_data),
     .wr0_inject      (req_wr0_inject),
     .wr1_issue       (wr1_issue),
@@ -513,11 +549,11 @@ module mpt_stash #(
     .rd1_claim       (rd1_claim),
     .rd1_bank        (req_rd1_bank),
     .rd1_row         (req_rd1_index[11:4]),
-    .rd1_b           (rd1_b),
+    .rd1_b           (req_rd1_b),
     .wr0_issue       (wr0_issue),
     .wr0_bank        (req_wr0_bank),
     .wr0_row         (req_wr0_index[11:4]),
-    .wr0_b           (wr0_b),
+    .wr0_b           (req_wr0_b),
     .wr0_data        (req_wr0_data),
     .wr0_inject      (req_wr0_inject),
     .wr1_issue       (wr1_issue),

@@ -21,6 +21,19 @@ module stash_loop #(
   input  wire [11:0]          wr1_index,
   input  wire [3:0]           wr1_bank,
   input  wire [119:0]         wr1_data,
+  input  wire                 wr0_room,
+  input  wire                 wr1_room,
+  input  wire                 wr1_after_read,
+  input  wire                 same_bank,
+
+  input  wire                 next_rd0_valid,
+  input  wire [3:0]           next_rd0_bank,
+  input  wire                 next_rd1_valid,
+  input  wire [3:0]           next_rd1_bank,
+  input  wire [11:0]          next_wr0_index,
+  input  wire [3:0]           next_wr0_bank,
+  input  wire [11:0]          next_wr1_index,
+  input  wire [3:0]           next_wr1_bank,
 
   output reg  [DEPTH-1:0]     entry_valid,
   output wire [12*DEPTH-1:0]  entry_index,
@@ -28,9 +41,7 @@ module stash_loop #(
 
   output wire                 rd0_claim,
   output wire                 rd1_claim,
-  output wire                 rd1_b,
   output wire                 wr0_issue,
-  output wire                 wr0_b,
   output wire                 wr1_issue,
   output wire                 wr1_b,
   output wire                 drain_valid,
@@ -49,20 +60,21 @@ module stash_loop #(
   wire                 allow;
   wire                 wr0_fits;
   wire                 wr1_fits;
-  wire [15:0]          rd0_onehot;
-  wire [15:0]          rd1_onehot;
-  wire [15:0]          read_one;
-  wire [15:0]          read_two;
-  wire                 wr0_room;
-  wire                 wr1_room;
-  wire                 wr1_after_read;
-  wire                 same_bank;
   wire                 stacked;
   wire                 coalesce0;
   wire                 coalesce1;
   wire                 wr0_park;
   wire                 wr1_park;
 
+  wire [DEPTH-1:0]     match_wr0;
+  wire [DEPTH-1:0]     match_wr1;
+  wire [DEPTH-1:0]     read_one;
+  wire [DEPTH-1:0]     read_two;
+  wire [DEPTH-1:0]     with_wr0;
+  wire [DEPTH-1:0]     with_wr1;
+  wire [DEPTH-1:0]     slice_both;
+  wire [6:0]           wr0_view;
+  wire [6:0]           wr1_view;
   wire [DEPTH-1:0]     hit_wr0;
   wire [DEPTH-1:0]     hit_wr1;
   wire [DEPTH-1:0]     bank_used;
@@ -96,36 +108,101 @@ module stash_loop #(
   // write that would have issued parks, and the choice made behind allow is never used.
   assign rd0_claim = rd0_valid & allow;
   assign rd1_claim = rd1_valid & allow;
-  assign rd1_b = rd0_valid & (rd0_bank == rd1_bank);
 
-  // The select keeps an idle read's index, which the port registers do not reset, out of the
-  // bank map, so an unknown index never reaches ready in four-state simulation.
-  assign rd0_onehot = rd0_valid ? 16'd1 << rd0_bank : 16'd0;
-  assign rd1_onehot = rd1_valid ? 16'd1 << rd1_bank : 16'd0;
-  assign read_one = rd0_onehot | rd1_onehot;
-  assign read_two = rd0_onehot & rd1_onehot;
+  // Each entry's view of the slot's requests was registered at the previous edge, from the
+  // index and bank that the entry holds now, so no request register fans out to the entries
+  // inside the loop. A free entry takes the view of the write that parks in it, which it would
+  // not see in its own registers until this edge.
+  stash_view u_view_wr0 (
+    .index      (wr0_index),
+    .bank       (wr0_bank),
+    .rd0_valid  (next_rd0_valid),
+    .rd0_bank   (next_rd0_bank),
+    .rd1_valid  (next_rd1_valid),
+    .rd1_bank   (next_rd1_bank),
+    .wr0_index  (next_wr0_index),
+    .wr0_bank   (next_wr0_bank),
+    .wr1_index  (next_wr1_index),
+    .wr1_bank   (next_wr1_bank),
+    .match_wr0  (wr0_view[0]),
+    .match_wr1  (wr0_view[1]),
+    .read_one   (wr0_view[2]),
+    .read_two   (wr0_view[3]),
+    .with_wr0   (wr0_view[4]),
+    .with_wr1   (wr0_view[5]),
+    .slice_both (wr0_view[6])
+  );
 
-  // write search
+  stash_view u_view_wr1 (
+    .index      (wr1_index),
+    .bank       (wr1_bank),
+    .rd0_valid  (next_rd0_valid),
+    .rd0_bank   (next_rd0_bank),
+    .rd1_valid  (next_rd1_valid),
+    .rd1_bank   (next_rd1_bank),
+    .wr0_index  (next_wr0_index),
+    .wr0_bank   (next_wr0_bank),
+    .wr1_index  (next_wr1_index),
+    .wr1_bank   (next_wr1_bank),
+    .match_wr0  (wr1_view[0]),
+    .match_wr1  (wr1_view[1]),
+    .read_one   (wr1_view[2]),
+    .read_two   (wr1_view[3]),
+    .with_wr0   (wr1_view[4]),
+    .with_wr1   (wr1_view[5]),
+    .slice_both (wr1_view[6])
+  );
+
   genvar e;
   generate
-    for (e = 0; e < DEPTH; e = e + 1) begin : g_search
-      assign hit_wr0[e] = wr0_valid & entry_valid[e] & (entry_index[12*e+11:12*e] == wr0_index);
-      assign hit_wr1[e] = wr1_valid & entry_valid[e] & (entry_index[12*e+11:12*e] == wr1_index);
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_view
+      wire [6:0] own;
+      reg  [6:0] view;
+
+      stash_view u_view (
+        .index      (entry_index[12*e+11:12*e]),
+        .bank       (entry_bank[4*e+3:4*e]),
+        .rd0_valid  (next_rd0_valid),
+        .rd0_bank   (next_rd0_bank),
+        .rd1_valid  (next_rd1_valid),
+        .rd1_bank   (next_rd1_bank),
+        .wr0_index  (next_wr0_index),
+        .wr0_bank   (next_wr0_bank),
+        .wr1_index  (next_wr1_index),
+        .wr1_bank   (next_wr1_bank),
+        .match_wr0  (own[0]),
+        .match_wr1  (own[1]),
+        .read_one   (own[2]),
+        .read_two   (own[3]),
+        .with_wr0   (own[4]),
+        .with_wr1   (own[5]),
+        .slice_both (own[6])
+      );
+
+      // an entry that is free after this edge has no use for its view
+      always @(posedge clk_slot) begin
+        view <= entry_valid[e] ? own : take_wr1[e] ? wr1_view : wr0_view;
+      end
+
+      assign match_wr0[e] = view[0];
+      assign match_wr1[e] = view[1];
+      assign read_one[e] = view[2];
+      assign read_two[e] = view[3];
+      assign with_wr0[e] = view[4];
+      assign with_wr1[e] = view[5];
+      assign slice_both[e] = view[6];
     end
   endgenerate
 
+  // write search
+  assign hit_wr0 = match_wr0 & entry_valid & {DEPTH{wr0_valid}};
+  assign hit_wr1 = match_wr1 & entry_valid & {DEPTH{wr1_valid}};
   assign coalesce0 = |hit_wr0;
   assign coalesce1 = |hit_wr1;
 
   // direct writes, wr0 then wr1; with two lanes per slice a new write always finds a lane
-  assign wr0_room = ~read_two[wr0_bank];
-  assign wr1_room = ~read_two[wr1_bank];
-  assign wr1_after_read = read_one[wr1_bank];
-  assign same_bank = wr0_bank == wr1_bank;
-
   assign wr0_fits = wr0_valid & ~coalesce0 & wr0_room;
   assign wr0_issue = wr0_fits & allow;
-  assign wr0_b = read_one[wr0_bank];
   assign wr0_park = wr0_valid & ~coalesce0 & ~wr0_issue;
 
   assign stacked = wr0_fits & same_bank;
@@ -135,33 +212,21 @@ module stash_loop #(
   assign wr1_park = wr1_valid & ~coalesce1 & ~wr1_issue;
 
   // Drain candidates are formed and aged for each of the four outcomes of the two write issues,
-  // and the issues select among them at the end. The compare, coalesce and issue chain then runs
-  // beside the age pick instead of ahead of it.
+  // and the issues select among them at the end. The coalesce and issue chain then runs beside
+  // the age pick instead of ahead of it.
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_candidate
-      wire [3:0] bank;
-      wire       read_one_here;
-      wire       read_two_here;
-      wire       wr0_bank_here;
-      wire       wr1_bank_here;
-      wire       both_slices_here;
-      wire       base;
+      wire base;
 
-      assign bank = entry_bank[4*e+3:4*e];
-      assign read_one_here = read_one[bank];
-      assign read_two_here = read_two[bank];
-      assign wr0_bank_here = bank == wr0_bank;
-      assign wr1_bank_here = bank == wr1_bank;
-      assign both_slices_here = (bank[3:2] == wr0_bank[3:2]) & (bank[3:2] == wr1_bank[3:2]);
-      assign base = entry_valid[e] & ~hit_wr0[e] & ~hit_wr1[e] & ~read_two_here;
+      assign base = entry_valid[e] & ~hit_wr0[e] & ~hit_wr1[e] & ~read_two[e];
 
       // outcome 0 none, 1 wr0 only, 2 wr1 only, 3 both
       assign candidate_by_outcome[e] = base;
-      assign candidate_by_outcome[DEPTH+e] = base & ~(read_one_here & wr0_bank_here);
-      assign candidate_by_outcome[2*DEPTH+e] = base & ~(read_one_here & wr1_bank_here);
-      assign candidate_by_outcome[3*DEPTH+e] = base & ~((read_one_here | wr0_bank_here) & wr1_bank_here) & ~(read_one_here & wr0_bank_here) & ~both_slices_here;
+      assign candidate_by_outcome[DEPTH+e] = base & ~(read_one[e] & with_wr0[e]);
+      assign candidate_by_outcome[2*DEPTH+e] = base & ~(read_one[e] & with_wr1[e]);
+      assign candidate_by_outcome[3*DEPTH+e] = base & ~((read_one[e] | with_wr0[e]) & with_wr1[e]) & ~(read_one[e] & with_wr0[e]) & ~slice_both[e];
 
-      assign bank_used[e] = read_one_here | (wr0_fits & wr0_bank_here) | (wr1_fits & wr1_bank_here);
+      assign bank_used[e] = read_one[e] | (wr0_fits & with_wr0[e]) | (wr1_fits & with_wr1[e]);
     end
   endgenerate
 

@@ -32,7 +32,23 @@ module stash_request (
   output reg          req_wr1_valid,
   output reg  [11:0]  req_wr1_index,
   output reg  [3:0]   req_wr1_bank,
-  output reg  [119:0] req_wr1_data
+  output reg  [119:0] req_wr1_data,
+
+  output reg          req_rd1_b,
+  output reg          req_wr0_room,
+  output reg          req_wr0_b,
+  output reg          req_wr1_room,
+  output reg          req_wr1_after_read,
+  output reg          req_same_bank,
+
+  output wire         next_rd0_valid,
+  output wire [3:0]   next_rd0_bank,
+  output wire         next_rd1_valid,
+  output wire [3:0]   next_rd1_bank,
+  output wire [11:0]  next_wr0_index,
+  output wire [3:0]   next_wr0_bank,
+  output wire [11:0]  next_wr1_index,
+  output wire [3:0]   next_wr1_bank
 );
 
   wire [3:0] rd0_bank;
@@ -40,6 +56,10 @@ module stash_request (
   wire [3:0] wr0_bank;
   wire [3:0] wr1_bank;
   wire       wr0_superseded;
+  wire       rd0_on_wr0;
+  wire       rd1_on_wr0;
+  wire       rd0_on_wr1;
+  wire       rd1_on_wr1;
   wire       wr0_gated_clock;
   wire       wr1_gated_clock;
 
@@ -70,6 +90,16 @@ module stash_request (
   // wr1 wins over wr0 on one index, so wr0 never reaches the loop
   assign wr0_superseded = port_wr1_valid & (port_wr0_index == port_wr1_index);
 
+  // what the loop sees of these requests in the next slot
+  assign next_rd0_valid = rst_n & port_rd0_valid;
+  assign next_rd0_bank = rd0_bank;
+  assign next_rd1_valid = rst_n & port_rd1_valid;
+  assign next_rd1_bank = rd1_bank;
+  assign next_wr0_index = port_wr0_index;
+  assign next_wr0_bank = wr0_bank;
+  assign next_wr1_index = port_wr1_index;
+  assign next_wr1_bank = wr1_bank;
+
   // valid bits
   always @(posedge clk_slot) begin
     if (!rst_n) begin
@@ -97,6 +127,22 @@ module stash_request (
     req_wr0_bank <= wr0_bank;
     req_wr1_index <= port_wr1_index;
     req_wr1_bank <= wr1_bank;
+  end
+
+  // Bank conflicts among the slot's own requests are settled here, a slot ahead of the loop,
+  // so that the loop starts from registers.
+  assign rd0_on_wr0 = next_rd0_valid & (rd0_bank == wr0_bank);
+  assign rd1_on_wr0 = next_rd1_valid & (rd1_bank == wr0_bank);
+  assign rd0_on_wr1 = next_rd0_valid & (rd0_bank == wr1_bank);
+  assign rd1_on_wr1 = next_rd1_valid & (rd1_bank == wr1_bank);
+
+  always @(posedge clk_slot) begin
+    req_rd1_b <= next_rd0_valid & (rd0_bank == rd1_bank);
+    req_wr0_room <= ~(rd0_on_wr0 & rd1_on_wr0);
+    req_wr0_b <= rd0_on_wr0 | rd1_on_wr0;
+    req_wr1_room <= ~(rd0_on_wr1 & rd1_on_wr1);
+    req_wr1_after_read <= rd0_on_wr1 | rd1_on_wr1;
+    req_same_bank <= wr0_bank == wr1_bank;
   end
 
   // write data
