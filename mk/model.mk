@@ -51,9 +51,14 @@ MODEL_DEPTH2 := s/^  STASH_DEPTH: 3;/  STASH_DEPTH: 2;/;/cover.*"\(coalesce\|dra
 model-requests: model-tools
 	$(call model_check,requests,mpt_requests,,)
 
+# Registered reads multiply the states by ten, so only depth 2 runs them, where the read claims
+# in a parked entry's view decide its drain.
+MODEL_READS := s/READS_AT_EDGE_2: false/READS_AT_EDGE_2: true/
+
 model-pipeline: model-tools
 	$(call model_check,pipeline,mpt_pipeline,,)
 	$(call model_check,pipeline_depth2,mpt_pipeline,$(MODEL_DEPTH2),)
+	$(call model_check,pipeline_depth2_reads,mpt_pipeline,$(MODEL_DEPTH2);$(MODEL_READS),)
 
 # each variant drops one rule of the specification
 model-variants: model-tools
@@ -68,4 +73,6 @@ model-variants: model-tools
 	$(call model_check,pipeline_no_cancel,mpt_pipeline,s/CANCEL_WR0: true/CANCEL_WR0: false/,one entry per index)
 	$(call model_check,pipeline_park_survives_clear,mpt_pipeline,s/CLEAR_BEATS_PARK: true/CLEAR_BEATS_PARK: false/,entry hashed with the current seed)
 	$(call model_check,pipeline_issue_in_bank_reset,mpt_pipeline,s/BANK_RESET_PARKS: true/BANK_RESET_PARKS: false/,stash and banks hold the newest data)
+	$(call model_check,pipeline_no_view_of_park,mpt_pipeline,s/VIEW_OF_PARK: true/VIEW_OF_PARK: false/,one entry per index)
+	$(call model_check,pipeline_reads_no_view_of_park,mpt_pipeline,$(MODEL_DEPTH2);$(MODEL_READS);s/VIEW_OF_PARK: true/VIEW_OF_PARK: false/,third access on a bank)
 	$(call model_check,pipeline_short_quiet,mpt_pipeline,$(MODEL_DEPTH2);s/^  QUIET_LIMIT: STASH_DEPTH + 2;/  QUIET_LIMIT: STASH_DEPTH + 1;/,quiet ports empty the stash and raise ready)

@@ -15,6 +15,10 @@ const
   CANCEL_WR0: true;
   CLEAR_BEATS_PARK: true;
   BANK_RESET_PARKS: true;
+  VIEW_OF_PARK: true;
+
+  -- reads pass the request registers and the views; false chooses them at edge 3
+  READS_AT_EDGE_2: false;
 
 type
   index_t: 0..INDEX_COUNT - 1;
@@ -45,6 +49,12 @@ type
     age: entry_t;
   end;
 
+  view_t: record
+    match: array [port_t] of boolean;
+    reads: 0..2;
+    with: array [port_t] of boolean;
+  end;
+
   slot_access_t: record
     kind: kind_t;
     port: port_t;
@@ -61,13 +71,15 @@ var
 
   -- stash: request registers
   hash_seed: seed_t;
+  request_rd: array [port_t] of request_t;
   request_wr: array [port_t] of request_t;
   request_cancel: boolean;
   request_init: boolean;
   request_seed: seed_t;
 
-  -- stash: loop state
+  -- stash: loop state, and each entry's view of the request registers
   entries: array [entry_t] of entry_rec_t;
+  view: array [entry_t] of view_t;
   port_free: count_t;
   seed: seed_t;
   init_busy: boolean;
@@ -161,10 +173,11 @@ rule "slot edge"
   & (request_wr[0].valid | data0 = 0) & (request_wr[1].valid | data1 = 0)
 ==>
 var
-  request_rd: array [port_t] of request_t;
   old: array [entry_t] of entry_rec_t;
   hit: array [entry_t] of boolean;
   taken: array [entry_t] of boolean;
+  issued: array [port_t] of boolean;
+  taken_accesses: 0..4;
   slot: array [bank_t] of array [access_t] of slot_access_t;
   lanes: lane_t;
   read_hit: array [port_t] of boolean;
@@ -205,22 +218,24 @@ begin
     endfor;
   endfor;
 
-  -- reads are chosen here, hashed with the seed of edge 2
-  for p: port_t do
-    if p = 0 & rd0 < INDEX_COUNT then
-      request_rd[p].valid := true;
-      request_rd[p].index := rd0;
-      request_rd[p].bank := hash(rd0, hash_seed);
-    elsif p = 1 & rd1 < INDEX_COUNT then
-      request_rd[p].valid := true;
-      request_rd[p].index := rd1;
-      request_rd[p].bank := hash(rd1, hash_seed);
-    else
-      request_rd[p].valid := false;
-      undefine request_rd[p].index;
-      undefine request_rd[p].bank;
-    endif;
-  endfor;
+  -- reads chosen at edge 3 are hashed with the seed of edge 2
+  if !READS_AT_EDGE_2 then
+    for p: port_t do
+      if p = 0 & rd0 < INDEX_COUNT then
+        request_rd[p].valid := true;
+        request_rd[p].index := rd0;
+        request_rd[p].bank := hash(rd0, hash_seed);
+      elsif p = 1 & rd1 < INDEX_COUNT then
+        request_rd[p].valid := true;
+        request_rd[p].index := rd1;
+        request_rd[p].bank := hash(rd1, hash_seed);
+      else
+        request_rd[p].valid := false;
+        undefine request_rd[p].index;
+        undefine request_rd[p].bank;
+      endif;
+    endfor;
+  endif;
 
   -- reads claim first, then search the old entries
   for p: port_t do
@@ -266,7 +281,9 @@ begin
   endif;
 
   -- table writes in port order: coalesce, bank, park
+  -- The write search reads the entries' views, which were loaded with the request registers.
   for p: port_t do
+    issued[p] := false;
     write_valid := request_wr[p].valid;
     if p = 0 & request_cancel & CANCEL_WR0 then
       write_valid := false;
@@ -281,7 +298,7 @@ begin
       match := STASH_DEPTH;
       for e: entry_t do
         if old[e].valid then
-          if old[e].index = request_wr[p].index then
+          if view[e].match[p] then
             match := e;
           endif;
         endif;
@@ -301,6 +318,7 @@ begin
           slot[b][1].data := write_data;
         endif;
         lanes := lanes + 1;
+        issued[p] := true;
       else
         placed := false;
         for e: entry_t do
@@ -324,10 +342,30 @@ begin
   endfor;
 
   -- one drain: oldest entry not hit, with a free access and a free lane
+  -- An entry's bank has a free access unless the reads and issued writes in its view take two.
   drain := STASH_DEPTH;
   if !bank_reset & !init_busy & lanes < LANE_COUNT then
     for e: entry_t do
-      if old[e].valid & (!hit[e] | !DRAIN_HIT_MASK) & slot[old[e].bank][1].kind = IDLE then
+      taken_accesses := 0;
+      if old[e].valid then
+        if READS_AT_EDGE_2 then
+          taken_accesses := view[e].reads;
+        else
+          for p: port_t do
+            if request_rd[p].valid then
+              if request_rd[p].bank = old[e].bank then
+                taken_accesses := taken_accesses + 1;
+              endif;
+            endif;
+          endfor;
+        endif;
+        for p: port_t do
+          if issued[p] & view[e].with[p] then
+            taken_accesses := taken_accesses + 1;
+          endif;
+        endfor;
+      endif;
+      if old[e].valid & (!hit[e] | !DRAIN_HIT_MASK) & taken_accesses < 2 then
         if drain = STASH_DEPTH then
           drain := e;
         elsif old[e].age < old[drain].age then
@@ -353,6 +391,7 @@ begin
       slot[b][0].row := row_of(old[drain].index);
       slot[b][0].data := old[drain].data;
     else
+      assert slot[b][1].kind = IDLE "third access on a bank";
       slot[b][1].kind := WRITE;
       slot[b][1].row := row_of(old[drain].index);
       slot[b][1].data := old[drain].data;
@@ -491,7 +530,56 @@ begin
     request_wr[1].bank := hash(index1, old_seed);
   endif;
   request_cancel := port_wr_valid[0] & port_wr_valid[1] & index0 = index1;
-  hash_seed := old_seed;
+  for p: port_t do
+    if READS_AT_EDGE_2 & p = 0 & rd0 < INDEX_COUNT then
+      request_rd[p].valid := true;
+      request_rd[p].index := rd0;
+      request_rd[p].bank := hash(rd0, old_seed);
+    elsif READS_AT_EDGE_2 & p = 1 & rd1 < INDEX_COUNT then
+      request_rd[p].valid := true;
+      request_rd[p].index := rd1;
+      request_rd[p].bank := hash(rd1, old_seed);
+    else
+      request_rd[p].valid := false;
+      undefine request_rd[p].index;
+      undefine request_rd[p].bank;
+    endif;
+  endfor;
+  if READS_AT_EDGE_2 then
+    undefine hash_seed;
+  else
+    hash_seed := old_seed;
+  endif;
+
+  -- each held entry's view of the new request registers, a parked entry's from its write
+  for e: entry_t do
+    if !entries[e].valid then
+      undefine view[e];
+    elsif taken[e] & !VIEW_OF_PARK then
+      for p: port_t do
+        view[e].match[p] := false;
+        view[e].with[p] := false;
+      endfor;
+      view[e].reads := 0;
+    else
+      for p: port_t do
+        view[e].match[p] := false;
+        view[e].with[p] := false;
+        if request_wr[p].valid then
+          view[e].match[p] := entries[e].index = request_wr[p].index;
+          view[e].with[p] := entries[e].bank = request_wr[p].bank;
+        endif;
+      endfor;
+      view[e].reads := 0;
+      for p: port_t do
+        if READS_AT_EDGE_2 & request_rd[p].valid then
+          if entries[e].bank = request_rd[p].bank then
+            view[e].reads := view[e].reads + 1;
+          endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
   request_init := port_init;
   if port_init then
     request_seed := port_seed;
@@ -529,12 +617,17 @@ begin
   port_init := false;
   request_cancel := false;
   request_init := false;
+  for p: port_t do
+    request_rd[p].valid := false;
+  endfor;
+  if !READS_AT_EDGE_2 then
+    hash_seed := 0;
+  endif;
   for e: entry_t do
     entries[e].valid := false;
   endfor;
   port_free := STASH_DEPTH;
   seed := 0;
-  hash_seed := 0;
   init_busy := false;
   walk := 0;
   bank_reset := false;
