@@ -183,6 +183,8 @@ module mpt_stash #(
   wire         req_wr1_room;
   wire         req_wr1_after_read;
   wire         req_same_bank;
+  wire         next_wr0_valid;
+  wire         next_wr1_valid;
   wire         next_rd0_valid;
   wire [3:0]   next_rd0_bank;
   wire         next_rd1_valid;
@@ -280,6 +282,8 @@ module mpt_stash #(
     .req_wr1_room       (req_wr1_room),
     .req_wr1_after_read (req_wr1_after_read),
     .req_same_bank      (req_same_bank),
+    .next_wr0_valid     (next_wr0_valid),
+    .next_wr1_valid     (next_wr1_valid),
     .next_rd0_valid     (next_rd0_valid),
     .next_rd0_bank      (next_rd0_bank),
     .next_rd1_valid     (next_rd1_valid),
@@ -317,6 +321,8 @@ module mpt_stash #(
     .wr1_room        (req_wr1_room),
     .wr1_after_read  (req_wr1_after_read),
     .same_bank       (req_same_bank),
+    .next_wr0_valid  (next_wr0_valid),
+    .next_wr1_valid  (next_wr1_valid),
     .next_rd0_valid  (next_rd0_valid),
     .next_rd0_bank   (next_rd0_bank),
     .next_rd1_valid  (next_rd1_valid),

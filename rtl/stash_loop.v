@@ -26,6 +26,8 @@ module stash_loop #(
   input  wire                 wr1_after_read,
   input  wire                 same_bank,
 
+  input  wire                 next_wr0_valid,
+  input  wire                 next_wr1_valid,
   input  wire                 next_rd0_valid,
   input  wire [3:0]           next_rd0_bank,
   input  wire                 next_rd1_valid,
@@ -61,18 +63,17 @@ module stash_loop #(
   wire                 wr0_fits;
   wire                 wr1_fits;
   wire                 stacked;
-  wire                 coalesce0;
-  wire                 coalesce1;
+  reg                  coalesce0;
+  reg                  coalesce1;
   wire                 wr0_park;
   wire                 wr1_park;
 
-  wire [DEPTH-1:0]     match_wr0;
-  wire [DEPTH-1:0]     match_wr1;
+  wire [DEPTH-1:0]     valid_next;
+  wire [DEPTH-1:0]     hit_wr0_next;
+  wire [DEPTH-1:0]     hit_wr1_next;
   wire [DEPTH-1:0]     read_one;
-  wire [DEPTH-1:0]     read_two;
   wire [DEPTH-1:0]     with_wr0;
   wire [DEPTH-1:0]     with_wr1;
-  wire [DEPTH-1:0]     slice_both;
   wire [6:0]           wr0_view;
   wire [6:0]           wr1_view;
   wire [DEPTH-1:0]     hit_wr0;
@@ -109,10 +110,14 @@ module stash_loop #(
   assign rd0_claim = rd0_valid & allow;
   assign rd1_claim = rd1_valid & allow;
 
-  // Each entry's view of the slot's requests was registered at the previous edge, from the
-  // index and bank that the entry holds now, so no request register fans out to the entries
-  // inside the loop. A free entry takes the view of the write that parks in it, which it would
-  // not see in its own registers until this edge.
+  // The valid bits, write hits, drain candidates and the coalesce flags of each slot are
+  // registered at the edge before it, from each entry's view of the requests that load then.
+  // A free entry takes the view of the write that parks in it, which its own index and bank
+  // registers do not hold until that edge. The loop then starts from registers, and no request
+  // register fans out to the entries inside it.
+  // the clear wins over this slot's parks, whose words the walker overwrites
+  assign valid_next = {DEPTH{rst_n & ~clear}} & ((entry_valid & ~drain) | alloc);
+
   stash_view u_view_wr0 (
     .index      (wr0_index),
     .bank       (wr0_bank),
@@ -157,7 +162,11 @@ module stash_loop #(
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_view
       wire [6:0] own;
-      reg  [6:0] view;
+      wire [6:0] view;
+      wire       base;
+      reg  [1:0] hit;
+      reg  [2:0] bank_view;
+      reg  [3:0] eligible;
 
       stash_view u_view (
         .index      (entry_index[12*e+11:12*e]),
@@ -179,26 +188,40 @@ module stash_loop #(
         .slice_both (own[6])
       );
 
-      // an entry that is free after this edge has no use for its view
+      assign view = entry_valid[e] ? own : take_wr1[e] ? wr1_view : wr0_view;
+
+      assign hit_wr0_next[e] = valid_next[e] & view[0] & next_wr0_valid;
+      assign hit_wr1_next[e] = valid_next[e] & view[1] & next_wr1_valid;
+      assign base = valid_next[e] & ~hit_wr0_next[e] & ~hit_wr1_next[e] & ~view[3];
+
+      // Drain candidates for each outcome of the two write issues, 0 none, 1 wr0 only, 2 wr1
+      // only, 3 both: the drain needs a free access of its bank and, after both writes, a free
+      // lane of its slice.
       always @(posedge clk_slot) begin
-        view <= entry_valid[e] ? own : take_wr1[e] ? wr1_view : wr0_view;
+        hit <= {hit_wr1_next[e], hit_wr0_next[e]};
+        bank_view <= {view[5], view[4], view[2]};
+        eligible[0] <= base;
+        eligible[1] <= base & ~(view[2] & view[4]);
+        eligible[2] <= base & ~(view[2] & view[5]);
+        eligible[3] <= base & ~((view[2] | view[4]) & view[5]) & ~(view[2] & view[4]) & ~view[6];
       end
 
-      assign match_wr0[e] = view[0];
-      assign match_wr1[e] = view[1];
-      assign read_one[e] = view[2];
-      assign read_two[e] = view[3];
-      assign with_wr0[e] = view[4];
-      assign with_wr1[e] = view[5];
-      assign slice_both[e] = view[6];
+      assign hit_wr0[e] = hit[0];
+      assign hit_wr1[e] = hit[1];
+      assign read_one[e] = bank_view[0];
+      assign with_wr0[e] = bank_view[1];
+      assign with_wr1[e] = bank_view[2];
+      assign candidate_by_outcome[e] = eligible[0];
+      assign candidate_by_outcome[DEPTH+e] = eligible[1];
+      assign candidate_by_outcome[2*DEPTH+e] = eligible[2];
+      assign candidate_by_outcome[3*DEPTH+e] = eligible[3];
     end
   endgenerate
 
-  // write search
-  assign hit_wr0 = match_wr0 & entry_valid & {DEPTH{wr0_valid}};
-  assign hit_wr1 = match_wr1 & entry_valid & {DEPTH{wr1_valid}};
-  assign coalesce0 = |hit_wr0;
-  assign coalesce1 = |hit_wr1;
+  always @(posedge clk_slot) begin
+    coalesce0 <= |hit_wr0_next;
+    coalesce1 <= |hit_wr1_next;
+  end
 
   // direct writes, wr0 then wr1; with two lanes per slice a new write always finds a lane
   assign wr0_fits = wr0_valid & ~coalesce0 & wr0_room;
@@ -211,24 +234,9 @@ module stash_loop #(
   assign wr1_b = stacked | wr1_after_read;
   assign wr1_park = wr1_valid & ~coalesce1 & ~wr1_issue;
 
-  // Drain candidates are formed and aged for each of the four outcomes of the two write issues,
-  // and the issues select among them at the end. The coalesce and issue chain then runs beside
-  // the age pick instead of ahead of it.
-  generate
-    for (e = 0; e < DEPTH; e = e + 1) begin : g_candidate
-      wire base;
-
-      assign base = entry_valid[e] & ~hit_wr0[e] & ~hit_wr1[e] & ~read_two[e];
-
-      // outcome 0 none, 1 wr0 only, 2 wr1 only, 3 both
-      assign candidate_by_outcome[e] = base;
-      assign candidate_by_outcome[DEPTH+e] = base & ~(read_one[e] & with_wr0[e]);
-      assign candidate_by_outcome[2*DEPTH+e] = base & ~(read_one[e] & with_wr1[e]);
-      assign candidate_by_outcome[3*DEPTH+e] = base & ~((read_one[e] | with_wr0[e]) & with_wr1[e]) & ~(read_one[e] & with_wr0[e]) & ~slice_both[e];
-
-      assign bank_used[e] = read_one[e] | (wr0_fits & with_wr0[e]) | (wr1_fits & with_wr1[e]);
-    end
-  endgenerate
+  // The candidates of all four outcomes are aged, and the issues select among them at the end,
+  // so the issue chain runs beside the age pick instead of ahead of it.
+  assign bank_used = read_one | (with_wr0 & {DEPTH{wr0_fits}}) | (with_wr1 & {DEPTH{wr1_fits}});
 
   stash_age #(
     .DEPTH (DEPTH)
@@ -338,13 +346,12 @@ module stash_loop #(
     end
   endgenerate
 
-  // the clear wins over this slot's parks, whose words the walker overwrites
+  // valid bits and free count
   always @(posedge clk_slot) begin
+    entry_valid <= valid_next;
     if (!rst_n || clear) begin
-      entry_valid <= {DEPTH{1'b0}};
       free_count <= ALL_FREE;
     end else begin
-      entry_valid <= (entry_valid & ~drain) | alloc;
       free_count <= free_count + {4'd0, drain_valid} - {4'd0, wr0_park} - {4'd0, wr1_park};
     end
   end

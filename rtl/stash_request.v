@@ -41,6 +41,8 @@ module stash_request (
   output reg          req_wr1_after_read,
   output reg          req_same_bank,
 
+  output wire         next_wr0_valid,
+  output wire         next_wr1_valid,
   output wire         next_rd0_valid,
   output wire [3:0]   next_rd0_bank,
   output wire         next_rd1_valid,
@@ -91,6 +93,8 @@ module stash_request (
   assign wr0_superseded = port_wr1_valid & (port_wr0_index == port_wr1_index);
 
   // what the loop sees of these requests in the next slot
+  assign next_wr0_valid = rst_n & port_wr0_valid & ~wr0_superseded;
+  assign next_wr1_valid = rst_n & port_wr1_valid;
   assign next_rd0_valid = rst_n & port_rd0_valid;
   assign next_rd0_bank = rd0_bank;
   assign next_rd1_valid = rst_n & port_rd1_valid;
@@ -112,8 +116,8 @@ module stash_request (
       req_init <= cfg_init;
       req_rd0_valid <= port_rd0_valid;
       req_rd1_valid <= port_rd1_valid;
-      req_wr0_valid <= port_wr0_valid & ~wr0_superseded;
-      req_wr1_valid <= port_wr1_valid;
+      req_wr0_valid <= next_wr0_valid;
+      req_wr1_valid <= next_wr1_valid;
     end
   end
 

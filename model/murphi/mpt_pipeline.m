@@ -50,7 +50,7 @@ type
   end;
 
   view_t: record
-    match: array [port_t] of boolean;
+    hit: array [port_t] of boolean;
     reads: 0..2;
     with: array [port_t] of boolean;
   end;
@@ -298,7 +298,7 @@ begin
       match := STASH_DEPTH;
       for e: entry_t do
         if old[e].valid then
-          if view[e].match[p] then
+          if view[e].hit[p] then
             match := e;
           endif;
         endif;
@@ -557,16 +557,16 @@ begin
       undefine view[e];
     elsif taken[e] & !VIEW_OF_PARK then
       for p: port_t do
-        view[e].match[p] := false;
+        view[e].hit[p] := false;
         view[e].with[p] := false;
       endfor;
       view[e].reads := 0;
     else
       for p: port_t do
-        view[e].match[p] := false;
+        view[e].hit[p] := false;
         view[e].with[p] := false;
         if request_wr[p].valid then
-          view[e].match[p] := entries[e].index = request_wr[p].index;
+          view[e].hit[p] := entries[e].index = request_wr[p].index & !(p = 0 & request_cancel & CANCEL_WR0);
           view[e].with[p] := entries[e].bank = request_wr[p].bank;
         endif;
       endfor;
