@@ -259,6 +259,42 @@ runs by their make target or script.
      - Sign-off's clocks check (port skew at SS, TT and FF), every bench run
        with its slot timing from clk_bank alone (test=bank_reset in
        particular) and the read latency of nine slots, and the gate-level runs.
+   * - R21
+     - At 24 entries the loop missed setup after routing. On extracted
+       parasitics at SS it read WNS -113.1 ps, TNS -14,876.5 ps and 607
+       failing endpoints, worst from u_request.req_rd0_bank[0], which
+       reached the 24 entries' bank selects through 250 ps of buffers,
+       through the age picks and the 148-bit drain word select to
+       u_bus2.lane_data1[3]. The drain candidates were ready only 640 ps
+       into the slot.
+     - serious
+     - Every term of the loop that depends on a request's index or bank is
+       registered a slot ahead: each entry's view of the next slot's
+       requests, its write hits and its candidate bit for each outcome, the
+       coalesce flags and the requests' own bank conflicts. The loop starts
+       from registers, and the specification's loop schedule gives the rule.
+       The ports see no change.
+     - runs/2026-12-22-stash-loop-routed: the loop at +218.8 ps after
+       global routing, against +13.8 ps before. Every bench run, make xcheck
+       and make model.
+   * - R22
+     - With the views of R21, a write of index X parks in entry e at the
+       edge that loads the next slot's requests, and the next slot writes X
+       again. If e's view came from its own index and bank registers, which
+       hold X only after that edge, the second write finds no hit and parks
+       in a second entry, so X holds two entries. With both reads of that
+       slot on X's bank, e also stays a drain candidate and drains onto a
+       bank whose two accesses are taken.
+     - serious
+     - A free entry takes the view formed from the index and bank of the
+       write that parks in it, wr1's when wr1 parks there and wr0's
+       otherwise, with the same select that loads its index and bank.
+     - make model: pipeline_no_view_of_park fails with one entry per index,
+       pipeline_reads_no_view_of_park (registered reads, depth 2) with a
+       third access on a bank. An RTL copy with the view from the entry's
+       own registers fails 11 of the 12 bench runs, and copies with only the
+       hits, the read claims or the write banks taken that way fail 4, 10 and
+       5.
 
 Cases worked through for the 24-entry loop without a fault: a write reaching
 the loop while allow is low, the slots in which allow falls and rises around a

@@ -200,8 +200,11 @@ The stash holds STASH_DEPTH entries, each with a valid bit, the index, the
 bank, the 120 data bits and the injection mark, and an age matrix that orders
 the entries by allocation. Search, parking and drain choice form one loop that
 closes in a single slot at edge 3, because a read must see a write parked in
-the slot before. The loop's state changes only at edge 3, and no other stage
-bypasses into it.
+the slot before. The loop's state changes only at edge 3. Part of that state
+is each entry's view of the next slot's requests, which load their request
+registers at the same clock edge (their edge 2). The views are the only path
+from the request stage into the loop's state, and the loop schedule below
+gives their rule.
 
 At edge 3, in this order:
 
@@ -251,16 +254,23 @@ edge only. The interface document gives the outcome for each slot.
 Loop schedule
 ^^^^^^^^^^^^^
 
-The whole loop is evaluated in the slot that ends at edge 3, from registers
-only. Nothing in it is computed a slot ahead or speculatively stored, so the
-order above is the only rule. Its inputs are the request registers loaded at
-edge 2 (valid, index and bank of both reads and both writes, the write data
-and the injection mark of port 0, the clear pulse req_init), the loop's own
-state loaded at the previous edge 3 (valid bits, index, bank, data and mark of
-every entry, the age matrix and the free count), the walker's busy register,
-and cfg_bank_reset, which the top drives from a register and which may settle
-as late as 500 ps into the slot. Allow is high when the walker is idle and
-cfg_bank_reset is low.
+The loop is evaluated in the slot that ends at edge 3, from registers only.
+Everything in it that depends on a request's index or bank is computed a slot
+ahead, at the clock edge that loads the request registers (the requests' edge
+2, which is also the previous slot's edge 3), and stored in registers of the
+loop. Nothing is speculative: each stored value equals what the step that
+uses it would compute from the registers at the start of the slot, so the
+order above remains the only rule. The inputs of the slot are the request
+registers loaded at edge 2 (valid, index and bank of both reads and both
+writes, the write data and the injection mark of port 0, the clear pulse
+req_init, and the bank conflicts among the requests), the loop's own state
+loaded at the previous edge 3 (valid bits, index, bank, data, mark and view of
+every entry, the age matrix, the coalesce flags and the free count), the
+walker's busy register, and cfg_bank_reset, which the top drives from a
+register and which may settle as late as 500 ps into the slot. Allow is high
+when the walker is idle and cfg_bank_reset is low.
+
+The first two steps are made a slot ahead. The rest follow in the slot.
 
 .. list-table::
    :header-rows: 1
@@ -270,54 +280,64 @@ cfg_bank_reset is low.
      - Formed from
      - Result
    * - 1
-     - read valid bits and banks
-     - read_one[k] (some read claims bank k) and read_two[k] (both do), for
-       the 16 banks. rd1 takes access B when rd0 is valid on its bank.
+     - the hashed banks of the requests that load at edge 2 (a read counts
+       when it is valid)
+     - the request stage's bank conflicts, registered at edge 2: rd1_b (rd0
+       claims rd1's bank), for each write whether one read or both reads
+       claim its bank, and same_bank (both writes on one bank). rd1 takes
+       access B when rd1_b is set.
    * - 2
-     - write index and valid against every entry's valid bit and index
-     - hit_wr0[e], hit_wr1[e], and coalesce0 and coalesce1, their OR over
-       the entries
+     - every entry's index, bank and valid bit after the previous edge 3
+       (for an entry parked at that edge, the parked write's index and bank),
+       against the requests of step 1
+     - each entry's view, registered at that edge: hit_wr0 and hit_wr1 (the
+       entry is valid, a write is valid after the wr0 cancel and has the
+       entry's index), read_one and read_two (one or both reads claim the
+       entry's bank), with_wr0 and with_wr1 (a write is on the entry's
+       bank), the four candidate bits of the entry defined below, and the
+       flags coalesce0 and coalesce1, the OR of each write's hits over the
+       entries
    * - 3
-     - steps 1 and 2, write banks
-     - wr0 fits when valid, not coalescing and read_two of its bank is low.
-       wr1 fits when valid, not coalescing and, if wr0 fits on the same bank
-       (stacked), read_one of that bank is low, otherwise read_two of its bank
-       is low. A fitting wr0 takes access B when read_one of its bank is high,
-       a fitting wr1 when it is stacked or read_one of its bank is high.
+     - steps 1 and 2
+     - wr0 fits when valid, not coalescing and both reads do not claim its
+       bank. wr1 fits when valid, not coalescing and, if wr0 fits on the same
+       bank (stacked), no read claims that bank, otherwise both reads do not
+       claim its bank. A fitting wr0 takes access B when a read claims its
+       bank, a fitting wr1 when it is stacked or a read claims its bank.
    * - 4
-     - each entry's valid bit and bank, steps 1 and 2, both write banks
-     - four candidate vectors, one for each outcome of step 3 (neither fits,
-       wr0 only, wr1 only, both), defined below
+     - the candidate bits of step 2 and the age matrix
+     - for each outcome of step 3 (neither fits, wr0 only, wr1 only, both),
+       the one-hot oldest candidate: a candidate none of whose older entries
+       is a candidate
    * - 5
-     - step 4 and the age matrix
-     - for each outcome, the one-hot oldest candidate: a candidate none of
-       whose older entries is a candidate
-   * - 6
      - step 3
      - the outcome selects the candidate vector and the oldest candidate
-       (pick) of steps 4 and 5
-   * - 7
+       (pick) of step 4
+   * - 6
      - allow
      - read claims, write issues (a write issues when it fits), the drain
        (pick) and the drain's valid bit are gated by allow
-   * - 8
+   * - 7
      - pick and the entries
      - the drain word (mark, bank, row, data), an and-or select by pick. The
-       drain takes access B when its bank is claimed by a read or by a
-       fitting write.
-   * - 9
-     - steps 2, 3 and 7, the valid bits
+       drain takes access B when read_one of its entry is set or a fitting
+       write has with_wr0 or with_wr1 set.
+   * - 8
+     - steps 2, 3 and 6, the valid bits
      - a write that neither coalesces nor issues parks, wr0 in the lowest
        entry free before the edge and wr1 in the highest
-   * - 10
-     - steps 2 and 9
+   * - 9
+     - steps 2 and 8
      - each entry's load enable (parked into or hit) and its source: wr1 when
        hit by wr1 or parked into by wr1, else wr0
+   * - 10
+     - steps 6, 8 and 9, the requests that load at this edge
+     - the valid bits after the edge and, from them, step 2 for the next
+       slot
 
-The candidate vectors of step 4 start from a base: entry e is valid, neither
-write hits it, and read_two of its bank is low. The outcome then removes
-entries as follows, where "with wrN" means that the entry's bank equals wrN's
-bank.
+The candidate bits of step 2 start from a base: the entry is valid, neither
+write hits it, and read_two is low. Each outcome then removes entries as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +348,12 @@ bank.
    * - neither fits
      - always
    * - wr0 only
-     - not (read_one of its bank and with wr0)
+     - not (read_one and with_wr0)
    * - wr1 only
-     - not (read_one of its bank and with wr1)
+     - not (read_one and with_wr1)
    * - both
-     - not ((read_one of its bank or with wr0) and with wr1), not (read_one
-       of its bank and with wr0), and not both writes in its slice
+     - not ((read_one or with_wr0) and with_wr1), not (read_one and
+       with_wr0), and not both writes in its slice
 
 These rules are exactly the rule of step 3 of the order above: the bank keeps
 a free access for the drain, and in the last case the slice keeps a lane. A
@@ -349,13 +369,25 @@ subtracts one for each park, and is loaded with STASH_DEPTH by the clear or
 the reset. Each slice's bus registers load its claimed reads, lane 0 with wr0
 when wr0 issues to the slice, lane 1 with wr1 when wr1 does, and the drain on
 the lane that is left, lane 1 when wr0 takes lane 0 and lane 0 otherwise. The
-read search runs beside steps 1 to 10 on the entries before the edge and loads
-the hit flag and the entry's data into the read's delay line.
+read search compares each read's index with the entries before the edge,
+beside steps 3 to 9, and loads the hit flag and the entry's data into the
+read's delay line.
 
-Allow gates only the results of step 7, which keeps cfg_bank_reset off the
-head of the loop. It reaches the park of step 9 only through the issue: a write
+Each entry's view loads at the same edge, as step 10 gives. An entry that is
+parked into takes the view formed from the parked write's index and bank,
+because its own index and bank registers load only at that edge. The hits,
+the candidate bits and the coalesce flags include the valid bit after the
+edge, so an entry that is drained, cleared or reset at the edge is neither hit
+nor candidate in the next slot, and the view of a free entry is never used.
+The stored values therefore equal what the same steps would compute inside
+the slot from the request registers and the entries. The pipeline model
+checks the rule for the parked entry, and a view formed from the entry's own
+registers fails it.
+
+Allow gates only the results of step 6, which keeps cfg_bank_reset off the
+head of the loop. It reaches the park of step 8 only through the issue: a write
 parks when it neither coalesces nor issues, so a write that would have issued
-parks while allow is low. The choice of steps 3 to 6 is made
+parks while allow is low. The choice of steps 3 to 5 is made
 as if allow were high. When allow is low nothing issues or drains, so that
 choice is not used, and every write parks or coalesces as stated above.
 

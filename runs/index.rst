@@ -232,3 +232,25 @@ in the first column.
      - not routed
      - \-
      - 51.62% (placement)
+   * - 2026-12-22-stash-loop-routed (views, 5d9d535)
+     - mpt_stash
+     - global routing
+     - \-
+     - -36.0 (scan_out[0]; loop +198.6 at placement)
+     - -36.0
+     - +13.8, +14.2 at FF
+     - not kept
+     - not routed
+     - 6,685.8
+     - 49.03%
+   * - 2026-12-22-stash-loop-routed (candidates registered, 86f6aff)
+     - mpt_stash
+     - global routing
+     - \-
+     - -62.3 (scan_out[0]; loop +218.8)
+     - -62.3
+     - +23.0, +0.6 at FF
+     - 0
+     - not routed
+     - 6,682.0
+     - 48.71%
