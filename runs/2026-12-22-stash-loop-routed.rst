@@ -30,8 +30,8 @@ route-stash and make eco-stash) on the same outline rule, judged with report_che
 database of each stage with the functional SDC: at placement with ideal clocks, at global
 routing and on extracted parasitics at SS with the clock tree, OCV derates and 50 ps
 uncertainty. "Loop" is the worst path ending at a lane data or mark register of the slice
-buses. The copies of the 70a645f databases that the figures of the first column come from
-are build/main-24.
+buses. The 70a645f figures come from that build's own reports and databases (eight threads),
+copied to build/main-24 before these runs.
 
 
 Views registered a slot ahead
@@ -102,8 +102,47 @@ ends, here on a forwarding delay-line flop behind its clock gate, whose clock ar
 after the reference register's, far from the pin. That path is not the loop, and the flow
 has no rule that keeps the chain's end near its pin.
 
-Detailed routing and the first timing on extracted parasitics of 86f6aff are not in this
-record yet.
+Detailed routing ended with no violation, 625,921 um of wire and 676,081 vias. On its
+extracted parasitics (reports/eco_before.txt) the stash read WNS -81.7 ps at SS on that
+same endpoint alone, TNS -81.7 ps, and FF hold +7.1 ps. The loop kept +106.4 ps, the
+worst path between registers::
+
+    Startpoint: u_request.req_wr0_valid$_SDFF_PN0_
+    Endpoint: u_bus3.lane_data0[42]$_DFF_P_
+                20.1    0.3  575.5 ^ u_request.req_wr0_valid$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+    22   25.2  167.6   76.9  719.0 ^ place6557/Y (BUFx2_ASAP7_75t_L)
+    20   24.5  135.6  102.1  821.1 v _51980_/Y (INVx2_ASAP7_75t_SL)
+     6   29.2  239.6  118.9 1275.0 v _52434_/Y (AO21x1_ASAP7_75t_SL)
+    10   33.3   80.7   84.8 1359.7 v _52436_/Y (AND2x4_ASAP7_75t_SL)
+    11   20.5  104.7  156.6 1516.3 v place3888/Y (BUFx2_ASAP7_75t_L)
+     4   35.3  236.2   85.1 1841.3 ^ place3580/Y (BUFx2_ASAP7_75t_L)
+     1   13.1   86.9  166.3 2007.6 ^ _59097_/Y (OA21x2_ASAP7_75t_SL)
+                14.6    0.6 2207.3 ^ u_bus3.lane_data0[42]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             106.4   slack (MET)
+
+Global routing had read this path 112 ps better, about the gap that the earlier loop showed
+(+13.8 to -113.1 ps). Its data path is 1,442 ps, and the launching clock is 34 ps later than
+the capturing one. The narrowest margins of other groups on the same parasitics were +46.0 ps
+from cfg_bank_reset to the clock gate enable of entry 0 and +103.7 ps from cfg_bank_reset to
+an entry's data.
+
+The ECO stage (make eco-stash) then put 112 buffers on the 92 nets whose slew exceeded the
+limit after detailed routing and resized 7 cells, 119 in all. It could not repair scan_out[0]
+and rerouted 212 nets without a violation. After the ECO, fill and the final extraction
+(make final-stash, reports/final.txt) the stash read WNS -81.1 ps on scan_out[0] alone, TNS
+-81.1 ps, FF hold +2.7 ps and 48.79% utilization, and the loop +74.0 ps, now through another
+entry's pick, whose AND3x1 drives a 27 fF net with 301 ps of slew::
+
+    Startpoint: u_request.req_wr0_valid$_SDFF_PN0_
+    Endpoint: u_bus3.lane_data1[38]$_DFF_P_
+     2   26.7  300.8  137.4 1304.2 ^ _53568_/Y (AND3x1_ASAP7_75t_SL)
+     2   16.8  119.2  139.1 1443.2 ^ wire12023/Y (BUFx2_ASAP7_75t_L)
+    11   30.1  194.5  123.7 1668.1 ^ place4621/Y (BUFx2_ASAP7_75t_L)
+     1   12.8   66.2  137.3 2056.7 v _56490_/Y (OA21x2_ASAP7_75t_SL)
+                              74.0   slack (MET)
+
+The ECO keeps every placed cell locked and only buffers, so the slow pick gate stayed as it
+was placed.
 
 Figures
 -------
@@ -123,6 +162,15 @@ global routing, hold at FF           +6.4 ps         +14.2 ps        +0.6 ps
 global routing, cells                45,788          45,375          45,186
 global routing, utilization          49.32%          49.03%          48.71%
 global routing, overflow             0               not kept        0
+extracted, loop                      -113.1 ps       not routed      +106.4 ps
+extracted, clk_slot WNS              -113.1 ps       not routed      -81.7 ps
+extracted, TNS                       -14,876.5 ps    not routed      -81.7 ps
+extracted, failing endpoints         607             not routed      1 (scan_out[0])
+extracted, hold at FF                +1.1 ps         not routed      +7.1 ps
+after the ECO, loop                  not read here   not routed      +74.0 ps
+after the ECO, clk_slot WNS          not read here   not routed      -81.1 ps
+after the ECO, hold at FF            not read here   not routed      +2.7 ps
+after the ECO, utilization           not read here   not routed      48.79%
 ===================================  ==============  ==============  ==============
 
 
@@ -169,6 +217,15 @@ in every run but test=overwrite, and the bench alone fails the same 11 runs with
 data. With only the hits, only the read claims or only the write banks of the view taken
 that way, the bench fails 4, 10 and 5 of its runs.
 
+The registered terms were also worked through by hand against the earlier in-slot terms for
+these cases at the edge that loads them: a write parked in a free entry (the view follows the
+same select as the entry's index and bank), both writes parking in one slot (wr0 in the
+lowest free entry, wr1 in the highest), an entry drained, cleared by the initialization's
+clear or reset (the valid bit after the edge removes it from every hit and candidate), a
+coalescing write (the index and bank stay), wr0 cancelled by wr1 (no wr0 hit), and allow low
+from the walker or a bank reset image (the registered terms are formed as if allow were
+high, and allow still gates only the loop's outputs). None gave a difference.
+
 ``make model`` passed with the pipeline model's write search and drain reading the views
 (44,552 states at depth 3, 3,624 at depth 2, and 37,089 at depth 2 with the reads passing the
 request registers), and every rule variant failed as expected, among them the two new ones
@@ -194,4 +251,5 @@ Not done and open
 * The lane clock gate check (make sim-lanes) still fails as it did, with the same 25, 3 and 24
   openings without a write in test=bank_reset, test=cases and test=random.
 * The models document still describes the pipeline model without views.
-* The fast corner, gate-level simulation and sign-off of the routed stash were not run.
+* Gate-level simulation and sign-off of the routed stash were not run, and the 70a645f
+  build's figures after its ECO were not read.

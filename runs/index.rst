@@ -254,3 +254,14 @@ in the first column.
      - not routed
      - 6,682.0
      - 48.71%
+   * - 2026-12-22-stash-loop-routed (candidates registered, 86f6aff, routed)
+     - mpt_stash
+     - GDS after the ECO, not signed off
+     - \-
+     - -81.1 (scan_out[0]; loop +74.0, +106.4 before the ECO)
+     - -81.1
+     - +22.9, +2.7 at FF
+     - 0
+     - 0
+     - 6,692.6
+     - 48.79%
