@@ -254,3 +254,36 @@ in the first column.
      - 0
      - 643.1
      - 51.79%
+   * - 2026-12-22-stash-loop-routed (views, 5d9d535)
+     - mpt_stash
+     - global routing
+     - \-
+     - -36.0 (scan_out[0]; loop +198.6 at placement)
+     - -36.0
+     - +13.8, +14.2 at FF
+     - not kept
+     - not routed
+     - 6,685.8
+     - 49.03%
+   * - 2026-12-22-stash-loop-routed (candidates registered, 86f6aff)
+     - mpt_stash
+     - global routing
+     - \-
+     - -62.3 (scan_out[0]; loop +218.8)
+     - -62.3
+     - +23.0, +0.6 at FF
+     - 0
+     - not routed
+     - 6,682.0
+     - 48.71%
+   * - 2026-12-22-stash-loop-routed (candidates registered, 86f6aff, routed)
+     - mpt_stash
+     - GDS after the ECO, not signed off
+     - \-
+     - -81.1 (scan_out[0]; loop +74.0, +106.4 before the ECO)
+     - -81.1
+     - +22.9, +2.7 at FF
+     - 0
+     - 0
+     - 6,692.6
+     - 48.79%
