@@ -8,6 +8,7 @@ FLOW_THREADS ?= 4
 # The stash's detailed routing is the longest stage of the project, so it gets eight threads.
 # Results repeat exactly only at the same thread count, so the counts are fixed here.
 FLOW_THREADS_mpt_stash ?= 8
+FLOW_THREADS_mpt_top ?= 8
 OPENROAD ?= openroad
 FLOW_BUILD := $(FLOW_ROOT)/build
 

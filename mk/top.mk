@@ -39,10 +39,23 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.hash
 	@rm -f $(TOP_DIR)/7_route-failed.odb
 	$(call openroad_stage,mpt_top,$(FLOW_ROOT)/flow/mpt_top/route.tcl,7_route.log)
 
-# timing repair on extracted parasitics, with every placed cell locked
-$(eval $(call content_hash,$(TOP_DIR)/8_eco.hash,$(TOP_DIR)/7_route.odb $(FLOW_ROOT)/flow/mpt_top/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(TOP_SDC) $(TOP_SHARED)))
+# timing repair and clock balance on extracted parasitics, with every placed cell locked
+# A second round starts from the first one's routing, because rerouting the resized clock
+# drivers moved the partition pins by up to 13 ps at FF, and one hold repair left a 1 ps miss.
+$(eval $(call content_hash,$(TOP_DIR)/8_eco1.hash,$(TOP_DIR)/7_route.odb $(FLOW_ROOT)/flow/mpt_top/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(TOP_SDC) $(TOP_SHARED)))
+$(TOP_DIR)/8_eco1.odb: export FLOW_ECO_START = 7_route.odb
+$(TOP_DIR)/8_eco1.odb: export FLOW_ECO_RESULT = 8_eco1.odb
+$(TOP_DIR)/8_eco1.odb: export FLOW_ECO_TAG = eco
+$(TOP_DIR)/8_eco1.odb: $(TOP_DIR)/8_eco1.hash
+	@rm -f $(TOP_DIR)/eco-failed.odb
+	$(call openroad_stage,mpt_top,$(FLOW_ROOT)/flow/mpt_top/eco.tcl,8_eco1.log)
+
+$(eval $(call content_hash,$(TOP_DIR)/8_eco.hash,$(TOP_DIR)/8_eco1.odb $(FLOW_ROOT)/flow/mpt_top/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(TOP_SDC) $(TOP_SHARED)))
+$(TOP_DIR)/8_eco.odb: export FLOW_ECO_START = 8_eco1.odb
+$(TOP_DIR)/8_eco.odb: export FLOW_ECO_RESULT = 8_eco.odb
+$(TOP_DIR)/8_eco.odb: export FLOW_ECO_TAG = eco2
 $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.hash
-	@rm -f $(TOP_DIR)/8_eco-failed.odb
+	@rm -f $(TOP_DIR)/eco2-failed.odb
 	$(call openroad_stage,mpt_top,$(FLOW_ROOT)/flow/mpt_top/eco.tcl,8_eco.log)
 
 $(eval $(call content_hash,$(TOP_DIR)/final.hash,$(TOP_DIR)/8_eco.odb $(FLOW_ROOT)/flow/mpt_top/finish.tcl $(FLOW_ROOT)/flow/mpt_top/merge_gds.py $(TOP_SDC) $(TOP_SHARED) $(TOP_BLOCK_GDS)))

@@ -100,10 +100,16 @@ proc distance {a b} {
 
 # Orders flops one branch at a time, from the level given down to the leaves, starting next to
 # the flop last. The next branch is the one that holds the flop nearest to the last one, and
-# the flops of a leaf follow their nearest neighbour.
-proc tour {flops level branches last} {
+# the flops of a leaf follow their nearest neighbour. The branch that holds the flop end, where
+# one is given, comes last at every level, and that flop last in its leaf.
+proc tour {flops level branches last {end ""}} {
   set order {}
   if {$level < 0} {
+    set final {}
+    if {$end ne "" && [lsearch -exact $flops $end] >= 0} {
+      set final [list $end]
+      set flops [lsearch -all -inline -not -exact $flops $end]
+    }
     while {[llength $flops]} {
       set best 0
       set best_distance [distance $last [lindex $flops 0]]
@@ -118,16 +124,23 @@ proc tour {flops level branches last} {
       lappend order $last
       set flops [lreplace $flops $best $best]
     }
-    return $order
+    return [concat $order $final]
   }
   set groups [dict create]
   foreach inst $flops {
     dict lappend groups [lindex [dict get $branches $inst] $level] $inst
   }
+  set end_group ""
+  if {$end ne ""} {
+    set end_group [lindex [dict get $branches $end] $level]
+  }
   while {[dict size $groups]} {
     set best ""
     set best_distance ""
     dict for {net members} $groups {
+      if {$net eq $end_group && [dict size $groups] > 1} {
+        continue
+      }
       foreach inst $members {
         set d [distance $last $inst]
         if {$best_distance eq "" || $d < $best_distance} {
@@ -136,7 +149,8 @@ proc tour {flops level branches last} {
         }
       }
     }
-    set part [tour [dict get $groups $best] [expr {$level - 1}] $branches $last]
+    set part [tour [dict get $groups $best] [expr {$level - 1}] $branches $last \
+      [expr {$best eq $end_group ? $end : ""}]]
     lappend order {*}$part
     set last [lindex $part end]
     dict unset groups $best
@@ -147,8 +161,21 @@ proc tour {flops level branches last} {
 # Four levels gave the same order as three, and six nearly the same.
 set levels 3
 
-# The first flop stays next to the scan input. The last one is wherever the walk ends, so the
-# net to the scan output can be long, and repair buffers it like any other.
+# A flop whose clock passes a clock gate, from the leaf upwards.
+proc gated {inst} {
+  foreach net [clock_branch $inst] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The first flop stays next to the scan input. The last one is the ungated flop of the chain
+# nearest to the scan output's buffer: a chain that ended wherever its walk ended put a
+# forwarding delay-line flop, clocked 140 ps late behind its gate and far from the pin, on the
+# scan output and missed its budget by 81 ps after routing (runs/2026-12-22-stash-loop-routed).
 for {set chain 0} {$chain < 2} {incr chain} {
   lassign [placed_chain $chain] head flops tail buffers
   set branches [dict create]
@@ -159,7 +186,46 @@ for {set chain 0} {$chain < 2} {incr chain} {
     }
     dict set branches $inst [lrange $branch 0 [expr {$levels - 1}]]
   }
-  set order [tour $flops [expr {$levels - 1}] $branches [lindex $flops 0]]
+  # The end flop sits under another branch than the first flop at the highest level where the
+  # chain's flops part, so that the first flop's branch still comes first.
+  set first [lindex $flops 0]
+  set split -1
+  for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
+    set keys {}
+    foreach inst $flops {
+      lappend keys [lindex [dict get $branches $inst] $level]
+    }
+    if {[llength [lsort -unique $keys]] > 1} {
+      set split $level
+      break
+    }
+  }
+  set end ""
+  set end_distance ""
+  set tail_inst [$tail getInst]
+  foreach inst [lrange $flops 1 end] {
+    if {[gated $inst]} {
+      continue
+    }
+    if {$split >= 0 && [lindex [dict get $branches $inst] $split] eq [lindex [dict get $branches $first] $split]} {
+      continue
+    }
+    set d [distance $tail_inst $inst]
+    if {$end_distance eq "" || $d < $end_distance} {
+      set end $inst
+      set end_distance $d
+    }
+  }
+  if {$end eq ""} {
+    utl::error FLW 73 "scan chain $chain has no ungated flop to end on"
+  }
+  set order [tour $flops [expr {$levels - 1}] $branches $first $end]
+  if {[lindex $order 0] ne $first} {
+    utl::error FLW 75 "scan chain $chain no longer starts on [$first getName]"
+  }
+  if {[lindex $order end] ne $end} {
+    utl::error FLW 74 "scan chain $chain does not end on [$end getName]"
+  }
   if {[lsort $order] ne [lsort $flops]} {
     utl::error FLW 72 "scan chain $chain lost flops in its new order"
   }
@@ -195,5 +261,5 @@ for {set chain 0} {$chain < 2} {incr chain} {
       set leaf [lindex [dict get $branches $inst] 0]
     }
   }
-  puts "scan: chain $chain has [llength $order] flops in $runs runs of one clock leaf, $removed buffers removed"
+  puts "scan: chain $chain has [llength $order] flops in $runs runs of one clock leaf, $removed buffers removed, ends on [$end getName] [format %.1f [expr {$end_distance / double([$block getDbUnitsPerMicron])}]] um from its output buffer"
 }

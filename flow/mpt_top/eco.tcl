@@ -1,13 +1,15 @@
 source $::env(FLOW_ROOT)/flow/corners.tcl
 source $::env(FLOW_ROOT)/flow/mpt_top/partitions.tcl
 source $::env(FLOW_ROOT)/flow/checks.tcl
-read_db $::env(FLOW_DIR)/7_route.odb
+set dir $::env(FLOW_DIR)
+set start $dir/$::env(FLOW_ECO_START)
+set tag $::env(FLOW_ECO_TAG)
+read_db $start
 source $::env(FLOW_ROOT)/flow/session.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc
 set_propagated_clock [all_clocks]
 partition_hold_margin $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc 10
-set dir $::env(FLOW_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -15,13 +17,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # parasitics of the routed database
 # Extraction runs in a session of its own, because it drops the router's patches from the
 # database in memory.
-exec env EXTRACT_DB=$dir/7_route.odb EXTRACT_SPEF=$dir/eco_before.spef openroad -no_init -no_splash -exit \
-  $::env(FLOW_ROOT)/flow/extract.tcl >& $dir/logs/eco_extract.log
-read_spef -corner ss $dir/eco_before.spef
-read_spef -corner ff $dir/eco_before.spef
-report_stage $dir/reports/eco_before.txt
-set slow [report_clock_corner $dir/7_route.odb $dir/eco_before.spef ss $dir/reports/eco_before_clocks_ss.txt]
-set quick [report_clock_corner $dir/7_route.odb $dir/eco_before.spef ff $dir/reports/eco_before_clocks_ff.txt]
+exec env EXTRACT_DB=$start EXTRACT_SPEF=$dir/${tag}_before.spef openroad -no_init -no_splash -exit \
+  $::env(FLOW_ROOT)/flow/extract.tcl >& $dir/logs/${tag}_extract.log
+read_spef -corner ss $dir/${tag}_before.spef
+read_spef -corner ff $dir/${tag}_before.spef
+report_stage $dir/reports/${tag}_before.txt
+set slow [report_clock_corner $start $dir/${tag}_before.spef ss $dir/reports/${tag}_before_clocks_ss.txt]
+set quick [report_clock_corner $start $dir/${tag}_before.spef ff $dir/reports/${tag}_before_clocks_ff.txt]
 
 # Global routing estimates some paths better than extraction does, and a few endpoints miss
 # hold or setup by up to 50 ps after detailed routing, or a long net slews above the limit.
@@ -147,9 +149,13 @@ set choice {}
 foreach cell $cells {
   dict set choice [$cell getName] [[$cell getMaster] getName]
 }
-set start [lrange [spread $choice] 0 3]
+set before [lrange [spread $choice] 0 3]
 set best [cost $choice]
-for {set pass 0} {$pass < 10} {incr pass} {
+# A round whose pins are already within the window changes no clock cell, since every
+# resized driver is routed again and moves its pins by as much as it gains.
+lassign $before slow_window quick_window slow_pair quick_pair
+set balanced [expr {max($slow_window, $quick_window, 2 * $slow_pair, 2 * $quick_pair) <= 27.0}]
+for {set pass 0} {!$balanced && $pass < 10} {incr pass} {
   set improved 0
   foreach cell $cells {
     set name [$cell getName]
@@ -195,7 +201,7 @@ proc pair_worst {} {
 }
 
 set stages 0
-for {set count 0} {$count < 4} {incr count} {
+for {set count 0} {!$balanced && $count < 4} {incr count} {
   lassign [pair_worst] gap name
   set driver [lindex [lsearch -inline -index 0 $pins $name] 1]
   set input [$driver findITerm A]
@@ -234,7 +240,7 @@ for {set count 0} {$count < 4} {incr count} {
 }
 
 lassign [spread $choice] slow_window quick_window slow_pair quick_pair
-puts [format "eco: partition clock pins within %.1f ps at SS and %.1f ps at FF, a partition's two clocks within %.1f and %.1f ps, before" {*}$start]
+puts [format "eco: partition clock pins within %.1f ps at SS and %.1f ps at FF, a partition's two clocks within %.1f and %.1f ps, before" {*}$before]
 puts [format "eco: %.1f, %.1f, %.1f and %.1f ps after resizing, %.1f, %.1f, %.1f and %.1f ps after %d delay stages" \
   {*}$sized $slow_window $quick_window $slow_pair $quick_pair $stages]
 
@@ -255,7 +261,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added or resized"
 if {$changed == 0} {
-  file copy -force $dir/7_route.odb $dir/8_eco.odb
+  file copy -force $start $dir/$::env(FLOW_ECO_RESULT)
   exit
 }
 
@@ -295,10 +301,10 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $dir/reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
-  write_db $dir/8_eco-failed.odb
-  utl::error FLW 51 "ECO routing left $markers violations, see reports/eco_drc.rpt"
+  write_db $dir/${tag}-failed.odb
+  utl::error FLW 51 "ECO routing left $markers violations, see reports/${tag}_drc.rpt"
 }
-write_db $dir/8_eco.odb
+write_db $dir/$::env(FLOW_ECO_RESULT)
