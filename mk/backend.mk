@@ -32,10 +32,14 @@ $(FLOW_BUILD)/$(2)/7_route.odb: $(FLOW_BUILD)/$(2)/7_route.hash
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/route.tcl,7_route.log)
 
 # timing repair on extracted parasitics, with every placed cell locked
-$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/8_eco.hash,$(FLOW_BUILD)/$(2)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
+# A level with a round of its own (flow/LEVEL/eco_round.tcl) runs it on the first round's
+# routing, which is kept as 8_eco1.odb.
+$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/8_eco.hash,$(FLOW_BUILD)/$(2)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED) $(wildcard $(FLOW_ROOT)/flow/$(2)/eco_round.tcl)))
 $(FLOW_BUILD)/$(2)/8_eco.odb: $(FLOW_BUILD)/$(2)/8_eco.hash
-	@rm -f $(FLOW_BUILD)/$(2)/8_eco-failed.odb
+	@rm -f $(FLOW_BUILD)/$(2)/8_eco-failed.odb $(FLOW_BUILD)/$(2)/8_eco1.odb
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
+	$(if $(wildcard $(FLOW_ROOT)/flow/$(2)/eco_round.tcl),@mv $(FLOW_BUILD)/$(2)/8_eco.odb $(FLOW_BUILD)/$(2)/8_eco1.odb)
+	$(if $(wildcard $(FLOW_ROOT)/flow/$(2)/eco_round.tcl),$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/$(2)/eco_round.tcl,8_eco_round.log))
 
 $(eval $(call content_hash,$(FLOW_BUILD)/$(2)/final.hash,$(FLOW_BUILD)/$(2)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
 $(FLOW_BUILD)/$(2)/final.gds: $(FLOW_BUILD)/$(2)/final.hash
