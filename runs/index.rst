@@ -287,3 +287,36 @@ in the first column.
      - 0
      - 6,692.6
      - 48.79%
+   * - 2026-12-22-stash-signoff-24 (slice rebuilt, sign-off)
+     - mpt_slice
+     - GDS
+     - +28.5
+     - \-
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0
+     - \-
+     - 54.17%
+   * - 2026-12-22-stash-signoff-24 (sign-off, 642634e)
+     - mpt_stash
+     - GDS
+     - \-
+     - -44.8 (scan_in[0] only; loop met)
+     - -75.1
+     - +4.7, -11.2 at FF
+     - 0
+     - 0
+     - 6,700.4
+     - 49.29%
+   * - 2026-12-22-stash-signoff-24 (top, flow report, 642634e)
+     - mpt_top
+     - GDS
+     - +105.5
+     - +214.5
+     - 0
+     - +32.3, +8.5 at FF
+     - 0
+     - 0
+     - 646.5
+     - 51.77%

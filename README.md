@@ -18,18 +18,21 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 
 | Level | Stage reached | Sign-off | Run |
 |---|---|---|---|
-| mpt_slice | GDS | SIGNOFF PASS, 28 checks | build/signoff/mpt_slice at commit 70a645f |
-| mpt_stash | GDS, 24 entries | SIGNOFF FAIL: setup misses by 104.2 ps, 5 pins over the slew limit | build/signoff/mpt_stash at commit 70a645f |
-| mpt_top | GDS, on the 24-entry stash | SIGNOFF FAIL: 27 checks pass; hold misses by 1.0 ps at one scan input, and levels fails on the stash | build/signoff/mpt_top at commit 01e43f8 |
+| mpt_slice | GDS | SIGNOFF PASS, 29 checks | build/signoff/mpt_slice, slice inputs of commit 642634e (unchanged since 70a645f) |
+| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF FAIL, 23 checks pass: the loop meets setup; setup misses by 44.8 ps on two scan input paths, hold by 11.2 ps on one scan link, 19 pins over the slew limit, clock slew 72 ps on 31 pins | build/signoff/mpt_stash at commit 642634e |
+| mpt_top | GDS, on that stash | not signed off on these views; flow report setup +105.5 ps, hold +8.5 ps, partition clock pins within 20.7 ps (SS) and 15.3 ps (FF) | build/mpt_top at commit 642634e |
 
-Only SIGNOFF PASS is signed off. The slice is, and it was rebuilt from a clean stage
-after the shared scripts changed, with its final DEF, netlist and views identical to the
-earlier signed-off ones. The stash now holds 24 entries on a row-high outline and meets its
-utilization (49.84%), but its loop misses setup by 104.2 ps after routing, where placement
-and global routing had read +13.5 and +1.3 ps. The top, rebuilt on that stash, passes its IR drop (0.95%), port skew and DRC, but misses hold by 1.0 ps on one scan input path at FF, and flat timing across the levels misses hold inside two slices, where the top's tree brings the nine partition clock pins only within 36.8 ps at FF. Every miss is listed in
-signoff/pending with its figure and cause. The late change (same-slot forwarding) has its
-patch, model, cases and ECO scripts, proven on the 12-entry stash, but has not run on a
-signed-off stash.
+Only SIGNOFF PASS is signed off. The slice is. The stash's loop was restructured so that
+every entry registers its view of the next slot's requests, its hits, its outcome candidates
+and the coalesce flags a slot ahead, and it now meets setup after routing at 24 entries
+(it missed by 104.2 ps before). What the stash still misses is in its scan links, one
+scan enable net and seven gated clock leaves, all left by routing and the first ECO round; a
+second ECO round (flow/mpt_stash/eco_round.tcl) was written against them and has not been
+taken to sign-off. The top built on that stash holds the nine partition clock pins inside
+the 30 ps of design review R12 at both corners, but was not signed off. The late change
+(same-slot forwarding) ran its patch and placement on this stash as a trial only. Every miss
+is listed in signoff/pending with its figure and cause, and runs/2026-12-22-stash-signoff-24
+gives the run.
 
 ## Targets and results
 
@@ -38,18 +41,18 @@ fast corner (hold), with extracted parasitics, OCV derates and the locked uncert
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_bank period | 833 ps | slice setup slack +28.5 ps; top +99.3 ps | sign-off |
-| clk_slot period | 1,667 ps | stash setup slack -104.2 ps (missed); top +211.3 ps (flow report) | sign-off |
-| hold | met at every corner | slice +6.3 ps, stash +1.0 ps, top -1.0 ps at FF (missed); flat timing -11.6 ps at FF inside u_slice0 (missed) | sign-off, make flat-timing |
+| clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +105.5 ps (flow report, 642634e) | sign-off, flow report |
+| clk_slot period | 1,667 ps | stash setup slack -44.8 ps on two scan input paths (missed), the loop met; top +214.5 ps (flow report) | sign-off at 642634e |
+| hold | met at every corner | slice +6.3 ps, stash -11.2 ps at FF on one scan link (missed), top +8.5 ps (flow report); flat timing not run on this build | sign-off at 642634e |
 | read latency | at most 10 slots, the same for every read | 9 slots on every served read (bench_read_latency_slots) | sign-off bench, test=workload |
 | throughput | two reads and two writes per slot, uniform indices | 4.0 accesses per slot | sign-off bench, test=workload |
-| SLVT share | at most 35% of cells | slice 18.10%, stash 12.48%, top 5.65% | `make measure` |
-| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.84% (cells and taps over the core) | `make measure` |
+| SLVT share | at most 35% of cells | slice 18.10%, stash 12.48%, top 5.65% (earlier build, not measured again) | `make measure` |
+| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.29% (sign-off at 642634e) | sign-off |
 | channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices | floorplan |
-| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.32% (fed at their M6 pins); top 0.95% at its bump sites | sign-off ir |
+| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.30% (fed at their M6 pins, 642634e); top 0.95% at its bump sites (earlier build) | sign-off ir |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, stash 28 and 16, top 29 and 19 (runs/2026-12-22-verification) | sign-off mutants |
-| clock balance at partition pins | within 30 ps (design review R12) | 24.5 ps at SS, 37.1 ps at FF (missed); flat timing 24.4 and 36.8 ps | top's clock report |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (runs/2026-12-22-verification); stash at the new loop 26 and 17, survivors 5, 10, 28, 29, 94, 102, 108 listed in runs/2026-12-22-stash-loop-routed | sign-off mutants |
+| clock balance at partition pins | within 30 ps (design review R12) | 20.7 ps at SS, 15.3 ps at FF (642634e) | top's clock report (final_clocks_*.txt) |
 
 ## Tests
 
@@ -100,11 +103,12 @@ Icarus Verilog, KLayout, and rumur for `make model`.
 
 ## RTL freeze
 
-The RTL is frozen. Three changes came after the freeze, each from a report, and each is
+The RTL is frozen. Four changes came after the freeze, each from a report, and each is
 entered in the specification's RTL freeze section and in the design review: the stash's
 depth of 24 entries (the whole block's size), the stash loop's allow moved to the loop's
-outputs (its placement report), and the top's divider fed from the slot_phase port register
-(the top's port skew report). A change asked for after the freeze is made as an ECO on the
+outputs (its placement report), the top's divider fed from the slot_phase port register
+(the top's port skew report), and the stash loop's views, hits, candidates and coalesce
+flags registered a slot ahead (the 24-entry loop's routed timing, design review R21 and R22). A change asked for after the freeze is made as an ECO on the
 frozen databases.
 
 ## Layout of the repository
