@@ -67,9 +67,8 @@ The test command is `make test`, which `.ci/run` calls after installing what it 
 - `make check-floorplan`, which holds the stash's legalized placement and the flow's settings to
   the floorplan and scan targets, the room kept for the late change among them.
 
-A clean run of `.ci/run` with an empty HOME passed in 28 minutes on a loaded machine (commit
-01e43f8), over the 20 minutes aimed at: the three function steps take about 13 minutes and
-the stash's synthesis and placement at 24 entries most of the rest.
+A clean run of `.ci/run` with an empty HOME passed in 13 minutes (commit 385b23f): 11 steps
+pass.
 
 Other targets:
 
