@@ -7,7 +7,7 @@ SIM_CELL_MODELS := $(SIM_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    $(SIM_KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
                    $(SIM_KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v
 SIM_RTL ?= rtl
-SIM_CHECKS ?= tb/mpt_bus_checks.sv
+SIM_CHECKS ?= tb/mpt_bus_checks.sv tb/stash_request_checks.sv
 SIM_SOURCES := tb/mpt_tb.sv $(SIM_CHECKS) $(wildcard $(SIM_RTL)/*.v) tb/models/fakeram_256x128.v
 SIM_THREADS ?= 3
 SIM_DEPTH ?=
@@ -54,7 +54,7 @@ sim: $(SIM_DIR)/obj/mpt_sim
 
 # the same runs with the lane clock gate check added
 sim-lanes:
-	$(MAKE) sim SIM_DIR=build/sim-lanes SIM_CHECKS="tb/mpt_bus_checks.sv tb/stash_lane_checks.sv"
+	$(MAKE) sim SIM_DIR=build/sim-lanes SIM_CHECKS="tb/mpt_bus_checks.sv tb/stash_request_checks.sv tb/stash_lane_checks.sv"
 
 model-test:
 	python3 model/mpt_model_test.py
