@@ -289,13 +289,13 @@ index 1b15d98..6caaa49 100644
      pool_count = 0;
  
 diff --git a/tests/cases/bench_cases.txt b/tests/cases/bench_cases.txt
-index 5502e83..438c1a2 100644
 --- a/tests/cases/bench_cases.txt
 +++ b/tests/cases/bench_cases.txt
-@@ -17,3 +17,8 @@ tests/cases/bench_depth_forward.txt
+@@ -17,4 +17,9 @@ tests/cases/bench_depth_forward.txt
  tests/cases/bench_depth_banks.txt
  tests/cases/bench_depth_update.txt
  tests/cases/bench_depth_lone.txt
+ tests/cases/bench_depth_read_beside.txt
 +tests/cases/eco_same_slot_ports.txt
 +tests/cases/eco_same_slot_park.txt
 +tests/cases/eco_same_slot_coalesce.txt
