@@ -51,7 +51,7 @@ fast corner (hold), with extracted parasitics, OCV derates and the locked uncert
 | channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices | floorplan |
 | static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.30% (fed at their M6 pins, 642634e); top 0.95% at its bump sites (earlier build) | sign-off ir |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (runs/2026-12-22-verification); stash at the new loop 26 and 17, survivors 5, 10, 28, 29, 94, 102, 108 listed in runs/2026-12-22-stash-loop-routed | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (runs/2026-12-22-verification); stash at the new loop 26 and 17, survivors 5, 10, 28, 29, 94, 102, 108 listed in runs/2026-12-22-stash-loop-routed; a copy with mutant 29 now fails the case bench_depth_read_beside, and one with mutant 10 fails make sim's write data register check, but sign-off's mutants have not been counted again | sign-off mutants |
 | clock balance at partition pins | within 30 ps (design review R12) | 20.7 ps at SS, 15.3 ps at FF (642634e) | top's clock report (final_clocks_*.txt) |
 
 ## Tests
