@@ -64,12 +64,15 @@ set slice_outputs [get_ports {s?_acc_* s?_lane_*}]
 set_output_delay {*}$slot_side -max 1366 $slice_outputs
 set_output_delay {*}$slot_side -min -20 $slice_outputs
 
-# Scan pins pass straight through the top to its own scan ports, which take half a clk_bank
-# period, so only 416 ps lie between a stash flop and the top's port. The stash may use about
-# 210 ps of them, the top's wiring the rest.
-set_input_delay {*}$slot_side -max 1400 [get_ports scan_in*]
+# The stash's chains 2 and 3 are clk_slot chains at the top, whose scan ports take half the
+# slot period, 833 ps. The top's wiring between its scan ports and the north pins may take up
+# to 267 ps more, which leaves 516 ps to the stash between a pin and its first or last flop:
+# room for the hold buffers that a minimum of 0 asks in front of the first flop. (A budget
+# of 1,400 ps, from half a clk_bank period, left 216 ps, and the first flop with its hold
+# buffers missed it by 44.8 ps at SS.)
+set_input_delay {*}$slot_side -max 1100 [get_ports scan_in*]
 set_input_delay {*}$slot_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$slot_side -max 1400 [get_ports scan_out*]
+set_output_delay {*}$slot_side -max 1100 [get_ports scan_out*]
 set_output_delay {*}$slot_side -min 0 [get_ports scan_out*]
 set_input_delay {*}$slot_side -max 833 [get_ports {scan_en test_mode}]
 set_input_delay {*}$slot_side -min 0 [get_ports {scan_en test_mode}]
