@@ -1083,8 +1083,8 @@ to its own database under build/mpt_stash_eco.
      - Incremental, on the nets of new, resized and moved cells. Every rewired
        net loses its wires, and a net that only lost pins keeps its old guide.
    * - detailed routing (7_route)
-     - In the same session, on the nets without wires. The other nets keep their
-       wires.
+     - Every wire is removed, and all nets are routed again inside the guides of
+       the signed-off and the ECO's global routing (see ECO targets).
    * - repair, finish
      - The project's own repair on extracted parasitics, fill, extraction and
        GDS, and the timing views, on the ECO's databases.
@@ -1097,11 +1097,19 @@ ECO targets
 
 The ECO is signed off with its own configuration, which includes the stash's
 locked limits unchanged, keeps the signed-off ports, pins, pin order, outline
-and clock tree, and compares the layout with the patched RTL's synthesis. Its
-own targets follow from the comparison, which found 250 changed endpoints with
-cones of 3,463 cells (412.13 um2), from the forwarding select of both read ports.
-Repair on the new nets may add up to a third to that, the removed cone is about
-as large as the new one, and each new cell brings about two nets to route.
+and clock tree, and compares the layout with the patched RTL's synthesis.
+
+The targets below were set from the comparison at 24 entries (run
+2026-12-22-stash-signoff-24, on a routed stash of the restructured loop ahead of
+its final ECO round), before the ECO's run on the signed-off stash. It found 252
+changed endpoints, whose cones from the patched netlist hold 6,181 cells (750.20
+um2), and 5,171 signed-off cells left without a load; the incremental global
+routing gave 10,436 nets of new, resized or moved cells. At 24 entries the
+patched stash synthesizes to 38,944 cells (5,389.21 um2) against 39,095 (5,404.34
+um2) for the frozen RTL: the flat, delay-driven mapping reshuffles the
+forwarding select, so the cones are about five times the change itself. The
+12-entry dry run's repair on extracted parasitics added or resized 176 cells on
+3,747 new ones, about 5%.
 
 .. list-table::
    :header-rows: 1
@@ -1111,21 +1119,24 @@ as large as the new one, and each new cell brings about two nets to route.
      - Bound
      - Basis
    * - cells added
-     - at most 4,500
-     - 3,463 cone cells and repair buffers
+     - at most 7,000
+     - 6,181 cone cells, with 13% for repair buffers
    * - cells removed
-     - at most 4,500
-     - the signed-off forwarding cones
+     - at most 6,000
+     - 5,171 dead cells, with the final database's repair buffers on them
    * - nets rerouted
-     - at most 9,000
-     - two nets for each added cell
+     - at most 12,000
+     - the 10,436 nets of new, resized and moved cells, with 15%
    * - utilization
      - at most 52.0%
      - 50% within two points, as the floorplan allows the change
 
-The signed-off stash is at 52.72%, already beyond that bound, so the
-utilization target is expected to fail and stays open until the restructured
-stash is signed off.
+The routing stage removes every wire and routes all nets again inside the
+guides, because detailed routing with the signed-off wires kept stopped with
+DRT-1231 on untouched pins beside new cells (run 2026-12-22-eco-dry-run). The
+nets-rerouted target counts the nets that the change needs; with that stage
+sign-off counts every net whose wires differ, so the target is expected to
+be missed for that reason, and the miss stays listed.
 
 RTL freeze
 ----------
@@ -1166,6 +1177,14 @@ after the freeze: the stash's depth, the stash loop's allow and the divider.
      - At 24 entries the placement report's worst paths all ran from the input cfg_bank_reset,
        500 ps into the slot, through allow at the head of the loop (-8.1 ps). The change
        gave +13.5 ps and is not visible at the ports (design review R18 and R19).
+   * - Every entry registers its view of the next slot's requests (write index and bank
+       matches, read claims on its bank, both writes in its slice) at the edge that loads the
+       request registers; hits, outcome candidates and coalesce flags follow a slot ahead
+       in the same way (rtl/stash_view.v).
+     - The 24-entry loop met placement at +79.9 ps but read -113.1 ps on extracted
+       parasitics at SS, 250 ps of it buffering one request register out to the 24 entries
+       (run 2026-12-22-stash-loop-routed). With the views it meets setup after routing;
+       the Murphi model follows the new schedule (design review R21 and R22).
 
 Outlines at the freeze, the stash's at 24 entries:
 
@@ -1173,7 +1192,7 @@ Outlines at the freeze, the stash's at 24 entries:
 Level      Die (um)            Core (um)
 =========  ==================  ==================
 mpt_slice  149.148 x 92.160    146.448 x 91.260
-mpt_stash  76.032 x 191.784    71.712 x 189.000
+mpt_stash  76.896 x 191.784    72.576 x 189.000
 mpt_top    643.248 x 214.380   642.168 x 211.680
 =========  ==================  ==================
 
