@@ -141,6 +141,19 @@ reaches the loop, every entry is cleared after that slot's own writes, the
 seed is loaded, and the walker starts at the next edge, writing two zero words
 per slot through the lanes while reads claim no access and are refused.
 
+The loop does not compare the request registers with the entries itself. At
+the edge that loads the request registers, every held entry registers its view
+of them, as the RTL does (rtl/stash_view.v): whether each write has its index
+(a cancelled port 0 write has none), whether each write is on its bank, and,
+where reads pass the request registers, how many reads claim its bank. An entry
+that the same edge parks takes the view formed from the write parked in it,
+since its own registers hold the write only after that edge (design review R21
+and R22). At edge 3 the writes coalesce on the views' hits, and the drain counts
+a bank's taken accesses from the views, so that an entry whose bank two issued
+accesses already hold does not drain. The constant VIEW_OF_PARK selects the
+parked entry's view; the variant that gives a parked entry an empty view
+instead must fail.
+
 Three reductions keep the model small without changing its behaviour. Write
 data is chosen at edge 3 and a write's index at edge 2, because the registers
 before those points carry them unchanged. Reads are chosen at edge 3 and hashed
@@ -157,6 +170,13 @@ low whenever one entry is held at depth 2, so no write can coalesce there. At
 depth 3, three indices can never need a fourth entry, so the stash cannot
 overflow there. The depth 2 run drops the three cover points that need a write
 to be accepted while an entry is held.
+
+With READS_AT_EDGE_2 true, reads pass the request registers and the views like
+the writes, hashed with the seed of edge 2, instead of being chosen at edge 3.
+The registered reads multiply the states by about ten, so make model runs them
+at STASH_DEPTH 2 only (pipeline_depth2_reads), where the read claims in a parked
+entry's view decide its drain. Its variant without the parked entry's view must
+fail on a third access to one bank.
 
 Progress is checked as a bound. After STASH_DEPTH + 2 slots without reads,
 writes or resets, the stash must be empty and ready high. With one slot less
@@ -207,10 +227,10 @@ Properties
 Results
 -------
 
-Run of 2026-12-21, 08:25 to 08:30 UTC: ``make model`` with rumur 2025.02.02,
-cc 12.4.0 and two threads per model. Every model passed with all cover points
-reached, and every rule variant failed with its expected message. The whole
-target took 4 min 53 s including generation and compilation.
+Run of 2026-12-22, 20:25 to 20:30 UTC, on the loop with its views (commit
+b24d120): ``make model`` with rumur 2025.02.02, cc 12.4.0 and two threads per
+model. Every model passed with all cover points reached, and every rule variant
+failed with its expected message.
 
 .. list-table::
    :header-rows: 1
@@ -224,22 +244,27 @@ target took 4 min 53 s including generation and compilation.
    * - requests
      - depth 2, 4 indices
      - 33,704
-     - 66 s
+     - 51 s
      - no error
    * - pipeline
      - depth 3, 3 indices
      - 44,552
-     - 104 s
+     - 82 s
      - no error
    * - pipeline_depth2
      - depth 2, 3 indices
      - 3,624
      - 7 s
      - no error
-   * - 12 rule variants
+   * - pipeline_depth2_reads
+     - depth 2, 3 indices, reads through the request registers
+     - 37,089
+     - 55 s
+     - no error
+   * - 14 rule variants
      - as listed below
      - n/a
-     - 0 to 4 s each
+     - 0 to 2 s each
      - each fails as expected
 
 Two larger sizes were run once by hand from the same model sources and stopped
@@ -317,6 +342,20 @@ and R3 are the collision cases of Meldorf-MPT design review.
        during it and is lost in a slice held in reset
      - writes park while the bank reset's image lasts,
        model_bank_reset_parks.txt
+   * - a parked entry's view left empty at its park edge
+       (pipeline_no_view_of_park)
+     - one entry per index
+     - both reads hold bank 0 while wr1 writes index 0 in two slots in a
+       row; the first write parks, and the parked entry's empty view misses
+       the second, which parks in another entry
+     - the parked entry takes the view formed from its own write (design
+       review R21), no case
+   * - the same with reads through the request registers
+       (pipeline_reads_no_view_of_park)
+     - at most two accesses per bank (third access on a bank)
+     - the parked entry's empty view counts no read claims on its bank, so
+       it drains beside both reads of the next slot
+     - the same rule (design review R22), no case
    * - a quiet bound of STASH_DEPTH + 1 (pipeline_short_quiet)
      - the stash empties and ready returns after quiet ports
      - INIT accepted just before the quiet slots keeps ready low one slot
@@ -365,7 +404,7 @@ ECC, the injection mark and the error counts, register reads and writes other
 than the INIT command (the staged seed is carried by the command), the read
 return path after edge 3 with its delay line and merge, rst_slot_n in the
 pipeline model, the discard of requests held in the slices at a bank reset,
-more than one slice, the full hash, STASH_DEPTH 16, data wider than one bit and
+more than one slice, the full hash, STASH_DEPTH 24, data wider than one bit and
 the same-slot forwarding of the later change. In the message model, timing is
 abstract, so the exact reservation is checked only by the pipeline model.
 Starvation is not checked: a drain waits as long as reads hold its bank or new

@@ -44,7 +44,7 @@ $(eval $(call synth_level,stash_eco,mpt_stash_eco,$(ECO_STASH_RTL)))
 # the ECO's databases.
 ECO_DIR := $(FLOW_BUILD)/mpt_stash_eco
 ECO_START := $(FLOW_BUILD)/mpt_stash/final.odb
-ECO_THREADS ?= 3
+ECO_THREADS ?= 6
 ECO_SCRIPTS := $(ECO_ROOT)/flow/mpt_stash_eco
 
 .PHONY: eco-changed eco-compare eco-apply eco-route eco-repair eco-final eco-views eco-stash
@@ -160,7 +160,11 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.hash
 	  || { rm -f $@; tail -20 $(ECO_TOP_DIR)/logs/merge.log; exit 1; }
 
 # sign-off of the ECO at both levels, from the patched copy
-ECO_JOBS ?= 3
+# (both are run, and the target fails if either does)
+ECO_JOBS ?= 4
 eco-signoff: eco-views eco-top eco-tree
-	cd $(ECO_TREE) && $(SIGNOFF) run signoff/mpt_stash_eco.toml -j $(ECO_JOBS) --out build/signoff/mpt_stash_eco
-	cd $(ECO_TREE) && $(SIGNOFF) run signoff/mpt_top_eco.toml -j $(ECO_JOBS) --out build/signoff/mpt_top_eco
+	@failed=0; \
+	for level in mpt_stash_eco mpt_top_eco; do \
+	  (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(ECO_JOBS) --out build/signoff/$$level) || failed=1; \
+	done; \
+	test $$failed -eq 0
