@@ -31,16 +31,6 @@ $(FLOW_BUILD)/$(2)/7_route.odb: $(FLOW_BUILD)/$(2)/7_route.hash
 	@rm -f $(FLOW_BUILD)/$(2)/7_route-failed.odb
 	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/route.tcl,7_route.log)
 
-# timing repair on extracted parasitics, with every placed cell locked
-# A level with a round of its own (flow/LEVEL/eco_round.tcl) runs it on the first round's
-# routing, which is kept as 8_eco1.odb.
-$(eval $(call content_hash,$(FLOW_BUILD)/$(2)/8_eco.hash,$(FLOW_BUILD)/$(2)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED) $(wildcard $(FLOW_ROOT)/flow/$(2)/eco_round.tcl)))
-$(FLOW_BUILD)/$(2)/8_eco.odb: $(FLOW_BUILD)/$(2)/8_eco.hash
-	@rm -f $(FLOW_BUILD)/$(2)/8_eco-failed.odb $(FLOW_BUILD)/$(2)/8_eco1.odb
-	$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
-	$(if $(wildcard $(FLOW_ROOT)/flow/$(2)/eco_round.tcl),@mv $(FLOW_BUILD)/$(2)/8_eco.odb $(FLOW_BUILD)/$(2)/8_eco1.odb)
-	$(if $(wildcard $(FLOW_ROOT)/flow/$(2)/eco_round.tcl),$(call openroad_stage,$(2),$(FLOW_ROOT)/flow/$(2)/eco_round.tcl,8_eco_round.log))
-
 $(eval $(call content_hash,$(FLOW_BUILD)/$(2)/final.hash,$(FLOW_BUILD)/$(2)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/$(2).func.sdc $(BACKEND_SHARED)))
 $(FLOW_BUILD)/$(2)/final.gds: $(FLOW_BUILD)/$(2)/final.hash
 	@rm -f $(FLOW_BUILD)/$(2)/final.gds
@@ -64,5 +54,29 @@ define views_corner
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 endef
 
+# $(call eco_one_round,LEVEL): timing repair on extracted parasitics, with every placed cell
+# locked
+define eco_one_round
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
+	@rm -f $(FLOW_BUILD)/$(1)/8_eco-failed.odb
+	$(call openroad_stage,$(1),$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
+endef
+
+# $(call eco_two_rounds,LEVEL): a level with a round of its own (flow/LEVEL/eco_round.tcl)
+# runs it as a stage of its own on the first round's routing, which is kept as 8_eco1.odb
+define eco_two_rounds
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco1.hash,$(FLOW_BUILD)/$(1)/7_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(1)/8_eco1.odb: $(FLOW_BUILD)/$(1)/8_eco1.hash
+	@rm -f $(FLOW_BUILD)/$(1)/8_eco-failed.odb $(FLOW_BUILD)/$(1)/8_eco1.odb
+	$(call openroad_stage,$(1),$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
+	@mv $(FLOW_BUILD)/$(1)/8_eco.odb $(FLOW_BUILD)/$(1)/8_eco1.odb
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/8_eco1.odb $(FLOW_ROOT)/flow/$(1)/eco_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
+	@rm -f $(FLOW_BUILD)/$(1)/8_eco-failed.odb
+	$(call openroad_stage,$(1),$(FLOW_ROOT)/flow/$(1)/eco_round.tcl,8_eco_round.log)
+endef
+
 $(eval $(call backend_level,slice,mpt_slice))
 $(eval $(call backend_level,stash,mpt_stash))
+$(foreach level,mpt_slice mpt_stash,$(eval $(call $(if $(wildcard $(FLOW_ROOT)/flow/$(level)/eco_round.tcl),eco_two_rounds,eco_one_round),$(level))))

@@ -41,9 +41,17 @@ proc sta_pin {iterm} {
 }
 
 # clock leaves
-# Sign-off's 60 ps at TT reads about 7% higher at SS, so a leaf is split where a sink
-# slews above 56 ps at SS. The far half of its sinks gets a buffer of its own at their
-# centre, which shortens the long wire and adds about its own delay to those sinks.
+# Sign-off's 60 ps at TT reads about 7% higher at SS, so a leaf is split where a register's
+# clock pin slews above 56 ps at SS. The far half of its register sinks gets a buffer of its
+# own at their centre, which shortens the long wire and adds about its own delay to those
+# sinks. Sign-off's limit is on registers' clock pins, so only those count, and a net's
+# buffer and inverter loads stay where they are: a split of the trunk above the leaf
+# buffers (a first trial split clknet_3_4_0_clk_slot_regs, whose leaf buffers lie 88 um
+# apart) delayed a whole branch of registers by about 80 ps and failed hold at FF by
+# 54.9 ps on 36 endpoints.
+proc is_register_sink {iterm} {
+  return [expr {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]}]
+}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -55,7 +63,7 @@ foreach net [$block getNets] {
   }
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
+    if {[$iterm getIoType] ne "INPUT" || ![is_register_sink $iterm]} {
       continue
     }
     set slew [get_property [sta_pin $iterm] slew_max]
@@ -73,7 +81,7 @@ foreach leaf $leaves {
   lassign [$driver getAvgXY] found dx dy
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
+    if {[$iterm getIoType] eq "INPUT" && [is_register_sink $iterm]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
     }
