@@ -40,6 +40,11 @@ proc sta_pin {iterm} {
   return $pin
 }
 
+# Incremental global routing follows every edit from here on. A first run that started it
+# after the clock leaf splits left four of the fourteen new clock nets without guides, and
+# detailed routing left them open (sign-off's LVS and parasitics found them).
+global_route -start_incremental
+
 # clock leaves
 # Sign-off's 60 ps at TT reads about 7% higher at SS, so a leaf is split where a register's
 # clock pin slews above 56 ps at SS. The far half of its register sinks gets a buffer of its
@@ -76,6 +81,7 @@ foreach net [$block getNets] {
   }
 }
 set split 0
+set behind_split {}
 foreach leaf $leaves {
   lassign $leaf net driver worst
   lassign [$driver getAvgXY] found dx dy
@@ -96,6 +102,7 @@ foreach leaf $leaves {
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
     lappend pins [sta_pin $iterm]
+    lappend behind_split [$iterm getInst]
   }
   set count [llength $far]
   set name clk_split_$split
@@ -109,8 +116,9 @@ foreach leaf $leaves {
   incr split
 }
 
-global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+# Nets that this round reroutes come out longer than their old wires: with a margin of 15%
+# one net of 25 loads (place6530) left routing at 332 ps against 320, so 25% is kept.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 3 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # scan inputs
@@ -151,6 +159,30 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 
 repair_timing -hold -hold_margin 8
 mend_hold 8
+
+# The registers behind a new split buffer are timed here on global-route estimates of its
+# wire. In a first run with the margin of 8 ps alone, six of them came out of routing at
+# -4.4 ps of hold at FF, so their data inputs keep 20 ps, while setup allows.
+set mended 0
+foreach inst [lsort -unique $behind_split] {
+  foreach term {D SI} {
+    set pin [get_pins -quiet "[$inst getName]/$term"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    for {set count 0} {$count < 4} {incr count} {
+      if {[get_property $pin slack_min] >= 20.0 || [get_property $pin slack_max] < 50.0} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$iterm getNet] getName] -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_split -net_name hold_split
+      incr mended
+    }
+  }
+}
+puts "eco_round: $mended hold buffers in front of registers behind split buffers"
 
 set changed 0
 foreach inst [$block getInsts] {
