@@ -139,7 +139,8 @@ define eco_views
 endef
 
 # The top keeps its signed-off netlist and layout; only its GDS is merged again, with the ECO's
-# stash layout in place of the signed-off one.
+# stash layout in place of the signed-off one. Its database, netlist and parasitics are the
+# signed-off top's, linked beside the GDS for the hand-off.
 ECO_TOP_DIR := $(FLOW_BUILD)/mpt_top_eco
 ECO_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ECO_TOP_BLOCK_GDS := $(FLOW_BUILD)/mpt_slice/final.gds $(ECO_DIR)/final.gds
@@ -158,6 +159,7 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.hash
 	@$(PYTHON_EXE) $(FLOW_ROOT)/flow/mpt_top/merge_gds.py $(FLOW_BUILD)/mpt_top/klayout.lyt $(FLOW_BUILD)/mpt_top/final.def mpt_top $@ \
 	  $(subst $(space),$(comma),$(ECO_KIT_GDS)) $(subst $(space),$(comma),$(ECO_TOP_BLOCK_GDS)) fakeram_256x128 > $(ECO_TOP_DIR)/logs/merge.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ECO_TOP_DIR)/logs/merge.log; exit 1; }
+	@for file in final.odb final.v final.spef final.def; do ln -sfn ../mpt_top/$$file $(ECO_TOP_DIR)/$$file; done
 
 # sign-off of the ECO at both levels, from the patched copy
 # (both are run, and the target fails if either does)

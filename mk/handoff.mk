@@ -13,11 +13,10 @@ OPENROAD ?= openroad
 STA ?= sta
 FLOW_HOME ?= /opt/orfs/flow
 
-# The ECO levels are read from build/mpt_stash_eco and build/mpt_top_eco. They join the
-# hand-off once their databases exist:
-#   make handoff HANDOFF_LEVELS="mpt_slice mpt_stash mpt_top mpt_stash_eco mpt_top_eco"
+# The ECO levels are read from build/mpt_stash_eco and build/mpt_top_eco (make eco-stash and
+# make eco-top). Every level is handed off; a missing database fails the hand-off.
 HANDOFF_KNOWN := mpt_slice mpt_stash mpt_top mpt_stash_eco mpt_top_eco
-HANDOFF_LEVELS ?= mpt_slice mpt_stash mpt_top
+HANDOFF_LEVELS ?= $(HANDOFF_KNOWN)
 
 # partitions that each top is timed with, as hand-off levels
 HANDOFF_PARTITIONS_mpt_top ?= mpt_slice mpt_stash

@@ -76,7 +76,7 @@ Other targets:
 |---|---|
 | `make views-slice`, `make views-stash` | a partition from synthesis to GDS and its timing views, one stage at a time |
 | `make final-top` | the top from synthesis to GDS on the partitions' views |
-| `make signoff` | `signoff run` on every level, each into build/signoff/LEVEL |
+| `make signoff` | every level built, `signoff run` on each into build/signoff/LEVEL, then the ECO's stash and the top with it (`make eco-signoff`, from the patched copy); every run is made before the target fails |
 | `make measure` | utilization, SLVT share, pin sides and layers, routing layers, channels, latency and throughput |
 | `make scan-shift` | a pattern through every scan chain of every level, in Icarus |
 | `make scan-shift-mux` | the top's shift run again with the clock mux's test input stuck, which must fail the clk_slot chains |
@@ -85,7 +85,7 @@ Other targets:
 | `make sim-lanes` | the bench with the check that a lane's data clock gate opens only for a write it takes (fails, listed) |
 | `make formal` | equivalence proofs of the mutant survivors at the slice's ports (SymbiYosys) |
 | `make model` | the Murphi models of the stash's ordering rules (needs rumur, runs outside CI) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of every level into build/handoff |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of the five levels (the three frozen ones, the ECO's stash and the top with it) into build/handoff |
 | `make eco-tree`, `make eco-sim` | the late change's patch (eco/) applied to a copy of the repository under build/eco/tree, and the bench on it |
 | `make eco-stash` | the ECO stages on the stash's final database, through GDS and views, into build/mpt_stash_eco |
 | `make pictures` | the layout pictures |
