@@ -117,8 +117,10 @@ foreach leaf $leaves {
 }
 
 # Nets that this round reroutes come out longer than their old wires: with a margin of 15%
-# one net of 25 loads (place6530) left routing at 332 ps against 320, so 25% is kept.
-repair_design -slew_margin 25 -cap_margin 10
+# one net of 25 loads (place6530) left routing at 332 ps against 320. A margin of 25% changed
+# 377 cells and 713 nets, and detailed routing still held 32 violations after 25 passes, so
+# 20% is kept.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 3 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # scan inputs
@@ -162,7 +164,7 @@ mend_hold 8
 
 # The registers behind a new split buffer are timed here on global-route estimates of its
 # wire. In a first run with the margin of 8 ps alone, six of them came out of routing at
-# -4.4 ps of hold at FF, so their data inputs keep 20 ps, while setup allows.
+# -4.4 ps of hold at FF, so their data inputs keep 15 ps, while setup allows.
 set mended 0
 foreach inst [lsort -unique $behind_split] {
   foreach term {D SI} {
@@ -171,7 +173,7 @@ foreach inst [lsort -unique $behind_split] {
       continue
     }
     for {set count 0} {$count < 4} {incr count} {
-      if {[get_property $pin slack_min] >= 20.0 || [get_property $pin slack_max] < 50.0} {
+      if {[get_property $pin slack_min] >= 15.0 || [get_property $pin slack_max] < 50.0} {
         break
       }
       set iterm [sta::sta_to_db_pin $pin]
