@@ -1,0 +1,82 @@
+Stash sign-off with the second ECO round
+========================================
+
+All levels were rebuilt from an empty build folder on commit 8a22bbe and later, the stash on
+eight threads and the slice on four. The slice came out as before: SIGNOFF PASS with 29
+checks, setup +28.5 ps at SS and hold +6.3 ps at FF, the same figures as its sign-off at
+ccc55c3 (build/signoff/mpt_slice).
+
+Scan input budget
+-----------------
+
+The stash's sign-off at 642634e missed setup by 44.8 ps on the paths from scan_in[0] and
+scan_in[1] to the first flop of each chain, each behind four hold buffers. Its SDC gave the
+scan pins 1,400 ps of the 1,666 ps slot, from the premise that they meet the top's scan
+ports within half a clk_bank period. The top times the stash's chains (its scan_in[2] and
+scan_in[3]) as clk_slot chains at 833 ps (constraints/mpt_top.func.sdc), so the stash now
+takes the pins at 1,100 ps (commit 8a22bbe): 267 ps are left to the top's wiring and 516 ps
+to the stash. In every run below the scan input paths meet setup.
+
+First run of the second round
+-----------------------------
+
+The flow's first ECO round (flow/eco.tcl, kept as 8_eco1.odb) ended with setup -4.9 ps at
+SS on one endpoint and hold +7.8 ps at FF (reports/eco_round_before.txt). The second round
+(flow/mpt_stash/eco_round.tcl at 385b23f) split 22 clock nets whose loads slewed above
+56 ps at SS. One of them was not a leaf: clknet_3_4_0_clk_slot_regs drives the leaf
+buffers of the slice-side port registers, 88 um apart along the west edge, and its split
+buffer and the long wire behind it took 64 ps at FF. The final database read::
+
+    setup_wns_ps ss clk_slot -23.8      (8 endpoints, s1_acc_* behind clk_split_412715)
+    hold_wns_ps ff clk_slot -54.9       (36 endpoints, u_request to u_bus1.acc_*)
+    insertion_ps ss clk_slot registers min 318.4 mean 354.7 max 461.9 skew 143.5
+
+Sign-off's limit on clock slew is on registers' clock pins only, so the round now counts
+only those loads and moves only register sinks behind a split (commit 032e0d7), and it runs
+as a stage of its own on 8_eco1.odb, so that a change to it reruns it alone.
+
+Second run
+----------
+
+Fourteen leaves were split. The final database read setup +4.3 ps at SS and hold -4.4 ps at
+FF on six endpoints, all registers behind a split buffer. Sign-off (build/signoff/mpt_stash,
+commit 032e0d7) gave SIGNOFF FAIL with 20 checks passing::
+
+    FAIL  lvs          opens: 4 of 46862 nets open: clk_split_1312722 (...), clk_split_1112720, ...
+    FAIL  parasitics   4 of 46858 loaded nets have no or partial parasitics
+    FAIL  routing      opens: 4 of 46860 signal nets open
+    OPEN  electrical   slew/func/SS: 4 pins over; worst _38564_/A 0.3321 ns (at most 0.32)
+    OPEN  slack        hold/func/FF: -0.004364 ns, u_delay_rd0.g_stage[1].word[42] to word[41]/SI; 6 of 14676 endpoints miss
+    OPEN  clocks       slew/func/TT: 66.331 ps (at most 60), u_delay_rd0.g_stage[2].word[42]/CLK; 2 of 7315 pins over
+
+Setup passed at every corner and mode (+8.8 ps), as did drc, equiv, gatesim (24 of 24),
+bench (15 of 15), mutants, coverage, ir and power (8.93 mW).
+
+The four open nets were split nets made before global_route -start_incremental, which
+therefore never saw them. The ten split buffers that detailed placement moved had their nets
+marked and routed; the four that stayed put had no guides, and detailed routing left them
+open without a violation. The over-limit slews are on place6530, a buffer of 25 loads whose
+net the round rerouted after its slew repair. The round now starts incremental global
+routing ahead of every edit, repairs slew with a 25% margin, and keeps 20 ps of hold on the
+data inputs of registers behind a split buffer.
+
+Third and fourth runs
+---------------------
+
+Both start from the same 8_eco1.odb on eight threads, with incremental global routing
+started ahead of the splits, the same fourteen leaves split and the data inputs of the
+registers behind a split repaired for hold on their own.
+
+=====================================  =====================  =====================
+Figure                                 slew 25%, hold 20 ps   slew 20%, hold 15 ps
+=====================================  =====================  =====================
+hold buffers behind split buffers      38                     11
+cells added or resized                 377                    208
+nets rerouted                          713                    401
+violations after the first pass        34,090                 7,947
+detailed routing                       32 violations after    clean after about
+                                       25 passes, stopped     15 minutes
+=====================================  =====================  =====================
+
+The third run was stopped; the round keeps the fourth run's margins (commit 2c6815c), and its
+database is the one that the stash's finish, views and sign-off below read.
