@@ -71,10 +71,26 @@ $(FLOW_BUILD)/$(1)/8_eco1.odb: $(FLOW_BUILD)/$(1)/8_eco1.hash
 	@rm -f $(FLOW_BUILD)/$(1)/8_eco-failed.odb $(FLOW_BUILD)/$(1)/8_eco1.odb
 	$(call openroad_stage,$(1),$(FLOW_ROOT)/flow/eco.tcl,8_eco.log)
 	@mv $(FLOW_BUILD)/$(1)/8_eco.odb $(FLOW_BUILD)/$(1)/8_eco1.odb
-$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/8_eco1.odb $(FLOW_ROOT)/flow/$(1)/eco_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
-$(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
-	@rm -f $(FLOW_BUILD)/$(1)/8_eco-failed.odb
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco2.hash,$(FLOW_BUILD)/$(1)/8_eco1.odb $(FLOW_ROOT)/flow/$(1)/eco_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(1)/8_eco2.odb: $(FLOW_BUILD)/$(1)/8_eco2.hash
+	@rm -f $(FLOW_BUILD)/$(1)/8_eco-failed.odb $(FLOW_BUILD)/$(1)/8_eco2.odb
 	$(call openroad_stage,$(1),$(FLOW_ROOT)/flow/$(1)/eco_round.tcl,8_eco_round.log)
+	@mv $(FLOW_BUILD)/$(1)/8_eco.odb $(FLOW_BUILD)/$(1)/8_eco2.odb
+# The round's own repair of rerouted nets works on estimates, so the first round's repair on
+# extracted parasitics (flow/eco.tcl) runs once more on its result, in a folder of its own
+# whose 7_route.odb is the round's database.
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/8_eco2.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
+$(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
+	@rm -rf $(FLOW_BUILD)/$(1)/8_eco-failed.odb $(FLOW_BUILD)/$(1)/mend
+	@mkdir -p $(FLOW_BUILD)/$(1)/mend
+	@ln -s ../8_eco2.odb $(FLOW_BUILD)/$(1)/mend/7_route.odb
+	@mkdir -p $(FLOW_BUILD)/$(1)/mend/logs
+	@echo "$(1): 8_eco_mend.log"
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1)/mend \
+	  FLOW_SYNTH=$(FLOW_BUILD)/$(1)/synth.v FLOW_BLOCK_LIBS="" FLOW_BLOCK_LEFS="" \
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) -exit $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_BUILD)/$(1)/logs/8_eco_mend.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_eco_mend.log; exit 1; }
+	@mv $(FLOW_BUILD)/$(1)/mend/8_eco.odb $(FLOW_BUILD)/$(1)/8_eco.odb
 endef
 
 $(eval $(call backend_level,slice,mpt_slice))
