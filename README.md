@@ -18,21 +18,21 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 
 | Level | Stage reached | Sign-off | Run |
 |---|---|---|---|
-| mpt_slice | GDS | SIGNOFF PASS, 29 checks | build/signoff/mpt_slice, slice inputs of commit 642634e (unchanged since 70a645f) |
-| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF FAIL, 23 checks pass: the loop meets setup; setup misses by 44.8 ps on two scan input paths, hold by 11.2 ps on one scan link, 19 pins over the slew limit, clock slew 72 ps on 31 pins | build/signoff/mpt_stash at commit 642634e |
-| mpt_top | GDS, on that stash | not signed off on these views; flow report setup +105.5 ps, hold +8.5 ps, partition clock pins within 20.7 ps (SS) and 15.3 ps (FF) | build/mpt_top at commit 642634e |
+| mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt at commit 8a22bbe with the same figures as at ccc55c3 |
+| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF FAIL, 20 checks pass: setup passes (+8.8 ps, the scan inputs too), hold misses by 4.4 ps on 6 endpoints, 4 split clock nets open, 4 slew pins at 332 ps, clock slew 66.3 ps on 2 pins | build/signoff/mpt_stash at commit 032e0d7 (runs/2026-12-22-stash-round2) |
+| mpt_top | GDS, on the stash of 2c6815c | trial sign-off of slack, clocks, electrical, parasitics, ir, routing, lvs, sdc, constrained, corners, grid and power: all pass (setup +112.6 ps, hold +7.0 ps); the full run with drc and levels is not made | build/signoff/mpt_top-trial on the top of commit 032e0d7's stash views |
 
-Only SIGNOFF PASS is signed off. The slice is. The stash's loop was restructured so that
-every entry registers its view of the next slot's requests, its hits, its outcome candidates
-and the coalesce flags a slot ahead, and it now meets setup after routing at 24 entries
-(it missed by 104.2 ps before). What the stash still misses is in its scan links, one
-scan enable net and seven gated clock leaves, all left by routing and the first ECO round; a
-second ECO round (flow/mpt_stash/eco_round.tcl) was written against them and has not been
-taken to sign-off. The top built on that stash holds the nine partition clock pins inside
-the 30 ps of design review R12 at both corners, but was not signed off. The late change
-(same-slot forwarding) ran its patch and placement on this stash as a trial only. Every miss
-is listed in signoff/pending with its figure and cause, and runs/2026-12-22-stash-signoff-24
-gives the run.
+Only SIGNOFF PASS is signed off. The slice is. The stash's loop meets setup after routing
+at 24 entries, and the scan input paths that missed by 44.8 ps meet it since the stash takes
+its scan pins at 1,100 ps, the budget that the top's clk_slot scan ports leave. What the
+stash still misses comes from its second ECO round, which splits the gated clock leaves
+that break the 60 ps clock slew limit at TT: its first runs split a clock trunk, left four
+split nets unrouted, and repaired rerouted nets on estimates. Each was found in the run's
+reports, mended in the round, and recorded in runs/2026-12-22-stash-round2; the round's
+last result, with the first round's repair on extracted parasitics run once more after it
+(commit ac7d182), has not been signed off. The late change (same-slot forwarding) has its
+targets set again for 24 entries and its patch applies; its layout run and both ECO
+sign-offs are not made. Every miss is listed in signoff/pending with its figure and cause.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ The test command is `make test`, which `.ci/run` calls after installing what it 
 - `make check-floorplan`, which holds the stash's legalized placement and the flow's settings to
   the floorplan and scan targets, the room kept for the late change among them.
 
-A clean run of `.ci/run` with an empty HOME passed in 13 minutes (commit 385b23f): 11 steps
+A clean run of `.ci/run` with an empty HOME passed in 23 minutes (commit b4d20b2): 11 steps
 pass.
 
 Other targets:
