@@ -78,8 +78,9 @@ $(FLOW_BUILD)/$(1)/8_eco2.odb: $(FLOW_BUILD)/$(1)/8_eco2.hash
 	@mv $(FLOW_BUILD)/$(1)/8_eco.odb $(FLOW_BUILD)/$(1)/8_eco2.odb
 # The round's own repair of rerouted nets works on estimates, so the first round's repair on
 # extracted parasitics (flow/eco.tcl) runs once more on its result, in a folder of its own
-# whose 7_route.odb is the round's database.
-$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/8_eco2.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
+# whose 7_route.odb is the round's database. Nets named like an instance are then renamed
+# (flow/LEVEL/names.tcl), since a Verilog netlist cannot hold both.
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/8_eco2.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/flow/$(1)/names.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
 $(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
 	@rm -rf $(FLOW_BUILD)/$(1)/8_eco-failed.odb $(FLOW_BUILD)/$(1)/mend
 	@mkdir -p $(FLOW_BUILD)/$(1)/mend
@@ -90,6 +91,8 @@ $(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
 	  FLOW_SYNTH=$(FLOW_BUILD)/$(1)/synth.v FLOW_BLOCK_LIBS="" FLOW_BLOCK_LEFS="" \
 	  $(OPENROAD) -no_init -no_splash -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) -exit $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_BUILD)/$(1)/logs/8_eco_mend.log 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_eco_mend.log; exit 1; }
+	@env FLOW_NAMES_DB=$(FLOW_BUILD)/$(1)/mend/8_eco.odb $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/flow/$(1)/names.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/8_eco_names.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/8_eco_names.log; exit 1; }
 	@mv $(FLOW_BUILD)/$(1)/mend/8_eco.odb $(FLOW_BUILD)/$(1)/8_eco.odb
 endef
 

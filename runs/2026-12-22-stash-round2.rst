@@ -80,3 +80,20 @@ detailed routing                       32 violations after    clean after about
 
 The third run was stopped; the round keeps the fourth run's margins (commit 2c6815c), and its
 database is the one that the stash's finish, views and sign-off below read.
+
+Repair on extracted parasitics after the round
+----------------------------------------------
+
+The fourth run's final database read setup -53.6 ps at SS on 4 endpoints and hold -9.3 ps
+at FF on 9. The worst path ran from u_request.req_wr0_valid to u_bus3.lane_data1[47]
+through two buffers that the round's slew repair had put on rerouted nets from estimates,
+load_slew12757 (BUFx2, 50.4 fF, 333 ps of slew, 267.9 ps into the next stage) and
+wire12725 (BUFx2, 40.2 fF). The first round's repair on extracted parasitics (flow/eco.tcl)
+now runs once more on the round's result, in build/mpt_stash/mend (commit ac7d182). It
+changed 31 cells and rerouted 59 nets, and the final database reads (reports/final.txt)::
+
+    setup_wns_ps ss clk_slot 10.0
+    hold_wns_ps ff clk_slot 5.0
+    insertion_ps ss clk_slot registers min 319.9 mean 351.7 max 431.0 skew 111.2
+    cells 46197
+    utilization_pct 49.35
