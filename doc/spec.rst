@@ -780,22 +780,24 @@ The slice's 1,347 um2 of cells, grown by 1.20, give a core of 146.448 um by
 
 The stash spans the partition row, so that at 24 entries it stays near 1:2.5:
 its die is 191.784 um high, 2.112 um above the row's foot, with a core 189.000
-um high. Its scan netlist holds 5,866 um2 of cells. A trial on a core grown by
-1.18 reached 48.00% at global routing, a growth of 1.136, and at 12 entries the
-final database held 1% more than global routing, so the factor is 1.15. That
-gives a core of 71.712 um by 189.000 um and a die of 76.032 um by 191.784 um
-(14,581.7 um2, 1:2.52). The run records of the stash's outline give the trials.
+um high. A trial on a core grown by 1.18 reached 48.00% at global routing, a
+growth of 1.136, and at 12 entries the final database held 1% more than global
+routing, so the factor is 1.15. With the loop's views the scan netlist holds
+5,938 um2 of cells (build/mpt_stash/logs/1_floorplan.log, commit 8a22bbe), which
+gives a core of 72.576 um by 189.000 um and a die of 76.896 um by 191.784 um
+(14,747.4 um2, 1:2.49); the final database of that build is at 49.35% in the
+flow's report (cells over the core, without taps). The run records of the stash's outline give the trials.
 A soft placement blockage of 15 rows across the core, 22 um under its north
 edge, keeps 251.7 um2 free for the later change, whose trial synthesis adds
 141 um2 of cells.
 
-The partition row is 149.148 + 11.952 + 76.032 + 11.952 + 149.148 = 398.232 um
+The partition row is 149.148 + 11.952 + 76.896 + 11.952 + 149.148 = 399.096 um
 wide and 92.160 + 11.688 + 92.160 = 196.008 um high. Each slice faces the stash
 along the 64 um of its edge that holds its pins. A strip of 15 um along the
 north edge holds the port registers under their pins, the configuration
 registers and the clock divider, which brings the height to 214.380 um, and a
 3:1 outline then needs 643.248 um. The top's die is 643.248 um by 214.380 um
-(137,899.5 um2), with a band of 122.5 um at each end of the partition row that
+(137,899.5 um2), with a band of about 122 um at each end of the partition row that
 belongs to the top alone. The slice height and the partition areas are fixed by
 the SRAM and the utilizations, so these bands are the only way to reach 3:1.
 The signed-off design must be within one point of 54% in the slice and 50% in
