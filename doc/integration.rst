@@ -677,55 +677,75 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - -104.2 ps, missed (the loop)
-     - sign-off at 70a645f
-     - 24 entries
+     - +7.7 ps
+     - sign-off at 1d5dd58
+     - met
    * - hold slack, FF
      - 0 ps
-     - +1.0 ps
-     - sign-off at 70a645f
-     - 24 entries
+     - +5.0 ps
+     - sign-off at 1d5dd58
+     - met
    * - input budgets, north edge (port\_, cfg\_, rst_slot_n)
      - \-
      - 500 ps max, 20 ps min
      - constraints
-     - 24 entries
+     - final
    * - input budgets, slice side (s0\_ to s3\_ ret\_)
      - \-
      - 400 ps max, 20 ps min
      - constraints
-     - 24 entries
+     - final
    * - output budgets (north and slice side)
      - \-
      - 1,366 ps max, 0 ps min (-20 ps min on acc\_ and lane\_; 1,166 ps max on
        port_free and port_init_busy)
      - constraints
-     - 24 entries
+     - final
+   * - scan pins (scan_in, scan_out)
+     - \-
+     - 1,100 ps max, 0 ps min, leaving 267 ps to the top's wiring from its 833 ps clk_slot scan ports
+     - constraints at 8a22bbe
+     - final
    * - clock source latency assumed
      - \-
      - 200 ps
      - constraints
-     - 24 entries
+     - final
    * - mean clock arrival at the registers, SS and FF
      - \-
-     - 343.8 and 206.6 ps
-     - final.txt of the stash's flow
-     - 24 entries
+     - 351.7 and 212.2 ps (after the source latency)
+     - final.txt of the stash's flow at 1d5dd58
+     - final
+   * - port register skew
+     - 5% of the period (83.3 ps)
+     - 61.1 ps
+     - sign-off at 1d5dd58
+     - met
+   * - clock slew at registers, TT
+     - 60 ps
+     - 74.0 ps on 7 of 7,315 pins
+     - sign-off at 1d5dd58
+     - missed
+   * - slew at any pin
+     - 320 ps
+     - 507.1 ps on 54 pins of one net
+     - sign-off at 1d5dd58
+     - missed
    * - static IR drop
      - 0.8%
      - 0.32%
-     - sign-off at 70a645f
-     - 24 entries
+     - sign-off at 1d5dd58
+     - met
    * - utilization
      - 50%, within 1 point
-     - 49.84%
-     - make measure at 01e43f8
-     - 24 entries
+     - 49.79%
+     - sign-off at 1d5dd58
+     - met
    * - SLVT share
      - 35%
      - 12.48%
-     - make measure at 01e43f8
-     - 24 entries
+     - make measure at 01e43f8 (earlier loop)
+     - not measured again
 
 .. list-table:: mpt_top
    :header-rows: 1
@@ -738,62 +758,52 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +99.3 ps (clk_bank)
-     - sign-off at 01e43f8
-     - 24 entries
+     - +112.6 ps (clk_bank)
+     - trial sign-off on the stash of 2c6815c
+     - met
    * - hold slack, FF
      - 0 ps
-     - -1.0 ps at scan_in[4], missed
-     - sign-off at 01e43f8
-     - 24 entries
+     - +7.0 ps
+     - trial sign-off on the stash of 2c6815c
+     - met
    * - hold slack, flat across both levels, FF
      - 0 ps
-     - -11.6 ps inside u_slice0, missed
+     - not run on this build (-11.6 ps inside u_slice0 on the build before the loop restructure)
      - make flat-timing at 01e43f8
-     - 24 entries
+     - open
    * - port budgets
      - as in Ports and budgets
      - met within the setup slack above
-     - sign-off at 01e43f8
-     - 24 entries
-   * - clock arrival at the partition pins, SS
-     - \-
-     - 245.5 to 270.1 ps
-     - final clock report of the top
-     - 24 entries
-   * - clock arrival at the partition pins, FF
-     - \-
-     - 151.3 to 188.3 ps
-     - final clock report of the top
-     - 24 entries
+     - trial sign-off
+     - met
    * - balance of both clocks at the partition pins
      - 30 ps
-     - 24.5 ps (SS), 37.1 ps (FF, missed)
-     - final clock report of the top
-     - 24 entries
+     - 20.7 ps (SS), 15.3 ps (FF)
+     - final clock report of the top at 642634e
+     - not measured again
    * - port skew of the clk_bank port registers
      - 41.65 ps
-     - passed (clocks check)
-     - sign-off at 01e43f8
-     - 24 entries
+     - 20.7 ps (clocks check)
+     - trial sign-off
+     - met
    * - static IR drop of the top's grid
      - 1.7%
-     - 0.95%
-     - sign-off at 01e43f8
-     - 24 entries
+     - 0.94% (6.6 mV)
+     - trial sign-off
+     - met
    * - utilization
      - \-
-     - 51.79%
-     - make measure at 01e43f8
-     - 24 entries
+     - 51.77%
+     - final.txt of the top's flow
+     - final
    * - SLVT share
      - 35%
      - 5.65%
      - make measure at 01e43f8
-     - 24 entries
+     - not measured again
 
-"24 entries" marks a figure of the stash at 24 entries and of the top built on
-it. Neither is signed off: the stash misses setup by 104.2 ps in its loop and
-the slew limit at five pins, the top misses hold by 1.0 ps at one scan input,
-and flat timing misses hold inside two slices at FF. Each stands in the open
-items with its figure.
+The stash figures are those of its sign-off at commit 1d5dd58, which fails on the slew of
+one rerouted net and on clock slew at seven pins, and passes every other check. The top's
+are those of a sign-off of its timing, clock, power and layout checks (without drc and the
+levels check) on the stash views of commit 2c6815c. Neither is signed off; each miss stands
+in the open items with its figure.

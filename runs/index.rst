@@ -23,6 +23,39 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-22-stash-round2 (sign-off, 1d5dd58)
+     - mpt_stash
+     - GDS
+     - \-
+     - +7.7
+     - 0
+     - +27.5, +5.0 at FF
+     - 0
+     - 0
+     - 6,768.7
+     - 49.79%
+   * - 2026-12-22-stash-round2 (sign-off, 032e0d7)
+     - mpt_stash
+     - GDS
+     - \-
+     - +8.8
+     - 0
+     - -4.4 at FF
+     - 0
+     - 0
+     - \-
+     - \-
+   * - 2026-12-22-stash-round2 (top, trial sign-off on the stash of 2c6815c)
+     - mpt_top
+     - GDS
+     - +112.6
+     - +210.8 (flow report)
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - 638.3
+     - 51.77%
    * - 2026-12-21-slice-synth
      - all
      - synthesis

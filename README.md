@@ -19,20 +19,21 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 | Level | Stage reached | Sign-off | Run |
 |---|---|---|---|
 | mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt at commit 8a22bbe with the same figures as at ccc55c3 |
-| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF FAIL, 20 checks pass: setup passes (+8.8 ps, the scan inputs too), hold misses by 4.4 ps on 6 endpoints, 4 split clock nets open, 4 slew pins at 332 ps, clock slew 66.3 ps on 2 pins | build/signoff/mpt_stash at commit 032e0d7 (runs/2026-12-22-stash-round2) |
-| mpt_top | GDS, on the stash of 2c6815c | trial sign-off of slack, clocks, electrical, parasitics, ir, routing, lvs, sdc, constrained, corners, grid and power: all pass (setup +112.6 ps, hold +7.0 ps); the full run with drc and levels is not made | build/signoff/mpt_top-trial on the top of commit 032e0d7's stash views |
+| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF FAIL, 24 checks pass (setup +7.7 ps, hold +5.0 ps, LVS, equivalence, DRC, gate-level runs, mutants, IR); open: 54 pins over the slew limit (worst 507 ps on one rerouted 25-load net) and clock slew 74.0 ps at TT on 7 pins | build/signoff/mpt_stash at commit 1d5dd58 (runs/2026-12-22-stash-round2) |
+| mpt_top | GDS, on the stash of commit 2c6815c | trial sign-off of slack, clocks, electrical, parasitics, ir, routing, lvs, sdc, constrained, corners, grid and power all pass (setup +112.6 ps, hold +7.0 ps); the full run, with drc and the levels check, was not made on the final stash | build/signoff/mpt_top-trial |
 
 Only SIGNOFF PASS is signed off. The slice is. The stash's loop meets setup after routing
 at 24 entries, and the scan input paths that missed by 44.8 ps meet it since the stash takes
 its scan pins at 1,100 ps, the budget that the top's clk_slot scan ports leave. What the
-stash still misses comes from its second ECO round, which splits the gated clock leaves
-that break the 60 ps clock slew limit at TT: its first runs split a clock trunk, left four
-split nets unrouted, and repaired rerouted nets on estimates. Each was found in the run's
-reports, mended in the round, and recorded in runs/2026-12-22-stash-round2; the round's
-last result, with the first round's repair on extracted parasitics run once more after it
-(commit ac7d182), has not been signed off. The late change (same-slot forwarding) has its
-targets set again for 24 entries and its patch applies; its layout run and both ECO
-sign-offs are not made. Every miss is listed in signoff/pending with its figure and cause.
+stash still misses comes from repair on a routed database: its second ECO round splits the
+gated clock leaves that break the 60 ps clock slew limit at TT, and each repair before a
+reroute works on estimates for the nets it reroutes, so that the next extraction finds new
+misses on them (setup -53.6 ps after the round, mended by the repair on extracted
+parasitics, which in turn left one long net at 507 ps). The runs, with what each found and
+changed, are in runs/2026-12-22-stash-round2. The late change (same-slot forwarding) has its
+targets set again for 24 entries and its patch applies and passes the bench; its layout run
+and both ECO sign-offs are not made. Every miss is listed in signoff/pending with its figure
+and cause.
 
 ## Targets and results
 
@@ -41,18 +42,18 @@ fast corner (hold), with extracted parasitics, OCV derates and the locked uncert
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +105.5 ps (flow report, 642634e) | sign-off, flow report |
-| clk_slot period | 1,667 ps | stash setup slack -44.8 ps on two scan input paths (missed), the loop met; top +214.5 ps (flow report) | sign-off at 642634e |
-| hold | met at every corner | slice +6.3 ps, stash -11.2 ps at FF on one scan link (missed), top +8.5 ps (flow report); flat timing not run on this build | sign-off at 642634e |
+| clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +112.6 ps (trial sign-off on the stash of 2c6815c) | sign-off |
+| clk_slot period | 1,667 ps | stash setup slack +7.7 ps (sign-off at 1d5dd58, the loop and the scan inputs met); top +210.8 ps (flow report) | sign-off |
+| hold | met at every corner | slice +6.3 ps, stash +5.0 ps at FF (sign-off at 1d5dd58), top +7.0 ps (trial sign-off); flat timing not run on this build | sign-off |
 | read latency | at most 10 slots, the same for every read | 9 slots on every served read (bench_read_latency_slots) | sign-off bench, test=workload |
 | throughput | two reads and two writes per slot, uniform indices | 4.0 accesses per slot | sign-off bench, test=workload |
 | SLVT share | at most 35% of cells | slice 18.10%, stash 12.48%, top 5.65% (earlier build, not measured again) | `make measure` |
-| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.29% (sign-off at 642634e) | sign-off |
+| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.79% (sign-off at 1d5dd58) | sign-off |
 | channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices | floorplan |
-| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.30% (fed at their M6 pins, 642634e); top 0.95% at its bump sites (earlier build) | sign-off ir |
+| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.32% (fed at their M6 pins, 1d5dd58); top 0.94% at its bump sites (trial sign-off) | sign-off ir |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (runs/2026-12-22-verification); stash at the new loop 26 and 17, survivors 5, 10, 28, 29, 94, 102, 108 listed in runs/2026-12-22-stash-loop-routed; a copy with mutant 29 now fails the case bench_depth_read_beside, and one with mutant 10 fails make sim's write data register check, but sign-off's mutants have not been counted again | sign-off mutants |
-| clock balance at partition pins | within 30 ps (design review R12) | 20.7 ps at SS, 15.3 ps at FF (642634e) | top's clock report (final_clocks_*.txt) |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (runs/2026-12-22-verification); stash 27 and 17 (90% and 85%, sign-off at 1d5dd58), survivors 5, 10, 28, 94, 102 and 108; mutant 29 is now caught by the case bench_depth_read_beside, mutant 10 by make sim's write data register check, and 5 and 102 by make sim's bus checks, which sign-off's bench does not bind | sign-off mutants |
+| clock balance at partition pins | within 30 ps (design review R12) | 20.7 ps at SS, 15.3 ps at FF (642634e); not measured again on this build | top's clock report (final_clocks_*.txt) |
 
 ## Tests
 
