@@ -768,9 +768,9 @@ and clocks, built on that stash. The Status column says which.
      - met
    * - hold slack, flat across both levels, FF
      - 0 ps
-     - not run on this build (-11.6 ps inside u_slice0 on the build before the loop restructure)
-     - make flat-timing at 01e43f8
-     - open
+     - +5.0 ps inside u_stash, +6.9 ps inside u_slice3, +7.4 ps in the top (setup at SS: +57.7 ps inside u_stash)
+     - make flat-timing on the top built on the stash of 1d5dd58
+     - met
    * - port budgets
      - as in Ports and budgets
      - met within the setup slack above

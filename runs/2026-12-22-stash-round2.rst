@@ -97,3 +97,28 @@ changed 31 cells and rerouted 59 nets, and the final database reads (reports/fin
     insertion_ps ss clk_slot registers min 319.9 mean 351.7 max 431.0 skew 111.2
     cells 46197
     utilization_pct 49.35
+
+Sign-off of the final stash, and the top
+----------------------------------------
+
+Sign-off of the stash at commit 1d5dd58 (build/signoff/mpt_stash, -j 6, --record) gave
+SIGNOFF FAIL with 24 checks passing: setup +7.7 ps at SS, hold +5.0 ps at FF, LVS,
+equivalence, DRC, routing, parasitics, gate-level runs (24 of 24), bench (15 of 15),
+mutants (27 of 30, 17 of 20 in control), coverage, IR (0.32%) and power (8.96 mW). Two
+checks fail::
+
+    FAIL  electrical   slew/func/SS: 54 pins over; worst _60150_/A 0.5071 ns (at most 0.32)
+    FAIL  clocks       slew/func/TT: 73.968 ps (at most 60), u_delay_rd0.g_stage[2].word[44]$_DFF_P_/CLK; 7 of 7315 pins over
+
+The slew pins are the loads of net12824, driven by wire12826 (BUFx6f, 25 loads), a buffer
+that the repair after the round inserted and placed on estimates, and that detailed routing
+then joined to its loads by a long net. A further repair round was not run for lack of time.
+
+The top was built again on these stash views (make final-top; flow report setup +107.4 ps at
+SS, hold +10.5 ps at FF). Its full sign-off was not run. A trial sign-off of its timing,
+clock, power and layout checks on the stash views of commit 2c6815c
+(build/signoff/mpt_top-trial) passed every check it ran: setup +112.6 ps, hold +7.0 ps, IR
+0.94%, port skew 20.7 ps. make flat-timing on the new top passed at both corners (FLAT
+TIMING PASS): hold at FF +5.0 ps inside u_stash, +6.9 ps inside u_slice3 and +7.4 ps in the
+top; it reports 1,144 unannotated drivers at SS (build/flat/SS/annotation.txt), which were
+not read here.

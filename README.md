@@ -44,7 +44,7 @@ fast corner (hold), with extracted parasitics, OCV derates and the locked uncert
 |---|---|---|---|
 | clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +112.6 ps (trial sign-off on the stash of 2c6815c) | sign-off |
 | clk_slot period | 1,667 ps | stash setup slack +7.7 ps (sign-off at 1d5dd58, the loop and the scan inputs met); top +210.8 ps (flow report) | sign-off |
-| hold | met at every corner | slice +6.3 ps, stash +5.0 ps at FF (sign-off at 1d5dd58), top +7.0 ps (trial sign-off); flat timing not run on this build | sign-off |
+| hold | met at every corner | slice +6.3 ps, stash +5.0 ps at FF (sign-off at 1d5dd58), top +7.0 ps (trial sign-off); flat timing across all levels passes at SS and FF (worst hold +5.0 ps inside u_stash at FF, +7.4 ps in the top), on the top built on the stash of 1d5dd58 | sign-off, make flat-timing |
 | read latency | at most 10 slots, the same for every read | 9 slots on every served read (bench_read_latency_slots) | sign-off bench, test=workload |
 | throughput | two reads and two writes per slot, uniform indices | 4.0 accesses per slot | sign-off bench, test=workload |
 | SLVT share | at most 35% of cells | slice 18.10%, stash 12.48%, top 5.65% (earlier build, not measured again) | `make measure` |
