@@ -80,7 +80,9 @@ $(FLOW_BUILD)/$(1)/8_eco2.odb: $(FLOW_BUILD)/$(1)/8_eco2.hash
 # extracted parasitics (flow/eco.tcl) runs once more on its result, in a folder of its own
 # whose 7_route.odb is the round's database. Nets named like an instance are then renamed
 # (flow/LEVEL/names.tcl), since a Verilog netlist cannot hold both.
-$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/8_eco2.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/flow/$(1)/names.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
+# A slew round (flow/LEVEL/slew_round.tcl) then gives far loads of long nets a buffer of their
+# own, on parasitics extracted from the routed database, in up to three passes.
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/8_eco.hash,$(FLOW_BUILD)/$(1)/8_eco2.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/flow/$(1)/names.tcl $(FLOW_ROOT)/flow/$(1)/slew_round.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc $(BACKEND_SHARED)))
 $(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
 	@rm -rf $(FLOW_BUILD)/$(1)/8_eco-failed.odb $(FLOW_BUILD)/$(1)/mend
 	@mkdir -p $(FLOW_BUILD)/$(1)/mend
@@ -93,7 +95,15 @@ $(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_eco_mend.log; exit 1; }
 	@env FLOW_NAMES_DB=$(FLOW_BUILD)/$(1)/mend/8_eco.odb $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/flow/$(1)/names.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/8_eco_names.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/8_eco_names.log; exit 1; }
-	@mv $(FLOW_BUILD)/$(1)/mend/8_eco.odb $(FLOW_BUILD)/$(1)/8_eco.odb
+	@ln -s 8_eco.odb $(FLOW_BUILD)/$(1)/mend/slew0.odb
+	@for pass in 1 2 3; do \
+	  echo "$(1): 8_eco_slew$$pass.log"; \
+	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1)/mend SLEW_PASS=$$pass \
+	    SLEW_IN=$(FLOW_BUILD)/$(1)/mend/slew$$((pass - 1)).odb SLEW_OUT=$(FLOW_BUILD)/$(1)/mend/slew$$pass.odb \
+	    $(OPENROAD) -no_init -no_splash -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) -exit $(FLOW_ROOT)/flow/$(1)/slew_round.tcl > $(FLOW_BUILD)/$(1)/logs/8_eco_slew$$pass.log 2>&1 \
+	    || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_eco_slew$$pass.log; exit 1; }; \
+	done
+	@mv $(FLOW_BUILD)/$(1)/mend/slew3.odb $(FLOW_BUILD)/$(1)/8_eco.odb
 endef
 
 $(eval $(call backend_level,slice,mpt_slice))
