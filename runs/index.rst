@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-23-stash-slew (sign-off, 3f914e4, SIGNOFF PASS)
+     - mpt_stash
+     - GDS
+     - \-
+     - +9.4
+     - 0
+     - +27.4, +5.0 at FF
+     - 0
+     - 0
+     - 6,776.0
+     - 49.85%
    * - 2026-12-22-stash-round2 (sign-off, 1d5dd58)
      - mpt_stash
      - GDS

@@ -19,18 +19,18 @@ mpt_stash,bench_accesses_per_slot,4
 mpt_stash,bench_read_latency_slots,9
 mpt_stash,bench_workload_end_ns,4252.05
 mpt_stash,bench_workload_start_ns,920.049
-mpt_stash,cell_area_um2,6768.69
+mpt_stash,cell_area_um2,6776
 mpt_stash,core_area_um2,13716.9
 mpt_stash,die_area_um2,14747.4
 mpt_stash,excepted_endpoints,0
 mpt_stash,exceptions,2
-mpt_stash,hold_slack_ns,0.005037
+mpt_stash,hold_slack_ns,0.005049
 mpt_stash,period_ns,1.666
-mpt_stash,power_mw,8.95797
-mpt_stash,setup_slack_ns,0.007672
+mpt_stash,power_mw,8.95886
+mpt_stash,setup_slack_ns,0.00941
 mpt_stash,synth_cells,39095
 mpt_stash,timed_endpoints,32428
-mpt_stash,wire_length_um,634000
+mpt_stash,wire_length_um,633758
 mpt_top,bench_accesses_per_slot,4
 mpt_top,bench_read_latency_slots,9
 mpt_top,bench_workload_end_ns,4252.05

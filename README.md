@@ -19,7 +19,7 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 | Level | Stage reached | Sign-off | Run |
 |---|---|---|---|
 | mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt at commit 8a22bbe with the same figures as at ccc55c3 |
-| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF FAIL, 24 checks pass (setup +7.7 ps, hold +5.0 ps, LVS, equivalence, DRC, gate-level runs, mutants, IR); open: 54 pins over the slew limit (worst 507 ps on one rerouted 25-load net) and clock slew 74.0 ps at TT on 7 pins | build/signoff/mpt_stash at commit 1d5dd58 (runs/2026-12-22-stash-round2) |
+| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +9.4 ps, hold +5.0 ps, worst data slew 278.7 ps, clock slew 47.8 ps at TT, IR 0.32%, utilization 49.85%) | build/signoff/mpt_stash at commit 3f914e4 (runs/2026-12-23-stash-slew) |
 | mpt_top | GDS, on the stash of commit 2c6815c | trial sign-off of slack, clocks, electrical, parasitics, ir, routing, lvs, sdc, constrained, corners, grid and power all pass (setup +112.6 ps, hold +7.0 ps); the full run, with drc and the levels check, was not made on the final stash | build/signoff/mpt_top-trial |
 
 Only SIGNOFF PASS is signed off. The slice is. The stash's loop meets setup after routing
