@@ -607,7 +607,7 @@ Final budgets
 -------------
 
 The table gives each level's figures against its limit or share, with the run
-that gave them. The slice is signed off and frozen. The stash figures are
+that gave them. Each level is signed off and frozen. The stash figures are
 those of the 24-entry stash, and the top's those of the top with its new grid
 and clocks, built on that stash. The Status column says which.
 
@@ -677,13 +677,13 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +7.7 ps
-     - sign-off at 1d5dd58
+     - +9.4 ps
+     - sign-off at 3f914e4
      - met
    * - hold slack, FF
      - 0 ps
      - +5.0 ps
-     - sign-off at 1d5dd58
+     - sign-off at 3f914e4
      - met
    * - input budgets, north edge (port\_, cfg\_, rst_slot_n)
      - \-
@@ -714,38 +714,38 @@ and clocks, built on that stash. The Status column says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 351.7 and 212.2 ps (after the source latency)
-     - final.txt of the stash's flow at 1d5dd58
+     - final.txt of the stash's flow at 3f914e4
      - final
    * - port register skew
      - 5% of the period (83.3 ps)
-     - 61.1 ps
-     - sign-off at 1d5dd58
+     - 61.2 ps
+     - sign-off at 3f914e4
      - met
    * - clock slew at registers, TT
      - 60 ps
-     - 74.0 ps on 7 of 7,315 pins
-     - sign-off at 1d5dd58
-     - missed
+     - 47.8 ps
+     - sign-off at 3f914e4
+     - met
    * - slew at any pin
      - 320 ps
-     - 507.1 ps on 54 pins of one net
-     - sign-off at 1d5dd58
-     - missed
+     - 278.7 ps (SS)
+     - sign-off at 3f914e4
+     - met
    * - static IR drop
      - 0.8%
-     - 0.32%
-     - sign-off at 1d5dd58
+     - 0.32% (VSS; VDD 0.28%)
+     - sign-off at 3f914e4
      - met
    * - utilization
      - 50%, within 1 point
-     - 49.79%
-     - sign-off at 1d5dd58
+     - 49.85%
+     - sign-off at 3f914e4
      - met
    * - SLVT share
      - 35%
-     - 12.48%
-     - make measure at 01e43f8 (earlier loop)
-     - not measured again
+     - 11.75%
+     - make measure at 27cb0d3
+     - met
 
 .. list-table:: mpt_top
    :header-rows: 1
@@ -758,52 +758,52 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +112.6 ps (clk_bank)
-     - trial sign-off on the stash of 2c6815c
+     - +105.7 ps (clk_bank)
+     - sign-off at 27cb0d3
      - met
    * - hold slack, FF
      - 0 ps
-     - +7.0 ps
-     - trial sign-off on the stash of 2c6815c
+     - +6.4 ps
+     - sign-off at 27cb0d3
      - met
    * - hold slack, flat across both levels, FF
      - 0 ps
-     - +5.0 ps inside u_stash, +6.9 ps inside u_slice3, +7.4 ps in the top (setup at SS: +57.7 ps inside u_stash)
-     - make flat-timing on the top built on the stash of 1d5dd58
+     - +0.7 ps on u_stash's outputs (u_merge_rd1.rdata[49] to the top's u_return), +22.1 ps on its inputs; setup at SS +29.7 ps (clk_bank) and +58.7 ps (clk_slot)
+     - make flat-timing at 27cb0d3
      - met
    * - port budgets
      - as in Ports and budgets
      - met within the setup slack above
-     - trial sign-off
+     - sign-off at 27cb0d3
      - met
    * - balance of both clocks at the partition pins
      - 30 ps
-     - 20.7 ps (SS), 15.3 ps (FF)
-     - final clock report of the top at 642634e
-     - not measured again
+     - 21.5 ps (SS), 15.3 ps (FF)
+     - final clock report of the top at 27cb0d3
+     - met
    * - port skew of the clk_bank port registers
      - 41.65 ps
-     - 20.7 ps (clocks check)
-     - trial sign-off
+     - 2.3 ps (clk_bank), 20.9 ps of 83.3 (clk_slot)
+     - sign-off at 27cb0d3
      - met
    * - static IR drop of the top's grid
      - 1.7%
-     - 0.94% (6.6 mV)
-     - trial sign-off
+     - 0.94% (6.6 mV) on VDD, 0.89% on VSS
+     - sign-off at 27cb0d3
      - met
    * - utilization
      - \-
-     - 51.77%
-     - final.txt of the top's flow
+     - 51.77% (51.91% with taps)
+     - final.txt of the top's flow and make measure at 27cb0d3
      - final
    * - SLVT share
      - 35%
-     - 5.65%
-     - make measure at 01e43f8
-     - not measured again
+     - 5.56%
+     - make measure at 27cb0d3
+     - met
 
-The stash figures are those of its sign-off at commit 1d5dd58, which fails on the slew of
-one rerouted net and on clock slew at seven pins, and passes every other check. The top's
-are those of a sign-off of its timing, clock, power and layout checks (without drc and the
-levels check) on the stash views of commit 2c6815c. Neither is signed off; each miss stands
-in the open items with its figure.
+The stash figures are those of its sign-off at commit 3f914e4 and the top's those of its
+sign-off at commit 27cb0d3, built on that stash; all three levels of the frozen design give
+SIGNOFF PASS. Flat timing across both levels leaves +0.7 ps of hold at FF on the stash's
+return outputs into the top's return registers, the thinnest margin of the block; the
+top's own sign-off, which times the stash through its view, reads no hold below +6.4 ps.

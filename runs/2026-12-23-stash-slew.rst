@@ -103,3 +103,32 @@ recorded in runs/signoff.csv): SIGNOFF PASS, 26 checks passed::
     PASS  gatesim      24 of 24; bench 15 of 15; lvs, drc, equiv, routing, parasitics, power (8.96 mW)
 
 Placed cells 46,259, utilization 49.85%, cell area 6,776 um2.
+
+The top on this stash
+---------------------
+
+The top was built again on the stash's views of commit 3f914e4 (make final-top, eight
+threads; flow report: setup +105.7 ps on clk_bank and +205.7 ps on clk_slot at SS, hold
++6.4 ps at FF, 4,821 cells, utilization 51.77%). Its sign-off (build/signoff/mpt_top,
+signoff run -j 8 at commit 27cb0d3, recorded in runs/signoff.csv) gave SIGNOFF PASS with 29
+checks passed::
+
+    PASS  slack        setup +105.7 ps at SS (scan_in[10] to u_slice3/scan_in[0]),
+                       hold +6.4 ps at FF (u_ports.port_wr0_index[7] to u_ports.reset_hold_q/SI)
+    PASS  clocks       port skew 2.3 ps on clk_bank (at most 41.65), 20.9 ps on clk_slot (at most 83.3);
+                       clock slew 24.0 ps at TT
+    PASS  ir           VDD 0.945%, VSS 0.892% (at most 1.7), at u_slice2
+    PASS  levels       mpt_stash and mpt_slice reports say PASS
+    PASS  drc, lvs, equiv, routing, parasitics, electrical (worst 205 ps at TT), power (173.7 mW),
+          mutants 29 of 30 and 19 of 20, gatesim 24 of 24, bench 15 of 15
+
+The top's clock report gives both clocks within 21.5 ps at SS and 15.3 ps at FF at the nine
+partition clock pins (final_clocks_ss.txt, final_clocks_ff.txt).
+
+On these databases (commit 27cb0d3): make flat-timing passes at SS and FF (worst hold +0.7 ps
+at FF from u_stash/u_merge_rd1.rdata[49] to the top's u_return.rd1_rdata[49], +3.2 ps at SS;
+setup +29.7 ps on clk_bank and +58.7 ps on clk_slot at SS; the 1,149 drivers that it lists
+as unannotated, build/flat/SS/annotation.txt, were read: 1,143 are outputs of the clock
+tree's dummy loads (clkload*/Y) and 6 are tie cells' L outputs, one in each level copy), make measure passes 25 of 25 (stash SLVT 11.75%, top 5.56%, channels
+11.688 to 11.952 um), make scan-shift passes every chain of every level, and make xcheck
+passes.

@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-23-stash-slew (top, sign-off at 27cb0d3, SIGNOFF PASS)
+     - mpt_top
+     - GDS
+     - +105.7
+     - +205.7 (flow report)
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0
+     - 641.6
+     - 51.77%
    * - 2026-12-23-stash-slew (sign-off, 3f914e4, SIGNOFF PASS)
      - mpt_stash
      - GDS

@@ -20,20 +20,24 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 |---|---|---|---|
 | mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt at commit 8a22bbe with the same figures as at ccc55c3 |
 | mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +9.4 ps, hold +5.0 ps, worst data slew 278.7 ps, clock slew 47.8 ps at TT, IR 0.32%, utilization 49.85%) | build/signoff/mpt_stash at commit 3f914e4 (runs/2026-12-23-stash-slew) |
-| mpt_top | GDS, on the stash of commit 2c6815c | trial sign-off of slack, clocks, electrical, parasitics, ir, routing, lvs, sdc, constrained, corners, grid and power all pass (setup +112.6 ps, hold +7.0 ps); the full run, with drc and the levels check, was not made on the final stash | build/signoff/mpt_top-trial |
+| mpt_top | GDS, on the stash of commit 3f914e4 | SIGNOFF PASS, 29 checks (setup +105.7 ps, hold +6.4 ps, IR 0.94%, clk_bank port skew 2.3 ps, clock slew 24.0 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top at commit 27cb0d3 |
 
-Only SIGNOFF PASS is signed off. The slice is. The stash's loop meets setup after routing
-at 24 entries, and the scan input paths that missed by 44.8 ps meet it since the stash takes
-its scan pins at 1,100 ps, the budget that the top's clk_slot scan ports leave. What the
-stash still misses comes from repair on a routed database: its second ECO round splits the
-gated clock leaves that break the 60 ps clock slew limit at TT, and each repair before a
-reroute works on estimates for the nets it reroutes, so that the next extraction finds new
-misses on them (setup -53.6 ps after the round, mended by the repair on extracted
-parasitics, which in turn left one long net at 507 ps). The runs, with what each found and
-changed, are in runs/2026-12-22-stash-round2. The late change (same-slot forwarding) has its
-targets set again for 24 entries and its patch applies and passes the bench; its layout run
-and both ECO sign-offs are not made. Every miss is listed in signoff/pending with its figure
-and cause.
+Only SIGNOFF PASS is signed off. All three levels of the frozen design are: the slice
+(29 checks), the stash (26 checks) and the top built on that stash (29 checks, its levels
+check reading both partitions' PASS). The stash's last misses, slew on long nets and clock
+slew on far delay-line registers, came from repairs on a routed database that judged the
+nets they made on estimates; the stash's slew round now gives each cluster of far loads a
+buffer of its own on extracted parasitics (runs/2026-12-23-stash-slew). make flat-timing,
+make measure, make scan-shift and make xcheck pass on these databases (commit 27cb0d3).
+
+The late change (same-slot forwarding) is not signed off. Its patch applies and passes the
+bench (make eco-sim), and its synthesis, netlist comparison and placement run on the
+signed-off stash (6,181 cells added, 5,152 removed, utilization 50.66%), but its routing did
+not finish in this session: with the signed-off guides kept, detailed routing's first pass
+ended with 130,495 violations, and a full global routing was still removing overflow after
+21 extra iterations when the session's runs were stopped (runs/2026-12-23-eco-layout).
+Both ECO sign-offs and the ECO levels' hand-off views are therefore not made. Every miss is
+listed in signoff/pending with its figure and cause.
 
 ## Targets and results
 
@@ -42,18 +46,18 @@ fast corner (hold), with extracted parasitics, OCV derates and the locked uncert
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +112.6 ps (trial sign-off on the stash of 2c6815c) | sign-off |
-| clk_slot period | 1,667 ps | stash setup slack +7.7 ps (sign-off at 1d5dd58, the loop and the scan inputs met); top +210.8 ps (flow report) | sign-off |
-| hold | met at every corner | slice +6.3 ps, stash +5.0 ps at FF (sign-off at 1d5dd58), top +7.0 ps (trial sign-off); flat timing across all levels passes at SS and FF (worst hold +5.0 ps inside u_stash at FF, +7.4 ps in the top), on the top built on the stash of 1d5dd58 | sign-off, make flat-timing |
+| clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +105.7 ps (sign-off at 27cb0d3) | sign-off |
+| clk_slot period | 1,667 ps | stash setup slack +9.4 ps (sign-off at 3f914e4); top +205.7 ps (flow report; the top's sign-off gives one setup figure, +105.7 ps, on clk_bank) | sign-off |
+| hold | met at every corner | slice +6.3 ps, stash +5.0 ps (sign-off at 3f914e4), top +6.4 ps (sign-off at 27cb0d3), all at FF; flat timing across all levels passes at SS and FF (worst hold +0.7 ps at FF from u_stash's u_merge_rd1.rdata[49] to the top's u_return, +3.2 ps at SS; setup +29.7 ps on clk_bank and +58.7 ps on clk_slot at SS) | sign-off, make flat-timing at 27cb0d3 |
 | read latency | at most 10 slots, the same for every read | 9 slots on every served read (bench_read_latency_slots) | sign-off bench, test=workload |
 | throughput | two reads and two writes per slot, uniform indices | 4.0 accesses per slot | sign-off bench, test=workload |
-| SLVT share | at most 35% of cells | slice 18.10%, stash 12.48%, top 5.65% (earlier build, not measured again) | `make measure` |
-| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.79% (sign-off at 1d5dd58) | sign-off |
-| channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices | floorplan |
-| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.32% (fed at their M6 pins, 1d5dd58); top 0.94% at its bump sites (trial sign-off) | sign-off ir |
+| SLVT share | at most 35% of cells | slice 18.10%, stash 11.75%, top 5.56% | `make measure` at 27cb0d3 |
+| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.85% (sign-off at 3f914e4; make measure 49.85%) | sign-off |
+| channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices, 11.844 um beside the stash | `make measure` at 27cb0d3 |
+| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.32% (fed at their M6 pins); top 0.94% at its bump sites (sign-off at 27cb0d3) | sign-off ir |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (runs/2026-12-22-verification); stash 27 and 17 (90% and 85%, sign-off at 1d5dd58), survivors 5, 10, 28, 94, 102 and 108; mutant 29 is now caught by the case bench_depth_read_beside, mutant 10 by make sim's write data register check, and 5 and 102 by make sim's bus checks, which sign-off's bench does not bind | sign-off mutants |
-| clock balance at partition pins | within 30 ps (design review R12) | 20.7 ps at SS, 15.3 ps at FF (642634e); not measured again on this build | top's clock report (final_clocks_*.txt) |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (sign-off at 27cb0d3); stash 27 and 17 (90% and 85%, sign-off at 3f914e4), survivors 5, 10, 28, 94, 102 and 108; mutant 29 is now caught by the case bench_depth_read_beside, mutant 10 by make sim's write data register check, and 5 and 102 by make sim's bus checks, which sign-off's bench does not bind | sign-off mutants |
+| clock balance at partition pins | within 30 ps (design review R12) | 21.5 ps at SS, 15.3 ps at FF | top's clock report (final_clocks_*.txt) at 27cb0d3 |
 
 ## Tests
 
