@@ -111,11 +111,23 @@ $(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
 	@rm -f $(ECO_DIR)/7_route-failed.odb
 	$(call eco_stage,$(ECO_SCRIPTS)/route.tcl,7_route.log)
 
-# the project's repair on extracted parasitics, with the neighbours of changed cells rerouted too
-$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+# the project's repair on extracted parasitics, with the neighbours of changed cells rerouted
+# too, then the stash's slew round (flow/mpt_stash/slew_round.tcl) in up to three passes in
+# build/mpt_stash_eco/slew, as on the frozen stash
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
-	@rm -f $(ECO_DIR)/8_eco-failed.odb
+	@rm -rf $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/slew
 	$(call eco_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log)
+	@mkdir -p $(ECO_DIR)/slew/logs $(ECO_DIR)/slew/reports
+	@mv $(ECO_DIR)/8_eco.odb $(ECO_DIR)/slew/slew0.odb
+	@for pass in 1 2 3; do \
+	  echo "mpt_stash_eco: 8_eco_slew$$pass.log"; \
+	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR)/slew SLEW_PASS=$$pass \
+	    SLEW_IN=$(ECO_DIR)/slew/slew$$((pass - 1)).odb SLEW_OUT=$(ECO_DIR)/slew/slew$$pass.odb \
+	    $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl > $(ECO_DIR)/logs/8_eco_slew$$pass.log 2>&1 \
+	    || { tail -40 $(ECO_DIR)/logs/8_eco_slew$$pass.log; exit 1; }; \
+	done
+	@mv $(ECO_DIR)/slew/slew3.odb $(ECO_DIR)/8_eco.odb
 
 $(eval $(call content_hash,$(ECO_DIR)/final.hash,$(ECO_DIR)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.hash

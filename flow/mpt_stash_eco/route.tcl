@@ -21,6 +21,20 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $removed nets removed"
 
+# With the guides of the signed-off routing for the nets that the ECO left and incremental
+# global routing for the 10,359 that it touched, the first pass of detailed routing ended
+# with 130,495 violations (22,691 in the frozen stash's own routing) after 35 minutes, and
+# the run was stopped. Global routing therefore runs again for every net, with the frozen
+# stash's own settings, so that the guides of old and new nets are made together.
+# The constraints name the clocks, so that their nets stay on M4 to M6 as in the frozen
+# stash (without them a first trial found 0 clock nets).
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_ROOT)/constraints/mpt_stash.func.sdc
+set_propagated_clock [all_clocks]
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_iterations 100 -congestion_report_file $dir/reports/route_congestion.rpt -verbose
+
 detailed_route -output_drc $dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
