@@ -100,7 +100,7 @@ without their input driving cells, which the model writer would otherwise
 count into every arc from an input, and without the source latency that a
 partition assumes, since the level above delivers that latency. The
 partitions' models written by the hand-off are identical to the views from
-which the top was built (make handoff at commit f9d7403).
+which the top was built (make handoff at commit 7fb98b8, compared byte for byte).
 
 The kit's extraction rules hold one process corner, so the three SPEF files of
 a level are copies of one extraction. They are named by corner so that a flow
@@ -129,7 +129,7 @@ matches its parasitics.
    * - Level
      - Mode
      - Endpoint checks
-     - Result (make handoff at commit f9d7403)
+     - Result (make handoff at commit 7fb98b8)
    * - mpt_slice
      - func
      - 16,424
@@ -140,20 +140,20 @@ matches its parasitics.
      - equal, worst hold +9.75 ps (FF)
    * - mpt_stash
      - func
-     - 46,648
-     - equal, worst setup +5.87 ps (SS), worst hold +9.33 ps (FF)
+     - 64,856
+     - equal, worst setup +9.92 ps (SS), worst hold +5.05 ps (FF)
    * - mpt_stash
      - shift
-     - 3,936
-     - equal, worst hold +13.15 ps (FF)
+     - 7,972
+     - equal, worst hold +10.89 ps (FF)
    * - mpt_top
      - func
      - 18,592
-     - equal, worst setup +40.68 ps (SS), worst hold +4.42 ps (FF)
+     - equal, worst setup +105.73 ps (SS), worst hold +6.42 ps (FF)
    * - mpt_top
      - shift
-     - 10,472
-     - equal, worst hold +4.88 ps (FF)
+     - 10,428
+     - equal, worst hold +13.42 ps (FF)
 
 The endpoint checks count both corners, setup and hold. The slacks come from
 a session with SS and FF loaded together, on the databases listed in the
@@ -322,17 +322,17 @@ insertion.txt.
      - clk_bank
      - clk_slot
    * - SS
-     - 229.4
-     - 393.0
+     - 337.8
+     - 470.8
    * - TT
-     - 172.4
-     - 288.1
+     - 250.9
+     - 344.9
    * - FF
-     - 138.8
-     - 227.3
+     - 199.2
+     - 271.7
 
-The figures are from make handoff at commit f9d7403 on the top's database
-listed in the manifest, and will change with the top's new clock tree.
+The figures are from make handoff at commit 7fb98b8 on the top's database
+listed in the manifest (the top signed off at commit 27cb0d3).
 
 
 Resets
@@ -442,31 +442,32 @@ between the stacked slices.
    * - u_slice0
      - mpt_slice
      - R0
-     - 126.000, 1.152
+     - 122.112, 1.152
      - 149.148 x 92.160
    * - u_slice1
      - mpt_slice
      - MX
-     - 126.000, 105.000
+     - 122.112, 105.000
      - 149.148 x 92.160
    * - u_stash
      - mpt_stash
      - R0
-     - 286.992, 29.184
-     - 69.120 x 139.944
+     - 283.104, 3.264
+     - 76.896 x 191.784
    * - u_slice2
      - mpt_slice
      - MY
-     - 368.064, 1.152
+     - 371.952, 1.152
      - 149.148 x 92.160
    * - u_slice3
      - mpt_slice
      - R180
-     - 368.064, 105.000
+     - 371.952, 105.000
      - 149.148 x 92.160
 
 The positions are read from the top's database by the hand-off
-(mpt_top.outline.txt, make handoff at commit f9d7403). The slices are turned
+(mpt_top.outline.txt, make handoff at commit 7fb98b8); the top's die is 643.248 x
+214.380 um. The slices are turned
 so that each one's pin edge faces the stash across one channel.
 
 .. list-table::
@@ -502,10 +503,10 @@ document, which places 75 bump sites on a grid of 43.2 um, 15 columns by 5
 rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
 16 um pad over an M9 strap of its rail, so the sites move with the straps. The
 straps that a delivered database carries are listed in its outline file. The
-top's database handed off by make handoff at commit f9d7403 has M9 straps of
-2.0 um every 7.2 um for each rail, not the 1.6 um every 21.6 um of the power
-document, and no sign-off run has analysed its drop or placed bump sites on
-its straps.
+top's database handed off by make handoff at commit 7fb98b8 has 106 VDD and 107
+VSS straps on M9, 2.0 um wide every 6.0 um for each rail, as the power document
+derives, and its sign-off at commit 27cb0d3 analysed the drop with the bump
+sites placed on those straps.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 because a cell in a partition sees the top's drop down to the partition's M6
@@ -524,22 +525,22 @@ pins and then its own. The analysis takes 6 mW for each SRAM.
      - 0.8%
      - 39.5 mW
      - 0.54% (3.81 mV)
-     - mpt_slice sign-off at ccc55c3
+     - mpt_slice sign-off at ccc55c3 (rebuilt at 8a22bbe, same figures)
    * - mpt_stash
      - 0.8%
-     - 6.3 mW
-     - 0.17% (1.17 mV)
-     - mpt_stash sign-off at ccc55c3
+     - 8.96 mW
+     - 0.32% VSS (2.21 mV), 0.28% VDD
+     - mpt_stash sign-off at 3f914e4
    * - mpt_top grid
      - 1.7%
-     - 166.6 mW, all levels
-     - 6.14% VDD, 5.86% VSS, missed
-     - mpt_top sign-off at 38e49d3
+     - 173.7 mW, all levels
+     - 0.94% VDD (6.61 mV), 0.89% VSS, at u_slice2
+     - mpt_top sign-off at 27cb0d3
    * - total
      - 2.5%
      - \-
-     - 6.68%, missed
-     - sum of the two worst
+     - 1.48%
+     - sum of the top's worst and the worst partition's
 
 
 The late change
@@ -648,7 +649,7 @@ and clocks, built on that stash. The Status column says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 244.8 and 147.9 ps (clk_bank), 246.1 and 145.6 ps (clk_slot)
-     - make handoff at f9d7403
+     - make handoff at f9d7403 and 7fb98b8 (equal)
      - final
    * - static IR drop
      - 0.8%
