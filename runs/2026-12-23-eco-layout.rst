@@ -35,25 +35,45 @@ run was stopped.
 Second run (route.tcl as committed with this record): global routing runs again for every
 net, with the constraints read so that the 1,332 clock nets stay on M4 to M6 (a trial
 without them found 0 clock nets), before detailed routing. Global routing needed extra
-iterations to remove overflow: 21 of at most 100 after 25 minutes, where the frozen stash's
-own global routing needs 5. Its state at the end of the session is given below.
+iterations to remove overflow: it had reached extra iteration 33 of at most 100 after 45
+minutes (the frozen stash's own global routing needs 5) when the run was stopped, on the
+reading below.
 
-Cause, not established
-----------------------
+Congestion
+----------
+
+A global routing of the same database with 3 congestion iterations and congestion allowed
+(an OpenROAD session with the routing stage's settings, not committed) gave this report,
+against the frozen stash's own (reports/congestion of its flow, 0 overflow)::
+
+    Layer   Resource   Demand    Usage    Overflow        frozen stash: Demand  Usage
+    M2       358939    247022   68.82%        417
+    M3       510384    478618   93.78%      30649
+    M4       386884    251666   65.05%        473
+    M5       376053    315384   83.87%      13618
+    M6       238319    120899   50.73%        121
+    Total   1870579   1413589   75.57%      45278                      1061746  56.76%
+    Total wirelength: 948,986 um (frozen stash: 718,001 um)
+
+The ECO asks for a third more routing than the frozen stash, almost all of it on the
+vertical layers M3 and M5: the stash is 76.9 um wide and 191.8 um tall, and the new cones
+join registers along its height.
+
+Cause
+-----
 
 Each new cell is placed at the mean of the cells it connects to, and legalized with every
 signed-off cell locked. A count of the new cells of 2_place.odb on a 20 um grid (an
 OpenROAD script run on the database, not committed) found them over all 40 squares of the
 stash, at most 531 in one (x 20 to 40 um, y 40 to 60 um) and 390, 362 and 277 in the next,
-so they are not gathered in one place: the cones of the 252 endpoints reach across the
-24 entries of the stash, and each new cell sits between far neighbours. The 12-entry dry
-run (3,747 cells) routed clean this way; at 24 entries the cones are 1.65 times larger.
-The congestion map of the ECO's global routing and its layout picture were not read in this
-session, so the cause of the overflow is not established. Two directions follow from the
-count: a patch of fewer cells (the cones are about five times the change, because the flat,
-delay-driven mapping reshuffles the forwarding select; a synthesis of the changed modules
-alone with the frozen mapping would keep more of the old cells), and placement of the new
-cells by an incremental global placement with the signed-off cells fixed.
+so they are not gathered in one place: the cones of the 252 endpoints reach across the 24
+entries, each new cell sits between far neighbours, and the wire grows by 231,000 um. The
+12-entry dry run (3,747 cells) routed clean this way; at 24 entries the cones are 1.65 times
+larger and the stash is taller. The patch is about five times the change itself, because the
+flat, delay-driven mapping reshuffles the forwarding select. Two directions follow, neither
+tried in this session: a smaller patch (the changed modules synthesized alone with the
+frozen mapping, so that more of the old cells stand), and placement of the new cells by an
+incremental global placement with the signed-off cells fixed, judged at global routing.
 
 Not run
 -------
