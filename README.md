@@ -34,8 +34,10 @@ The late change (same-slot forwarding) is not signed off. Its patch applies and 
 bench (make eco-sim), and its synthesis, netlist comparison and placement run on the
 signed-off stash (6,181 cells added, 5,152 removed, utilization 50.66%), but its routing did
 not finish in this session: with the signed-off guides kept, detailed routing's first pass
-ended with 130,495 violations, and a full global routing was still removing overflow after
-21 extra iterations when the session's runs were stopped (runs/2026-12-23-eco-layout).
+ended with 130,495 violations, and a full global routing was still removing overflow at its
+33rd extra iteration when it was stopped. The patch's cone cells, placed between far
+neighbours, ask for a third more wire than the frozen stash (948,986 um against 718,001 um),
+almost all on the vertical layers (runs/2026-12-23-eco-layout).
 Both ECO sign-offs and the ECO levels' hand-off views are therefore not made. Every miss is
 listed in signoff/pending with its figure and cause.
 
