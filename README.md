@@ -29,6 +29,14 @@ slew on far delay-line registers, came from repairs on a routed database that ju
 nets they made on estimates; the stash's slew round now gives each cluster of far loads a
 buffer of its own on extracted parasitics (runs/2026-12-23-stash-slew). make flat-timing,
 make measure, make scan-shift and make xcheck pass on these databases (commit 27cb0d3).
+The thinnest margin is flat timing's +0.7 ps of hold at FF from the stash's return outputs
+into the top's return registers. A weakness of the flow, listed and not mended: its repair
+stages after routing (flow/eco.tcl, flow/mpt_stash/eco_round.tcl, the ECO's repair.tcl) and
+its final report (flow/finish.tcl) read the constraints before the parasitics, so that the
+register chosen as the reference of the port budgets is chosen on unloaded wires; the
+stash's final report reads setup -18.6 ps at SS on two input paths where sign-off, which
+reads the parasitics first, gives +9.4 ps. Only the slew round reads them in sign-off's
+order.
 
 The late change (same-slot forwarding) is not signed off. Its patch applies and passes the
 bench (make eco-sim), and its synthesis, netlist comparison and placement run on the
