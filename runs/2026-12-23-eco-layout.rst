@@ -77,8 +77,8 @@ incremental global placement with the signed-off cells fixed, judged at global r
 
 The second was tried once at global routing (an OpenROAD session, not committed): on
 1_netlist.odb, with every signed-off cell locked, global_placement at a target density of
-0.60 placed the 6,181 new cells (legalized HPWL 591,185 um, against 656,968 um for the mean
-placement of the first run of this record on the stash of 1d5dd58), and the same global
+0.60 placed the 6,181 new cells (legalized HPWL 591,185 um, against 651,759 um for the mean
+placement of this record's run, before its repair), and the same global
 routing with 3 congestion iterations gave 878,649 um of wire and 20,028 overflow (M3 85.67%,
 M5 75.45%), against 948,986 um and 45,278. Better, and still a fifth more wire than the
 frozen stash and far from routable at 3 iterations; placement alone does not close the gap,
