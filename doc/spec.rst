@@ -1085,11 +1085,14 @@ to its own database under build/mpt_stash_eco.
      - Incremental, on the nets of new, resized and moved cells. Every rewired
        net loses its wires, and a net that only lost pins keeps its old guide.
    * - detailed routing (7_route)
-     - Every wire is removed, and all nets are routed again inside the guides of
-       the signed-off and the ECO's global routing (see ECO targets).
+     - Every wire is removed, global routing runs again for every net with the
+       clocks named, and all nets are routed again (see ECO targets). With the
+       guides of the signed-off and the ECO's incremental global routing kept,
+       the first pass of detailed routing left 130,495 violations at 24 entries.
    * - repair, finish
-     - The project's own repair on extracted parasitics, fill, extraction and
-       GDS, and the timing views, on the ECO's databases.
+     - The project's own repair on extracted parasitics, the stash's slew round
+       in up to three passes, fill, extraction and GDS, and the timing views, on
+       the ECO's databases.
 
 The register names match between the two netlists, while gate and net names do
 not, which is why the cones are matched by signature and by register name only.
