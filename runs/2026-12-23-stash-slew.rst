@@ -70,7 +70,7 @@ there, and its slew edits read no port budget, so the committed script gives the
 
 A first check of pass 1 read -44.5 ps of setup on input paths and -9.4 ps of hold on output
 paths. Both came from the order of reading: the port budgets name the register clock pin
-nearest the mean arrival (at_mean_arrival of the sign-off helper), and with the constraints
+nearest the mean arrival (at_mean_arrival, from the sign-off command's SDC procedures), and with the constraints
 read before the parasitics the chosen pin (u_delay_rd0.g_stage[2].word[81], behind a new
 clock buffer) lay 75 ps after the mean once the wires were read. Sign-off reads the
 parasitics first. The round now reads the constraints after the parasitics, and the same
