@@ -82,7 +82,7 @@ The test command is `make test`, which `.ci/run` calls after installing what it 
 - `make check-floorplan`, which holds the stash's legalized placement and the flow's settings to
   the floorplan and scan targets, the room kept for the late change among them.
 
-A clean run of `.ci/run` with an empty HOME passed in 25 minutes (commit 99daa4c): 11 steps
+A clean run of `.ci/run` with an empty HOME passed in 27 minutes (commit 35a32f1): 11 steps
 pass.
 
 Other targets:
