@@ -1008,16 +1008,17 @@ change is taken as an ECO in the stash partition alone, on the signed-off stash
 database, with the outline, pins, slices, top, limits and read latency as signed
 off.
 
-In the patched RTL each forwarding search (stash_forward) compares its read
-index with the two write request registers of the same slot, beside its search
-of the entries. A match on port 1, then on port 0, selects that write's data
-ahead of the entry data, and any match sets the hit flag that the delay line
-carries to the merge at edge 8. A port 0 write to the index of port 1 has
-already been cancelled at edge 2, so at most one write matches. No register is
-added, the stash loop is not touched, and the merge is unchanged, because a
-forwarded read already takes the stash's data and clean flags. The RTL, bench
-and reference model changes are the patch in eco/, which make applies to a copy
-of the repository.
+In the patched RTL each read port's forwarding search (stash_forward) is left as
+it is, and a same-slot stage of its own (stash_same_slot, instances u_same_rd0
+and u_same_rd1) follows it. The stage compares the read index with the two
+write request registers of the same slot. A match on port 1, then on port 0,
+selects that write's data ahead of the entry data that the search found, and
+any match sets the hit flag that the delay line carries to the merge at edge 8.
+A port 0 write to the index of port 1 has already been cancelled at edge 2, so
+at most one write matches. No register is added, the stash loop is not touched,
+and the merge is unchanged, because a forwarded read already takes the stash's
+data and clean flags. The RTL, bench and reference model changes are the patch
+in eco/, which make applies to a copy of the repository.
 
 Trial synthesis of the patched stash, with the signed-off stash's settings,
 gives these figures (run 2026-12-22-eco-dry-run):
@@ -1046,10 +1047,15 @@ the whole stash. The floorplan keeps room for about 120 um2 of cells, 1.3% of
 the stash's core, beside the forwarding and return merge logic.
 
 The synthesis of the stash is flat and maps for delay, so the mapper chooses
-cells afresh across the whole netlist, and the count by cell type moves far
-outside the forwarding logic. The ECO therefore takes the changed registers' cones from the
-patched netlist whole and cannot reuse the routed forwarding select, whose
-structure the new mapping does not repeat.
+cells afresh across the whole netlist. A first form of the patch, which put the
+write compares and the data select inside stash_forward, left no net of the
+routed forwarding select in the patched netlist: the cones of its changed
+registers held 6,181 cells (750.20 um2), and the ECO's routing did not finish
+(run 2026-12-23-eco-layout). The patch therefore leaves the forwarding search as
+a module that the change does not touch, the ECO's synthesis keeps the two
+same-slot stages as modules of their own through mapping, and the comparison
+reuses the signed-off nets at the stages' inputs, which Yosys proves to carry
+the same functions (ECO flow below).
 
 ECO flow
 ^^^^^^^^
@@ -1066,36 +1072,49 @@ to its own database under build/mpt_stash_eco.
    * - changed signals
      - Yosys proves the signed-off and the patched RTL equal point by point, with
        registers and named wires matched by name, and lists the registers and
-       clock gates that the unproven points reach through logic.
+       clock gates that the unproven points reach through logic. A second proof,
+       with the signed-off forwarding outputs renamed to the names that the
+       patch gives them (flow/mpt_stash_eco/cuts.txt), lists the wires that are
+       proved equal and that no unproven point reaches.
+   * - synthesis
+     - The patched RTL with the signed-off stash's settings, the two same-slot
+       stages kept as modules through mapping; the netlist is then flattened,
+       and the flat netlist is what sign-off's equivalence compares with.
    * - comparison
-     - Each net of both synthesized netlists gets a structural signature. Every
-       input of those registers whose signature differs is a changed endpoint,
-       and its cone is taken from the patched netlist back to registers, ports
-       and nets that have a twin in the signed-off netlist.
+     - Each net of both synthesized netlists gets a structural signature: the
+       gate's function (its cell without drive strength and threshold voltage)
+       over its inputs' signatures, with like pins in sorted order; a buffer
+       passes its input's signature on. Every input of those registers whose
+       signature differs is a changed endpoint, and its cone is taken from the
+       patched netlist back to registers, ports, nets that have a twin in the
+       signed-off netlist, and nets that bear the name of a wire proved
+       unchanged, whose signed-off net still stands in the database with its
+       synthesized driver.
    * - patch (1_netlist)
      - The cone cells are created in the database, the changed endpoints move to
        them, and every gate left without a load is removed, back through its
        inputs.
    * - placement (2_place)
-     - New cells start at the mean position of the cells they connect to, which
-       is the space that the removed cone leaves beside the forwarding logic.
-       Unchanged cells are locked through legalization and repair, and hold is
-       repaired only where it fails.
+     - New cells start at the mean position of the cells they connect to and
+       are legalized beside them. Unchanged cells are locked through
+       legalization and repair, and hold is repaired only where it fails.
    * - global routing (7_groute)
      - Incremental, on the nets of new, resized and moved cells. Every rewired
        net loses its wires, and a net that only lost pins keeps its old guide.
    * - detailed routing (7_route)
-     - Every wire is removed, global routing runs again for every net with the
-       clocks named, and all nets are routed again (see ECO targets). With the
-       guides of the signed-off and the ECO's incremental global routing kept,
-       the first pass of detailed routing left 130,495 violations at 24 entries.
+     - The nets that the ECO left keep their signed-off wires, and the stripped
+       nets are routed inside the incremental guides (ECO_ROUTE=keep). The mode
+       ECO_ROUTE=all removes every wire and routes every net again after a new
+       global routing; it served the first form of the patch, whose routing
+       with kept wires stopped with DRT-1231.
    * - repair, finish
      - The project's own repair on extracted parasitics, the stash's slew round
        in up to three passes, fill, extraction and GDS, and the timing views, on
        the ECO's databases.
 
 The register names match between the two netlists, while gate and net names do
-not, which is why the cones are matched by signature and by register name only.
+not, which is why the cones are matched by signature, by register name and by
+the names of proved wires only.
 
 ECO targets
 ^^^^^^^^^^^
@@ -1104,17 +1123,18 @@ The ECO is signed off with its own configuration, which includes the stash's
 locked limits unchanged, keeps the signed-off ports, pins, pin order, outline
 and clock tree, and compares the layout with the patched RTL's synthesis.
 
-The targets below were set from the comparison at 24 entries (run
-2026-12-22-stash-signoff-24, on a routed stash of the restructured loop ahead of
-its final ECO round), before the ECO's run on the signed-off stash. It found 252
-changed endpoints, whose cones from the patched netlist hold 6,181 cells (750.20
-um2), and 5,171 signed-off cells left without a load; the incremental global
-routing gave 10,436 nets of new, resized or moved cells. At 24 entries the
-patched stash synthesizes to 38,944 cells (5,389.21 um2) against 39,095 (5,404.34
-um2) for the frozen RTL: the flat, delay-driven mapping reshuffles the
-forwarding select, so the cones are about five times the change itself. The
-12-entry dry run's repair on extracted parasitics added or resized 176 cells on
-3,747 new ones, about 5%.
+The targets below were set from the comparison and placement of the present
+patch on the signed-off stash (run 2026-12-23-eco-patch), before the ECO's
+routing and sign-off. The comparison found 244 changed endpoints: the 240 data
+bits and, for each read port, the delay line's first hit flag and its first
+clock gate's enable. Their cones hold 1,925 cells (179.67 um2): 1,226 in the
+two same-slot stages, and 699 that rebuild the reduction of the forwarding
+search's entry matches into its hit flag, which the signed-off mapping had
+merged into the delay line's enable logic, so that no signed-off net carries it
+alone. 124 signed-off cells were left without a load, the repair on placement
+estimates added or resized 31 cells, and 3,120 nets of new, resized and moved
+cells lost their wires. The patched stash synthesizes to 38,878 cells against
+39,095 for the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1124,24 +1144,18 @@ forwarding select, so the cones are about five times the change itself. The
      - Bound
      - Basis
    * - cells added
-     - at most 7,000
-     - 6,181 cone cells, with 13% for repair buffers
+     - at most 2,300
+     - 1,956 cells after placement, with about 15% for the repair after routing
    * - cells removed
-     - at most 6,000
-     - 5,171 dead cells, with the final database's repair buffers on them
+     - at most 300
+     - 124 dead cells, with the repair's buffers on them
    * - nets rerouted
-     - at most 12,000
-     - the 10,436 nets of new, resized and moved cells, with 15%
+     - at most 4,000
+     - the 3,120 nets that the ECO stripped, with a quarter for the nets that
+       detailed routing moves beside them
    * - utilization
      - at most 52.0%
      - 50% within two points, as the floorplan allows the change
-
-The routing stage removes every wire and routes all nets again inside the
-guides, because detailed routing with the signed-off wires kept stopped with
-DRT-1231 on untouched pins beside new cells (run 2026-12-22-eco-dry-run). The
-nets-rerouted target counts the nets that the change needs; with that stage
-sign-off counts every net whose wires differ, so the target is expected to
-be missed for that reason, and the miss stays listed.
 
 RTL freeze
 ----------

@@ -133,95 +133,122 @@ index b69c4d2..9a0e370 100644
      tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
      failed = 0
 diff --git a/rtl/mpt_stash.v b/rtl/mpt_stash.v
-index aa232d4..6a82d57 100644
+index ab9de31..ead9dee 100644
 --- a/rtl/mpt_stash.v
 +++ b/rtl/mpt_stash.v
-@@ -307,12 +307,18 @@ module mpt_stash #(
+@@ -210,6 +210,10 @@ module mpt_stash #(
+   wire [15:0]  drain_inject;
+   wire [3:0]   drain_candidate;
+ 
++  wire         rd0_entry_hit;
++  wire [119:0] rd0_entry_forward;
++  wire         rd1_entry_hit;
++  wire [119:0] rd1_entry_forward;
+   wire         rd0_hit;
+   wire [119:0] rd0_forward;
+   wire         rd1_hit;
+@@ -349,7 +353,8 @@ module mpt_stash #(
      .free_count      (port_free)
    );
  
 -  // reads see the entries as they stood before this update
-+  // reads see the writes of their own slot, then the entries as they stood before this update
++  // reads see the entries as they stood before this update, and ahead of them (u_same_rd0,
++  // u_same_rd1) the table writes accepted in their own slot
    stash_forward #(
      .DEPTH (STASH_DEPTH)
    ) u_forward_rd0 (
-     .read_valid  (req_rd0_valid),
-     .read_index  (req_rd0_index),
-+    .wr0_valid   (req_wr0_valid),
-+    .wr0_index   (req_wr0_index),
-+    .wr0_data    (req_wr0_data),
-+    .wr1_valid   (req_wr1_valid),
-+    .wr1_index   (req_wr1_index),
-+    .wr1_data    (req_wr1_data),
+@@ -358,8 +363,8 @@ module mpt_stash #(
      .entry_valid (entry_valid),
      .entry_index (entry_index),
      .entry_data  (entry_data),
-@@ -325,6 +331,12 @@ module mpt_stash #(
-   ) u_forward_rd1 (
-     .read_valid  (req_rd1_valid),
-     .read_index  (req_rd1_index),
-+    .wr0_valid   (req_wr0_valid),
-+    .wr0_index   (req_wr0_index),
-+    .wr0_data    (req_wr0_data),
-+    .wr1_valid   (req_wr1_valid),
-+    .wr1_index   (req_wr1_index),
-+    .wr1_data    (req_wr1_data),
-     .entry_valid (entry_valid),
-     .entry_index (entry_index),
-     .entry_data  (entry_data),
-diff --git a/rtl/stash_forward.v b/rtl/stash_forward.v
-index 309b68f..debf1b8 100644
---- a/rtl/stash_forward.v
-+++ b/rtl/stash_forward.v
-@@ -3,6 +3,12 @@ module stash_forward #(
- ) (
-   input  wire                 read_valid,
-   input  wire [11:0]          read_index,
-+  input  wire                 wr0_valid,
-+  input  wire [11:0]          wr0_index,
-+  input  wire [119:0]         wr0_data,
-+  input  wire                 wr1_valid,
-+  input  wire [11:0]          wr1_index,
-+  input  wire [119:0]         wr1_data,
-   input  wire [DEPTH-1:0]     entry_valid,
-   input  wire [12*DEPTH-1:0]  entry_index,
-   input  wire [120*DEPTH-1:0] entry_data,
-@@ -11,6 +17,9 @@ module stash_forward #(
- );
- 
-   wire [DEPTH-1:0] match;
-+  wire [119:0]     entry_word;
-+  wire             same_wr0;
-+  wire             same_wr1;
- 
-   // search
-   genvar e;
-@@ -20,8 +29,6 @@ module stash_forward #(
-     end
-   endgenerate
- 
--  assign hit = read_valid & (|match);
--
-   // one-hot select of the matching entry
-   stash_select #(
-     .DEPTH (DEPTH),
-@@ -29,7 +36,15 @@ module stash_forward #(
-   ) u_select (
-     .select (match),
-     .words  (entry_data),
--    .word   (data)
-+    .word   (entry_word)
+-    .hit         (rd0_hit),
+-    .data        (rd0_forward)
++    .hit         (rd0_entry_hit),
++    .data        (rd0_entry_forward)
    );
  
-+  // Writes of the read's own slot come before the entries, port 1 before port 0. A port 0
-+  // write to the index of port 1 was cancelled at edge 2, so at most one of the two matches.
+   stash_forward #(
+@@ -370,8 +375,38 @@ module mpt_stash #(
+     .entry_valid (entry_valid),
+     .entry_index (entry_index),
+     .entry_data  (entry_data),
+-    .hit         (rd1_hit),
+-    .data        (rd1_forward)
++    .hit         (rd1_entry_hit),
++    .data        (rd1_entry_forward)
++  );
++
++  stash_same_slot u_same_rd0 (
++    .read_valid (req_rd0_valid),
++    .read_index (req_rd0_index),
++    .wr0_valid  (req_wr0_valid),
++    .wr0_index  (req_wr0_index),
++    .wr0_data   (req_wr0_data),
++    .wr1_valid  (req_wr1_valid),
++    .wr1_index  (req_wr1_index),
++    .wr1_data   (req_wr1_data),
++    .entry_hit  (rd0_entry_hit),
++    .entry_data (rd0_entry_forward),
++    .hit        (rd0_hit),
++    .data       (rd0_forward)
++  );
++
++  stash_same_slot u_same_rd1 (
++    .read_valid (req_rd1_valid),
++    .read_index (req_rd1_index),
++    .wr0_valid  (req_wr0_valid),
++    .wr0_index  (req_wr0_index),
++    .wr0_data   (req_wr0_data),
++    .wr1_valid  (req_wr1_valid),
++    .wr1_index  (req_wr1_index),
++    .wr1_data   (req_wr1_data),
++    .entry_hit  (rd1_entry_hit),
++    .entry_data (rd1_entry_forward),
++    .hit        (rd1_hit),
++    .data       (rd1_forward)
+   );
+ 
+   // slice buses
+diff --git a/rtl/stash_forward.v b/rtl/stash_forward.v
+index 309b68f..ae6a748 100644
+--- a/rtl/stash_forward.v
++++ b/rtl/stash_forward.v
+@@ -33,3 +33,35 @@ module stash_forward #(
+   );
+ 
+ endmodule
++
++// The late change: a read also sees the table writes accepted in its own slot, port 1 before
++// port 0, ahead of the entries that the forward above searched. It is a module of its own
++// after the unchanged forward, so that the ECO keeps the signed-off forward logic and adds
++// only this stage in front of the delay registers.
++module stash_same_slot (
++  input  wire         read_valid,
++  input  wire [11:0]  read_index,
++  input  wire         wr0_valid,
++  input  wire [11:0]  wr0_index,
++  input  wire [119:0] wr0_data,
++  input  wire         wr1_valid,
++  input  wire [11:0]  wr1_index,
++  input  wire [119:0] wr1_data,
++  input  wire         entry_hit,
++  input  wire [119:0] entry_data,
++  output wire         hit,
++  output wire [119:0] data
++);
++
++  wire same_wr0;
++  wire same_wr1;
++
++  // A port 0 write to the index of port 1 was cancelled at edge 2, so at most one of the two
++  // matches; port 1 is still given the priority that the table's port order gives it.
 +  assign same_wr0 = wr0_valid & (wr0_index == read_index);
 +  assign same_wr1 = wr1_valid & (wr1_index == read_index);
 +
-+  assign hit = read_valid & (same_wr0 | same_wr1 | (|match));
-+  assign data = same_wr1 ? wr1_data : (same_wr0 ? wr0_data : entry_word);
++  assign hit = entry_hit | (read_valid & (same_wr0 | same_wr1));
++  assign data = same_wr1 ? wr1_data : (same_wr0 ? wr0_data : entry_data);
 +
- endmodule
++endmodule
 diff --git a/tb/mpt_tb.sv b/tb/mpt_tb.sv
 index 1b15d98..6caaa49 100644
 --- a/tb/mpt_tb.sv
@@ -289,10 +316,10 @@ index 1b15d98..6caaa49 100644
      pool_count = 0;
  
 diff --git a/tests/cases/bench_cases.txt b/tests/cases/bench_cases.txt
+index b467d95..7fcbd21 100644
 --- a/tests/cases/bench_cases.txt
 +++ b/tests/cases/bench_cases.txt
-@@ -17,4 +17,9 @@ tests/cases/bench_depth_forward.txt
- tests/cases/bench_depth_banks.txt
+@@ -18,3 +18,8 @@ tests/cases/bench_depth_banks.txt
  tests/cases/bench_depth_update.txt
  tests/cases/bench_depth_lone.txt
  tests/cases/bench_depth_read_beside.txt

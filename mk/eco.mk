@@ -38,6 +38,18 @@ ECO_STASH_RTL := $(patsubst $(ECO_ROOT)/%,$(ECO_TREE)/%,$(STASH_RTL))
 $(ECO_STASH_RTL): eco-tree
 $(eval $(call synth_level,stash_eco,mpt_stash_eco,$(ECO_STASH_RTL)))
 
+# The synthesis keeps the same-slot stages as modules of their own (flow/mpt_stash_eco/config.mk);
+# the comparison and the sign-off's equivalence read the netlist flattened, with the stages'
+# cells named under their instances (u_same_rd0.*, u_same_rd1.*). Yosys only flattens it.
+$(eval $(call content_hash,$(FLOW_BUILD)/mpt_stash_eco/synth_flat.hash,$(FLOW_BUILD)/mpt_stash_eco/synth.v))
+$(FLOW_BUILD)/mpt_stash_eco/synth_flat.v: $(FLOW_BUILD)/mpt_stash_eco/synth_flat.hash
+	@echo "mpt_stash_eco: netlist flattened"
+	@yosys -q -l $(FLOW_BUILD)/mpt_stash_eco/logs/flatten.log -p "read_verilog $(FLOW_BUILD)/mpt_stash_eco/synth.v; \
+	  hierarchy -top mpt_stash; setattr -mod -unset keep_hierarchy A:keep_hierarchy; flatten; \
+	  write_verilog -noattr $@.new" > /dev/null || { tail -20 $(FLOW_BUILD)/mpt_stash_eco/logs/flatten.log; exit 1; }
+	@grep -c '^module' $@.new | grep -qx 1 || { echo "mpt_stash_eco: the flattened netlist holds more than one module"; exit 1; }
+	@mv $@.new $@
+
 # ECO stages on the signed-off stash database. Each stage runs in build/mpt_stash_eco with the
 # stash's own constraints. The repair on extracted parasitics is the project's own ECO stage
 # with a wider rerouting, and the finishing and the views are the project's own stages, run on
@@ -63,25 +75,27 @@ define eco_stage
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "mpt_stash_eco: $(notdir $(2))"
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR) \
-	  ECO_START=$(ECO_START) ECO_PATCH_NETLIST=$(ECO_DIR)/patch_netlist.txt \
+	  ECO_START=$(ECO_START) ECO_PATCH_NETLIST=$(ECO_DIR)/patch_netlist.txt ECO_ROUTE=$(ECO_ROUTE) \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(1) > $(ECO_DIR)/logs/$(2) 2>&1 \
 	  || { tail -40 $(ECO_DIR)/logs/$(2); exit 1; }
 endef
 
 # signals and registers that the patch changes, by equivalence of the two RTL versions
-$(eval $(call content_hash,$(ECO_DIR)/changed.hash,$(STASH_RTL) $(ECO_STASH_RTL) $(ECO_SCRIPTS)/changed.tcl))
+$(eval $(call content_hash,$(ECO_DIR)/changed.hash,$(STASH_RTL) $(ECO_STASH_RTL) $(ECO_SCRIPTS)/changed.tcl $(ECO_SCRIPTS)/cuts.txt))
 $(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/changed.hash
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "mpt_stash_eco: changed signals"
 	@env FLOW_HOME=$(FLOW_HOME) ECO_FROZEN_RTL="$(STASH_RTL)" ECO_PATCHED_RTL="$(ECO_STASH_RTL)" \
 	  ECO_CHANGED=$(ECO_DIR)/changed.txt ECO_REGISTERS=$@.new \
+	  ECO_CUTS=$(ECO_SCRIPTS)/cuts.txt ECO_UNCHANGED=$(ECO_DIR)/unchanged_wires.txt \
 	  yosys -q -l $(ECO_DIR)/logs/changed.log -c $(ECO_SCRIPTS)/changed.tcl > /dev/null \
 	  || { tail -20 $(ECO_DIR)/logs/changed.log; exit 1; }
 	@mv $@.new $@
+	@grep '^changed:' $(ECO_DIR)/logs/changed.log | sed 's/^/mpt_stash_eco: /'
 	@grep -c Unproven $(ECO_DIR)/changed.txt | sed 's/^/mpt_stash_eco: unproven points /'
 
 # signatures of the signed-off netlist, then the cones of the patched one
-$(eval $(call content_hash,$(ECO_DIR)/compare.hash,$(ECO_START) $(FLOW_BUILD)/mpt_stash/synth.v $(ECO_DIR)/synth.v $(ECO_DIR)/changed_registers.txt $(ECO_SCRIPTS)/compare.tcl $(FLOW_ROOT)/flow/libraries.tcl))
+$(eval $(call content_hash,$(ECO_DIR)/compare.hash,$(ECO_START) $(FLOW_BUILD)/mpt_stash/synth.v $(ECO_DIR)/synth_flat.v $(ECO_DIR)/changed_registers.txt $(ECO_DIR)/unchanged_wires.txt $(ECO_SCRIPTS)/compare.tcl $(FLOW_ROOT)/flow/libraries.tcl))
 $(ECO_DIR)/patch_netlist.txt: $(ECO_DIR)/compare.hash
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "mpt_stash_eco: netlist comparison"
@@ -93,9 +107,9 @@ $(ECO_DIR)/patch_netlist.txt: $(ECO_DIR)/compare.hash
 	  ECO_SIGNATURES=$(ECO_DIR)/frozen_signatures.txt \
 	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/compare.tcl > $(ECO_DIR)/logs/compare_frozen.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/compare_frozen.log; exit 1; }
-	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) ECO_STEP=patched ECO_NETLIST=$(ECO_DIR)/synth.v \
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) ECO_STEP=patched ECO_NETLIST=$(ECO_DIR)/synth_flat.v \
 	  ECO_SIGNATURES=$(ECO_DIR)/frozen_signatures.txt ECO_REGISTERS=$(ECO_DIR)/changed_registers.txt \
-	  ECO_DATABASE_NETS=$(ECO_DIR)/database_nets.txt \
+	  ECO_DATABASE_NETS=$(ECO_DIR)/database_nets.txt ECO_UNCHANGED=$(ECO_DIR)/unchanged_wires.txt \
 	  ECO_PATCH_NETLIST=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/compare.tcl > $(ECO_DIR)/logs/compare.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
@@ -106,7 +120,9 @@ $(eval $(call content_hash,$(ECO_DIR)/apply.hash,$(ECO_START) $(ECO_DIR)/patch_n
 $(ECO_DIR)/7_groute.odb: $(ECO_DIR)/apply.hash
 	$(call eco_stage,$(ECO_SCRIPTS)/apply.tcl,apply.log)
 
-$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(BACKEND_SHARED)))
+# ECO_ROUTE=keep routes the touched nets beside the signed-off wires; all routes every net again
+ECO_ROUTE ?= keep
+$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(BACKEND_SHARED),$(ECO_ROUTE)))
 $(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
 	@rm -f $(ECO_DIR)/7_route-failed.odb
 	$(call eco_stage,$(ECO_SCRIPTS)/route.tcl,7_route.log)

@@ -4,7 +4,7 @@ design = "designs/mpt_stash.json"
 # Run from the patched copy (make eco-tree), whose design names the patched RTL and bench.
 # The netlist that equivalence compares with is the patched RTL's own synthesis.
 [files]
-synth = "build/mpt_stash_eco/synth.v"
+synth = "build/mpt_stash_eco/synth_flat.v"
 odb = "build/mpt_stash_eco/final.odb"
 gds = "build/mpt_stash_eco/final.gds"
 
@@ -103,15 +103,15 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 # targets of the ECO, from the specification's ECO section
 [[goal]]
 figure = "cells_added"
-max = 7000
+max = 2300
 
 [[goal]]
 figure = "cells_removed"
-max = 6000
+max = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12000
+max = 4000
 
 [[goal]]
 figure = "utilisation_pct"

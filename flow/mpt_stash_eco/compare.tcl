@@ -1,8 +1,10 @@
 # Structural signatures of every net of a synthesized netlist. A net driven by a port or a
-# register is named after it, and a net driven by a gate hashes the gate's cell, its output pin
-# and the signatures of its inputs, so two nets with one signature compute the same function
-# of the same registers and ports. The signed-off netlist is written out first; the patched
-# one is then compared with it, and the cones of its changed registers go to the patch.
+# register is named after it, a net driven by a buffer takes its input's signature, and a net
+# driven by another gate hashes the gate's function (its cell without drive strength and
+# threshold voltage), its output pin and the signatures of its inputs, so two nets with one
+# signature compute the same function of the same registers and ports. The signed-off netlist
+# is written out first; the patched one is then compared with it, and the cones of its changed
+# registers go to the patch.
 set step $::env(ECO_STEP)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -46,6 +48,42 @@ proc driver {net} {
   return NULL
 }
 
+# The cell's function: its name without drive strength and threshold voltage, which the
+# mapper and the repair choose apart from the logic (NAND2xp5_ASAP7_75t_SL is NAND2).
+proc cell_function {master} {
+  if {[regexp {^(.*?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> function]} {
+    return $function
+  }
+  return $master
+}
+
+# The inputs of a gate, as pairs of pin and signature, in an order that does not depend on
+# which of its like pins the mapper used: the inputs of AND, OR, NAND, NOR, XOR and XNOR gates
+# are sorted by signature, and so are the pins of one letter of an AND-OR or OR-AND gate (A1
+# and A2 of AO21, say). Other gates keep their pins.
+proc canonical_inputs {function inputs} {
+  if {[regexp {^(AND|OR|NAND|NOR|XOR|XNOR)[0-9]+$} $function]} {
+    set sigs {}
+    foreach input $inputs {
+      lappend sigs [lindex $input 1]
+    }
+    return [list like [lsort $sigs]]
+  }
+  if {[regexp {^(AO|OA|AOI|OAI)[0-9]+$} $function]} {
+    set groups [dict create]
+    foreach input $inputs {
+      lassign $input pin sig
+      dict lappend groups [string index $pin 0] $sig
+    }
+    set text {}
+    foreach letter [lsort [dict keys $groups]] {
+      lappend text [list $letter [lsort [dict get $groups $letter]]]
+    }
+    return $text
+  }
+  return [lsort -index 0 $inputs]
+}
+
 proc signature {net} {
   global signatures
   set name [$net getName]
@@ -56,17 +94,27 @@ proc signature {net} {
   if {$source ne "NULL"} {
     set inst [$source getInst]
     set pin [[$source getMTerm] getName]
+    set function [cell_function [[$inst getMaster] getName]]
     if {[sequential $inst]} {
       set text "register [$inst getName] $pin"
+    } elseif {$function eq "BUF"} {
+      # a buffer passes its input on: both nets carry one signature
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set signatures($name) [signature [$iterm getNet]]
+          return $signatures($name)
+        }
+      }
+      set text "undriven"
     } else {
-      set text "[[$inst getMaster] getName] $pin"
+      set text "$function $pin"
       set inputs {}
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           lappend inputs [list [[$iterm getMTerm] getName] [signature [$iterm getNet]]]
         }
       }
-      append text " [lsort -index 0 $inputs]"
+      append text " [canonical_inputs $function $inputs]"
     }
   } elseif {[llength [$net getBTerms]]} {
     set text "port [[lindex [$net getBTerms] 0] getName]"
@@ -129,8 +177,11 @@ set in [open $table r]
 while {[gets $in line] >= 0} {
   if {[lindex $line 0] eq "net"} {
     lassign $line - sig name owner
-    if {![info exists frozen_net($sig)] && [info exists database_net($name)] && $database_net($name) eq $owner} {
-      set frozen_net($sig) [list $name $owner]
+    if {[info exists database_net($name)] && $database_net($name) eq $owner} {
+      if {![info exists frozen_net($sig)]} {
+        set frozen_net($sig) [list $name $owner]
+      }
+      set frozen_by_name($name) $owner
     }
   } else {
     lassign $line - owner pin sig
@@ -138,6 +189,42 @@ while {[gets $in line] >= 0} {
   }
 }
 close $in
+
+# Wires of the patched RTL that Yosys proved unchanged (changed.tcl), with the name that each
+# has in the signed-off RTL. A net of the patched netlist that bears such a wire's name computes
+# that wire's function, and so does the signed-off net of the other name where it still stands
+# in the database with its synthesized driver; the cone stops there. This finds the signed-off
+# signals that a different mapping of the same logic hides from the signatures.
+set in [open $::env(ECO_UNCHANGED) r]
+while {[gets $in line] >= 0} {
+  lassign $line patched_name frozen_name
+  set unchanged($patched_name) $frozen_name
+}
+close $in
+if {![array size unchanged]} {
+  utl::error FLW 70 "the list of unchanged wires is empty"
+}
+
+proc unchanged_twin {name} {
+  global unchanged frozen_by_name
+  set plain [string map {\\ {}} $name]
+  set bit {}
+  if {![regexp {^(.*)\[([0-9]+)\]$} $plain -> base bit]} {
+    set base $plain
+  }
+  if {![info exists unchanged($base)]} {
+    return {}
+  }
+  set other $unchanged($base)
+  if {$bit ne ""} {
+    append other "\[$bit\]"
+  }
+  set other [string map {[ \\[ ] \\]} $other]
+  if {![info exists frozen_by_name($other)]} {
+    return {}
+  }
+  return [list $other $frozen_by_name($other)]
+}
 
 # Registers and clock gates that Yosys found in reach of the changed signals, by their RTL
 # names. A register bit of the netlist carries its RTL name, a bit index and the suffix of
@@ -213,6 +300,12 @@ proc cone {net} {
     set taken($name) [concat frozen $frozen_net($sig)]
     return $taken($name)
   }
+  set twin [unchanged_twin $name]
+  if {[llength $twin]} {
+    incr ::named_twins
+    set taken($name) [concat frozen $twin]
+    return $taken($name)
+  }
   set taken($name) [list new $name]
   set inst [$source getInst]
   set pins {}
@@ -232,6 +325,7 @@ proc cone {net} {
 }
 
 set cells {}
+set named_twins 0
 set out [open $::env(ECO_PATCH_NETLIST) w]
 foreach point $changed {
   lassign $point owner pin net
@@ -249,4 +343,5 @@ foreach cell $cells {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 puts "compare: [array size in_reach] registers and clock gates in reach of the change, [llength $reached] of their inputs"
+puts "compare: $named_twins cone inputs taken from signed-off nets by the name of an unchanged wire"
 puts "compare: [llength $changed] endpoints changed, cones of [llength $cells] cells ([format %.2f $area] um2) written to $::env(ECO_PATCH_NETLIST)"

@@ -7,33 +7,47 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 file mkdir $dir/reports
 
-# Detailed routing kept the wires of the untouched nets in a first trial and stopped after
-# 80 minutes with DRT-1231 on three pins of untouched cells beside new ones (a D and a scan
-# input), which those wires left without an access point. Every wire is therefore removed,
-# and all nets are routed again inside the guides of the signed-off and the ECO's global
-# routing.
-set removed 0
+# ECO_ROUTE=keep (the default): the nets that the ECO left keep their signed-off wires, and
+# detailed routing routes the nets that the placement stage stripped (new, resized and moved
+# cells' nets and every rewired net) inside the guides of its incremental global routing.
+#
+# ECO_ROUTE=all: every wire is removed, global routing runs again for every net with the
+# stash's own settings, and all nets are routed again. This was the stage's only mode while
+# the patch held the changed registers' cones whole (6,181 cells): with the signed-off wires
+# kept, detailed routing stopped after 80 minutes with DRT-1231 on three pins of untouched
+# cells beside new ones, and with every wire removed but the old guides kept its first pass
+# left 130,495 violations (run 2026-12-23-eco-layout).
+set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "keep"}]
+set routed 0
+set open 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
   }
 }
-puts "eco: wires of $removed nets removed"
+puts "eco: $routed nets with wires, $open nets to route ($mode)"
 
-# With the guides of the signed-off routing for the nets that the ECO left and incremental
-# global routing for the 10,359 that it touched, the first pass of detailed routing ended
-# with 130,495 violations (22,691 in the frozen stash's own routing) after 35 minutes, and
-# the run was stopped. Global routing therefore runs again for every net, with the frozen
-# stash's own settings, so that the guides of old and new nets are made together.
-# The constraints name the clocks, so that their nets stay on M4 to M6 as in the frozen
-# stash (without them a first trial found 0 clock nets).
-set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_ROOT)/constraints/mpt_stash.func.sdc
-set_propagated_clock [all_clocks]
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_iterations 100 -congestion_report_file $dir/reports/route_congestion.rpt -verbose
+if {$mode eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # The constraints name the clocks, so that their nets stay on M4 to M6 as in the frozen
+  # stash (without them a first trial found 0 clock nets).
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_ROOT)/constraints/mpt_stash.func.sdc
+  set_propagated_clock [all_clocks]
+  set_global_routing_layer_adjustment M2-M6 0.25
+  global_route -congestion_iterations 100 -congestion_report_file $dir/reports/route_congestion.rpt -verbose
+} elseif {$mode ne "keep"} {
+  utl::error FLW 71 "ECO_ROUTE is keep or all, not $mode"
+}
 
 detailed_route -output_drc $dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
