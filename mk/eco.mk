@@ -198,3 +198,21 @@ eco-signoff: eco-views eco-top eco-tree
 	  (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(ECO_JOBS) --out build/signoff/$$level) || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# The proof of the cuts must fail on a bad pair: here each read port's forwarding output is
+# paired with the other port's, which the equivalence cannot prove. The target passes only
+# if changed.tcl stops with the cut named.
+.PHONY: eco-bad-cut
+ECO_BAD_CUT := $(ECO_DIR)/bad_cut
+eco-bad-cut: eco-tree
+	@mkdir -p $(ECO_BAD_CUT)
+	@printf 'rd0_entry_forward rd1_forward\nrd1_entry_forward rd0_forward\n' > $(ECO_BAD_CUT)/cuts.txt
+	@if env FLOW_HOME=$(FLOW_HOME) ECO_FROZEN_RTL="$(STASH_RTL)" ECO_PATCHED_RTL="$(ECO_STASH_RTL)" \
+	  ECO_CHANGED=$(ECO_BAD_CUT)/changed.txt ECO_REGISTERS=$(ECO_BAD_CUT)/registers.txt \
+	  ECO_CUTS=$(ECO_BAD_CUT)/cuts.txt ECO_UNCHANGED=$(ECO_BAD_CUT)/unchanged_wires.txt \
+	  yosys -q -l $(ECO_BAD_CUT)/changed.log -c $(ECO_SCRIPTS)/changed.tcl > $(ECO_BAD_CUT)/stdout.log 2>&1; then \
+	  echo "eco-bad-cut: FAIL, the bad cut was taken as proved"; exit 1; \
+	fi
+	@grep -q 'cut rd0_entry_forward = rd1_forward of the signed-off design is not proved' $(ECO_BAD_CUT)/changed.log $(ECO_BAD_CUT)/stdout.log \
+	  || { echo "eco-bad-cut: FAIL, changed.tcl stopped for another reason (see $(ECO_BAD_CUT))"; tail -5 $(ECO_BAD_CUT)/stdout.log; exit 1; }
+	@echo "eco-bad-cut: the bad cut was refused"
