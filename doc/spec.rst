@@ -1102,11 +1102,12 @@ to its own database under build/mpt_stash_eco.
      - Incremental, on the nets of new, resized and moved cells. Every rewired
        net loses its wires, and a net that only lost pins keeps its old guide.
    * - detailed routing (7_route)
-     - The nets that the ECO left keep their signed-off wires, and the stripped
-       nets are routed inside the incremental guides (ECO_ROUTE=keep). The mode
-       ECO_ROUTE=all removes every wire and routes every net again after a new
-       global routing; it served the first form of the patch, whose routing
-       with kept wires stopped with DRT-1231.
+     - Every wire is removed, global routing runs again for every net with the
+       clocks named, and all nets are routed again (ECO_ROUTE=all). The mode
+       ECO_ROUTE=keep, which keeps the signed-off wires of the nets that the ECO
+       left and routes the stripped nets inside the incremental guides, stopped
+       with DRT-1231 on a pin of an untouched register in its third pass, as it
+       had on the first form of the patch (run 2026-12-23-eco-patch).
    * - repair, finish
      - The project's own repair on extracted parasitics, the stash's slew round
        in up to three passes, fill, extraction and GDS, and the timing views, on
@@ -1156,6 +1157,12 @@ cells lost their wires. The patched stash synthesizes to 38,878 cells against
    * - utilization
      - at most 52.0%
      - 50% within two points, as the floorplan allows the change
+
+The nets-rerouted target counts the nets that the change needs. The routing
+stage routes every net again, because routing beside the kept signed-off wires
+stopped with DRT-1231 (ECO flow above), and sign-off counts every net whose
+wires differ; the target is expected to be missed for that reason, and the miss
+stays listed.
 
 RTL freeze
 ----------

@@ -120,8 +120,9 @@ $(eval $(call content_hash,$(ECO_DIR)/apply.hash,$(ECO_START) $(ECO_DIR)/patch_n
 $(ECO_DIR)/7_groute.odb: $(ECO_DIR)/apply.hash
 	$(call eco_stage,$(ECO_SCRIPTS)/apply.tcl,apply.log)
 
-# ECO_ROUTE=keep routes the touched nets beside the signed-off wires; all routes every net again
-ECO_ROUTE ?= keep
+# ECO_ROUTE=all routes every net again after a new global routing; keep routes the touched nets
+# beside the signed-off wires, which stopped with DRT-1231 on this patch (flow/mpt_stash_eco/route.tcl)
+ECO_ROUTE ?= all
 $(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(BACKEND_SHARED),$(ECO_ROUTE)))
 $(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
 	@rm -f $(ECO_DIR)/7_route-failed.odb

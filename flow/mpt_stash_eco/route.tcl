@@ -7,17 +7,20 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 file mkdir $dir/reports
 
-# ECO_ROUTE=keep (the default): the nets that the ECO left keep their signed-off wires, and
-# detailed routing routes the nets that the placement stage stripped (new, resized and moved
-# cells' nets and every rewired net) inside the guides of its incremental global routing.
+# ECO_ROUTE=all (make's default): every wire is removed, global routing runs again for every
+# net with the stash's own settings, and all nets are routed again.
 #
-# ECO_ROUTE=all: every wire is removed, global routing runs again for every net with the
-# stash's own settings, and all nets are routed again. This was the stage's only mode while
-# the patch held the changed registers' cones whole (6,181 cells): with the signed-off wires
-# kept, detailed routing stopped after 80 minutes with DRT-1231 on three pins of untouched
-# cells beside new ones, and with every wire removed but the old guides kept its first pass
-# left 130,495 violations (run 2026-12-23-eco-layout).
-set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "keep"}]
+# ECO_ROUTE=keep: the nets that the ECO left keep their signed-off wires, and detailed routing
+# routes the nets that the placement stage stripped (new, resized and moved cells' nets and
+# every rewired net) inside the guides of its incremental global routing. It stopped with
+# DRT-1231 each time it was tried: on the first form of the patch (6,181 cells) after 80
+# minutes, on three pins of untouched cells beside new ones, and on the present patch (1,925
+# cells) in the third pass of detailed routing (78,042, then 21,586 violations), on the scan
+# enable pin of u_loop.g_entry[14].u_entry.data[81], an untouched register whose kept net the
+# router had ripped up (run 2026-12-23-eco-patch). The likely reading, not confirmed in the
+# router's source, is that it computes no access point for a pin that a kept wire already
+# reaches, and so cannot route such a net again once it has ripped it up.
+set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
 set routed 0
 set open 0
 foreach net [$block getNets] {
