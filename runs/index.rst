@@ -23,6 +23,28 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-23-eco-patch (ECO on the stash of 3f914e4, routing every net again, not finished)
+     - mpt_stash (ECO)
+     - detailed routing, pass 6
+     - \-
+     - +57.5 (incremental global routing)
+     - 0
+     - -19.9, -20.4 at FF (incremental global routing)
+     - 0 (new global routing)
+     - 2,136 (router's count after pass 6)
+     - 6,951.2
+     - 50.68%
+   * - 2026-12-23-eco-layout (ECO, first form of the patch, routing stopped)
+     - mpt_stash (ECO)
+     - global routing
+     - \-
+     - +36.0 (incremental global routing)
+     - 0
+     - -19.2 at FF (incremental global routing)
+     - 45,278 (3 iterations)
+     - 130,495 (router's count after pass 0)
+     - \-
+     - 50.66%
    * - 2026-12-23-stash-slew (top, sign-off at 27cb0d3, SIGNOFF PASS)
      - mpt_top
      - GDS

@@ -1,0 +1,157 @@
+Same-slot forwarding ECO: the patch as a stage of its own
+=========================================================
+
+The ECO's stages (make eco-stash) were run on the stash signed off at commit 3f914e4
+(build/mpt_stash/final.odb), into build/mpt_stash_eco, with the patch, comparison and
+routing of commit 1b17f3e and later. The first form of the patch and its failed routing are
+in run 2026-12-23-eco-layout.
+
+Patch
+-----
+
+The first form of the patch put the write compares and the data select inside
+stash_forward. The flat, delay-driven mapping then chose the cells of the forwarding select
+afresh, no net of the routed select had a twin in the patched netlist, and the cones of the
+252 changed endpoints held 6,181 cells (750.20 um2). Three changes, each from a reading of
+that comparison, make the patch the change itself:
+
+- The RTL patch leaves stash_forward as it is and adds a same-slot stage after each read
+  port's search (stash_same_slot, u_same_rd0 and u_same_rd1), which takes the search's hit
+  and data and the two write request registers. The function is the same as the first
+  form's; the patched bench passes all 12 runs (make eco-sim, "12 passed, 0 failed").
+- The ECO's synthesis keeps the two stages as modules through mapping (SYNTH_KEEP_MODULES),
+  so that their cells are their own, and flattens the netlist afterwards. The patched stash
+  synthesizes to 38,878 cells against 39,095 for the frozen RTL.
+- The comparison reuses signed-off nets that a different mapping of the same logic hid from
+  the signatures. A signature now names the gate's function rather than its cell (drive
+  strength and threshold voltage aside), passes through buffers, and sorts like pins; and a
+  net of the patched netlist that bears the name of a wire that Yosys proved unchanged is
+  taken from the database under that wire's signed-off name. The proof renames the
+  forwarding outputs of the signed-off RTL to the names the patch gives them
+  (flow/mpt_stash_eco/cuts.txt) and compares the two designs again; a pair that is not proved
+  stops the step. make eco-bad-cut pairs each read port's output with the other port's, and
+  the step stopped on it ("eco-bad-cut: the bad cut was refused").
+
+The comparison, step by step on the same netlists (logs/compare.log of each trial; the
+first two were OpenROAD runs of the script's earlier text, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Changed endpoints
+     - Cone cells
+     - Cone area (um2)
+   * - first form of the patch, cell signatures (run 2026-12-23-eco-layout)
+     - 252
+     - 6,181
+     - 750.20
+   * - stage kept as a module, cell signatures
+     - 252
+     - 7,152
+     - 828.98
+   * - and wires proved unchanged taken by name (240 cone inputs)
+     - 252
+     - 2,747
+     - 273.40
+   * - and signatures by function through buffers, like pins sorted (committed)
+     - 244
+     - 1,925
+     - 179.67
+
+Of the 1,925 cells, 1,226 are the two same-slot stages and 699 rebuild the reduction of
+the forwarding search's entry matches into its hit flag (182 OR4 gates over the signed-off
+index compares, with inverters and buffers): the signed-off mapping merged that reduction
+into the delay line's enable logic, so no signed-off net carries the hit alone. The 244
+endpoints are the 240 data bits and, for each read port, the delay line's first hit flag
+and its first clock gate's enable.
+
+Patch and placement (apply.tcl)::
+
+    eco: 1925 cells added (179.67 um2), 244 endpoints moved, 124 dead cells removed
+    eco: 1 signed-off cells resized or moved, 3120 nets rerouted
+
+On placement estimates setup was -94.8 ps at SS before repair and +63.8 ps after it, hold
++0.2 ps at FF (reports/eco_place.txt, utilization 50.68%); on the incremental global
+routing setup +57.5 ps at SS and hold -20.4 ps at FF on 120 endpoints (-19.9 ps at SS on
+37), which the repair after routing is there to mend (reports/eco_groute.txt).
+
+Routing
+-------
+
+Kept wires (route.tcl with ECO_ROUTE=keep, 8 threads): the 41,521 nets that the ECO left
+kept their signed-off wires and 7,382 nets were open. Detailed routing's first pass ended
+after 20 minutes with 78,042 violations (shorts and end-of-line spacing on M2 and M3, most of
+them), the second with 21,586, and the third stopped with::
+
+    [ERROR DRT-1231] Pin u_loop.g_entry\[14\].u_entry.data\[81\]$_DFF_P_/SE does not have access point
+
+on the scan enable pin of an untouched entry register, whose kept net the router had ripped
+up. This is the error that stopped the kept-wire routing of the first form of the patch.
+The stage's default is now ECO_ROUTE=all.
+
+Every net again (route.tcl with ECO_ROUTE=all, 6 threads, the stage as make runs it): global
+routing of every net needed extra iterations to remove overflow (the frozen stash's own
+needs 5) and ended without overflow after 18 minutes::
+
+    Layer   Resource   Demand    Usage          frozen stash: Demand   Usage
+    M2       358931    236709   65.95%                        216287  60.26%
+    M3       510384    419734   82.24%                        381916  74.83%
+    M4       386884    207279   53.58%                        171427  44.31%
+    M5       376053    246940   65.67%                        222021  59.04%
+    M6       238319     87319   36.64%                         70095  29.41%
+    Total   1870571   1197981   64.04%                       1061746  56.76%
+    Total wirelength: 815,847 um (frozen stash: 718,001 um)
+
+The patch asks for 14% more wire than the frozen stash, against 32% for the first form: the
+two same-slot stages join the write request registers to the delay line, and each of the 240
+write data nets gains two loads.
+
+Detailed routing then ran its passes (violations as the router counts them after each pass,
+and the pass's elapsed time), against the frozen stash's own routing from scratch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ECO
+     - Elapsed
+     - Frozen stash
+   * - 0
+     - 34,129
+     - 22 min
+     - 22,691
+   * - 1
+     - 10,939
+     - 22 min
+     - 4,970
+   * - 2
+     - 9,536
+     - 21 min
+     - 4,082
+   * - 3
+     - 2,542
+     - 25 min
+     - 84
+   * - 4
+     - 2,222
+     - 20 min
+     - 14
+   * - 5
+     - 2,136
+     - 24 min
+     - 11
+
+From pass 3 on the router used under two of its six threads (for example 32 minutes of
+CPU in 20 minutes), so the remaining violations sit in a few clips that each worker takes
+alone. Their places are not known yet: the router writes its report only at the end. A count
+of cell area on a 10 um grid of 2_place.odb (an OpenROAD script, not committed) puts most
+new cells in the rows from y 130 to 170 um (197 in the densest square, at 60.7% cell area)
+and no square above 75%, so the cell density alone does not explain them.
+
+Not run
+-------
+
+The repair on extracted parasitics and the slew round, the finishing stage, the ECO's
+views, signoff/mpt_stash_eco.toml, signoff/mpt_top_eco.toml and the hand-off of both ECO
+levels wait for the routing.

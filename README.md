@@ -39,15 +39,18 @@ reads the parasitics first, gives +9.4 ps. Only the slew round reads them in sig
 order.
 
 The late change (same-slot forwarding) is not signed off. Its patch applies and passes the
-bench (make eco-sim), and its synthesis, netlist comparison and placement run on the
-signed-off stash (6,181 cells added, 5,152 removed, utilization 50.66%), but its routing did
-not finish in this session: with the signed-off guides kept, detailed routing's first pass
-ended with 130,495 violations, and a full global routing was still removing overflow at its
-33rd extra iteration when it was stopped. The patch's cone cells, placed between far
-neighbours, ask for a third more wire than the frozen stash (948,986 um against 718,001 um),
-almost all on the vertical layers (runs/2026-12-23-eco-layout).
-Both ECO sign-offs and the ECO levels' hand-off views are therefore not made. Every miss is
-listed in signoff/pending with its figure and cause.
+bench (make eco-sim, 12 of 12). A first form of the patch gave cones of 6,181 cells whose
+routing did not finish (runs/2026-12-23-eco-layout). The patch now adds the change as a
+stage of its own after the unchanged forwarding search, and the netlist comparison reuses
+signed-off nets by cell function through buffers and by the names of wires that Yosys proves
+unchanged: the cones fell to 1,925 cells (179.67 um2), 124 signed-off cells were removed,
+and placement left utilization at 50.68% (runs/2026-12-23-eco-patch). Routing beside the
+kept signed-off wires stopped with DRT-1231 on an untouched register's pin; routing every
+net again found no overflow in global routing (815,847 um of wire against 718,001 um) but
+detailed routing converged slowly (2,136 violations after its sixth pass, about 20 minutes a
+pass), so the repair, finishing, views, both ECO sign-offs and the ECO levels' hand-off
+views are not made in this session. Every miss is listed in signoff/pending with its figure
+and cause.
 
 ## Targets and results
 
