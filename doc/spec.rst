@@ -1095,9 +1095,11 @@ to its own database under build/mpt_stash_eco.
        them, and every gate left without a load is removed, back through its
        inputs.
    * - placement (2_place)
-     - New cells start at the mean position of the cells they connect to and
-       are legalized beside them. Unchanged cells are locked through
-       legalization and repair, and hold is repaired only where it fails.
+     - New cells start at the mean position of the cells they connect to, and
+       global placement of the new cells alone (target density 0.60) then
+       shortens their nets. Unchanged cells are locked through global
+       placement, legalization and repair, and hold is repaired only where it
+       fails.
    * - global routing (7_groute)
      - Incremental, on the nets of new, resized and moved cells. Every rewired
        net loses its wires, and a net that only lost pins keeps its old guide.

@@ -56,7 +56,7 @@ $(FLOW_BUILD)/mpt_stash_eco/synth_flat.v: $(FLOW_BUILD)/mpt_stash_eco/synth_flat
 # the ECO's databases.
 ECO_DIR := $(FLOW_BUILD)/mpt_stash_eco
 ECO_START := $(FLOW_BUILD)/mpt_stash/final.odb
-ECO_THREADS ?= 6
+ECO_THREADS ?= 8
 ECO_SCRIPTS := $(ECO_ROOT)/flow/mpt_stash_eco
 
 .PHONY: eco-changed eco-compare eco-apply eco-route eco-repair eco-final eco-views eco-stash

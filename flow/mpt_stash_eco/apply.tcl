@@ -209,9 +209,8 @@ puts "eco: [llength $added] cells added ([format %.2f $area] um2), [llength $end
 write_db $dir/1_netlist.odb
 
 # placement
-# Each new cell starts at the mean position of the cells that it connects to, which puts it
-# in the space that the removed cone leaves beside the forwarding logic. Cells whose inputs
-# are all new follow in later rounds.
+# Each new cell starts at the mean position of the cells that it connects to. Cells whose
+# inputs are all new follow in later rounds.
 set unplaced $added
 for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
   set waiting {}
@@ -257,6 +256,11 @@ if {[llength $unplaced]} {
 # stayed in its list of changed nets, and it stopped with a segmentation fault on it in a
 # trial. The nets that the sweep left with fewer pins keep their old guides, which still cover
 # them. Each new cell is moved by one site and back, so that all its nets count as changed.
+# The mean positions join far neighbours across the stash; from them, global placement of the
+# new cells alone (every signed-off cell is locked) shortens their nets. On this patch it cut
+# the new global routing's wire from 815,847 to 770,047 um and the first detailed routing
+# pass's violations from 34,129 to 27,130 (run 2026-12-23-eco-patch).
+global_placement -skip_initial_place -skip_io -density 0.60
 global_route -start_incremental
 foreach inst $added {
   lassign [$inst getLocation] x y
