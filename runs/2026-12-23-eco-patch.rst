@@ -149,6 +149,47 @@ of cell area on a 10 um grid of 2_place.odb (an OpenROAD script, not committed) 
 new cells in the rows from y 130 to 170 um (197 in the densest square, at 60.7% cell area)
 and no square above 75%, so the cell density alone does not explain them.
 
+Placement by global placement of the new cells
+----------------------------------------------
+
+Since the wire, not the cell density, had grown, the new cells were placed again from the
+same patch: from their mean positions, global placement of the new cells alone at a target
+density of 0.60, with every signed-off cell locked (apply.tcl of commit d38a140; the run was
+made with the same code under a trial name in /var/cache/mpt-build/eco-gpl, 8 threads, and
+its databases were then taken into build/mpt_stash_eco). Against the mean placement above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mean placement
+     - Global placement
+     - Frozen stash
+   * - legalized HPWL after the patch (um)
+     - 565,490
+     - 539,657
+     - \-
+   * - new global routing, wire (um)
+     - 815,847
+     - 770,047
+     - 718,001
+   * - new global routing, usage
+     - 64.04%
+     - 60.63%
+     - 56.76%
+   * - extra iterations of global routing
+     - about 25 (18 min)
+     - 15 (9 min)
+     - 5
+   * - first detailed routing pass
+     - 34,129 (22 min)
+     - 27,130 (16 min)
+     - 22,691
+
+On the incremental global routing the global placement gave setup +67.4 ps at SS and hold
+-33.6 ps at SS and -27.2 ps at FF (reports/eco_groute.txt), utilization 50.66%, 1,925
+cells added, 124 removed, 3,112 nets stripped.
+
 Not run
 -------
 
