@@ -190,9 +190,19 @@ On the incremental global routing the global placement gave setup +67.4 ps at SS
 -33.6 ps at SS and -27.2 ps at FF (reports/eco_groute.txt), utilization 50.66%, 1,925
 cells added, 124 removed, 3,112 nets stripped.
 
+Detailed routing of every net on this placement (route.tcl with ECO_ROUTE=all, 8 threads)
+converged like the frozen stash's own routing and ended clean after 52 minutes::
+
+    violations after passes 0 to 7: 27,130  6,189  5,708  174  18  1  1  0
+    Total wire length = 663,954 um (frozen stash: 629,818 um), 734,379 vias (683,172)
+
+The routed database was taken into build/mpt_stash_eco as 7_route.odb. The routing with the
+mean placement was stopped at this point, after pass 8 (1,952 violations, 9 passes in 3 hours
+15 minutes).
+
 Not run
 -------
 
-The repair on extracted parasitics and the slew round, the finishing stage, the ECO's
-views, signoff/mpt_stash_eco.toml, signoff/mpt_top_eco.toml and the hand-off of both ECO
-levels wait for the routing.
+At the time of writing, the repair on extracted parasitics and the slew round were running
+(make eco-views); the finishing stage, the ECO's views, signoff/mpt_stash_eco.toml,
+signoff/mpt_top_eco.toml and the hand-off of both ECO levels follow them.

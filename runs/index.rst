@@ -23,15 +23,26 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
-   * - 2026-12-23-eco-patch (ECO on the stash of 3f914e4, routing every net again, not finished)
+   * - 2026-12-23-eco-patch (ECO on the stash of 3f914e4, new cells by global placement, d38a140)
      - mpt_stash (ECO)
-     - detailed routing, pass 6
+     - detailed routing
+     - \-
+     - +67.4 (incremental global routing)
+     - 0
+     - -33.6, -27.2 at FF (incremental global routing)
+     - 0 (new global routing)
+     - 0
+     - \-
+     - 50.66%
+   * - 2026-12-23-eco-patch (ECO, new cells at mean positions, routing stopped)
+     - mpt_stash (ECO)
+     - detailed routing, pass 8
      - \-
      - +57.5 (incremental global routing)
      - 0
      - -19.9, -20.4 at FF (incremental global routing)
      - 0 (new global routing)
-     - 2,136 (router's count after pass 6)
+     - 1,952 (router's count after pass 8)
      - 6,951.2
      - 50.68%
    * - 2026-12-23-eco-layout (ECO, first form of the patch, routing stopped)

@@ -38,19 +38,18 @@ stash's final report reads setup -18.6 ps at SS on two input paths where sign-of
 reads the parasitics first, gives +9.4 ps. Only the slew round reads them in sign-off's
 order.
 
-The late change (same-slot forwarding) is not signed off. Its patch applies and passes the
-bench (make eco-sim, 12 of 12). A first form of the patch gave cones of 6,181 cells whose
+The late change (same-slot forwarding) is not signed off yet. Its patch applies and passes
+the bench (make eco-sim, 12 of 12). A first form of the patch gave cones of 6,181 cells whose
 routing did not finish (runs/2026-12-23-eco-layout). The patch now adds the change as a
 stage of its own after the unchanged forwarding search, and the netlist comparison reuses
 signed-off nets by cell function through buffers and by the names of wires that Yosys proves
-unchanged: the cones fell to 1,925 cells (179.67 um2), 124 signed-off cells were removed,
-and placement left utilization at 50.68% (runs/2026-12-23-eco-patch). Routing beside the
-kept signed-off wires stopped with DRT-1231 on an untouched register's pin; routing every
-net again found no overflow in global routing (815,847 um of wire against 718,001 um) but
-detailed routing converged slowly (2,136 violations after its sixth pass, about 20 minutes a
-pass), so the repair, finishing, views, both ECO sign-offs and the ECO levels' hand-off
-views are not made in this session. Every miss is listed in signoff/pending with its figure
-and cause.
+unchanged: the cones fell to 1,925 cells (179.67 um2) and 124 signed-off cells were removed
+(utilization 50.66%). Routing beside the kept signed-off wires stopped with DRT-1231 on an
+untouched register's pin, so the ECO routes every net again; with the new cells spread by a
+global placement of their own, global routing had no overflow (770,047 um of wire against the
+frozen stash's 718,001 um) and detailed routing ended with no violation after 8 passes
+(runs/2026-12-23-eco-patch). The repair after routing, finishing, views, both ECO sign-offs
+and the ECO levels' hand-off views are listed in signoff/pending until they have run.
 
 ## Targets and results
 
