@@ -196,7 +196,9 @@ converged like the frozen stash's own routing and ended clean after 52 minutes::
     violations after passes 0 to 7: 27,130  6,189  5,708  174  18  1  1  0
     Total wire length = 663,954 um (frozen stash: 629,818 um), 734,379 vias (683,172)
 
-The routed database was taken into build/mpt_stash_eco as 7_route.odb. The routing with the
+The routed database was taken into build/mpt_stash_eco as 7_route.odb; its picture is
+doc/images/mpt_stash_eco_route.png (make pictures LEVELS=mpt_stash_eco PICTURE_STAGE=7_route
+PICTURE_NAME=route), drawn before the repair after routing and before fill. The routing with the
 mean placement was stopped at this point, after pass 8 (1,952 violations, 9 passes in 3 hours
 15 minutes).
 
