@@ -212,9 +212,9 @@ On extracted parasitics of the routed database the ECO read setup -4.5 ps at SS 
 endpoints and hold -23.7 ps at FF on 76 (reports/eco_before.txt, the repair's own report,
 which reads the constraints before the parasitics). The repair (repair.tcl) added or resized
 304 cells and stripped 7,000 nets, on the changed cells and on 3,513 cells beside them;
-detailed routing beside the kept wires then converged (37,667, 3,303, 1,919, 116, ... 1, 0
-violations) without DRT-1231. The slew round's first pass, which reads the parasitics before
-the constraints as sign-off does, read on the repaired database setup +30.4 ps at SS and
+detailed routing beside the kept wires then converged without DRT-1231 (violations after
+passes 0 to 7: 37,667, 3,303, 1,919, 116, 2, 1, 1, 0). The slew round's first pass, which
+reads the parasitics before the constraints as sign-off does, read on the repaired database setup +30.4 ps at SS and
 hold +2.1 ps at FF with no failing endpoint, and found 46 data nets over 280 ps and 11 clock
 nets with register pins over 54 ps at SS, which it buffered (logs/8_eco_slew1.log).
 
