@@ -48,7 +48,8 @@ unchanged: the cones fell to 1,925 cells (179.67 um2) and 124 signed-off cells w
 untouched register's pin, so the ECO routes every net again; with the new cells spread by a
 global placement of their own, global routing had no overflow (770,047 um of wire against the
 frozen stash's 718,001 um) and detailed routing ended with no violation after 8 passes
-(runs/2026-12-23-eco-patch). The repair after routing, finishing, views, both ECO sign-offs
+(runs/2026-12-23-eco-patch). The repair after routing left setup +30.4 ps at SS and hold
++2.1 ps at FF on extracted parasitics. The slew round, finishing, views, both ECO sign-offs
 and the ECO levels' hand-off views are listed in signoff/pending until they have run.
 
 ## Targets and results
