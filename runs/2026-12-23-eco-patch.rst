@@ -218,9 +218,14 @@ reads the parasitics before the constraints as sign-off does, read on the repair
 hold +2.1 ps at FF with no failing endpoint, and found 46 data nets over 280 ps and 11 clock
 nets with register pins over 54 ps at SS, which it buffered (logs/8_eco_slew1.log).
 
+The second pass read, on the first pass's database, setup +30.3 ps at SS and hold -0.9 ps at
+FF on 2 endpoints, with 33 data nets over 280 ps and 1 clock net over 54 ps
+(logs/8_eco_slew2.log). Each pass took about 30 minutes, most of it in routing.
+
 Not landed
 ----------
 
-At the time of writing the slew round's passes were running (make eco-views); the
-finishing stage, the ECO's views, signoff/mpt_stash_eco.toml, signoff/mpt_top_eco.toml and
-the hand-off of both ECO levels follow them.
+At the time of writing the slew round's second pass was running (make eco-views); its
+third pass, the finishing stage, the ECO's views, signoff/mpt_stash_eco.toml,
+signoff/mpt_top_eco.toml and the hand-off of both ECO levels follow it, and were not run in
+this session.
