@@ -222,10 +222,15 @@ The second pass read, on the first pass's database, setup +30.3 ps at SS and hol
 FF on 2 endpoints, with 33 data nets over 280 ps and 1 clock net over 54 ps
 (logs/8_eco_slew2.log). Each pass took about 30 minutes, most of it in routing.
 
+The third pass read setup +30.0 ps at SS and hold -6.2 ps at FF on 1 endpoint, with 12 data
+nets over the round's 280 ps mark (the limit is 320 ps) and 1 clock net over 54 ps
+(logs/8_eco_slew3.log); the hold at FF grew worse in the second pass, whose buffers sit on
+that path, and the third pass repairs it on its own reading. Whether it ends clean is not
+known: sign-off has not read it.
+
 Not landed
 ----------
 
-At the time of writing the slew round's second pass was running (make eco-views); its
-third pass, the finishing stage, the ECO's views, signoff/mpt_stash_eco.toml,
-signoff/mpt_top_eco.toml and the hand-off of both ECO levels follow it, and were not run in
-this session.
+At the time of writing the slew round's third pass was running (make eco-views); the
+finishing stage, the ECO's views, signoff/mpt_stash_eco.toml, signoff/mpt_top_eco.toml and
+the hand-off of both ECO levels follow it, and were not run in this session.
