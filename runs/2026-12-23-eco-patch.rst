@@ -202,9 +202,6 @@ PICTURE_NAME=route), drawn before the repair after routing and before fill. The 
 mean placement was stopped at this point, after pass 8 (1,952 violations, 9 passes in 3 hours
 15 minutes).
 
-Not run
--------
-
 Repair after routing
 --------------------
 
@@ -224,13 +221,20 @@ FF on 2 endpoints, with 33 data nets over 280 ps and 1 clock net over 54 ps
 
 The third pass read setup +30.0 ps at SS and hold -6.2 ps at FF on 1 endpoint, with 12 data
 nets over the round's 280 ps mark (the limit is 320 ps) and 1 clock net over 54 ps
-(logs/8_eco_slew3.log); the hold at FF grew worse in the second pass, whose buffers sit on
-that path, and the third pass repairs it on its own reading. Whether it ends clean is not
-known: sign-off has not read it.
+(logs/8_eco_slew3.log). The hold miss was a scan shift path, u_loop.g_entry[18].u_entry.data[93]
+to data[95]/SI, whose capture clock the second pass had given a buffer of its own
+(slew_clk13412, 40.6 ps at FF). The pass inserted 1 hold buffer (the resizer's report: -6.2 ps
+before, +2.1 ps after on its estimate), 17 buffers at far loads, 18 cells in all, and rerouted
+32 nets; detailed routing ended with 0 violations. The third pass was stopped once by the end
+of a session and run again from the second pass's database with the stage's own command and
+inputs (slew2.odb, SLEW_PASS=3, 8 threads); that run is the one recorded here.
 
-Not landed
-----------
+Finishing
+---------
 
-At the time of writing the slew round's third pass was running (make eco-views); the
-finishing stage, the ECO's views, signoff/mpt_stash_eco.toml, signoff/mpt_top_eco.toml and
-the hand-off of both ECO levels follow it, and were not run in this session.
+flow/finish.tcl on the slew round's result (logs/final.log): 48,558 cells, of them 11,863
+buffers, cell area 6,994.5 um2 over a core of 13,716.9 um2, utilization 50.99%. Its report,
+which reads the constraints before the parasitics, gives setup +22.7 ps at SS and hold +2.2 ps
+at FF with no failing endpoint; the clk_slot registers' insertion delay spreads from 339.2 to
+483.1 ps at SS (mean 372.1). The finished layout is doc/images/mpt_stash_eco_final.png (make
+pictures LEVELS=mpt_stash_eco PICTURE_STAGE=final PICTURE_NAME=final).
