@@ -130,9 +130,9 @@ $(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
 
 # the project's repair on extracted parasitics, with the neighbours of changed cells rerouted
 # too, then the stash's slew round (flow/mpt_stash/slew_round.tcl) in up to three passes in
-# build/mpt_stash_eco/slew, as on the frozen stash
-$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
-$(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
+# build/mpt_stash_eco/slew, as on the frozen stash (8_slew.odb)
+$(eval $(call content_hash,$(ECO_DIR)/8_slew.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 	@rm -rf $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/slew
 	$(call eco_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log)
 	@mkdir -p $(ECO_DIR)/slew/logs $(ECO_DIR)/slew/reports
@@ -144,7 +144,14 @@ $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	    $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl > $(ECO_DIR)/logs/8_eco_slew$$pass.log 2>&1 \
 	    || { tail -40 $(ECO_DIR)/logs/8_eco_slew$$pass.log; exit 1; }; \
 	done
-	@mv $(ECO_DIR)/slew/slew3.odb $(ECO_DIR)/8_eco.odb
+	@mv $(ECO_DIR)/slew/slew3.odb $(ECO_DIR)/8_slew.odb
+
+# a repeater beside the driver of each long data net that still slews over the mark after the
+# slew round (flow/mpt_stash_eco/drive.tcl; reads 8_slew.odb, writes 8_eco.odb)
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
+	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb
+	$(call eco_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log)
 
 $(eval $(call content_hash,$(ECO_DIR)/final.hash,$(ECO_DIR)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.hash
@@ -166,6 +173,27 @@ define eco_views
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(FLOW_ROOT)/flow/views.tcl > $(ECO_DIR)/logs/views_$(1).log 2>&1 \
 	  || { tail -40 $(ECO_DIR)/logs/views_$(1).log; exit 1; }
 endef
+
+# The ECO's clock tree against the signed-off stash's (flow/mpt_stash_eco/clock_diff.tcl):
+# clock cells added and removed, and sinks whose clock driver changed. It gives the [frozen]
+# except list of signoff/mpt_stash_eco.toml, and fails if that list differs from it.
+.PHONY: eco-clock-diff
+eco-clock-diff: $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/clock_diff
+	@env CLOCK_DB=$(ECO_START) CLOCK_OUT=$(ECO_DIR)/clock_diff/start.txt $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/clock_diff.tcl > $(ECO_DIR)/clock_diff/start.log 2>&1
+	@env CLOCK_DB=$(ECO_DIR)/final.odb CLOCK_OUT=$(ECO_DIR)/clock_diff/final.txt $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/clock_diff.tcl > $(ECO_DIR)/clock_diff/final.log 2>&1
+	@test -s $(ECO_DIR)/clock_diff/start.txt && test -s $(ECO_DIR)/clock_diff/final.txt
+	@cd $(ECO_DIR)/clock_diff && sort start.txt > start.sorted && sort final.txt > final.sorted && \
+	  { comm -13 start.sorted final.sorted | awk '$$1 == "cell" {print $$2}'; \
+	    comm -23 start.sorted final.sorted | awk '$$1 == "cell" {print $$2}'; \
+	    comm -13 start.sorted final.sorted | awk '$$1 == "sink" {print $$2}'; } | tr -d '\\' | sort -u > changed.txt
+	@echo "mpt_stash_eco: clock tree, $$(wc -l < $(ECO_DIR)/clock_diff/changed.txt) cells and sinks changed (build/mpt_stash_eco/clock_diff/changed.txt)"
+	@sed -n '/^except = \[/,/^\]/p' $(ECO_ROOT)/signoff/mpt_stash_eco.toml | sed -n 's/^ *"\(.*\)",$$/\1/p' > $(ECO_DIR)/clock_diff/except.txt
+	@grep -v '^slew_clk' $(ECO_DIR)/clock_diff/changed.txt > $(ECO_DIR)/clock_diff/changed_registers.txt || true
+	@grep -v '^slew_clk\*$$' $(ECO_DIR)/clock_diff/except.txt | sort > $(ECO_DIR)/clock_diff/except_registers.txt
+	@diff $(ECO_DIR)/clock_diff/changed_registers.txt $(ECO_DIR)/clock_diff/except_registers.txt \
+	  || { echo "mpt_stash_eco: the [frozen] except list differs from the clock tree's difference"; exit 1; }
+	@echo "mpt_stash_eco: the [frozen] except list matches the clock tree's difference"
 
 # The top keeps its signed-off netlist and layout; only its GDS is merged again, with the ECO's
 # stash layout in place of the signed-off one. Its database, netlist and parasitics are the
