@@ -177,7 +177,8 @@ endef
 # The ECO's clock tree against the signed-off stash's (flow/mpt_stash_eco/clock_diff.tcl):
 # clock cells added and removed, and sinks whose clock driver changed. It gives the [frozen]
 # except list of signoff/mpt_stash_eco.toml, and fails if that list differs from it.
-.PHONY: eco-clock-diff
+.PHONY: eco-clock-diff eco-clock-diff-bad
+ECO_CLOCK_TOML ?= $(ECO_ROOT)/signoff/mpt_stash_eco.toml
 eco-clock-diff: $(ECO_DIR)/final.gds
 	@mkdir -p $(ECO_DIR)/clock_diff
 	@env CLOCK_DB=$(ECO_START) CLOCK_OUT=$(ECO_DIR)/clock_diff/start.txt $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/clock_diff.tcl > $(ECO_DIR)/clock_diff/start.log 2>&1
@@ -188,12 +189,21 @@ eco-clock-diff: $(ECO_DIR)/final.gds
 	    comm -23 start.sorted final.sorted | awk '$$1 == "cell" {print $$2}'; \
 	    comm -13 start.sorted final.sorted | awk '$$1 == "sink" {print $$2}'; } | tr -d '\\' | sort -u > changed.txt
 	@echo "mpt_stash_eco: clock tree, $$(wc -l < $(ECO_DIR)/clock_diff/changed.txt) cells and sinks changed (build/mpt_stash_eco/clock_diff/changed.txt)"
-	@sed -n '/^except = \[/,/^\]/p' $(ECO_ROOT)/signoff/mpt_stash_eco.toml | sed -n 's/^ *"\(.*\)",$$/\1/p' > $(ECO_DIR)/clock_diff/except.txt
+	@sed -n '/^except = \[/,/^\]/p' $(ECO_CLOCK_TOML) | sed -n 's/^ *"\(.*\)",$$/\1/p' > $(ECO_DIR)/clock_diff/except.txt
 	@grep -v '^slew_clk' $(ECO_DIR)/clock_diff/changed.txt > $(ECO_DIR)/clock_diff/changed_registers.txt || true
 	@grep -v '^slew_clk\*$$' $(ECO_DIR)/clock_diff/except.txt | sort > $(ECO_DIR)/clock_diff/except_registers.txt
 	@diff $(ECO_DIR)/clock_diff/changed_registers.txt $(ECO_DIR)/clock_diff/except_registers.txt \
 	  || { echo "mpt_stash_eco: the [frozen] except list differs from the clock tree's difference"; exit 1; }
 	@echo "mpt_stash_eco: the [frozen] except list matches the clock tree's difference"
+
+# the same comparison with one moved register left out of a copy of the list: it must fail
+eco-clock-diff-bad: $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/clock_diff_bad
+	@awk '/^except = \[/ {e=1} e && /\$$_DFF_P_",$$/ && !done {done=1; next} {print}' $(ECO_ROOT)/signoff/mpt_stash_eco.toml > $(ECO_DIR)/clock_diff_bad/mpt_stash_eco.toml
+	@! cmp -s $(ECO_ROOT)/signoff/mpt_stash_eco.toml $(ECO_DIR)/clock_diff_bad/mpt_stash_eco.toml
+	@if $(MAKE) --no-print-directory eco-clock-diff ECO_CLOCK_TOML=$(ECO_DIR)/clock_diff_bad/mpt_stash_eco.toml > $(ECO_DIR)/clock_diff_bad/run.log 2>&1; then \
+	  echo "mpt_stash_eco: the clock tree comparison passed a list with a register left out"; exit 1; \
+	else echo "mpt_stash_eco: the clock tree comparison refused a list with a register left out, as it should"; fi
 
 # The top keeps its signed-off netlist and layout; only its GDS is merged again, with the ECO's
 # stash layout in place of the signed-off one. Its database, netlist and parasitics are the
