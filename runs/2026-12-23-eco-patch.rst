@@ -232,12 +232,14 @@ inputs (slew2.odb, SLEW_PASS=3, 8 threads); that run is the one recorded here.
 Finishing
 ---------
 
-flow/finish.tcl on the slew round's result (logs/final.log): 48,558 cells, of them 11,863
-buffers, cell area 6,994.5 um2 over a core of 13,716.9 um2, utilization 50.99%. Its report,
-which reads the constraints before the parasitics, gives setup +22.7 ps at SS and hold +2.2 ps
-at FF with no failing endpoint; the clk_slot registers' insertion delay spreads from 339.2 to
-483.1 ps at SS (mean 372.1). The finished layout is doc/images/mpt_stash_eco_final.png (make
-pictures LEVELS=mpt_stash_eco PICTURE_STAGE=final PICTURE_NAME=final).
+flow/finish.tcl ran first on the slew round's result (48,558 cells, utilization 50.99%, setup
++22.7 ps at SS and hold +2.2 ps at FF in its report), which the first sign-off below read.
+After the drive round it ran again (logs/final.log): 48,561 cells, of them 11,866 buffers,
+cell area 6,995.0 um2 over a core of 13,716.9 um2, utilization 51.00%. Its report, which reads
+the constraints before the parasitics, gives setup +22.7 ps at SS and hold +2.1 ps at FF with
+no failing endpoint; the clk_slot registers' insertion delay spreads from 339.3 to 483.2 ps at
+SS (mean 372.2). The finished layout is doc/images/mpt_stash_eco_final.png (make pictures
+LEVELS=mpt_stash_eco PICTURE_STAGE=final PICTURE_NAME=final, after the drive round).
 
 First sign-off
 --------------
