@@ -1110,10 +1110,14 @@ to its own database under build/mpt_stash_eco.
        left and routes the stripped nets inside the incremental guides, stopped
        with DRT-1231 on a pin of an untouched register in its third pass, as it
        had on the first form of the patch (run 2026-12-23-eco-patch).
-   * - repair, finish
+   * - repair (8_slew, 8_eco), finish
      - The project's own repair on extracted parasitics, the stash's slew round
-       in up to three passes, fill, extraction and GDS, and the timing views, on
-       the ECO's databases.
+       in up to three passes (8_slew), then the ECO's drive round, which gives
+       each data net still over 300 ps at SS a repeater half way along its wire
+       (one far load) or beside its driver (several), and fails if a pin stays
+       over the 320 ps limit (8_eco); then fill, extraction and GDS, and the
+       timing views, each corner in a session of its own, on the ECO's
+       databases.
 
 The register names match between the two netlists, while gate and net names do
 not, which is why the cones are matched by signature, by register name and by
