@@ -205,6 +205,25 @@ eco-clock-diff-bad: $(ECO_DIR)/final.gds
 	  echo "mpt_stash_eco: the clock tree comparison passed a list with a register left out"; exit 1; \
 	else echo "mpt_stash_eco: the clock tree comparison refused a list with a register left out, as it should"; fi
 
+# figures that sign-off does not measure (scripts/measure.tcl), on the ECO stash's final
+# database, with the patched bench's workload log (make eco-sim). The script judges
+# utilization against the frozen stash's 50% within one point; the ECO's own bound is 50%
+# within two points (the specification's ECO targets), which is judged here instead.
+.PHONY: eco-measure
+eco-measure: $(ECO_DIR)/final.gds
+	@rm -rf $(FLOW_BUILD)/measure_eco && mkdir -p $(FLOW_BUILD)/measure_eco
+	@test -f "$(ECO_TREE)/build/sim/test=workload.log" || { echo "eco-measure: no patched workload log, run make eco-sim"; exit 1; }
+	@env FLOW_ROOT=$(ECO_ROOT) MEASURE_LEVEL=mpt_stash MEASURE_DIR=$(FLOW_BUILD)/measure_eco MEASURE_DB=$(ECO_DIR)/final.odb \
+	  MEASURE_BENCH_LOG="$(ECO_TREE)/build/sim/test=workload.log" \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit $(ECO_ROOT)/scripts/measure.tcl > $(FLOW_BUILD)/measure_eco/mpt_stash.log 2>&1 \
+	  || echo "eco-measure: the script reports a failed row (its exit code), judged below"
+	@test -f $(FLOW_BUILD)/measure_eco/mpt_stash.rows || { echo "eco-measure: the measurement did not finish"; exit 1; }
+	@awk -F'\t' '{ printf "%-10s %-22s %-12s %-30s %-7s %s\n", "mpt_stash_eco", $$2, $$3, $$4, $$5, $$7 }' $(FLOW_BUILD)/measure_eco/mpt_stash.rows
+	@! awk -F'\t' '$$5 == "fail" && $$2 != "utilization"' $(FLOW_BUILD)/measure_eco/mpt_stash.rows | grep -q .
+	@awk -F'\t' '$$2 == "utilization" { v = $$3 + 0; found = 1; \
+	    printf "mpt_stash_eco utilization %.2f%% against the ECO'"'"'s 50%% within 2 points: %s\n", v, (v >= 48.0 && v <= 52.0) ? "pass" : "fail"; \
+	    exit (v >= 48.0 && v <= 52.0) ? 0 : 1 } END { if (!found) exit 1 }' $(FLOW_BUILD)/measure_eco/mpt_stash.rows
+
 # The top keeps its signed-off netlist and layout; only its GDS is merged again, with the ECO's
 # stash layout in place of the signed-off one. Its database, netlist and parasitics are the
 # signed-off top's, linked beside the GDS for the hand-off.
