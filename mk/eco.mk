@@ -224,9 +224,30 @@ eco-measure: $(ECO_DIR)/final.gds
 	    printf "mpt_stash_eco utilization %.2f%% against the ECO'"'"'s 50%% within 2 points: %s\n", v, (v >= 48.0 && v <= 52.0) ? "pass" : "fail"; \
 	    exit (v >= 48.0 && v <= 52.0) ? 0 : 1 } END { if (!found) exit 1 }' $(FLOW_BUILD)/measure_eco/mpt_stash.rows
 
-# The top keeps its signed-off netlist and layout; only its GDS is merged again, with the ECO's
-# stash layout in place of the signed-off one. Its database, netlist and parasitics are the
-# signed-off top's, linked beside the GDS for the hand-off.
+# flat timing of the top with the ECO's stash (scripts/flat_timing.sh), from a folder whose
+# build/ holds the signed-off top and slices and the ECO stash under the frozen levels' names;
+# each level is read from its sign-off's netlist and extraction where they are newer than its
+# routed database (the ECO stash's from its own sign-off in the patched copy), else from its
+# flow's, as in make flat-timing
+ECO_FLAT_ROOT := $(FLOW_BUILD)/eco/flat_root
+.PHONY: eco-flat-timing
+eco-flat-timing: $(ECO_DIR)/final.gds
+	@rm -rf $(ECO_FLAT_ROOT) $(FLOW_BUILD)/flat_eco
+	@mkdir -p $(ECO_FLAT_ROOT)/build/signoff $(FLOW_BUILD)/flat_eco
+	@for dir in scripts constraints flow; do ln -s $(ECO_ROOT)/$$dir $(ECO_FLAT_ROOT)/$$dir; done
+	@ln -s $(FLOW_BUILD)/mpt_top $(ECO_FLAT_ROOT)/build/mpt_top
+	@ln -s $(FLOW_BUILD)/mpt_slice $(ECO_FLAT_ROOT)/build/mpt_slice
+	@ln -s $(ECO_DIR) $(ECO_FLAT_ROOT)/build/mpt_stash
+	@ln -s $(FLOW_BUILD)/signoff/mpt_top $(ECO_FLAT_ROOT)/build/signoff/mpt_top
+	@ln -s $(FLOW_BUILD)/signoff/mpt_slice $(ECO_FLAT_ROOT)/build/signoff/mpt_slice
+	@ln -s $(ECO_TREE)/build/signoff/mpt_stash_eco $(ECO_FLAT_ROOT)/build/signoff/mpt_stash
+	@ln -s $(FLOW_BUILD)/flat_eco $(ECO_FLAT_ROOT)/build/flat
+	cd $(ECO_FLAT_ROOT) && FLOW_HOME=$(FLOW_HOME) bash scripts/flat_timing.sh $(FLAT_STAGE) build/flat
+
+# The top keeps its signed-off netlist and layout; its GDS is merged again, with the ECO's
+# stash layout in place of the signed-off one, and its database is the signed-off top's DEF
+# read over the ECO stash's abstract (flow/mpt_stash_eco/top.tcl). Its netlist, DEF and
+# parasitics are the signed-off top's, linked beside them for the hand-off.
 ECO_TOP_DIR := $(FLOW_BUILD)/mpt_top_eco
 ECO_KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ECO_TOP_BLOCK_GDS := $(FLOW_BUILD)/mpt_slice/final.gds $(ECO_DIR)/final.gds
@@ -238,14 +259,21 @@ space := $(empty) $(empty)
 
 eco-top: $(ECO_TOP_DIR)/final.gds
 
-$(eval $(call content_hash,$(ECO_TOP_DIR)/final.hash,$(FLOW_BUILD)/mpt_top/final.def $(FLOW_BUILD)/mpt_top/klayout.lyt $(FLOW_ROOT)/flow/mpt_top/merge_gds.py $(ECO_TOP_BLOCK_GDS)))
+ECO_TOP_LEFS := $(FLOW_BUILD)/mpt_slice/views/mpt_slice.lef $(ECO_DIR)/views/mpt_stash.lef
+$(eval $(call content_hash,$(ECO_TOP_DIR)/final.hash,$(FLOW_BUILD)/mpt_top/final.def $(FLOW_BUILD)/mpt_top/final.odb $(FLOW_BUILD)/mpt_top/klayout.lyt $(FLOW_ROOT)/flow/mpt_top/merge_gds.py $(ECO_TOP_BLOCK_GDS) $(ECO_TOP_LEFS) $(ECO_SCRIPTS)/top.tcl))
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.hash
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	@echo "mpt_top_eco: GDS with the ECO's stash"
 	@$(PYTHON_EXE) $(FLOW_ROOT)/flow/mpt_top/merge_gds.py $(FLOW_BUILD)/mpt_top/klayout.lyt $(FLOW_BUILD)/mpt_top/final.def mpt_top $@ \
 	  $(subst $(space),$(comma),$(ECO_KIT_GDS)) $(subst $(space),$(comma),$(ECO_TOP_BLOCK_GDS)) fakeram_256x128 > $(ECO_TOP_DIR)/logs/merge.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ECO_TOP_DIR)/logs/merge.log; exit 1; }
-	@for file in final.odb final.v final.spef final.def; do ln -sfn ../mpt_top/$$file $(ECO_TOP_DIR)/$$file; done
+	@rm -f $(ECO_TOP_DIR)/final.odb
+	@env FLOW_HOME=$(FLOW_HOME) ECO_TOP_LEFS="$(ECO_TOP_LEFS)" ECO_TOP_DEF=$(FLOW_BUILD)/mpt_top/final.def \
+	  ECO_TOP_DB=$(ECO_TOP_DIR)/final.odb ECO_TOP_FROZEN_DB=$(FLOW_BUILD)/mpt_top/final.odb \
+	  $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/top.tcl > $(ECO_TOP_DIR)/logs/top.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_TOP_DIR)/logs/top.log; exit 1; }
+	@grep '^eco top:' $(ECO_TOP_DIR)/logs/top.log
+	@for file in final.v final.spef final.def; do ln -sfn ../mpt_top/$$file $(ECO_TOP_DIR)/$$file; done
 
 # sign-off of the ECO at both levels, from the patched copy
 # (both are run, and the target fails if either does)

@@ -2,10 +2,11 @@ include = "signoff/mpt_top.limits.toml"
 design = "designs/mpt_top.json"
 
 # Run from the patched copy (make eco-tree). The top's own netlist and layout are the signed-off
-# ones, and its GDS is merged again with the ECO's stash layout.
+# ones: its database is the signed-off top's DEF read over the ECO stash's abstract, and its
+# GDS is merged again with the ECO's stash layout (make eco-top).
 [files]
 synth = "build/signed_off/mpt_top/synth.v"
-odb = "build/signed_off/mpt_top/final.odb"
+odb = "build/mpt_top_eco/final.odb"
 gds = "build/mpt_top_eco/final.gds"
 
 [[mode]]
