@@ -97,11 +97,11 @@ $(FLOW_BUILD)/$(1)/8_eco.odb: $(FLOW_BUILD)/$(1)/8_eco.hash
 	  > $(FLOW_BUILD)/$(1)/logs/8_eco_names.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/8_eco_names.log; exit 1; }
 	@ln -s 8_eco.odb $(FLOW_BUILD)/$(1)/mend/slew0.odb
 	@for pass in 1 2 3; do \
-	  echo "$(1): 8_eco_slew$$pass.log"; \
-	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1)/mend SLEW_PASS=$$pass \
-	    SLEW_IN=$(FLOW_BUILD)/$(1)/mend/slew$$((pass - 1)).odb SLEW_OUT=$(FLOW_BUILD)/$(1)/mend/slew$$pass.odb \
-	    $(OPENROAD) -no_init -no_splash -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) -exit $(FLOW_ROOT)/flow/$(1)/slew_round.tcl > $(FLOW_BUILD)/$(1)/logs/8_eco_slew$$pass.log 2>&1 \
-	    || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_eco_slew$$pass.log; exit 1; }; \
+	  echo "$(1): 8_eco_slew$$$$pass.log"; \
+	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_BUILD)/$(1)/mend SLEW_PASS=$$$$pass \
+	    SLEW_IN=$(FLOW_BUILD)/$(1)/mend/slew$$$$((pass - 1)).odb SLEW_OUT=$(FLOW_BUILD)/$(1)/mend/slew$$$$pass.odb \
+	    $(OPENROAD) -no_init -no_splash -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) -exit $(FLOW_ROOT)/flow/$(1)/slew_round.tcl > $(FLOW_BUILD)/$(1)/logs/8_eco_slew$$$$pass.log 2>&1 \
+	    || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_eco_slew$$$$pass.log; exit 1; }; \
 	done
 	@mv $(FLOW_BUILD)/$(1)/mend/slew3.odb $(FLOW_BUILD)/$(1)/8_eco.odb
 endef
