@@ -552,13 +552,13 @@ partition alone, on its frozen database. Outline, pins, slices and top stay as
 signed off, with the same limits and the same read latency of nine slots. The
 one outcome at the ports that changes is the row of the interface document for
 a read and a write of one index in one slot. The top keeps its netlist and
-layout, and its ECO database takes the ECO stash's views and layout.
+layout; its ECO database is the signed-off top's DEF read over the ECO stash's
+abstract, and its GDS holds the ECO stash's layout.
 
 The ECO levels keep their cell names, so their views replace the frozen ones
 file for file. ``make handoff HANDOFF_LEVELS="mpt_slice mpt_stash mpt_top
 mpt_stash_eco mpt_top_eco"`` writes them from build/mpt_stash_eco and
-build/mpt_top_eco once those databases exist, and times the ECO top with the
-ECO stash's models.
+build/mpt_top_eco, and times the ECO top with the ECO stash's models.
 
 .. list-table::
    :header-rows: 1
@@ -581,12 +581,27 @@ ECO stash's models.
      - none, the slices do not change
      - frozen views
 
-The ECO targets were run once with build/mpt_stash_eco and build/mpt_top_eco
-holding the frozen databases, and wrote views identical to the frozen ones,
-with the ECO top timed on the ECO stash's folder (make handoff at commit
-9761967). The Liberty libraries of a frozen level and its ECO have the same
-names (mpt_stash_ss, mpt_top_ss and so on), so the two folders must never be
-read into one session. The ECO top's GDS carries the ECO stash's layout.
+The Liberty libraries of a frozen level and its ECO have the same names
+(mpt_stash_ss, mpt_top_ss and so on), so the two folders must never be read
+into one session.
+
+What changes for integration with the ECO views:
+
+- The ECO stash's clock arrives later at its registers: mean insertion from
+  its clock pin 365.0 ps at SS, 275.2 ps at TT and 223.7 ps at FF, against
+  343.7, 257.8 and 208.7 ps frozen (insertion.txt of each hand-off folder,
+  make handoff at the commit named in the README). The ECO routed every net
+  again, the clock nets among them, and its slew round gave 43 far registers
+  clock buffers of their own. The top's own clock tree is unchanged; the
+  top's sign-off and flat timing with the ECO stash judge the later arrival
+  (Final budgets below).
+- The stash's thinnest hold margin falls from +5.0 ps to +2.1 ps at FF, inside
+  the stash (u_request.req_wr0_index[1] to u_loop.g_entry[0].u_entry.index[1]),
+  and its worst data slew rises from 278.7 ps to 296.8 ps at SS (limit 320).
+- Power of the stash on the workload rises from 8.96 mW to 9.44 mW at TT.
+- Ports, pins, pin layers, outline, supply pins and the grid's M6 pins are
+  those of the frozen stash (sign-off's [frozen] check on ports, pins, pin
+  order and outline; make eco-measure on pin sides and layers).
 
 
 Estimates

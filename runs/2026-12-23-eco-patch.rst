@@ -286,3 +286,99 @@ stash's (flow/mpt_stash_eco/clock_diff.tcl): 65 cells and sinks changed, the sam
 sign-off's count, and the [frozen] except list of signoff/mpt_stash_eco.toml names exactly
 them; make eco-clock-diff-bad leaves one register out of a copy of the list, and the
 comparison refuses it.
+
+ECO stash sign-off
+------------------
+
+The second sign-off, on the database after the drive round (-j 4, 46 minutes): 26 checks
+passed, goals failed (cells_added 2,426 of 2,300, nets_rerouted 41,187 of 4,000). Both misses
+were then entered in signoff/pending with their causes, and the third run (-j 6, 35 minutes,
+the same database) gives SIGNOFF OPEN: 26 checks passed, goals open, lock, macros, antenna,
+rebuilt, levels, faults and record not applicable. Figures of the third run
+(build/eco/tree/build/signoff/mpt_stash_eco):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Frozen stash (3f914e4)
+     - ECO stash
+     - Limit or target
+   * - setup slack at SS
+     - +9.4 ps
+     - +28.7 ps (output s3_lane_data0[94]); +40.8 ps inside
+     - 0
+   * - hold slack at FF
+     - +5.0 ps
+     - +2.1 ps (u_request.req_wr0_index[1] to u_loop.g_entry[0].u_entry.index[1])
+     - 0
+   * - worst data slew at SS
+     - 278.7 ps
+     - 296.8 ps (slew_buf13489/A)
+     - 320 ps
+   * - clock slew at TT
+     - 47.8 ps
+     - 47.6 ps
+     - 60 ps
+   * - port register skew at SS
+     - 61.2 ps
+     - 66.3 ps
+     - 83.3 ps
+   * - mean clock arrival at SS (with the 200 ps source latency)
+     - 551.7 ps
+     - 572.2 ps
+     - \-
+   * - static IR drop
+     - 0.32% (VSS)
+     - 0.32% (VSS), 0.29% (VDD)
+     - 0.8%
+   * - utilization (cells and taps over the core)
+     - 49.85%
+     - 51.44%
+     - 50% within 2 points
+   * - placed cells, cell area
+     - \-
+     - 48,561 cells, 6,995.0 um2
+     - \-
+   * - cells added, removed, resized, moved
+     - \-
+     - 2,426, 124, 6, 1
+     - 2,300 added, 300 removed
+   * - nets rerouted
+     - \-
+     - 41,187
+     - 4,000
+   * - power on the workload at TT
+     - 8.96 mW
+     - 9.44 mW
+     - \-
+   * - mutants caught (all, control)
+     - 90%, 85%
+     - 90%, 85% (27 of 30, 17 of 20) on the patched RTL
+     - 85%, 70%
+   * - coverage (lines, branches)
+     - 100%, 100%
+     - 100%, 100% on the patched RTL
+     - 90%
+
+The mutant survivors on the patched RTL are 5, 10, 29 (all) and 95, 103, 109 (control);
+they are not the frozen stash's (5, 10, 28, 94, 102, 108), since the mutants are drawn on
+the patched RTL, and none of them lies in the patch's stash_same_slot. make eco-measure on
+the same database: utilization 51.44% (51.00% without taps), SLVT 13.92% of cells (10.00%
+of cell area), pins on their planned sides and layers, signal wires on M2 to M6.
+
+Flat timing with the ECO stash
+------------------------------
+
+make eco-flat-timing links the signed-off top and slices with the ECO stash, each read from
+its sign-off's netlist and extraction, at SS and FF in sessions of their own
+(build/flat_eco): FLAT TIMING PASS at both corners. Setup at SS +29.7 ps on clk_bank and
++77.7 ps on clk_slot (frozen: +29.7 and +58.7). Hold at FF: +2.1 ps on clk_slot, the ECO
+stash's own path above, and +9.9 ps on clk_bank; at the stash's boundary +8.3 ps on its
+inputs (u_slice1's u_read0.ret_data[0] into u_merge_rd0.rdata[0]; frozen +22.1 ps) and
++14.9 ps on its outputs (u_merge_rd1.rdata[49] to the top's u_return; frozen +0.7 ps). Both
+clocks reach every partition pin within 21.7 ps at SS and 15.5 ps at FF, against 30 ps. The
+ECO stash's clock reaches its registers later than the frozen stash's (mean 365.0 against
+343.7 ps from its pin at SS in the hand-off's insertion.txt), which moves margin from the
+stash's inputs to its outputs.

@@ -23,6 +23,28 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-23-eco-patch (ECO stash sign-off after the drive round, SIGNOFF OPEN: goals cells added and nets rerouted listed)
+     - mpt_stash (ECO)
+     - GDS
+     - \-
+     - +28.7
+     - 0
+     - +28.4, +2.1 at FF
+     - 0
+     - 0
+     - 6,995.0
+     - 51.44%
+   * - 2026-12-23-eco-patch (ECO stash first sign-off, before the drive round, SIGNOFF FAIL: slew, frozen clock tree, goals)
+     - mpt_stash (ECO)
+     - GDS
+     - \-
+     - +28.7
+     - 0
+     - +28.4, +2.2 at FF
+     - 0
+     - 0
+     - 6,994.5
+     - 51.44%
    * - 2026-12-23-eco-patch (ECO on the stash of 3f914e4, new cells by global placement, d38a140)
      - mpt_stash (ECO)
      - detailed routing
