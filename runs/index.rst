@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-23-clean-signoff (make signoff from an empty build folder, 936e4ad then d6db53e; not finished)
+     - all
+     - slice views; stash mend stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - 2026-12-23-eco-patch (ECO stash sign-off after the drive round, SIGNOFF OPEN: goals cells added and nets rerouted listed)
      - mpt_stash (ECO)
      - GDS

@@ -1,0 +1,36 @@
+make signoff from an empty build folder
+=======================================
+
+A clone of the repository at commit 936e4ad, whose build/ links to an empty folder of its
+own (/var/cache/mpt-clean/build), ran ``make signoff`` from 16:06 UTC, in the background
+and at the lowest priority beside the ECO's runs, with the thread counts of the flow
+(4 for the slice, 8 for the stash and the top).
+
+What it showed
+--------------
+
+- The slice rebuilt from synthesis to its timing views in 38 minutes (16:06 to 16:44). Its
+  final DEF is identical to the signed-off slice's (the same MD5 sum); the GDS differs only in
+  its header's time stamp.
+- The stash rebuilt through routing (7_route.odb, 18:03) and its first ECO round
+  (8_eco1.odb, 18:29) identical to the signed-off databases, byte for byte.
+- Its second ECO round (flow/mpt_stash/eco_round.tcl, 8_eco2.odb) did not repeat: with the
+  same inputs by content hash, its log matches the signed-off run's line for line up to
+  detailed routing's track assignment (49,454 and 59,060 wires against 49,446 and 59,018),
+  and the routing's violation counts differ from there on. The cause was not found. The
+  clean build's stash therefore differs from the signed-off one from that stage on and needs
+  its own sign-off, which make signoff runs.
+- make stopped at 19:38, after the mend stage, on an error of the make files: inside the
+  eval of the stash's stage rules, the slew round's loop variable was escaped once too few
+  times ($$pass became $p, "8_eco_slewass.log"), so the slew round could not run from make.
+  The signed-off stash's slew round had been run stage by stage. Fixed at commit d6db53e;
+  the clone was brought to that commit and make signoff started again at 19:44, continuing
+  from the mend stage (the stages before it are kept by their content hashes).
+
+Not finished
+------------
+
+At the time of writing the second make signoff was running the stash's mend stage. The
+stash's slew round, finishing and views, the top, the three sign-offs and the ECO (its
+stages from synthesis of the patched RTL, about four hours on this machine) follow; the
+whole run takes longer than a working session, and its result is not in this record.
