@@ -818,6 +818,76 @@ and clocks, built on that stash. The Status column says which.
      - make measure at 27cb0d3
      - met
 
+.. list-table:: mpt_stash with the ECO
+   :header-rows: 1
+   :widths: 26 20 22 20 12
+
+   * - Item
+     - Limit or share
+     - Figure
+     - Run
+     - Status
+   * - setup slack, SS
+     - 0 ps
+     - +28.7 ps
+     - ECO sign-off at 19f35a7 (runs/2026-12-23-eco-patch)
+     - met
+   * - hold slack, FF
+     - 0 ps
+     - +2.1 ps
+     - ECO sign-off at 19f35a7
+     - met
+   * - port budgets
+     - \-
+     - those of the frozen stash, unchanged
+     - constraints
+     - final
+   * - mean clock arrival at the registers from the clock pin, SS, TT and FF
+     - \-
+     - 365.0, 275.2 and 223.7 ps
+     - make handoff at 6c26979 (insertion.txt)
+     - final
+   * - port register skew
+     - 5% of the period (83.3 ps)
+     - 66.3 ps
+     - ECO sign-off at 19f35a7
+     - met
+   * - clock slew at registers, TT
+     - 60 ps
+     - 47.6 ps
+     - ECO sign-off at 19f35a7
+     - met
+   * - slew at any pin
+     - 320 ps
+     - 296.8 ps (SS)
+     - ECO sign-off at 19f35a7
+     - met
+   * - static IR drop
+     - 0.8%
+     - 0.32% (VSS; VDD 0.29%)
+     - ECO sign-off at 19f35a7
+     - met
+   * - utilization
+     - 50%, within 2 points for the ECO
+     - 51.44%
+     - ECO sign-off at 19f35a7, make eco-measure at e0660ad
+     - met
+   * - SLVT share
+     - 35%
+     - 13.92%
+     - make eco-measure at e0660ad
+     - met
+   * - cells added, nets rerouted
+     - 2,300 and 4,000 (the ECO's targets)
+     - 2,426 and 41,187
+     - ECO sign-off at 19f35a7
+     - missed, listed in signoff/pending
+   * - flat timing with the top and slices, FF hold and SS setup
+     - 0 ps
+     - hold +2.1 ps (inside the stash), +8.3 ps on its inputs, +14.9 ps on its outputs; setup +29.7 ps (clk_bank), +77.7 ps (clk_slot)
+     - make eco-flat-timing at ca6e087
+     - met
+
 The stash figures are those of its sign-off at commit 3f914e4 and the top's those of its
 sign-off at commit 27cb0d3, built on that stash; all three levels of the frozen design give
 SIGNOFF PASS. Flat timing across both levels leaves +0.7 ps of hold at FF on the stash's
