@@ -53,306 +53,726 @@ keep = ["netlist", "placement", "pins", "outline"]
 [power]
 # 15 columns and 5 rows of bump sites, 38 for VDD and 37 for VSS
 sources.VDD = [
-  ["M9", 28.540, 15.600],
-  ["M9", 28.540, 19.600],
-  ["M9", 28.540, 23.600],
-  ["M9", 28.540, 27.600],
-  ["M9", 28.540, 102.000],
-  ["M9", 28.540, 106.000],
-  ["M9", 28.540, 110.000],
-  ["M9", 28.540, 114.000],
-  ["M9", 28.540, 188.400],
-  ["M9", 28.540, 192.400],
-  ["M9", 28.540, 196.400],
-  ["M9", 28.540, 200.400],
-  ["M9", 71.740, 58.800],
-  ["M9", 71.740, 62.800],
-  ["M9", 71.740, 66.800],
-  ["M9", 71.740, 70.800],
-  ["M9", 71.740, 145.200],
-  ["M9", 71.740, 149.200],
-  ["M9", 71.740, 153.200],
-  ["M9", 71.740, 157.200],
-  ["M9", 114.940, 15.600],
-  ["M9", 114.940, 19.600],
-  ["M9", 114.940, 23.600],
-  ["M9", 114.940, 27.600],
-  ["M9", 114.940, 102.000],
-  ["M9", 114.940, 106.000],
-  ["M9", 114.940, 110.000],
-  ["M9", 114.940, 114.000],
-  ["M9", 114.940, 188.400],
-  ["M9", 114.940, 192.400],
-  ["M9", 114.940, 196.400],
-  ["M9", 114.940, 200.400],
-  ["M9", 158.140, 58.800],
-  ["M9", 158.140, 62.800],
-  ["M9", 158.140, 66.800],
-  ["M9", 158.140, 70.800],
-  ["M9", 158.140, 145.200],
-  ["M9", 158.140, 149.200],
-  ["M9", 158.140, 153.200],
-  ["M9", 158.140, 157.200],
-  ["M9", 201.340, 15.600],
-  ["M9", 201.340, 19.600],
-  ["M9", 201.340, 23.600],
-  ["M9", 201.340, 27.600],
-  ["M9", 201.340, 102.000],
-  ["M9", 201.340, 106.000],
-  ["M9", 201.340, 110.000],
-  ["M9", 201.340, 114.000],
-  ["M9", 201.340, 188.400],
-  ["M9", 201.340, 192.400],
-  ["M9", 201.340, 196.400],
-  ["M9", 201.340, 200.400],
-  ["M9", 244.540, 58.800],
-  ["M9", 244.540, 62.800],
-  ["M9", 244.540, 66.800],
-  ["M9", 244.540, 70.800],
-  ["M9", 244.540, 145.200],
-  ["M9", 244.540, 149.200],
-  ["M9", 244.540, 153.200],
-  ["M9", 244.540, 157.200],
-  ["M9", 287.740, 15.600],
-  ["M9", 287.740, 19.600],
-  ["M9", 287.740, 23.600],
-  ["M9", 287.740, 27.600],
-  ["M9", 287.740, 102.000],
-  ["M9", 287.740, 106.000],
-  ["M9", 287.740, 110.000],
-  ["M9", 287.740, 114.000],
-  ["M9", 287.740, 188.400],
-  ["M9", 287.740, 192.400],
-  ["M9", 287.740, 196.400],
-  ["M9", 287.740, 200.400],
-  ["M9", 330.940, 58.800],
-  ["M9", 330.940, 62.800],
-  ["M9", 330.940, 66.800],
-  ["M9", 330.940, 70.800],
-  ["M9", 330.940, 145.200],
-  ["M9", 330.940, 149.200],
-  ["M9", 330.940, 153.200],
-  ["M9", 330.940, 157.200],
-  ["M9", 374.140, 15.600],
-  ["M9", 374.140, 19.600],
-  ["M9", 374.140, 23.600],
-  ["M9", 374.140, 27.600],
-  ["M9", 374.140, 102.000],
-  ["M9", 374.140, 106.000],
-  ["M9", 374.140, 110.000],
-  ["M9", 374.140, 114.000],
-  ["M9", 374.140, 188.400],
-  ["M9", 374.140, 192.400],
-  ["M9", 374.140, 196.400],
-  ["M9", 374.140, 200.400],
-  ["M9", 417.340, 58.800],
-  ["M9", 417.340, 62.800],
-  ["M9", 417.340, 66.800],
-  ["M9", 417.340, 70.800],
-  ["M9", 417.340, 145.200],
-  ["M9", 417.340, 149.200],
-  ["M9", 417.340, 153.200],
-  ["M9", 417.340, 157.200],
-  ["M9", 460.540, 15.600],
-  ["M9", 460.540, 19.600],
-  ["M9", 460.540, 23.600],
-  ["M9", 460.540, 27.600],
-  ["M9", 460.540, 102.000],
-  ["M9", 460.540, 106.000],
-  ["M9", 460.540, 110.000],
-  ["M9", 460.540, 114.000],
-  ["M9", 460.540, 188.400],
-  ["M9", 460.540, 192.400],
-  ["M9", 460.540, 196.400],
-  ["M9", 460.540, 200.400],
-  ["M9", 503.740, 58.800],
-  ["M9", 503.740, 62.800],
-  ["M9", 503.740, 66.800],
-  ["M9", 503.740, 70.800],
-  ["M9", 503.740, 145.200],
-  ["M9", 503.740, 149.200],
-  ["M9", 503.740, 153.200],
-  ["M9", 503.740, 157.200],
-  ["M9", 546.940, 15.600],
-  ["M9", 546.940, 19.600],
-  ["M9", 546.940, 23.600],
-  ["M9", 546.940, 27.600],
-  ["M9", 546.940, 102.000],
-  ["M9", 546.940, 106.000],
-  ["M9", 546.940, 110.000],
-  ["M9", 546.940, 114.000],
-  ["M9", 546.940, 188.400],
-  ["M9", 546.940, 192.400],
-  ["M9", 546.940, 196.400],
-  ["M9", 546.940, 200.400],
-  ["M9", 590.140, 58.800],
-  ["M9", 590.140, 62.800],
-  ["M9", 590.140, 66.800],
-  ["M9", 590.140, 70.800],
-  ["M9", 590.140, 145.200],
-  ["M9", 590.140, 149.200],
-  ["M9", 590.140, 153.200],
-  ["M9", 590.140, 157.200],
-  ["M9", 633.340, 15.600],
-  ["M9", 633.340, 19.600],
-  ["M9", 633.340, 23.600],
-  ["M9", 633.340, 27.600],
-  ["M9", 633.340, 102.000],
-  ["M9", 633.340, 106.000],
-  ["M9", 633.340, 110.000],
-  ["M9", 633.340, 114.000],
-  ["M9", 633.340, 188.400],
-  ["M9", 633.340, 192.400],
-  ["M9", 633.340, 196.400],
-  ["M9", 633.340, 200.400],
+  ["M9", 19.540, 15.600],
+  ["M9", 19.540, 19.600],
+  ["M9", 19.540, 23.600],
+  ["M9", 19.540, 27.600],
+  ["M9", 25.540, 15.600],
+  ["M9", 25.540, 19.600],
+  ["M9", 25.540, 23.600],
+  ["M9", 25.540, 27.600],
+  ["M9", 19.540, 102.000],
+  ["M9", 19.540, 106.000],
+  ["M9", 19.540, 110.000],
+  ["M9", 19.540, 114.000],
+  ["M9", 25.540, 102.000],
+  ["M9", 25.540, 106.000],
+  ["M9", 25.540, 110.000],
+  ["M9", 25.540, 114.000],
+  ["M9", 19.540, 188.400],
+  ["M9", 19.540, 192.400],
+  ["M9", 19.540, 196.400],
+  ["M9", 19.540, 200.400],
+  ["M9", 25.540, 188.400],
+  ["M9", 25.540, 192.400],
+  ["M9", 25.540, 196.400],
+  ["M9", 25.540, 200.400],
+  ["M9", 61.540, 58.800],
+  ["M9", 61.540, 62.800],
+  ["M9", 61.540, 66.800],
+  ["M9", 61.540, 70.800],
+  ["M9", 67.540, 58.800],
+  ["M9", 67.540, 62.800],
+  ["M9", 67.540, 66.800],
+  ["M9", 67.540, 70.800],
+  ["M9", 61.540, 145.200],
+  ["M9", 61.540, 149.200],
+  ["M9", 61.540, 153.200],
+  ["M9", 61.540, 157.200],
+  ["M9", 67.540, 145.200],
+  ["M9", 67.540, 149.200],
+  ["M9", 67.540, 153.200],
+  ["M9", 67.540, 157.200],
+  ["M9", 103.540, 15.600],
+  ["M9", 103.540, 19.600],
+  ["M9", 103.540, 23.600],
+  ["M9", 103.540, 27.600],
+  ["M9", 109.540, 15.600],
+  ["M9", 109.540, 19.600],
+  ["M9", 109.540, 23.600],
+  ["M9", 109.540, 27.600],
+  ["M9", 103.540, 102.000],
+  ["M9", 103.540, 106.000],
+  ["M9", 103.540, 110.000],
+  ["M9", 103.540, 114.000],
+  ["M9", 109.540, 102.000],
+  ["M9", 109.540, 106.000],
+  ["M9", 109.540, 110.000],
+  ["M9", 109.540, 114.000],
+  ["M9", 103.540, 188.400],
+  ["M9", 103.540, 192.400],
+  ["M9", 103.540, 196.400],
+  ["M9", 103.540, 200.400],
+  ["M9", 109.540, 188.400],
+  ["M9", 109.540, 192.400],
+  ["M9", 109.540, 196.400],
+  ["M9", 109.540, 200.400],
+  ["M9", 145.540, 58.800],
+  ["M9", 145.540, 62.800],
+  ["M9", 145.540, 66.800],
+  ["M9", 145.540, 70.800],
+  ["M9", 151.540, 58.800],
+  ["M9", 151.540, 62.800],
+  ["M9", 151.540, 66.800],
+  ["M9", 151.540, 70.800],
+  ["M9", 157.540, 58.800],
+  ["M9", 157.540, 62.800],
+  ["M9", 157.540, 66.800],
+  ["M9", 157.540, 70.800],
+  ["M9", 145.540, 145.200],
+  ["M9", 145.540, 149.200],
+  ["M9", 145.540, 153.200],
+  ["M9", 145.540, 157.200],
+  ["M9", 151.540, 145.200],
+  ["M9", 151.540, 149.200],
+  ["M9", 151.540, 153.200],
+  ["M9", 151.540, 157.200],
+  ["M9", 157.540, 145.200],
+  ["M9", 157.540, 149.200],
+  ["M9", 157.540, 153.200],
+  ["M9", 157.540, 157.200],
+  ["M9", 187.540, 15.600],
+  ["M9", 187.540, 19.600],
+  ["M9", 187.540, 23.600],
+  ["M9", 187.540, 27.600],
+  ["M9", 193.540, 15.600],
+  ["M9", 193.540, 19.600],
+  ["M9", 193.540, 23.600],
+  ["M9", 193.540, 27.600],
+  ["M9", 199.540, 15.600],
+  ["M9", 199.540, 19.600],
+  ["M9", 199.540, 23.600],
+  ["M9", 199.540, 27.600],
+  ["M9", 187.540, 102.000],
+  ["M9", 187.540, 106.000],
+  ["M9", 187.540, 110.000],
+  ["M9", 187.540, 114.000],
+  ["M9", 193.540, 102.000],
+  ["M9", 193.540, 106.000],
+  ["M9", 193.540, 110.000],
+  ["M9", 193.540, 114.000],
+  ["M9", 199.540, 102.000],
+  ["M9", 199.540, 106.000],
+  ["M9", 199.540, 110.000],
+  ["M9", 199.540, 114.000],
+  ["M9", 187.540, 188.400],
+  ["M9", 187.540, 192.400],
+  ["M9", 187.540, 196.400],
+  ["M9", 187.540, 200.400],
+  ["M9", 193.540, 188.400],
+  ["M9", 193.540, 192.400],
+  ["M9", 193.540, 196.400],
+  ["M9", 193.540, 200.400],
+  ["M9", 199.540, 188.400],
+  ["M9", 199.540, 192.400],
+  ["M9", 199.540, 196.400],
+  ["M9", 199.540, 200.400],
+  ["M9", 235.540, 58.800],
+  ["M9", 235.540, 62.800],
+  ["M9", 235.540, 66.800],
+  ["M9", 235.540, 70.800],
+  ["M9", 241.540, 58.800],
+  ["M9", 241.540, 62.800],
+  ["M9", 241.540, 66.800],
+  ["M9", 241.540, 70.800],
+  ["M9", 235.540, 145.200],
+  ["M9", 235.540, 149.200],
+  ["M9", 235.540, 153.200],
+  ["M9", 235.540, 157.200],
+  ["M9", 241.540, 145.200],
+  ["M9", 241.540, 149.200],
+  ["M9", 241.540, 153.200],
+  ["M9", 241.540, 157.200],
+  ["M9", 277.540, 15.600],
+  ["M9", 277.540, 19.600],
+  ["M9", 277.540, 23.600],
+  ["M9", 277.540, 27.600],
+  ["M9", 283.540, 15.600],
+  ["M9", 283.540, 19.600],
+  ["M9", 283.540, 23.600],
+  ["M9", 283.540, 27.600],
+  ["M9", 277.540, 102.000],
+  ["M9", 277.540, 106.000],
+  ["M9", 277.540, 110.000],
+  ["M9", 277.540, 114.000],
+  ["M9", 283.540, 102.000],
+  ["M9", 283.540, 106.000],
+  ["M9", 283.540, 110.000],
+  ["M9", 283.540, 114.000],
+  ["M9", 277.540, 188.400],
+  ["M9", 277.540, 192.400],
+  ["M9", 277.540, 196.400],
+  ["M9", 277.540, 200.400],
+  ["M9", 283.540, 188.400],
+  ["M9", 283.540, 192.400],
+  ["M9", 283.540, 196.400],
+  ["M9", 283.540, 200.400],
+  ["M9", 319.540, 58.800],
+  ["M9", 319.540, 62.800],
+  ["M9", 319.540, 66.800],
+  ["M9", 319.540, 70.800],
+  ["M9", 325.540, 58.800],
+  ["M9", 325.540, 62.800],
+  ["M9", 325.540, 66.800],
+  ["M9", 325.540, 70.800],
+  ["M9", 319.540, 145.200],
+  ["M9", 319.540, 149.200],
+  ["M9", 319.540, 153.200],
+  ["M9", 319.540, 157.200],
+  ["M9", 325.540, 145.200],
+  ["M9", 325.540, 149.200],
+  ["M9", 325.540, 153.200],
+  ["M9", 325.540, 157.200],
+  ["M9", 361.540, 15.600],
+  ["M9", 361.540, 19.600],
+  ["M9", 361.540, 23.600],
+  ["M9", 361.540, 27.600],
+  ["M9", 367.540, 15.600],
+  ["M9", 367.540, 19.600],
+  ["M9", 367.540, 23.600],
+  ["M9", 367.540, 27.600],
+  ["M9", 373.540, 15.600],
+  ["M9", 373.540, 19.600],
+  ["M9", 373.540, 23.600],
+  ["M9", 373.540, 27.600],
+  ["M9", 361.540, 102.000],
+  ["M9", 361.540, 106.000],
+  ["M9", 361.540, 110.000],
+  ["M9", 361.540, 114.000],
+  ["M9", 367.540, 102.000],
+  ["M9", 367.540, 106.000],
+  ["M9", 367.540, 110.000],
+  ["M9", 367.540, 114.000],
+  ["M9", 373.540, 102.000],
+  ["M9", 373.540, 106.000],
+  ["M9", 373.540, 110.000],
+  ["M9", 373.540, 114.000],
+  ["M9", 361.540, 188.400],
+  ["M9", 361.540, 192.400],
+  ["M9", 361.540, 196.400],
+  ["M9", 361.540, 200.400],
+  ["M9", 367.540, 188.400],
+  ["M9", 367.540, 192.400],
+  ["M9", 367.540, 196.400],
+  ["M9", 367.540, 200.400],
+  ["M9", 373.540, 188.400],
+  ["M9", 373.540, 192.400],
+  ["M9", 373.540, 196.400],
+  ["M9", 373.540, 200.400],
+  ["M9", 403.540, 58.800],
+  ["M9", 403.540, 62.800],
+  ["M9", 403.540, 66.800],
+  ["M9", 403.540, 70.800],
+  ["M9", 409.540, 58.800],
+  ["M9", 409.540, 62.800],
+  ["M9", 409.540, 66.800],
+  ["M9", 409.540, 70.800],
+  ["M9", 415.540, 58.800],
+  ["M9", 415.540, 62.800],
+  ["M9", 415.540, 66.800],
+  ["M9", 415.540, 70.800],
+  ["M9", 403.540, 145.200],
+  ["M9", 403.540, 149.200],
+  ["M9", 403.540, 153.200],
+  ["M9", 403.540, 157.200],
+  ["M9", 409.540, 145.200],
+  ["M9", 409.540, 149.200],
+  ["M9", 409.540, 153.200],
+  ["M9", 409.540, 157.200],
+  ["M9", 415.540, 145.200],
+  ["M9", 415.540, 149.200],
+  ["M9", 415.540, 153.200],
+  ["M9", 415.540, 157.200],
+  ["M9", 451.540, 15.600],
+  ["M9", 451.540, 19.600],
+  ["M9", 451.540, 23.600],
+  ["M9", 451.540, 27.600],
+  ["M9", 457.540, 15.600],
+  ["M9", 457.540, 19.600],
+  ["M9", 457.540, 23.600],
+  ["M9", 457.540, 27.600],
+  ["M9", 451.540, 102.000],
+  ["M9", 451.540, 106.000],
+  ["M9", 451.540, 110.000],
+  ["M9", 451.540, 114.000],
+  ["M9", 457.540, 102.000],
+  ["M9", 457.540, 106.000],
+  ["M9", 457.540, 110.000],
+  ["M9", 457.540, 114.000],
+  ["M9", 451.540, 188.400],
+  ["M9", 451.540, 192.400],
+  ["M9", 451.540, 196.400],
+  ["M9", 451.540, 200.400],
+  ["M9", 457.540, 188.400],
+  ["M9", 457.540, 192.400],
+  ["M9", 457.540, 196.400],
+  ["M9", 457.540, 200.400],
+  ["M9", 493.540, 58.800],
+  ["M9", 493.540, 62.800],
+  ["M9", 493.540, 66.800],
+  ["M9", 493.540, 70.800],
+  ["M9", 499.540, 58.800],
+  ["M9", 499.540, 62.800],
+  ["M9", 499.540, 66.800],
+  ["M9", 499.540, 70.800],
+  ["M9", 493.540, 145.200],
+  ["M9", 493.540, 149.200],
+  ["M9", 493.540, 153.200],
+  ["M9", 493.540, 157.200],
+  ["M9", 499.540, 145.200],
+  ["M9", 499.540, 149.200],
+  ["M9", 499.540, 153.200],
+  ["M9", 499.540, 157.200],
+  ["M9", 535.540, 15.600],
+  ["M9", 535.540, 19.600],
+  ["M9", 535.540, 23.600],
+  ["M9", 535.540, 27.600],
+  ["M9", 541.540, 15.600],
+  ["M9", 541.540, 19.600],
+  ["M9", 541.540, 23.600],
+  ["M9", 541.540, 27.600],
+  ["M9", 535.540, 102.000],
+  ["M9", 535.540, 106.000],
+  ["M9", 535.540, 110.000],
+  ["M9", 535.540, 114.000],
+  ["M9", 541.540, 102.000],
+  ["M9", 541.540, 106.000],
+  ["M9", 541.540, 110.000],
+  ["M9", 541.540, 114.000],
+  ["M9", 535.540, 188.400],
+  ["M9", 535.540, 192.400],
+  ["M9", 535.540, 196.400],
+  ["M9", 535.540, 200.400],
+  ["M9", 541.540, 188.400],
+  ["M9", 541.540, 192.400],
+  ["M9", 541.540, 196.400],
+  ["M9", 541.540, 200.400],
+  ["M9", 577.540, 58.800],
+  ["M9", 577.540, 62.800],
+  ["M9", 577.540, 66.800],
+  ["M9", 577.540, 70.800],
+  ["M9", 583.540, 58.800],
+  ["M9", 583.540, 62.800],
+  ["M9", 583.540, 66.800],
+  ["M9", 583.540, 70.800],
+  ["M9", 589.540, 58.800],
+  ["M9", 589.540, 62.800],
+  ["M9", 589.540, 66.800],
+  ["M9", 589.540, 70.800],
+  ["M9", 577.540, 145.200],
+  ["M9", 577.540, 149.200],
+  ["M9", 577.540, 153.200],
+  ["M9", 577.540, 157.200],
+  ["M9", 583.540, 145.200],
+  ["M9", 583.540, 149.200],
+  ["M9", 583.540, 153.200],
+  ["M9", 583.540, 157.200],
+  ["M9", 589.540, 145.200],
+  ["M9", 589.540, 149.200],
+  ["M9", 589.540, 153.200],
+  ["M9", 589.540, 157.200],
+  ["M9", 619.540, 15.600],
+  ["M9", 619.540, 19.600],
+  ["M9", 619.540, 23.600],
+  ["M9", 619.540, 27.600],
+  ["M9", 625.540, 15.600],
+  ["M9", 625.540, 19.600],
+  ["M9", 625.540, 23.600],
+  ["M9", 625.540, 27.600],
+  ["M9", 631.540, 15.600],
+  ["M9", 631.540, 19.600],
+  ["M9", 631.540, 23.600],
+  ["M9", 631.540, 27.600],
+  ["M9", 619.540, 102.000],
+  ["M9", 619.540, 106.000],
+  ["M9", 619.540, 110.000],
+  ["M9", 619.540, 114.000],
+  ["M9", 625.540, 102.000],
+  ["M9", 625.540, 106.000],
+  ["M9", 625.540, 110.000],
+  ["M9", 625.540, 114.000],
+  ["M9", 631.540, 102.000],
+  ["M9", 631.540, 106.000],
+  ["M9", 631.540, 110.000],
+  ["M9", 631.540, 114.000],
+  ["M9", 619.540, 188.400],
+  ["M9", 619.540, 192.400],
+  ["M9", 619.540, 196.400],
+  ["M9", 619.540, 200.400],
+  ["M9", 625.540, 188.400],
+  ["M9", 625.540, 192.400],
+  ["M9", 625.540, 196.400],
+  ["M9", 625.540, 200.400],
+  ["M9", 631.540, 188.400],
+  ["M9", 631.540, 192.400],
+  ["M9", 631.540, 196.400],
+  ["M9", 631.540, 200.400],
 ]
 sources.VSS = [
-  ["M9", 26.140, 58.800],
-  ["M9", 26.140, 62.800],
-  ["M9", 26.140, 66.800],
-  ["M9", 26.140, 70.800],
-  ["M9", 26.140, 145.200],
-  ["M9", 26.140, 149.200],
-  ["M9", 26.140, 153.200],
-  ["M9", 26.140, 157.200],
-  ["M9", 69.340, 15.600],
-  ["M9", 69.340, 19.600],
-  ["M9", 69.340, 23.600],
-  ["M9", 69.340, 27.600],
-  ["M9", 69.340, 102.000],
-  ["M9", 69.340, 106.000],
-  ["M9", 69.340, 110.000],
-  ["M9", 69.340, 114.000],
-  ["M9", 69.340, 188.400],
-  ["M9", 69.340, 192.400],
-  ["M9", 69.340, 196.400],
-  ["M9", 69.340, 200.400],
+  ["M9", 16.540, 58.800],
+  ["M9", 16.540, 62.800],
+  ["M9", 16.540, 66.800],
+  ["M9", 16.540, 70.800],
+  ["M9", 22.540, 58.800],
+  ["M9", 22.540, 62.800],
+  ["M9", 22.540, 66.800],
+  ["M9", 22.540, 70.800],
+  ["M9", 28.540, 58.800],
+  ["M9", 28.540, 62.800],
+  ["M9", 28.540, 66.800],
+  ["M9", 28.540, 70.800],
+  ["M9", 16.540, 145.200],
+  ["M9", 16.540, 149.200],
+  ["M9", 16.540, 153.200],
+  ["M9", 16.540, 157.200],
+  ["M9", 22.540, 145.200],
+  ["M9", 22.540, 149.200],
+  ["M9", 22.540, 153.200],
+  ["M9", 22.540, 157.200],
+  ["M9", 28.540, 145.200],
+  ["M9", 28.540, 149.200],
+  ["M9", 28.540, 153.200],
+  ["M9", 28.540, 157.200],
+  ["M9", 58.540, 15.600],
+  ["M9", 58.540, 19.600],
+  ["M9", 58.540, 23.600],
+  ["M9", 58.540, 27.600],
+  ["M9", 64.540, 15.600],
+  ["M9", 64.540, 19.600],
+  ["M9", 64.540, 23.600],
+  ["M9", 64.540, 27.600],
+  ["M9", 70.540, 15.600],
+  ["M9", 70.540, 19.600],
+  ["M9", 70.540, 23.600],
+  ["M9", 70.540, 27.600],
+  ["M9", 58.540, 102.000],
+  ["M9", 58.540, 106.000],
+  ["M9", 58.540, 110.000],
+  ["M9", 58.540, 114.000],
+  ["M9", 64.540, 102.000],
+  ["M9", 64.540, 106.000],
+  ["M9", 64.540, 110.000],
+  ["M9", 64.540, 114.000],
+  ["M9", 70.540, 102.000],
+  ["M9", 70.540, 106.000],
+  ["M9", 70.540, 110.000],
+  ["M9", 70.540, 114.000],
+  ["M9", 58.540, 188.400],
+  ["M9", 58.540, 192.400],
+  ["M9", 58.540, 196.400],
+  ["M9", 58.540, 200.400],
+  ["M9", 64.540, 188.400],
+  ["M9", 64.540, 192.400],
+  ["M9", 64.540, 196.400],
+  ["M9", 64.540, 200.400],
+  ["M9", 70.540, 188.400],
+  ["M9", 70.540, 192.400],
+  ["M9", 70.540, 196.400],
+  ["M9", 70.540, 200.400],
+  ["M9", 106.540, 58.800],
+  ["M9", 106.540, 62.800],
+  ["M9", 106.540, 66.800],
+  ["M9", 106.540, 70.800],
   ["M9", 112.540, 58.800],
   ["M9", 112.540, 62.800],
   ["M9", 112.540, 66.800],
   ["M9", 112.540, 70.800],
+  ["M9", 106.540, 145.200],
+  ["M9", 106.540, 149.200],
+  ["M9", 106.540, 153.200],
+  ["M9", 106.540, 157.200],
   ["M9", 112.540, 145.200],
   ["M9", 112.540, 149.200],
   ["M9", 112.540, 153.200],
   ["M9", 112.540, 157.200],
-  ["M9", 155.740, 15.600],
-  ["M9", 155.740, 19.600],
-  ["M9", 155.740, 23.600],
-  ["M9", 155.740, 27.600],
-  ["M9", 155.740, 102.000],
-  ["M9", 155.740, 106.000],
-  ["M9", 155.740, 110.000],
-  ["M9", 155.740, 114.000],
-  ["M9", 155.740, 188.400],
-  ["M9", 155.740, 192.400],
-  ["M9", 155.740, 196.400],
-  ["M9", 155.740, 200.400],
-  ["M9", 198.940, 58.800],
-  ["M9", 198.940, 62.800],
-  ["M9", 198.940, 66.800],
-  ["M9", 198.940, 70.800],
-  ["M9", 198.940, 145.200],
-  ["M9", 198.940, 149.200],
-  ["M9", 198.940, 153.200],
-  ["M9", 198.940, 157.200],
-  ["M9", 242.140, 15.600],
-  ["M9", 242.140, 19.600],
-  ["M9", 242.140, 23.600],
-  ["M9", 242.140, 27.600],
-  ["M9", 242.140, 102.000],
-  ["M9", 242.140, 106.000],
-  ["M9", 242.140, 110.000],
-  ["M9", 242.140, 114.000],
-  ["M9", 242.140, 188.400],
-  ["M9", 242.140, 192.400],
-  ["M9", 242.140, 196.400],
-  ["M9", 242.140, 200.400],
-  ["M9", 285.340, 58.800],
-  ["M9", 285.340, 62.800],
-  ["M9", 285.340, 66.800],
-  ["M9", 285.340, 70.800],
-  ["M9", 285.340, 145.200],
-  ["M9", 285.340, 149.200],
-  ["M9", 285.340, 153.200],
-  ["M9", 285.340, 157.200],
+  ["M9", 148.540, 15.600],
+  ["M9", 148.540, 19.600],
+  ["M9", 148.540, 23.600],
+  ["M9", 148.540, 27.600],
+  ["M9", 154.540, 15.600],
+  ["M9", 154.540, 19.600],
+  ["M9", 154.540, 23.600],
+  ["M9", 154.540, 27.600],
+  ["M9", 148.540, 102.000],
+  ["M9", 148.540, 106.000],
+  ["M9", 148.540, 110.000],
+  ["M9", 148.540, 114.000],
+  ["M9", 154.540, 102.000],
+  ["M9", 154.540, 106.000],
+  ["M9", 154.540, 110.000],
+  ["M9", 154.540, 114.000],
+  ["M9", 148.540, 188.400],
+  ["M9", 148.540, 192.400],
+  ["M9", 148.540, 196.400],
+  ["M9", 148.540, 200.400],
+  ["M9", 154.540, 188.400],
+  ["M9", 154.540, 192.400],
+  ["M9", 154.540, 196.400],
+  ["M9", 154.540, 200.400],
+  ["M9", 190.540, 58.800],
+  ["M9", 190.540, 62.800],
+  ["M9", 190.540, 66.800],
+  ["M9", 190.540, 70.800],
+  ["M9", 196.540, 58.800],
+  ["M9", 196.540, 62.800],
+  ["M9", 196.540, 66.800],
+  ["M9", 196.540, 70.800],
+  ["M9", 190.540, 145.200],
+  ["M9", 190.540, 149.200],
+  ["M9", 190.540, 153.200],
+  ["M9", 190.540, 157.200],
+  ["M9", 196.540, 145.200],
+  ["M9", 196.540, 149.200],
+  ["M9", 196.540, 153.200],
+  ["M9", 196.540, 157.200],
+  ["M9", 232.540, 15.600],
+  ["M9", 232.540, 19.600],
+  ["M9", 232.540, 23.600],
+  ["M9", 232.540, 27.600],
+  ["M9", 238.540, 15.600],
+  ["M9", 238.540, 19.600],
+  ["M9", 238.540, 23.600],
+  ["M9", 238.540, 27.600],
+  ["M9", 244.540, 15.600],
+  ["M9", 244.540, 19.600],
+  ["M9", 244.540, 23.600],
+  ["M9", 244.540, 27.600],
+  ["M9", 232.540, 102.000],
+  ["M9", 232.540, 106.000],
+  ["M9", 232.540, 110.000],
+  ["M9", 232.540, 114.000],
+  ["M9", 238.540, 102.000],
+  ["M9", 238.540, 106.000],
+  ["M9", 238.540, 110.000],
+  ["M9", 238.540, 114.000],
+  ["M9", 244.540, 102.000],
+  ["M9", 244.540, 106.000],
+  ["M9", 244.540, 110.000],
+  ["M9", 244.540, 114.000],
+  ["M9", 232.540, 188.400],
+  ["M9", 232.540, 192.400],
+  ["M9", 232.540, 196.400],
+  ["M9", 232.540, 200.400],
+  ["M9", 238.540, 188.400],
+  ["M9", 238.540, 192.400],
+  ["M9", 238.540, 196.400],
+  ["M9", 238.540, 200.400],
+  ["M9", 244.540, 188.400],
+  ["M9", 244.540, 192.400],
+  ["M9", 244.540, 196.400],
+  ["M9", 244.540, 200.400],
+  ["M9", 274.540, 58.800],
+  ["M9", 274.540, 62.800],
+  ["M9", 274.540, 66.800],
+  ["M9", 274.540, 70.800],
+  ["M9", 280.540, 58.800],
+  ["M9", 280.540, 62.800],
+  ["M9", 280.540, 66.800],
+  ["M9", 280.540, 70.800],
+  ["M9", 286.540, 58.800],
+  ["M9", 286.540, 62.800],
+  ["M9", 286.540, 66.800],
+  ["M9", 286.540, 70.800],
+  ["M9", 274.540, 145.200],
+  ["M9", 274.540, 149.200],
+  ["M9", 274.540, 153.200],
+  ["M9", 274.540, 157.200],
+  ["M9", 280.540, 145.200],
+  ["M9", 280.540, 149.200],
+  ["M9", 280.540, 153.200],
+  ["M9", 280.540, 157.200],
+  ["M9", 286.540, 145.200],
+  ["M9", 286.540, 149.200],
+  ["M9", 286.540, 153.200],
+  ["M9", 286.540, 157.200],
+  ["M9", 322.540, 15.600],
+  ["M9", 322.540, 19.600],
+  ["M9", 322.540, 23.600],
+  ["M9", 322.540, 27.600],
   ["M9", 328.540, 15.600],
   ["M9", 328.540, 19.600],
   ["M9", 328.540, 23.600],
   ["M9", 328.540, 27.600],
+  ["M9", 322.540, 102.000],
+  ["M9", 322.540, 106.000],
+  ["M9", 322.540, 110.000],
+  ["M9", 322.540, 114.000],
   ["M9", 328.540, 102.000],
   ["M9", 328.540, 106.000],
   ["M9", 328.540, 110.000],
   ["M9", 328.540, 114.000],
+  ["M9", 322.540, 188.400],
+  ["M9", 322.540, 192.400],
+  ["M9", 322.540, 196.400],
+  ["M9", 322.540, 200.400],
   ["M9", 328.540, 188.400],
   ["M9", 328.540, 192.400],
   ["M9", 328.540, 196.400],
   ["M9", 328.540, 200.400],
-  ["M9", 371.740, 58.800],
-  ["M9", 371.740, 62.800],
-  ["M9", 371.740, 66.800],
-  ["M9", 371.740, 70.800],
-  ["M9", 371.740, 145.200],
-  ["M9", 371.740, 149.200],
-  ["M9", 371.740, 153.200],
-  ["M9", 371.740, 157.200],
-  ["M9", 414.940, 15.600],
-  ["M9", 414.940, 19.600],
-  ["M9", 414.940, 23.600],
-  ["M9", 414.940, 27.600],
-  ["M9", 414.940, 102.000],
-  ["M9", 414.940, 106.000],
-  ["M9", 414.940, 110.000],
-  ["M9", 414.940, 114.000],
-  ["M9", 414.940, 188.400],
-  ["M9", 414.940, 192.400],
-  ["M9", 414.940, 196.400],
-  ["M9", 414.940, 200.400],
-  ["M9", 458.140, 58.800],
-  ["M9", 458.140, 62.800],
-  ["M9", 458.140, 66.800],
-  ["M9", 458.140, 70.800],
-  ["M9", 458.140, 145.200],
-  ["M9", 458.140, 149.200],
-  ["M9", 458.140, 153.200],
-  ["M9", 458.140, 157.200],
-  ["M9", 501.340, 15.600],
-  ["M9", 501.340, 19.600],
-  ["M9", 501.340, 23.600],
-  ["M9", 501.340, 27.600],
-  ["M9", 501.340, 102.000],
-  ["M9", 501.340, 106.000],
-  ["M9", 501.340, 110.000],
-  ["M9", 501.340, 114.000],
-  ["M9", 501.340, 188.400],
-  ["M9", 501.340, 192.400],
-  ["M9", 501.340, 196.400],
-  ["M9", 501.340, 200.400],
+  ["M9", 364.540, 58.800],
+  ["M9", 364.540, 62.800],
+  ["M9", 364.540, 66.800],
+  ["M9", 364.540, 70.800],
+  ["M9", 370.540, 58.800],
+  ["M9", 370.540, 62.800],
+  ["M9", 370.540, 66.800],
+  ["M9", 370.540, 70.800],
+  ["M9", 364.540, 145.200],
+  ["M9", 364.540, 149.200],
+  ["M9", 364.540, 153.200],
+  ["M9", 364.540, 157.200],
+  ["M9", 370.540, 145.200],
+  ["M9", 370.540, 149.200],
+  ["M9", 370.540, 153.200],
+  ["M9", 370.540, 157.200],
+  ["M9", 406.540, 15.600],
+  ["M9", 406.540, 19.600],
+  ["M9", 406.540, 23.600],
+  ["M9", 406.540, 27.600],
+  ["M9", 412.540, 15.600],
+  ["M9", 412.540, 19.600],
+  ["M9", 412.540, 23.600],
+  ["M9", 412.540, 27.600],
+  ["M9", 406.540, 102.000],
+  ["M9", 406.540, 106.000],
+  ["M9", 406.540, 110.000],
+  ["M9", 406.540, 114.000],
+  ["M9", 412.540, 102.000],
+  ["M9", 412.540, 106.000],
+  ["M9", 412.540, 110.000],
+  ["M9", 412.540, 114.000],
+  ["M9", 406.540, 188.400],
+  ["M9", 406.540, 192.400],
+  ["M9", 406.540, 196.400],
+  ["M9", 406.540, 200.400],
+  ["M9", 412.540, 188.400],
+  ["M9", 412.540, 192.400],
+  ["M9", 412.540, 196.400],
+  ["M9", 412.540, 200.400],
+  ["M9", 448.540, 58.800],
+  ["M9", 448.540, 62.800],
+  ["M9", 448.540, 66.800],
+  ["M9", 448.540, 70.800],
+  ["M9", 454.540, 58.800],
+  ["M9", 454.540, 62.800],
+  ["M9", 454.540, 66.800],
+  ["M9", 454.540, 70.800],
+  ["M9", 460.540, 58.800],
+  ["M9", 460.540, 62.800],
+  ["M9", 460.540, 66.800],
+  ["M9", 460.540, 70.800],
+  ["M9", 448.540, 145.200],
+  ["M9", 448.540, 149.200],
+  ["M9", 448.540, 153.200],
+  ["M9", 448.540, 157.200],
+  ["M9", 454.540, 145.200],
+  ["M9", 454.540, 149.200],
+  ["M9", 454.540, 153.200],
+  ["M9", 454.540, 157.200],
+  ["M9", 460.540, 145.200],
+  ["M9", 460.540, 149.200],
+  ["M9", 460.540, 153.200],
+  ["M9", 460.540, 157.200],
+  ["M9", 490.540, 15.600],
+  ["M9", 490.540, 19.600],
+  ["M9", 490.540, 23.600],
+  ["M9", 490.540, 27.600],
+  ["M9", 496.540, 15.600],
+  ["M9", 496.540, 19.600],
+  ["M9", 496.540, 23.600],
+  ["M9", 496.540, 27.600],
+  ["M9", 502.540, 15.600],
+  ["M9", 502.540, 19.600],
+  ["M9", 502.540, 23.600],
+  ["M9", 502.540, 27.600],
+  ["M9", 490.540, 102.000],
+  ["M9", 490.540, 106.000],
+  ["M9", 490.540, 110.000],
+  ["M9", 490.540, 114.000],
+  ["M9", 496.540, 102.000],
+  ["M9", 496.540, 106.000],
+  ["M9", 496.540, 110.000],
+  ["M9", 496.540, 114.000],
+  ["M9", 502.540, 102.000],
+  ["M9", 502.540, 106.000],
+  ["M9", 502.540, 110.000],
+  ["M9", 502.540, 114.000],
+  ["M9", 490.540, 188.400],
+  ["M9", 490.540, 192.400],
+  ["M9", 490.540, 196.400],
+  ["M9", 490.540, 200.400],
+  ["M9", 496.540, 188.400],
+  ["M9", 496.540, 192.400],
+  ["M9", 496.540, 196.400],
+  ["M9", 496.540, 200.400],
+  ["M9", 502.540, 188.400],
+  ["M9", 502.540, 192.400],
+  ["M9", 502.540, 196.400],
+  ["M9", 502.540, 200.400],
+  ["M9", 538.540, 58.800],
+  ["M9", 538.540, 62.800],
+  ["M9", 538.540, 66.800],
+  ["M9", 538.540, 70.800],
   ["M9", 544.540, 58.800],
   ["M9", 544.540, 62.800],
   ["M9", 544.540, 66.800],
   ["M9", 544.540, 70.800],
+  ["M9", 538.540, 145.200],
+  ["M9", 538.540, 149.200],
+  ["M9", 538.540, 153.200],
+  ["M9", 538.540, 157.200],
   ["M9", 544.540, 145.200],
   ["M9", 544.540, 149.200],
   ["M9", 544.540, 153.200],
   ["M9", 544.540, 157.200],
-  ["M9", 587.740, 15.600],
-  ["M9", 587.740, 19.600],
-  ["M9", 587.740, 23.600],
-  ["M9", 587.740, 27.600],
-  ["M9", 587.740, 102.000],
-  ["M9", 587.740, 106.000],
-  ["M9", 587.740, 110.000],
-  ["M9", 587.740, 114.000],
-  ["M9", 587.740, 188.400],
-  ["M9", 587.740, 192.400],
-  ["M9", 587.740, 196.400],
-  ["M9", 587.740, 200.400],
-  ["M9", 630.940, 58.800],
-  ["M9", 630.940, 62.800],
-  ["M9", 630.940, 66.800],
-  ["M9", 630.940, 70.800],
-  ["M9", 630.940, 145.200],
-  ["M9", 630.940, 149.200],
-  ["M9", 630.940, 153.200],
-  ["M9", 630.940, 157.200],
+  ["M9", 580.540, 15.600],
+  ["M9", 580.540, 19.600],
+  ["M9", 580.540, 23.600],
+  ["M9", 580.540, 27.600],
+  ["M9", 586.540, 15.600],
+  ["M9", 586.540, 19.600],
+  ["M9", 586.540, 23.600],
+  ["M9", 586.540, 27.600],
+  ["M9", 580.540, 102.000],
+  ["M9", 580.540, 106.000],
+  ["M9", 580.540, 110.000],
+  ["M9", 580.540, 114.000],
+  ["M9", 586.540, 102.000],
+  ["M9", 586.540, 106.000],
+  ["M9", 586.540, 110.000],
+  ["M9", 586.540, 114.000],
+  ["M9", 580.540, 188.400],
+  ["M9", 580.540, 192.400],
+  ["M9", 580.540, 196.400],
+  ["M9", 580.540, 200.400],
+  ["M9", 586.540, 188.400],
+  ["M9", 586.540, 192.400],
+  ["M9", 586.540, 196.400],
+  ["M9", 586.540, 200.400],
+  ["M9", 622.540, 58.800],
+  ["M9", 622.540, 62.800],
+  ["M9", 622.540, 66.800],
+  ["M9", 622.540, 70.800],
+  ["M9", 628.540, 58.800],
+  ["M9", 628.540, 62.800],
+  ["M9", 628.540, 66.800],
+  ["M9", 628.540, 70.800],
+  ["M9", 622.540, 145.200],
+  ["M9", 622.540, 149.200],
+  ["M9", 622.540, 153.200],
+  ["M9", 622.540, 157.200],
+  ["M9", 628.540, 145.200],
+  ["M9", 628.540, 149.200],
+  ["M9", 628.540, 153.200],
+  ["M9", 628.540, 157.200],
 ]

@@ -1,6 +1,7 @@
 # The ECO's top database: the signed-off top's DEF (its netlist, placement, pins, grid and
 # wires, unchanged) read over the kit's LEFs, the signed-off slice's abstract and the ECO
-# stash's abstract, so that the database holds the stash that the ECO made. The instance,
+# stash's abstract, so that the database holds the stash that the ECO made, with the signed-off
+# top's layer resistance and capacitance. The instance,
 # net and pin counts are compared with the signed-off top's database, and the stage fails
 # if any differs; sign-off's [frozen] check then compares netlist, placement, pins and outline.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -15,13 +16,24 @@ foreach lef $::env(ECO_TOP_LEFS) {
 read_def $::env(ECO_TOP_DEF)
 set block [ord::get_db_block]
 set counts [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]]]
-write_db $::env(ECO_TOP_DB)
 
-# the signed-off top, for the counts only, in a database of its own
+# the signed-off top in a database of its own, for the counts and for the layers' resistance
+# and capacitance, which the flow set in its database and the LEFs do not carry
 set frozen_db [odb::dbDatabase_create]
 odb::read_db $frozen_db $::env(ECO_TOP_FROZEN_DB)
 set frozen_block [[$frozen_db getChip] getBlock]
 set frozen [list [llength [$frozen_block getInsts]] [llength [$frozen_block getNets]] [llength [$frozen_block getBTerms]]]
+set tech [ord::get_db_tech]
+foreach layer [[$frozen_db getTech] getLayers] {
+  set own [$tech findLayer [$layer getName]]
+  if {$own eq "NULL"} {
+    utl::error FLW 60 "layer [$layer getName] of the signed-off top is not in the ECO top's technology"
+  }
+  $own setResistance [$layer getResistance]
+  $own setCapacitance [$layer getCapacitance]
+  $own setEdgeCapacitance [$layer getEdgeCapacitance]
+}
+write_db $::env(ECO_TOP_DB)
 puts "eco top: instances, nets and ports $counts, signed-off top $frozen"
 if {$counts ne $frozen} {
   file delete $::env(ECO_TOP_DB)
