@@ -382,3 +382,26 @@ clocks reach every partition pin within 21.7 ps at SS and 15.5 ps at FF, against
 ECO stash's clock reaches its registers later than the frozen stash's (mean 365.0 against
 343.7 ps from its pin at SS in the hand-off's insertion.txt), which moves margin from the
 stash's inputs to its outputs.
+
+ECO top
+-------
+
+The top keeps its signed-off netlist and layout. make eco-top merges its GDS again with the
+ECO stash's layout, and writes its database from the signed-off top's DEF read over the ECO
+stash's abstract (flow/mpt_stash_eco/top.tcl: 1,793,633 instances, 7,599 nets and 572 ports,
+as in the signed-off top).
+
+- First run of signoff/mpt_top_eco.toml: its database was the signed-off top's own file,
+  and the [frozen] check stopped ("frozen.start is the final layout itself"); the database
+  is now written by make eco-top, and --only frozen on it passes (netlist, placement, pins and
+  outline: 0 changes). The run's IR check stopped too, after the ECO stash's sign-off was
+  started again and had emptied the report that the top reads.
+- Second run (-j 8): 23 checks passed before the IR check stopped: "power.sources: ['M9',
+  28.54, 15.6] lies on no wire of VDD". The ECO configuration still held the bump sites of an
+  earlier top grid, which the signed-off top's configuration had replaced; it now carries the
+  signed-off top's. The ECO top's database also lacked the layer resistance and capacitance
+  that the flow had set in the signed-off top's, which make eco-top now copies. The run was
+  stopped there.
+- The hand-off's timing of the ECO top with the ECO stash's models reads the same worst
+  slacks as the frozen top's (setup +105.73 ps at SS, hold +6.42 ps at FF in func mode; SDC
+  read-back equal at 18,592 endpoints).
