@@ -22,7 +22,10 @@ file or a partition of a top is missing. Nothing of it is kept in the
 repository. A level's views are written again only when its database, its
 constraints or the hand-off scripts change, and the whole hand-off of the
 three levels took 20 minutes with three threads (first make handoff, at
-commit 646f251).
+commit 646f251). All five levels, the ECO stash and the ECO top among them,
+were written by make handoff at commit 5f2d255, every SDC read back equal at
+every endpoint (for the ECO top: 18,592 endpoints in func mode and 10,428 in
+shift mode).
 
 .. list-table::
    :header-rows: 1
