@@ -405,3 +405,14 @@ as in the signed-off top).
 - The hand-off's timing of the ECO top with the ECO stash's models reads the same worst
   slacks as the frozen top's (setup +105.73 ps at SS, hold +6.42 ps at FF in func mode; SDC
   read-back equal at 18,592 endpoints).
+- Third run (-j 10, 74 minutes, commit 8a62bbb): SIGNOFF FAIL, 28 checks passed and levels
+  failed. frozen passed (netlist, placement, pins and outline: 0 changes), setup +105.7 ps at
+  SS, hold +6.4 ps at FF, IR 0.94% on VDD and 0.89% on VSS at the 364 and 356 bump sites,
+  clk_bank port skew 2.3 ps, clock slew 24.0 ps at TT, DRC and LVS passed, power 174.16 mW
+  (frozen top: 173.68 mW). levels: the ECO stash's run says OPEN, which leaves the top open,
+  and the slice's run (build/signed_off/signoff/mpt_slice) says PASS "but changed since:
+  rtl/mpt_stash.v, rtl/stash_forward.v": the slice's bench runs through the whole block, so
+  its sign-off predates the patched stash RTL. The slice's layout is unchanged; it is being
+  signed off again from the patched copy (signoff/mpt_slice_eco.toml, the slice's
+  configuration on the signed-off slice's files), and the ECO top's configuration is to read
+  that run. Neither had finished when this record was written.

@@ -21,6 +21,8 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 | mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt at commit 8a22bbe with the same figures as at ccc55c3 |
 | mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +9.4 ps, hold +5.0 ps, worst data slew 278.7 ps, clock slew 47.8 ps at TT, IR 0.32%, utilization 49.85%) | build/signoff/mpt_stash at commit 3f914e4 (runs/2026-12-23-stash-slew) |
 | mpt_top | GDS, on the stash of commit 3f914e4 | SIGNOFF PASS, 29 checks (setup +105.7 ps, hold +6.4 ps, IR 0.94%, clk_bank port skew 2.3 ps, clock slew 24.0 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top at commit 27cb0d3 |
+| mpt_stash with the ECO | GDS, the late change on the stash of 3f914e4 | SIGNOFF OPEN, 26 checks pass, goals open (cells added 2,426 of 2,300, nets rerouted 41,187 of 4,000, both listed); setup +28.7 ps, hold +2.1 ps, worst data slew 296.8 ps, IR 0.32%, utilization 51.44% | build/eco/tree/build/signoff/mpt_stash_eco at commit 19f35a7 (runs/2026-12-23-eco-patch) |
+| mpt_top with the ECO | the signed-off top with the ECO stash's views and layout | SIGNOFF FAIL, 28 checks pass (frozen netlist, placement, pins and outline; setup +105.7 ps, hold +6.4 ps, IR 0.94%), levels fails: the slice's sign-off predates the patched RTL that its bench runs through, and the ECO stash is OPEN | build/eco/tree/build/signoff/mpt_top_eco at commit 8a62bbb (runs/2026-12-23-eco-patch) |
 
 Only SIGNOFF PASS is signed off. All three levels of the frozen design are: the slice
 (29 checks), the stash (26 checks) and the top built on that stash (29 checks, its levels
@@ -38,19 +40,45 @@ stash's final report reads setup -18.6 ps at SS on two input paths where sign-of
 reads the parasitics first, gives +9.4 ps. Only the slew round reads them in sign-off's
 order.
 
-The late change (same-slot forwarding) is not signed off yet. Its patch applies and passes
-the bench (make eco-sim, 12 of 12). A first form of the patch gave cones of 6,181 cells whose
-routing did not finish (runs/2026-12-23-eco-layout). The patch now adds the change as a
-stage of its own after the unchanged forwarding search, and the netlist comparison reuses
-signed-off nets by cell function through buffers and by the names of wires that Yosys proves
-unchanged: the cones fell to 1,925 cells (179.67 um2) and 124 signed-off cells were removed
-(utilization 50.66%). Routing beside the kept signed-off wires stopped with DRT-1231 on an
-untouched register's pin, so the ECO routes every net again; with the new cells spread by a
-global placement of their own, global routing had no overflow (770,047 um of wire against the
-frozen stash's 718,001 um) and detailed routing ended with no violation after 8 passes
-(runs/2026-12-23-eco-patch). The repair after routing left setup +30.4 ps at SS and hold
-+2.1 ps at FF on extracted parasitics. The slew round, finishing, views, both ECO sign-offs
-and the ECO levels' hand-off views are listed in signoff/pending until they have run.
+The late change (same-slot forwarding) is taken as an ECO on the signed-off stash
+(runs/2026-12-23-eco-patch). Its patch (eco/) applies to a copy of the repository and passes
+the bench there (make eco-sim, 12 of 12). The ECO stages bring in 1,925 cells for the
+changed registers' cones and remove 124, place the new cells with the signed-off cells
+locked, route every net again (routing beside the kept wires stopped with DRT-1231),
+repair on extracted parasitics, run the stash's slew round and then the ECO's own drive
+round, which gives the three nets still over 300 ps a repeater half way along their wires.
+The ECO stash gives SIGNOFF OPEN under signoff/mpt_stash_eco.toml at commit 19f35a7: 26
+checks pass (equivalence with the patched RTL's synthesis, the frozen ports, pins, pin order,
+outline and clock tree, slack, slew, IR, DRC, LVS, bench, mutants and coverage), and two of
+its own targets are missed and listed in signoff/pending: 2,426 cells added against 2,300,
+and 41,187 nets rerouted against 4,000, since every net is routed again. Setup is +28.7 ps
+at SS, hold +2.1 ps at FF, utilization 51.44%. make eco-flat-timing passes at SS and FF with
+the ECO stash. The top with the ECO stash (signoff/mpt_top_eco.toml) passes 28 checks, its
+frozen netlist, placement, pins and outline among them, with the same slack as the frozen top
+(setup +105.7 ps, hold +6.4 ps) and IR 0.94%; it fails only levels, because the slice's
+sign-off ran before the patch changed the stash RTL that the slice's bench runs through, and
+because the ECO stash is OPEN. The slice is being signed off again from the patched copy
+(signoff/mpt_slice_eco.toml), unchanged in layout; until that run and a new run of the ECO
+top have landed, the ECO top stays listed in signoff/pending.
+
+Open, each listed in signoff/pending or in the run records:
+
+- One `make signoff` from an empty build folder has not finished (runs/2026-12-23-clean-signoff).
+  Started at 936e4ad, it rebuilt the slice with a final DEF identical to the signed-off one and
+  the stash through its first ECO round byte for byte, then stopped on an error of the make
+  files in the stash's slew round loop, fixed at d6db53e; it was restarted from that stage. The
+  stash's second ECO round did not repeat the signed-off run (its routing's track assignment
+  differs with the same inputs; cause not found), so the rebuilt stash needs its own sign-off.
+  The whole run, the ECO included, takes longer than a working session.
+- The ECO's two missed targets (cells added, nets rerouted), above.
+- lane_clock_gates: make sim-lanes fails, since each slice's lane data clock gates open for
+  any drain candidate in their slice (clock power only; the RTL is frozen).
+- The flow's repair stages after routing and its final report read the constraints before the
+  parasitics (above); only the slew round and the ECO's drive round read them in sign-off's
+  order.
+- The ECO stash's hold margin at FF is +2.1 ps, inside the stash, below the 4 to 6 ps by
+  which flat timing has been seen to read a block's internal hold worse than the block alone;
+  make eco-flat-timing reads the same +2.1 ps on that path.
 
 ## Targets and results
 
@@ -85,8 +113,8 @@ The test command is `make test`, which `.ci/run` calls after installing what it 
 - `make check-floorplan`, which holds the stash's legalized placement and the flow's settings to
   the floorplan and scan targets, the room kept for the late change among them.
 
-A clean run of `.ci/run` with an empty HOME passed in 27 minutes (commit 35a32f1): 11 steps
-pass.
+A clean run of `.ci/run` with an empty HOME passed in 29 minutes (commit d6db53e): 11
+steps pass.
 
 Other targets:
 
@@ -106,6 +134,11 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of the five levels (the three frozen ones, the ECO's stash and the top with it) into build/handoff |
 | `make eco-tree`, `make eco-sim` | the late change's patch (eco/) applied to a copy of the repository under build/eco/tree, and the bench on it |
 | `make eco-stash` | the ECO stages on the stash's final database, through GDS and views, into build/mpt_stash_eco |
+| `make eco-top` | the top's ECO database (its signed-off DEF over the ECO stash's abstract) and GDS with the ECO stash's layout |
+| `make eco-signoff` | sign-off of the ECO stash and of the top with it, from the patched copy |
+| `make eco-measure`, `make eco-flat-timing` | the project's measurements on the ECO stash, and flat timing of the top with it |
+| `make eco-clock-diff`, `make eco-clock-diff-bad` | the ECO's clock tree against the signed-off stash's, which must match the [frozen] except list, and the same run on a list with a register left out, which must fail |
+| `make eco-bad-cut` | the ECO's proof of renamed wires run on a wrong pair, which must refuse it |
 | `make pictures` | the layout pictures |
 
 A stage runs again only when the content of one of its inputs changes. The partitions must be
