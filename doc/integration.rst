@@ -891,6 +891,46 @@ and clocks, built on that stash. The Status column says which.
      - make eco-flat-timing at ca6e087
      - met
 
+.. list-table:: mpt_top with the ECO
+   :header-rows: 1
+   :widths: 26 20 22 20 12
+
+   * - Item
+     - Limit or share
+     - Figure
+     - Run
+     - Status
+   * - setup slack, SS
+     - 0 ps
+     - +105.7 ps (clk_bank), as the frozen top
+     - ECO top sign-off at 8a62bbb
+     - met
+   * - hold slack, FF
+     - 0 ps
+     - +6.4 ps, as the frozen top
+     - ECO top sign-off at 8a62bbb
+     - met
+   * - port skew of the port registers, SS
+     - 41.65 ps (clk_bank), 83.3 ps (clk_slot)
+     - 2.3 ps, 20.9 ps
+     - ECO top sign-off at 8a62bbb
+     - met
+   * - static IR drop of the top's grid
+     - 1.7%
+     - 0.94% on VDD, 0.89% on VSS
+     - ECO top sign-off at 8a62bbb
+     - met
+   * - utilization
+     - \-
+     - 51.91% with taps, as the frozen top
+     - ECO top sign-off at 8a62bbb
+     - final
+   * - levels
+     - each partition's own run PASS
+     - ECO stash OPEN; the slice's run predates the patched RTL of its bench
+     - ECO top sign-off at 8a62bbb
+     - open, listed in signoff/pending
+
 The stash figures are those of its sign-off at commit 3f914e4 and the top's those of its
 sign-off at commit 27cb0d3, built on that stash; all three levels of the frozen design give
 SIGNOFF PASS. Flat timing across both levels leaves +0.7 ps of hold at FF on the stash's

@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-23-eco-patch (ECO top sign-off at 8a62bbb, SIGNOFF FAIL: levels)
+     - mpt_top (ECO)
+     - GDS
+     - +105.7
+     - \-
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0
+     - 641.6
+     - 51.91%
    * - 2026-12-23-clean-signoff (make signoff from an empty build folder, 936e4ad then d6db53e; not finished)
      - all
      - slice views; stash mend stage
