@@ -275,12 +275,13 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.hash
 	@grep '^eco top:' $(ECO_TOP_DIR)/logs/top.log
 	@for file in final.v final.spef final.def; do ln -sfn ../mpt_top/$$file $(ECO_TOP_DIR)/$$file; done
 
-# sign-off of the ECO at both levels, from the patched copy
-# (both are run, and the target fails if either does)
+# sign-off of the ECO at both levels, from the patched copy, after the unchanged slice's sign-off
+# again there, whose bench runs through the patched stash RTL (every run is made, and the target
+# fails if any does; an OPEN verdict exits 0)
 ECO_JOBS ?= 4
 eco-signoff: eco-views eco-top eco-tree
 	@failed=0; \
-	for level in mpt_stash_eco mpt_top_eco; do \
+	for level in mpt_slice_eco mpt_stash_eco mpt_top_eco; do \
 	  (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(ECO_JOBS) --out build/signoff/$$level) || failed=1; \
 	done; \
 	test $$failed -eq 0

@@ -36,13 +36,14 @@ gds = "build/mpt_stash_eco/final.gds"
 lib = { slow = "build/mpt_stash_eco/views/mpt_stash_ss.lib", typical = "build/mpt_stash_eco/views/mpt_stash_tt.lib", fast = "build/mpt_stash_eco/views/mpt_stash_ff.lib" }
 report = "build/signoff/mpt_stash_eco/report.json"
 
-# the slices as signed off
+# the slices as signed off, their layout and views unchanged; their sign-off is run again from the
+# patched copy (signoff/mpt_slice_eco.toml), since the slice's bench runs through the patched stash RTL
 [[macro]]
 name = "mpt_slice"
 lef = "build/signed_off/mpt_slice/views/mpt_slice.lef"
 gds = "build/signed_off/mpt_slice/final.gds"
 lib = { slow = "build/signed_off/mpt_slice/views/mpt_slice_ss.lib", typical = "build/signed_off/mpt_slice/views/mpt_slice_tt.lib", fast = "build/signed_off/mpt_slice/views/mpt_slice_ff.lib" }
-report = "build/signed_off/signoff/mpt_slice/report.json"
+report = "build/signoff/mpt_slice_eco/report.json"
 
 # the signed-off top that the ECO leaves as it is
 [frozen]
