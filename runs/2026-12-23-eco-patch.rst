@@ -416,7 +416,7 @@ as in the signed-off top).
   signed off again from the patched copy (signoff/mpt_slice_eco.toml, the slice's
   configuration on the signed-off slice's files), and the ECO top's configuration is to read
   that run. Neither had finished when this record was written.
-- The slice signed off again from the patched copy (signoff/mpt_slice_eco.toml, -j 8, about
-  5 minutes): SIGNOFF PASS, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults
+- The slice signed off again from the patched copy (signoff/mpt_slice_eco.toml, -j 8, 8 minutes
+  at commit a27ddb2): SIGNOFF PASS, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults
   and record not applicable), on the signed-off slice's unchanged files. The ECO top's
   configuration now reads that run, and make eco-signoff runs it first.
