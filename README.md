@@ -113,7 +113,7 @@ The test command is `make test`, which `.ci/run` calls after installing what it 
 - `make check-floorplan`, which holds the stash's legalized placement and the flow's settings to
   the floorplan and scan targets, the room kept for the late change among them.
 
-A clean run of `.ci/run` with an empty HOME passed in 29 minutes (commit d6db53e): 11
+A clean run of `.ci/run` with an empty HOME passed in 27 minutes (commit fc00918): 11
 steps pass.
 
 Other targets:
