@@ -27,10 +27,23 @@ What it showed
   the clone was brought to that commit and make signoff started again at 19:44, continuing
   from the mend stage (the stages before it are kept by their content hashes).
 
+Second part
+-----------
+
+From 19:44 the stash's slew round ran from make (the loop now escaped right), then its
+finishing and views (GDS at 20:57), then the top from synthesis to GDS on the rebuilt
+partitions' views (21:46; 2,319 cells after synthesis against 2,314 for the signed-off top).
+The rebuilt stash and top differ from the signed-off databases (their final DEFs differ), as
+the stash's second ECO round already did. The rebuilt stash's flow report, which reads the
+constraints before the parasitics, gives setup -17.6 ps at SS and hold +2.7 ps at FF,
+utilization 49.40% (the signed-off stash's report gave -18.6 ps and sign-off +9.4 ps). The
+first sign-off of the run, the slice's, gives SIGNOFF PASS (28 checks; lock not applicable in
+a clone outside the project's folder). The stash's sign-off was running at 22:37.
+
 Not finished
 ------------
 
-At the time of writing the second make signoff was running the stash's mend stage. The
-stash's slew round, finishing and views, the top, the three sign-offs and the ECO (its
-stages from synthesis of the patched RTL, about four hours on this machine) follow; the
-whole run takes longer than a working session, and its result is not in this record.
+At the time of writing the stash's sign-off was running. The stash's and the top's sign-offs
+and the ECO (its stages from synthesis of the patched RTL, about four hours on this machine)
+follow; the whole run takes longer than a working session, and its result is not in this
+record.

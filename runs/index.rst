@@ -36,7 +36,7 @@ in the first column.
      - 51.91%
    * - 2026-12-23-clean-signoff (make signoff from an empty build folder, 936e4ad then d6db53e; not finished)
      - all
-     - slice views; stash mend stage
+     - GDS of all three levels; slice SIGNOFF PASS; stash sign-off running
      - \-
      - \-
      - \-
