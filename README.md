@@ -69,7 +69,9 @@ Open, each listed in signoff/pending or in the run records:
   files in the stash's slew round loop, fixed at d6db53e; it was restarted from that stage. The
   stash's second ECO round did not repeat the signed-off run (its routing's track assignment
   differs with the same inputs; cause not found), so the rebuilt stash needs its own sign-off.
-  The whole run, the ECO included, takes longer than a working session.
+  Restarted, make took all three levels to GDS and the rebuilt slice's sign-off gives SIGNOFF
+  PASS; the stash's and the top's sign-offs and the ECO had not run when this was written. The
+  whole run, the ECO included, takes longer than a working session.
 - The ECO's two missed targets (cells added, nets rerouted), above.
 - lane_clock_gates: make sim-lanes fails, since each slice's lane data clock gates open for
   any drain candidate in their slice (clock power only; the RTL is frozen).
