@@ -903,32 +903,32 @@ and clocks, built on that stash. The Status column says which.
    * - setup slack, SS
      - 0 ps
      - +105.7 ps (clk_bank), as the frozen top
-     - ECO top sign-off at 8a62bbb
+     - ECO top sign-off at 8af5b5d
      - met
    * - hold slack, FF
      - 0 ps
      - +6.4 ps, as the frozen top
-     - ECO top sign-off at 8a62bbb
+     - ECO top sign-off at 8af5b5d
      - met
    * - port skew of the port registers, SS
      - 41.65 ps (clk_bank), 83.3 ps (clk_slot)
      - 2.3 ps, 20.9 ps
-     - ECO top sign-off at 8a62bbb
+     - ECO top sign-off at 8af5b5d
      - met
    * - static IR drop of the top's grid
      - 1.7%
      - 0.94% on VDD, 0.89% on VSS
-     - ECO top sign-off at 8a62bbb
+     - ECO top sign-off at 8af5b5d
      - met
    * - utilization
      - \-
      - 51.91% with taps, as the frozen top
-     - ECO top sign-off at 8a62bbb
+     - ECO top sign-off at 8af5b5d
      - final
    * - levels
      - each partition's own run PASS
-     - ECO stash OPEN; the slice's run predates the patched RTL of its bench
-     - ECO top sign-off at 8a62bbb
+     - ECO stash OPEN (its missed targets); the slice, signed off again from the patched copy, PASS
+     - ECO top sign-off at 8af5b5d
      - open, listed in signoff/pending
 
 The stash figures are those of its sign-off at commit 3f914e4 and the top's those of its

@@ -420,3 +420,9 @@ as in the signed-off top).
   at commit a27ddb2): SIGNOFF PASS, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults
   and record not applicable), on the signed-off slice's unchanged files. The ECO top's
   configuration now reads that run, and make eco-signoff runs it first.
+- Fourth run (-j 10, 62 minutes, commit 8af5b5d), reading the slice's new sign-off: SIGNOFF
+  OPEN, 28 checks passed, levels open ("build/signoff/mpt_stash_eco/report.json says OPEN",
+  listed at the stash's level), lock, antenna, rebuilt, faults and record not applicable.
+  Setup +105.7 ps at SS, hold +6.4 ps at FF, IR 0.94% on VDD, power 174.16 mW, as in the
+  third run. The ECO levels' sign-off figures are in runs/signoff.csv (mpt_stash_eco,
+  mpt_top_eco), as the runs recorded them.

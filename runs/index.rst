@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-23-eco-patch (ECO top sign-off at 8af5b5d, SIGNOFF OPEN: levels open on the ECO stash's OPEN)
+     - mpt_top (ECO)
+     - GDS
+     - +105.7
+     - \-
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0
+     - 641.6
+     - 51.91%
    * - 2026-12-23-eco-patch (ECO top sign-off at 8a62bbb, SIGNOFF FAIL: levels)
      - mpt_top (ECO)
      - GDS

@@ -63,3 +63,19 @@ mpt_stash_eco,setup_slack_ns,0.028694
 mpt_stash_eco,synth_cells,40130
 mpt_stash_eco,timed_endpoints,32428
 mpt_stash_eco,wire_length_um,666413
+mpt_top_eco,bench_accesses_per_slot,4
+mpt_top_eco,bench_read_latency_slots,9
+mpt_top_eco,bench_workload_end_ns,4252.05
+mpt_top_eco,bench_workload_start_ns,920.049
+mpt_top_eco,cell_area_um2,641.637
+mpt_top_eco,core_area_um2,135934
+mpt_top_eco,die_area_um2,137900
+mpt_top_eco,excepted_endpoints,0
+mpt_top_eco,exceptions,4
+mpt_top_eco,hold_slack_ns,0.006423
+mpt_top_eco,period_ns,0.833
+mpt_top_eco,power_mw,174.158
+mpt_top_eco,setup_slack_ns,0.105733
+mpt_top_eco,synth_cells,2314
+mpt_top_eco,timed_endpoints,9306
+mpt_top_eco,wire_length_um,78812.2

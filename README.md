@@ -22,7 +22,7 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 | mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +9.4 ps, hold +5.0 ps, worst data slew 278.7 ps, clock slew 47.8 ps at TT, IR 0.32%, utilization 49.85%) | build/signoff/mpt_stash at commit 3f914e4 (runs/2026-12-23-stash-slew) |
 | mpt_top | GDS, on the stash of commit 3f914e4 | SIGNOFF PASS, 29 checks (setup +105.7 ps, hold +6.4 ps, IR 0.94%, clk_bank port skew 2.3 ps, clock slew 24.0 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top at commit 27cb0d3 |
 | mpt_stash with the ECO | GDS, the late change on the stash of 3f914e4 | SIGNOFF OPEN, 26 checks pass, goals open (cells added 2,426 of 2,300, nets rerouted 41,187 of 4,000, both listed); setup +28.7 ps, hold +2.1 ps, worst data slew 296.8 ps, IR 0.32%, utilization 51.44% | build/eco/tree/build/signoff/mpt_stash_eco at commit 19f35a7 (runs/2026-12-23-eco-patch) |
-| mpt_top with the ECO | the signed-off top with the ECO stash's views and layout | SIGNOFF FAIL, 28 checks pass (frozen netlist, placement, pins and outline; setup +105.7 ps, hold +6.4 ps, IR 0.94%), levels fails: the slice's sign-off predates the patched RTL that its bench runs through, and the ECO stash is OPEN | build/eco/tree/build/signoff/mpt_top_eco at commit 8a62bbb (runs/2026-12-23-eco-patch) |
+| mpt_top with the ECO | the signed-off top with the ECO stash's views and layout | SIGNOFF OPEN, 28 checks pass (frozen netlist, placement, pins and outline; setup +105.7 ps, hold +6.4 ps, IR 0.94%), levels open because the ECO stash is OPEN; the slice, signed off again from the patched copy, PASS | build/eco/tree/build/signoff/mpt_top_eco at commit 8af5b5d (runs/2026-12-23-eco-patch) |
 
 Only SIGNOFF PASS is signed off. All three levels of the frozen design are: the slice
 (29 checks), the stash (26 checks) and the top built on that stash (29 checks, its levels
@@ -53,13 +53,12 @@ outline and clock tree, slack, slew, IR, DRC, LVS, bench, mutants and coverage),
 its own targets are missed and listed in signoff/pending: 2,426 cells added against 2,300,
 and 41,187 nets rerouted against 4,000, since every net is routed again. Setup is +28.7 ps
 at SS, hold +2.1 ps at FF, utilization 51.44%. make eco-flat-timing passes at SS and FF with
-the ECO stash. The top with the ECO stash (signoff/mpt_top_eco.toml) passes 28 checks, its
-frozen netlist, placement, pins and outline among them, with the same slack as the frozen top
-(setup +105.7 ps, hold +6.4 ps) and IR 0.94%; it fails only levels, because the slice's
-sign-off ran before the patch changed the stash RTL that the slice's bench runs through, and
-because the ECO stash is OPEN. The slice is being signed off again from the patched copy
-(signoff/mpt_slice_eco.toml), unchanged in layout; until that run and a new run of the ECO
-top have landed, the ECO top stays listed in signoff/pending.
+the ECO stash. The top with the ECO stash (signoff/mpt_top_eco.toml, commit 8af5b5d) gives
+SIGNOFF OPEN: 28 checks pass, its frozen netlist, placement, pins and outline among them,
+with the same slack as the frozen top (setup +105.7 ps, hold +6.4 ps) and IR 0.94%, and its
+levels check is open only because the ECO stash is OPEN. The slice, whose bench runs through
+the patched stash RTL, was signed off again from the patched copy (signoff/mpt_slice_eco.toml,
+SIGNOFF PASS, 27 checks) on its unchanged files.
 
 Open, each listed in signoff/pending or in the run records:
 
