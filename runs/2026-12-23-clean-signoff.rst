@@ -40,10 +40,23 @@ utilization 49.40% (the signed-off stash's report gave -18.6 ps and sign-off +9.
 first sign-off of the run, the slice's, gives SIGNOFF PASS (28 checks; lock not applicable in
 a clone outside the project's folder). The stash's sign-off was running at 22:37.
 
+Sign-offs of the rebuilt frozen levels
+--------------------------------------
+
+- mpt_slice: SIGNOFF PASS, 28 checks.
+- mpt_stash: SIGNOFF PASS, 26 checks; setup +8.8 ps at SS, hold +4.3 ps at FF, utilization
+  49.85%, IR 0.32% (the signed-off stash: +9.4 ps, +5.0 ps).
+- mpt_top: SIGNOFF FAIL, 28 checks passed, record failed: cell area 660.39 um2 against the
+  641.64 um2 recorded for the signed-off top (tolerance 12.8 um2); setup +118.3 ps, hold
+  +11.5 ps, IR 0.94%. The top was built on the rebuilt stash's views, which differ from the
+  signed-off stash's from its second ECO round on, so its repairs differ too.
+
+make then went on to the ECO's stages on the rebuilt stash (its slew round was running on
+2026-12-24 at 02:25 UTC).
+
 Not finished
 ------------
 
-At the time of writing the stash's sign-off was running. The stash's and the top's sign-offs
-and the ECO (its stages from synthesis of the patched RTL, about four hours on this machine)
-follow; the whole run takes longer than a working session, and its result is not in this
-record.
+The ECO's stages, its sign-offs and make signoff's verdict are not in this record. The
+rebuilt top's record miss stands: a rebuild from an empty folder does not give the
+signed-off top's cell area, because the stash's second ECO round does not repeat.

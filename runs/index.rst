@@ -47,7 +47,7 @@ in the first column.
      - 51.91%
    * - 2026-12-23-clean-signoff (make signoff from an empty build folder, 936e4ad then d6db53e; not finished)
      - all
-     - GDS of all three levels; slice SIGNOFF PASS; stash sign-off running
+     - GDS of all three levels; slice and stash SIGNOFF PASS, top FAIL (record: cell area); ECO running
      - \-
      - \-
      - \-

@@ -68,9 +68,10 @@ Open, each listed in signoff/pending or in the run records:
   files in the stash's slew round loop, fixed at d6db53e; it was restarted from that stage. The
   stash's second ECO round did not repeat the signed-off run (its routing's track assignment
   differs with the same inputs; cause not found), so the rebuilt stash needs its own sign-off.
-  Restarted, make took all three levels to GDS and the rebuilt slice's sign-off gives SIGNOFF
-  PASS; the stash's and the top's sign-offs and the ECO had not run when this was written. The
-  whole run, the ECO included, takes longer than a working session.
+  Restarted, make took all three levels to GDS; the rebuilt slice and stash give SIGNOFF PASS,
+  and the rebuilt top fails only sign-off's record check (cell area 660.39 um2 against the
+  recorded 641.64 um2), since it was built on the rebuilt stash's views. The ECO part had not
+  finished when this was written; the whole run takes longer than a working session.
 - The ECO's two missed targets (cells added, nets rerouted), above.
 - lane_clock_gates: make sim-lanes fails, since each slice's lane data clock gates open for
   any drain candidate in their slice (clock power only; the RTL is frozen).
