@@ -166,7 +166,10 @@ mend_hold 8
 # wire. In a first run with the margin of 8 ps alone, six of them came out of routing at
 # -4.4 ps of hold at FF, so their data inputs keep 15 ps, while setup allows.
 set mended 0
-foreach inst [lsort -unique $behind_split] {
+# Lists of database objects are sorted by name: their handles spell the object's address
+# with the lowest byte first, so an order by handle changes from run to run with the
+# address space layout, and with it the order of edits, wire removals and routing.
+foreach inst [lmap name [lsort -unique [lmap inst $behind_split {$inst getName}]] {$block findInst $name}] {
   foreach term {D SI} {
     set pin [get_pins -quiet "[$inst getName]/$term"]
     if {[llength $pin] != 1} {
@@ -212,7 +215,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

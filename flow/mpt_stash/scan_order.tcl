@@ -244,7 +244,10 @@ for {set chain 0} {$chain < 2} {incr chain} {
   # Each link now joins its flops directly, and a buffer that served only the chain is left
   # without a load.
   set removed 0
-  foreach inst [lsort -unique $buffers] {
+  # sorted by name, not by handle: a handle spells the address with the lowest byte first,
+  # so its order, and with it the order in which the database reuses freed entries,
+  # changes from run to run
+  foreach inst [lmap name [lsort -unique [lmap inst $buffers {$inst getName}]] {$block findInst $name}] {
     set output [[$inst findITerm Y] getNet]
     if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
       odb::dbInst_destroy $inst

@@ -220,7 +220,10 @@ foreach item [concat $data_nets $clock_nets] {
 # what the sharper edge saves. Its data inputs keep 15 ps of hold at FF on estimates, where
 # setup allows, as in the second ECO round.
 set mended 0
-foreach inst [lsort -unique $behind_clock] {
+# Lists of database objects are sorted by name: their handles spell the object's address
+# with the lowest byte first, so an order by handle changes from run to run with the
+# address space layout, and with it the order of edits, wire removals and routing.
+foreach inst [lmap name [lsort -unique [lmap inst $behind_clock {$inst getName}]] {$block findInst $name}] {
   foreach term {D SI} {
     set pin [get_pins -quiet "[$inst getName]/$term"]
     if {[llength $pin] != 1} {
@@ -264,7 +267,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

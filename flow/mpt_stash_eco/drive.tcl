@@ -167,7 +167,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique $touched]
+# sorted by name, not by handle: a handle spells the address with the lowest byte first, so
+# its order changes from run to run
+set touched [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
