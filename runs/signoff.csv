@@ -19,34 +19,18 @@ mpt_stash,bench_accesses_per_slot,4
 mpt_stash,bench_read_latency_slots,9
 mpt_stash,bench_workload_end_ns,4252.05
 mpt_stash,bench_workload_start_ns,920.049
-mpt_stash,cell_area_um2,6776
+mpt_stash,cell_area_um2,6775.71
 mpt_stash,core_area_um2,13716.9
 mpt_stash,die_area_um2,14747.4
 mpt_stash,excepted_endpoints,0
 mpt_stash,exceptions,2
-mpt_stash,hold_slack_ns,0.005049
+mpt_stash,hold_slack_ns,0.005102
 mpt_stash,period_ns,1.666
-mpt_stash,power_mw,8.95886
-mpt_stash,setup_slack_ns,0.00941
+mpt_stash,power_mw,8.95883
+mpt_stash,setup_slack_ns,0.010753
 mpt_stash,synth_cells,39095
 mpt_stash,timed_endpoints,32428
-mpt_stash,wire_length_um,633758
-mpt_top,bench_accesses_per_slot,4
-mpt_top,bench_read_latency_slots,9
-mpt_top,bench_workload_end_ns,4252.05
-mpt_top,bench_workload_start_ns,920.049
-mpt_top,cell_area_um2,641.637
-mpt_top,core_area_um2,135934
-mpt_top,die_area_um2,137900
-mpt_top,excepted_endpoints,0
-mpt_top,exceptions,4
-mpt_top,hold_slack_ns,0.006423
-mpt_top,period_ns,0.833
-mpt_top,power_mw,173.677
-mpt_top,setup_slack_ns,0.105733
-mpt_top,synth_cells,2314
-mpt_top,timed_endpoints,9306
-mpt_top,wire_length_um,78812.2
+mpt_stash,wire_length_um,633701
 mpt_stash_eco,bench_accesses_per_slot,4
 mpt_stash_eco,bench_read_latency_slots,9
 mpt_stash_eco,bench_workload_end_ns,4252.05
@@ -63,6 +47,22 @@ mpt_stash_eco,setup_slack_ns,0.028694
 mpt_stash_eco,synth_cells,40130
 mpt_stash_eco,timed_endpoints,32428
 mpt_stash_eco,wire_length_um,666413
+mpt_top,bench_accesses_per_slot,4
+mpt_top,bench_read_latency_slots,9
+mpt_top,bench_workload_end_ns,4252.05
+mpt_top,bench_workload_start_ns,920.049
+mpt_top,cell_area_um2,641.637
+mpt_top,core_area_um2,135934
+mpt_top,die_area_um2,137900
+mpt_top,excepted_endpoints,0
+mpt_top,exceptions,4
+mpt_top,hold_slack_ns,0.006423
+mpt_top,period_ns,0.833
+mpt_top,power_mw,173.677
+mpt_top,setup_slack_ns,0.105733
+mpt_top,synth_cells,2314
+mpt_top,timed_endpoints,9306
+mpt_top,wire_length_um,78812.2
 mpt_top_eco,bench_accesses_per_slot,4
 mpt_top_eco,bench_read_latency_slots,9
 mpt_top_eco,bench_workload_end_ns,4252.05

@@ -1,0 +1,62 @@
+Rebuild of every level from an empty build folder, with the flow made repeatable
+===============================================================================
+
+The machine's build folder was empty at the start of this run (build/ links to a new folder
+under /var/cache), so every level was rebuilt from the committed files with ``make``, on
+commit 8195de4 and later, at the flow's pinned thread counts (4 for the slice, 8 for the
+stash and the top).
+
+Cause of the second ECO round not repeating
+-------------------------------------------
+
+The earlier rebuild from an empty folder (runs/2026-12-23-clean-signoff) gave the stash's
+second ECO round (flow/mpt_stash/eco_round.tcl) a different result from the signed-off run's,
+with the same inputs. Reading the round found the likely cause: it sorted lists of database
+objects (the registers behind new clock buffers, the nets whose wires it removes) with
+``lsort -unique`` on their Tcl handles. An OpenDB handle spells the object's address with its
+lowest byte first (for example ``_a805403796550000_p_odb__dbMaster``), so the order of such a
+sort follows the address space layout, which changes from run to run. Three OpenROAD sessions
+that read the same ASAP7 LEF and sorted its masters by handle gave two different orders. The
+order decides in which order hold buffers are inserted and wires removed, and with that the
+order in which incremental global routing takes the nets and the database reuses freed
+entries.
+
+The same pattern stood in the stash's chain order after the clock tree
+(flow/mpt_stash/scan_order.tcl, the buffers it removes), the stash's slew round
+(flow/mpt_stash/slew_round.tcl) and the ECO's drive round (flow/mpt_stash_eco/drive.tcl).
+Commit 8195de4 sorts all of these lists by object name.
+
+Check: make's run of the second round and a second run of the same script on a copy of the
+same input (8_eco1.odb, MD5 a528466d8c6632b010b2aff149616b88), started side by side in
+separate folders at 03:52 UTC with eight threads each, wrote the same 8_eco2.odb
+(MD5 ab931a1a070eaedb168fda3faebd42ac for both). One pair of runs is evidence, not a proof;
+the slew round and the drive round were not run twice.
+
+Because the chain order now removes buffers in another order, the rebuilt stash differs from
+the stash signed off at 3f914e4 from the clock tree stage on, and it is signed off and
+recorded again below.
+
+CI from a clean clone with an empty HOME passed on 8195de4: 11 steps, 24 minutes.
+
+Slice
+-----
+
+Rebuilt from synthesis to its views in about 20 minutes (03:04 to 03:26 UTC). Sign-off
+(build/signoff/mpt_slice, -j 4, about 12 minutes): SIGNOFF PASS, 29 checks, with the recorded
+figures (setup +28.5 ps at SS, hold +6.3 ps at FF, 8,966 cells after synthesis, cell area
+1,557.7 um2); the record check passes on all 18 figures.
+
+Stash
+-----
+
+Rebuilt from synthesis to its views in about 100 minutes (03:04 to 04:42 UTC), side by side
+with the slice. Its flow report (build/mpt_stash/reports/final.txt, which reads the
+constraints before the parasitics) gives setup -4.9 ps at SS on two endpoints, hold +5.1 ps at
+FF, utilization 49.40%, 46,256 cells. Sign-off (build/signoff/mpt_stash, -j 3, --record,
+38 minutes): SIGNOFF PASS, 26 checks, setup +10.8 ps at SS, hold +5.1 ps at FF, cell area
+6,775.7 um2, power 8.96 mW, the same 39,095 cells after synthesis. Its figures replace the
+stash's rows in runs/signoff.csv; the signed-off stash of 3f914e4 had setup +9.4 ps and hold
++5.0 ps.
+
+make scan-shift passed on the rebuilt slice, stash and top (SCAN SHIFT PASS, 168 s of
+simulation).
