@@ -60,3 +60,24 @@ stash's rows in runs/signoff.csv; the signed-off stash of 3f914e4 had setup +9.4
 
 make scan-shift passed on the rebuilt slice, stash and top (SCAN SHIFT PASS, 168 s of
 simulation).
+
+Top
+---
+
+Rebuilt from synthesis to GDS on the rebuilt partitions' views in about 25 minutes (04:43 to
+05:07 UTC; 2,319 cells after the flow's synthesis). Its flow report gives setup +99.1 ps
+(clk_bank) and +214.3 ps (clk_slot) at SS, hold +13.9 and +10.4 ps at FF, 5,082 cells,
+utilization 51.78%; the spread of both clocks at the nine partition clock pins is 22.4 ps at
+SS and 20.5 ps at FF (build/mpt_top/reports/final_clocks_*.txt; at most 30 ps).
+
+Sign-off (build/signoff/mpt_top, -j 6, --record, 49 minutes): SIGNOFF PASS, 29 checks, its
+levels check reading both rebuilt partitions' PASS. Setup +99.1 ps at SS (scan_in[10] to
+u_slice3/scan_in[0]), hold +10.4 ps at FF (u_ports.port_wr1_data[119] to
+u_ports.port_wr0_data[119]/SI), port skew 2.6 ps on clk_bank (at most 41.65) and 8.8 ps on
+clk_slot, clock slew 24.5 ps at TT, IR drop 0.94% on VDD and 0.89% on VSS at u_slice2, power
+173.75 mW, cell area 661.28 um2. Its figures replace the top's rows in runs/signoff.csv: the
+earlier record (cell area 641.64 um2, from the top built on the stash of 3f914e4) is what the
+rebuild from an empty folder on 2026-12-23 failed against.
+
+make measure passed on the rebuilt levels (25 rows pass, 0 fail): utilization 54.17% (slice)
+and 49.84% (stash), SLVT share 18.10%, 11.75% and 5.19% of cells, channels 11.688 to 11.952 um.

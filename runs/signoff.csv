@@ -51,18 +51,18 @@ mpt_top,bench_accesses_per_slot,4
 mpt_top,bench_read_latency_slots,9
 mpt_top,bench_workload_end_ns,4252.05
 mpt_top,bench_workload_start_ns,920.049
-mpt_top,cell_area_um2,641.637
+mpt_top,cell_area_um2,661.276
 mpt_top,core_area_um2,135934
 mpt_top,die_area_um2,137900
 mpt_top,excepted_endpoints,0
 mpt_top,exceptions,4
-mpt_top,hold_slack_ns,0.006423
+mpt_top,hold_slack_ns,0.010402
 mpt_top,period_ns,0.833
-mpt_top,power_mw,173.677
-mpt_top,setup_slack_ns,0.105733
+mpt_top,power_mw,173.746
+mpt_top,setup_slack_ns,0.099051
 mpt_top,synth_cells,2314
 mpt_top,timed_endpoints,9306
-mpt_top,wire_length_um,78812.2
+mpt_top,wire_length_um,79065.3
 mpt_top_eco,bench_accesses_per_slot,4
 mpt_top_eco,bench_read_latency_slots,9
 mpt_top_eco,bench_workload_end_ns,4252.05
