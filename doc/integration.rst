@@ -508,7 +508,7 @@ rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
 straps that a delivered database carries are listed in its outline file. The
 top's database handed off by make handoff at commit 7fb98b8 has 106 VDD and 107
 VSS straps on M9, 2.0 um wide every 6.0 um for each rail, as the power document
-derives, and its sign-off at commit 27cb0d3 analysed the drop with the bump
+derives, and its sign-off (rebuilt at commit 8195de4) analysed the drop with the bump
 sites placed on those straps.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
@@ -533,12 +533,12 @@ pins and then its own. The analysis takes 6 mW for each SRAM.
      - 0.8%
      - 8.96 mW
      - 0.32% VSS (2.21 mV), 0.28% VDD
-     - mpt_stash sign-off at 3f914e4
+     - mpt_stash sign-off, rebuilt at 8195de4
    * - mpt_top grid
      - 1.7%
-     - 173.7 mW, all levels
+     - 173.8 mW, all levels
      - 0.94% VDD (6.61 mV), 0.89% VSS, at u_slice2
-     - mpt_top sign-off at 27cb0d3
+     - mpt_top sign-off, rebuilt at 8195de4
    * - total
      - 2.5%
      - \-
@@ -696,13 +696,13 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +9.4 ps
-     - sign-off at 3f914e4
+     - +10.8 ps
+     - sign-off, rebuilt at 8195de4
      - met
    * - hold slack, FF
      - 0 ps
-     - +5.0 ps
-     - sign-off at 3f914e4
+     - +5.1 ps
+     - sign-off, rebuilt at 8195de4
      - met
    * - input budgets, north edge (port\_, cfg\_, rst_slot_n)
      - \-
@@ -732,38 +732,38 @@ and clocks, built on that stash. The Status column says which.
      - final
    * - mean clock arrival at the registers, SS and FF
      - \-
-     - 351.7 and 212.2 ps (after the source latency)
-     - final.txt of the stash's flow at 3f914e4
+     - 351.8 and 212.2 ps (after the source latency)
+     - final.txt of the stash's flow, rebuilt at 8195de4
      - final
    * - port register skew
      - 5% of the period (83.3 ps)
-     - 61.2 ps
-     - sign-off at 3f914e4
+     - 61.1 ps
+     - sign-off, rebuilt at 8195de4
      - met
    * - clock slew at registers, TT
      - 60 ps
-     - 47.8 ps
-     - sign-off at 3f914e4
+     - 47.7 ps
+     - sign-off, rebuilt at 8195de4
      - met
    * - slew at any pin
      - 320 ps
      - 278.7 ps (SS)
-     - sign-off at 3f914e4
+     - sign-off, rebuilt at 8195de4
      - met
    * - static IR drop
      - 0.8%
      - 0.32% (VSS; VDD 0.28%)
-     - sign-off at 3f914e4
+     - sign-off, rebuilt at 8195de4
      - met
    * - utilization
      - 50%, within 1 point
-     - 49.85%
-     - sign-off at 3f914e4
+     - 49.84%
+     - make measure at 27c7751 (sign-off passes it)
      - met
    * - SLVT share
      - 35%
      - 11.75%
-     - make measure at 27cb0d3
+     - make measure at 27c7751
      - met
 
 .. list-table:: mpt_top
@@ -777,48 +777,48 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +105.7 ps (clk_bank)
-     - sign-off at 27cb0d3
+     - +99.1 ps (clk_bank)
+     - sign-off, rebuilt at 8195de4
      - met
    * - hold slack, FF
      - 0 ps
-     - +6.4 ps
-     - sign-off at 27cb0d3
+     - +10.4 ps
+     - sign-off, rebuilt at 8195de4
      - met
    * - hold slack, flat across both levels, FF
      - 0 ps
-     - +0.7 ps on u_stash's outputs (u_merge_rd1.rdata[49] to the top's u_return), +22.1 ps on its inputs; setup at SS +29.7 ps (clk_bank) and +58.7 ps (clk_slot)
-     - make flat-timing at 27cb0d3
+     - +5.1 ps inside u_stash, +6.2 ps on u_stash's outputs (u_merge_rd1.rdata[49] to the top's u_return), +18.9 ps on its inputs; setup at SS +29.6 ps (clk_bank) and +57.8 ps (clk_slot)
+     - make flat-timing at 27c7751
      - met
    * - port budgets
      - as in Ports and budgets
      - met within the setup slack above
-     - sign-off at 27cb0d3
+     - sign-off, rebuilt at 8195de4
      - met
    * - balance of both clocks at the partition pins
      - 30 ps
-     - 21.5 ps (SS), 15.3 ps (FF)
-     - final clock report of the top at 27cb0d3
+     - 22.4 ps (SS), 20.5 ps (FF)
+     - final clock report of the top, rebuilt at 8195de4
      - met
    * - port skew of the clk_bank port registers
      - 41.65 ps
-     - 2.3 ps (clk_bank), 20.9 ps of 83.3 (clk_slot)
-     - sign-off at 27cb0d3
+     - 2.6 ps (clk_bank), 8.8 ps of 83.3 (clk_slot)
+     - sign-off, rebuilt at 8195de4
      - met
    * - static IR drop of the top's grid
      - 1.7%
      - 0.94% (6.6 mV) on VDD, 0.89% on VSS
-     - sign-off at 27cb0d3
+     - sign-off, rebuilt at 8195de4
      - met
    * - utilization
      - \-
-     - 51.77% (51.91% with taps)
-     - final.txt of the top's flow and make measure at 27cb0d3
+     - 51.78% (51.92% with taps)
+     - final.txt of the top's flow and make measure at 27c7751
      - final
    * - SLVT share
      - 35%
-     - 5.56%
-     - make measure at 27cb0d3
+     - 5.19%
+     - make measure at 27c7751
      - met
 
 .. list-table:: mpt_stash with the ECO
@@ -931,8 +931,9 @@ and clocks, built on that stash. The Status column says which.
      - ECO top sign-off at 8af5b5d
      - open, listed in signoff/pending
 
-The stash figures are those of its sign-off at commit 3f914e4 and the top's those of its
-sign-off at commit 27cb0d3, built on that stash; all three levels of the frozen design give
-SIGNOFF PASS. Flat timing across both levels leaves +0.7 ps of hold at FF on the stash's
-return outputs into the top's return registers, the thinnest margin of the block; the
-top's own sign-off, which times the stash through its view, reads no hold below +6.4 ps.
+The stash and top figures are those of their sign-offs after the rebuild from an empty build
+folder at commit 8195de4 (the top built on that stash); all three levels of the frozen design
+give SIGNOFF PASS. Flat timing across both levels leaves +5.1 ps of hold at FF inside the
+stash and +6.2 ps on the stash's return outputs into the top's return registers, the
+thinnest margins of the block; the top's own sign-off, which times the stash through its
+view, reads no hold below +10.4 ps.

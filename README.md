@@ -18,69 +18,51 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 
 | Level | Stage reached | Sign-off | Run |
 |---|---|---|---|
-| mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt at commit 8a22bbe with the same figures as at ccc55c3 |
-| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +9.4 ps, hold +5.0 ps, worst data slew 278.7 ps, clock slew 47.8 ps at TT, IR 0.32%, utilization 49.85%) | build/signoff/mpt_stash at commit 3f914e4 (runs/2026-12-23-stash-slew) |
-| mpt_top | GDS, on the stash of commit 3f914e4 | SIGNOFF PASS, 29 checks (setup +105.7 ps, hold +6.4 ps, IR 0.94%, clk_bank port skew 2.3 ps, clock slew 24.0 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top at commit 27cb0d3 |
-| mpt_stash with the ECO | GDS, the late change on the stash of 3f914e4 | SIGNOFF OPEN, 26 checks pass, goals open (cells added 2,426 of 2,300, nets rerouted 41,187 of 4,000, both listed); setup +28.7 ps, hold +2.1 ps, worst data slew 296.8 ps, IR 0.32%, utilization 51.44% | build/eco/tree/build/signoff/mpt_stash_eco at commit 19f35a7 (runs/2026-12-23-eco-patch) |
-| mpt_top with the ECO | the signed-off top with the ECO stash's views and layout | SIGNOFF OPEN, 28 checks pass (frozen netlist, placement, pins and outline; setup +105.7 ps, hold +6.4 ps, IR 0.94%), levels open because the ECO stash is OPEN; the slice, signed off again from the patched copy, PASS | build/eco/tree/build/signoff/mpt_top_eco at commit 8af5b5d (runs/2026-12-23-eco-patch) |
+| mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt from an empty build folder at commit 8195de4 with the recorded figures (runs/2026-12-24-rebuild) |
+| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +10.8 ps, hold +5.1 ps, worst data slew 278.7 ps, clock slew 47.7 ps at TT, IR 0.32%, utilization 49.84%) | build/signoff/mpt_stash, rebuilt from an empty build folder at commit 8195de4 (runs/2026-12-24-rebuild) |
+| mpt_top | GDS, on the rebuilt stash | SIGNOFF PASS, 29 checks (setup +99.1 ps, hold +10.4 ps, IR 0.94%, clk_bank port skew 2.6 ps, clock slew 24.5 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top, rebuilt at commit 8195de4 (runs/2026-12-24-rebuild) |
+| mpt_stash with the ECO | being run again on the rebuilt stash (runs/2026-12-24-rebuild) | the ECO's earlier sign-off, on the stash of 3f914e4: SIGNOFF OPEN at 19f35a7 (runs/2026-12-23-eco-patch) | \- |
+| mpt_top with the ECO | waits for the ECO stash | the earlier sign-off, on the top of 27cb0d3: SIGNOFF OPEN at 8af5b5d, levels open on the ECO stash's OPEN | \- |
 
-Only SIGNOFF PASS is signed off. All three levels of the frozen design are: the slice
-(29 checks), the stash (26 checks) and the top built on that stash (29 checks, its levels
-check reading both partitions' PASS). The stash's last misses, slew on long nets and clock
-slew on far delay-line registers, came from repairs on a routed database that judged the
-nets they made on estimates; the stash's slew round now gives each cluster of far loads a
-buffer of its own on extracted parasitics (runs/2026-12-23-stash-slew). make flat-timing,
-make measure, make scan-shift and make xcheck pass on these databases (commit 27cb0d3).
-The thinnest margin is flat timing's +0.7 ps of hold at FF from the stash's return outputs
-into the top's return registers. A weakness of the flow, listed and not mended: its repair
-stages after routing (flow/eco.tcl, flow/mpt_stash/eco_round.tcl, the ECO's repair.tcl) and
-its final report (flow/finish.tcl) read the constraints before the parasitics, so that the
-register chosen as the reference of the port budgets is chosen on unloaded wires; the
-stash's final report reads setup -18.6 ps at SS on two input paths where sign-off, which
-reads the parasitics first, gives +9.4 ps. Only the slew round reads them in sign-off's
-order.
+Only SIGNOFF PASS is signed off. All three levels of the frozen design are, as rebuilt by
+make from an empty build folder at commit 8195de4: the slice (29 checks), the stash
+(26 checks) and the top built on that stash (29 checks, its levels check reading both
+partitions' PASS). Their figures are the record in runs/signoff.csv. make flat-timing, make
+measure and make scan-shift pass on these databases (runs/2026-12-24-rebuild), and make xcheck
+passes in CI. The thinnest margins are hold at FF: +5.1 ps inside the stash, the same in its
+own sign-off and in flat timing, and +6.2 ps in flat timing from the stash's return outputs
+into the top's return registers.
 
-The late change (same-slot forwarding) is taken as an ECO on the signed-off stash
-(runs/2026-12-23-eco-patch). Its patch (eco/) applies to a copy of the repository and passes
-the bench there (make eco-sim, 12 of 12). The ECO stages bring in 1,925 cells for the
-changed registers' cones and remove 124, place the new cells with the signed-off cells
-locked, route every net again (routing beside the kept wires stopped with DRT-1231),
-repair on extracted parasitics, run the stash's slew round and then the ECO's own drive
-round, which gives the three nets still over 300 ps a repeater half way along their wires.
-The ECO stash gives SIGNOFF OPEN under signoff/mpt_stash_eco.toml at commit 19f35a7: 26
-checks pass (equivalence with the patched RTL's synthesis, the frozen ports, pins, pin order,
-outline and clock tree, slack, slew, IR, DRC, LVS, bench, mutants and coverage), and two of
-its own targets are missed and listed in signoff/pending: 2,426 cells added against 2,300,
-and 41,187 nets rerouted against 4,000, since every net is routed again. Setup is +28.7 ps
-at SS, hold +2.1 ps at FF, utilization 51.44%. make eco-flat-timing passes at SS and FF with
-the ECO stash. The top with the ECO stash (signoff/mpt_top_eco.toml, commit 8af5b5d) gives
-SIGNOFF OPEN: 28 checks pass, its frozen netlist, placement, pins and outline among them,
-with the same slack as the frozen top (setup +105.7 ps, hold +6.4 ps) and IR 0.94%, and its
-levels check is open only because the ECO stash is OPEN. The slice, whose bench runs through
-the patched stash RTL, was signed off again from the patched copy (signoff/mpt_slice_eco.toml,
-SIGNOFF PASS, 27 checks) on its unchanged files.
+The earlier signed-off stash (commit 3f914e4) and the top built on it (27cb0d3) could not be
+rebuilt: the stash's second ECO round sorted lists of database objects by their handles,
+which spell the object's address lowest byte first, so that the order of its edits and wire
+removals changed from run to run with the address space layout. The chain order after the
+clock tree, the slew round and the ECO's drive round did the same. Commit 8195de4 sorts them
+by name; two runs of the second ECO round side by side on the same input then wrote the same
+database (runs/2026-12-24-rebuild). The rebuilt stash and top differ from those of 3f914e4 and
+27cb0d3, and were signed off and recorded again.
+
+A weakness of the flow, listed and not mended: its repair stages after routing (flow/eco.tcl,
+flow/mpt_stash/eco_round.tcl, the ECO's repair.tcl) and its final report (flow/finish.tcl)
+read the constraints before the parasitics, so that the register chosen as the reference of
+the port budgets is chosen on unloaded wires; the rebuilt stash's final report reads setup
+-4.9 ps at SS on two endpoints where sign-off, which reads the parasitics first, gives
++10.8 ps. Only the slew round and the ECO's drive round read them in sign-off's order.
+
+The late change (same-slot forwarding) is taken as an ECO on the signed-off stash. Its first
+run (runs/2026-12-23-eco-patch) was made on the stash of 3f914e4, which can no longer be
+rebuilt; the ECO stages are being run again on the rebuilt stash. Its patch (eco/) applies
+to a copy of the repository and passes the bench there (make eco-sim, 12 of 12, on 27c7751).
 
 Open, each listed in signoff/pending or in the run records:
 
-- One `make signoff` from an empty build folder has not finished (runs/2026-12-23-clean-signoff).
-  Started at 936e4ad, it rebuilt the slice with a final DEF identical to the signed-off one and
-  the stash through its first ECO round byte for byte, then stopped on an error of the make
-  files in the stash's slew round loop, fixed at d6db53e; it was restarted from that stage. The
-  stash's second ECO round did not repeat the signed-off run (its routing's track assignment
-  differs with the same inputs; cause not found), so the rebuilt stash needs its own sign-off.
-  Restarted, make took all three levels to GDS; the rebuilt slice and stash give SIGNOFF PASS,
-  and the rebuilt top fails only sign-off's record check (cell area 660.39 um2 against the
-  recorded 641.64 um2), since it was built on the rebuilt stash's views. The ECO part had not
-  finished when this was written; the whole run takes longer than a working session.
-- The ECO's two missed targets (cells added, nets rerouted), above.
+- The ECO on the rebuilt stash and the top with it have not been signed off yet.
 - lane_clock_gates: make sim-lanes fails, since each slice's lane data clock gates open for
   any drain candidate in their slice (clock power only; the RTL is frozen).
 - The flow's repair stages after routing and its final report read the constraints before the
-  parasitics (above); only the slew round and the ECO's drive round read them in sign-off's
-  order.
-- The ECO stash's hold margin at FF is +2.1 ps, inside the stash, below the 4 to 6 ps by
-  which flat timing has been seen to read a block's internal hold worse than the block alone;
-  make eco-flat-timing reads the same +2.1 ps on that path.
+  parasitics (above).
+- Repeatability rests on one pair of runs of the stash's second ECO round; the slew round and
+  the ECO's drive round, changed in the same way, were not run twice.
 
 ## Targets and results
 
@@ -89,18 +71,18 @@ fast corner (hold), with extracted parasitics, OCV derates and the locked uncert
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +105.7 ps (sign-off at 27cb0d3) | sign-off |
-| clk_slot period | 1,667 ps | stash setup slack +9.4 ps (sign-off at 3f914e4); top +205.7 ps (flow report; the top's sign-off gives one setup figure, +105.7 ps, on clk_bank) | sign-off |
-| hold | met at every corner | slice +6.3 ps, stash +5.0 ps (sign-off at 3f914e4), top +6.4 ps (sign-off at 27cb0d3), all at FF; flat timing across all levels passes at SS and FF (worst hold +0.7 ps at FF from u_stash's u_merge_rd1.rdata[49] to the top's u_return, +3.2 ps at SS; setup +29.7 ps on clk_bank and +58.7 ps on clk_slot at SS) | sign-off, make flat-timing at 27cb0d3 |
+| clk_bank period | 833 ps | slice setup slack +28.5 ps (sign-off); top +99.1 ps (sign-off, rebuild at 8195de4) | sign-off |
+| clk_slot period | 1,667 ps | stash setup slack +10.8 ps (sign-off, rebuild at 8195de4); top +214.3 ps (flow report; the top's sign-off gives one setup figure, +99.1 ps, on clk_bank) | sign-off |
+| hold | met at every corner | slice +6.3 ps, stash +5.1 ps, top +10.4 ps, all at FF (sign-off, rebuild at 8195de4); flat timing across all levels passes at SS and FF (worst hold +5.1 ps at FF inside u_stash, +6.2 ps from u_stash's u_merge_rd1.rdata[49] to the top's u_return, +11.3 ps at SS; setup +29.6 ps on clk_bank and +57.8 ps on clk_slot at SS) | sign-off, make flat-timing at 27c7751 |
 | read latency | at most 10 slots, the same for every read | 9 slots on every served read (bench_read_latency_slots) | sign-off bench, test=workload |
 | throughput | two reads and two writes per slot, uniform indices | 4.0 accesses per slot | sign-off bench, test=workload |
-| SLVT share | at most 35% of cells | slice 18.10%, stash 11.75%, top 5.56% | `make measure` at 27cb0d3 |
-| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.85% (sign-off at 3f914e4; make measure 49.85%) | sign-off |
-| channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices, 11.844 um beside the stash | `make measure` at 27cb0d3 |
-| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.32% (fed at their M6 pins); top 0.94% at its bump sites (sign-off at 27cb0d3) | sign-off ir |
+| SLVT share | at most 35% of cells | slice 18.10%, stash 11.75%, top 5.19% | `make measure` at 27c7751 |
+| utilization | slice 54%, stash 50% (within 1 point) on the final database | slice 54.17%, stash 49.84% (make measure at 27c7751; sign-off passes both) | sign-off, make measure |
+| channels between partitions | at most 12 um | 11.952 um between columns, 11.688 um between stacked slices, 11.844 um beside the stash | `make measure` at 27c7751 |
+| static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.32% (fed at their M6 pins); top 0.94% at its bump sites (sign-off, rebuild at 8195de4) | sign-off ir |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19 (sign-off at 27cb0d3); stash 27 and 17 (90% and 85%, sign-off at 3f914e4), survivors 5, 10, 28, 94, 102 and 108; mutant 29 is now caught by the case bench_depth_read_beside, mutant 10 by make sim's write data register check, and 5 and 102 by make sim's bus checks, which sign-off's bench does not bind | sign-off mutants |
-| clock balance at partition pins | within 30 ps (design review R12) | 21.5 ps at SS, 15.3 ps at FF | top's clock report (final_clocks_*.txt) at 27cb0d3 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19, top 29 and 19, stash 28 and 17 (93% and 85%; mutant 10, on a clock gate's test enable, set aside by sign-off), survivors 5, 28, 94, 102 and 108 (sign-off, rebuild at 8195de4); mutant 10 is caught by make sim's write data register check, and 5 and 102 by make sim's bus checks, which sign-off's bench does not bind | sign-off mutants |
+| clock balance at partition pins | within 30 ps (design review R12) | 22.4 ps at SS, 20.5 ps at FF | top's clock report (final_clocks_*.txt), rebuild at 8195de4 |
 
 ## Tests
 
