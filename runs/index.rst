@@ -23,6 +23,39 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-24-rebuild (top, sign-off after the rebuild at 8195de4, SIGNOFF PASS)
+     - mpt_top
+     - GDS
+     - +99.1
+     - +214.3 (flow report)
+     - 0
+     - +31.4, +10.4 at FF
+     - 0
+     - 0
+     - 661.3
+     - 51.78%
+   * - 2026-12-24-rebuild (stash, sign-off after the rebuild at 8195de4, SIGNOFF PASS)
+     - mpt_stash
+     - GDS
+     - \-
+     - +10.8
+     - 0
+     - +27.3, +5.1 at FF
+     - 0
+     - 0
+     - 6,775.7
+     - 49.40% (49.84% with taps)
+   * - 2026-12-24-rebuild (slice, sign-off after the rebuild at 8195de4, SIGNOFF PASS)
+     - mpt_slice
+     - GDS
+     - +28.5
+     - \-
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0
+     - 1,557.7
+     - 54.17%
    * - 2026-12-23-eco-patch (ECO top sign-off at 8af5b5d, SIGNOFF OPEN: levels open on the ECO stash's OPEN)
      - mpt_top (ECO)
      - GDS
