@@ -15,6 +15,22 @@ mpt_slice,setup_slack_ns,0.028512
 mpt_slice,synth_cells,8966
 mpt_slice,timed_endpoints,8212
 mpt_slice,wire_length_um,119425
+mpt_slice_eco,bench_accesses_per_slot,4
+mpt_slice_eco,bench_read_latency_slots,9
+mpt_slice_eco,bench_workload_end_ns,4252.05
+mpt_slice_eco,bench_workload_start_ns,920.049
+mpt_slice_eco,cell_area_um2,1557.67
+mpt_slice_eco,core_area_um2,13364.8
+mpt_slice_eco,die_area_um2,13745.5
+mpt_slice_eco,excepted_endpoints,0
+mpt_slice_eco,exceptions,2
+mpt_slice_eco,hold_slack_ns,0.006276
+mpt_slice_eco,period_ns,0.833
+mpt_slice_eco,power_mw,40.6173
+mpt_slice_eco,setup_slack_ns,0.028512
+mpt_slice_eco,synth_cells,8966
+mpt_slice_eco,timed_endpoints,8212
+mpt_slice_eco,wire_length_um,119425
 mpt_stash,bench_accesses_per_slot,4
 mpt_stash,bench_read_latency_slots,9
 mpt_stash,bench_workload_end_ns,4252.05
