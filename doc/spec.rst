@@ -1110,14 +1110,18 @@ to its own database under build/mpt_stash_eco.
        left and routes the stripped nets inside the incremental guides, stopped
        with DRT-1231 on a pin of an untouched register in its third pass, as it
        had on the first form of the patch (run 2026-12-23-eco-patch).
-   * - repair (8_slew, 8_eco), finish
+   * - repair (8_slew, 8_drive, 8_eco), finish
      - The project's own repair on extracted parasitics, the stash's slew round
        in up to three passes (8_slew), then the ECO's drive round, which gives
        each data net still over 300 ps at SS a repeater half way along its wire
        (one far load) or beside its driver (several), and fails if a pin stays
-       over the 320 ps limit (8_eco); then fill, extraction and GDS, and the
-       timing views, each corner in a session of its own, on the ECO's
-       databases.
+       over the 320 ps limit (8_drive); then the ECO's setup round, which
+       repairs setup on the routed database's own extraction, read as sign-off
+       reads it, with every placed cell locked, and routes only the nets of new
+       and resized cells again (8_eco; added after the ECO on the rebuilt stash
+       left 34 endpoints at -40.9 ps after the drive round, run
+       2026-12-24-rebuild); then fill, extraction and GDS, and the timing views,
+       each corner in a session of its own, on the ECO's databases.
 
 The register names match between the two netlists, while gate and net names do
 not, which is why the cones are matched by signature, by register name and by

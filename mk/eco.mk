@@ -147,11 +147,20 @@ $(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 	@mv $(ECO_DIR)/slew/slew3.odb $(ECO_DIR)/8_slew.odb
 
 # a repeater beside the driver of each long data net that still slews over the mark after the
-# slew round (flow/mpt_stash_eco/drive.tcl; reads 8_slew.odb, writes 8_eco.odb)
-$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+# slew round (flow/mpt_stash_eco/drive.tcl; reads 8_slew.odb, writes 8_eco.odb, kept as
+# 8_drive.odb)
+$(eval $(call content_hash,$(ECO_DIR)/8_drive.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(ECO_DIR)/8_drive.odb: $(ECO_DIR)/8_drive.hash
+	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb $(ECO_DIR)/8_drive.odb
+	$(call eco_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log)
+	@mv $(ECO_DIR)/8_eco.odb $(ECO_DIR)/8_drive.odb
+
+# setup repair on the routed database's own extraction after the drive round
+# (flow/mpt_stash_eco/setup.tcl; reads 8_drive.odb, writes 8_eco.odb)
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_drive.odb $(ECO_SCRIPTS)/setup.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb
-	$(call eco_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log)
+	$(call eco_stage,$(ECO_SCRIPTS)/setup.tcl,8_eco_setup.log)
 
 $(eval $(call content_hash,$(ECO_DIR)/final.hash,$(ECO_DIR)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.hash
