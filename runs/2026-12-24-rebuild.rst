@@ -81,3 +81,36 @@ rebuild from an empty folder on 2026-12-23 failed against.
 
 make measure passed on the rebuilt levels (25 rows pass, 0 fail): utilization 54.17% (slice)
 and 49.84% (stash), SLVT share 18.10%, 11.75% and 5.19% of cells, channels 11.688 to 11.952 um.
+
+The late change on the rebuilt stash
+------------------------------------
+
+The ECO's stages (make eco-views, ECO_START build/mpt_stash/final.odb, eight threads) ran on
+the rebuilt stash from 04:42 UTC, beside the top's build and sign-offs:
+
+- comparison (04:42): 6 registers and clock gates in reach of the change, 244 endpoints
+  changed, cones of 1,925 cells (179.67 um2), 240 cone inputs taken from signed-off nets by
+  the name of a proved unchanged wire; the same figures as on the stash of 3f914e4.
+- patch, placement and incremental global routing (04:45): 1,925 cells added, 124 dead
+  cells removed, 3,112 nets rerouted.
+- detailed routing (05:23): every net routed again (ECO_ROUTE=all, 45,072 nets with wires),
+  26 minutes.
+- repair on extracted parasitics (05:52): 496 cells added or resized, 10,327 nets rerouted.
+- slew round, three passes (06:39): 175, 80 and 41 buffers at far loads; 26 clock buffers
+  (slew_clk*) with 58 registers moved behind them.
+- drive round (06:59): 21 data nets over 300 ps at SS (up to 854.6 ps), each given a
+  repeater; none over the 320 ps limit afterwards (worst 315.0 ps). The round's own report
+  on the routed result, read as sign-off reads it (reports/drive_after.txt), gave setup
+  -40.9 ps at SS on 34 endpoints, all from cfg_bank_reset through the allocation logic to
+  u_loop.g_entry[9]'s index, bank and clock gate registers, and hold +1.7 ps at FF. The path
+  ran through a chain of small buffers that the repair and the slew round had left
+  (wire13055, a BUFx2 in front of 29 fF, then 135.5 ps to slew_buf13611).
+- setup round, a new ECO stage (flow/mpt_stash_eco/setup.tcl, commit 8036ea0, 07:09):
+  setup repair on the drive round's routed extraction with every placed cell locked; 5 cells
+  added or resized, 17 nets routed again; the routed result reads setup +11.3 ps at SS and
+  hold +1.7 ps at FF, no data pin over 320 ps.
+- finishing and views (07:14). make eco-clock-diff gave the [frozen] clock tree's except list
+  for this ECO (26 slew_clk buffers, 58 registers), entered in signoff/mpt_stash_eco.toml;
+  make eco-clock-diff-bad still refuses a list with a register left out.
+
+make eco-sim passed on the patched copy (12 of 12 runs).
