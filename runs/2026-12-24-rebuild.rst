@@ -114,3 +114,18 @@ the rebuilt stash from 04:42 UTC, beside the top's build and sign-offs:
   make eco-clock-diff-bad still refuses a list with a register left out.
 
 make eco-sim passed on the patched copy (12 of 12 runs).
+
+Sign-off of the ECO stash (from the patched copy, build/eco/tree/build/signoff/mpt_stash_eco,
+-j 8, --record, 19 minutes): SIGNOFF OPEN, 26 checks pass, among them equivalence with the
+patched RTL's synthesis, frozen (ports, pins, pin order, outline and clock tree with its
+except list, 0 changes), slack, electrical, clocks, IR, DRC, LVS, bench, mutants and
+coverage. Open: goals, 2 of 4 items, both listed in signoff/pending: 2,748 cells added
+(at most 2,300) and 41,683 nets rerouted (at most 4,000); cells removed 124 (at most 300) and
+utilization 51.66% (at most 52%) pass. Setup +11.3 ps at SS (u_request.req_wr0_valid to
+u_bus1.lane_data1[34]), hold +1.7 ps at FF (u_request.req_wr1_data[6] to
+u_delay_rd0.g_stage[0].word[6]), worst data slew 315.0 ps at SS (slew_buf13783/A; at most
+320), clock slew 47.6 ps at TT, port register skew 56.2 ps, IR 0.32% (VSS), power 9.48 mW,
+cell area 7,024.4 um2. Its rows replace the earlier ECO's in runs/signoff.csv.
+
+make eco-measure: utilization 51.66% (51.21% without taps), within the ECO's 2 points of
+50%; SLVT share 13.85% of cells; 48,880 cells; pins on their planned sides and layers.

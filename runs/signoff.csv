@@ -51,18 +51,18 @@ mpt_stash_eco,bench_accesses_per_slot,4
 mpt_stash_eco,bench_read_latency_slots,9
 mpt_stash_eco,bench_workload_end_ns,4252.05
 mpt_stash_eco,bench_workload_start_ns,920.049
-mpt_stash_eco,cell_area_um2,6994.97
+mpt_stash_eco,cell_area_um2,7024.44
 mpt_stash_eco,core_area_um2,13716.9
 mpt_stash_eco,die_area_um2,14747.4
 mpt_stash_eco,excepted_endpoints,0
 mpt_stash_eco,exceptions,2
-mpt_stash_eco,hold_slack_ns,0.00211
+mpt_stash_eco,hold_slack_ns,0.001691
 mpt_stash_eco,period_ns,1.666
-mpt_stash_eco,power_mw,9.43958
-mpt_stash_eco,setup_slack_ns,0.028694
+mpt_stash_eco,power_mw,9.48248
+mpt_stash_eco,setup_slack_ns,0.011292
 mpt_stash_eco,synth_cells,40130
 mpt_stash_eco,timed_endpoints,32428
-mpt_stash_eco,wire_length_um,666413
+mpt_stash_eco,wire_length_um,669391
 mpt_top,bench_accesses_per_slot,4
 mpt_top,bench_read_latency_slots,9
 mpt_top,bench_workload_end_ns,4252.05
