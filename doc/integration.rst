@@ -23,7 +23,7 @@ repository. A level's views are written again only when its database, its
 constraints or the hand-off scripts change, and the whole hand-off of the
 three levels took 20 minutes with three threads (first make handoff, at
 commit 646f251). All five levels, the ECO stash and the ECO top among them,
-were written by make handoff at commit 5f2d255, every SDC read back equal at
+were written by make handoff at commit 27fc48f, every SDC read back equal at
 every endpoint (for the ECO top: 18,592 endpoints in func mode and 10,428 in
 shift mode).
 
@@ -103,7 +103,8 @@ without their input driving cells, which the model writer would otherwise
 count into every arc from an input, and without the source latency that a
 partition assumes, since the level above delivers that latency. The
 partitions' models written by the hand-off are identical to the views from
-which the top was built (make handoff at commit 7fb98b8, compared byte for byte).
+which the top was built (make handoff at commit 27fc48f, compared byte for byte for
+both frozen partitions and the ECO stash at every corner).
 
 The kit's extraction rules hold one process corner, so the three SPEF files of
 a level are copies of one extraction. They are named by corner so that a flow
@@ -132,7 +133,7 @@ matches its parasitics.
    * - Level
      - Mode
      - Endpoint checks
-     - Result (make handoff at commit 7fb98b8)
+     - Result (make handoff at commit 27fc48f)
    * - mpt_slice
      - func
      - 16,424
@@ -144,19 +145,19 @@ matches its parasitics.
    * - mpt_stash
      - func
      - 64,856
-     - equal, worst setup +9.92 ps (SS), worst hold +5.05 ps (FF)
+     - equal, worst setup +10.75 ps (SS), worst hold +5.10 ps (FF)
    * - mpt_stash
      - shift
      - 7,972
-     - equal, worst hold +10.89 ps (FF)
+     - equal, worst hold +10.81 ps (FF)
    * - mpt_top
      - func
      - 18,592
-     - equal, worst setup +105.73 ps (SS), worst hold +6.42 ps (FF)
+     - equal, worst setup +99.05 ps (SS), worst hold +10.40 ps (FF)
    * - mpt_top
      - shift
      - 10,428
-     - equal, worst hold +13.42 ps (FF)
+     - equal, worst hold +13.86 ps (FF)
 
 The endpoint checks count both corners, setup and hold. The slacks come from
 a session with SS and FF loaded together, on the databases listed in the
@@ -325,17 +326,17 @@ insertion.txt.
      - clk_bank
      - clk_slot
    * - SS
-     - 337.8
-     - 470.8
+     - 339.7
+     - 467.4
    * - TT
-     - 250.9
-     - 344.9
+     - 252.6
+     - 342.2
    * - FF
-     - 199.2
-     - 271.7
+     - 200.9
+     - 269.6
 
-The figures are from make handoff at commit 7fb98b8 on the top's database
-listed in the manifest (the top signed off at commit 27cb0d3).
+The figures are from make handoff at commit 27fc48f on the top's database
+listed in the manifest (the top rebuilt at commit 8195de4 and signed off).
 
 
 Resets
@@ -469,7 +470,7 @@ between the stacked slices.
      - 149.148 x 92.160
 
 The positions are read from the top's database by the hand-off
-(mpt_top.outline.txt, make handoff at commit 7fb98b8); the top's die is 643.248 x
+(mpt_top.outline.txt, make handoff at commit 27fc48f); the top's die is 643.248 x
 214.380 um. The slices are turned
 so that each one's pin edge faces the stash across one channel.
 
@@ -506,7 +507,7 @@ document, which places 75 bump sites on a grid of 43.2 um, 15 columns by 5
 rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
 16 um pad over an M9 strap of its rail, so the sites move with the straps. The
 straps that a delivered database carries are listed in its outline file. The
-top's database handed off by make handoff at commit 7fb98b8 has 106 VDD and 107
+top's database handed off by make handoff at commit 27fc48f has 106 VDD and 107
 VSS straps on M9, 2.0 um wide every 6.0 um for each rail, as the power document
 derives, and its sign-off (rebuilt at commit 8195de4) analysed the drop with the bump
 sites placed on those straps.
@@ -667,7 +668,7 @@ and clocks, built on that stash. The Status column says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 244.8 and 147.9 ps (clk_bank), 246.1 and 145.6 ps (clk_slot)
-     - make handoff at f9d7403 and 7fb98b8 (equal)
+     - make handoff at f9d7403, 7fb98b8 and 27fc48f (equal)
      - final
    * - static IR drop
      - 0.8%
@@ -832,13 +833,13 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +28.7 ps
-     - ECO sign-off at 19f35a7 (runs/2026-12-23-eco-patch)
+     - +11.3 ps
+     - ECO sign-off (runs/2026-12-24-rebuild)
      - met
    * - hold slack, FF
      - 0 ps
-     - +2.1 ps
-     - ECO sign-off at 19f35a7
+     - +1.7 ps
+     - ECO sign-off (runs/2026-12-24-rebuild)
      - met
    * - port budgets
      - \-
@@ -847,48 +848,48 @@ and clocks, built on that stash. The Status column says which.
      - final
    * - mean clock arrival at the registers from the clock pin, SS, TT and FF
      - \-
-     - 365.0, 275.2 and 223.7 ps
-     - make handoff at 6c26979 (insertion.txt)
+     - 359.6, 271.0 and 220.2 ps
+     - make handoff at 27fc48f (insertion.txt)
      - final
    * - port register skew
      - 5% of the period (83.3 ps)
-     - 66.3 ps
-     - ECO sign-off at 19f35a7
+     - 56.2 ps
+     - ECO sign-off (runs/2026-12-24-rebuild)
      - met
    * - clock slew at registers, TT
      - 60 ps
      - 47.6 ps
-     - ECO sign-off at 19f35a7
+     - ECO sign-off (runs/2026-12-24-rebuild)
      - met
    * - slew at any pin
      - 320 ps
-     - 296.8 ps (SS)
-     - ECO sign-off at 19f35a7
+     - 315.0 ps (SS)
+     - ECO sign-off (runs/2026-12-24-rebuild)
      - met
    * - static IR drop
      - 0.8%
      - 0.32% (VSS; VDD 0.29%)
-     - ECO sign-off at 19f35a7
+     - ECO sign-off (runs/2026-12-24-rebuild)
      - met
    * - utilization
      - 50%, within 2 points for the ECO
-     - 51.44%
-     - ECO sign-off at 19f35a7, make eco-measure at e0660ad
+     - 51.66%
+     - ECO sign-off (runs/2026-12-24-rebuild), make eco-measure at ae2c085
      - met
    * - SLVT share
      - 35%
-     - 13.92%
-     - make eco-measure at e0660ad
+     - 13.85%
+     - make eco-measure at ae2c085
      - met
    * - cells added, nets rerouted
      - 2,300 and 4,000 (the ECO's targets)
-     - 2,426 and 41,187
-     - ECO sign-off at 19f35a7
+     - 2,748 and 41,683
+     - ECO sign-off (runs/2026-12-24-rebuild)
      - missed, listed in signoff/pending
    * - flat timing with the top and slices, FF hold and SS setup
      - 0 ps
-     - hold +2.1 ps (inside the stash), +8.3 ps on its inputs, +14.9 ps on its outputs; setup +29.7 ps (clk_bank), +77.7 ps (clk_slot)
-     - make eco-flat-timing at ca6e087
+     - hold +1.7 ps (inside the stash), +6.5 ps on its inputs, +19.9 ps on its outputs; setup +29.6 ps (clk_bank), +11.3 ps (clk_slot)
+     - make eco-flat-timing at aeef938
      - met
 
 .. list-table:: mpt_top with the ECO

@@ -129,3 +129,14 @@ cell area 7,024.4 um2. Its rows replace the earlier ECO's in runs/signoff.csv.
 
 make eco-measure: utilization 51.66% (51.21% without taps), within the ECO's 2 points of
 50%; SLVT share 13.85% of cells; 48,880 cells; pins on their planned sides and layers.
+
+make eco-flat-timing (the top and slices with the ECO stash, each from its sign-off's netlist
+and extraction, at aeef938): FLAT TIMING PASS at SS and FF. Setup at SS +29.6 ps (clk_bank)
+and +11.3 ps (clk_slot); hold at FF +1.7 ps inside the stash (the same path and figure as the
+ECO stash's own sign-off), +6.5 ps on the stash's inputs (u_slice1/u_read1.ret_data[4] to
+u_merge_rd1.rdata[4]) and +19.9 ps on its outputs.
+
+make handoff wrote all five levels at commit 27fc48f (build/handoff/MANIFEST): every SDC read
+back equal at every endpoint, and the partitions' Liberty models equal byte for byte to the
+views from which the tops were built, for the slice, the stash and the ECO stash at SS, TT and
+FF.
