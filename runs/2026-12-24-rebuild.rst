@@ -140,3 +140,7 @@ make handoff wrote all five levels at commit 27fc48f (build/handoff/MANIFEST): e
 back equal at every endpoint, and the partitions' Liberty models equal byte for byte to the
 views from which the tops were built, for the slice, the stash and the ECO stash at SS, TT and
 FF.
+
+Pictures: doc/images/mpt_stash_eco_route.png (7_route.odb) and mpt_stash_eco_final.png
+(final.odb) now show the ECO on the rebuilt stash (make pictures and scripts/layout_picture.tcl
+at cdc1944); those of the first ECO run are no longer in the repository.
