@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-24-rebuild (ECO on the rebuilt stash, sign-off at ae2c085, SIGNOFF OPEN: goals)
+     - mpt_stash (ECO)
+     - GDS
+     - \-
+     - +11.3
+     - 0
+     - +25.8, +1.7 at FF
+     - 0
+     - 0
+     - 7,024.4
+     - 51.21% (51.66% with taps)
    * - 2026-12-24-rebuild (top, sign-off after the rebuild at 8195de4, SIGNOFF PASS)
      - mpt_top
      - GDS

@@ -21,8 +21,8 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 | mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt from an empty build folder at commit 8195de4 with the recorded figures (runs/2026-12-24-rebuild) |
 | mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +10.8 ps, hold +5.1 ps, worst data slew 278.7 ps, clock slew 47.7 ps at TT, IR 0.32%, utilization 49.84%) | build/signoff/mpt_stash, rebuilt from an empty build folder at commit 8195de4 (runs/2026-12-24-rebuild) |
 | mpt_top | GDS, on the rebuilt stash | SIGNOFF PASS, 29 checks (setup +99.1 ps, hold +10.4 ps, IR 0.94%, clk_bank port skew 2.6 ps, clock slew 24.5 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top, rebuilt at commit 8195de4 (runs/2026-12-24-rebuild) |
-| mpt_stash with the ECO | being run again on the rebuilt stash (runs/2026-12-24-rebuild) | the ECO's earlier sign-off, on the stash of 3f914e4: SIGNOFF OPEN at 19f35a7 (runs/2026-12-23-eco-patch) | \- |
-| mpt_top with the ECO | waits for the ECO stash | the earlier sign-off, on the top of 27cb0d3: SIGNOFF OPEN at 8af5b5d, levels open on the ECO stash's OPEN | \- |
+| mpt_stash with the ECO | GDS, the late change on the rebuilt stash | SIGNOFF OPEN, 26 checks pass, goals open (cells added 2,748 of 2,300, nets rerouted 41,683 of 4,000, both listed); setup +11.3 ps, hold +1.7 ps, worst data slew 315.0 ps, IR 0.32%, utilization 51.66% | build/eco/tree/build/signoff/mpt_stash_eco at commit ae2c085 (runs/2026-12-24-rebuild) |
+| mpt_top with the ECO | the rebuilt top with the ECO stash's views and layout | TOP_ECO_VERDICT; the slice, signed off again from the patched copy, SIGNOFF PASS, 27 checks | build/eco/tree/build/signoff/mpt_top_eco (runs/2026-12-24-rebuild) |
 
 Only SIGNOFF PASS is signed off. All three levels of the frozen design are, as rebuilt by
 make from an empty build folder at commit 8195de4: the slice (29 checks), the stash
@@ -49,14 +49,39 @@ the port budgets is chosen on unloaded wires; the rebuilt stash's final report r
 -4.9 ps at SS on two endpoints where sign-off, which reads the parasitics first, gives
 +10.8 ps. Only the slew round and the ECO's drive round read them in sign-off's order.
 
-The late change (same-slot forwarding) is taken as an ECO on the signed-off stash. Its first
-run (runs/2026-12-23-eco-patch) was made on the stash of 3f914e4, which can no longer be
-rebuilt; the ECO stages are being run again on the rebuilt stash. Its patch (eco/) applies
-to a copy of the repository and passes the bench there (make eco-sim, 12 of 12, on 27c7751).
+The late change (same-slot forwarding) is taken as an ECO on the signed-off stash, now the
+rebuilt one (runs/2026-12-24-rebuild; the first run, on the stash of 3f914e4, is
+runs/2026-12-23-eco-patch). Its patch (eco/) applies to a copy of the repository and passes
+the bench there (make eco-sim, 12 of 12). The ECO stages bring in 1,925 cells for the changed
+registers' cones and remove 124, place the new cells with the signed-off cells locked, route
+every net again (routing beside the kept wires had stopped with DRT-1231), repair on extracted
+parasitics, run the stash's slew round and the ECO's drive round, and then a setup round
+added in this run (flow/mpt_stash_eco/setup.tcl): after the drive round 34 endpoints missed
+setup by up to 40.9 ps on the ECO's rerouted wires, and the round repaired them on the routed
+extraction with 5 cells. The ECO stash gives SIGNOFF OPEN under signoff/mpt_stash_eco.toml:
+26 checks pass (equivalence with the patched RTL's synthesis, the frozen ports, pins, pin
+order, outline and clock tree, slack, slew, IR, DRC, LVS, bench, mutants and coverage), and two
+of its own targets are missed and listed in signoff/pending: 2,748 cells added against 2,300,
+and 41,683 nets rerouted against 4,000, since every net is routed again. Setup is +11.3 ps at
+SS, hold +1.7 ps at FF, utilization 51.66% (make eco-measure passes). make eco-flat-timing
+passes at SS and FF. TOP_ECO_TEXT The slice, whose bench runs through the patched stash RTL,
+was signed off again from the patched copy (signoff/mpt_slice_eco.toml, SIGNOFF PASS,
+27 checks) on its unchanged files. make handoff wrote all five levels at commit 27fc48f.
 
 Open, each listed in signoff/pending or in the run records:
 
-- The ECO on the rebuilt stash and the top with it have not been signed off yet.
+- The ECO's two missed targets (cells added, nets rerouted), above; the ECO levels are
+  therefore SIGNOFF OPEN, not signed off.
+- The ECO stash's hold margin at FF is +1.7 ps inside the stash, below the 4 to 6 ps by
+  which flat timing has been seen to read a block's internal hold worse than the block alone;
+  make eco-flat-timing reads the same +1.7 ps on that path.
+- No single `make signoff` ran from an empty build folder to its end: in this run every
+  database was built by make from an empty folder (the partitions by `make views-slice` and
+  `make views-stash` side by side, the two halves of `make layout`, then `make final-top`,
+  `make eco-views` and `make eco-top`), and each level's sign-off was run by hand with the
+  command that `make signoff` runs, with --record (runs/2026-12-24-rebuild). The stash's
+  second ECO round was shown to repeat; a second rebuild to compare the whole flow has not
+  been run.
 - lane_clock_gates: make sim-lanes fails, since each slice's lane data clock gates open for
   any drain candidate in their slice (clock power only; the RTL is frozen).
 - The flow's repair stages after routing and its final report read the constraints before the
