@@ -903,33 +903,33 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +105.7 ps (clk_bank), as the frozen top
-     - ECO top sign-off at 8af5b5d
+     - +99.1 ps (clk_bank), as the rebuilt top
+     - ECO top sign-off at aeef938
      - met
    * - hold slack, FF
      - 0 ps
-     - +6.4 ps, as the frozen top
-     - ECO top sign-off at 8af5b5d
+     - +10.4 ps, as the rebuilt top
+     - ECO top sign-off at aeef938
      - met
    * - port skew of the port registers, SS
      - 41.65 ps (clk_bank), 83.3 ps (clk_slot)
-     - 2.3 ps, 20.9 ps
-     - ECO top sign-off at 8af5b5d
+     - 2.6 ps, 8.8 ps
+     - ECO top sign-off at aeef938
      - met
    * - static IR drop of the top's grid
      - 1.7%
      - 0.94% on VDD, 0.89% on VSS
-     - ECO top sign-off at 8af5b5d
+     - ECO top sign-off at aeef938
      - met
    * - utilization
      - \-
-     - 51.91% with taps, as the frozen top
-     - ECO top sign-off at 8af5b5d
+     - 51.92% with taps, as the rebuilt top
+     - ECO top sign-off at aeef938
      - final
    * - levels
      - each partition's own run PASS
      - ECO stash OPEN (its missed targets); the slice, signed off again from the patched copy, PASS
-     - ECO top sign-off at 8af5b5d
+     - ECO top sign-off at aeef938
      - open, listed in signoff/pending
 
 The stash and top figures are those of their sign-offs after the rebuild from an empty build

@@ -144,3 +144,25 @@ FF.
 Pictures: doc/images/mpt_stash_eco_route.png (7_route.odb) and mpt_stash_eco_final.png
 (final.odb) now show the ECO on the rebuilt stash (make pictures and scripts/layout_picture.tcl
 at cdc1944); those of the first ECO run are no longer in the repository.
+
+The top with the ECO stash: make eco-top built its database (the rebuilt top's DEF read over
+the ECO stash's abstract, 1,793,222 instances, 7,868 nets and 572 ports, as the rebuilt top)
+and its GDS with the ECO stash's layout. Sign-off (build/eco/tree/build/signoff/mpt_top_eco,
+-j 10, --record, 40 minutes, at aeef938): SIGNOFF OPEN, 28 checks pass, among them frozen
+(netlist, placement, pins and outline, 0 changes), slack (setup +99.1 ps at SS, hold +10.4 ps
+at FF, as the rebuilt top), clocks (port skew 2.6 ps on clk_bank, 8.8 ps on clk_slot), IR
+0.94% on VDD and 0.89% on VSS, DRC and LVS; levels is open only because the ECO stash's
+report says OPEN (the slice's, from the patched copy, says PASS). Power 174.27 mW. Its rows
+replace the earlier ECO top's in runs/signoff.csv.
+
+CI from a clean clone with an empty HOME passed on ecbf468: 11 steps, 15 minutes.
+
+Not done in this run
+--------------------
+
+- No single ``make signoff`` ran from the empty folder to its end. Every database was built
+  by make (``make views-slice`` and ``make views-stash`` side by side, the two halves of
+  ``make layout``; ``make final-top``; ``make eco-views``; ``make eco-top``), and each
+  sign-off was run by hand with the command that ``make signoff`` runs, adding --record.
+- The whole flow was not rebuilt a second time to show that it repeats; only the stash's
+  second ECO round was run twice.

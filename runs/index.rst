@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-24-rebuild (top with the ECO stash, sign-off at aeef938, SIGNOFF OPEN: levels open on the ECO stash's OPEN)
+     - mpt_top (ECO)
+     - GDS
+     - +99.1
+     - \-
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - 661.3
+     - 51.92%
    * - 2026-12-24-rebuild (ECO on the rebuilt stash, sign-off at ae2c085, SIGNOFF OPEN: goals)
      - mpt_stash (ECO)
      - GDS

@@ -83,15 +83,15 @@ mpt_top_eco,bench_accesses_per_slot,4
 mpt_top_eco,bench_read_latency_slots,9
 mpt_top_eco,bench_workload_end_ns,4252.05
 mpt_top_eco,bench_workload_start_ns,920.049
-mpt_top_eco,cell_area_um2,641.637
+mpt_top_eco,cell_area_um2,661.276
 mpt_top_eco,core_area_um2,135934
 mpt_top_eco,die_area_um2,137900
 mpt_top_eco,excepted_endpoints,0
 mpt_top_eco,exceptions,4
-mpt_top_eco,hold_slack_ns,0.006423
+mpt_top_eco,hold_slack_ns,0.010402
 mpt_top_eco,period_ns,0.833
-mpt_top_eco,power_mw,174.158
-mpt_top_eco,setup_slack_ns,0.105733
+mpt_top_eco,power_mw,174.269
+mpt_top_eco,setup_slack_ns,0.099051
 mpt_top_eco,synth_cells,2314
 mpt_top_eco,timed_endpoints,9306
-mpt_top_eco,wire_length_um,78812.2
+mpt_top_eco,wire_length_um,79065.3

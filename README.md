@@ -22,7 +22,7 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 | mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +10.8 ps, hold +5.1 ps, worst data slew 278.7 ps, clock slew 47.7 ps at TT, IR 0.32%, utilization 49.84%) | build/signoff/mpt_stash, rebuilt from an empty build folder at commit 8195de4 (runs/2026-12-24-rebuild) |
 | mpt_top | GDS, on the rebuilt stash | SIGNOFF PASS, 29 checks (setup +99.1 ps, hold +10.4 ps, IR 0.94%, clk_bank port skew 2.6 ps, clock slew 24.5 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top, rebuilt at commit 8195de4 (runs/2026-12-24-rebuild) |
 | mpt_stash with the ECO | GDS, the late change on the rebuilt stash | SIGNOFF OPEN, 26 checks pass, goals open (cells added 2,748 of 2,300, nets rerouted 41,683 of 4,000, both listed); setup +11.3 ps, hold +1.7 ps, worst data slew 315.0 ps, IR 0.32%, utilization 51.66% | build/eco/tree/build/signoff/mpt_stash_eco at commit ae2c085 (runs/2026-12-24-rebuild) |
-| mpt_top with the ECO | the rebuilt top with the ECO stash's views and layout | sign-off running at the time of this commit; the slice, signed off again from the patched copy, SIGNOFF PASS, 27 checks | build/eco/tree/build/signoff/mpt_top_eco (runs/2026-12-24-rebuild) |
+| mpt_top with the ECO | the rebuilt top with the ECO stash's views and layout | SIGNOFF OPEN, 28 checks pass (frozen netlist, placement, pins and outline; setup +99.1 ps, hold +10.4 ps, IR 0.94%), levels open because the ECO stash is OPEN; the slice, signed off again from the patched copy, SIGNOFF PASS, 27 checks | build/eco/tree/build/signoff/mpt_top_eco at commit aeef938 (runs/2026-12-24-rebuild) |
 
 Only SIGNOFF PASS is signed off. All three levels of the frozen design are, as rebuilt by
 make from an empty build folder at commit 8195de4: the slice (29 checks), the stash
@@ -64,7 +64,10 @@ order, outline and clock tree, slack, slew, IR, DRC, LVS, bench, mutants and cov
 of its own targets are missed and listed in signoff/pending: 2,748 cells added against 2,300,
 and 41,683 nets rerouted against 4,000, since every net is routed again. Setup is +11.3 ps at
 SS, hold +1.7 ps at FF, utilization 51.66% (make eco-measure passes). make eco-flat-timing
-passes at SS and FF. The top with the ECO stash (signoff/mpt_top_eco.toml) is being signed off. The slice, whose bench runs through the patched stash RTL,
+passes at SS and FF. The top with the ECO stash (signoff/mpt_top_eco.toml) gives SIGNOFF OPEN: 28 checks pass,
+its frozen netlist, placement, pins and outline among them, with the same slack as the
+rebuilt top (setup +99.1 ps, hold +10.4 ps) and IR 0.94%, and its levels check is open only
+because the ECO stash is OPEN. The slice, whose bench runs through the patched stash RTL,
 was signed off again from the patched copy (signoff/mpt_slice_eco.toml, SIGNOFF PASS,
 27 checks) on its unchanged files. make handoff wrote all five levels at commit 27fc48f.
 
@@ -122,7 +125,7 @@ The test command is `make test`, which `.ci/run` calls after installing what it 
 - `make check-floorplan`, which holds the stash's legalized placement and the flow's settings to
   the floorplan and scan targets, the room kept for the late change among them.
 
-A clean run of `.ci/run` with an empty HOME passed in 27 minutes (commit fc00918): 11
+A clean run of `.ci/run` with an empty HOME passed in 15 minutes (commit ecbf468): 11
 steps pass.
 
 Other targets:
