@@ -60,3 +60,6 @@ Not finished
 The ECO's stages, its sign-offs and make signoff's verdict are not in this record. The
 rebuilt top's record miss stands: a rebuild from an empty folder does not give the
 signed-off top's cell area, because the stash's second ECO round does not repeat.
+
+The run ended with the session, in the ECO's slew round. The cause of the second ECO round's
+difference, and a rebuild of every level with it removed, are in runs/2026-12-24-rebuild.
