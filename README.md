@@ -47,7 +47,8 @@ flow/mpt_stash/eco_round.tcl, the ECO's repair.tcl) and its final report (flow/f
 read the constraints before the parasitics, so that the register chosen as the reference of
 the port budgets is chosen on unloaded wires; the rebuilt stash's final report reads setup
 -4.9 ps at SS on two endpoints where sign-off, which reads the parasitics first, gives
-+10.8 ps. Only the slew round and the ECO's drive round read them in sign-off's order.
++10.8 ps. Only the slew round and the ECO's drive and setup rounds read them in sign-off's
+order.
 
 The late change (same-slot forwarding) is taken as an ECO on the signed-off stash, now the
 rebuilt one (runs/2026-12-24-rebuild; the first run, on the stash of 3f914e4, is
