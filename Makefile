@@ -36,14 +36,10 @@ layout: views-slice views-stash
 	$(MAKE) final-top
 
 # then the late change: the ECO on the stash and the top with its views, each under its own
-# configuration; every level is run, and the target fails if any of them does
-signoff: layout
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || failed=1; \
-	done; \
-	$(MAKE) eco-signoff || failed=1; \
-	test $$failed -eq 0
+# configuration (scripts/signoff_all.sh orders the builds and runs sign-offs beside them); every
+# level is run, and the target fails if any build or sign-off does
+signoff:
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" JOBS=$(JOBS) bash scripts/signoff_all.sh
 
 # layout pictures for the documents, drawn from each level's latest database
 PICTURE_STAGE ?= 5_place

@@ -1,0 +1,88 @@
+#!/bin/bash
+# make signoff: every level to GDS and signed off, then the late change (the ECO's stash and the
+# top with it, from the patched copy). Called by the Makefile with MAKE, SIGNOFF and JOBS set.
+#
+# Order, with no two make processes over the same rules at once (content-hash files are
+# written by each make that visits them):
+#   1. make views-slice and make views-stash side by side (two separate levels); the slice's
+#      sign-off starts as soon as its views are written
+#   2. the stash's sign-off beside one make -k -j2 final-top eco-views (the top and the ECO's
+#      stages in one make process, which visits each shared rule once)
+#   3. the top's sign-off, once the slice's and the stash's have ended (its levels check reads
+#      their report.json), beside make eco-signoff (the ECO top, then the slice, the ECO stash
+#      and the ECO top signed off from the patched copy)
+# Every step that can run is run; the script exits 1 if a build or a sign-off failed (a
+# missing status counts as a failure). SIGNOFF OPEN exits 0, as the command itself does.
+set -u
+MAKE=${MAKE:-make}
+SIGNOFF=${SIGNOFF:-signoff}
+JOBS=${JOBS:-4}
+OUT=build/signoff
+LOGS=$OUT/logs
+
+mkdir -p "$LOGS"
+rm -f "$LOGS"/*.status
+
+stamp() { echo "signoff-all: $(date -u +%H:%M:%S) $*"; }
+
+# $1 name, rest: command; writes LOGS/name.status with the exit code
+step() {
+  local name=$1
+  shift
+  stamp "$name started"
+  "$@" > "$LOGS/$name.log" 2>&1
+  local rc=$?
+  echo "$rc" > "$LOGS/$name.status"
+  stamp "$name ended, exit $rc: $(tail -1 "$LOGS/$name.log")"
+  return "$rc"
+}
+
+ok() { [ -f "$LOGS/$1.status" ] && [ "$(cat "$LOGS/$1.status")" = 0 ]; }
+
+signoff_level() { "$SIGNOFF" run "signoff/$1.toml" -j "$JOBS" --out "$OUT/$1"; }
+
+# 1. the partitions
+( step views-slice "$MAKE" views-slice && step signoff-mpt_slice signoff_level mpt_slice ) &
+slice_pid=$!
+step views-stash "$MAKE" views-stash
+wait "$slice_pid"
+
+# 2. the stash's sign-off beside the top and the ECO's stages
+stash_pid=
+if ok views-stash; then
+  step signoff-mpt_stash signoff_level mpt_stash &
+  stash_pid=$!
+fi
+if ok views-slice && ok views-stash; then
+  step build-top-eco "$MAKE" -k -j2 final-top eco-views
+  # which of the two ended: a second make of each reruns nothing that was built
+  step final-top "$MAKE" final-top
+  step eco-views "$MAKE" eco-views
+fi
+[ -n "$stash_pid" ] && wait "$stash_pid"
+
+# 3. the top's sign-off beside the ECO's
+top_pid=
+if ok final-top && ok signoff-mpt_slice && ok signoff-mpt_stash; then
+  step signoff-mpt_top signoff_level mpt_top &
+  top_pid=$!
+fi
+if ok final-top && ok eco-views; then
+  step eco-signoff "$MAKE" eco-signoff
+fi
+[ -n "$top_pid" ] && wait "$top_pid"
+
+failed=0
+for name in views-slice views-stash signoff-mpt_slice signoff-mpt_stash final-top eco-views \
+  signoff-mpt_top eco-signoff; do
+  if ok "$name"; then
+    stamp "$name: pass"
+  else
+    stamp "$name: FAIL (build/signoff/logs/$name.log)"
+    failed=1
+  fi
+done
+for level in mpt_slice mpt_stash mpt_top; do
+  [ -f "$OUT/$level/report.json" ] && stamp "$level: $(tail -1 "$LOGS/signoff-$level.log")"
+done
+exit "$failed"

@@ -135,7 +135,7 @@ Other targets:
 |---|---|
 | `make views-slice`, `make views-stash` | a partition from synthesis to GDS and its timing views, one stage at a time |
 | `make final-top` | the top from synthesis to GDS on the partitions' views |
-| `make signoff` | every level built, `signoff run` on each into build/signoff/LEVEL, then the ECO's stash and the top with it (`make eco-signoff`, from the patched copy); every run is made before the target fails |
+| `make signoff` | every level built and signed off into build/signoff/LEVEL, then the ECO's stash and the top with it (`make eco-signoff`, from the patched copy); scripts/signoff_all.sh runs the sign-offs beside the builds that do not feed them (the slice's beside the stash's build, the stash's beside the top's and the ECO's builds, the top's beside the ECO's sign-offs), logs in build/signoff/logs; every run is made before the target fails |
 | `make measure` | utilization, SLVT share, pin sides and layers, routing layers, channels, latency and throughput |
 | `make scan-shift` | a pattern through every scan chain of every level, in Icarus |
 | `make scan-shift-mux` | the top's shift run again with the clock mux's test input stuck, which must fail the clk_slot chains |
