@@ -94,6 +94,11 @@ $(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/changed.hash
 	@grep '^changed:' $(ECO_DIR)/logs/changed.log | sed 's/^/mpt_stash_eco: /'
 	@grep -c Unproven $(ECO_DIR)/changed.txt | sed 's/^/mpt_stash_eco: unproven points /'
 
+# unchanged_wires.txt is written by the same run as changed_registers.txt; without this rule a
+# parallel make (-j) looked for it before that run and stopped with 'No rule to make target'
+$(ECO_DIR)/unchanged_wires.txt: $(ECO_DIR)/changed_registers.txt
+	@test -f $@ || { echo "mpt_stash_eco: $@ was not written by the changed-signals run"; exit 1; }
+
 # signatures of the signed-off netlist, then the cones of the patched one
 $(eval $(call content_hash,$(ECO_DIR)/compare.hash,$(ECO_START) $(FLOW_BUILD)/mpt_stash/synth.v $(ECO_DIR)/synth_flat.v $(ECO_DIR)/changed_registers.txt $(ECO_DIR)/unchanged_wires.txt $(ECO_SCRIPTS)/compare.tcl $(FLOW_ROOT)/flow/libraries.tcl))
 $(ECO_DIR)/patch_netlist.txt: $(ECO_DIR)/compare.hash
