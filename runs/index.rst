@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-24-make-signoff (every level, one make signoff from a clean checkout at 8a73a48: frozen levels SIGNOFF PASS, ECO levels SIGNOFF OPEN on the listed goals; the same databases and figures as the rebuild)
+     - all
+     - GDS
+     - +99.1 (top)
+     - +10.8 (stash)
+     - 0
+     - +5.1 at FF (stash)
+     - 0
+     - 0
+     - \-
+     - 54.17% slice, 49.84% stash
    * - 2026-12-24-rebuild (top with the ECO stash, sign-off at aeef938, SIGNOFF OPEN: levels open on the ECO stash's OPEN)
      - mpt_top (ECO)
      - GDS

@@ -18,11 +18,11 @@ level's database: `*_final.png` after routing and fill, `*_place.png` after plac
 
 | Level | Stage reached | Sign-off | Run |
 |---|---|---|---|
-| mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt from an empty build folder at commit 8195de4 with the recorded figures (runs/2026-12-24-rebuild) |
-| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +10.8 ps, hold +5.1 ps, worst data slew 278.7 ps, clock slew 47.7 ps at TT, IR 0.32%, utilization 49.84%) | build/signoff/mpt_stash, rebuilt from an empty build folder at commit 8195de4 (runs/2026-12-24-rebuild) |
-| mpt_top | GDS, on the rebuilt stash | SIGNOFF PASS, 29 checks (setup +99.1 ps, hold +10.4 ps, IR 0.94%, clk_bank port skew 2.6 ps, clock slew 24.5 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top, rebuilt at commit 8195de4 (runs/2026-12-24-rebuild) |
-| mpt_stash with the ECO | GDS, the late change on the rebuilt stash | SIGNOFF OPEN, 26 checks pass, goals open (cells added 2,748 of 2,300, nets rerouted 41,683 of 4,000, both listed); setup +11.3 ps, hold +1.7 ps, worst data slew 315.0 ps, IR 0.32%, utilization 51.66% | build/eco/tree/build/signoff/mpt_stash_eco at commit ae2c085 (runs/2026-12-24-rebuild) |
-| mpt_top with the ECO | the rebuilt top with the ECO stash's views and layout | SIGNOFF OPEN, 28 checks pass (frozen netlist, placement, pins and outline; setup +99.1 ps, hold +10.4 ps, IR 0.94%), levels open because the ECO stash is OPEN; the slice, signed off again from the patched copy, SIGNOFF PASS, 27 checks | build/eco/tree/build/signoff/mpt_top_eco at commit aeef938 (runs/2026-12-24-rebuild) |
+| mpt_slice | GDS | SIGNOFF PASS, 29 checks, setup +28.5 ps, hold +6.3 ps | build/signoff/mpt_slice, rebuilt from an empty build folder at commit 8195de4 with the recorded figures (runs/2026-12-24-rebuild); the same verdict and figures from one make signoff in a clean checkout at 8a73a48 (runs/2026-12-24-make-signoff) |
+| mpt_stash | GDS, 24 entries, loop with registered views | SIGNOFF PASS, 26 checks (setup +10.8 ps, hold +5.1 ps, worst data slew 278.7 ps, clock slew 47.7 ps at TT, IR 0.32%, utilization 49.84%) | build/signoff/mpt_stash, rebuilt from an empty build folder at commit 8195de4 (runs/2026-12-24-rebuild); the same verdict and figures from one make signoff in a clean checkout at 8a73a48 (runs/2026-12-24-make-signoff) |
+| mpt_top | GDS, on the rebuilt stash | SIGNOFF PASS, 29 checks (setup +99.1 ps, hold +10.4 ps, IR 0.94%, clk_bank port skew 2.6 ps, clock slew 24.5 ps at TT, levels: both partitions PASS) | build/signoff/mpt_top, rebuilt at commit 8195de4 (runs/2026-12-24-rebuild); the same verdict and figures from one make signoff in a clean checkout at 8a73a48 (runs/2026-12-24-make-signoff) |
+| mpt_stash with the ECO | GDS, the late change on the rebuilt stash | SIGNOFF OPEN, 26 checks pass, goals open (cells added 2,748 of 2,300, nets rerouted 41,683 of 4,000, both listed); setup +11.3 ps, hold +1.7 ps, worst data slew 315.0 ps, IR 0.32%, utilization 51.66% | build/eco/tree/build/signoff/mpt_stash_eco at commit ae2c085 (runs/2026-12-24-rebuild); the same verdict and figures from one make signoff in a clean checkout at 8a73a48 (runs/2026-12-24-make-signoff) |
+| mpt_top with the ECO | the rebuilt top with the ECO stash's views and layout | SIGNOFF OPEN, 28 checks pass (frozen netlist, placement, pins and outline; setup +99.1 ps, hold +10.4 ps, IR 0.94%), levels open because the ECO stash is OPEN; the slice, signed off again from the patched copy, SIGNOFF PASS, 27 checks | build/eco/tree/build/signoff/mpt_top_eco at commit aeef938 (runs/2026-12-24-rebuild); the same verdict and figures from one make signoff in a clean checkout at 8a73a48 (runs/2026-12-24-make-signoff) |
 
 Only SIGNOFF PASS is signed off. All three levels of the frozen design are, as rebuilt by
 make from an empty build folder at commit 8195de4: the slice (29 checks), the stash
@@ -72,6 +72,16 @@ because the ECO stash is OPEN. The slice, whose bench runs through the patched s
 was signed off again from the patched copy (signoff/mpt_slice_eco.toml, SIGNOFF PASS,
 27 checks) on its unchanged files. make handoff wrote all five levels at commit 27fc48f.
 
+One `make signoff JOBS=4` from a clean clone with an empty build folder, at commit 8a73a48,
+ran to its end in 317 minutes with exit 0 (runs/2026-12-24-make-signoff): mpt_slice, mpt_stash
+and mpt_top SIGNOFF PASS with 29, 27 and 30 checks, each record check passing against
+runs/signoff.csv; the slice again PASS and the ECO stash and ECO top SIGNOFF OPEN from the
+patched copy, on the two listed targets. Each database compared (the stage databases, views and netlists of
+every level, the ECO's included) has the same bytes as the first rebuild's (only paths and time stamps differ in synth.v, GDS and SPEF),
+and make measure, make scan-shift, make flat-timing and make xcheck pass on its databases.
+Its parallel step stopped once on a missing make rule for an ECO side output, which the
+script's next step got past and commit 6de7737 mends.
+
 Open, each listed in signoff/pending or in the run records:
 
 - The ECO's two missed targets (cells added, nets rerouted), above; the ECO levels are
@@ -79,19 +89,12 @@ Open, each listed in signoff/pending or in the run records:
 - The ECO stash's hold margin at FF is +1.7 ps inside the stash, below the 4 to 6 ps by
   which flat timing has been seen to read a block's internal hold worse than the block alone;
   make eco-flat-timing reads the same +1.7 ps on that path.
-- No single `make signoff` ran from an empty build folder to its end: in this run every
-  database was built by make from an empty folder (the partitions by `make views-slice` and
-  `make views-stash` side by side, the two halves of `make layout`, then `make final-top`,
-  `make eco-views` and `make eco-top`), and each level's sign-off was run by hand with the
-  command that `make signoff` runs, with --record (runs/2026-12-24-rebuild). The stash's
-  second ECO round was shown to repeat; a second rebuild to compare the whole flow has not
-  been run.
 - lane_clock_gates: make sim-lanes fails, since each slice's lane data clock gates open for
   any drain candidate in their slice (clock power only; the RTL is frozen).
 - The flow's repair stages after routing and its final report read the constraints before the
   parasitics (above).
-- Repeatability rests on one pair of runs of the stash's second ECO round; the slew round and
-  the ECO's drive round, changed in the same way, were not run twice.
+- Repeatability was shown on this machine at the pinned thread counts (two full runs from
+  empty folders gave the same databases); another host or thread count was not tried.
 
 ## Targets and results
 
