@@ -3,8 +3,6 @@ source $::env(FLOW_ROOT)/flow/checks.tcl
 read_db $::env(FLOW_DIR)/8_eco.odb
 source $::env(FLOW_ROOT)/flow/session.tcl
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_ROOT)/constraints/$::env(FLOW_LEVEL).func.sdc
-set_propagated_clock [all_clocks]
 set level $::env(FLOW_LEVEL)
 set dir $::env(FLOW_DIR)
 
@@ -37,6 +35,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $dir/final.spef
 read_spef -corner ss $dir/final.spef
 read_spef -corner ff $dir/final.spef
+# The constraints come after the parasitics, in sign-off's order. Read before them, they gave
+# the stash's setup as -4.9 ps where sign-off reads +10.8 ps.
+read_constraints $::env(FLOW_ROOT)/constraints/$::env(FLOW_LEVEL).func.sdc
+set_propagated_clock [all_clocks]
 report_stage $dir/reports/final.txt
 
 # GDS

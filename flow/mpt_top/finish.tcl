@@ -4,8 +4,6 @@ source $::env(FLOW_ROOT)/flow/checks.tcl
 read_db $::env(FLOW_DIR)/8_eco.odb
 source $::env(FLOW_ROOT)/flow/session.tcl
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc
-set_propagated_clock [all_clocks]
 set dir $::env(FLOW_DIR)
 
 # fill
@@ -40,6 +38,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $dir/final.spef
 read_spef -corner ss $dir/final.spef
 read_spef -corner ff $dir/final.spef
+# constraints after the parasitics, as sign-off reads them
+read_constraints $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc
+set_propagated_clock [all_clocks]
 report_stage $dir/reports/final.txt
 report_clocks_apart $dir/final.odb $dir/final.spef $dir/reports/final_clocks
 
