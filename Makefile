@@ -51,3 +51,14 @@ pictures:
 	    openroad -no_splash -exit scripts/layout_picture.tcl > build/picture-$$level.log 2>&1 || exit 1; \
 	  test -s doc/images/$${level}_$(PICTURE_NAME).png || { echo "no picture of $$level"; exit 1; }; \
 	done
+
+# overview of the routed top for the README. The whole power grid is left out, not only M8 and
+# above, because the rails of the empty rows would otherwise hide the port strip.
+.PHONY: picture-top
+picture-top:
+	mkdir -p doc/images
+	rm -f doc/images/mpt_top_overview.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/mpt_top/final.odb PICTURE_FILE=doc/images/mpt_top_overview.png \
+	  PICTURE_WIDTH=900 PICTURE_HIDE='V7 M8 V8 M9 V9 Pad Nets/Power Nets/Ground {Shape Types/Pin Names}' \
+	  PICTURE_MARK='mpt_slice 0 mpt_stash 3' openroad -no_splash -threads 2 -exit scripts/layout_picture.tcl
+	test -s doc/images/mpt_top_overview.png
