@@ -146,6 +146,147 @@ stash 106    acc_rd1_b of bus 3 cleared when idle       slice side proved (read_
                                                         read1_en, by reading
 ===========  =========================================  ========================================
 
+Survivors of the rebuild's sign-offs
+------------------------------------
+
+The table lists every survivor of the sign-offs of the rebuild at 8195de4 (signoff/LEVEL, and
+eco/tree/build/signoff/LEVEL for the ECO's levels), by its number in that run's mutants.csv.
+The make signoff at 8a73a48 (runs/2026-12-24-make-signoff) gave the same verdict for every
+mutant at five levels. At mpt_stash_eco it set mutant 10 aside (28 of 30 caught) where the
+rebuild left it a survivor (27 of 30), because sign-off's analysis of that mutant proved it in
+one run and ended without a result in the other (mutants/proofs/spread10.log). The numbers in
+Survivors above come from the draws before the stash loop took its registered views (5d9d535
+and 86f6aff), and several differ from these (108 there is a drain candidate).
+
+Runs of 2026-12-24, made while main moved from ee9bd2c to 1b04c39 with rtl/, tb/ and tests/
+as at 8195de4:
+
+- ``make formal``: FORMAL PASS, with read_port_95 proved in both forms, read_port_ignored and
+  write_lane_ignored. The patch leaves the slice's RTL as it is, so the proofs also stand for
+  the ECO's levels.
+- ``make sim SIM_RTL=COPY``: the frozen RTL with one survivor written into a copy of rtl/,
+  limited to the instance that sign-off names. Without a mutant it gives 12 passed, 0 failed.
+- ``make -C build/eco/tree sim SIM_RTL=COPY`` (the ECO tree's sim): the same for the patched
+  copy. Without a mutant it gives 12 passed, 0 failed.
+
+The top's bench is the one that the stash's sign-off runs, so one mutated copy serves a stash
+survivor and the top's survivor on the same line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - No.
+     - RTL
+     - Outcome
+     - Run
+   * - mpt_slice
+     - 95
+     - slice_read_port.v:36, u_read0.access_bank loads at slot edges (half inverted)
+     - proved equal to the design in the functional mode; it differs only with test_mode high
+       and scan_en low, where the interface gives table reads no defined outcome, so no test
+       at the ports can see it
+     - make formal, read_port_95 (load at slot edges)
+   * - mpt_stash
+     - 5
+     - stash_bus.v:108, u_bus0.acc_rd0_en loads rd0_here during a slot reset
+     - caught by make sim's bus checks in test=cases (bench_slot_reset_reads): "BENCH FAIL
+       slot 3774: stash issued to the slices while it was in reset"
+     - make sim on a copy, 11 passed, 1 failed
+   * - mpt_stash
+     - 28
+     - stash_entry.v:33, entry 8 takes mark 0x0008 instead of zero on a port 1 write
+     - not caught; no port shows it, because the bit is a position field whose flip bit stays
+       clear, and the write lane is proved to store the same codeword whatever such a field
+       holds (the path from the entry to the lane was read, not proved)
+     - make sim on a copy, 12 passed, 0 failed; make formal, write_lane_ignored
+   * - mpt_stash
+     - 94
+     - stash_loop.v:282, drain_candidate of slice 1 held high while allow is high
+     - not caught; no port shows it, because bus 1's lane data, mark and zero flag then load
+       in slots without a lane load, and the write lane is proved to ignore them there
+     - make sim on a copy, 12 passed, 0 failed; make formal, write_lane_ignored
+   * - mpt_stash
+     - 102
+     - stash_walker.v:13, walk ignores bank_reset (the net feeds all four buses)
+     - caught by make sim's bus checks in test=bank_reset: "BENCH FAIL slot 3995: stash issued
+       to the slices while the loop saw a bank reset"
+     - make sim on a copy, 11 passed, 1 failed
+   * - mpt_stash
+     - 108
+     - stash_bus.v:124, u_bus3.acc_rd1_b clears in a slot without its read
+     - not caught; no port shows it, because the slice uses the flag only with acc_rd1_en,
+       proved for the read port, while slice_bank.v gates read1_b with read1_en (read, not
+       proved)
+     - make sim on a copy, 12 passed, 0 failed; make formal, read_port_ignored
+   * - mpt_top
+     - 3
+     - stash_bus.v:108, u_stash.u_bus0.acc_rd0_en, as mpt_stash 5
+     - caught by make sim's bus checks, as mpt_stash 5
+     - the run of mpt_stash 5
+   * - mpt_top
+     - 97
+     - slice_read_port.v:36, u_slice1.u_read1.access_bank loads at every clk_bank edge (half
+       stuck at 0)
+     - proved equal in the functional mode; test mode as mpt_slice 95
+     - make formal, read_port_95 (load at every edge)
+   * - mpt_slice_eco
+     - 95
+     - as mpt_slice 95
+     - as mpt_slice 95
+     - make formal, read_port_95 (load at slot edges)
+   * - mpt_stash_eco
+     - 5
+     - as mpt_stash 5
+     - caught by make sim's bus checks on the patched copy, with the same line at slot 3774
+     - ECO tree's sim on a copy, 11 passed, 1 failed
+   * - mpt_stash_eco
+     - 10
+     - mpt_clock_gate.v:8, pin SE of u_request.u_gate_wr0.u_cell held high
+     - caught by make sim's write data register check in every run: "BENCH FAIL slot 1: stash
+       write data clock of port 0 pulsed in a slot without a write"; it changes no port
+     - ECO tree's sim on a copy, 0 passed, 12 failed
+   * - mpt_stash_eco
+     - 29
+     - as mpt_stash 28
+     - not caught; as mpt_stash 28
+     - ECO tree's sim on a copy, 12 passed, 0 failed; make formal
+   * - mpt_stash_eco
+     - 95
+     - as mpt_stash 94
+     - not caught; as mpt_stash 94
+     - ECO tree's sim on a copy, 12 passed, 0 failed; make formal
+   * - mpt_stash_eco
+     - 103
+     - as mpt_stash 102
+     - caught by make sim's bus checks in test=bank_reset, with the same line at slot 3995
+     - ECO tree's sim on a copy, 11 passed, 1 failed
+   * - mpt_stash_eco
+     - 109
+     - as mpt_stash 108
+     - not caught; as mpt_stash 108
+     - ECO tree's sim on a copy, 12 passed, 0 failed; make formal
+   * - mpt_top_eco
+     - 3
+     - as mpt_top 3
+     - caught by make sim's bus checks, as mpt_stash_eco 5
+     - the run of mpt_stash_eco 5
+   * - mpt_top_eco
+     - 97
+     - as mpt_top 97
+     - as mpt_top 97
+     - make formal, read_port_95 (load at every edge)
+
+The frozen stash's mutant 10, set aside by both runs of its sign-off, fails the same check in
+all 12 runs of make sim on a copy. Sign-off's bench does not bind the white-box checks, so the
+catches above do not count in its figures, and those mutants stay survivors there. Survivors
+28, 94 and 108 of the stash (29, 95 and 109 of the ECO stash), the slice's 95 and the top's 97
+have no test that catches them. The proofs hold at the ports of the slice's
+read port and write lane; the step from a stash register to those ports rests on reading the
+RTL. Not run on the mutated copies: make sim-lanes, whose lane gate check would see survivor
+94 but fails on the design too, gate-level simulation, and the variants of the proofs that
+must fail, which were last run for the record above.
+
 CI time
 -------
 
