@@ -403,11 +403,16 @@ low.
      - clk_slot
      - 875
      - inverted
-   * - 2, 3
-     - u_stash, its chains 0 and 1
+   * - 2
+     - u_stash, its chain 0
      - clk_slot
-     - 2,519 each
+     - 3,657
      - inverted
+   * - 3
+     - u_stash, its chain 1
+     - clk_slot
+     - 3,658
+     - not inverted
    * - 4, 6, 8, 10
      - u_slice0 to u_slice3, chain 0
      - clk_bank
@@ -419,9 +424,9 @@ low.
      - 565 each
      - inverted
 
-The lengths are those of the placed databases at 12 stash entries
-(2026-12-21-scan-shift). The stash chains will lengthen with the 24-entry
-stash, and the order of registers along each chain follows the layout.
+The lengths are those of the signed-off databases, from make scan-shift on the
+levels rebuilt at 8195de4 (runs/2026-12-24-rebuild). The order of registers
+along each chain follows the layout.
 
 
 Placement and pins
@@ -527,9 +532,9 @@ pins and then its own. The analysis takes 6 mW for each SRAM.
      - Run
    * - mpt_slice, each copy
      - 0.8%
-     - 39.5 mW
-     - 0.54% (3.81 mV)
-     - mpt_slice sign-off at ccc55c3 (rebuilt at 8a22bbe, same figures)
+     - 40.62 mW
+     - 0.54% VDD (3.81 mV), 0.49% VSS
+     - mpt_slice sign-off, rebuilt at 8195de4
    * - mpt_stash
      - 0.8%
      - 8.96 mW
@@ -537,14 +542,14 @@ pins and then its own. The analysis takes 6 mW for each SRAM.
      - mpt_stash sign-off, rebuilt at 8195de4
    * - mpt_top grid
      - 1.7%
-     - 173.8 mW, all levels
+     - 173.75 mW, all levels
      - 0.94% VDD (6.61 mV), 0.89% VSS, at u_slice2
      - mpt_top sign-off, rebuilt at 8195de4
    * - total
      - 2.5%
      - \-
-     - 1.48%
-     - sum of the top's worst and the worst partition's
+     - 1.49% VDD
+     - sum of the top's worst and the worst partition's (0.945% and 0.544%)
 
 
 The late change
@@ -592,17 +597,20 @@ into one session.
 What changes for integration with the ECO views:
 
 - The ECO stash's clock arrives later at its registers: mean insertion from
-  its clock pin 365.0 ps at SS, 275.2 ps at TT and 223.7 ps at FF, against
+  its clock pin 359.6 ps at SS, 271.0 ps at TT and 220.2 ps at FF, against
   343.7, 257.8 and 208.7 ps frozen (insertion.txt of each hand-off folder,
-  make handoff at the commit named in the README). The ECO routed every net
-  again, the clock nets among them, and its slew round gave 43 far registers
-  clock buffers of their own. The top's own clock tree is unchanged; the
-  top's sign-off and flat timing with the ECO stash judge the later arrival
-  (Final budgets below).
-- The stash's thinnest hold margin falls from +5.0 ps to +2.1 ps at FF, inside
-  the stash (u_request.req_wr0_index[1] to u_loop.g_entry[0].u_entry.index[1]),
-  and its worst data slew rises from 278.7 ps to 296.8 ps at SS (limit 320).
-- Power of the stash on the workload rises from 8.96 mW to 9.44 mW at TT.
+  make handoff at 27fc48f). The ECO routed every net again, the clock nets
+  among them, and its slew round put 58 far registers behind 26 clock buffers
+  of their own (runs/2026-12-24-rebuild). The top's own clock tree is
+  unchanged; the top's sign-off and flat timing with the ECO stash judge the
+  later arrival (Final budgets below).
+- The stash's thinnest hold margin falls from +5.1 ps to +1.7 ps at FF, inside
+  the stash (u_request.req_wr1_data[6] to u_delay_rd0.g_stage[0].word[6]),
+  and its worst data slew rises from 278.7 ps to 315.0 ps at SS (limit 320),
+  in the sign-offs of the stash rebuilt at 8195de4 and of the ECO on it
+  (runs/2026-12-24-rebuild).
+- Power of the stash on the workload rises from 8.96 mW to 9.48 mW at TT, in
+  the same sign-offs.
 - Ports, pins, pin layers, outline, supply pins and the grid's M6 pins are
   those of the frozen stash (sign-off's [frozen] check on ports, pins, pin
   order and outline; make eco-measure on pin sides and layers).
@@ -643,12 +651,12 @@ and clocks, built on that stash. The Status column says which.
    * - setup slack, SS
      - 0 ps
      - +28.5 ps (clk_bank)
-     - sign-off at ccc55c3
+     - sign-off, rebuilt at 8195de4
      - final
    * - hold slack, FF
      - 0 ps
      - +6.3 ps
-     - sign-off at ccc55c3
+     - sign-off, rebuilt at 8195de4
      - final
    * - input budgets (acc\_, lane\_, slot_phase, rst_bank_n)
      - \-
@@ -673,17 +681,17 @@ and clocks, built on that stash. The Status column says which.
    * - static IR drop
      - 0.8%
      - 0.54%
-     - sign-off at ccc55c3
+     - sign-off, rebuilt at 8195de4
      - final
    * - utilization
      - 54%, within 1 point
      - 54.17%
-     - make measure at f7f28c3
+     - make measure at 880414b
      - final
    * - SLVT share
      - 35%
      - 18.10%
-     - make measure at f7f28c3
+     - make measure at 880414b
      - final
 
 .. list-table:: mpt_stash
@@ -759,12 +767,12 @@ and clocks, built on that stash. The Status column says which.
    * - utilization
      - 50%, within 1 point
      - 49.84%
-     - make measure at 27c7751 (sign-off passes it)
+     - make measure at 880414b (sign-off passes it)
      - met
    * - SLVT share
      - 35%
      - 11.75%
-     - make measure at 27c7751
+     - make measure at 880414b
      - met
 
 .. list-table:: mpt_top
@@ -814,12 +822,12 @@ and clocks, built on that stash. The Status column says which.
    * - utilization
      - \-
      - 51.78% (51.92% with taps)
-     - final.txt of the top's flow and make measure at 27c7751
+     - final.txt of the top's flow and make measure at 880414b
      - final
    * - SLVT share
      - 35%
      - 5.19%
-     - make measure at 27c7751
+     - make measure at 880414b
      - met
 
 .. list-table:: mpt_stash with the ECO

@@ -16,7 +16,11 @@ The top's analysis takes each partition's power from the partition's own
 sign-off run and draws it at the partition's M6 supply pins, each pin's share
 at the centre of the pin. The pins of a partition all span the same width, so
 a partition's whole current enters along one north-south line through the
-middle of its pins.
+middle of its pins. The powers below are those of the levels' sign-offs after
+the rebuild at 8195de4 (runs/2026-12-24-rebuild), and each current is the power
+over 0.70 V. The SRAM's power rests on its typical-only Liberty view and the
+6 mW taken for each instance, so these powers, and the drops below, are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -28,28 +32,28 @@ middle of its pins.
      - Pins per rail
      - Current per pin
    * - mpt_slice, each copy
-     - 39.5 mW
-     - 56.4 mA
+     - 40.62 mW
+     - 58.0 mA
      - 17
-     - 3.32 mA, every 5.4 um on a line 92 um long
+     - 3.41 mA, every 5.4 um on a line 92 um long
    * - mpt_stash
-     - 6.3 mW
-     - 9.1 mA
-     - 26
-     - 0.35 mA
+     - 8.96 mW
+     - 12.8 mA
+     - 35
+     - 0.37 mA
    * - top's own cells
-     - 2.2 mW
-     - 3.1 mA
+     - 2.32 mW
+     - 3.3 mA
      - \-
      - \-
    * - all levels
-     - 166.6 mW
-     - 238 mA
+     - 173.75 mW
+     - 248 mA
      - \-
-     - 6.3 mA for each of 38 VDD bumps on average
+     - 6.5 mA for each of 38 VDD bumps on average
 
-A slice thus draws 4.1 A/mm2 on its own area, and its line carries
-0.61 mA/um. The top's grid is sized for that line.
+A slice thus draws 4.2 A/mm2 on its own area, and its line carries
+0.63 mA/um. The top's grid is sized for that line.
 
 Grids
 -----
@@ -156,8 +160,9 @@ The top's M5 and M6 straps stop short of each partition, 6 um from an edge
 that faces another partition, so that the channels hold signal wires alone,
 and 5 um from the other edges. The rows keep 6 um, so that the first row beside
 a partition still has an M5 strap above its rails. Over a partition the top
-has M7 straps alone. Signals of the top use none of M7 (0.1 um of wire on the
-last routed top), so M7 can be given to supply there.
+has M7 straps alone. Signals of the top use almost none of M7 (6.3 um of wire
+on the signed-off top, runs/2026-12-24-rebuild), so M7 can be given to supply
+there.
 
 Sizes
 -----
@@ -169,14 +174,14 @@ M8 and M9 take the deck's widest strap, 2 um (M8.W.5, M9.W.5), 1 um apart,
 which the deck asks between straps of that width (M8.S.8, M9.S.8). A VSS and a
 VDD strap with a gap after each take 6 um, so each rail has a strap every 6 um
 on both layers, and each layer spreads a rail's current at 1.2 ohm per square.
-About 15 M8 straps of each rail cross a slice, each taking 3.7 mA of its line
+About 15 M8 straps of each rail cross a slice, each taking 3.9 mA of its line
 to the sides, at 0.2 ohm/um along the strap. The bump columns of a rail lie
 43.2 um apart, so a slice's line can lie up to 21.6 um from the nearest one,
 and M9 straps near the line carry the current along it to the bumps in its
 column.
 
 Over a partition, M7 straps are 0.544 um wide, the widest in the kit's M7
-width table, and 1.6 um apart for each rail. A pin's 3.32 mA would lose
+width table, and 1.6 um apart for each rail. A pin's 3.41 mA would lose
 1.32 ohm/um along the 0.288 um pin between a strap and the pin's centre, so
 the straps are set off from each partition's own pin centre by query, which
 puts it midway between a VSS and a VDD strap, 0.352 um from each. The first
@@ -272,24 +277,25 @@ its M6 supply pins.
      - Run
    * - mpt_slice, each copy
      - 0.8%
-     - 39.5 mW
-     - 0.54% (3.81 mV)
-     - mpt_slice sign-off run
+     - 40.62 mW
+     - 0.54% (3.81 mV) VDD, 0.49% (3.43 mV) VSS
+     - mpt_slice sign-off, rebuilt at 8195de4 (runs/2026-12-24-rebuild)
    * - mpt_stash
      - 0.8%
-     - 6.3 mW
-     - 0.17% (1.17 mV)
-     - mpt_stash sign-off run
+     - 8.96 mW
+     - 0.28% (1.99 mV) VDD, 0.32% (2.21 mV) VSS
+     - mpt_stash sign-off, rebuilt at 8195de4 (runs/2026-12-24-rebuild)
    * - mpt_top grid
      - 1.7%
-     - 166.6 mW, all levels
-     - 1.06% (7.43 mV) VDD, 1.09% (7.61 mV) VSS, at u_slice2
-     - mpt_top sign-off, checks power and ir (runs/2026-12-22-top-route)
+     - 173.75 mW, all levels
+     - 0.94% (6.61 mV) VDD, 0.89% (6.24 mV) VSS, at u_slice2
+     - mpt_top sign-off, checks power and ir, rebuilt at 8195de4
+       (runs/2026-12-24-rebuild)
    * - total, worst path
      - 2.5%
      - \-
-     - 1.63%
-     - sum of the slice's and the top's
+     - 1.49% VDD
+     - sum of the slice's and the top's VDD drops (0.544% and 0.945%)
 
 The total adds the top's worst drop to the worse partition's, which bounds the
 drop at any cell from above, since the two worst points need not lie on one

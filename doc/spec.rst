@@ -33,7 +33,7 @@ levels.
      - clk_bank
      - port registers, configuration registers and counts, clock divider and
        clock mux, reset registers, distribution buses
-     - 4,869 routed (estimate 10,000)
+     - 5,082 routed (estimate 10,000)
    * - stash partition
      - mpt_stash
      - u_stash
@@ -41,7 +41,7 @@ levels.
      - hash, request registers, stash entries and age matrix, slot
        allocation, search and forwarding, drain choice, initialization walker,
        return merge
-     - 45,859 routed at 24 entries (estimate 22,000 at 16)
+     - 46,256 routed at 24 entries (estimate 22,000 at 16)
    * - bank slice
      - mpt_slice
      - u_slice0 to u_slice3
@@ -53,26 +53,27 @@ levels.
 Slice k holds banks 4k to 4k+3, so bank bits [3:2] select the slice and bits
 [1:0] the bank within it.
 
-The cell counts are those of the runs named under Measured figures. The slice
-and the top came out at about a half and a quarter of their first estimates,
-with nothing missing from either. Most of the slice's area is its four SRAMs,
-and the logic beside them is far smaller than estimated. The top holds only
-the port registers, configuration, the divider and the buses. At STASH_DEPTH 12
-the routed levels held 4 x 10,938 slice cells, 34,209 stash cells and 4,983
-top cells, about 83,000 in all, against the required size of about 112,000
-placed cells.
+The routed counts are those of sign-off on the levels rebuilt at 8195de4
+(runs/2026-12-24-rebuild). The slice and the top came out at about a half and a
+quarter of their first estimates, with nothing missing from either. Most of the
+slice's area is its four SRAMs, and the logic beside them is far smaller than
+estimated. The top holds only the port registers, configuration, the divider
+and the buses. At STASH_DEPTH 12 the routed levels held 4 x 10,938 slice cells,
+34,209 stash cells and 4,983 top cells, about 83,000 in all, against the
+required size of about 112,000 placed cells.
 
 STASH_DEPTH is the sizing parameter of the whole block. It was planned at 16
 and may lie between 12 and 24. The slices and the top do not depend on it, so
 it is chosen to bring the whole block nearest the required size, not the stash
 nearest its own estimate, and it is 24, the largest depth allowed. At 24
-entries the stash places at 39,203 cells and routes at 45,859, less than the
-1.42 growth from placement to routing seen at 12 entries would give, because
-its chains now follow the clock tree and need far fewer hold buffers. The
-routed block holds 4 x 10,938 + 45,859 + 4,869 = 94,480 cells (make measure on
-the final databases), still below the required size. Nothing is added to any
-level to reach it. The depth is set as the default of the parameter in the
-RTL, never by an override.
+entries the stash places at 38,524 cells and routes at 46,256 (placement
+report and sign-off, runs/2026-12-24-rebuild), less than the 1.42 growth from
+placement to routing seen at 12 entries would give, because its chains now
+follow the clock tree and need far fewer hold buffers. The routed block holds
+4 x 10,938 + 46,256 + 5,082 = 95,090 cells (make measure at 880414b on the
+rebuilt databases, runs/2026-12-24-rebuild), still below the required size.
+Nothing is added to any level to reach it. The depth is set as the default of
+the parameter in the RTL, never by an override.
 
 
 Function
@@ -704,14 +705,14 @@ every gate in one direction. Its height sets the slice's height.
        channel, retiming and return logic at the east edge, which faces the
        stash in R0
    * - stash
-     - 76.03 um by 191.78 um
+     - 76.90 um by 191.78 um
      - spanning the partition row, entries and loop in the middle, each
        slice's bus registers at the edge facing it, port side to the north,
        a band kept free under the forwarding and return merge logic for the
        later change
    * - top
      - 643.25 um by 214.38 um
-     - partition row of 398.23 um by 196.01 um centred at the south, slices 0 and 1
+     - partition row of 398.99 um by 196.01 um centred at the south, slices 0 and 1
        stacked west of the stash and 2 and 3 east of it, channels of 12 um,
        port registers, configuration and the clock divider in a strip along
        the north edge above the row
@@ -774,7 +775,7 @@ synthesized netlist with the scan flip-flops in: the SRAMs plus the cell area
 grown by a factor to the routed database, over the target utilization. The
 factors come from trial runs through routing.
 
-The slice's 1,347 um2 of cells, grown by 1.20, give a core of 146.448 um by
+The slice's 1,344 um2 of cells, grown by 1.20, give a core of 146.448 um by
 91.260 um and a die of 149.148 um by 92.160 um (13,745.5 um2), which came out at
 54.17% on the final database.
 
@@ -783,25 +784,27 @@ its die is 191.784 um high, 2.112 um above the row's foot, with a core 189.000
 um high. A trial on a core grown by 1.18 reached 48.00% at global routing, a
 growth of 1.136, and at 12 entries the final database held 1% more than global
 routing, so the factor is 1.15. With the loop's views the scan netlist holds
-5,938 um2 of cells (build/mpt_stash/logs/1_floorplan.log, commit 8a22bbe), which
-gives a core of 72.576 um by 189.000 um and a die of 76.896 um by 191.784 um
-(14,747.4 um2, 1:2.49); the final database of that build is at 49.35% in the
-flow's report (cells over the core, without taps). The run records of the stash's outline give the trials.
-A soft placement blockage of 15 rows across the core, 22 um under its north
-edge, keeps 251.7 um2 free for the later change, whose trial synthesis adds
+5,938 um2 of cells (build/mpt_stash/logs/1_floorplan.log of the rebuild at
+8195de4), which gives a core of 72.576 um by 189.000 um and a die of 76.896 um
+by 191.784 um (14,747.4 um2, 1:2.49); the final database of that build is at
+49.40% in the flow's report (cells over the core, without taps). The run records of the stash's outline give the trials.
+A soft placement blockage of 13 rows across the core, 22 um under its north
+edge, keeps 254.7 um2 free for the later change, whose trial synthesis adds
 141 um2 of cells.
 
-The partition row is 149.148 + 11.952 + 76.896 + 11.952 + 149.148 = 399.096 um
-wide and 92.160 + 11.688 + 92.160 = 196.008 um high. Each slice faces the stash
-along the 64 um of its edge that holds its pins. A strip of 15 um along the
-north edge holds the port registers under their pins, the configuration
-registers and the clock divider, which brings the height to 214.380 um, and a
-3:1 outline then needs 643.248 um. The top's die is 643.248 um by 214.380 um
-(137,899.5 um2), with a band of about 122 um at each end of the partition row that
-belongs to the top alone. The slice height and the partition areas are fixed by
-the SRAM and the utilizations, so these bands are the only way to reach 3:1.
-The signed-off design must be within one point of 54% in the slice and 50% in
-the stash, and the later change within two.
+The partition row is 149.148 + 11.844 + 76.896 + 11.952 + 149.148 = 398.988 um
+wide and 92.160 + 11.688 + 92.160 = 196.008 um high, with the channels as
+placed in the top's database (make measure at 880414b,
+runs/2026-12-24-rebuild). Each slice faces the stash along the 64 um of its
+edge that holds its pins. A strip of 15 um along the north edge holds the port
+registers under their pins, the configuration registers and the clock divider,
+which brings the height to 214.380 um, and a 3:1 outline then needs 643.248 um.
+The top's die is 643.248 um by 214.380 um (137,899.5 um2), with a band of about
+122 um at each end of the partition row that belongs to the top alone. The
+slice height and the partition areas are fixed by the SRAM and the
+utilizations, so these bands are the only way to reach 3:1. The signed-off
+design must be within one point of 54% in the slice and 50% in the stash, and
+the later change within two.
 
 
 Timing budgets
@@ -918,8 +921,8 @@ Measured figures
 ^^^^^^^^^^^^^^^^
 
 The sizes and budgets above are first estimates. The table gives the figures
-of the first synthesis, placement and routing next to them, with the run that
-made each.
+of the first synthesis, placement and routing next to them, and those of the
+frozen stash at 24 entries, with the run that made each.
 
 .. list-table::
    :header-rows: 1
@@ -951,12 +954,12 @@ made each.
      - 2026-12-21-stash-place
    * - stash cells at STASH_DEPTH 24, synthesized and placed
      - 22,000
-     - 39,228 and 39,203
-     - 2026-12-22-stash-loop
+     - 39,095 and 38,524
+     - 2026-12-24-rebuild (sign-off, placement report)
    * - stash cells and utilization at STASH_DEPTH 24, routed
      - 50%
-     - 45,859 cells, 49.84% with taps
-     - 2026-12-22-stash-outline, make measure
+     - 46,256 cells, 49.84% with taps
+     - 2026-12-24-rebuild (make measure at 880414b)
    * - top cells, synthesized, partitions as black boxes
      - 10,000
      - 2,315
@@ -965,8 +968,10 @@ made each.
      - 1,200 ps
      - placed worst clk_slot slack +39.2 ps at 12 entries, and +35.2 ps on the
        loop at 24 entries, against 1,617 ps (estimate: ideal clocks); at 24
-       entries after routing the loop misses by 104.2 ps (sign-off)
-     - 2026-12-21-stash-place, 2026-12-22-stash-loop, 2026-12-22-stash-outline
+       entries after routing the loop misses by 104.2 ps (sign-off); with the
+       loop's views the rebuilt stash meets setup at +10.8 ps (sign-off)
+     - 2026-12-21-stash-place, 2026-12-22-stash-loop, 2026-12-22-stash-outline,
+       2026-12-24-rebuild
    * - clk_slot delay behind clk_bank at the divider and mux, SS
      - about 140 ps
      - not measured until the top's clock tree is built
