@@ -70,13 +70,13 @@ eco-final: $(ECO_DIR)/final.gds
 eco-views: $(ECO_DIR)/views/mpt_stash.lef
 eco-stash: eco-views
 
-# $(call eco_stage,SCRIPT,LOG)
+# $(call eco_stage,SCRIPT,LOG[,THREADS])
 define eco_stage
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "mpt_stash_eco: $(notdir $(2))"
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR) \
 	  ECO_START=$(ECO_START) ECO_PATCH_NETLIST=$(ECO_DIR)/patch_netlist.txt ECO_ROUTE=$(ECO_ROUTE) \
-	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(1) > $(ECO_DIR)/logs/$(2) 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(3),$(ECO_THREADS)) -exit $(1) > $(ECO_DIR)/logs/$(2) 2>&1 \
 	  || { tail -40 $(ECO_DIR)/logs/$(2); exit 1; }
 endef
 
@@ -125,13 +125,37 @@ $(eval $(call content_hash,$(ECO_DIR)/apply.hash,$(ECO_START) $(ECO_DIR)/patch_n
 $(ECO_DIR)/7_groute.odb: $(ECO_DIR)/apply.hash
 	$(call eco_stage,$(ECO_SCRIPTS)/apply.tcl,apply.log)
 
-# ECO_ROUTE=all routes every net again after a new global routing; keep routes the touched nets
-# beside the signed-off wires, which stopped with DRT-1231 on this patch (flow/mpt_stash_eco/route.tcl)
+# ECO_ROUTE=held routes the touched nets around the signed-off wires, held as special wires
+# (flow/mpt_stash_eco/held.tcl); all routes every net again after a new global routing; keep
+# routes the touched nets beside the signed-off wires, which stopped with DRT-1231 on this patch
+# (flow/mpt_stash_eco/route.tcl)
 ECO_ROUTE ?= all
-$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(BACKEND_SHARED),$(ECO_ROUTE)))
+$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/held.tcl $(BACKEND_SHARED),$(ECO_ROUTE)))
+# the held routing and its repair rounds run on 12 threads, the other ECO stages on 8
+ECO_ROUTE_THREADS ?= 12
 $(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
-	@rm -f $(ECO_DIR)/7_route-failed.odb
-	$(call eco_stage,$(ECO_SCRIPTS)/route.tcl,7_route.log)
+	@rm -f $(ECO_DIR)/7_route-failed.odb $(ECO_DIR)/route-failed.odb $(ECO_DIR)/reports/route_*.txt
+	$(call eco_stage,$(ECO_SCRIPTS)/route.tcl,7_route.log,$(if $(filter held,$(ECO_ROUTE)),$(ECO_ROUTE_THREADS)))
+
+ifeq ($(ECO_ROUTE),held)
+# Repair rounds on the held routing's extraction (flow/mpt_stash_eco/repair_held.tcl), each
+# routing its new and resized cells' nets around the held wires, until a round changes nothing
+# or after three rounds; the last round's database is 8_eco.odb.
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/7_route.odb $(ECO_START) $(ECO_SCRIPTS)/repair_held.tcl $(ECO_SCRIPTS)/held.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED),held))
+$(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
+	@rm -rf $(ECO_DIR)/8_eco.odb $(ECO_DIR)/repair $(ECO_DIR)/repair*-failed.odb $(ECO_DIR)/reports/repair*
+	@mkdir -p $(ECO_DIR)/repair $(ECO_DIR)/logs
+	@cp $(ECO_DIR)/7_route.odb $(ECO_DIR)/repair/round0.odb
+	@for round in 1 2 3; do \
+	  echo "mpt_stash_eco: 8_eco_round$$round.log"; \
+	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_ROUND=$$round \
+	    ECO_IN=$(ECO_DIR)/repair/round$$((round - 1)).odb ECO_OUT=$(ECO_DIR)/repair/round$$round.odb \
+	    $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit $(ECO_SCRIPTS)/repair_held.tcl > $(ECO_DIR)/logs/8_eco_round$$round.log 2>&1 \
+	    || { tail -40 $(ECO_DIR)/logs/8_eco_round$$round.log; exit 1; }; \
+	  if cmp -s $(ECO_DIR)/repair/round$$((round - 1)).odb $(ECO_DIR)/repair/round$$round.odb; then break; fi; \
+	done; \
+	cp $(ECO_DIR)/repair/round$$round.odb $(ECO_DIR)/8_eco.odb
+else
 
 # the project's repair on extracted parasitics, with the neighbours of changed cells rerouted
 # too, then the stash's slew round (flow/mpt_stash/slew_round.tcl) in up to three passes in
@@ -166,6 +190,8 @@ $(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_drive.odb $(ECO_SC
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb
 	$(call eco_stage,$(ECO_SCRIPTS)/setup.tcl,8_eco_setup.log)
+
+endif
 
 $(eval $(call content_hash,$(ECO_DIR)/final.hash,$(ECO_DIR)/8_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.hash

@@ -48,8 +48,29 @@ if {$mode eq "all"} {
   set_propagated_clock [all_clocks]
   set_global_routing_layer_adjustment M2-M6 0.25
   global_route -congestion_iterations 100 -congestion_report_file $dir/reports/route_congestion.rpt -verbose
+} elseif {$mode eq "held"} {
+  # ECO_ROUTE=held: the nets that the ECO left keep their signed-off wires as special wires
+  # (flow/mpt_stash_eco/held.tcl), global routing runs again for the open nets alone, and
+  # detailed routing routes them around the held wires, which it cannot rip up.
+  source $::env(FLOW_ROOT)/flow/mpt_stash_eco/held.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_ROOT)/constraints/mpt_stash.func.sdc
+  set_propagated_clock [all_clocks]
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set over [held_overlap $::env(ECO_START)]
+  set out [open $dir/reports/route_overlap.txt w]
+  foreach net $over {
+    puts $out [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+  close $out
+  puts "eco: [llength $over] nets with wires over changed cells routed again"
+  held_route $dir route 3
+  write_db $dir/7_route.odb
+  exit
 } elseif {$mode ne "keep"} {
-  utl::error FLW 71 "ECO_ROUTE is keep or all, not $mode"
+  utl::error FLW 71 "ECO_ROUTE is keep, held or all, not $mode"
 }
 
 detailed_route -output_drc $dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
