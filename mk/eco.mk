@@ -130,7 +130,7 @@ $(ECO_DIR)/7_groute.odb: $(ECO_DIR)/apply.hash
 # routes the touched nets beside the signed-off wires, which stopped with DRT-1231 on this patch
 # (flow/mpt_stash_eco/route.tcl)
 ECO_ROUTE ?= all
-$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/held.tcl $(BACKEND_SHARED),$(ECO_ROUTE)))
+$(eval $(call content_hash,$(ECO_DIR)/7_route.hash,$(ECO_DIR)/7_groute.odb $(ECO_SCRIPTS)/route.tcl $(if $(filter held,$(ECO_ROUTE)),$(ECO_SCRIPTS)/held.tcl) $(BACKEND_SHARED),$(ECO_ROUTE)))
 # the held routing and its repair rounds run on 12 threads, the other ECO stages on 8
 ECO_ROUTE_THREADS ?= 12
 $(ECO_DIR)/7_route.odb: $(ECO_DIR)/7_route.hash
