@@ -154,8 +154,35 @@ proc held_route {dir label passes} {
     foreach point [$block getAccessPoints] {
       odb::dbAccessPoint_destroy $point
     }
+    utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $dir/reports/${label}_drc_$pass.rpt -droute_end_iter $iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
     set drop {}
+    # A released net whose own guides do not reach one of its pins stops the router at once
+    # (DRT-0218), so it gets its signed-off wires back and is held again.
+    set unguided [lsort -unique [regexp -all -inline {Guide is not connected to design for net \S+} $log]]
+    if {$failed && [llength $unguided]} {
+      held_release $held
+      foreach line $unguided {
+        regexp {for net (\S+)$} $line -> name
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getGlobalWire] eq "NULL"} {
+          utl::error FLW 77 "held routing stopped on the guides of $name, which was not released"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        set wire [odb::dbWire_create $net]
+        $wire append [$net getGlobalWire]
+        odb::dbWire_destroy [$net getGlobalWire]
+        $net clearGuides
+        dict unset routed [$net getName]
+        set released [lsearch -all -inline -exact -not $released $net]
+      }
+      puts "held: pass $pass stopped on the guides of [llength $unguided] released nets, held again"
+      continue
+    }
     if {$failed} {
       if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
         held_release $held
@@ -177,6 +204,11 @@ proc held_route {dir label passes} {
       puts "held: pass $pass left $markers violations"
       if {$markers == 0} {
         held_release $held
+        foreach net $released {
+          if {[$net getGlobalWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getGlobalWire]
+          }
+        }
         puts "held: [llength $released] held nets released to routing"
         set out [open $dir/reports/${label}_released.txt w]
         foreach net $released {
@@ -198,6 +230,8 @@ proc held_route {dir label passes} {
     foreach net $drop {
       dict set routed [$net getName] 1
       lappend released $net
+      set keep [odb::dbWire_create $net 1]
+      $keep append [$net getWire]
       odb::dbWire_destroy [$net getWire]
       held_restore_guides $net
     }

@@ -66,7 +66,7 @@ if {$mode eq "all"} {
   }
   close $out
   puts "eco: [llength $over] nets with wires over changed cells routed again"
-  held_route $dir route 3
+  held_route $dir route 4
   write_db $dir/7_route.odb
   exit
 } elseif {$mode ne "keep"} {
