@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-24-eco-held (ECO, held routing beside the signed-off wires, 6,190 nets routed, 42,701 held; first pass only, not finished)
+     - mpt_stash (ECO)
+     - detailed routing, first pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2,698
+     - \-
+     - \-
    * - 2026-12-24-make-signoff (every level, one make signoff from a clean checkout at 8a73a48: frozen levels SIGNOFF PASS, ECO levels SIGNOFF OPEN on the listed goals; the same databases and figures as the rebuild)
      - all
      - GDS

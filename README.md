@@ -56,7 +56,10 @@ Open items, each listed in signoff/pending with its figures:
 
 - The ECO is not signed off. It misses two of its own targets: 2,748 cells added against
   2,300, and 41,683 nets rerouted against 4,000, because its routing stage routes every net
-  again. Its hold margin at FF is +1.7 ps.
+  again. Its hold margin at FF is +1.7 ps. Of three ways of routing the patch, only this one
+  finished: routing beside the kept wires stopped on DRT-1231, and held routing, which keeps
+  every other signed-off wire, did not finish (runs/2026-12-24-eco-held). The patch changes at
+  least 3,943 nets before any repair, so the nets-rerouted target cannot be met as placed.
 - make sim-lanes fails: each slice's lane data clock gates open for any drain candidate in
   their slice. This costs clock power only, and the RTL is frozen.
 - The flow's repair stages after routing read the constraints before the parasitics, so the
