@@ -33,7 +33,7 @@ FF, both from sign-off with extracted parasitics and 5% OCV.
 | Throughput | 2 reads and 2 writes per slot | 4.0 accesses per slot | sign-off bench, workload |
 | Top ports | read index 1,085 ps in, data 1,085 ps out; write 750 ps | read in +211.7 ps, out +300.9 ps; write in +440.9 ps, ready +511.1 ps | top sign-off |
 | Partition port budgets | slice in 400 ps, out 1,366 ps; stash north in 500 ps, out 1,366 ps | slice in +262.1 ps, out +66.9 ps; stash north in +10.8 ps, out +23.4 ps; flat across the boundaries at least +293.1 ps | partition sign-offs, make flat-timing |
-| Outlines | top 3:1, stash 1:2.5, die-area goals | top 643.2 x 214.4 um, 137,899.5 um2 (3.00:1); stash 76.9 x 191.8 um, 14,747.4 um2 (1:2.49); slice 13,745.5 um2; each inside its goal | sign-off placement and goals |
+| Outlines | top 3:1, stash 1:2.5, die-area goals | top 643.2 x 214.4 um, 137,899.5 um2 (3.00:1); stash 76.9 x 191.8 um, 14,747.4 um2 (1:2.49); slice 13,745.5 um2; each inside its goal | sign-off placement; the stash's and top's die-area goals by sign-off --only placement,goals on the same databases after the lock copy (ee9bd2c) |
 | Channels | at most 12 um | 11.688 to 11.952 um | make measure |
 | Utilization | slice 54%, stash 50%, within 1 point | 54.17%, 49.84% | sign-off, make measure |
 | SLVT share | at most 35% of cells | slice 18.10%, stash 11.75%, top 5.19% | make measure |
@@ -52,7 +52,7 @@ FF, both from sign-off with extracted parasitics and 5% OCV.
 | mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 27 checks pass, goals open | 2026-12-24-make-signoff | 8a73a48 |
 | mpt_top with the ECO | GDS over the ECO stash | SIGNOFF OPEN, 29 checks pass, levels open on the ECO stash | 2026-12-24-make-signoff | 8a73a48 |
 
-Open items, each listed in signoff/pending with its figures:
+Open items (the first two also in signoff/pending, with their figures):
 
 - The ECO is not signed off. It misses two of its own targets: 2,748 cells added against
   2,300, and 41,683 nets rerouted against 4,000, because its routing stage routes every net
