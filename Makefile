@@ -36,8 +36,10 @@ layout: views-slice views-stash
 	$(MAKE) final-top
 
 # then the late change: the ECO on the stash and the top with its views, each under its own
-# configuration (scripts/signoff_all.sh orders the builds and runs sign-offs beside them); every
-# level is run, and the target fails if any build or sign-off does
+# configuration (scripts/signoff_all.sh orders the builds and runs sign-offs beside them), and
+# the project's own checks on the databases that were signed off (xcheck, measure, scan-shift,
+# flat-timing, eco-sim, eco-measure, eco-flat-timing); every level and check is run, and the
+# target fails if any build, sign-off or check does
 signoff:
 	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" JOBS=$(JOBS) bash scripts/signoff_all.sh
 

@@ -28,10 +28,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it is derated by 10%.
+# The SRAM has a typical view only, so it is derated by 10%: its delays, and its setup and hold
+# checks.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+# OpenSTA takes a hold check's derate from -early, so both checks are derated to 55 ps.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # mode
 # Scan enable is held low, so every scan flop takes its functional input and every

@@ -1,5 +1,5 @@
 diff --git a/model/mpt_model.py b/model/mpt_model.py
-index 4d963ae..249fc5e 100644
+index d78c166..8e2afe4 100644
 --- a/model/mpt_model.py
 +++ b/model/mpt_model.py
 @@ -107,8 +107,10 @@ class Model:
@@ -14,7 +14,7 @@ index 4d963ae..249fc5e 100644
          self.slot = 0
          self.table = [0] * 4096
          self.bank_word = [0] * 4096
-@@ -211,9 +213,14 @@ class Model:
+@@ -214,9 +216,14 @@ class Model:
          lanes = [0] * 4
          hit = set()
          self.totals[x] = [self._total(0, x - 1), self._total(1, x - 1)]
@@ -30,7 +30,7 @@ index 4d963ae..249fc5e 100644
  
          # writes: registers, then table writes in port order
          init_now = False
-@@ -252,7 +259,7 @@ class Model:
+@@ -255,7 +262,7 @@ class Model:
      def _total(self, which, x):
          return self.totals.get(x, [0, 0])[which]
  
@@ -39,7 +39,7 @@ index 4d963ae..249fc5e 100644
          x = self.slot
          if read.register:
              served = not self._slot_refused(x, False)
-@@ -263,6 +270,10 @@ class Model:
+@@ -266,6 +273,10 @@ class Model:
              value = entry.data if entry else self.bank_word[read.index]
              assert value == self.table[read.index], "stash and read-first rule disagree"
              flips = 0 if entry else flip_errors(self.bank_mark[read.index])
@@ -51,7 +51,7 @@ index 4d963ae..249fc5e 100644
                  value = flipped_data(value, self.bank_mark[read.index])
              answer = Answer(port, x, read.index, False, not refused, value, flips == 2)
 diff --git a/model/mpt_model_test.py b/model/mpt_model_test.py
-index b69c4d2..9a0e370 100644
+index 6bb0d52..eaf04b2 100644
 --- a/model/mpt_model_test.py
 +++ b/model/mpt_model_test.py
 @@ -8,8 +8,8 @@ from mpt_model import (DEPTH, ECC_CORR, ECC_UERR, INIT, INIT_SLOTS, INJECT, LATE
@@ -65,7 +65,7 @@ index b69c4d2..9a0e370 100644
          self.answers = {}
          self.readies = {}
          self.accepted = {}
-@@ -304,6 +304,66 @@ def test_check_rejects_wrong_outputs():
+@@ -322,6 +322,66 @@ def test_check_rejects_wrong_outputs():
      assert idle is None
  
  
@@ -250,7 +250,7 @@ index 309b68f..ae6a748 100644
 +
 +endmodule
 diff --git a/tb/mpt_tb.sv b/tb/mpt_tb.sv
-index 1b15d98..6caaa49 100644
+index d0b1bd5..43362dc 100644
 --- a/tb/mpt_tb.sv
 +++ b/tb/mpt_tb.sv
 @@ -217,6 +217,7 @@ module mpt_tb #(
@@ -277,7 +277,7 @@ index 1b15d98..6caaa49 100644
      reg forbidden;
      reg refused;
      reg claims;
-@@ -873,15 +876,27 @@ module mpt_tb #(
+@@ -874,15 +877,27 @@ module mpt_tb #(
              fail("bench: stash model and read-first rule disagree");
            end
  
@@ -307,7 +307,7 @@ index 1b15d98..6caaa49 100644
                stat_forwarded = stat_forwarded + 1;
              if (flips == 1) begin
                stat_corrected = stat_corrected + 1;
-@@ -2953,6 +2968,7 @@ module mpt_tb #(
+@@ -3019,6 +3034,7 @@ module mpt_tb #(
      stat_uncorrectable = 0;
      stat_ready_low = 0;
      stat_lost = 0;

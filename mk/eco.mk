@@ -317,7 +317,8 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.hash
 
 # sign-off of the ECO at both levels, from the patched copy, after the unchanged slice's sign-off
 # again there, whose bench runs through the patched stash RTL (every run is made, and the target
-# fails if any does; an OPEN verdict exits 0)
+# fails if any does; an OPEN verdict exits 0). make signoff runs make eco-measure and
+# eco-flat-timing after it.
 ECO_JOBS ?= 4
 eco-signoff: eco-views eco-top eco-tree
 	@failed=0; \

@@ -199,7 +199,10 @@ class Model:
 
     def step(self, reads=(None, None), writes=(None, None)):
         x = self.slot
-        if (self.init_pending and x == self.bank_b and self._bank_effective() and self.bank_b > self.init_command + 2):
+        # a bank reset whose image begins or ends while the walk runs restarts it (its first slot counts,
+        # because the slices discard the walk's requests of the two slots before it)
+        if (self.init_pending and x in (self.bank_a + 1, self.bank_b) and self._bank_effective()
+                and self.bank_b > self.init_command + 2):
             self.init_done = max(self.init_done, self.bank_b + INIT_SLOTS - 2)
         if self.init_pending and x == self.init_done:
             self.init_pending = False

@@ -264,6 +264,24 @@ def test_bank_reset_loses_the_writes_in_flight():
     assert bench.model.lost == 2
 
 
+def test_bank_reset_at_the_walk_end_restarts_it():
+    # ready rises in slot b+514 for a bank reset first sampled at slot edge c+514 or c+515, and in
+    # slot c+516 for one at c+516, which finds the walk ended
+    for offset, slots in ((514, 1), (514, 2), (515, 1), (515, 2), (516, 1)):
+        bench = Bench()
+        bench.power_up()
+        command = bench.slot(writes=(Write(INIT, 1, register=True), None)).slot
+        a = command + offset
+        bench.model.schedule_bank_reset(2 * a, 2 * a + 2 * slots)
+        while True:
+            result = bench.slot(reads=(Read(STATUS, register=True), None))
+            if result.ready:
+                break
+        expected = a + slots + 514 if offset <= 515 else command + 516
+        assert result.slot == expected, (offset, slots, result.slot, expected)
+        assert bench.answer(result.slot - 1, 0).value == 1 and bench.answer(result.slot, 0).value == 0
+
+
 def test_parked_entries_survive_a_bank_reset():
     bench = Bench()
     bench.power_up()

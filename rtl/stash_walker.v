@@ -10,7 +10,21 @@ module stash_walker (
   output reg  [8:0]  count
 );
 
+  // walked: the walk chose requests in the last two slots. The slices discard the requests on
+  // their buses in the first slot of a bank reset and, when it lasts longer, in the next one,
+  // which were chosen in the two slots before the reset's image began. A bank reset that finds
+  // either of them therefore restarts the walk, even after its last request has been chosen.
+  reg  [1:0] walked;
+  wire       lost = bank_reset & (|walked);
+
   assign walk = busy & ~bank_reset;
+
+  always @(posedge clk_slot) begin
+    if (!rst_n)
+      walked <= 2'b00;
+    else
+      walked <= {walked[0], walk};
+  end
 
   // a slot reset leaves the table to be cleared with seed 0
   always @(posedge clk_slot) begin
@@ -22,8 +36,9 @@ module stash_walker (
       seed <= cfg_seed;
       busy <= 1'b1;
       count <= 9'd0;
-    end else if (busy) begin
+    end else if (busy | lost) begin
       if (bank_reset) begin
+        busy <= 1'b1;
         count <= 9'd0;
       end else begin
         count <= count + 9'd1;

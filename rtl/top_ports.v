@@ -46,6 +46,7 @@ module top_ports (
   reg       reset_hold_q;
   reg       init_block_q;
   reg [1:0] accepted_older_q;
+  reg [1:0] init_busy_q;
 
   // Ready is a register, gated by the slot-domain registers loaded at the same edge, so
   // that it is already low in the first slot of a reset or after an INIT command.
@@ -59,7 +60,12 @@ module top_ports (
   // Initialization is pending from the command until the stash raises port_init_busy at
   // its loop edge two slots later. reset_hold_q covers the first slot after rst_slot_n,
   // before the stash, which starts its own walk, has left its reset.
-  wire init_pending = reset_hold_q | cfg_init | init_wait_q | port_init_busy;
+  // A bank reset whose image begins while the walk's requests of the last two slots are still
+  // in flight, which the slices discard, restarts the walk (the stash's walker takes the same
+  // rule), even when port_init_busy has already fallen. walk_restart treats it as a running
+  // initialization from the first slot of the image on.
+  wire walk_restart = bank_reset_q & (|init_busy_q);
+  wire init_pending = reset_hold_q | cfg_init | init_wait_q | port_init_busy | walk_restart;
 
   // Ready for the next slot needs port_free - A(n-2) - A(n-1) - A(n) >= 2, where A(n) counts the
   // table writes accepted at this edge, and the 2 reserves entries for the writes that it may grant.
@@ -81,12 +87,13 @@ module top_ports (
       ready_q <= ~init_pending & room;
       reset_hold_q <= 1'b0;
       init_block_q <= init_pending;
-      status_busy <= init_block_q | cfg_init;
+      status_busy <= init_block_q | cfg_init | walk_restart;
     end
   end
 
   always @(posedge clk_slot) begin
     init_wait_q <= cfg_init;
+    init_busy_q <= {init_busy_q[0], port_init_busy};
     accepted_older_q <= accepted_last[1:0];
   end
 

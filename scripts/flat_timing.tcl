@@ -202,10 +202,13 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
-# The SRAM has a typical view only, so it is derated by 10%, as in the slice's own constraints.
+# The SRAM has a typical view only, so it is derated by 10%, its delays and its setup and hold
+# checks, as in the slice's own constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+# OpenSTA takes a hold check's derate from -early, so both checks are derated to 55 ps.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 set annotation [open $out/annotation.txt]

@@ -9,10 +9,16 @@
 #   2. the stash's sign-off beside one make -k -j2 final-top eco-views (the top and the ECO's
 #      stages in one make process, which visits each shared rule once)
 #   3. the top's sign-off, once the slice's and the stash's have ended (its levels check reads
-#      their report.json), beside make eco-signoff (the ECO top, then the slice, the ECO stash
-#      and the ECO top signed off from the patched copy)
-# Every step that can run is run; the script exits 1 if a build or a sign-off failed (a
-# missing status counts as a failure). SIGNOFF OPEN exits 0, as the command itself does.
+#      their report.json), then the project's checks of the frozen design on those databases
+#      (make measure, scan-shift, flat-timing), beside make eco-signoff (the ECO top, then the
+#      slice, the ECO stash and the ECO top signed off from the patched copy), then the
+#      patched bench (make eco-sim, whose workload log make eco-measure reads) and
+#      make eco-measure
+#   4. once both have ended, make eco-flat-timing, which reads the top's and the ECO's
+#      sign-offs
+# make xcheck reads the RTL only and runs beside step 1.
+# Every step that can run is run; the script exits 1 if a build, a sign-off or a check failed
+# (a missing status counts as a failure). SIGNOFF OPEN exits 0, as the command itself does.
 set -u
 MAKE=${MAKE:-make}
 SIGNOFF=${SIGNOFF:-signoff}
@@ -44,8 +50,11 @@ signoff_level() { "$SIGNOFF" run "signoff/$1.toml" -j "$JOBS" --out "$OUT/$1"; }
 # 1. the partitions
 ( step views-slice "$MAKE" views-slice && step signoff-mpt_slice signoff_level mpt_slice ) &
 slice_pid=$!
+step xcheck "$MAKE" xcheck &
+xcheck_pid=$!
 step views-stash "$MAKE" views-stash
 wait "$slice_pid"
+wait "$xcheck_pid"
 
 # 2. the stash's sign-off beside the top and the ECO's stages
 stash_pid=
@@ -62,19 +71,29 @@ fi
 [ -n "$stash_pid" ] && wait "$stash_pid"
 
 # 3. the top's sign-off beside the ECO's
+# 3. the top's sign-off and the frozen design's checks, beside the ECO's sign-off and checks
 top_pid=
 if ok final-top && ok signoff-mpt_slice && ok signoff-mpt_stash; then
-  step signoff-mpt_top signoff_level mpt_top &
+  ( step signoff-mpt_top signoff_level mpt_top
+    step measure "$MAKE" measure
+    step scan-shift "$MAKE" scan-shift
+    step flat-timing "$MAKE" flat-timing ) &
   top_pid=$!
 fi
 if ok final-top && ok eco-views; then
   step eco-signoff "$MAKE" eco-signoff
+  step eco-sim "$MAKE" eco-sim && step eco-measure "$MAKE" eco-measure
 fi
 [ -n "$top_pid" ] && wait "$top_pid"
 
+# 4. flat timing with the ECO's stash
+if ok signoff-mpt_top && ok eco-signoff; then
+  step eco-flat-timing "$MAKE" eco-flat-timing
+fi
+
 failed=0
-for name in views-slice views-stash signoff-mpt_slice signoff-mpt_stash final-top eco-views \
-  signoff-mpt_top eco-signoff; do
+for name in xcheck views-slice views-stash signoff-mpt_slice signoff-mpt_stash final-top eco-views \
+  signoff-mpt_top measure scan-shift flat-timing eco-signoff eco-sim eco-measure eco-flat-timing; do
   if ok "$name"; then
     stamp "$name: pass"
   else

@@ -755,8 +755,9 @@ module mpt_tb #(
           fail("wr0_ready and wr1_ready differ");
       end
 
-      // an initialization ends in a known slot; a bank reset that ends while it runs restarts the walk
-      if (init_pending && slot == bank_b && bank_b > bank_a && bank_b > init_command + 2
+      // an initialization ends in a known slot; a bank reset whose image begins or ends while it runs restarts
+      // the walk (its first slot counts, because the slices discard the walk's requests of the two slots before it)
+      if (init_pending && (slot == bank_a + 1 || slot == bank_b) && bank_b > bank_a && bank_b > init_command + 2
           && bank_b + 514 > init_done)
         init_done = bank_b + 514;
       if (init_pending && slot == init_done) begin
@@ -2150,6 +2151,71 @@ module mpt_tb #(
     end
   endtask
 
+  // the walk's end under a bank reset: the last row of every bank holds data, then an initialization, started by
+  // an INIT command accepted in slot c or by a slot reset whose first slot edge sampling it high is e (c = e-2),
+  // meets a bank reset first sampled at slot edge c+offset, for slots slots. The slices discard the walk's
+  // requests of the two slots before the reset's image, so up to c+515 the walk restarts and ready rises in slot
+  // b+514; from c+516 on it has ended and ready rises in slot c+516. Ready and the refusal of STATUS and table
+  // reads are checked in every slot, then every index is read.
+  task walk_end_case;
+    input integer by_slot_reset;
+    input integer offset;
+    input integer slots;
+    integer k;
+    integer c;
+    integer expect_ready;
+    begin
+      idle;
+      for (k = 4064; k < 4096; k = k + 2) begin
+        stage_write(0, k, random_data(0) | 120'd1);
+        stage_write(1, k + 1, random_data(0) | 120'd1);
+        run_until_accepted(16);
+      end
+      quiet(2 * DEPTH);
+      if (stash_free(0) != DEPTH)
+        fail("bench: the stash did not empty before the initialization");
+      if (by_slot_reset) begin
+        schedule_slot_reset(12, 2, 0);
+        c = slot_b - 2;
+      end
+      else begin
+        stage_register_write(REG_INIT, 32'd1);
+        run_until_accepted(16);
+        c = init_command;
+      end
+      init_traffic(c + offset - 14 - slot);
+      schedule_bank_reset(c + offset - slot, 2 * slots, 0);
+      expect_ready = (offset <= 515) ? bank_b + 514 : c + 516;
+      $display("bench: walk end, %0s in slot %0d, bank reset at slot edge c+%0d for %0d slots, ready expected in slot %0d",
+               by_slot_reset ? "slot reset, c" : "INIT command", c, offset, slots, expect_ready);
+      k = 0;
+      while (!(obs_ready[0] && slot > c + 20) && k < 2 * INIT_SLOTS + 64) begin
+        init_traffic(1);
+        k = k + 1;
+      end
+      if (!obs_ready[0])
+        fail("ready did not rise after a bank reset at the end of a walk");
+      else if (slot - 1 != expect_ready) begin
+        $display("  ready rose in slot %0d, expected in slot %0d", slot - 1, expect_ready);
+        fail("ready rose in another slot than the initialization rules give");
+      end
+      idle;
+      read_all;
+    end
+  endtask
+
+  task test_walk_end;
+    integer n;
+    begin
+      power_up;
+      for (n = 0; n < 4; n = n + 1)
+        walk_end_case(0, 514 + n / 2, 1 + n % 2);
+      walk_end_case(0, 516, 1);
+      for (n = 0; n < 4; n = n + 1)
+        walk_end_case(1, 514 + n / 2, 1 + n % 2);
+    end
+  endtask
+
   // traffic with slot resets under a non-zero active seed: registers back at their reset values, the table at zero
   // and hashed with seed 0 again
   task test_slot_reset;
@@ -2973,10 +3039,14 @@ module mpt_tb #(
       test_init;
     else if (test_name == "ecc")
       test_ecc;
-    else if (test_name == "bank_reset")
+    else if (test_name == "bank_reset") begin
       test_bank_reset;
+      test_walk_end;
+    end
     else if (test_name == "slot_reset")
       test_slot_reset;
+    else if (test_name == "walk_end")
+      test_walk_end;
     else if (test_name == "config")
       test_config;
     else if (test_name == "overwrite")
