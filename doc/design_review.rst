@@ -182,11 +182,17 @@ runs by their make target or script.
        flight, and the walker completes anyway, leaving entries with old data.
      - serious
      - The walker restarts from entry 0 after the bank reset ends, and
-       completion needs one uninterrupted pass.
+       completion needs one pass whose requests no bank reset discarded: a
+       bank reset also restarts it when its image finds requests that the
+       walker chose in the two slots before, after the last one included.
      - test=bank_reset: the whole table is written, an initialization with a
        new seed is started, and two bank resets hit it, early in the walk and
        late in the restarted walk. Ready must rise exactly 514 slots after the
-       second reset, and all 4,096 entries must then read zero.
+       second reset, and all 4,096 entries must then read zero. The same run
+       then gives the walk's end (test_walk_end): bank resets first sampled
+       514 and 515 slots after an INIT command, one and two slots long, at 516
+       as the boundary, and at b+512 and b+513 after rst_slot_n, each with the
+       slot of ready's rise checked and every index read back as zero.
    * - R16
      - The plan's slice read path captured access B's data from the SRAM
        output in a clk_slot register at edge 6. In zero-delay simulation that

@@ -343,8 +343,9 @@ Resets
 ------
 
 Both resets are synchronous and active low, and each level registers them
-before use. At power-up both are asserted together, with clk_bank running and
-slot_phase toggling. rst_slot_n resets the slot domain (port and configuration
+before use. At power-up both are asserted together, held as the Resets section
+of the interface document gives, with clk_bank running and slot_phase toggling.
+rst_slot_n resets the slot domain (port and configuration
 registers, counts, seed, stash) and starts an automatic initialization when it
 ends, which writes zero to all 4,096 entries. Ready stays low and table reads
 are refused until that initialization completes. Ready rises in slot b+514,
@@ -621,7 +622,8 @@ Estimates
 
 The SRAM (fakeram_256x128) has a typical Liberty view only (0.70 V, 25 C). It
 serves every corner, derated by 10% (0.90 early and 1.10 late on its delays,
-1.10 on its checks), so every slack of a path into or out of an SRAM, in the
+1.10 on its setup and hold checks, which the constraints set as the late and
+the early check derate), so every slack of a path into or out of an SRAM, in the
 slices and in the flat timing of the top, is an estimate. The SRAM's power in
 the IR analysis is taken as 6 mW per instance, not computed, so the drops
 above are estimates too. The SRAM also has no layout. Its cell in the GDS of

@@ -317,19 +317,20 @@ the write returns the old value.
      - RW
      - 0
      - [15:0] corrected table reads, saturating at 65,535. Any write clears it.
+       Bits 31 to 16 read zero.
    * - 4
      - ECC_UERR
      - RW
      - 0
      - [15:0] table reads with an uncorrectable error, saturating at 65,535.
-       Any write clears it.
+       Any write clears it. Bits 31 to 16 read zero.
    * - 5
      - INJECT
      - RW
      - 0
      - [15] flip bit B, [14] flip bit A, [13:7] position of bit B, [6:0]
        position of bit A. Applied to the next table write accepted on port 0,
-       then cleared.
+       then cleared. Bits 31 to 16 read zero.
 
 The reset column gives the value after rst_slot_n. STATUS reads one after the
 reset because the reset starts an initialization.
@@ -426,10 +427,11 @@ accepted in slot c:
 * ECC_CORR, ECC_UERR and INJECT keep their values. A pending injection applies
   to the first table write on port 0 after completion.
 
-The walk writes eight entries per slot for 512 slots. A bank reset restarts it
-from entry 0. If the slot-domain image of a bank reset ends in slot b (see
-rst_bank_n alone) and b is later than c+2, ready rises in slot b+514 instead of
-c+516, and the read and STATUS rules above move with it.
+The walk writes eight entries per slot for 512 slots. A bank reset first
+sampled at slot edge c+515 or earlier whose image ends in slot b later than c+2
+(see rst_bank_n alone) restarts the walk from entry 0, and ready rises in slot
+b+514 instead of c+516, and the read and STATUS rules above move with it. After
+rst_slot_n, c is two slots before that reset's b.
 
 
 ECC, injection and counts
@@ -500,8 +502,10 @@ the port registers, the configuration registers, the stash, the hash seed and
 the counts. rst_bank_n resets the bank domain: the four bank slices, which
 hold the banks, their request and return registers and ECC. Neither reset
 clears the SRAM contents or stops the slot clock. At power-up both resets are
-applied together, and the table reads zero once the automatic initialization
-has completed.
+applied together and held for at least two slot edges, and the table reads zero
+once the automatic initialization has completed. At power-up the outputs are
+not specified before slot a (see rst_slot_n alone), and rdN_rvalid not in slot
+a.
 
 
 rst_slot_n alone
@@ -518,8 +522,9 @@ samples it high again, so that the reset lasts b-a slots.
   served. Reads presented in slot a-9 or earlier are served normally.
 * The bank slices complete the requests that they already hold.
 * From slot b on, register reads are served and return the reset values given
-  in the register table. STATUS[0] reads one until slot b+513 and zero from
-  slot b+514.
+  in the register table, except that after a reset of one slot ECC_CORR and
+  ECC_UERR also count the table read of slot a-7. STATUS[0] reads one until
+  slot b+513 and zero from slot b+514.
 * Table reads presented in slots b to b+513 are refused, and reads presented
   in slot b+514 or later return zero for every index.
 * The automatic initialization uses the reset seed of zero, because a table
@@ -592,8 +597,8 @@ At the block's ports the bank reset has these effects:
   the index return the older value until it is written again.
 * Writes accepted in slots a-1 and a that reach the stash while the image
   lasts park or update entries, and are kept.
-* If an initialization is running, its walk restarts from entry 0 (see
-  Initialization).
+* If an initialization is running, its walk restarts from entry 0, within the
+  window that Initialization gives.
 
 A testbench that does not model the stash's allocation can accept, for each
 index written since the last completed initialization, its newest value or any
@@ -715,6 +720,9 @@ scan_in[k] to scan_out[k]:
 
 The chains are stitched after placement, so their order of registers is given
 by the layout and not by this document. The SRAMs are not scanned.
+
+test_mode changes only while rst_slot_n is asserted, and a return to the
+functional mode is followed by both resets as at power-up.
 
 
 Test mode with scan_en low

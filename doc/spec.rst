@@ -409,7 +409,7 @@ lost outside resets. An assertion in the stash loop checks that no park finds
 the stash without a free entry.
 
 The ready register is loaded low while an initialization is pending or
-running, and it is gated at its output by the registered slot reset, the
+running, or a bank reset restarts one (see Initialization), and it is gated at its output by the registered slot reset, the
 slot-domain image of the bank reset and the port register that holds an INIT
 command. Ready is therefore low in the first slot in which the logic behind
 the port cannot take a write. Read acceptance at the port registers is gated
@@ -433,8 +433,16 @@ While it runs, reads claim no bank access and are returned with rvalid low,
 and register reads are served from the top. Ready rises in slot c+516.
 
 A bank reset during an initialization restarts the walker from entry 0 once
-the bank reset ends, and the initialization completes only after a pass that
-no bank reset interrupted. rst_slot_n starts an initialization with the reset
+the bank reset ends, and the initialization completes only after a pass whose
+requests no bank reset discarded. The slices discard the requests on their
+buses in the first slot of a bank reset and, when it lasts longer, in the
+next, which the walker chose in the two slots before the bank reset's image
+began. The walker therefore keeps whether it chose requests in each of the last
+two slots, and an image that finds either restarts the walk, also after its
+last request. The top keeps the walker's busy output of the last two slots in
+the same way (walk_restart), so that ready is low, STATUS reads one and table
+reads are refused from the image's first slot on, one slot before the walker's
+busy register rises again. rst_slot_n starts an initialization with the reset
 seed of zero as soon as it ends, because a table whose contents were hashed
 with another seed must never be read.
 
@@ -875,7 +883,7 @@ the slot's own writes beside the search, off the loop's critical path.
 For the SRAM inputs, hold is the binding check. The SRAM's derated hold of 55 ps
 plus 8 ps of hold uncertainty is 63 ps, while an SDFH's fastest clock-to-output
 delay at FF is about 38 ps (36 ps with the early derate). Clocking each SRAM
-30 to 40 ps ahead of its input registers meets the 50 ps hold at every corner
+30 to 40 ps ahead of its input registers meets the derated hold at every corner
 without long buffer chains, and costs the 35 ps taken above on the SRAM's input
 path.
 
