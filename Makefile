@@ -40,8 +40,11 @@ layout: views-slice views-stash
 # the project's own checks on the databases that were signed off (xcheck, measure, scan-shift,
 # flat-timing, eco-sim, eco-measure, eco-flat-timing); every level and check is run, and the
 # target fails if any build, sign-off or check does
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures (sign-off's --record), for the
+# run that follows a change which moves them; commit the file afterwards.
+SIGNOFF_RECORD ?=
 signoff:
-	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" JOBS=$(JOBS) bash scripts/signoff_all.sh
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" JOBS=$(JOBS) RECORD="$(SIGNOFF_RECORD)" bash scripts/signoff_all.sh
 
 # layout pictures for the documents, drawn from each level's latest database
 PICTURE_STAGE ?= 5_place

@@ -319,12 +319,19 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.hash
 # again there, whose bench runs through the patched stash RTL (every run is made, and the target
 # fails if any does; an OPEN verdict exits 0). make signoff runs make eco-measure and
 # eco-flat-timing after it.
+# With SIGNOFF_RECORD set, each run takes --record in the copy, and the ECO levels' rows of the
+# copy's runs/signoff.csv are then written into the checkout's, the other rows kept.
 ECO_JOBS ?= 4
+SIGNOFF_RECORD ?=
 eco-signoff: eco-views eco-top eco-tree
 	@failed=0; \
 	for level in mpt_slice_eco mpt_stash_eco mpt_top_eco; do \
-	  (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(ECO_JOBS) --out build/signoff/$$level) || failed=1; \
+	  (cd $(ECO_TREE) && $(SIGNOFF) run signoff/$$level.toml -j $(ECO_JOBS) --out build/signoff/$$level $(if $(SIGNOFF_RECORD),--record)) || failed=1; \
 	done; \
+	if [ -n "$(SIGNOFF_RECORD)" ]; then \
+	  python3 $(ECO_ROOT)/scripts/record_rows.py $(ECO_TREE)/runs/signoff.csv $(ECO_ROOT)/runs/signoff.csv \
+	    mpt_slice_eco mpt_stash_eco mpt_top_eco || failed=1; \
+	fi; \
 	test $$failed -eq 0
 
 # The proof of the cuts must fail on a bad pair: here each read port's forwarding output is

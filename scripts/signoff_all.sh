@@ -17,12 +17,16 @@
 #   4. once both have ended, make eco-flat-timing, which reads the top's and the ECO's
 #      sign-offs
 # make xcheck reads the RTL only and runs beside step 1.
+# With RECORD set, every sign-off runs with --record and renews its rows of runs/signoff.csv
+# (the ECO's rows through make eco-signoff); the sign-offs of the main checkout never run at
+# the same time but the top's, whose rows the ECO's copy-back leaves alone.
 # Every step that can run is run; the script exits 1 if a build, a sign-off or a check failed
 # (a missing status counts as a failure). SIGNOFF OPEN exits 0, as the command itself does.
 set -u
 MAKE=${MAKE:-make}
 SIGNOFF=${SIGNOFF:-signoff}
 JOBS=${JOBS:-4}
+RECORD=${RECORD:-}
 OUT=build/signoff
 LOGS=$OUT/logs
 
@@ -45,7 +49,7 @@ step() {
 
 ok() { [ -f "$LOGS/$1.status" ] && [ "$(cat "$LOGS/$1.status")" = 0 ]; }
 
-signoff_level() { "$SIGNOFF" run "signoff/$1.toml" -j "$JOBS" --out "$OUT/$1"; }
+signoff_level() { "$SIGNOFF" run "signoff/$1.toml" -j "$JOBS" --out "$OUT/$1" ${RECORD:+--record}; }
 
 # 1. the partitions
 ( step views-slice "$MAKE" views-slice && step signoff-mpt_slice signoff_level mpt_slice ) &
@@ -81,7 +85,7 @@ if ok final-top && ok signoff-mpt_slice && ok signoff-mpt_stash; then
   top_pid=$!
 fi
 if ok final-top && ok eco-views; then
-  step eco-signoff "$MAKE" eco-signoff
+  step eco-signoff "$MAKE" eco-signoff SIGNOFF_RECORD="$RECORD"
   step eco-sim "$MAKE" eco-sim && step eco-measure "$MAKE" eco-measure
 fi
 [ -n "$top_pid" ] && wait "$top_pid"
