@@ -158,9 +158,10 @@ $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 else
 
 # the project's repair on extracted parasitics, with the neighbours of changed cells rerouted
-# too, then the stash's slew round (flow/mpt_stash/slew_round.tcl) in up to three passes in
-# build/mpt_stash_eco/slew, as on the frozen stash (8_slew.odb)
-$(eval $(call content_hash,$(ECO_DIR)/8_slew.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+# too, then the stash's slew round (flow/mpt_stash/slew_round.tcl, through slew.tcl) in up to
+# three passes in build/mpt_stash_eco/slew, as on the frozen stash (8_slew.odb); each stage's
+# detailed routing retries on DRT-1231 (route_retry.tcl)
+$(eval $(call content_hash,$(ECO_DIR)/8_slew.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/slew.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 	@rm -rf $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/slew
 	$(call eco_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log)
@@ -170,7 +171,7 @@ $(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 	  echo "mpt_stash_eco: 8_eco_slew$$pass.log"; \
 	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR)/slew SLEW_PASS=$$pass \
 	    SLEW_IN=$(ECO_DIR)/slew/slew$$((pass - 1)).odb SLEW_OUT=$(ECO_DIR)/slew/slew$$pass.odb \
-	    $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl > $(ECO_DIR)/logs/8_eco_slew$$pass.log 2>&1 \
+	    $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(ECO_SCRIPTS)/slew.tcl > $(ECO_DIR)/logs/8_eco_slew$$pass.log 2>&1 \
 	    || { tail -40 $(ECO_DIR)/logs/8_eco_slew$$pass.log; exit 1; }; \
 	done
 	@mv $(ECO_DIR)/slew/slew3.odb $(ECO_DIR)/8_slew.odb
@@ -178,7 +179,7 @@ $(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 # a repeater beside the driver of each long data net that still slews over the mark after the
 # slew round (flow/mpt_stash_eco/drive.tcl; reads 8_slew.odb, writes 8_eco.odb, kept as
 # 8_drive.odb)
-$(eval $(call content_hash,$(ECO_DIR)/8_drive.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(eval $(call content_hash,$(ECO_DIR)/8_drive.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(ECO_SCRIPTS)/route_retry.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_drive.odb: $(ECO_DIR)/8_drive.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb $(ECO_DIR)/8_drive.odb
 	$(call eco_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log)
@@ -186,7 +187,7 @@ $(ECO_DIR)/8_drive.odb: $(ECO_DIR)/8_drive.hash
 
 # setup repair on the routed database's own extraction after the drive round
 # (flow/mpt_stash_eco/setup.tcl; reads 8_drive.odb, writes 8_eco.odb)
-$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_drive.odb $(ECO_SCRIPTS)/setup.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_drive.odb $(ECO_SCRIPTS)/setup.tcl $(ECO_SCRIPTS)/route_retry.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb
 	$(call eco_stage,$(ECO_SCRIPTS)/setup.tcl,8_eco_setup.log)

@@ -23,6 +23,7 @@
 # parasitics, as sign-off does.
 source $::env(FLOW_ROOT)/flow/corners.tcl
 source $::env(FLOW_ROOT)/flow/checks.tcl
+source $::env(FLOW_ROOT)/flow/mpt_stash_eco/route_retry.tcl
 set dir $::env(FLOW_DIR)
 read_db $dir/8_slew.odb
 source $::env(FLOW_ROOT)/flow/session.tcl

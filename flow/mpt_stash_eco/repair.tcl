@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/corners.tcl
 source $::env(FLOW_ROOT)/flow/checks.tcl
+source $::env(FLOW_ROOT)/flow/mpt_stash_eco/route_retry.tcl
 read_db $::env(FLOW_DIR)/7_route.odb
 source $::env(FLOW_ROOT)/flow/session.tcl
 set ::clock_tree_built 1

@@ -19,6 +19,7 @@
 # limit after the round; slack that still misses is printed and left to sign-off.
 source $::env(FLOW_ROOT)/flow/corners.tcl
 source $::env(FLOW_ROOT)/flow/checks.tcl
+source $::env(FLOW_ROOT)/flow/mpt_stash_eco/route_retry.tcl
 set dir $::env(FLOW_DIR)
 read_db $dir/8_drive.odb
 source $::env(FLOW_ROOT)/flow/session.tcl
