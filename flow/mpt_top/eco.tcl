@@ -200,6 +200,12 @@ proc pair_worst {} {
   return $worst
 }
 
+# The stages are inserted inside the global router's incremental window, which then routes
+# their new nets. Inserted before it, a stage that legalization left in place had no guides,
+# so detailed routing left the net between the stage and its driver without wires (the make
+# signoff at c672c10: clk_pair_delay_0's output net to clk_bank_u_slice2_driver open, found
+# by sign-off's routing, lvs and parasitics checks).
+global_route -start_incremental
 set stages 0
 for {set count 0} {!$balanced && $count < 4} {incr count} {
   lassign [pair_worst] gap name
@@ -246,7 +252,6 @@ puts [format "eco: %.1f, %.1f, %.1f and %.1f ps after resizing, %.1f, %.1f, %.1f
 
 # Setup repair neither swaps pins, clones gates nor removes buffers, because each of those
 # rewires a cell that is neither new nor resized, whose wires would then be kept.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5
@@ -306,5 +311,18 @@ set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   write_db $dir/${tag}-failed.odb
   utl::error FLW 51 "ECO routing left $markers violations, see reports/${tag}_drc.rpt"
+}
+# A net that detailed routing did not take shows no violation, so every connected net must
+# have wires.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  write_db $dir/${tag}-failed.odb
+  utl::error FLW 52 "ECO routing left [llength $unrouted] connected nets without wires: [lrange $unrouted 0 9]"
 }
 write_db $dir/$::env(FLOW_ECO_RESULT)
