@@ -149,8 +149,13 @@ stash 106    acc_rd1_b of bus 3 cleared when idle       slice side proved (read_
 Survivors of the rebuild's sign-offs
 ------------------------------------
 
-The table lists every survivor of the sign-offs of the rebuild at 8195de4 (signoff/LEVEL, and
-eco/tree/build/signoff/LEVEL for the ECO's levels), by its number in that run's mutants.csv.
+The table lists every survivor of the frozen levels' sign-offs in runs/2026-12-25-walk-restart
+(after the walk-restart mend of efe16f3), and of the ECO levels' sign-offs of the rebuild at
+8195de4 (eco/tree/build/signoff/LEVEL), by its number in each run's mutants.csv. The mend's
+new expressions renumber the stash's draw above 94: its survivors 94, 102 and 108 of the
+rebuild are 95, 103 and 109 now, on the same lines (the walker's on line 20 instead of 13).
+The ECO levels were not signed off again on the corrected stash, so their rows keep the
+rebuild's numbers.
 The make signoff at 8a73a48 (runs/2026-12-24-make-signoff) gave the same verdict for every
 mutant at five levels. At mpt_stash_eco it set mutant 10 aside (28 of 30 caught) where the
 rebuild left it a survivor (27 of 30), because sign-off's analysis of that mutant proved it in
@@ -201,19 +206,19 @@ survivor and the top's survivor on the same line.
        holds (the path from the entry to the lane was read, not proved)
      - make sim on a copy, 12 passed, 0 failed; make formal, write_lane_ignored
    * - mpt_stash
-     - 94
+     - 95
      - stash_loop.v:282, drain_candidate of slice 1 held high while allow is high
      - not caught; no port shows it, because bus 1's lane data, mark and zero flag then load
        in slots without a lane load, and the write lane is proved to ignore them there
      - make sim on a copy, 12 passed, 0 failed; make formal, write_lane_ignored
    * - mpt_stash
-     - 102
-     - stash_walker.v:13, walk ignores bank_reset (the net feeds all four buses)
+     - 103
+     - stash_walker.v:20, walk ignores bank_reset (the net feeds all four buses)
      - caught by make sim's bus checks in test=bank_reset: "BENCH FAIL slot 3995: stash issued
        to the slices while the loop saw a bank reset"
-     - make sim on a copy, 11 passed, 1 failed
+     - make sim on a copy of the mended RTL with the bench of efe16f3, 11 passed, 1 failed
    * - mpt_stash
-     - 108
+     - 109
      - stash_bus.v:124, u_bus3.acc_rd1_b clears in a slot without its read
      - not caught; no port shows it, because the slice uses the flag only with acc_rd1_en,
        proved for the read port, while slice_bank.v gates read1_b with read1_en (read, not
@@ -280,11 +285,12 @@ survivor and the top's survivor on the same line.
 The frozen stash's mutant 10, set aside by both runs of its sign-off, fails the same check in
 all 12 runs of make sim on a copy. Sign-off's bench does not bind the white-box checks, so the
 catches above do not count in its figures, and those mutants stay survivors there. Survivors
-28, 94 and 108 of the stash (29, 95 and 109 of the ECO stash), the slice's 95 and the top's 97
-have no test that catches them. The proofs hold at the ports of the slice's
-read port and write lane; the step from a stash register to those ports rests on reading the
-RTL. Not run on the mutated copies: make sim-lanes, whose lane gate check would see survivor
-94 but fails on the design too, gate-level simulation, and the variants of the proofs that
+28, 95 and 109 of the stash (29, 95 and 109 of the ECO stash), the slice's 95 and the top's 97
+have no test that catches them. Except for survivor 103, the mutated copies were simulated
+with the bench before test_walk_end was added, on lines that the mend left unchanged. The
+proofs hold at the ports of the slice's read port and write lane; the step from a stash
+register to those ports rests on reading the RTL. Not run on the mutated copies: make sim-lanes, whose lane gate check would see survivor
+95 but fails on the design too, gate-level simulation, and the variants of the proofs that
 must fail, which were last run for the record above.
 
 CI time

@@ -23,6 +23,28 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-25-walk-restart (frozen levels after the walk-restart mend and the SRAM's derated hold: slice and stash SIGNOFF PASS at c672c10, top rebuilt from its ECO stage at 99e31da and signed off; no make signoff ran to its end; the ECO not applied again)
+     - slice, stash, top
+     - GDS
+     - +32.6 (slice)
+     - +18.7 (stash)
+     - 0
+     - +5.5 at FF (stash)
+     - 0
+     - 0
+     - \-
+     - 54.17% slice, 49.29% stash
+   * - 2026-12-25-walk-restart (ECO on the corrected stash: first repair stopped on DRT-1231 twice; the retry's second pass at 26,298 violations after 5 iterations, stopped)
+     - mpt_stash (ECO)
+     - repair's detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 26,298
+     - \-
+     - \-
    * - 2026-12-24-eco-held (ECO, held routing beside the signed-off wires, 6,190 nets routed, 42,701 held; first pass only, not finished)
      - mpt_stash (ECO)
      - detailed routing, first pass

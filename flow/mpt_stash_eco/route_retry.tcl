@@ -2,16 +2,15 @@
 # stages (repair.tcl, the slew round through slew.tcl, drive.tcl and setup.tcl).
 #
 # Each of these stages strips the nets of new and resized cells and of their neighbours and
-# routes them beside the wires that the other nets keep. On the stash rebuilt at commit
-# efe16f3 the first of them stopped in its second iteration with
-#   [ERROR DRT-1231] Pin u_loop.g_view\[12\].eligible\[2\]$_DFF_P_/SI does not have access point
-# on a register that the repair did not touch, whose kept net the router had ripped up
-# (the failure that route.tcl describes for ECO_ROUTE=keep). Here detailed_route is wrapped:
-# when a pass stops on DRT-1231, every net of the cell named loses its wires and is globally
+# routes them beside the wires that the other nets keep. Routing can then stop on a pin of a
+# cell that the stage did not touch, whose kept net the router ripped up (DRT-1231, the
+# failure that route.tcl describes for ECO_ROUTE=keep). detailed_route is wrapped here: when
+# a pass stops on DRT-1231, every net of each cell named loses its wires and is globally
 # routed again, the access points that the pass stored are dropped (a second routing in one
 # session crashed on them in held.tcl), and routing runs again, up to five passes. Any other
 # error, or a sixth DRT-1231, stops the stage. The cells whose nets were stripped are printed
-# as "route_retry:" lines.
+# as "route_retry:" lines. Known weakness (runs/2026-12-25-walk-restart): a second pass
+# converges far more slowly than the first.
 
 rename detailed_route eco_detailed_route_once
 
