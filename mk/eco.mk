@@ -80,6 +80,18 @@ define eco_stage
 	  || { tail -40 $(ECO_DIR)/logs/$(2); exit 1; }
 endef
 
+# $(call eco_retry_stage,SCRIPT,LOG): a repair stage whose detailed routing retries on
+# DRT-1231 in a new session (flow/mpt_stash_eco/retry.sh, route_retry.tcl); the cells named
+# are kept in build/mpt_stash_eco/retry
+define eco_retry_stage
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/retry
+	@echo "mpt_stash_eco: $(notdir $(2))"
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR) \
+	  ECO_START=$(ECO_START) ECO_PATCH_NETLIST=$(ECO_DIR)/patch_netlist.txt ECO_ROUTE=$(ECO_ROUTE) \
+	  $(ECO_SCRIPTS)/retry.sh $(ECO_DIR)/logs/$(2) $(ECO_DIR)/retry/$(basename $(2)).cells \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(1)
+endef
+
 # signals and registers that the patch changes, by equivalence of the two RTL versions
 $(eval $(call content_hash,$(ECO_DIR)/changed.hash,$(STASH_RTL) $(ECO_STASH_RTL) $(ECO_SCRIPTS)/changed.tcl $(ECO_SCRIPTS)/cuts.txt))
 $(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/changed.hash
@@ -161,36 +173,36 @@ else
 # too, then the stash's slew round (flow/mpt_stash/slew_round.tcl, through slew.tcl) in up to
 # three passes in build/mpt_stash_eco/slew, as on the frozen stash (8_slew.odb); each stage's
 # detailed routing retries on DRT-1231 (route_retry.tcl)
-$(eval $(call content_hash,$(ECO_DIR)/8_slew.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/slew.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(eval $(call content_hash,$(ECO_DIR)/8_slew.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/retry.sh $(ECO_SCRIPTS)/slew.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 	@rm -rf $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/slew
-	$(call eco_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log)
-	@mkdir -p $(ECO_DIR)/slew/logs $(ECO_DIR)/slew/reports
+	$(call eco_retry_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log)
+	@mkdir -p $(ECO_DIR)/slew/logs $(ECO_DIR)/slew/reports $(ECO_DIR)/retry
 	@mv $(ECO_DIR)/8_eco.odb $(ECO_DIR)/slew/slew0.odb
 	@for pass in 1 2 3; do \
 	  echo "mpt_stash_eco: 8_eco_slew$$pass.log"; \
 	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR)/slew SLEW_PASS=$$pass \
 	    SLEW_IN=$(ECO_DIR)/slew/slew$$((pass - 1)).odb SLEW_OUT=$(ECO_DIR)/slew/slew$$pass.odb \
-	    $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(ECO_SCRIPTS)/slew.tcl > $(ECO_DIR)/logs/8_eco_slew$$pass.log 2>&1 \
-	    || { tail -40 $(ECO_DIR)/logs/8_eco_slew$$pass.log; exit 1; }; \
+	    $(ECO_SCRIPTS)/retry.sh $(ECO_DIR)/logs/8_eco_slew$$pass.log $(ECO_DIR)/retry/8_eco_slew$$pass.cells \
+	    $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(ECO_SCRIPTS)/slew.tcl || exit 1; \
 	done
 	@mv $(ECO_DIR)/slew/slew3.odb $(ECO_DIR)/8_slew.odb
 
 # a repeater beside the driver of each long data net that still slews over the mark after the
 # slew round (flow/mpt_stash_eco/drive.tcl; reads 8_slew.odb, writes 8_eco.odb, kept as
 # 8_drive.odb)
-$(eval $(call content_hash,$(ECO_DIR)/8_drive.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(ECO_SCRIPTS)/route_retry.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(eval $(call content_hash,$(ECO_DIR)/8_drive.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/retry.sh $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_drive.odb: $(ECO_DIR)/8_drive.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb $(ECO_DIR)/8_drive.odb
-	$(call eco_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log)
+	$(call eco_retry_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log)
 	@mv $(ECO_DIR)/8_eco.odb $(ECO_DIR)/8_drive.odb
 
 # setup repair on the routed database's own extraction after the drive round
 # (flow/mpt_stash_eco/setup.tcl; reads 8_drive.odb, writes 8_eco.odb)
-$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_drive.odb $(ECO_SCRIPTS)/setup.tcl $(ECO_SCRIPTS)/route_retry.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+$(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_drive.odb $(ECO_SCRIPTS)/setup.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/retry.sh $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb
-	$(call eco_stage,$(ECO_SCRIPTS)/setup.tcl,8_eco_setup.log)
+	$(call eco_retry_stage,$(ECO_SCRIPTS)/setup.tcl,8_eco_setup.log)
 
 endif
 
