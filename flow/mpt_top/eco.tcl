@@ -9,7 +9,10 @@ source $::env(FLOW_ROOT)/flow/session.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc
 set_propagated_clock [all_clocks]
-partition_hold_margin $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc 10
+# The repair here asks 20 ps more hold at the partitions' clock pins, where the earlier stages
+# ask 10: the routing that follows moves these pins' hold by a few picoseconds, and flat
+# timing reads the scan inputs into the slices 11 to 13 ps worse than their timing views.
+partition_hold_margin $::env(FLOW_ROOT)/constraints/mpt_top.func.sdc 20
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -42,8 +45,7 @@ foreach inst [$block getInsts] {
 # that feeds the clk_bank drivers, now takes the size that gives the narrowest window over the
 # pins at the worse corner. The two clocks of one slice are held closer still, because the
 # slice's own paths from clk_slot to clk_bank have less hold margin than the window allows,
-# so a difference between them counts twice (make flat-timing missed hold in u_slice2 by
-# 0.1 ps with its clk_bank pin 25 ps after its clk_slot pin at FF). Arrivals come from the one-corner sessions
+# so a difference between them counts twice. Arrivals come from the one-corner sessions
 # above. What each size changes is timed in this session, where the mixed latency of the
 # slot clock's source is the same before and after.
 proc inputs_of {net} {
@@ -201,10 +203,8 @@ proc pair_worst {} {
 }
 
 # The stages are inserted inside the global router's incremental window, which then routes
-# their new nets. Inserted before it, a stage that legalization left in place had no guides,
-# so detailed routing left the net between the stage and its driver without wires (the make
-# signoff at c672c10: clk_pair_delay_0's output net to clk_bank_u_slice2_driver open, found
-# by sign-off's routing, lvs and parasitics checks).
+# their new nets. A stage inserted before it, and left in place by legalization, has no
+# guides, and detailed routing leaves the net between the stage and its driver without wires.
 global_route -start_incremental
 set stages 0
 for {set count 0} {!$balanced && $count < 4} {incr count} {
