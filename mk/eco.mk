@@ -80,15 +80,15 @@ define eco_stage
 	  || { tail -40 $(ECO_DIR)/logs/$(2); exit 1; }
 endef
 
-# $(call eco_retry_stage,SCRIPT,LOG): a repair stage whose detailed routing retries on
-# DRT-1231 in a new session (flow/mpt_stash_eco/retry.sh, route_retry.tcl); the cells named
-# are kept in build/mpt_stash_eco/retry
+# $(call eco_retry_stage,SCRIPT,LOG,ALL): a repair stage whose detailed routing retries on
+# DRT-1231 in a new session (flow/mpt_stash_eco/retry.sh, route_retry.tcl), every net's wires
+# stripped from attempt ALL on; the cells named are kept in build/mpt_stash_eco/retry
 define eco_retry_stage
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/retry
 	@echo "mpt_stash_eco: $(notdir $(2))"
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR) \
 	  ECO_START=$(ECO_START) ECO_PATCH_NETLIST=$(ECO_DIR)/patch_netlist.txt ECO_ROUTE=$(ECO_ROUTE) \
-	  $(ECO_SCRIPTS)/retry.sh $(ECO_DIR)/logs/$(2) $(ECO_DIR)/retry/$(basename $(2)).cells \
+	  $(ECO_SCRIPTS)/retry.sh $(ECO_DIR)/logs/$(2) $(ECO_DIR)/retry/$(basename $(2)).cells $(3) \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(1)
 endef
 
@@ -169,21 +169,23 @@ $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	cp $(ECO_DIR)/repair/round$$round.odb $(ECO_DIR)/8_eco.odb
 else
 
-# the project's repair on extracted parasitics, with the neighbours of changed cells rerouted
-# too, then the stash's slew round (flow/mpt_stash/slew_round.tcl, through slew.tcl) in up to
-# three passes in build/mpt_stash_eco/slew, as on the frozen stash (8_slew.odb); each stage's
-# detailed routing retries on DRT-1231 (route_retry.tcl)
-$(eval $(call content_hash,$(ECO_DIR)/8_slew.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/retry.sh $(ECO_SCRIPTS)/slew.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
+# the project's repair on extracted parasitics, which routes every net again (its routing
+# beside the kept wires stopped on DRT-1231 and, run again, converged too slowly: 70,622,
+# 16,343, 12,672, 10,087 and 9,640 violations after iterations 0 to 4, in 45 minutes), then the
+# stash's slew round (flow/mpt_stash/slew_round.tcl, through slew.tcl) in up to three passes in
+# build/mpt_stash_eco/slew, as on the frozen stash (8_slew.odb); each later stage's detailed
+# routing retries on DRT-1231 (route_retry.tcl)
+$(eval $(call content_hash,$(ECO_DIR)/8_slew.hash,$(ECO_DIR)/7_route.odb $(ECO_SCRIPTS)/repair.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/retry.sh $(ECO_SCRIPTS)/slew.tcl $(FLOW_ROOT)/flow/mpt_stash/slew_round.tcl $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED),repair every net from attempt 1 and slew passes from attempt 4))
 $(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 	@rm -rf $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/slew
-	$(call eco_retry_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log)
+	$(call eco_retry_stage,$(ECO_SCRIPTS)/repair.tcl,8_eco.log,1)
 	@mkdir -p $(ECO_DIR)/slew/logs $(ECO_DIR)/slew/reports $(ECO_DIR)/retry
 	@mv $(ECO_DIR)/8_eco.odb $(ECO_DIR)/slew/slew0.odb
 	@for pass in 1 2 3; do \
 	  echo "mpt_stash_eco: 8_eco_slew$$pass.log"; \
 	  env FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=mpt_stash FLOW_DIR=$(ECO_DIR)/slew SLEW_PASS=$$pass \
 	    SLEW_IN=$(ECO_DIR)/slew/slew$$((pass - 1)).odb SLEW_OUT=$(ECO_DIR)/slew/slew$$pass.odb \
-	    $(ECO_SCRIPTS)/retry.sh $(ECO_DIR)/logs/8_eco_slew$$pass.log $(ECO_DIR)/retry/8_eco_slew$$pass.cells \
+	    $(ECO_SCRIPTS)/retry.sh $(ECO_DIR)/logs/8_eco_slew$$pass.log $(ECO_DIR)/retry/8_eco_slew$$pass.cells 4 \
 	    $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(ECO_SCRIPTS)/slew.tcl || exit 1; \
 	done
 	@mv $(ECO_DIR)/slew/slew3.odb $(ECO_DIR)/8_slew.odb
@@ -194,7 +196,7 @@ $(ECO_DIR)/8_slew.odb: $(ECO_DIR)/8_slew.hash
 $(eval $(call content_hash,$(ECO_DIR)/8_drive.hash,$(ECO_DIR)/8_slew.odb $(ECO_SCRIPTS)/drive.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/retry.sh $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_drive.odb: $(ECO_DIR)/8_drive.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb $(ECO_DIR)/8_drive.odb
-	$(call eco_retry_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log)
+	$(call eco_retry_stage,$(ECO_SCRIPTS)/drive.tcl,8_eco_drive.log,4)
 	@mv $(ECO_DIR)/8_eco.odb $(ECO_DIR)/8_drive.odb
 
 # setup repair on the routed database's own extraction after the drive round
@@ -202,7 +204,7 @@ $(ECO_DIR)/8_drive.odb: $(ECO_DIR)/8_drive.hash
 $(eval $(call content_hash,$(ECO_DIR)/8_eco.hash,$(ECO_DIR)/8_drive.odb $(ECO_SCRIPTS)/setup.tcl $(ECO_SCRIPTS)/route_retry.tcl $(ECO_SCRIPTS)/retry.sh $(FLOW_ROOT)/flow/extract.tcl $(FLOW_ROOT)/constraints/mpt_stash.func.sdc $(BACKEND_SHARED)))
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.hash
 	@rm -f $(ECO_DIR)/8_eco-failed.odb $(ECO_DIR)/8_eco.odb
-	$(call eco_retry_stage,$(ECO_SCRIPTS)/setup.tcl,8_eco_setup.log)
+	$(call eco_retry_stage,$(ECO_SCRIPTS)/setup.tcl,8_eco_setup.log,4)
 
 endif
 

@@ -117,6 +117,8 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 
+# route_retry.tcl's detailed_route, which mk/eco.mk runs here with every net's wires stripped
+# (ROUTE_RETRY_ALL 1), so that the nets above are routed again with all the others
 detailed_route -output_drc $dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
