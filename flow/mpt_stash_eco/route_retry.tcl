@@ -6,11 +6,11 @@
 # cell that the stage did not touch, whose access the kept wires block (DRT-1231, the failure
 # that route.tcl describes for ECO_ROUTE=keep). detailed_route is wrapped here. When it stops
 # on DRT-1231, the cells named are added to the file ROUTE_RETRY_CELLS and the stage stops
-# with FLW-84; make runs the stage again in a new session (mk/eco.mk, eco_stage), whose
+# with FLW-84; make runs the stage again in a new session (mk/eco.mk, eco_retry_stage), whose
 # routing strips every net of each cell in the file as well, so that the stage's repairs and
 # the router's first pass are the same as before, with those nets routed anew. From attempt
-# ROUTE_RETRY_ALL on, every signal and clock net loses its wires and keeps its global route,
-# so that no kept wire is left to block a pin. Any other error stops the stage.
+# ROUTE_RETRY_ALL on, every signal and clock net loses its wires and is routed globally
+# again, so that no kept wire is left to block a pin. Any other error stops the stage.
 
 rename detailed_route eco_detailed_route_once
 
@@ -53,13 +53,19 @@ proc detailed_route {args} {
   }
   set attempt $::env(ROUTE_RETRY_ATTEMPT)
   if {$attempt >= $::env(ROUTE_RETRY_ALL)} {
-    set nets {}
+    # every wire removed and every net routed globally again, as the ECO's routing stage does
+    # (route.tcl, ECO_ROUTE=all); global routing of the stripped nets inside the incremental
+    # window left guides on which detailed routing converged slowly (15,000 violations and
+    # more after four iterations)
+    set stripped 0
     foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK}} {
-        lappend nets $net
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
       }
     }
-    puts "route_retry: attempt $attempt, every signal and clock net loses its wires"
+    puts "route_retry: attempt $attempt, every signal and clock net loses its wires ($stripped nets stripped)"
+    global_route -congestion_iterations 100 -verbose
   } else {
     set nets {}
     foreach name $cells {
@@ -69,18 +75,18 @@ proc detailed_route {args} {
         }
       }
     }
-  }
-  if {[llength $nets] > 0} {
-    global_route -start_incremental
-    set stripped 0
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr stripped
+    if {[llength $nets] > 0} {
+      global_route -start_incremental
+      set stripped 0
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr stripped
+        }
       }
+      global_route -end_incremental
+      puts "route_retry: attempt $attempt, [llength $cells] cells named before, $stripped nets stripped"
     }
-    global_route -end_incremental
-    puts "route_retry: attempt $attempt, [llength $cells] cells named before, $stripped nets stripped"
   }
   # The error that reaches Tcl names only its number, so the pins are read from the log.
   utl::teeStringBegin
