@@ -1124,8 +1124,13 @@ to its own database under build/mpt_stash_eco.
        with DRT-1231 on a pin of an untouched register in its third pass, as it
        had on the first form of the patch (run 2026-12-23-eco-patch).
    * - repair (8_slew, 8_drive, 8_eco), finish
-     - The project's own repair on extracted parasitics, the stash's slew round
-       in up to three passes (8_slew), then the ECO's drive round, which gives
+     - The project's own repair on extracted parasitics, after which every
+       wire is removed and every net is routed globally and in detail again, as
+       in the routing stage (routing beside the kept wires stopped with DRT-1231
+       on an untouched register and, run again with that register's nets
+       stripped, had 9,640 violations left after five iterations; run
+       2026-12-25-make-signoff), the stash's slew round in up to three passes
+       (8_slew), then the ECO's drive round, which gives
        each data net still over 300 ps at SS a repeater half way along its wire
        (one far load) or beside its driver (several), and fails if a pin stays
        over the 320 ps limit (8_drive); then the ECO's setup round, which
@@ -1133,8 +1138,12 @@ to its own database under build/mpt_stash_eco.
        reads it, with every placed cell locked, and routes only the nets of new
        and resized cells again (8_eco; added after the ECO on the rebuilt stash
        left 34 endpoints at -40.9 ps after the drive round, run
-       2026-12-24-rebuild); then fill, extraction and GDS, and the timing views,
-       each corner in a session of its own, on the ECO's databases.
+       2026-12-24-rebuild). A routing of the slew, drive or setup round that
+       stops with DRT-1231 is run again in a new session with every net of the
+       cell named stripped as well (flow/mpt_stash_eco/retry.sh), and from the
+       fourth attempt with every net's wires stripped. Then fill, extraction
+       and GDS, and the timing views, each corner in a session of its own, on
+       the ECO's databases.
 
 The register names match between the two netlists, while gate and net names do
 not, which is why the cones are matched by signature, by register name and by
