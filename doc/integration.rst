@@ -133,23 +133,23 @@ matches its parasitics.
    * - Level
      - Mode
      - Endpoint checks
-     - Result (make handoff at commit 27fc48f)
+     - Result (make handoff at commit cfcc76c, mpt_top at 27fc48f)
    * - mpt_slice
      - func
      - 16,424
-     - equal, worst setup +28.51 ps (SS), worst hold +6.28 ps (FF)
+     - equal, worst setup +32.58 ps (SS), worst hold +5.90 ps (FF)
    * - mpt_slice
      - shift
      - 1,016
-     - equal, worst hold +9.75 ps (FF)
+     - equal, worst hold +8.93 ps (FF)
    * - mpt_stash
      - func
-     - 64,856
-     - equal, worst setup +10.75 ps (SS), worst hold +5.10 ps (FF)
+     - 64,872
+     - equal, worst setup +18.61 ps (SS), worst hold +5.47 ps (FF)
    * - mpt_stash
      - shift
-     - 7,972
-     - equal, worst hold +10.81 ps (FF)
+     - 7,992
+     - equal, worst hold +13.92 ps (FF)
    * - mpt_top
      - func
      - 18,592
@@ -407,13 +407,13 @@ low.
    * - 2
      - u_stash, its chain 0
      - clk_slot
-     - 3,657
-     - inverted
+     - 3,658
+     - not inverted
    * - 3
      - u_stash, its chain 1
      - clk_slot
-     - 3,658
-     - not inverted
+     - 3,659
+     - inverted
    * - 4, 6, 8, 10
      - u_slice0 to u_slice3, chain 0
      - clk_bank
@@ -425,8 +425,10 @@ low.
      - 565 each
      - inverted
 
-The lengths are those of the signed-off databases, from make scan-shift on the
-levels rebuilt at 8195de4 (runs/2026-12-24-rebuild). The order of registers
+The lengths are those of the signed-off databases. The slice's and the stash's
+are from make scan-shift in runs/2026-12-25-walk-restart on the databases signed
+off in runs/2026-12-25-make-signoff, and the top's from make scan-shift on the
+level rebuilt at 8195de4 (runs/2026-12-24-rebuild). The order of registers
 along each chain follows the layout.
 
 
@@ -534,13 +536,13 @@ pins and then its own. The analysis takes 6 mW for each SRAM.
    * - mpt_slice, each copy
      - 0.8%
      - 40.62 mW
-     - 0.54% VDD (3.81 mV), 0.49% VSS
-     - mpt_slice sign-off, rebuilt at 8195de4
+     - 0.54% VDD (3.74 mV), 0.48% VSS
+     - mpt_slice sign-off, runs/2026-12-25-make-signoff
    * - mpt_stash
      - 0.8%
-     - 8.96 mW
-     - 0.32% VSS (2.21 mV), 0.28% VDD
-     - mpt_stash sign-off, rebuilt at 8195de4
+     - 8.73 mW
+     - 0.29% VSS (2.04 mV), 0.28% VDD
+     - mpt_stash sign-off, runs/2026-12-25-make-signoff
    * - mpt_top grid
      - 1.7%
      - 173.75 mW, all levels
@@ -598,19 +600,19 @@ into one session.
 What changes for integration with the ECO views:
 
 - The ECO stash's clock arrives later at its registers: mean insertion from
-  its clock pin 359.6 ps at SS, 271.0 ps at TT and 220.2 ps at FF, against
-  343.7, 257.8 and 208.7 ps frozen (insertion.txt of each hand-off folder,
-  make handoff at 27fc48f). The ECO routed every net again, the clock nets
-  among them, and its slew round put 58 far registers behind 26 clock buffers
-  of their own (runs/2026-12-24-rebuild). The top's own clock tree is
-  unchanged; the top's sign-off and flat timing with the ECO stash judge the
-  later arrival (Final budgets below).
-- The stash's thinnest hold margin falls from +5.1 ps to +1.7 ps at FF, inside
+  its clock pin 359.6 ps at SS, 271.0 ps at TT and 220.2 ps at FF (make
+  handoff at 27fc48f), against 346.9, 260.0 and 210.3 ps frozen (make handoff
+  at cfcc76c), from the insertion.txt of each hand-off folder. The ECO routed
+  every net again, the clock nets among them, and its slew round put 58 far
+  registers behind 26 clock buffers of their own (runs/2026-12-24-rebuild).
+  The top's own clock tree is unchanged; the top's sign-off and flat timing
+  with the ECO stash judge the later arrival (Final budgets below).
+- The stash's thinnest hold margin falls from +5.5 ps to +1.7 ps at FF, inside
   the stash (u_request.req_wr1_data[6] to u_delay_rd0.g_stage[0].word[6]),
-  and its worst data slew rises from 278.7 ps to 315.0 ps at SS (limit 320),
-  in the sign-offs of the stash rebuilt at 8195de4 and of the ECO on it
-  (runs/2026-12-24-rebuild).
-- Power of the stash on the workload rises from 8.96 mW to 9.48 mW at TT, in
+  and its worst data slew rises from 274.2 ps to 315.0 ps at SS (limit 320),
+  in the stash's sign-off (runs/2026-12-25-make-signoff) and the ECO's
+  sign-off (runs/2026-12-24-rebuild).
+- Power of the stash on the workload rises from 8.73 mW to 9.48 mW at TT, in
   the same sign-offs.
 - Ports, pins, pin layers, outline, supply pins and the grid's M6 pins are
   those of the frozen stash (sign-off's [frozen] check on ports, pins, pin
@@ -652,13 +654,13 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +28.5 ps (clk_bank)
-     - sign-off, rebuilt at 8195de4
+     - +32.6 ps (clk_bank)
+     - sign-off, runs/2026-12-25-make-signoff
      - final
    * - hold slack, FF
      - 0 ps
-     - +6.3 ps
-     - sign-off, rebuilt at 8195de4
+     - +5.9 ps
+     - sign-off, runs/2026-12-25-make-signoff
      - final
    * - input budgets (acc\_, lane\_, slot_phase, rst_bank_n)
      - \-
@@ -677,23 +679,23 @@ and clocks, built on that stash. The Status column says which.
      - final
    * - mean clock arrival at the registers, SS and FF
      - \-
-     - 244.8 and 147.9 ps (clk_bank), 246.1 and 145.6 ps (clk_slot)
-     - make handoff at f9d7403, 7fb98b8 and 27fc48f (equal)
+     - 243.5 and 147.1 ps (clk_bank), 246.0 and 145.6 ps (clk_slot)
+     - make handoff at cfcc76c
      - final
    * - static IR drop
      - 0.8%
      - 0.54%
-     - sign-off, rebuilt at 8195de4
+     - sign-off, runs/2026-12-25-make-signoff
      - final
    * - utilization
      - 54%, within 1 point
      - 54.17%
-     - make measure at 880414b
+     - make measure, runs/2026-12-25-walk-restart
      - final
    * - SLVT share
      - 35%
      - 18.10%
-     - make measure at 880414b
+     - make measure, runs/2026-12-25-walk-restart
      - final
 
 .. list-table:: mpt_stash
@@ -707,13 +709,13 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +10.8 ps
-     - sign-off, rebuilt at 8195de4
+     - +18.7 ps
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - hold slack, FF
      - 0 ps
-     - +5.1 ps
-     - sign-off, rebuilt at 8195de4
+     - +5.5 ps
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - input budgets, north edge (port\_, cfg\_, rst_slot_n)
      - \-
@@ -743,38 +745,39 @@ and clocks, built on that stash. The Status column says which.
      - final
    * - mean clock arrival at the registers, SS and FF
      - \-
-     - 351.8 and 212.2 ps (after the source latency)
-     - final.txt of the stash's flow, rebuilt at 8195de4
+     - 354.0 and 213.4 ps (after the source latency)
+     - final.txt of the stash's flow, the build signed off in
+       runs/2026-12-25-make-signoff
      - final
    * - port register skew
      - 5% of the period (83.3 ps)
-     - 61.1 ps
-     - sign-off, rebuilt at 8195de4
+     - 63.1 ps
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - clock slew at registers, TT
      - 60 ps
-     - 47.7 ps
-     - sign-off, rebuilt at 8195de4
+     - 47.0 ps
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - slew at any pin
      - 320 ps
-     - 278.7 ps (SS)
-     - sign-off, rebuilt at 8195de4
+     - 274.2 ps (SS)
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - static IR drop
      - 0.8%
-     - 0.32% (VSS; VDD 0.28%)
-     - sign-off, rebuilt at 8195de4
+     - 0.29% (VSS; VDD 0.28%)
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - utilization
      - 50%, within 1 point
-     - 49.84%
-     - make measure at 880414b (sign-off passes it)
+     - 49.29%
+     - make measure, runs/2026-12-25-walk-restart (sign-off passes it)
      - met
    * - SLVT share
      - 35%
-     - 11.75%
-     - make measure at 880414b
+     - 11.25%
+     - make measure, runs/2026-12-25-walk-restart
      - met
 
 .. list-table:: mpt_top
@@ -942,9 +945,10 @@ and clocks, built on that stash. The Status column says which.
      - ECO top sign-off at aeef938
      - open, listed in signoff/pending
 
-The stash and top figures are those of their sign-offs after the rebuild from an empty build
-folder at commit 8195de4 (the top built on that stash); all three levels of the frozen design
-give SIGNOFF PASS. Flat timing across both levels leaves +5.1 ps of hold at FF inside the
+The slice and stash figures are those of their sign-offs in runs/2026-12-25-make-signoff, and
+the top's those of its sign-off after the rebuild from an empty build folder at commit 8195de4
+(the top built on the stash of that rebuild); all three levels of the frozen design give
+SIGNOFF PASS. Flat timing across both levels leaves +5.1 ps of hold at FF inside the
 stash and +6.2 ps on the stash's return outputs into the top's return registers, the
 thinnest margins of the block; the top's own sign-off, which times the stash through its
 view, reads no hold below +10.4 ps.

@@ -16,8 +16,9 @@ The top's analysis takes each partition's power from the partition's own
 sign-off run and draws it at the partition's M6 supply pins, each pin's share
 at the centre of the pin. The pins of a partition all span the same width, so
 a partition's whole current enters along one north-south line through the
-middle of its pins. The powers below are those of the levels' sign-offs after
-the rebuild at 8195de4 (runs/2026-12-24-rebuild), and each current is the power
+middle of its pins. The powers below are those of the slice's and the stash's
+sign-offs in runs/2026-12-25-make-signoff and of the top's sign-off after the
+rebuild at 8195de4 (runs/2026-12-24-rebuild), and each current is the power
 over 0.70 V. The SRAM's power rests on its typical-only Liberty view and the
 6 mW taken for each instance, so these powers, and the drops below, are
 estimates.
@@ -37,10 +38,10 @@ estimates.
      - 17
      - 3.41 mA, every 5.4 um on a line 92 um long
    * - mpt_stash
-     - 8.96 mW
-     - 12.8 mA
+     - 8.73 mW
+     - 12.5 mA
      - 35
-     - 0.37 mA
+     - 0.36 mA
    * - top's own cells
      - 2.32 mW
      - 3.3 mA
@@ -278,13 +279,13 @@ its M6 supply pins.
    * - mpt_slice, each copy
      - 0.8%
      - 40.62 mW
-     - 0.54% (3.81 mV) VDD, 0.49% (3.43 mV) VSS
-     - mpt_slice sign-off, rebuilt at 8195de4 (runs/2026-12-24-rebuild)
+     - 0.54% (3.74 mV) VDD, 0.48% (3.37 mV) VSS
+     - mpt_slice sign-off (runs/2026-12-25-make-signoff)
    * - mpt_stash
      - 0.8%
-     - 8.96 mW
-     - 0.28% (1.99 mV) VDD, 0.32% (2.21 mV) VSS
-     - mpt_stash sign-off, rebuilt at 8195de4 (runs/2026-12-24-rebuild)
+     - 8.73 mW
+     - 0.28% (1.94 mV) VDD, 0.29% (2.04 mV) VSS
+     - mpt_stash sign-off (runs/2026-12-25-make-signoff)
    * - mpt_top grid
      - 1.7%
      - 173.75 mW, all levels

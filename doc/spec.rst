@@ -41,34 +41,36 @@ levels.
      - hash, request registers, stash entries and age matrix, slot
        allocation, search and forwarding, drain choice, initialization walker,
        return merge
-     - 46,256 routed at 24 entries (estimate 22,000 at 16)
+     - 44,785 routed at 24 entries (estimate 22,000 at 16)
    * - bank slice
      - mpt_slice
      - u_slice0 to u_slice3
      - clk_bank, clk_slot
      - four banks, write lanes with ECC encode and injection, bank input
        registers, read capture, ECC check, return registers
-     - 10,938 routed, each (estimate 20,000)
+     - 10,942 routed, each (estimate 20,000)
 
 Slice k holds banks 4k to 4k+3, so bank bits [3:2] select the slice and bits
 [1:0] the bank within it.
 
-The routed counts are those of sign-off on the levels rebuilt at 8195de4
-(runs/2026-12-24-rebuild). The slice and the top came out at about a half and a
-quarter of their first estimates, with nothing missing from either. Most of the
-slice's area is its four SRAMs, and the logic beside them is far smaller than
-estimated. The top holds only the port registers, configuration, the divider
-and the buses. At STASH_DEPTH 12 the routed levels held 4 x 10,938 slice cells,
-34,209 stash cells and 4,983 top cells, about 83,000 in all, against the
-required size of about 112,000 placed cells.
+The routed counts of the slice and the stash are those of their sign-off in
+runs/2026-12-25-make-signoff, and the top's that of its sign-off on the level
+rebuilt at 8195de4 (runs/2026-12-24-rebuild). The slice and the top came out at
+about a half and a quarter of their first estimates, with nothing missing from
+either. Most of the slice's area is its four SRAMs, and the logic beside them is
+far smaller than estimated. The top holds only the port registers,
+configuration, the divider and the buses. At STASH_DEPTH 12 the first routing
+runs (2026-12-21) held 4 x 10,938 slice cells, 34,209 stash cells and 4,983 top
+cells, about 83,000 in all, against the required size of about 112,000 placed
+cells.
 
 STASH_DEPTH is the sizing parameter of the whole block. It was planned at 16
 and may lie between 12 and 24. The slices and the top do not depend on it, so
 it is chosen to bring the whole block nearest the required size, not the stash
 nearest its own estimate, and it is 24, the largest depth allowed. At 24
-entries the stash places at 38,524 cells and routes at 46,256 (placement
-report and sign-off, runs/2026-12-24-rebuild), less than the 1.42 growth from
-placement to routing seen at 12 entries would give, because its chains now
+entries the stash places at 38,306 cells and routes at 44,785 (placement
+report and sign-off, runs/2026-12-25-make-signoff), less than the 1.42 growth
+from placement to routing seen at 12 entries would give, because its chains now
 follow the clock tree and need far fewer hold buffers. The routed block holds
 4 x 10,938 + 46,256 + 5,082 = 95,090 cells (make measure at 880414b on the
 rebuilt databases, runs/2026-12-24-rebuild), still below the required size.
@@ -713,7 +715,7 @@ every gate in one direction. Its height sets the slice's height.
        channel, retiming and return logic at the east edge, which faces the
        stash in R0
    * - stash
-     - 76.90 um by 191.78 um
+     - 76.46 um by 191.78 um
      - spanning the partition row, entries and loop in the middle, each
        slice's bus registers at the edge facing it, port side to the north,
        a band kept free under the forwarding and return merge logic for the
@@ -785,19 +787,20 @@ factors come from trial runs through routing.
 
 The slice's 1,344 um2 of cells, grown by 1.20, give a core of 146.448 um by
 91.260 um and a die of 149.148 um by 92.160 um (13,745.5 um2), which came out at
-54.17% on the final database.
+54.17% on the final database (make measure, runs/2026-12-25-walk-restart).
 
 The stash spans the partition row, so that at 24 entries it stays near 1:2.5:
 its die is 191.784 um high, 2.112 um above the row's foot, with a core 189.000
 um high. A trial on a core grown by 1.18 reached 48.00% at global routing, a
 growth of 1.136, and at 12 entries the final database held 1% more than global
 routing, so the factor is 1.15. With the loop's views the scan netlist holds
-5,938 um2 of cells (build/mpt_stash/logs/1_floorplan.log of the rebuild at
-8195de4), which gives a core of 72.576 um by 189.000 um and a die of 76.896 um
-by 191.784 um (14,747.4 um2, 1:2.49); the final database of that build is at
-49.40% in the flow's report (cells over the core, without taps). The run records of the stash's outline give the trials.
+5,926 um2 of cells (build/mpt_stash/logs/1_floorplan.log of the build signed
+off in runs/2026-12-25-make-signoff), which gives a core of 72.144 um by
+189.000 um and a die of 76.464 um by 191.784 um (14,664.6 um2, 1:2.51); the
+final database of that build is at 48.84% in the flow's report (cells over the
+core, without taps). The run records of the stash's outline give the trials.
 A soft placement blockage of 13 rows across the core, 22 um under its north
-edge, keeps 254.7 um2 free for the later change, whose trial synthesis adds
+edge, keeps 253.2 um2 free for the later change, whose trial synthesis adds
 141 um2 of cells.
 
 The partition row is 149.148 + 11.844 + 76.896 + 11.952 + 149.148 = 398.988 um
@@ -962,12 +965,12 @@ frozen stash at 24 entries, with the run that made each.
      - 2026-12-21-stash-place
    * - stash cells at STASH_DEPTH 24, synthesized and placed
      - 22,000
-     - 39,095 and 38,524
-     - 2026-12-24-rebuild (sign-off, placement report)
+     - 38,899 and 38,306
+     - 2026-12-25-make-signoff (sign-off, placement report)
    * - stash cells and utilization at STASH_DEPTH 24, routed
      - 50%
-     - 46,256 cells, 49.84% with taps
-     - 2026-12-24-rebuild (make measure at 880414b)
+     - 44,785 cells, 49.29% with taps
+     - 2026-12-25-walk-restart (make measure)
    * - top cells, synthesized, partitions as black boxes
      - 10,000
      - 2,315
@@ -977,9 +980,9 @@ frozen stash at 24 entries, with the run that made each.
      - placed worst clk_slot slack +39.2 ps at 12 entries, and +35.2 ps on the
        loop at 24 entries, against 1,617 ps (estimate: ideal clocks); at 24
        entries after routing the loop misses by 104.2 ps (sign-off); with the
-       loop's views the rebuilt stash meets setup at +10.8 ps (sign-off)
+       loop's views the stash meets setup at +18.7 ps (sign-off)
      - 2026-12-21-stash-place, 2026-12-22-stash-loop, 2026-12-22-stash-outline,
-       2026-12-24-rebuild
+       2026-12-25-make-signoff
    * - clk_slot delay behind clk_bank at the divider and mux, SS
      - about 140 ps
      - not measured until the top's clock tree is built
@@ -1250,7 +1253,7 @@ Outlines at the freeze, the stash's at 24 entries:
 Level      Die (um)            Core (um)
 =========  ==================  ==================
 mpt_slice  149.148 x 92.160    146.448 x 91.260
-mpt_stash  76.896 x 191.784    72.576 x 189.000
+mpt_stash  76.464 x 191.784    72.144 x 189.000
 mpt_top    643.248 x 214.380   642.168 x 211.680
 =========  ==================  ==================
 
