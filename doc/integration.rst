@@ -22,10 +22,11 @@ file or a partition of a top is missing. Nothing of it is kept in the
 repository. A level's views are written again only when its database, its
 constraints or the hand-off scripts change, and the whole hand-off of the
 three levels took 20 minutes with three threads (first make handoff, at
-commit 646f251). All five levels, the ECO stash and the ECO top among them,
-were written by make handoff at commit 27fc48f, every SDC read back equal at
-every endpoint (for the ECO top: 18,592 endpoints in func mode and 10,428 in
-shift mode).
+commit 646f251). The three frozen levels were last written by make handoff
+at commit cfcc76c, every SDC read back equal at every endpoint. The ECO stash
+and the ECO top were last written at commit 27fc48f, from the ECO on the stash
+before the walk-restart mend (for the ECO top: 18,592 endpoints in func mode
+and 10,428 in shift mode).
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +134,7 @@ matches its parasitics.
    * - Level
      - Mode
      - Endpoint checks
-     - Result (make handoff at commit cfcc76c, mpt_top at 27fc48f)
+     - Result (make handoff at commit cfcc76c)
    * - mpt_slice
      - func
      - 16,424
@@ -152,12 +153,12 @@ matches its parasitics.
      - equal, worst hold +13.92 ps (FF)
    * - mpt_top
      - func
-     - 18,592
-     - equal, worst setup +99.05 ps (SS), worst hold +10.40 ps (FF)
+     - 18,608
+     - equal, worst setup +68.82 ps (SS), worst hold +8.50 ps (FF)
    * - mpt_top
      - shift
-     - 10,428
-     - equal, worst hold +13.86 ps (FF)
+     - 10,488
+     - equal, worst hold +13.68 ps (FF)
 
 The endpoint checks count both corners, setup and hold. The slacks come from
 a session with SS and FF loaded together, on the databases listed in the
@@ -326,17 +327,17 @@ insertion.txt.
      - clk_bank
      - clk_slot
    * - SS
-     - 339.7
-     - 467.4
+     - 338.7
+     - 469.1
    * - TT
-     - 252.6
-     - 342.2
+     - 251.5
+     - 343.4
    * - FF
-     - 200.9
-     - 269.6
+     - 199.6
+     - 270.2
 
-The figures are from make handoff at commit 27fc48f on the top's database
-listed in the manifest (the top rebuilt at commit 8195de4 and signed off).
+The figures are from make handoff at commit cfcc76c on the top's database
+listed in the manifest, the one signed off in runs/2026-12-25-make-signoff.
 
 
 Resets
@@ -639,9 +640,9 @@ Final budgets
 -------------
 
 The table gives each level's figures against its limit or share, with the run
-that gave them. Each level is signed off and frozen. The stash figures are
-those of the 24-entry stash, and the top's those of the top with its new grid
-and clocks, built on that stash. The Status column says which.
+that gave them. The frozen levels are signed off; the ECO levels' figures are
+those of the ECO on the stash before the walk-restart mend, since the ECO on
+the present stash is not signed off. The Status column says which.
 
 .. list-table:: mpt_slice
    :header-rows: 1
@@ -791,48 +792,48 @@ and clocks, built on that stash. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +99.1 ps (clk_bank)
-     - sign-off, rebuilt at 8195de4
+     - +68.8 ps (clk_bank, scan_in[4] to u_slice0)
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - hold slack, FF
      - 0 ps
-     - +10.4 ps
-     - sign-off, rebuilt at 8195de4
+     - +8.5 ps
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - hold slack, flat across both levels, FF
      - 0 ps
-     - +5.1 ps inside u_stash, +6.2 ps on u_stash's outputs (u_merge_rd1.rdata[49] to the top's u_return), +18.9 ps on its inputs; setup at SS +29.6 ps (clk_bank) and +57.8 ps (clk_slot)
-     - make flat-timing at 27c7751
+     - +3.2 ps (clk_slot) and +10.6 ps (clk_bank) at FF; +8.4 ps on u_stash's outputs (u_merge_rd1.rdata[13] to the top's u_return), +21.6 ps on its inputs; setup at SS +4.9 ps (clk_bank) and +50.8 ps (clk_slot)
+     - make flat-timing, runs/2026-12-25-make-signoff
      - met
    * - port budgets
      - as in Ports and budgets
      - met within the setup slack above
-     - sign-off, rebuilt at 8195de4
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - balance of both clocks at the partition pins
      - 30 ps
-     - 22.4 ps (SS), 20.5 ps (FF)
-     - final clock report of the top, rebuilt at 8195de4
+     - 24.6 ps (SS), 16.5 ps (FF)
+     - final clock report of the top, rebuilt at cfcc76c
      - met
    * - port skew of the clk_bank port registers
      - 41.65 ps
-     - 2.6 ps (clk_bank), 8.8 ps of 83.3 (clk_slot)
-     - sign-off, rebuilt at 8195de4
+     - 2.0 ps (clk_bank), 21.0 ps of 83.3 (clk_slot)
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - static IR drop of the top's grid
      - 1.7%
-     - 0.94% (6.6 mV) on VDD, 0.89% on VSS
-     - sign-off, rebuilt at 8195de4
+     - 0.95% (6.68 mV) on VDD, 0.92% on VSS
+     - sign-off, runs/2026-12-25-make-signoff
      - met
    * - utilization
      - \-
-     - 51.78% (51.92% with taps)
-     - final.txt of the top's flow and make measure at 880414b
+     - 51.71% (51.85% with taps)
+     - make measure, runs/2026-12-25-make-signoff
      - final
    * - SLVT share
      - 35%
-     - 5.19%
-     - make measure at 880414b
+     - 3.66%
+     - make measure, runs/2026-12-25-make-signoff
      - met
 
 .. list-table:: mpt_stash with the ECO
@@ -945,10 +946,7 @@ and clocks, built on that stash. The Status column says which.
      - ECO top sign-off at aeef938
      - open, listed in signoff/pending
 
-The slice and stash figures are those of their sign-offs in runs/2026-12-25-make-signoff, and
-the top's those of its sign-off after the rebuild from an empty build folder at commit 8195de4
-(the top built on the stash of that rebuild); all three levels of the frozen design give
-SIGNOFF PASS. Flat timing across both levels leaves +5.1 ps of hold at FF inside the
-stash and +6.2 ps on the stash's return outputs into the top's return registers, the
-thinnest margins of the block; the top's own sign-off, which times the stash through its
-view, reads no hold below +10.4 ps.
+The frozen levels' figures are those of their sign-offs in runs/2026-12-25-make-signoff, where
+all three give SIGNOFF PASS. Flat timing across the levels leaves +3.2 ps of hold at FF on
+clk_slot and +4.9 ps of setup at SS on clk_bank, the thinnest margins of the block; the top's
+own sign-off, which times the partitions through their views, reads no hold below +8.5 ps.

@@ -23,6 +23,50 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-25-make-signoff (make signoff at 5b924a7: slice and stash SIGNOFF PASS; the top, rebuilt from its ECO stage at cfcc76c with 20 ps of hold margin at the partition pins, SIGNOFF PASS; measure, scan-shift and flat timing pass)
+     - slice, stash, top
+     - GDS
+     - +32.6 (slice), +68.8 (top)
+     - +18.7 (stash)
+     - 0
+     - +5.5 at FF (stash)
+     - 0
+     - 0
+     - \-
+     - 54.17% slice, 49.29% stash
+   * - 2026-12-25-make-signoff (ECO on the corrected stash: repair routed every net again, clean; slew round clean after two DRT-1231 retries; drive round FAIL, two nets at 329.7 and 339.6 ps over the 320 ps limit)
+     - mpt_stash (ECO)
+     - drive round (8_drive)
+     - \-
+     - -0.4
+     - \-
+     - +2.2 at FF
+     - 0
+     - 0
+     - \-
+     - 50.66%
+   * - 2026-12-25-make-signoff (ECO repair, run again after DRT-1231 with the named register's nets stripped: past the failing point, 9,640 violations after 5 iterations, stopped)
+     - mpt_stash (ECO)
+     - repair's detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 9,640
+     - \-
+     - \-
+   * - 2026-12-25-make-signoff (ECO repair, every net routed again on the guides of the incremental window: 13,318 violations after 4 iterations, stopped)
+     - mpt_stash (ECO)
+     - repair's detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 13,318
+     - \-
+     - \-
    * - 2026-12-25-walk-restart (frozen levels after the walk-restart mend and the SRAM's derated hold: slice and stash SIGNOFF PASS at c672c10, top rebuilt from its ECO stage at 99e31da and signed off; no make signoff ran to its end; the ECO not applied again)
      - slice, stash, top
      - GDS

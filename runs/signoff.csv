@@ -67,7 +67,7 @@ mpt_top,bench_accesses_per_slot,4
 mpt_top,bench_read_latency_slots,9
 mpt_top,bench_workload_end_ns,4252.05
 mpt_top,bench_workload_start_ns,920.049
-mpt_top,cell_area_um2,639.683
+mpt_top,cell_area_um2,639.902
 mpt_top,core_area_um2,135934
 mpt_top,die_area_um2,137900
 mpt_top,excepted_endpoints,0
@@ -78,7 +78,7 @@ mpt_top,power_mw,173.423
 mpt_top,setup_slack_ns,0.068824
 mpt_top,synth_cells,2353
 mpt_top,timed_endpoints,9314
-mpt_top,wire_length_um,78877.4
+mpt_top,wire_length_um,78878.5
 mpt_top_eco,bench_accesses_per_slot,4
 mpt_top_eco,bench_read_latency_slots,9
 mpt_top_eco,bench_workload_end_ns,4252.05

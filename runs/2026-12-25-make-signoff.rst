@@ -1,0 +1,170 @@
+The ECO's repair routing, the top's hold margin at the partitions, and make signoff
+==================================================================================
+
+After the walk-restart mend (runs/2026-12-25-walk-restart) no make signoff had run to its
+end: the ECO's first repair stage stopped on DRT-1231, and flat timing missed hold at FF by
+0.2 ps on one scan input. This record covers the two fixes and the make signoff that
+followed.
+
+The ECO's repair routing
+------------------------
+
+The repair stage (flow/mpt_stash_eco/repair.tcl) added or resized 219 cells on the ECO's
+routed database, stripped 6,164 nets (those cells' and 2,875 neighbours') and routed them
+beside the other nets' wires. Detailed routing stopped in its third iteration with::
+
+    [ERROR DRT-1231] Pin u_loop.g_view\[12\].eligible\[2\]$_DFF_P_/SI does not have access point
+
+The register was not touched by the repair. Three courses were run, in a clean clone at the
+commits named, each from the same 7_route.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Course
+     - Commit
+     - Violations after detailed-routing iterations 0, 1, 2, ...
+     - Result
+   * - in-session retry: the named cell's nets stripped, access points dropped, routing again
+     - c672c10
+     - 64,275, 35,625, 34,930, 27,407, 26,298 (second pass)
+     - stopped (runs/2026-12-25-walk-restart)
+   * - new session with the named cell's nets stripped from the start (retry.sh, attempt 2)
+     - 1c054f9
+     - 70,622, 16,343, 12,672, 10,087, 9,640
+     - passed the failing point; stopped after 45 minutes of routing
+   * - every wire removed, the nets routed globally inside the incremental window
+     - a13823e
+     - 49,745, 21,870, 21,295, 13,318
+     - stopped after 47 minutes of routing
+   * - every wire removed and every net routed globally again, as the routing stage does
+     - 5b924a7
+     - 28,359, 8,085, ..., 1, 1, 0 (nine iterations)
+     - routed clean in 24 minutes, in make signoff
+
+The first attempt at 1c054f9 repeated the failure exactly (70,647, 16,298, then DRT-1231 on
+the same pin), which confirms that the stage repeats at eight threads. Routing beside the
+kept wires starts with tens of thousands of violations, far more than the 6,164 stripped
+nets explain, and the routing stage itself (ECO_ROUTE=all, a full global routing and every
+net routed) reached 27,896, 7,323, 6,264, 222 and 0 in 25 minutes. The repair stage now
+removes every wire after its repair and routes every net globally and in detail again
+(ROUTE_RETRY_ALL 1 in mk/eco.mk). The later stages (slew round, drive and setup) keep the
+other nets' wires, and their routing, if it stops with DRT-1231, is run again in a new
+session with the named cells' nets stripped (flow/mpt_stash_eco/retry.sh), every net from
+the fourth attempt.
+
+Hold at the partitions' scan inputs
+-----------------------------------
+
+make flat-timing on the top of 99e31da missed hold at FF by 0.2 ps on scan_in[10] to the
+scan input of u_slice3/g_bank[3].u_bank.address[3], where the top's sign-off read +10.8 ps
+at u_slice3's scan_in[0] from the slice's timing view. The flat path gives the slice's own
+clock 158.3 ps from its clk_bank pin to the register, against the view's constraint, and
+the pin's clock slew is 85 ps in the flat top. The top's ECO stage repaired hold with 10 ps
+of margin at the partitions' clock pins, and its routing moved those pins by a few
+picoseconds. The stage now asks 20 ps (flow/mpt_top/eco.tcl, commit cfcc76c); no other
+partition pin was under 25 ps in the top's sign-off.
+
+==========================================  ===========  ===========  ==========
+make flat-timing, hold at FF (ps)           u_slice2     u_slice3     verdict
+==========================================  ===========  ===========  ==========
+top of 99e31da, sign-off extraction         +3.2         -0.2         FAIL
+top of cfcc76c, flow extraction             +3.2         +10.6        PASS
+==========================================  ===========  ===========  ==========
+
+The top's first ECO round then found 3 endpoints and added 5 hold buffers (2 before), and
+its second round found none (report_stage hold at FF +5.1 ps with the 20 ps margin).
+
+make signoff
+------------
+
+``make signoff JOBS=4 SIGNOFF_RECORD=1`` ran at commit 5b924a7 in the clean clone, whose
+build/ held the databases of the walk-restart rebuild; every stage whose inputs were
+unchanged (the slice, the stash and their views, the top rebuilt from its ECO stage at
+cfcc76c, the ECO's patch and 7_route) was taken as it stood, and every sign-off and check ran
+again. The script waits for the ECO's build before the top's sign-off, so the top was also
+signed off on its own as soon as it was built (--out build/signoff-early, --record), and
+make measure, scan-shift and flat-timing were run on that sign-off. Times are UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - views-slice, views-stash, xcheck
+     - 12:00 to 12:01
+     - up to date; XCHECK PASS
+   * - slice sign-off
+     - 12:00 to 12:09
+     - SIGNOFF PASS, 28 checks
+   * - stash sign-off
+     - 12:09 to 12:34
+     - SIGNOFF PASS, 27 checks
+   * - ECO repair (repair.tcl, every net routed again)
+     - 12:09 to 13:11
+     - 219 cells added or resized; routed clean after nine iterations
+   * - ECO slew round, three passes
+     - 13:11 to 14:03
+     - pass 1: 121 data nets over 280 ps and 4 clock nets, 329 cells added; its routing stopped
+       on DRT-1231 twice (SE pins of u_request.req_wr1_data[93] and req_wr0_data[82]) and
+       routed clean in the third attempt; passes 2 and 3: 50 and 51 cells added
+   * - ECO drive round
+     - 14:03 to 14:13
+     - FAIL: 21 data nets over 300 ps given a repeater each; setup at SS -0.4 ps and hold at
+       FF +2.2 ps on the routed result, but two nets still over the 320 ps limit (below)
+   * - top sign-off, run on its own (build/signoff-early/mpt_top)
+     - 13:33 to 14:17
+     - SIGNOFF PASS, 29 checks; rows written by --record
+   * - make measure, scan-shift, flat-timing on those sign-offs
+     - 13:32 to 14:20
+     - 25 passed, 0 failed; SCAN SHIFT PASS; FLAT TIMING PASS at SS and FF
+   * - make signoff's own top sign-off and checks
+     - from 14:14
+     - running when this record was written; the ECO's sign-offs and checks are not run,
+       because its build failed, so make signoff fails
+
+The drive round's last lines (build/mpt_stash_eco/logs/8_eco_drive.log)::
+
+    drive: net4334 527.3 ps before, 329.7 ps after on it and its repeater's net
+    drive: net5490 422.8 ps before, 339.6 ps after on it and its repeater's net
+    drive: drive_net12036 still at 329.7 ps
+    drive: drive_net12049 still at 339.6 ps
+    [ERROR FLW-0058] 2 data nets still slew over 320.0 ps at SS
+
+Both nets have several far loads (net4334: six loads up to 107.9 um from its driver, a
+BUFx5), so the round put its repeater beside the driver, and the repeater's own net still
+carries the whole wire. The round has no second pass, and a repeater beside the first would
+not shorten the wire; the likely mend is to split such a net's far loads by cluster, as the
+slew round does, behind the new repeater. Not done in this session, so the ECO's setup round,
+finish, views and sign-offs did not run on the corrected stash.
+
+Figures
+-------
+
+Frozen levels, from the sign-offs above (setup at SS, hold at FF) and make measure:
+
+==========  ===========  ==========  ======  ===========  ============  ==========
+Level       Setup (ps)   Hold (ps)   Routed  Utilization  IR drop       Die (um2)
+==========  ===========  ==========  ======  ===========  ============  ==========
+mpt_slice   +32.6        +5.9        10,942  54.17%       0.535%        13,745.5
+mpt_stash   +18.7        +5.5        44,785  49.29%       0.292%        14,664.6
+mpt_top     +68.8        +8.5        4,803   \-           0.955%        137,899.5
+==========  ===========  ==========  ======  ===========  ============  ==========
+
+The slice's and the stash's figures equal those of runs/2026-12-25-walk-restart, as their
+databases are the same. The top's ECO stage added 3 cells against the build of 99e31da;
+its sign-off figures moved by less than 0.1% (cell area 639.9 um2, wire 78,878 um), and its
+worst setup and hold paths are the same.
+
+make flat-timing (build/flat-early2, sign-off netlists and extractions of all three levels)::
+
+    mpt_slice u_slice2        122.1      260.1        5.9        3.2  sign-off
+    mpt_slice u_slice3        122.1      272.3        5.9       10.6  sign-off
+    flat: SS:PASS FF:PASS
+
+make handoff of the three frozen levels ran at cfcc76c on these databases (every SDC read back
+equal at every endpoint). The ECO levels were not handed off again.
+
+Layout pictures of the top (doc/images/mpt_top_final.png, mpt_top_overview.png) are of this
+top's final database; the slice's and the stash's pictures are unchanged.

@@ -11,70 +11,71 @@ an ECO on the signed-off stash.
 
 ![mpt_top after routing](doc/images/mpt_top_overview.png)
 
-The routed top (drawn by `make picture-top` from build/mpt_top/final.odb of the top rebuilt at
-99e31da, runs/2026-12-25-walk-restart): four slices (green) in two columns, the stash
+The routed top (drawn by `make picture-top` from build/mpt_top/final.odb of the top rebuilt
+from its ECO stage at cfcc76c, runs/2026-12-25-make-signoff): four slices (green) in two columns, the stash
 (magenta) between them, 12 um channels with the partitions' M4 to M6 wiring, and the port
-strip of 570 pins and 4,800 cells along the north edge. The supply grid is not drawn.
+strip of 570 pins and 4,803 cells along the north edge. The supply grid is not drawn.
 doc/images holds each level's final layout (LEVEL_final.png) from the same databases.
 
 ## Targets and results
 
-Figures of the frozen levels are from the sign-offs and checks of runs/2026-12-25-walk-restart
-(slice and stash at c672c10, top at 99e31da, all in one clean clone), unless the row names
-another run. Setup is at SS and hold at FF, both from sign-off with extracted parasitics and
+Figures of the frozen levels are from the sign-offs and checks of runs/2026-12-25-make-signoff
+(make signoff at 5b924a7 in a clean clone: slice and stash databases of the walk-restart
+rebuild, top rebuilt from its ECO stage at cfcc76c), unless the row names another run. Setup is at SS and hold at FF, both from sign-off with extracted parasitics and
 5% OCV; the SRAM's setup and hold are derated to 55 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Size | about 112,000 placed cells planned, nothing added to reach it | placed 75,556 standard cells (4 x 8,741 slice, 38,306 stash, 2,286 top), routed 93,353 (4 x 10,942, 44,785, 4,800), 110,737 with well taps; STASH_DEPTH 24, the largest allowed | flow place reports and sign-off placed_cells |
+| Size | about 112,000 placed cells planned, nothing added to reach it | placed 75,556 standard cells (4 x 8,741 slice, 38,306 stash, 2,286 top), routed 93,356 (4 x 10,942, 44,785, 4,803), 110,740 with well taps; STASH_DEPTH 24, the largest allowed | flow place reports and sign-off placed_cells |
 | SRAM macros | 16 | 16 (four per slice) | slice sign-off, macros |
 | Bank clock | 1.2 GHz | setup slice +32.6 ps, top +68.8 ps | sign-off |
 | Slot clock | 600 MHz | setup stash +18.7 ps, top +211.6 ps (flow report) | sign-off, top flow report |
-| Hold | every corner | slice +5.9 ps, stash +5.5 ps, top +8.5 ps; flat FAIL at FF: -0.2 ps on clk_bank, scan_in[10] to u_slice3/g_bank[3].u_bank.address[3] (SI), passes at SS | sign-off, make flat-timing |
+| Hold | every corner | slice +5.9 ps, stash +5.5 ps, top +8.5 ps; flat timing passes at SS and FF, least hold +3.2 ps (inside u_slice2) | sign-off, make flat-timing |
 | Read latency | at most 10 slots, equal for all reads | 9 slots on every read | sign-off bench |
 | Throughput | 2 reads and 2 writes per slot | 4.0 accesses per slot | sign-off bench, workload |
 | Top ports | read index 1,085 ps in, data 1,085 ps out; write 750 ps | worst input setup +68.8 ps (scan_in[4] to u_slice0), worst output setup +250.3 ps, output hold +47.4 ps at FF | top sign-off |
-| Partition port budgets | slice in 400 ps, out 1,366 ps; stash north in 500 ps, out 1,366 ps | slice out +43.4 ps; stash north in +18.7 ps (cfg_bank_reset, its worst setup path), out +50.2 ps; flat at SS passes; at FF one hold miss (-0.2 ps, above) | partition sign-offs, make flat-timing |
+| Partition port budgets | slice in 400 ps, out 1,366 ps; stash north in 500 ps, out 1,366 ps | slice out +43.4 ps; stash north in +18.7 ps (cfg_bank_reset, its worst setup path), out +50.2 ps; flat timing passes at SS and FF | partition sign-offs, make flat-timing |
 | Outlines | top 3:1, stash 1:2.5, die-area goals | top 643.2 x 214.4 um, 137,899.5 um2 (3.00:1); stash 76.5 x 191.8 um, 14,664.6 um2 (1:2.51); slice 13,745.5 um2; each inside its goal | sign-off placement and goals |
 | Channels | at most 12 um | 11.688 to 11.952 um | make measure |
 | Utilization | slice 54%, stash 50%, within 1 point | 54.17%, 49.29% | sign-off, make measure |
-| SLVT share | at most 35% of cells | slice 18.10%, stash 11.25%, top 3.67% | make measure |
+| SLVT share | at most 35% of cells | slice 18.10%, stash 11.25%, top 3.66% | make measure |
 | Static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.29%, top 0.95% | sign-off ir |
 | Clock balance at partition pins | within 30 ps | 24.6 ps at SS, 16.5 ps at FF | top flow report (final_clocks_*.txt) |
 | Coverage, mutants | 90% lines and branches; sign-off mutant bars | 100% and 100% everywhere; mutants slice 100% and 95%, stash 93.3% and 85%, top 96.7% and 95% | sign-off |
-| ECO | cells added at most 2,300, removed 300, nets rerouted 4,000, utilization 52% | not run on the corrected stash; on the stash before the mend: added 2,748 and rerouted 41,683 (both missed), removed 124, utilization 51.66%, setup +11.3 ps, hold +1.7 ps (runs/2026-12-24-make-signoff, 8a73a48) | ECO sign-off |
+| ECO | cells added at most 2,300, removed 300, nets rerouted 4,000, utilization 52% | not signed off on the corrected stash: its build stopped in the drive round with two nets over the slew limit (329.7 and 339.6 ps against 320 at SS), after the repair and the slew round; on the stash before the mend: added 2,748 and rerouted 41,683 (both missed), removed 124, utilization 51.66%, setup +11.3 ps, hold +1.7 ps (runs/2026-12-24-make-signoff, 8a73a48) | ECO build, ECO sign-off |
 
 ## Status
 
 | Level | Stage | Verdict | Run | Commit |
 |---|---|---|---|---|
-| mpt_slice | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-walk-restart | c672c10 |
-| mpt_stash | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-walk-restart | c672c10 |
-| mpt_top | GDS | SIGNOFF PASS, 29 checks | 2026-12-25-walk-restart | 99e31da |
-| mpt_stash with the ECO | not rebuilt on the corrected stash | last: SIGNOFF OPEN, goals open, on the stash before the mend | 2026-12-24-make-signoff | 8a73a48 |
-| mpt_top with the ECO | not rebuilt | last: SIGNOFF OPEN, levels open on the ECO stash | 2026-12-24-make-signoff | 8a73a48 |
+| mpt_slice | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-make-signoff | 5b924a7 |
+| mpt_stash | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 5b924a7 |
+| mpt_top | GDS | SIGNOFF PASS, 29 checks | 2026-12-25-make-signoff | 5b924a7 |
+| mpt_stash with the ECO | drive round (8_drive) on the corrected stash, failed | last: SIGNOFF OPEN, goals open, on the stash before the mend | 2026-12-24-make-signoff | 8a73a48 |
+| mpt_top with the ECO | not built on the corrected stash | last: SIGNOFF OPEN, levels open on the ECO stash | 2026-12-24-make-signoff | 8a73a48 |
+
+The frozen design is signed off at every level, and make xcheck, measure, scan-shift and
+flat-timing pass on it. The late change is not signed off, so make signoff fails.
 
 Open items (the ECO's also in signoff/pending, with their figures):
 
-- make flat-timing fails at FF on one hold path, -0.2 ps on clk_bank from the top's port
-  scan_in[10] through its hold buffers to the scan input of u_slice3's
-  g_bank[3].u_bank.address[3] (the slice's clk_bank pin is the latest, 165.6 ps against 149.0
-  at FF); sign-off of each level passes, and flat timing passes at SS. Not an SRAM path.
-- No make signoff ran to its end after the walk-restart mend: the first stopped in the ECO's
-  repair on DRT-1231, the second was stopped after the slice and stash sign-offs because the
-  top had one open net (a flow fault, mended at 99e31da) and the ECO's retry did not converge.
-  The frozen levels were signed off step by step in one clean clone instead
-  (runs/2026-12-25-walk-restart).
-- The ECO is not signed off, and was not applied again on the corrected stash. On the stash
-  before the mend it missed two of its own targets, cells added (2,748 of 2,300) and nets
-  rerouted (41,683 of 4,000), because its routing stage routes every net again; the patch
-  changes at least 3,943 nets before any repair, so the nets-rerouted target cannot be met as
-  placed. Routing beside the kept wires (ECO_ROUTE=keep, runs/2026-12-23-eco-patch, from
-  1b17f3e) and held routing (ECO_ROUTE=held, runs/2026-12-24-eco-held, 216b475) stay in
-  flow/mpt_stash_eco, outside make's default and CI.
-- doc/spec.rst, doc/integration.rst and doc/power.rst still give the measured figures of the
-  rebuild at 8195de4, before the mend, each with its run named; make handoff was not run on
-  the new databases. Both follow the next complete make signoff.
+- The ECO is not signed off on the stash corrected by the walk-restart mend. Its build now
+  passes the patch, routing, the repair (which routes every net again) and the slew round,
+  and stops in the drive round on two data nets whose single repeater, placed beside the
+  driver, leaves the long wire on the repeater's own net (329.7 and 339.6 ps against the
+  320 ps limit at SS; runs/2026-12-25-make-signoff). make signoff at 5b924a7 therefore fails
+  on eco-views, and the ECO's sign-offs, eco-sim, eco-measure and eco-flat-timing were not
+  run on it. On the stash before the mend the ECO missed two of its own targets, cells added
+  (2,748 of 2,300) and nets rerouted (41,683 of 4,000), because its routing stage routes
+  every net again; the patch changes at least 3,943 nets before any repair, so the
+  nets-rerouted target cannot be met as placed. Routing beside the kept wires
+  (ECO_ROUTE=keep, runs/2026-12-23-eco-patch, from 1b17f3e) and held routing
+  (ECO_ROUTE=held, runs/2026-12-24-eco-held, 216b475) stay in flow/mpt_stash_eco, outside
+  make's default and CI.
+- The integration notes, the power document and the specification give the top's and the
+  ECO's figures of the rebuild at 8195de4, before the mend, each with its run named; the
+  slice's and the stash's are those of the present databases. make handoff ran on the three
+  frozen levels at cfcc76c, not on the ECO levels.
 - make sim-lanes fails: each slice's lane data clock gates open for any drain candidate in
   their slice. This costs clock power only, and the RTL is frozen.
 - The flow's repair stages after routing read the constraints before the parasitics, so the
