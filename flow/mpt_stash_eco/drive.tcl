@@ -189,14 +189,13 @@ if {$markers > 0} {
 }
 write_db $dir/8_eco.odb
 
-# The routed result on its own extracted parasitics: the stage fails if a pin is still over
-# the 320 ps limit at SS, since then it has not done its work.
+# The routed result on its own extracted parasitics: a pin still over the 320 ps limit at SS
+# sends its net to a second round, and the stage fails if one is still over after that.
 exec env EXTRACT_DB=$dir/8_eco.odb EXTRACT_SPEF=$dir/drive_after.spef openroad -no_init -no_splash -exit \
   $::env(FLOW_ROOT)/flow/extract.tcl >& $dir/logs/drive_extract_after.log
 read_spef -corner ss $dir/drive_after.spef
 read_spef -corner ff $dir/drive_after.spef
 report_stage $dir/reports/drive_after.txt
-set over 0
 foreach item $nets {
   lassign $item net before
   set worst [net_worst_slew $net]
@@ -211,13 +210,119 @@ foreach item $nets {
   puts [format "drive: %s %.1f ps before, %.1f ps after on it and its repeater's net" [$net getName] $before $worst]
 }
 set limit 320.0
+set still {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL" && [net_worst_slew $net] > $limit} {
     puts [format "drive: %s still at %.1f ps" [$net getName] [net_worst_slew $net]]
+    lappend still $net
+  }
+}
+if {[llength $still] == 0} {
+  puts "drive: no data net over $limit ps at SS"
+  exit
+}
+
+# Second round. A repeater beside the driver of a net with several far loads leaves the whole
+# wire on the repeater's own net, and on the stash corrected for the walk restart two such
+# nets stayed over the limit (329.7 and 339.6 ps, six loads up to 108 um away). Each net still
+# over the limit now gets a second repeater half way between its driver and the centre of its
+# far loads, which it drives alone; the near loads stay on the driver.
+file rename -force $dir/8_eco.odb $dir/8_eco_round1.odb
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+set touched {}
+foreach net $still {
+  set name [$net getName]
+  set worst [net_worst_slew $net]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found dx dy
+  set far_pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) > $near_um * 1000} {
+      lappend far_pins [sta_pin $iterm]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  if {[llength $far_pins] == 0} {
+    utl::error FLW 59 "net $name slews $worst ps with no load farther than $near_um um"
+  }
+  set bx [expr {($dx + $sx / [llength $far_pins]) / 2.0}]
+  set by [expr {($dy + $sy / [llength $far_pins]) / 2.0}]
+  insert_buffer -buffer_cell $cell -net $name -load_pins $far_pins \
+    -location [list [um $bx] [um $by]] -buffer_name drive_buf -net_name drive_net
+  puts [format "drive: round 2, %s (%.1f ps), %d far loads behind a new %s half way to their centre" \
+    $name $worst [llength $far_pins] $cell]
+  lappend touched $net
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "drive: round 2, $changed cells added, [llength $touched] nets rerouted"
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $dir/reports/drive2_drc.rpt -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  write_db $dir/8_eco-failed.odb
+  utl::error FLW 57 "drive round 2 left $markers violations, see reports/drive2_drc.rpt"
+}
+write_db $dir/8_eco.odb
+
+exec env EXTRACT_DB=$dir/8_eco.odb EXTRACT_SPEF=$dir/drive_after2.spef openroad -no_init -no_splash -exit \
+  $::env(FLOW_ROOT)/flow/extract.tcl >& $dir/logs/drive_extract_after2.log
+read_spef -corner ss $dir/drive_after2.spef
+read_spef -corner ff $dir/drive_after2.spef
+report_stage $dir/reports/drive_after2.txt
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL" && [net_worst_slew $net] > $limit} {
+    puts [format "drive: round 2, %s still at %.1f ps" [$net getName] [net_worst_slew $net]]
     incr over
   }
 }
 if {$over > 0} {
   utl::error FLW 58 "$over data nets still slew over $limit ps at SS"
 }
-puts "drive: no data net over $limit ps at SS"
+puts "drive: no data net over $limit ps at SS after round 2"
