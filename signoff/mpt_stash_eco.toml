@@ -100,71 +100,37 @@ reason = "test_mode selects the clock mux at the top alone; the stash keeps the 
 start = "build/signed_off/mpt_stash/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 # The slew round after the ECO's repair (flow/mpt_stash/slew_round.tcl, three passes) gave far
-# register sinks of gated clock nets 26 clock buffers of their own (slew_clk*), so that their
-# clock pins stay under the clock slew limit; the 58 registers below moved behind those
+# register sinks of gated clock nets 8 clock buffers of their own (slew_clk*), so that their
+# clock pins stay under the clock slew limit; the 24 registers below moved behind those
 # buffers. The tree's other cells, places and sinks are those of the signed-off stash. The list
 # is the difference of the two databases' clock nets (make eco-clock-diff, on the ECO of the
-# stash rebuilt at commit 8195de4, runs/2026-12-24-rebuild).
+# stash corrected for the walk restart, runs/2026-12-25-make-signoff).
 except = [
   "slew_clk*",
-  "u_delay_rd0.g_stage[1].word[42]$_DFF_P_",
-  "u_delay_rd0.g_stage[2].word[40]$_DFF_P_",
-  "u_delay_rd0.g_stage[2].word[43]$_DFF_P_",
-  "u_delay_rd0.g_stage[2].word[49]$_DFF_P_",
-  "u_delay_rd0.g_stage[2].word[50]$_DFF_P_",
-  "u_delay_rd0.g_stage[2].word[51]$_DFF_P_",
-  "u_delay_rd1.data_out[43]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[118]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[39]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[43]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[45]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[47]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[48]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[49]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[50]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[54]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[55]$_DFF_P_",
-  "u_delay_rd1.g_stage[2].word[74]$_DFF_P_",
-  "u_delay_rd1.g_stage[3].word[40]$_DFF_P_",
-  "u_delay_rd1.g_stage[3].word[47]$_DFF_P_",
-  "u_delay_rd1.g_stage[3].word[52]$_DFF_P_",
-  "u_delay_rd1.g_stage[3].word[55]$_DFF_P_",
-  "u_delay_rd1.g_stage[3].word[56]$_DFF_P_",
-  "u_loop.g_entry[18].u_entry.data[102]$_DFF_P_",
-  "u_loop.g_entry[18].u_entry.data[103]$_DFF_P_",
-  "u_loop.g_entry[18].u_entry.data[104]$_DFF_P_",
-  "u_loop.g_entry[18].u_entry.data[107]$_DFF_P_",
-  "u_loop.g_entry[18].u_entry.data[95]$_DFF_P_",
-  "u_loop.g_entry[18].u_entry.data[96]$_DFF_P_",
-  "u_loop.g_entry[19].u_entry.data[46]$_DFF_P_",
-  "u_loop.g_entry[19].u_entry.data[49]$_DFF_P_",
-  "u_loop.g_entry[19].u_entry.data[50]$_DFF_P_",
-  "u_loop.g_entry[19].u_entry.data[51]$_DFF_P_",
-  "u_loop.g_entry[19].u_entry.data[52]$_DFF_P_",
-  "u_loop.g_entry[19].u_entry.data[54]$_DFF_P_",
-  "u_loop.g_entry[1].u_entry.inject[11]$_SDFF_PP0_",
-  "u_loop.g_entry[1].u_entry.inject[12]$_SDFF_PP0_",
-  "u_loop.g_entry[1].u_entry.inject[2]$_SDFF_PP0_",
-  "u_loop.g_entry[1].u_entry.inject[6]$_SDFF_PP0_",
-  "u_loop.g_entry[1].u_entry.inject[8]$_SDFF_PP0_",
-  "u_loop.g_entry[1].u_entry.inject[9]$_SDFF_PP0_",
-  "u_loop.g_entry[22].u_entry.data[36]$_DFF_P_",
-  "u_loop.g_entry[22].u_entry.data[41]$_DFF_P_",
-  "u_loop.g_entry[22].u_entry.data[42]$_DFF_P_",
-  "u_loop.g_entry[23].u_entry.data[112]$_DFF_P_",
-  "u_loop.g_entry[4].u_entry.data[50]$_DFF_P_",
-  "u_loop.g_entry[4].u_entry.data[51]$_DFF_P_",
-  "u_loop.g_entry[4].u_entry.data[54]$_DFF_P_",
-  "u_loop.g_entry[5].u_entry.data[49]$_DFF_P_",
-  "u_loop.g_entry[5].u_entry.data[50]$_DFF_P_",
-  "u_loop.g_entry[5].u_entry.data[51]$_DFF_P_",
-  "u_loop.g_entry[5].u_entry.data[52]$_DFF_P_",
-  "u_loop.g_entry[5].u_entry.data[54]$_DFF_P_",
-  "u_loop.g_entry[5].u_entry.data[57]$_DFF_P_",
-  "u_loop.g_entry[6].u_entry.data[50]$_DFF_P_",
-  "u_loop.g_entry[6].u_entry.data[51]$_DFF_P_",
-  "u_loop.g_entry[6].u_entry.data[52]$_DFF_P_",
-  "u_loop.g_entry[6].u_entry.data[54]$_DFF_P_",
+  "u_loop.g_entry[10].u_entry.data[105]$_DFF_P_",
+  "u_loop.g_entry[10].u_entry.data[99]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[29]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[30]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[32]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[34]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[36]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[37]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[38]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[41]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[43]$_DFF_P_",
+  "u_loop.g_entry[13].u_entry.data[44]$_DFF_P_",
+  "u_loop.g_entry[2].u_entry.inject[0]$_SDFF_PP0_",
+  "u_loop.g_entry[2].u_entry.inject[11]$_SDFF_PP0_",
+  "u_loop.g_entry[2].u_entry.inject[13]$_SDFF_PP0_",
+  "u_loop.g_entry[2].u_entry.inject[15]$_SDFF_PP0_",
+  "u_loop.g_entry[2].u_entry.inject[1]$_SDFF_PP0_",
+  "u_loop.g_entry[2].u_entry.inject[7]$_SDFF_PP0_",
+  "u_loop.g_entry[2].u_entry.inject[8]$_SDFF_PP0_",
+  "u_loop.g_entry[4].u_entry.inject[10]$_SDFF_PP0_",
+  "u_loop.g_entry[4].u_entry.inject[11]$_SDFF_PP0_",
+  "u_loop.g_entry[4].u_entry.inject[13]$_SDFF_PP0_",
+  "u_loop.g_entry[4].u_entry.inject[14]$_SDFF_PP0_",
+  "u_loop.g_entry[4].u_entry.inject[9]$_SDFF_PP0_",
 ]
 reason = "clock buffers added by the slew round after the ECO's routing, and the registers moved behind them"
 
