@@ -119,10 +119,11 @@ make measure, scan-shift and flat-timing were run on that sign-off. Times are UT
    * - make measure, scan-shift, flat-timing on those sign-offs
      - 13:32 to 14:20
      - 25 passed, 0 failed; SCAN SHIFT PASS; FLAT TIMING PASS at SS and FF
-   * - make signoff's own top sign-off and checks
-     - from 14:14
-     - running when this record was written; the ECO's sign-offs and checks are not run,
-       because its build failed, so make signoff fails
+   * - make signoff's own top sign-off, then measure, scan-shift, flat-timing
+     - 14:28 to 15:18
+     - SIGNOFF PASS, 29 checks, the same figures; 25 passed, 0 failed; SCAN SHIFT PASS;
+       FLAT TIMING PASS. The ECO's sign-offs and checks were not run, because its build had
+       failed, and make signoff exited with an error at 15:18
 
 The drive round's last lines (build/mpt_stash_eco/logs/8_eco_drive.log)::
 
@@ -134,10 +135,37 @@ The drive round's last lines (build/mpt_stash_eco/logs/8_eco_drive.log)::
 
 Both nets have several far loads (net4334: six loads up to 107.9 um from its driver, a
 BUFx5), so the round put its repeater beside the driver, and the repeater's own net still
-carries the whole wire. The round has no second pass, and a repeater beside the first would
-not shorten the wire; the likely mend is to split such a net's far loads by cluster, as the
-slew round does, behind the new repeater. Not done in this session, so the ECO's setup round,
-finish, views and sign-offs did not run on the corrected stash.
+carries the whole wire. A repeater beside the first would not shorten the wire, so the round
+now has a second round for nets still over the limit, in which each gets a repeater half way
+between its driver and the centre of its far loads, driving those loads alone (commit
+7169294). make eco-views at 7169294, after this make signoff, in the same clone::
+
+    drive: round 2, drive_net12036 (329.7 ps), 6 far loads behind a new BUFx6f_ASAP7_75t_R half way to their centre
+    drive: round 2, drive_net12049 (339.6 ps), 4 far loads behind a new BUFx6f_ASAP7_75t_R half way to their centre
+    drive: no data net over 320.0 ps at SS after round 2
+    setup: before, setup -0.4 ps, hold 2.1 ps
+    setup: after repair on the extraction and estimates of new wires, setup 12.3 ps, hold 2.1 ps
+
+The setup round then added or resized one cell, and finish and views followed (15:09). The
+ECO stash has 47,377 cells at 50.68% in the flow's report.
+
+The ECO after the second drive round
+-----------------------------------
+
+These ran after make signoff, in the same clone, at 7169294 and 300f1d9; they are not part of
+a make signoff run.
+
+- make eco-clock-diff failed on the [frozen] except list of the earlier ECO (26 slew_clk
+  buffers and 58 registers): the slew round on the corrected stash added 8 clock buffers with
+  24 registers behind them. signoff/mpt_stash_eco.toml now holds that list (300f1d9); make
+  eco-clock-diff passes, and make eco-clock-diff-bad still refuses a list with a register left
+  out.
+- make eco-sim: 12 passed, 0 failed.
+- make eco-measure: utilization 51.13% (50.68% without taps), within the ECO's 50% within two
+  points; SLVT share 13.76% of cells; 47,377 cells; pins on their planned sides and layers.
+- make eco-signoff SIGNOFF_RECORD=1 (slice, ECO stash and ECO top from the patched copy, one
+  after another): the slice SIGNOFF PASS, 27 checks (15:13 to 15:20); the ECO stash and the
+  ECO top RESULT_PENDING.
 
 Figures
 -------
