@@ -165,7 +165,7 @@ a make signoff run.
   points; SLVT share 13.76% of cells; 47,377 cells; pins on their planned sides and layers.
 - make eco-signoff SIGNOFF_RECORD=1 (slice, ECO stash and ECO top from the patched copy, one
   after another): the slice SIGNOFF PASS, 27 checks (15:13 to 15:20); the ECO stash and the
-  ECO top RESULT_PENDING.
+  ECO top were still being signed off when this record was written.
 
 Figures
 -------
