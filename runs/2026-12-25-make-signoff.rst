@@ -164,8 +164,15 @@ a make signoff run.
 - make eco-measure: utilization 51.13% (50.68% without taps), within the ECO's 50% within two
   points; SLVT share 13.76% of cells; 47,377 cells; pins on their planned sides and layers.
 - make eco-signoff SIGNOFF_RECORD=1 (slice, ECO stash and ECO top from the patched copy, one
-  after another): the slice SIGNOFF PASS, 27 checks (15:13 to 15:20); the ECO stash and the
-  ECO top were still being signed off when this record was written.
+  after another): the slice SIGNOFF PASS, 27 checks (15:13 to 15:20). The ECO stash SIGNOFF
+  OPEN (15:20 to 15:43): 26 checks pass, equivalence with the patched RTL's synthesis and
+  [frozen] (ports, pins, pin order, outline, clock tree with its except list: 0 changes)
+  among them, and goals is open on the two targets listed before, cells added 2,628 (at most
+  2,300) and nets rerouted 40,007 (at most 4,000); cells removed 36 and utilization 51.13% pass.
+  Setup +14.8 ps at SS (cfg_bank_reset to u_loop.g_entry[7]'s clock gate), hold +2.1 ps at FF,
+  worst data slew 315.4 ps at SS (slew_buf12005/A, at most 320), port register skew 82.0 ps
+  (at most 83.3), clock slew 46.4 ps at TT, IR 0.29%, power 9.41 mW. The ECO top was still
+  being signed off when this record was written.
 
 Figures
 -------

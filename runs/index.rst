@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-25-make-signoff (ECO on the corrected stash after the drive round's second round, 7169294; make eco-signoff at 300f1d9: slice PASS, ECO stash SIGNOFF OPEN on cells added 2,628 and nets rerouted 40,007)
+     - mpt_stash (ECO)
+     - GDS
+     - \-
+     - +14.8
+     - 0
+     - +2.1 at FF
+     - 0
+     - 0
+     - \-
+     - 51.13%
    * - 2026-12-25-make-signoff (make signoff at 5b924a7: slice and stash SIGNOFF PASS; the top, rebuilt from its ECO stage at cfcc76c with 20 ps of hold margin at the partition pins, SIGNOFF PASS; measure, scan-shift and flat timing pass)
      - slice, stash, top
      - GDS

@@ -42,7 +42,7 @@ rebuild, top rebuilt from its ECO stage at cfcc76c), unless the row names anothe
 | Static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.29%, top 0.95% | sign-off ir |
 | Clock balance at partition pins | within 30 ps | 24.6 ps at SS, 16.5 ps at FF | top flow report (final_clocks_*.txt) |
 | Coverage, mutants | 90% lines and branches; sign-off mutant bars | 100% and 100% everywhere; mutants slice 100% and 95%, stash 93.3% and 85%, top 96.7% and 95% | sign-off |
-| ECO | cells added at most 2,300, removed 300, nets rerouted 4,000, utilization 52% | not signed off on the corrected stash: its build stopped in the drive round with two nets over the slew limit (329.7 and 339.6 ps against 320 at SS), after the repair and the slew round; on the stash before the mend: added 2,748 and rerouted 41,683 (both missed), removed 124, utilization 51.66%, setup +11.3 ps, hold +1.7 ps (runs/2026-12-24-make-signoff, 8a73a48) | ECO build, ECO sign-off |
+| ECO | cells added at most 2,300, removed 300, nets rerouted 4,000, utilization 52% | added 2,628 and rerouted 40,007 (both missed, listed), removed 36, utilization 51.13%; setup +14.8 ps, hold +2.1 ps, worst data slew 315.4 ps (runs/2026-12-25-make-signoff, built at 7169294, signed off at 300f1d9 after make signoff) | ECO sign-off |
 
 ## Status
 
@@ -51,27 +51,26 @@ rebuild, top rebuilt from its ECO stage at cfcc76c), unless the row names anothe
 | mpt_slice | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-make-signoff | 5b924a7 |
 | mpt_stash | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 5b924a7 |
 | mpt_top | GDS | SIGNOFF PASS, 29 checks | 2026-12-25-make-signoff | 5b924a7 |
-| mpt_stash with the ECO | drive round (8_drive) on the corrected stash, failed | last: SIGNOFF OPEN, goals open, on the stash before the mend | 2026-12-24-make-signoff | 8a73a48 |
-| mpt_top with the ECO | not built on the corrected stash | last: SIGNOFF OPEN, levels open on the ECO stash | 2026-12-24-make-signoff | 8a73a48 |
+| mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 26 checks pass, goals open (two listed targets) | 2026-12-25-make-signoff (make eco-signoff) | 300f1d9 |
+| mpt_top with the ECO | GDS with the ECO stash | sign-off running when this table was written; last: SIGNOFF OPEN, levels open on the ECO stash, on the stash before the mend | 2026-12-24-make-signoff | 8a73a48 |
 
 The frozen design is signed off at every level, and make xcheck, measure, scan-shift and
-flat-timing pass on it. The late change is not signed off, so make signoff fails.
+flat-timing pass on it, all in make signoff at 5b924a7. That run failed in the ECO's drive
+round; with the drive round's second round (7169294) the ECO was built and signed off
+afterwards by make eco-signoff, outside a make signoff run, so no single make signoff has
+passed yet.
 
 Open items (the ECO's also in signoff/pending, with their figures):
 
-- The ECO is not signed off on the stash corrected by the walk-restart mend. Its build now
-  passes the patch, routing, the repair (which routes every net again) and the slew round,
-  and stops in the drive round on two data nets whose single repeater, placed beside the
-  driver, leaves the long wire on the repeater's own net (329.7 and 339.6 ps against the
-  320 ps limit at SS; runs/2026-12-25-make-signoff). make signoff at 5b924a7 therefore fails
-  on eco-views, and the ECO's sign-offs, eco-sim, eco-measure and eco-flat-timing were not
-  run on it. On the stash before the mend the ECO missed two of its own targets, cells added
-  (2,748 of 2,300) and nets rerouted (41,683 of 4,000), because its routing stage routes
-  every net again; the patch changes at least 3,943 nets before any repair, so the
-  nets-rerouted target cannot be met as placed. Routing beside the kept wires
-  (ECO_ROUTE=keep, runs/2026-12-23-eco-patch, from 1b17f3e) and held routing
-  (ECO_ROUTE=held, runs/2026-12-24-eco-held, 216b475) stay in flow/mpt_stash_eco, outside
-  make's default and CI.
+- The ECO is not signed off. The ECO stash gives SIGNOFF OPEN on two of its own targets,
+  cells added (2,628 of 2,300) and nets rerouted (40,007 of 4,000), because its routing stage
+  and its repair route every net again; the patch changes at least 3,943 nets before any
+  repair, so the nets-rerouted target cannot be met as placed. Routing beside the kept wires
+  (ECO_ROUTE=keep, runs/2026-12-23-eco-patch, from 1b17f3e) and held routing (ECO_ROUTE=held,
+  runs/2026-12-24-eco-held, 216b475) stay in flow/mpt_stash_eco, outside make's default and
+  CI. The ECO was built and signed off after make signoff at 5b924a7, whose own ECO build
+  stopped in the drive round (mended at 7169294), so make signoff has not passed at one
+  commit (runs/2026-12-25-make-signoff).
 - The integration notes, the power document and the specification give the top's and the
   ECO's figures of the rebuild at 8195de4, before the mend, each with its run named; the
   slice's and the stash's are those of the present databases. make handoff ran on the three
