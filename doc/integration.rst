@@ -601,19 +601,18 @@ into one session.
 What changes for integration with the ECO views:
 
 - The ECO stash's clock arrives later at its registers: mean insertion from
-  its clock pin 359.6 ps at SS, 271.0 ps at TT and 220.2 ps at FF (make
-  handoff at 27fc48f), against 346.9, 260.0 and 210.3 ps frozen (make handoff
-  at cfcc76c), from the insertion.txt of each hand-off folder. The ECO routed
-  every net again, the clock nets among them, and its slew round put 58 far
-  registers behind 26 clock buffers of their own (runs/2026-12-24-rebuild).
-  The top's own clock tree is unchanged; the top's sign-off and flat timing
-  with the ECO stash judge the later arrival (Final budgets below).
-- The stash's thinnest hold margin falls from +5.5 ps to +1.7 ps at FF, inside
-  the stash (u_request.req_wr1_data[6] to u_delay_rd0.g_stage[0].word[6]),
-  and its worst data slew rises from 274.2 ps to 315.0 ps at SS (limit 320),
-  in the stash's sign-off (runs/2026-12-25-make-signoff) and the ECO's
-  sign-off (runs/2026-12-24-rebuild).
-- Power of the stash on the workload rises from 8.73 mW to 9.48 mW at TT, in
+  its clock pin 358.0 ps at SS, 268.5 ps at TT and 217.5 ps at FF, against
+  346.9, 260.0 and 210.3 ps frozen (insertion.txt of each level's views,
+  runs/2026-12-25-make-signoff). The ECO routed every net again, the clock
+  nets among them, and its slew round put 24 far registers behind 8 clock
+  buffers of their own. The top's own clock tree is unchanged; the top's
+  sign-off and flat timing with the ECO stash judge the later arrival (Final
+  budgets below).
+- The stash's thinnest hold margin falls from +5.5 ps to +2.1 ps at FF, inside
+  the stash (u_delay_rd1.g_stage[1].word[111] to u_delay_rd1.g_stage[2]),
+  and its worst data slew rises from 274.2 ps to 315.4 ps at SS (limit 320),
+  in the stash's and the ECO stash's sign-offs (runs/2026-12-25-make-signoff).
+- Power of the stash on the workload rises from 8.73 mW to 9.41 mW at TT, in
   the same sign-offs.
 - Ports, pins, pin layers, outline, supply pins and the grid's M6 pins are
   those of the frozen stash (sign-off's [frozen] check on ports, pins, pin
@@ -640,9 +639,10 @@ Final budgets
 -------------
 
 The table gives each level's figures against its limit or share, with the run
-that gave them. The frozen levels are signed off; the ECO levels' figures are
-those of the ECO on the stash before the walk-restart mend, since the ECO on
-the present stash is not signed off. The Status column says which.
+that gave them. The frozen levels are signed off. The ECO stash's figures are
+those of its sign-off on the present stash (SIGNOFF OPEN on two targets), and
+its flat-timing row and the ECO top's table those of the ECO on the stash
+before the walk-restart mend, each with its run. The Status column says which.
 
 .. list-table:: mpt_slice
    :header-rows: 1
@@ -847,13 +847,13 @@ the present stash is not signed off. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +11.3 ps
-     - ECO sign-off (runs/2026-12-24-rebuild)
+     - +14.8 ps
+     - ECO sign-off (runs/2026-12-25-make-signoff)
      - met
    * - hold slack, FF
      - 0 ps
-     - +1.7 ps
-     - ECO sign-off (runs/2026-12-24-rebuild)
+     - +2.1 ps
+     - ECO sign-off (runs/2026-12-25-make-signoff)
      - met
    * - port budgets
      - \-
@@ -862,43 +862,43 @@ the present stash is not signed off. The Status column says which.
      - final
    * - mean clock arrival at the registers from the clock pin, SS, TT and FF
      - \-
-     - 359.6, 271.0 and 220.2 ps
-     - make handoff at 27fc48f (insertion.txt)
+     - 358.0, 268.5 and 217.5 ps
+     - the ECO's views (insertion.txt), runs/2026-12-25-make-signoff
      - final
    * - port register skew
      - 5% of the period (83.3 ps)
-     - 56.2 ps
-     - ECO sign-off (runs/2026-12-24-rebuild)
+     - 82.0 ps
+     - ECO sign-off (runs/2026-12-25-make-signoff)
      - met
    * - clock slew at registers, TT
      - 60 ps
-     - 47.6 ps
-     - ECO sign-off (runs/2026-12-24-rebuild)
+     - 46.4 ps
+     - ECO sign-off (runs/2026-12-25-make-signoff)
      - met
    * - slew at any pin
      - 320 ps
-     - 315.0 ps (SS)
-     - ECO sign-off (runs/2026-12-24-rebuild)
+     - 315.4 ps (SS)
+     - ECO sign-off (runs/2026-12-25-make-signoff)
      - met
    * - static IR drop
      - 0.8%
-     - 0.32% (VSS; VDD 0.29%)
-     - ECO sign-off (runs/2026-12-24-rebuild)
+     - 0.29% (VSS; VDD 0.28%)
+     - ECO sign-off (runs/2026-12-25-make-signoff)
      - met
    * - utilization
      - 50%, within 2 points for the ECO
-     - 51.66%
-     - ECO sign-off (runs/2026-12-24-rebuild), make eco-measure at ae2c085
+     - 51.13%
+     - ECO sign-off (runs/2026-12-25-make-signoff), make eco-measure
      - met
    * - SLVT share
      - 35%
-     - 13.85%
-     - make eco-measure at ae2c085
+     - 13.76%
+     - make eco-measure, runs/2026-12-25-make-signoff
      - met
    * - cells added, nets rerouted
      - 2,300 and 4,000 (the ECO's targets)
-     - 2,748 and 41,683
-     - ECO sign-off (runs/2026-12-24-rebuild)
+     - 2,628 and 40,007
+     - ECO sign-off (runs/2026-12-25-make-signoff)
      - missed, listed in signoff/pending
    * - flat timing with the top and slices, FF hold and SS setup
      - 0 ps
