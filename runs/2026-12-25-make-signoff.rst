@@ -202,4 +202,5 @@ make handoff of the three frozen levels ran at cfcc76c on these databases (every
 equal at every endpoint). The ECO levels were not handed off again.
 
 Layout pictures of the top (doc/images/mpt_top_final.png, mpt_top_overview.png) are of this
-top's final database; the slice's and the stash's pictures are unchanged.
+top's final database, and doc/images/mpt_stash_eco_final.png of the ECO stash signed off
+above (scripts/layout_picture.tcl); the slice's and the stash's pictures are unchanged.
