@@ -171,8 +171,12 @@ a make signoff run.
   2,300) and nets rerouted 40,007 (at most 4,000); cells removed 36 and utilization 51.13% pass.
   Setup +14.8 ps at SS (cfg_bank_reset to u_loop.g_entry[7]'s clock gate), hold +2.1 ps at FF,
   worst data slew 315.4 ps at SS (slew_buf12005/A, at most 320), port register skew 82.0 ps
-  (at most 83.3), clock slew 46.4 ps at TT, IR 0.29%, power 9.41 mW. The ECO top was still
-  being signed off when this record was written.
+  (at most 83.3), clock slew 46.4 ps at TT, IR 0.29%, power 9.41 mW. The ECO top (15:43 to 16:30)::
+
+      SIGNOFF OPEN mpt_top_eco (not signed off): 28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+  with setup +68.8 ps, hold +8.5 ps and IR 0.95%. make eco-flat-timing on these sign-offs:
+  FLAT TIMING PASS at SS and FF (hold at FF +2.1 ps inside the ECO stash, +3.2 ps at worst elsewhere).
 
 Figures
 -------

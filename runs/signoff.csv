@@ -19,18 +19,18 @@ mpt_slice_eco,bench_accesses_per_slot,4
 mpt_slice_eco,bench_read_latency_slots,9
 mpt_slice_eco,bench_workload_end_ns,4252.05
 mpt_slice_eco,bench_workload_start_ns,920.049
-mpt_slice_eco,cell_area_um2,1557.67
+mpt_slice_eco,cell_area_um2,1557.96
 mpt_slice_eco,core_area_um2,13364.8
 mpt_slice_eco,die_area_um2,13745.5
 mpt_slice_eco,excepted_endpoints,0
 mpt_slice_eco,exceptions,2
-mpt_slice_eco,hold_slack_ns,0.006276
+mpt_slice_eco,hold_slack_ns,0.005904
 mpt_slice_eco,period_ns,0.833
-mpt_slice_eco,power_mw,40.6173
-mpt_slice_eco,setup_slack_ns,0.028512
+mpt_slice_eco,power_mw,40.6166
+mpt_slice_eco,setup_slack_ns,0.032582
 mpt_slice_eco,synth_cells,8966
 mpt_slice_eco,timed_endpoints,8212
-mpt_slice_eco,wire_length_um,119425
+mpt_slice_eco,wire_length_um,119465
 mpt_stash,bench_accesses_per_slot,4
 mpt_stash,bench_read_latency_slots,9
 mpt_stash,bench_workload_end_ns,4252.05
@@ -51,18 +51,18 @@ mpt_stash_eco,bench_accesses_per_slot,4
 mpt_stash_eco,bench_read_latency_slots,9
 mpt_stash_eco,bench_workload_end_ns,4252.05
 mpt_stash_eco,bench_workload_start_ns,920.049
-mpt_stash_eco,cell_area_um2,7024.44
-mpt_stash_eco,core_area_um2,13716.9
-mpt_stash_eco,die_area_um2,14747.4
+mpt_stash_eco,cell_area_um2,6910.72
+mpt_stash_eco,core_area_um2,13635.2
+mpt_stash_eco,die_area_um2,14664.6
 mpt_stash_eco,excepted_endpoints,0
 mpt_stash_eco,exceptions,2
-mpt_stash_eco,hold_slack_ns,0.001691
+mpt_stash_eco,hold_slack_ns,0.002099
 mpt_stash_eco,period_ns,1.666
-mpt_stash_eco,power_mw,9.48248
-mpt_stash_eco,setup_slack_ns,0.011292
-mpt_stash_eco,synth_cells,40130
-mpt_stash_eco,timed_endpoints,32428
-mpt_stash_eco,wire_length_um,669391
+mpt_stash_eco,power_mw,9.40719
+mpt_stash_eco,setup_slack_ns,0.014819
+mpt_stash_eco,synth_cells,39907
+mpt_stash_eco,timed_endpoints,32436
+mpt_stash_eco,wire_length_um,651462
 mpt_top,bench_accesses_per_slot,4
 mpt_top,bench_read_latency_slots,9
 mpt_top,bench_workload_end_ns,4252.05
@@ -83,15 +83,15 @@ mpt_top_eco,bench_accesses_per_slot,4
 mpt_top_eco,bench_read_latency_slots,9
 mpt_top_eco,bench_workload_end_ns,4252.05
 mpt_top_eco,bench_workload_start_ns,920.049
-mpt_top_eco,cell_area_um2,661.276
+mpt_top_eco,cell_area_um2,639.902
 mpt_top_eco,core_area_um2,135934
 mpt_top_eco,die_area_um2,137900
 mpt_top_eco,excepted_endpoints,0
 mpt_top_eco,exceptions,4
-mpt_top_eco,hold_slack_ns,0.010402
+mpt_top_eco,hold_slack_ns,0.008544
 mpt_top_eco,period_ns,0.833
-mpt_top_eco,power_mw,174.269
-mpt_top_eco,setup_slack_ns,0.099051
-mpt_top_eco,synth_cells,2314
-mpt_top_eco,timed_endpoints,9306
-mpt_top_eco,wire_length_um,79065.3
+mpt_top_eco,power_mw,174.101
+mpt_top_eco,setup_slack_ns,0.068824
+mpt_top_eco,synth_cells,2353
+mpt_top_eco,timed_endpoints,9314
+mpt_top_eco,wire_length_um,78878.5

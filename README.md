@@ -52,13 +52,14 @@ rebuild, top rebuilt from its ECO stage at cfcc76c), unless the row names anothe
 | mpt_stash | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 5b924a7 |
 | mpt_top | GDS | SIGNOFF PASS, 29 checks | 2026-12-25-make-signoff | 5b924a7 |
 | mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 26 checks pass, goals open (two listed targets) | 2026-12-25-make-signoff (make eco-signoff) | 300f1d9 |
-| mpt_top with the ECO | GDS with the ECO stash | sign-off running when this table was written; last: SIGNOFF OPEN, levels open on the ECO stash, on the stash before the mend | 2026-12-24-make-signoff | 8a73a48 |
+| mpt_top with the ECO | GDS with the ECO stash | SIGNOFF OPEN (28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record) | 2026-12-25-make-signoff (make eco-signoff) | 300f1d9 |
 
 The frozen design is signed off at every level, and make xcheck, measure, scan-shift and
 flat-timing pass on it, all in make signoff at 5b924a7. That run failed in the ECO's drive
 round; with the drive round's second round (7169294) the ECO was built and signed off
-afterwards by make eco-signoff, outside a make signoff run, so no single make signoff has
-passed yet.
+afterwards by make eco-signoff, outside a make signoff run: the ECO stash gives SIGNOFF
+OPEN on two listed targets, the ECO top SIGNOFF OPEN on levels only, and eco-sim, eco-measure
+and eco-flat-timing pass. No single make signoff has passed yet.
 
 Open items (the ECO's also in signoff/pending, with their figures):
 
