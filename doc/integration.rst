@@ -22,11 +22,10 @@ file or a partition of a top is missing. Nothing of it is kept in the
 repository. A level's views are written again only when its database, its
 constraints or the hand-off scripts change, and the whole hand-off of the
 three levels took 20 minutes with three threads (first make handoff, at
-commit 646f251). The three frozen levels were last written by make handoff
-at commit cfcc76c, every SDC read back equal at every endpoint. The ECO stash
-and the ECO top were last written at commit 27fc48f, from the ECO on the stash
-before the walk-restart mend (for the ECO top: 18,592 endpoints in func mode
-and 10,428 in shift mode).
+commit 646f251). All five levels, the three frozen ones and the ECO stash
+and ECO top, were last written by make handoff at commit 7a74283, from the
+databases signed off in runs/2026-12-25-make-signoff, and every SDC read back
+equal at every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +36,8 @@ and 10,428 in shift mode).
    * - ``make handoff``
      - views, read-back checks and manifest of the levels in HANDOFF_LEVELS
    * - HANDOFF_LEVELS
-     - mpt_slice mpt_stash mpt_top by default, mpt_stash_eco and mpt_top_eco
-       once their databases exist
+     - all five levels by default (mpt_slice mpt_stash mpt_top mpt_stash_eco
+       mpt_top_eco); a level without its database stops the hand-off
    * - HANDOFF_SDC_LEVEL_MODE
      - another constraint file for one level and mode (for example
        HANDOFF_SDC_mpt_stash_eco_func), by default the level's own in
@@ -104,7 +103,7 @@ without their input driving cells, which the model writer would otherwise
 count into every arc from an input, and without the source latency that a
 partition assumes, since the level above delivers that latency. The
 partitions' models written by the hand-off are identical to the views from
-which the top was built (make handoff at commit 27fc48f, compared byte for byte for
+which the top was built (make handoff at commit 7a74283, compared byte for byte for
 both frozen partitions and the ECO stash at every corner).
 
 The kit's extraction rules hold one process corner, so the three SPEF files of
@@ -134,7 +133,7 @@ matches its parasitics.
    * - Level
      - Mode
      - Endpoint checks
-     - Result (make handoff at commit cfcc76c)
+     - Result (make handoff at commit 7a74283)
    * - mpt_slice
      - func
      - 16,424
@@ -156,6 +155,22 @@ matches its parasitics.
      - 18,608
      - equal, worst setup +68.82 ps (SS), worst hold +8.50 ps (FF)
    * - mpt_top
+     - shift
+     - 10,488
+     - equal, worst hold +13.68 ps (FF)
+   * - mpt_stash_eco
+     - func
+     - 64,872
+     - equal, worst setup +12.32 ps (SS), worst hold +2.10 ps (FF)
+   * - mpt_stash_eco
+     - shift
+     - 7,992
+     - equal, worst hold +13.73 ps (FF)
+   * - mpt_top_eco
+     - func
+     - 18,608
+     - equal, worst setup +68.82 ps (SS), worst hold +8.50 ps (FF)
+   * - mpt_top_eco
      - shift
      - 10,488
      - equal, worst hold +13.68 ps (FF)
@@ -336,7 +351,7 @@ insertion.txt.
      - 199.6
      - 270.2
 
-The figures are from make handoff at commit cfcc76c on the top's database
+The figures are from make handoff at commit 7a74283 on the top's database
 listed in the manifest, the one signed off in runs/2026-12-25-make-signoff.
 
 
@@ -455,31 +470,31 @@ between the stacked slices.
    * - u_slice0
      - mpt_slice
      - R0
-     - 122.112, 1.152
+     - 122.256, 1.152
      - 149.148 x 92.160
    * - u_slice1
      - mpt_slice
      - MX
-     - 122.112, 105.000
+     - 122.256, 105.000
      - 149.148 x 92.160
    * - u_stash
      - mpt_stash
      - R0
-     - 283.104, 3.264
-     - 76.896 x 191.784
+     - 283.248, 3.264
+     - 76.464 x 191.784
    * - u_slice2
      - mpt_slice
      - MY
-     - 371.952, 1.152
+     - 371.664, 1.152
      - 149.148 x 92.160
    * - u_slice3
      - mpt_slice
      - R180
-     - 371.952, 105.000
+     - 371.664, 105.000
      - 149.148 x 92.160
 
 The positions are read from the top's database by the hand-off
-(mpt_top.outline.txt, make handoff at commit 27fc48f); the top's die is 643.248 x
+(mpt_top.outline.txt, make handoff at commit 7a74283); the top's die is 643.248 x
 214.380 um. The slices are turned
 so that each one's pin edge faces the stash across one channel.
 
@@ -516,7 +531,7 @@ document, which places 75 bump sites on a grid of 43.2 um, 15 columns by 5
 rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
 16 um pad over an M9 strap of its rail, so the sites move with the straps. The
 straps that a delivered database carries are listed in its outline file. The
-top's database handed off by make handoff at commit 27fc48f has 106 VDD and 107
+top's database handed off by make handoff at commit 7a74283 has 106 VDD and 107
 VSS straps on M9, 2.0 um wide every 6.0 um for each rail, as the power document
 derives, and its sign-off (rebuilt at commit 8195de4) analysed the drop with the bump
 sites placed on those straps.
@@ -569,9 +584,9 @@ layout; its ECO database is the signed-off top's DEF read over the ECO stash's
 abstract, and its GDS holds the ECO stash's layout.
 
 The ECO levels keep their cell names, so their views replace the frozen ones
-file for file. ``make handoff HANDOFF_LEVELS="mpt_slice mpt_stash mpt_top
-mpt_stash_eco mpt_top_eco"`` writes them from build/mpt_stash_eco and
-build/mpt_top_eco, and times the ECO top with the ECO stash's models.
+file for file. ``make handoff`` writes them, with the frozen levels', from
+build/mpt_stash_eco and build/mpt_top_eco, and times the ECO top with the ECO
+stash's models.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +696,7 @@ before the walk-restart mend, each with its run. The Status column says which.
    * - mean clock arrival at the registers, SS and FF
      - \-
      - 243.5 and 147.1 ps (clk_bank), 246.0 and 145.6 ps (clk_slot)
-     - make handoff at cfcc76c
+     - make handoff at 7a74283
      - final
    * - static IR drop
      - 0.8%
