@@ -418,7 +418,7 @@ low.
    * - 1
      - top
      - clk_slot
-     - 875
+     - 877
      - inverted
    * - 2
      - u_stash, its chain 0
@@ -441,11 +441,10 @@ low.
      - 565 each
      - inverted
 
-The lengths are those of the signed-off databases. The slice's and the stash's
-are from make scan-shift in runs/2026-12-25-walk-restart on the databases signed
-off in runs/2026-12-25-make-signoff, and the top's from make scan-shift on the
-level rebuilt at 8195de4 (runs/2026-12-24-rebuild). The order of registers
-along each chain follows the layout.
+The lengths are those of the signed-off databases, from make scan-shift in
+make signoff at 7a74283 (runs/2026-12-25-make-signoff), which flushed every
+chain of the slice, the stash and the top without a mismatch. The order of
+registers along each chain follows the layout.
 
 
 Placement and pins
@@ -533,7 +532,7 @@ rows, 38 for VDD and 37 for VSS alternating like a chessboard. Each site is a
 straps that a delivered database carries are listed in its outline file. The
 top's database handed off by make handoff at commit 7a74283 has 106 VDD and 107
 VSS straps on M9, 2.0 um wide every 6.0 um for each rail, as the power document
-derives, and its sign-off (rebuilt at commit 8195de4) analysed the drop with the bump
+derives, and its sign-off (make signoff at 7a74283) analysed the drop with the bump
 sites placed on those straps.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
@@ -561,14 +560,14 @@ pins and then its own. The analysis takes 6 mW for each SRAM.
      - mpt_stash sign-off, runs/2026-12-25-make-signoff
    * - mpt_top grid
      - 1.7%
-     - 173.75 mW, all levels
-     - 0.94% VDD (6.61 mV), 0.89% VSS, at u_slice2
-     - mpt_top sign-off, rebuilt at 8195de4
+     - 173.42 mW, all levels
+     - 0.95% VDD (6.68 mV), 0.92% VSS, at u_slice2
+     - mpt_top sign-off, make signoff at 7a74283
    * - total
      - 2.5%
      - \-
      - 1.49% VDD
-     - sum of the top's worst and the worst partition's (0.945% and 0.544%)
+     - sum of the top's worst and the worst partition's (0.955% and 0.535%)
 
 
 The late change

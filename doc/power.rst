@@ -17,8 +17,8 @@ sign-off run and draws it at the partition's M6 supply pins, each pin's share
 at the centre of the pin. The pins of a partition all span the same width, so
 a partition's whole current enters along one north-south line through the
 middle of its pins. The powers below are those of the slice's and the stash's
-sign-offs in runs/2026-12-25-make-signoff and of the top's sign-off after the
-rebuild at 8195de4 (runs/2026-12-24-rebuild), and each current is the power
+sign-offs in runs/2026-12-25-make-signoff and of the top's sign-off in make
+signoff at 7a74283 (the same record), and each current is the power
 over 0.70 V. The SRAM's power rests on its typical-only Liberty view and the
 6 mW taken for each instance, so these powers, and the drops below, are
 estimates.
@@ -43,12 +43,12 @@ estimates.
      - 35
      - 0.36 mA
    * - top's own cells
-     - 2.32 mW
-     - 3.3 mA
+     - 2.23 mW
+     - 3.2 mA
      - \-
      - \-
    * - all levels
-     - 173.75 mW
+     - 173.42 mW
      - 248 mA
      - \-
      - 6.5 mA for each of 38 VDD bumps on average
@@ -161,8 +161,9 @@ The top's M5 and M6 straps stop short of each partition, 6 um from an edge
 that faces another partition, so that the channels hold signal wires alone,
 and 5 um from the other edges. The rows keep 6 um, so that the first row beside
 a partition still has an M5 strap above its rails. Over a partition the top
-has M7 straps alone. Signals of the top use almost none of M7 (6.3 um of wire
-on the signed-off top, runs/2026-12-24-rebuild), so M7 can be given to supply
+has M7 straps alone. Signals of the top use almost none of M7 (12 um of wire
+on the signed-off top, make signoff at 7a74283, runs/2026-12-25-make-signoff),
+so M7 can be given to supply
 there.
 
 Sizes
@@ -288,15 +289,15 @@ its M6 supply pins.
      - mpt_stash sign-off (runs/2026-12-25-make-signoff)
    * - mpt_top grid
      - 1.7%
-     - 173.75 mW, all levels
-     - 0.94% (6.61 mV) VDD, 0.89% (6.24 mV) VSS, at u_slice2
-     - mpt_top sign-off, checks power and ir, rebuilt at 8195de4
-       (runs/2026-12-24-rebuild)
+     - 173.42 mW, all levels
+     - 0.95% (6.68 mV) VDD, 0.92% (6.45 mV) VSS, at u_slice2
+     - mpt_top sign-off, checks power and ir, make signoff at 7a74283
+       (runs/2026-12-25-make-signoff)
    * - total, worst path
      - 2.5%
      - \-
      - 1.49% VDD
-     - sum of the slice's and the top's VDD drops (0.544% and 0.945%)
+     - sum of the slice's and the top's VDD drops (0.535% and 0.955%)
 
 The total adds the top's worst drop to the worse partition's, which bounds the
 drop at any cell from above, since the two worst points need not lie on one

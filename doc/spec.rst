@@ -33,7 +33,7 @@ levels.
      - clk_bank
      - port registers, configuration registers and counts, clock divider and
        clock mux, reset registers, distribution buses
-     - 5,082 routed (estimate 10,000)
+     - 4,803 routed (estimate 10,000)
    * - stash partition
      - mpt_stash
      - u_stash
@@ -53,9 +53,8 @@ levels.
 Slice k holds banks 4k to 4k+3, so bank bits [3:2] select the slice and bits
 [1:0] the bank within it.
 
-The routed counts of the slice and the stash are those of their sign-off in
-runs/2026-12-25-make-signoff, and the top's that of its sign-off on the level
-rebuilt at 8195de4 (runs/2026-12-24-rebuild). The slice and the top came out at
+The routed counts are those of the levels' sign-offs and of make measure in
+make signoff at 7a74283 (runs/2026-12-25-make-signoff). The slice and the top came out at
 about a half and a quarter of their first estimates, with nothing missing from
 either. Most of the slice's area is its four SRAMs, and the logic beside them is
 far smaller than estimated. The top holds only the port registers,
@@ -72,8 +71,8 @@ entries the stash places at 38,306 cells and routes at 44,785 (placement
 report and sign-off, runs/2026-12-25-make-signoff), less than the 1.42 growth
 from placement to routing seen at 12 entries would give, because its chains now
 follow the clock tree and need far fewer hold buffers. The routed block holds
-4 x 10,938 + 46,256 + 5,082 = 95,090 cells (make measure at 880414b on the
-rebuilt databases, runs/2026-12-24-rebuild), still below the required size.
+4 x 10,942 + 44,785 + 4,803 = 93,356 standard cells without well taps (make
+measure in the same run), still below the required size.
 Nothing is added to any level to reach it. The depth is set as the default of
 the parameter in the RTL, never by an override.
 
@@ -803,10 +802,10 @@ A soft placement blockage of 13 rows across the core, 22 um under its north
 edge, keeps 253.2 um2 free for the later change, whose trial synthesis adds
 141 um2 of cells.
 
-The partition row is 149.148 + 11.844 + 76.896 + 11.952 + 149.148 = 398.988 um
+The partition row is 149.148 + 11.844 + 76.464 + 11.952 + 149.148 = 398.556 um
 wide and 92.160 + 11.688 + 92.160 = 196.008 um high, with the channels as
-placed in the top's database (make measure at 880414b,
-runs/2026-12-24-rebuild). Each slice faces the stash along the 64 um of its
+placed in the top's database (make measure in make signoff at 7a74283,
+runs/2026-12-25-make-signoff). Each slice faces the stash along the 64 um of its
 edge that holds its pins. A strip of 15 um along the north edge holds the port
 registers under their pins, the configuration registers and the clock divider,
 which brings the height to 214.380 um, and a 3:1 outline then needs 643.248 um.
