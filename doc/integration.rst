@@ -653,10 +653,12 @@ Final budgets
 -------------
 
 The table gives each level's figures against its limit or share, with the run
-that gave them. The frozen levels are signed off. The ECO stash's figures are
-those of its sign-off on the present stash (SIGNOFF OPEN on two targets), and
-its flat-timing row and the ECO top's table those of the ECO on the stash
-before the walk-restart mend, each with its run. The Status column says which.
+that gave them. The frozen levels are signed off (SIGNOFF PASS). The ECO
+stash gives SIGNOFF OPEN on two listed targets and the ECO top SIGNOFF OPEN on
+its levels check alone. make signoff at 7a74283 (runs/2026-12-25-make-signoff)
+ran every sign-off and check in these tables and gave every sign-off figure
+that the earlier runs named here gave. The Status column says which items are
+met, final or open.
 
 .. list-table:: mpt_slice
    :header-rows: 1
@@ -916,8 +918,8 @@ before the walk-restart mend, each with its run. The Status column says which.
      - missed, listed in signoff/pending
    * - flat timing with the top and slices, FF hold and SS setup
      - 0 ps
-     - hold +1.7 ps (inside the stash), +6.5 ps on its inputs, +19.9 ps on its outputs; setup +29.6 ps (clk_bank), +11.3 ps (clk_slot)
-     - make eco-flat-timing at aeef938
+     - hold +2.1 ps (inside the stash), +12.9 ps on its inputs, +10.3 ps on its outputs; setup +4.9 ps (clk_bank), +68.6 ps (clk_slot)
+     - make eco-flat-timing in make signoff at 7a74283
      - met
 
 .. list-table:: mpt_top with the ECO
@@ -931,36 +933,37 @@ before the walk-restart mend, each with its run. The Status column says which.
      - Status
    * - setup slack, SS
      - 0 ps
-     - +99.1 ps (clk_bank), as the rebuilt top
-     - ECO top sign-off at aeef938
+     - +68.8 ps (clk_bank), as the frozen top
+     - ECO top sign-off in make signoff at 7a74283
      - met
    * - hold slack, FF
      - 0 ps
-     - +10.4 ps, as the rebuilt top
-     - ECO top sign-off at aeef938
+     - +8.5 ps, as the frozen top
+     - ECO top sign-off in make signoff at 7a74283
      - met
    * - port skew of the port registers, SS
      - 41.65 ps (clk_bank), 83.3 ps (clk_slot)
-     - 2.6 ps, 8.8 ps
-     - ECO top sign-off at aeef938
+     - 2.0 ps, 21.0 ps
+     - ECO top sign-off in make signoff at 7a74283
      - met
    * - static IR drop of the top's grid
      - 1.7%
-     - 0.94% on VDD, 0.89% on VSS
-     - ECO top sign-off at aeef938
+     - 0.95% on VDD, 0.92% on VSS (174.10 mW, with the ECO stash's 9.41 mW)
+     - ECO top sign-off in make signoff at 7a74283
      - met
    * - utilization
      - \-
-     - 51.92% with taps, as the rebuilt top
-     - ECO top sign-off at aeef938
+     - 51.85% with taps, as the frozen top
+     - ECO top sign-off in make signoff at 7a74283
      - final
    * - levels
      - each partition's own run PASS
      - ECO stash OPEN (its missed targets); the slice, signed off again from the patched copy, PASS
-     - ECO top sign-off at aeef938
+     - ECO top sign-off in make signoff at 7a74283
      - open, listed in signoff/pending
 
 The frozen levels' figures are those of their sign-offs in runs/2026-12-25-make-signoff, where
 all three give SIGNOFF PASS. Flat timing across the levels leaves +3.2 ps of hold at FF on
-clk_slot and +4.9 ps of setup at SS on clk_bank, the thinnest margins of the block; the top's
-own sign-off, which times the partitions through their views, reads no hold below +8.5 ps.
+clk_slot and +4.9 ps of setup at SS on clk_bank, the thinnest margins of the frozen block; the
+top's own sign-off, which times the partitions through their views, reads no hold below +8.5 ps.
+With the ECO stash, flat timing leaves +2.1 ps of hold at FF, inside the stash.

@@ -3,8 +3,9 @@ The ECO's repair routing, the top's hold margin at the partitions, and make sign
 
 After the walk-restart mend (runs/2026-12-25-walk-restart) no make signoff had run to its
 end: the ECO's first repair stage stopped on DRT-1231, and flat timing missed hold at FF by
-0.2 ps on one scan input. This record covers the two fixes and the make signoff that
-followed.
+0.2 ps on one scan input. This record covers the two fixes, the make signoff at 5b924a7
+that followed, the ECO's mend after it, and the make signoff at 7a74283 that decides the
+release.
 
 The ECO's repair routing
 ------------------------
@@ -208,3 +209,86 @@ equal at every endpoint). The ECO levels were not handed off again.
 Layout pictures of the top (doc/images/mpt_top_final.png, mpt_top_overview.png) are of this
 top's final database, and doc/images/mpt_stash_eco_final.png of the ECO stash signed off
 above (scripts/layout_picture.tcl); the slice's and the stash's pictures are unchanged.
+
+make signoff at 7a74283
+-----------------------
+
+``make signoff JOBS=4 SIGNOFF_RECORD=1`` ran again at commit 7a74283 (the drive round's second
+round and the ECO's rewritten [frozen] except list both in), in the same clean clone, whose
+build/ held the databases named above. No stage's inputs had changed since it was built, so
+every view, final database and ECO stage was taken from the stage cache (the builds ended
+within seconds), and every sign-off and check ran again. make ran to its end with exit
+status 0. Times are UTC, from build/signoff/logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - views-slice, views-stash, xcheck
+     - 17:02
+     - up to date; XCHECK PASS (1,774 slot edges checked)
+   * - slice sign-off
+     - 17:02 to 17:10
+     - SIGNOFF PASS, 28 checks
+   * - stash sign-off, beside make -k -j2 final-top eco-views (up to date)
+     - 17:10 to 17:31
+     - SIGNOFF PASS, 27 checks
+   * - top sign-off
+     - 17:31 to 18:12
+     - SIGNOFF PASS, 29 checks
+   * - make measure, scan-shift, flat-timing
+     - 18:12 to 18:17
+     - 25 passed, 0 failed; SCAN SHIFT PASS (every chain of the slice, the stash and the top
+       flushed without a mismatch); FLAT TIMING PASS at SS and FF
+   * - make eco-signoff (slice, ECO stash, ECO top from the patched copy), beside the top's
+     - 17:31 to 18:41
+     - slice SIGNOFF PASS, 27 checks; ECO stash SIGNOFF OPEN, 26 checks pass, goals open on
+       cells added 2,628 (at most 2,300) and nets rerouted 40,007 (at most 4,000), both listed;
+       ECO top SIGNOFF OPEN, 28 checks pass, levels open on the ECO stash's verdict alone
+   * - make eco-sim, eco-measure
+     - 18:41
+     - 12 passed, 0 failed; utilization 51.13% against the ECO's 50% within two points, pass
+   * - make eco-flat-timing
+     - 18:41 to 18:43
+     - FLAT TIMING PASS at SS and FF
+
+The script's summary::
+
+    signoff-all: 18:43:00 eco-flat-timing: pass
+    signoff-all: 18:43:00 mpt_slice: SIGNOFF PASS mpt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-all: 18:43:00 mpt_stash: SIGNOFF PASS mpt_stash: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff-all: 18:43:00 mpt_top: SIGNOFF PASS mpt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with every one of the fifteen steps (xcheck, views-slice, views-stash, the three sign-offs,
+final-top, eco-views, measure, scan-shift, flat-timing, eco-signoff, eco-sim, eco-measure,
+eco-flat-timing) reported as pass.
+
+Every sign-off wrote its rows of runs/signoff.csv (--record), and the file came out byte for
+byte as committed: each recorded figure of the six sign-offs equals that of make signoff at
+5b924a7 (frozen levels) and of make eco-signoff at 300f1d9 (ECO levels) above. Figures not
+recorded there, from the reports of this run:
+
+- the top: 173.42 mW on the workload (2.23 mW in its own cells), static drop 0.95% (6.68 mV)
+  on VDD and 0.92% (6.45 mV) on VSS, worst at u_slice2's pins; 4,803 cells, 51.85% with taps;
+  its chain 1 holds 877 flops (make scan-shift).
+- the ECO top: setup +68.8 ps, hold +8.5 ps, port skew 2.0 ps (clk_bank) and 21.0 ps
+  (clk_slot) at SS, static drop 0.95% on VDD and 0.92% on VSS, 174.10 mW with the ECO stash's
+  9.41 mW.
+- make flat-timing: hold at FF +3.2 ps (clk_slot, inside u_slice2) and +10.6 ps (clk_bank),
+  setup at SS +4.9 ps (clk_bank) and +50.8 ps (clk_slot).
+- make eco-flat-timing: hold at FF +2.1 ps (clk_slot, inside the ECO stash) and +10.6 ps
+  (clk_bank); the ECO stash's inputs +12.9 ps and outputs +10.3 ps at FF; setup at SS +4.9 ps
+  (clk_bank) and +68.6 ps (clk_slot).
+
+During the run, in the same clone at 7a74283, make handoff wrote the views of all five levels
+(17:12 to 17:37, beside the sign-offs, reading only the final databases): every SDC read back
+equal at every endpoint (ECO stash 64,872 and 7,992 endpoint checks, ECO top 18,608 and
+10,488), and the partitions' Liberty models are byte for byte those of their views, the ECO
+stash's included.
+
+This run decides the state of the release: the frozen levels are signed off and the
+project's checks pass; the ECO levels stay SIGNOFF OPEN on the two listed targets. It rebuilt
+no stage, so it does not show that the present databases come out of an empty build/; the
+last make signoff from an empty build/ ran at 8a73a48 (runs/2026-12-24-make-signoff).

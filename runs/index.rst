@@ -23,6 +23,17 @@ in the first column.
      - DRC markers
      - Cell area (um2)
      - Utilization
+   * - 2026-12-25-make-signoff (make signoff at 7a74283, every stage from the cache, exit 0: slice, stash and top SIGNOFF PASS; ECO stash SIGNOFF OPEN on cells added 2,628 and nets rerouted 40,007, ECO top OPEN on levels; xcheck, measure, scan-shift, flat-timing, eco-sim, eco-measure and eco-flat-timing pass)
+     - all five
+     - GDS
+     - +32.6 (slice), +68.8 (top and ECO top)
+     - +18.7 (stash), +14.8 (ECO stash)
+     - 0
+     - +2.1 at FF (ECO stash), +5.5 (stash)
+     - 0
+     - 0
+     - \-
+     - 54.17% slice, 49.29% stash, 51.13% ECO stash
    * - 2026-12-25-make-signoff (ECO on the corrected stash after the drive round's second round, 7169294; make eco-signoff at 300f1d9: slice PASS, ECO stash SIGNOFF OPEN on cells added 2,628 and nets rerouted 40,007)
      - mpt_stash (ECO)
      - GDS

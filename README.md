@@ -19,9 +19,11 @@ doc/images holds each level's final layout (LEVEL_final.png) from the same datab
 
 ## Targets and results
 
-Figures of the frozen levels are from the sign-offs and checks of runs/2026-12-25-make-signoff
-(make signoff at 5b924a7 in a clean clone: slice and stash databases of the walk-restart
-rebuild, top rebuilt from its ECO stage at cfcc76c), unless the row names another run. Setup is at SS and hold at FF, both from sign-off with extracted parasitics and
+Figures are from the sign-offs and checks of make signoff at 7a74283 in a clean clone
+(runs/2026-12-25-make-signoff), unless the row names another run. That run took each
+database from the stage cache, since no stage's inputs had changed since it was built (slice
+and stash of the walk-restart rebuild, top rebuilt from its ECO stage at cfcc76c, the ECO
+built at 7169294), and ran every sign-off and check again. Setup is at SS and hold at FF, both from sign-off with extracted parasitics and
 5% OCV; the SRAM's setup and hold are derated to 55 ps.
 
 | Target | Limit | Measured | Run |
@@ -42,24 +44,26 @@ rebuild, top rebuilt from its ECO stage at cfcc76c), unless the row names anothe
 | Static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.29%, top 0.95% | sign-off ir |
 | Clock balance at partition pins | within 30 ps | 24.6 ps at SS, 16.5 ps at FF | top flow report (final_clocks_*.txt) |
 | Coverage, mutants | 90% lines and branches; sign-off mutant bars | 100% and 100% everywhere; mutants slice 100% and 95%, stash 93.3% and 85%, top 96.7% and 95% | sign-off |
-| ECO | cells added at most 2,300, removed 300, nets rerouted 4,000, utilization 52% | added 2,628 and rerouted 40,007 (both missed, listed), removed 36, utilization 51.13%; setup +14.8 ps, hold +2.1 ps, worst data slew 315.4 ps (runs/2026-12-25-make-signoff, built at 7169294, signed off at 300f1d9 after make signoff) | ECO sign-off |
+| ECO | cells added at most 2,300, removed 300, nets rerouted 4,000, utilization 52% | added 2,628 and rerouted 40,007 (both missed, listed), removed 36, utilization 51.13%; setup +14.8 ps, hold +2.1 ps, worst data slew 315.4 ps; flat timing with the ECO passes (hold +2.1 ps inside the stash) | ECO sign-off, make eco-flat-timing |
 
 ## Status
 
 | Level | Stage | Verdict | Run | Commit |
 |---|---|---|---|---|
-| mpt_slice | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-make-signoff | 5b924a7 |
-| mpt_stash | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 5b924a7 |
-| mpt_top | GDS | SIGNOFF PASS, 29 checks | 2026-12-25-make-signoff | 5b924a7 |
-| mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 26 checks pass, goals open (two listed targets) | 2026-12-25-make-signoff (make eco-signoff) | 300f1d9 |
-| mpt_top with the ECO | GDS with the ECO stash | SIGNOFF OPEN (28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record) | 2026-12-25-make-signoff (make eco-signoff) | 300f1d9 |
+| mpt_slice | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_stash | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_top | GDS | SIGNOFF PASS, 29 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_slice, from the ECO's copy | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 26 checks pass, goals open (two listed targets) | 2026-12-25-make-signoff | 7a74283 |
+| mpt_top with the ECO | GDS with the ECO stash | SIGNOFF OPEN (28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record) | 2026-12-25-make-signoff | 7a74283 |
 
-The frozen design is signed off at every level, and make xcheck, measure, scan-shift and
-flat-timing pass on it, all in make signoff at 5b924a7. That run failed in the ECO's drive
-round; with the drive round's second round (7169294) the ECO was built and signed off
-afterwards by make eco-signoff, outside a make signoff run: the ECO stash gives SIGNOFF
-OPEN on two listed targets, the ECO top SIGNOFF OPEN on levels only, and eco-sim, eco-measure
-and eco-flat-timing pass. No single make signoff has passed yet.
+make signoff at 7a74283 ran to its end with exit status 0: every build and every check
+passed. The frozen design is signed off at every level, and make xcheck, measure, scan-shift
+and flat-timing pass on it. The ECO stash gives SIGNOFF OPEN on two listed targets, the ECO
+top SIGNOFF OPEN on its levels check alone (the ECO stash's verdict), and eco-sim (12 of 12),
+eco-measure and eco-flat-timing pass. The late change is therefore not signed off; its two
+missed targets are listed below and in signoff/pending. make handoff at 7a74283 wrote the
+views of all five levels from the same databases, every SDC read back equal.
 
 Open items (the ECO's also in signoff/pending, with their figures):
 
@@ -69,13 +73,12 @@ Open items (the ECO's also in signoff/pending, with their figures):
   repair, so the nets-rerouted target cannot be met as placed. Routing beside the kept wires
   (ECO_ROUTE=keep, runs/2026-12-23-eco-patch, from 1b17f3e) and held routing (ECO_ROUTE=held,
   runs/2026-12-24-eco-held, 216b475) stay in flow/mpt_stash_eco, outside make's default and
-  CI. The ECO was built and signed off after make signoff at 5b924a7, whose own ECO build
-  stopped in the drive round (mended at 7169294), so make signoff has not passed at one
-  commit (runs/2026-12-25-make-signoff).
-- The integration notes, the power document and the specification give the top's and the
-  ECO's figures of the rebuild at 8195de4, before the mend, each with its run named; the
-  slice's and the stash's are those of the present databases. make handoff ran on the three
-  frozen levels at cfcc76c, not on the ECO levels.
+  CI.
+- The deciding make signoff (7a74283) rebuilt no stage: every database came from the stage
+  cache, built by the same make rules from inputs of the same content at the commits named
+  above. The last make signoff from an empty build/ ran at 8a73a48, before the walk-restart
+  mend (runs/2026-12-24-make-signoff); the present databases have not been rebuilt from
+  empty in one run.
 - make sim-lanes fails: each slice's lane data clock gates open for any drain candidate in
   their slice. This costs clock power only, and the RTL is frozen.
 - The flow's repair stages after routing read the constraints before the parasitics, so the
