@@ -74,7 +74,6 @@ if ok views-slice && ok views-stash; then
 fi
 [ -n "$stash_pid" ] && wait "$stash_pid"
 
-# 3. the top's sign-off beside the ECO's
 # 3. the top's sign-off and the frozen design's checks, beside the ECO's sign-off and checks
 top_pid=
 if ok final-top && ok signoff-mpt_slice && ok signoff-mpt_stash; then
