@@ -292,3 +292,14 @@ This run decides the state of the release: the frozen levels are signed off and 
 project's checks pass; the ECO levels stay SIGNOFF OPEN on the two listed targets. It rebuilt
 no stage, so it does not show that the present databases come out of an empty build/; the
 last make signoff from an empty build/ ran at 8a73a48 (runs/2026-12-24-make-signoff).
+
+make signoff from an empty build/
+---------------------------------
+
+A second clean clone at 7a74283, with build/ linked to a new empty folder under /var/cache,
+started ``make signoff JOBS=4`` (without SIGNOFF_RECORD, so that sign-off's record check
+compares each level's figures with runs/signoff.csv) at 18:50 UTC. The slice was built from
+synthesis to its views by 19:08; its final.odb and final.def are byte for byte those of the
+cached slice signed off above (SHA-256 8ce0aa36... and 3c5e1991...), and its sign-off gave
+SIGNOFF PASS with 29 checks, the record check among them (18 of 18 figures equal). The stash,
+the top and the ECO were still being built when this was written.
