@@ -41,7 +41,7 @@ built at 7169294), and ran every sign-off and check again. Setup is at SS and ho
 | Channels | at most 12 um | 11.688 to 11.952 um | make measure |
 | Utilization | slice 54%, stash 50%, within 1 point | 54.17%, 49.29% | sign-off, make measure |
 | SLVT share | at most 35% of cells | slice 18.10%, stash 11.25%, top 3.66% | make measure |
-| Static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.29%, top 0.95% | sign-off ir |
+| Static IR drop | 0.8% per partition, 1.7% top, 2.5% total | slice 0.54%, stash 0.29%, top 0.95%; top and slice together 1.49% | sign-off ir |
 | Clock balance at partition pins | within 30 ps | 24.6 ps at SS, 16.5 ps at FF | top flow report (final_clocks_*.txt) |
 | Coverage, mutants | 90% lines and branches; sign-off mutant bars | 100% and 100% everywhere; mutants slice 100% and 95%, stash 93.3% and 85%, top 96.7% and 95% | sign-off |
 | ECO | cells added at most 2,300, removed 300, nets rerouted 4,000, utilization 52% | added 2,628 and rerouted 40,007 (both missed, listed), removed 36, utilization 51.13%; setup +14.8 ps, hold +2.1 ps, worst data slew 315.4 ps; flat timing with the ECO passes (hold +2.1 ps inside the stash) | ECO sign-off, make eco-flat-timing |
@@ -57,8 +57,8 @@ built at 7169294), and ran every sign-off and check again. Setup is at SS and ho
 | mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 26 checks pass, goals open (two listed targets) | 2026-12-25-make-signoff | 7a74283 |
 | mpt_top with the ECO | GDS with the ECO stash | SIGNOFF OPEN (28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record) | 2026-12-25-make-signoff | 7a74283 |
 
-make signoff at 7a74283 ran to its end with exit status 0: every build and every check
-passed. The frozen design is signed off at every level, and make xcheck, measure, scan-shift
+make signoff at 7a74283 ran to its end with exit status 0: every build ended, every sign-off
+ran, and every project check passed. The frozen design is signed off at every level, and make xcheck, measure, scan-shift
 and flat-timing pass on it. The ECO stash gives SIGNOFF OPEN on two listed targets, the ECO
 top SIGNOFF OPEN on its levels check alone (the ECO stash's verdict), and eco-sim (12 of 12),
 eco-measure and eco-flat-timing pass. The late change is therefore not signed off; its two
