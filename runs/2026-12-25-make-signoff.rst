@@ -301,5 +301,9 @@ started ``make signoff JOBS=4`` (without SIGNOFF_RECORD, so that sign-off's reco
 compares each level's figures with runs/signoff.csv) at 18:50 UTC. The slice was built from
 synthesis to its views by 19:08; its final.odb and final.def are byte for byte those of the
 cached slice signed off above (SHA-256 8ce0aa36... and 3c5e1991...), and its sign-off gave
-SIGNOFF PASS with 29 checks, the record check among them (18 of 18 figures equal). The stash,
-the top and the ECO were still being built when this was written.
+SIGNOFF PASS with 29 checks, the record check among them (18 of 18 figures equal). The stash's
+views followed at 20:10; its final.odb and final.def are those of the cached stash
+(b5d23475... and 6e2f7d75...), and its sign-off (20:10 to 20:31) gave SIGNOFF PASS with 28
+checks, the record check among them. The top's final database (20:32) is that of the cached
+top (565838196e37...). The ECO's build, the top's sign-off and the checks after them were
+still running when this was written.
