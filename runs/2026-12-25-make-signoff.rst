@@ -305,5 +305,8 @@ SIGNOFF PASS with 29 checks, the record check among them (18 of 18 figures equal
 views followed at 20:10; its final.odb and final.def are those of the cached stash
 (b5d23475... and 6e2f7d75...), and its sign-off (20:10 to 20:31) gave SIGNOFF PASS with 28
 checks, the record check among them. The top's final database (20:32) is that of the cached
-top (565838196e37...). The ECO's build, the top's sign-off and the checks after them were
-still running when this was written.
+top (565838196e37...). Its sign-off, run on its own in that clone as soon as it was built
+(``signoff run signoff/mpt_top.toml -j 4 --out build/signoff-early/mpt_top``, 21:07 to 21:56),
+gave SIGNOFF PASS with 30 checks, the record check among them (18 of 18 figures equal). The
+ECO's build, make signoff's own top sign-off and the checks after them were still running
+when this was written.

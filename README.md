@@ -79,8 +79,9 @@ Open items (the ECO's also in signoff/pending, with their figures):
   above. The last make signoff from an empty build/ ran at 8a73a48, before the walk-restart
   mend (runs/2026-12-24-make-signoff). A make signoff from an empty build/ at 7a74283 rebuilt
   the slice, the stash and the top byte for byte (final.odb of each, and final.def of both
-  partitions), and the slice and the stash passed sign-off again with their record checks; the
-  ECO and the remaining sign-offs of that run were still running when this was written.
+  partitions), and the three passed sign-off again with their record checks (the top's
+  sign-off run on its own as soon as it was built); the ECO and the checks of that run were
+  still running when this was written.
 - make sim-lanes fails: each slice's lane data clock gates open for any drain candidate in
   their slice. This costs clock power only, and the RTL is frozen.
 - The flow's repair stages after routing read the constraints before the parasitics, so the
