@@ -307,6 +307,13 @@ views followed at 20:10; its final.odb and final.def are those of the cached sta
 checks, the record check among them. The top's final database (20:32) is that of the cached
 top (565838196e37...). Its sign-off, run on its own in that clone as soon as it was built
 (``signoff run signoff/mpt_top.toml -j 4 --out build/signoff-early/mpt_top``, 21:07 to 21:56),
-gave SIGNOFF PASS with 30 checks, the record check among them (18 of 18 figures equal). The
-ECO's build, make signoff's own top sign-off and the checks after them were still running
-when this was written.
+gave SIGNOFF PASS with 30 checks, the record check among them (18 of 18 figures equal).
+
+The ECO's build ran from 20:10 to 23:12 (make -k -j2 final-top eco-views), along the same
+course as the cached build: the slew round's first pass routed again after DRT-1231, and the
+drive round's second round put the same two nets (329.7 and 339.6 ps) behind a repeater half
+way to their far loads. The ECO stash's final.odb, final.def and final.v (ba60efc7...,
+57b3ed74..., 3ed0ba2f...) and its Liberty views at SS, TT and FF are byte for byte those of
+the cached ECO stash, and the ECO top's final.odb (ced1e97b...) that of the cached ECO top
+(its GDS differs in the header's time stamp). make signoff's own top sign-off and the ECO's
+sign-offs and checks started at 23:12 and were still running when this was written.

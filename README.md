@@ -78,10 +78,11 @@ Open items (the ECO's also in signoff/pending, with their figures):
   cache, built by the same make rules from inputs of the same content at the commits named
   above. The last make signoff from an empty build/ ran at 8a73a48, before the walk-restart
   mend (runs/2026-12-24-make-signoff). A make signoff from an empty build/ at 7a74283 rebuilt
-  the slice, the stash and the top byte for byte (final.odb of each, and final.def of both
-  partitions), and the three passed sign-off again with their record checks (the top's
-  sign-off run on its own as soon as it was built); the ECO and the checks of that run were
-  still running when this was written.
+  every level byte for byte: the final.odb of the slice, the stash, the top, the ECO stash and
+  the ECO top, the partitions' final.def, and the ECO stash's netlist and Liberty views equal
+  those signed off. The slice, the stash and the top passed sign-off again with their record
+  checks (the top's sign-off run on its own as soon as it was built); that run's ECO
+  sign-offs and checks were still running when this was written.
 - make sim-lanes fails: each slice's lane data clock gates open for any drain candidate in
   their slice. This costs clock power only, and the RTL is frozen.
 - The flow's repair stages after routing read the constraints before the parasitics, so the
