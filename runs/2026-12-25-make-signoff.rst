@@ -316,4 +316,12 @@ way to their far loads. The ECO stash's final.odb, final.def and final.v (ba60ef
 57b3ed74..., 3ed0ba2f...) and its Liberty views at SS, TT and FF are byte for byte those of
 the cached ECO stash, and the ECO top's final.odb (ced1e97b...) that of the cached ECO top
 (its GDS differs in the header's time stamp). make signoff's own top sign-off and the ECO's
-sign-offs and checks started at 23:12 and were still running when this was written.
+sign-offs and checks started at 23:12. make signoff ended with exit status 0 at 00:25 UTC:
+the top SIGNOFF PASS with 30 checks (23:12 to 23:52), make measure, scan-shift and
+flat-timing pass, the slice from the ECO's copy SIGNOFF PASS with 28 checks, the ECO stash
+SIGNOFF OPEN with 27 checks passing and goals open on its two listed targets, the ECO top::
+
+    SIGNOFF OPEN mpt_top_eco (not signed off): 29 passed; open: levels; not applicable: lock, antenna, rebuilt, faults
+
+and eco-sim, eco-measure and eco-flat-timing pass. In every sign-off of this run the record
+check passed, so each recorded figure equals that of the deciding run.

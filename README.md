@@ -80,9 +80,8 @@ Open items (the ECO's also in signoff/pending, with their figures):
   mend (runs/2026-12-24-make-signoff). A make signoff from an empty build/ at 7a74283 rebuilt
   every level byte for byte: the final.odb of the slice, the stash, the top, the ECO stash and
   the ECO top, the partitions' final.def, and the ECO stash's netlist and Liberty views equal
-  those signed off. The slice, the stash and the top passed sign-off again with their record
-  checks (the top's sign-off run on its own as soon as it was built); that run's ECO
-  sign-offs and checks were still running when this was written.
+  those signed off. That run ended with exit status 0 at 00:25 UTC, with the same verdicts as
+  the deciding run and every sign-off's record check passing (runs/2026-12-25-make-signoff).
 - make sim-lanes fails: each slice's lane data clock gates open for any drain candidate in
   their slice. This costs clock power only, and the RTL is frozen.
 - The flow's repair stages after routing read the constraints before the parasitics, so the
