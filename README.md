@@ -19,12 +19,10 @@ doc/images holds each level's final layout (LEVEL_final.png) from the same datab
 
 ## Targets and results
 
-Figures are from the sign-offs and checks of make signoff at 7a74283 in a clean clone
-(runs/2026-12-25-make-signoff), unless the row names another run. That run took each
-database from the stage cache, since no stage's inputs had changed since it was built (slice
-and stash of the walk-restart rebuild, top rebuilt from its ECO stage at cfcc76c, the ECO
-built at 7169294), and ran every sign-off and check again. Setup is at SS and hold at FF, both from sign-off with extracted parasitics and
-5% OCV; the SRAM's setup and hold are derated to 55 ps.
+Figures are from the sign-offs and checks of make signoff at 7a74283
+(runs/2026-12-25-make-signoff), unless the row names another run. Setup is at SS and hold at
+FF, both from sign-off with extracted parasitics and 5% OCV; the SRAM's setup and hold are
+derated to 55 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,20 +48,22 @@ built at 7169294), and ran every sign-off and check again. Setup is at SS and ho
 
 | Level | Stage | Verdict | Run | Commit |
 |---|---|---|---|---|
-| mpt_slice | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-make-signoff | 7a74283 |
-| mpt_stash | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 7a74283 |
-| mpt_top | GDS | SIGNOFF PASS, 29 checks | 2026-12-25-make-signoff | 7a74283 |
-| mpt_slice, from the ECO's copy | GDS and views | SIGNOFF PASS, 27 checks | 2026-12-25-make-signoff | 7a74283 |
-| mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 26 checks pass, goals open (two listed targets) | 2026-12-25-make-signoff | 7a74283 |
-| mpt_top with the ECO | GDS with the ECO stash | SIGNOFF OPEN (28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record) | 2026-12-25-make-signoff | 7a74283 |
+| mpt_slice | GDS and views | SIGNOFF PASS, 29 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_stash | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_top | GDS | SIGNOFF PASS, 30 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_slice, from the ECO's copy | GDS and views | SIGNOFF PASS, 28 checks | 2026-12-25-make-signoff | 7a74283 |
+| mpt_stash with the ECO | GDS and views | SIGNOFF OPEN, 27 checks pass, goals open (two listed targets) | 2026-12-25-make-signoff | 7a74283 |
+| mpt_top with the ECO | GDS with the ECO stash | SIGNOFF OPEN (29 passed; open: levels; not applicable: lock, antenna, rebuilt, faults) | 2026-12-25-make-signoff | 7a74283 |
 
-make signoff at 7a74283 ran to its end with exit status 0: every build ended, every sign-off
-ran, and every project check passed. The frozen design is signed off at every level, and make xcheck, measure, scan-shift
-and flat-timing pass on it. The ECO stash gives SIGNOFF OPEN on two listed targets, the ECO
-top SIGNOFF OPEN on its levels check alone (the ECO stash's verdict), and eco-sim (12 of 12),
-eco-measure and eco-flat-timing pass. The late change is therefore not signed off; its two
-missed targets are listed below and in signoff/pending. make handoff at 7a74283 wrote the
-views of all five levels from the same databases, every SDC read back equal.
+make signoff at 7a74283, run from an empty build/, rebuilt every level and ended with exit
+status 0: every build ended, every sign-off ran with the verdict in the table, every project
+check passed, and every sign-off's record check found the recorded figures
+(runs/2026-12-25-make-signoff). The frozen design is signed off at every level, and make
+xcheck, measure, scan-shift and flat-timing pass on it. The ECO stash gives SIGNOFF OPEN on two
+listed targets, the ECO top SIGNOFF OPEN on its levels check alone (the ECO stash's verdict),
+and eco-sim (12 of 12), eco-measure and eco-flat-timing pass. The late change is therefore not
+signed off; its two missed targets are listed below and in signoff/pending. make handoff at
+7a74283 wrote the views of all five levels from the same databases, every SDC read back equal.
 
 Open items (the ECO's also in signoff/pending, with their figures):
 
@@ -74,14 +74,6 @@ Open items (the ECO's also in signoff/pending, with their figures):
   (ECO_ROUTE=keep, runs/2026-12-23-eco-patch, from 1b17f3e) and held routing (ECO_ROUTE=held,
   runs/2026-12-24-eco-held, 216b475) stay in flow/mpt_stash_eco, outside make's default and
   CI.
-- The deciding make signoff (7a74283) rebuilt no stage: every database came from the stage
-  cache, built by the same make rules from inputs of the same content at the commits named
-  above. The last make signoff from an empty build/ ran at 8a73a48, before the walk-restart
-  mend (runs/2026-12-24-make-signoff). A make signoff from an empty build/ at 7a74283 rebuilt
-  every level byte for byte: the final.odb of the slice, the stash, the top, the ECO stash and
-  the ECO top, the partitions' final.def, and the ECO stash's netlist and Liberty views equal
-  those signed off. That run ended with exit status 0 at 00:25 UTC, with the same verdicts as
-  the deciding run and every sign-off's record check passing (runs/2026-12-25-make-signoff).
 - make sim-lanes fails: each slice's lane data clock gates open for any drain candidate in
   their slice. This costs clock power only, and the RTL is frozen.
 - The flow's repair stages after routing read the constraints before the parasitics, so the
